@@ -1,0 +1,368 @@
+Matariki-CGP specification
+==========================
+
+The block is the call-graph instruction prefetcher of one server core. It
+follows each thread's calls and returns, learns which functions each function
+calls and in what order, and on every call requests the first cache lines of
+the callees that are expected next. It receives one call, return or redirect
+event per cycle from the branch unit on its west edge and sends up to two
+64-byte line requests per cycle to the L1I prefetch queue on its east edge,
+over an 8-credit link. Enables, thresholds and counters are reached over a
+daisy-chained configuration ring on a clock of its own. One instance serves
+one core, and a CPU has 128 of them.
+
+The block is built in ASAP7 at 800 MHz as one flat hardened block with ten
+SRAM macros and about 50,000 placed cells. The ports, the ring frame and the
+register map are given in the interface document (Matariki-CGP interface),
+which also states the outcome wherever two requests meet on one address or
+resource. This document gives the behaviour that the reference model
+(``tb/cgp_model.sv``) and the RTL share, cycle by cycle.
+
+Terms
+-----
+
+========================  =====================================================
+term                      meaning
+========================  =====================================================
+line                      bits 47:6 of an address (42 bits), the 64-byte line
+function                  identified by the line of its entry address
+frame                     one position-stack entry of a thread
+set                       one row of a bank, four ways
+row                       one way's data (128 bits) or the set's tags (64 bits)
+cycle n                   the clk_core cycle in which an event is on the pins
+========================  =====================================================
+
+A signal "in cycle k" is the value that a register holds after the rising edge
+that ends cycle k-1, and a register "loaded in cycle k" takes its new value at
+the edge that ends cycle k.
+
+Events
+------
+
+An event is accepted in every cycle in which ``ev_valid`` is high, the core
+reset is not asserted and ``ev_type`` is 0 (call), 1 (return) or 2 (redirect).
+Type 3 is ignored and is not counted. The block never stalls the branch unit.
+
+================  ==============================================================
+field             use
+================  ==============================================================
+ev_type           0 call, 1 return, 2 redirect, 3 ignored
+ev_target         call: the callee's entry address; return: the address returned to
+ev_return         call: the return address; unused otherwise
+ev_thread         the thread (0 or 1)
+ev_tag            the event's checkpoint tag; for a redirect, the oldest event to undo
+================  ==============================================================
+
+The event register is loaded in cycle n. The position stack, the checkpoint
+queue, the lookup request and the training request are all updated from it in
+cycle n+1, so an event sees every update made by the event before it.
+
+Position stack
+--------------
+
+Each thread has its own stack of ``STACK_DEPTH`` frames (32 in this
+implementation, 16 to 48 allowed). A frame holds:
+
+================  =====  =======================================================
+field             bits   meaning
+================  =====  =======================================================
+function          48     the function's entry address
+position          3      the index of the function's next call (0 to 3, and 4 for any later call)
+recursion         6      the number of direct recursive calls not yet returned
+return fold       16     ``a[15:0] ^ a[31:16] ^ a[47:32]`` of the call's return address
+================  =====  =======================================================
+
+The stack is a circular buffer with a top index ``top`` and an occupancy
+``count`` (0 to ``STACK_DEPTH``). Both reset to 0. The top frame is
+``frame[top]`` and exists only while ``count`` is nonzero.
+
+Call. If ``count`` is nonzero and ``ev_target`` equals the top frame's
+function and its recursion count is below 63, the call is a direct recursion:
+the recursion count is incremented and the position advances (by one, up to 4).
+Otherwise, if ``count`` is nonzero the top frame's position advances, and a new
+frame is pushed: ``top`` becomes ``(top + 1) mod STACK_DEPTH``, the frame there
+is written with the target, position 0, recursion 0 and the fold of
+``ev_return``, and ``count`` increments. A push with ``count`` at
+``STACK_DEPTH`` overwrites the oldest frame, leaves ``count`` as it is and is
+counted as a stack overflow. A recursion count of 63 therefore makes the next
+recursive call push a new frame.
+
+Return. With ``count`` at 0 the return changes nothing and is counted as a
+stack underflow. With a nonzero recursion count on the top frame, that count
+is decremented. Otherwise the top frame is popped (``top`` decrements modulo
+``STACK_DEPTH`` and ``count`` decrements), and a return mismatch is counted
+when the fold of ``ev_target`` differs from the popped frame's return fold.
+
+Redirect. See the checkpoint queue below. A redirect is not itself saved.
+
+Checkpoint queue
+----------------
+
+The checkpoint queue follows the branch-recovery queue of "Design and
+realization of branch prediction for embedded microprocessor" (Chen, Li and
+Wang, 2011), section 3.3. It has 8 entries shared by the two threads and kept
+in age order. Each accepted call and return appends an entry with its thread,
+its tag and the thread's stack state before the event: ``top``, ``count`` and
+the frame at ``top``. When all 8 entries are valid, the oldest is discarded
+first.
+
+A redirect of thread t with tag g looks for the entries of thread t with tag g.
+If there is one (the oldest, if several), the thread's ``top`` and ``count``
+are set to the saved values, ``frame[top]`` is written with the saved frame,
+and that entry and every younger entry of thread t are removed. If there is
+none, every entry of thread t is removed, the stack is left as it is, and a
+redirect miss is counted. Entries of the other thread keep their order.
+
+Only ``top``, ``count`` and the top frame are restored. A frame below the
+restored top that a squashed event popped, changed or overwrote keeps that
+change. In particular, a squashed return that decremented the recursion count
+of a frame which is not the restored top, or a squashed call that overwrote
+the oldest frame of a full stack, is not undone. This loses accuracy only.
+
+Table
+-----
+
+The table holds 2,048 functions in 512 sets of four ways, in two banks of 256
+sets. For a function line ``L``:
+
+.. code-block:: text
+
+   index[8:0]  = L[8:0] ^ L[17:9] ^ L[26:18] ^ L[35:27] ^ {3'b000, L[41:36]}
+   tag[11:0]   = L[20:9] ^ L[32:21] ^ {3'b000, L[41:33]}
+   bank        = index[0]
+   row         = index[8:1]
+
+Each bank has four data SRAMs (256x128, one per way) and one tag SRAM
+(256x64). A data row holds four slots, slot k in bits ``32k+31:32k``, each a
+valid bit (bit 31) and the low 31 bits of a callee's line. The callee's line is
+``{caller line[41:31], slot[30:0]}``. A tag row holds four way fields, way w in
+bits ``16w+15:16w``, each a valid bit (bit 15), the partial tag (bits 14:3) and
+a 3-bit confidence (bits 2:0). A hit is a valid way with an equal partial tag,
+and the lowest such way is used. A row "reaches the threshold" when it hits and
+its confidence is at least the threshold register.
+
+Bank access
+~~~~~~~~~~~
+
+Each bank grants one access per cycle, in this order of priority:
+
+1. the init sweep's write (only while the sweep runs)
+2. the event lookup
+3. a walker hop (thread 0 before thread 1)
+4. a training write (the head of the bank's write buffer)
+5. a training read (the head of the training queue)
+
+A granted read drives the SRAMs' address and enables in its grant cycle g. The
+read data arrives in cycle g+1, in which the tags are compared and the hit way
+is selected, and the bank's row register is loaded. The row register is used
+in cycle g+2. A request that loses arbitration waits and asks again in the next
+cycle. A write is granted to the data SRAM of its way and to the tag SRAM
+together, and the SRAM holds the new rows from cycle g+1 on.
+
+Event lookup
+~~~~~~~~~~~~
+
+An accepted call loads the lookup request register in cycle n+1 with its
+thread and the target's line, index and tag, when the prefetch enable and the
+thread's enable are set and the init sweep has finished. The lookup always wins its bank in cycle n+2, its
+row register is loaded in cycle n+3, and in cycle n+4, if the row reaches the
+threshold, slots 0 and 1 (those that are valid) become candidate lines, in that
+order, and a lookup hit is counted. A walk starts in the same cycle (below).
+
+Walker
+~~~~~~
+
+Each thread has one walk. A walk starts in cycle n+4 from a call's row when the
+row reaches the threshold, slot 0 is valid, the walk enable is set and the depth
+register is at least 1. Its first hop reads the function of slot 0. The hop
+request register is loaded in the start cycle, the hop asks for its bank from
+the next cycle on, and its row register is used two cycles after the grant.
+In that cycle, if the hop's row reaches the threshold, its valid slots 0 and 1
+become candidate lines, and the next hop's request register is loaded with the
+function of slot 0 when slot 0 is valid and fewer hops than the depth register
+have been made. Otherwise the walk ends. Uncontended, hops are therefore
+granted every 3 cycles.
+
+A new walk replaces its thread's walk in progress in the cycle it starts. A
+hop result of a replaced walk, including one that arrives in that same cycle,
+is ignored: it gives no candidates and no next hop. Each granted hop read is
+counted.
+
+Training
+~~~~~~~~
+
+An accepted call offers a training operation in cycle n+1 when the thread's
+stack has a top frame (the caller) before the event, the caller's position is
+below 4, the callee's line has the same upper 11 bits (41:31) as the caller's
+line, the prefetch, thread and training enables are set and the init sweep has
+finished. The operation carries the caller's line, its position p before the
+call and the callee's line. It enters the 4-entry training queue at the end of
+cycle n+1, unless the queue is full after that cycle's issue, in which case it
+is dropped and counted. A direct recursive call offers a training operation
+like any other call, with the function as its own callee.
+
+The head of the queue asks for a read of the caller's bank, and it may ask only
+while the bank's write buffer entries plus the training reads of that bank that
+were granted in the previous two cycles number fewer than 2. The read is the
+operation's grant cycle g, and it leaves the queue then. In cycle g+2 the
+operation takes the bank's row register and the pending writes of its set, and
+modifies the rows:
+
+- The pending writes are the writes of that bank that the SRAM did not hold at
+  the operation's read: the entries of the bank's write buffer in cycle g+2,
+  and the write granted in cycle g+1, if any.
+- The tag row is that of the newest pending write of the set, else the one read
+  from the SRAM.
+- The hit and its way w are found in that tag row.
+- The data row of way w is that of the newest pending write of the same set and
+  way, else the one read from the SRAM if the read hit way w, else a row with
+  no valid slot.
+
+On a hit, if slot p is valid and holds the callee, way w's confidence is raised
+by one (saturating at 7). Otherwise slot p is written with the callee and way
+w's confidence is lowered by one (saturating at 0). If the row reached the
+threshold before this change, slot p+1 is valid and p is below 3, the line of
+slot p+1 becomes a candidate line in this cycle.
+
+On a miss, the first way whose valid bit is clear is allocated, or else the
+way of lowest confidence (the lowest such way). Its tag field is written with
+valid set, the operation's partial tag and confidence 0, and its data row with
+slot p holding the callee and the other three slots invalid. Every other way's
+confidence is lowered by one (saturating at 0).
+
+The whole data row of way w and the whole tag row are then written together,
+with no mask. When neither row differs from the rows that the modification
+started from, nothing is written. Otherwise the write enters the bank's
+two-entry write buffer at the end of cycle g+2 and is counted as a training
+write. A buffered write asks for its bank from the next cycle on, oldest first.
+
+Candidates, filter and requests
+-------------------------------
+
+Candidate lines arrive in a cycle in this order: the event lookup's slots 0
+and 1, the training candidate, then the walk of thread 0 (slots 0 and 1) and of
+thread 1. They are appended to the 8-entry candidate queue at the end of the
+cycle, after the two oldest entries have been taken by the filter. Those that
+do not fit are dropped and counted as candidate drops.
+
+The filter takes the two oldest entries of the candidate queue in each cycle
+(c0, then c1). A candidate is a duplicate when it equals a valid entry of the
+32-entry recent-line filter or of the output queue, and c1 also when it equals
+c0. Duplicates are dropped and counted as filter drops. The others are
+accepted, in order.
+
+The lines to send in a cycle are the output queue's entries, oldest first,
+followed by the accepted candidates. The request registers are loaded with the
+first k of them, where k is the smallest of 2, the credit count and the number
+of lines: lane 0 takes the first and lane 1 the second. The rest enter the
+4-entry output queue in order, and accepted candidates that no longer fit are
+dropped and counted as output drops. An accepted candidate that reached the
+request registers or the output queue enters the filter, which then replaces
+its oldest entry (a filter of 32 entries written in turn).
+
+``pf_valid[i]`` is high in the cycle after lane i was loaded, and
+``pf_addr0`` or ``pf_addr1`` then carries the line with six zero offset bits.
+An address lane that is not loaded holds its last value. An uncontended call
+in cycle n thus makes its first request in cycle n+6, within the bound of 7
+cycles.
+
+Credits
+~~~~~~~
+
+The credit count starts at 8 after a core reset. At the end of each cycle it
+becomes ``min(8, count - k + r)``, where r is the number of bits set in
+``cr_return`` in that cycle. Credits beyond 8 are ignored and each is counted
+as a credit excess. A core reset also empties the L1I prefetch queue's entries
+for this link, because the link resets as a whole (see the integration notes).
+
+Init sweep
+----------
+
+After each core reset the init sweep writes a zero tag row to every row of
+both tag SRAMs, one row a cycle in both banks at once, rows 0 to 255, in the
+256 cycles after the reset ends. The data SRAMs are not written, since a slot
+is read only through a valid tag. While the sweep runs, events update the
+stack and the checkpoint queue and are counted, but no lookup, walk or training
+operation starts. The status register shows the sweep.
+
+Resets
+------
+
+Each clock domain has its own reset, active low, asserted asynchronously and
+released through a two-stage synchronizer of its own domain. Control state is
+reset synchronously from the synchronized reset. Data registers (stack frames,
+saved frames, queue contents, row registers, held ring data) have no reset. In
+test mode the internal resets follow the reset pins directly.
+
+Core reset (``rst_core_n`` low). From the first clk_core edge after the
+synchronized reset is asserted until it is released: events and credit returns
+are ignored, ``pf_valid`` is low, the stacks are empty, the checkpoint, training,
+candidate and output queues, the write buffers, walks, filter and row registers
+hold nothing, the credit count is 8, the registers hold their reset values and
+the counters are zero. The SRAM contents are kept. When the reset is released,
+the init sweep runs. A ring access to a core register during the core reset is
+answered with an error (see below).
+
+Ring reset (``rst_ring_n`` low). The ring node's control state clears:
+``ring_out_valid`` is low, frames on ``ring_in`` are ignored, and any response
+in the node is lost. The core keeps its registers and counters.
+
+Configuration ring
+------------------
+
+The node keeps one frame stage on clk_ring. A frame arriving on ``ring_in`` in
+cycle r leaves on ``ring_out`` in cycle r+1, unless the node takes it. The frame
+layout and the register map are in the interface document.
+
+A request frame with a nonzero hop count is forwarded with the count
+decremented. A request with a hop count of 0 is for this node, and the node
+takes it. A response frame is forwarded unchanged.
+
+- A request for the identification register is answered by the node itself:
+  its response leaves in cycle r+1 in the request's place.
+- A request for any other address while the node is busy (an access in
+  progress or a response waiting) is returned in cycle r+1 in its own place
+  with status busy. The node's own access is not disturbed.
+- A request for a core register while the synchronized core reset is asserted
+  is answered with status error in cycle r+1.
+- Any other request starts a core access. The node loads the held request
+  (write bit, address, data) and raises its request line. The core, through a
+  two-flop synchronizer, performs the access in one clk_core cycle, loads the
+  held response (data and status) and raises its acknowledge. The node, through
+  a two-flop synchronizer, takes the held response, lowers its request and
+  prepares the response frame. The core then lowers its acknowledge, and the
+  node takes no new core access until it has seen the acknowledge low.
+- A prepared response leaves on ``ring_out`` in the first cycle in which no
+  frame is being forwarded. A forwarded frame always goes first.
+- If the synchronized core reset is asserted while the node waits for the
+  acknowledge, and the acknowledge is not seen in the same cycle, the node
+  lowers its request and prepares a response with status error.
+
+The ring controller keeps at most one request outstanding on the whole ring,
+and the response ends it. A second request is answered busy, not lost.
+
+A write to a core register that is in flight when either reset is asserted
+takes effect whole or not at all, because the held request is not reset and the
+core performs the access in one cycle. A read in flight returns the value from
+before the reset or status error. Only the request and acknowledge registers
+and the synchronizers are reset.
+
+Registers and counters
+----------------------
+
+The register map is in the interface document. Registers take effect in the
+cycle after the core performs the write. Each enable and the threshold and
+depth are read in the cycle in which they are used. Counters are 32 bits wide,
+count up by the number of events in a cycle (a credit excess may count 2) and
+wrap. They are read only.
+
+Clocks, scan and clock gating
+-----------------------------
+
+clk_core runs at 800 MHz (1.25 ns) and clk_ring at 100 MHz (10 ns), with no
+phase relation. The only paths between them are the ring handshake and the
+synchronizer of the core reset into the ring node. In scan shift mode both
+clocks run at 100 MHz with ``scan_en`` high. All flip-flops but the reset
+synchronizers' are scan flip-flops in 16 chains, the clk_ring flip-flops on
+their own chain. Every clock gate's test enable is ``scan_en``, so every
+flip-flop shifts. ``scan_out`` is low while ``test_mode`` is low.
