@@ -1,0 +1,31 @@
+# Matariki-CGP block build
+#
+# make ci        the landing checks (function sign-off, flow to global placement,
+#                equivalence, early sign-off, floorplan check)
+# make signoff   every level from a clean checkout to GDS, and the full sign-off
+
+SHELL := /bin/bash
+ROOT := $(CURDIR)
+BUILD := $(ROOT)/build
+THREADS ?= 8
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+-include tools/tools.mk
+-include flow/flow.mk
+-include tests/bench.mk
+
+.PHONY: ci signoff-function signoff signoff-early clean
+
+signoff-function:
+	signoff run signoff/cgp.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff-function
+
+ci:
+	scripts/ci_steps.sh
+
+signoff:
+	signoff run signoff/cgp.toml -j $(THREADS)
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,56 @@
+Integration notes
+=================
+
+The block is placed once per core, between the branch unit on its west side
+and the L1I prefetch queue on its east side. Its ports, ring frame and register
+map are in the interface document (Matariki-CGP interface).
+
+Placement and pins
+------------------
+
+The block is a rectangle twice as wide as it is tall, with its long axis west
+to east. The event ports lie on the west edge, the request and credit ports on
+the east edge, and the ring, scan, test, clock and reset ports on the north
+edge, with clk_core at the middle of that edge. Signals are routed on M1 to M7.
+M8 and M9 carry only the power grid, and the block's supply pins are its M9
+straps. The pin order is written by the flow into the hand-off LEF.
+
+Clocks and resets
+-----------------
+
+clk_core (800 MHz) and clk_ring (100 MHz) have no phase relation, and each
+gets its own tree inside the block. Budgets at the ports count from the mean
+clock arrival at the block's registers, so the chip's clock tree must deliver
+clk_core to the pin with the latency that the hand-off timing views assume.
+
+rst_core_n and rst_ring_n are asynchronous, active low, and each can be
+asserted alone. A core reset must also reset this link of the L1I prefetch
+queue: the queue drops the entries that came from this block and counts 8
+credits as free, since the block starts again with 8 credits. After a core
+reset the block runs its 256-cycle init sweep and makes no request during it.
+
+Configuration ring
+------------------
+
+The block is one node of the ring. ring_out of one core's block connects to
+ring_in of the next, and the ring controller addresses a node by the number of
+nodes between the controller and it (the hop field). The controller must keep
+at most one request outstanding on the whole ring and wait for its response
+before the next. A request that reaches a busy node comes back with status
+busy and can be sent again. During a core reset, core registers answer with
+status error, and the identification register still answers.
+
+Test
+----
+
+With test_mode high, both internal resets follow their pins, and scan_out
+drives the last flop of each of the 16 chains. With scan_en high, every clock
+gate passes the clock, so every scan flop shifts. The clk_ring flops form a
+chain of their own, so no lockup latch is needed, and both clocks run at
+100 MHz in shift mode.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the GDS, LEF, Liberty at the slow, typical and fast
+corners, the netlist, SPEF and the SDC of each mode into build/handoff.
