@@ -1,0 +1,58 @@
+#!/bin/bash
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+kit="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+build=build/unit-B
+mkdir -p "$build"
+
+if ! command -v verilator >/dev/null; then
+    echo "verilator not found"
+    exit 1
+fi
+if [ ! -f "$kit" ]; then
+    echo "clock gate model not found: $kit"
+    exit 1
+fi
+
+passed=0
+failed=0
+
+# build and run one test; a build error or a missing result line counts as a failure
+run() {
+    local name=$1
+    local top=$2
+    shift 2
+    local folder="$build/$name"
+    local log="$folder.log"
+    rm -rf "$folder"
+    if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+            --Mdir "$folder" --top-module "$top" -o "$top" "$@" "$kit" >"$log" 2>&1; then
+        echo "$name: build failed, see $log"
+        failed=$((failed + 1))
+        return
+    fi
+    if ! timeout 600 "$folder/$top" >"$folder/run.log" 2>&1; then
+        echo "$name: simulation ended with an error"
+    fi
+    local result
+    result=$(grep -E '^[a-z ()0-9]+: [0-9]+ passed, [0-9]+ failed$' "$folder/run.log" | tail -n 1 || true)
+    if [ -z "$result" ]; then
+        echo "$name: no result"
+        tail -n 20 "$folder/run.log"
+        failed=$((failed + 1))
+        return
+    fi
+    echo "$name: ${result#*: }"
+    grep -v -E 'passed, [0-9]+ failed$|^- ' "$folder/run.log" | head -n 20 || true
+    passed=$((passed + $(echo "${result#*: }" | awk '{print $1}')))
+    failed=$((failed + $(echo "${result#*: }" | awk '{print $3}')))
+}
+
+rtl="rtl/cgp_pkg.sv rtl/cgp_clock_gate.sv rtl/cgp_sync.sv"
+
+run intake_32 intake_test $rtl rtl/cgp_intake.sv tests/unit/intake_test.sv
+run intake_20 intake_test -GSTACK_DEPTH=20 -GSEED=7 $rtl rtl/cgp_intake.sv tests/unit/intake_test.sv
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
