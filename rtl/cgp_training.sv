@@ -1,0 +1,352 @@
+module cgp_training
+  import cgp_pkg::*;
+(
+  input  logic                                    clk,
+  input  logic                                    reset,
+  input  logic                                    scan_en,
+
+  input  logic [CONF_BITS-1:0]                    threshold,
+
+  input  logic                                    train_valid,
+  input  logic [LINE_BITS-1:0]                    train_caller_line,
+  input  logic [1:0]                              train_position,
+  input  logic [SLOT_BITS-1:0]                    train_callee_line,
+  output logic                                    count_training_drop,
+
+  output logic [1:0]                              train_request,
+  output logic [ROW_BITS-1:0]                     train_row,
+  output logic [TAG_BITS-1:0]                     train_tag,
+  input  logic [1:0]                              train_grant,
+
+  input  logic [1:0][WAYS-1:0]                    row_first,
+  input  logic [1:0][TAG_ROW_BITS-1:0]            row_tags,
+  input  logic [1:0][DATA_BITS-1:0]               row_data,
+  input  logic [1:0][1:0]                         write_valid,
+  input  logic [1:0][2:0]                         pending_valid,
+  input  logic [1:0][2:0][ROW_BITS-1:0]           pending_row,
+  input  logic [1:0][2:0][1:0]                    pending_way,
+  input  logic [1:0][2:0][TAG_ROW_BITS-1:0]       pending_tags,
+  input  logic [1:0][2:0][DATA_BITS-1:0]          pending_data,
+
+  output logic [1:0]                              push_valid,
+  output logic [ROW_BITS-1:0]                     push_row,
+  output logic [1:0]                              push_way,
+  output logic [TAG_ROW_BITS-1:0]                 push_tags,
+  output logic [DATA_BITS-1:0]                    push_data,
+  output logic                                    count_training_write,
+
+  output logic                                    candidate_valid,
+  output logic [LINE_BITS-1:0]                    candidate_line
+);
+
+  localparam int SOURCES = 4;
+  localparam int SRAM = 3;
+
+  logic [3:0][REGION_BITS-1:0] queue_region;
+  logic [3:0][INDEX_BITS-1:0]  queue_index;
+  logic [3:0][TAG_BITS-1:0]    queue_tag;
+  logic [3:0][1:0]             queue_position;
+  logic [3:0][SLOT_BITS-1:0]   queue_callee;
+  logic [3:0]                  queue_load;
+  logic [1:0]                  head;
+  logic [1:0]                  tail;
+  logic [2:0]                  count;
+  logic                        issue;
+  logic                        full;
+  logic                        enqueue;
+  logic [INDEX_BITS-1:0]       head_index;
+  logic [1:0][3:0]             bank_busy;
+  logic [1:0]                  issue_allowed;
+
+  logic                        stage1_valid;
+  logic [INDEX_BITS-1:0]       stage1_index;
+  logic [REGION_BITS-1:0]      stage1_region;
+  logic [TAG_BITS-1:0]         stage1_tag;
+  logic [1:0]                  stage1_position;
+  logic [SLOT_BITS-1:0]        stage1_callee;
+  logic                        stage1_clk;
+  logic                        stage2_valid;
+  logic [INDEX_BITS-1:0]       stage2_index;
+  logic [REGION_BITS-1:0]      stage2_region;
+  logic [TAG_BITS-1:0]         stage2_tag;
+  logic [1:0]                  stage2_position;
+  logic [SLOT_BITS-1:0]        stage2_callee;
+  logic                        stage2_clk;
+
+  logic                        bank;
+  logic [ROW_BITS-1:0]         row;
+  logic [31:0]                 callee_slot;
+  logic [SOURCES-1:0][TAG_ROW_BITS-1:0] source_tags;
+  logic [SOURCES-1:0][DATA_BITS-1:0]    source_data;
+  logic [SOURCES-1:0][WAYS-1:0]         source_first;
+  logic [SOURCES-1:0][WAYS-1:0]         source_way;
+  logic [SOURCES-1:0]                   source_slot_match;
+  logic [SRAM-1:0][WAYS-1:0]            way_match;
+  logic [SRAM-1:0]                      set_match;
+  logic [SOURCES-1:0]                   tag_take;
+  logic [SOURCES-1:0][WAYS-1:0]         data_take;
+  logic [SOURCES-1:0]                   data_source;
+
+  logic [TAG_ROW_BITS-1:0]     tags;
+  logic [WAYS-1:0]             first;
+  logic                        hit;
+  logic [DATA_BITS-1:0]        data;
+  logic                        slot_match;
+  logic [WAYS-1:0]             way_valid;
+  logic [WAYS-1:0][TAG_BITS-1:0]  way_tag;
+  logic [WAYS-1:0][CONF_BITS-1:0] confidence;
+  logic [WAYS-1:0][CONF_BITS-1:0] raised;
+  logic [WAYS-1:0][CONF_BITS-1:0] lowered;
+  logic [WAYS-1:0]             free_first;
+  logic [WAYS-1:0]             lowest;
+  logic [WAYS-1:0]             allocate;
+  logic                        saturated;
+  logic                        reached;
+  logic [31:0]                 next_slot;
+  logic                        changed;
+
+  // queue
+  always_comb begin
+    issue = |train_grant;
+    full = (count == 3'd4) & ~issue;
+    enqueue = train_valid & ~full;
+    count_training_drop = train_valid & full;
+    for (int entry = 0; entry < 4; entry++) begin
+      queue_load[entry] = enqueue & (tail == 2'(entry));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head <= 2'd0;
+      tail <= 2'd0;
+      count <= 3'd0;
+    end else begin
+      head <= head + 2'(issue);
+      tail <= tail + 2'(enqueue);
+      count <= count + 3'(enqueue) - 3'(issue);
+    end
+  end
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_queue
+    logic [REGION_BITS-1:0] region;
+    logic [INDEX_BITS-1:0]  index;
+    logic [TAG_BITS-1:0]    tag;
+    logic [1:0]             position;
+    logic [SLOT_BITS-1:0]   callee;
+    logic                   entry_clk;
+
+    cgp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_load[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      region <= train_caller_line[LINE_BITS-1 -: REGION_BITS];
+      index <= set_index(train_caller_line);
+      tag <= partial_tag(train_caller_line);
+      position <= train_position;
+      callee <= train_callee_line;
+    end
+
+    assign queue_region[entry] = region;
+    assign queue_index[entry] = index;
+    assign queue_tag[entry] = tag;
+    assign queue_position[entry] = position;
+    assign queue_callee[entry] = callee;
+  end
+
+  // issue rule
+  // buffered writes plus reads still on their way to a write stay below two,
+  // so a write buffer never overflows
+  always_comb begin
+    head_index = queue_index[head];
+    train_row = head_index[INDEX_BITS-1:1];
+    train_tag = queue_tag[head];
+    for (int b = 0; b < 2; b++) begin
+      bank_busy[b] = {write_valid[b],
+                      stage1_valid & (stage1_index[0] == b[0]),
+                      stage2_valid & (stage2_index[0] == b[0])};
+      issue_allowed[b] = (bank_busy[b] & (bank_busy[b] - 4'd1)) == 4'd0;
+      train_request[b] = (count != 3'd0) & (head_index[0] == b[0]) & issue_allowed[b];
+    end
+  end
+
+  // read and modify stages
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+    end else begin
+      stage1_valid <= issue;
+      stage2_valid <= stage1_valid;
+    end
+  end
+
+  cgp_clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (stage1_clk)
+  );
+
+  cgp_clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
+    stage1_index <= head_index;
+    stage1_region <= queue_region[head];
+    stage1_tag <= queue_tag[head];
+    stage1_position <= queue_position[head];
+    stage1_callee <= queue_callee[head];
+  end
+
+  always_ff @(posedge stage2_clk) begin
+    stage2_index <= stage1_index;
+    stage2_region <= stage1_region;
+    stage2_tag <= stage1_tag;
+    stage2_position <= stage1_position;
+    stage2_callee <= stage1_callee;
+  end
+
+  // row sources
+  // each source is compared on its own, so the hit does not wait for the
+  // tag row select
+  always_comb begin
+    bank = stage2_index[0];
+    row = stage2_index[INDEX_BITS-1:1];
+    callee_slot = {1'b1, stage2_callee};
+    for (int source = 0; source < SRAM; source++) begin
+      source_tags[source] = pending_tags[bank][source];
+      source_data[source] = pending_data[bank][source];
+      set_match[source] = pending_valid[bank][source] & (pending_row[bank][source] == row);
+      for (int way = 0; way < WAYS; way++) begin
+        way_match[source][way] = source_tags[source][16*way+15]
+                               & (source_tags[source][16*way+3 +: TAG_BITS] == stage2_tag);
+        source_way[source][way] = set_match[source] & (pending_way[bank][source] == 2'(way));
+      end
+      source_first[source][0] = way_match[source][0];
+      source_first[source][1] = way_match[source][1] & ~way_match[source][0];
+      source_first[source][2] = way_match[source][2] & ~(|way_match[source][1:0]);
+      source_first[source][3] = way_match[source][3] & ~(|way_match[source][2:0]);
+    end
+    source_tags[SRAM] = row_tags[bank];
+    source_data[SRAM] = row_data[bank];
+    source_first[SRAM] = row_first[bank];
+    source_way[SRAM] = row_first[bank];
+    for (int source = 0; source < SOURCES; source++) begin
+      source_slot_match[source] = source_data[source][32*stage2_position +: 32] == callee_slot;
+    end
+  end
+
+  // newest source of the tag row and of each way's data row
+  always_comb begin
+    tag_take[0] = set_match[0];
+    tag_take[1] = set_match[1] & ~set_match[0];
+    tag_take[2] = set_match[2] & ~(|set_match[1:0]);
+    tag_take[SRAM] = ~(|set_match);
+    for (int way = 0; way < WAYS; way++) begin
+      data_take[0][way] = source_way[0][way];
+      data_take[1][way] = source_way[1][way] & ~source_way[0][way];
+      data_take[2][way] = source_way[2][way] & ~source_way[1][way] & ~source_way[0][way];
+      data_take[SRAM][way] = source_way[SRAM][way] & ~source_way[2][way] & ~source_way[1][way]
+                           & ~source_way[0][way];
+    end
+    tags = '0;
+    first = '0;
+    for (int source = 0; source < SOURCES; source++) begin
+      tags = tags | ({TAG_ROW_BITS{tag_take[source]}} & source_tags[source]);
+      first = first | ({WAYS{tag_take[source]}} & source_first[source]);
+    end
+    hit = |first;
+    data = '0;
+    slot_match = 1'b0;
+    for (int source = 0; source < SOURCES; source++) begin
+      data_source[source] = |(first & data_take[source]);
+      data = data | ({DATA_BITS{data_source[source]}} & source_data[source]);
+      slot_match = slot_match | (data_source[source] & source_slot_match[source]);
+    end
+  end
+
+  // way fields and the allocation choice
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      way_valid[way] = tags[16*way+15];
+      way_tag[way] = tags[16*way+3 +: TAG_BITS];
+      confidence[way] = tags[16*way +: CONF_BITS];
+      raised[way] = (confidence[way] == 3'd7) ? 3'd7 : confidence[way] + 3'd1;
+      lowered[way] = (confidence[way] == 3'd0) ? 3'd0 : confidence[way] - 3'd1;
+    end
+    free_first[0] = ~way_valid[0];
+    free_first[1] = ~way_valid[1] & way_valid[0];
+    free_first[2] = ~way_valid[2] & (&way_valid[1:0]);
+    free_first[3] = ~way_valid[3] & (&way_valid[2:0]);
+    for (int way = 0; way < WAYS; way++) begin
+      lowest[way] = 1'b1;
+      for (int other = 0; other < WAYS; other++) begin
+        if (other < way) begin
+          lowest[way] = lowest[way] & (confidence[way] < confidence[other]);
+        end else if (other > way) begin
+          lowest[way] = lowest[way] & (confidence[way] <= confidence[other]);
+        end
+      end
+    end
+    allocate = (&way_valid) ? lowest : free_first;
+  end
+
+  // modified rows
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      if (hit) begin
+        if (first[way]) begin
+          push_tags[16*way +: 16] = {1'b1, way_tag[way], slot_match ? raised[way] : lowered[way]};
+        end else begin
+          push_tags[16*way +: 16] = tags[16*way +: 16];
+        end
+      end else begin
+        if (allocate[way]) begin
+          push_tags[16*way +: 16] = {1'b1, stage2_tag, 3'd0};
+        end else begin
+          push_tags[16*way +: 16] = {way_valid[way], way_tag[way], lowered[way]};
+        end
+      end
+    end
+    push_data = data;
+    push_data[32*stage2_position +: 32] = callee_slot;
+    push_row = row;
+    if (hit) begin
+      push_way = {first[3] | first[2], first[3] | first[1]};
+    end else begin
+      push_way = {allocate[3] | allocate[2], allocate[3] | allocate[1]};
+    end
+  end
+
+  // write decision and candidate
+  // only a hit that finds the callee in place at confidence 7 leaves both
+  // rows as they were
+  always_comb begin
+    saturated = |(first & {confidence[3] == 3'd7, confidence[2] == 3'd7,
+                           confidence[1] == 3'd7, confidence[0] == 3'd7});
+    reached = |(first & {confidence[3] >= threshold, confidence[2] >= threshold,
+                         confidence[1] >= threshold, confidence[0] >= threshold});
+    changed = ~(hit & slot_match & saturated);
+    push_valid[0] = stage2_valid & changed & ~bank;
+    push_valid[1] = stage2_valid & changed & bank;
+    count_training_write = stage2_valid & changed;
+    case (stage2_position)
+      2'd0: next_slot = data[63:32];
+      2'd1: next_slot = data[95:64];
+      2'd2: next_slot = data[127:96];
+      default: next_slot = '0;
+    endcase
+    candidate_valid = stage2_valid & reached & next_slot[31];
+    candidate_line = {stage2_region, next_slot[SLOT_BITS-1:0]};
+  end
+
+endmodule

@@ -1,0 +1,360 @@
+module tb_table;
+  import cgp_pkg::*;
+
+  logic                      clk = 1'b0;
+  logic                      reset = 1'b1;
+  logic                      walk_enable = 1'b1;
+  logic [CONF_BITS-1:0]      threshold = 3'd0;
+  logic [1:0]                depth = 2'd3;
+  logic                      lookup_valid = 1'b0;
+  logic                      lookup_thread = 1'b0;
+  logic [LINE_BITS-1:0]      lookup_full_line = '0;
+  logic                      train_valid = 1'b0;
+  logic [LINE_BITS-1:0]      train_caller_line = '0;
+  logic [1:0]                train_position = 2'd0;
+  logic [LINE_BITS-1:0]      train_callee_line = '0;
+  logic                      sweep_busy;
+  logic [6:0]                candidate_valid;
+  logic [6:0][LINE_BITS-1:0] candidate_line;
+  logic                      count_lookup_hit;
+  logic                      count_training_drop;
+  logic                      count_training_write;
+  logic [1:0]                count_walk_hop;
+
+  int cycle = 0;
+  int checks = 0;
+  int failures = 0;
+  int writes = 0;
+  int drops = 0;
+  int hops = 0;
+  int tag_sources [4];
+  int data_sources [4];
+  int hop_cycles [$];
+  logic [LINE_BITS-1:0] walk_lines [$];
+  int walk_cycles [$];
+
+  cgp_table dut (
+    .clk                  (clk),
+    .reset                (reset),
+    .scan_en              (1'b0),
+    .walk_enable          (walk_enable),
+    .threshold            (threshold),
+    .depth                (depth),
+    .lookup_valid         (lookup_valid),
+    .lookup_thread        (lookup_thread),
+    .lookup_line          (lookup_full_line[LINE_BITS-1:SLOT_BITS]),
+    .lookup_index         (set_index(lookup_full_line)),
+    .lookup_tag           (partial_tag(lookup_full_line)),
+    .train_valid          (train_valid),
+    .train_caller_line    (train_caller_line),
+    .train_position       (train_position),
+    .train_callee_line    (train_callee_line[SLOT_BITS-1:0]),
+    .sweep_busy           (sweep_busy),
+    .candidate_valid      (candidate_valid),
+    .candidate_line       (candidate_line),
+    .count_lookup_hit     (count_lookup_hit),
+    .count_training_drop  (count_training_drop),
+    .count_training_write (count_training_write),
+    .count_walk_hop       (count_walk_hop)
+  );
+
+  always #5 clk = ~clk;
+
+  // monitors
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    writes <= writes + int'(count_training_write);
+    drops <= drops + int'(count_training_drop);
+    hops <= hops + int'(count_walk_hop);
+    if (count_walk_hop != 2'd0) begin
+      hop_cycles.push_back(cycle);
+    end
+    for (int slot = 3; slot < 7; slot++) begin
+      if (candidate_valid[slot]) begin
+        walk_lines.push_back(candidate_line[slot]);
+        walk_cycles.push_back(cycle);
+      end
+    end
+    if (dut.u_training.stage2_valid) begin
+      for (int source = 0; source < 4; source++) begin
+        tag_sources[source] <= tag_sources[source] + int'(dut.u_training.tag_take[source]);
+        data_sources[source] <= data_sources[source] + int'(dut.u_training.data_source[source]);
+      end
+    end
+  end
+
+  // a line of the given set whose partial tag is the given key
+  function automatic logic [LINE_BITS-1:0] function_line(input logic [8:0] index, input logic [8:0] key);
+    function_line = '0;
+    function_line[17:9] = key;
+    function_line[8:0] = index ^ key;
+  endfunction
+
+  function automatic logic [15:0] way_field(input logic [8:0] index, input int way);
+    logic [63:0] tags;
+    if (index[0]) begin
+      tags = dut.u_bank1.u_tag.u_ram.memory[index[8:1]];
+    end else begin
+      tags = dut.u_bank0.u_tag.u_ram.memory[index[8:1]];
+    end
+    way_field = tags[16*way +: 16];
+  endfunction
+
+  function automatic logic [127:0] data_row(input logic [8:0] index, input int way);
+    logic [127:0] row;
+    row = 'x;
+    case ({index[0], 2'(way)})
+      3'd0: row = dut.u_bank0.u_data0.u_ram.memory[index[8:1]];
+      3'd1: row = dut.u_bank0.u_data1.u_ram.memory[index[8:1]];
+      3'd2: row = dut.u_bank0.u_data2.u_ram.memory[index[8:1]];
+      3'd3: row = dut.u_bank0.u_data3.u_ram.memory[index[8:1]];
+      3'd4: row = dut.u_bank1.u_data0.u_ram.memory[index[8:1]];
+      3'd5: row = dut.u_bank1.u_data1.u_ram.memory[index[8:1]];
+      3'd6: row = dut.u_bank1.u_data2.u_ram.memory[index[8:1]];
+      3'd7: row = dut.u_bank1.u_data3.u_ram.memory[index[8:1]];
+    endcase
+    data_row = row;
+  endfunction
+
+  task automatic check(input logic condition, input string what);
+    checks++;
+    if (!condition) begin
+      failures++;
+      $display("FAIL cycle %0d: %s", cycle, what);
+    end
+  endtask
+
+  task automatic step(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic train(input logic [LINE_BITS-1:0] caller, input int position, input logic [LINE_BITS-1:0] callee);
+    train_valid = 1'b1;
+    train_caller_line = caller;
+    train_position = 2'(position);
+    train_callee_line = callee;
+    step(1);
+    train_valid = 1'b0;
+  endtask
+
+  task automatic train_apart(input logic [LINE_BITS-1:0] caller, input int position, input logic [LINE_BITS-1:0] callee);
+    train(caller, position, callee);
+    step(3);
+  endtask
+
+  task automatic lookup(input logic thread, input logic [LINE_BITS-1:0] line);
+    lookup_valid = 1'b1;
+    lookup_thread = thread;
+    lookup_full_line = line;
+    step(1);
+    lookup_valid = 1'b0;
+  endtask
+
+  localparam logic [8:0] SET_A = 9'h020;
+  localparam logic [8:0] SET_B = 9'h041;
+  localparam logic [8:0] SET_C = 9'h062;
+  localparam logic [8:0] SET_D = 9'h084;
+  localparam logic [8:0] SET_E = 9'h0a6;
+
+  logic [LINE_BITS-1:0] a_line, b_line, x_line, y_line, z_line;
+  logic [LINE_BITS-1:0] aged [6];
+  logic [LINE_BITS-1:0] chain [6];
+  int start;
+  int count_before;
+  int tag_before [4];
+  int data_before [4];
+
+  initial begin
+    step(3);
+    reset = 1'b0;
+
+    // init sweep
+    start = cycle;
+    while (sweep_busy) begin
+      step(1);
+    end
+    check(cycle - start == 256, $sformatf("sweep took %0d cycles", cycle - start));
+    check(dut.u_bank0.u_tag.u_ram.memory[255] == 64'd0 && dut.u_bank1.u_tag.u_ram.memory[0] == 64'd0,
+          "sweep left a nonzero tag row");
+
+    // three back-to-back operations on one set: A slot 0 = X, B slot 0 = Y, A slot 1 = Z
+    a_line = function_line(SET_A, 9'h001);
+    b_line = function_line(SET_A, 9'h002);
+    x_line = 42'h0_1111_1100;
+    y_line = 42'h0_2222_2200;
+    z_line = 42'h0_3333_3300;
+    train(a_line, 0, x_line);
+    train(b_line, 0, y_line);
+    train(a_line, 1, z_line);
+    step(20);
+    check(way_field(SET_A, 0) == {1'b1, partial_tag(a_line), 3'd0}, "A not in way 0 at confidence 0");
+    check(way_field(SET_A, 1) == {1'b1, partial_tag(b_line), 3'd0}, "B not in way 1 at confidence 0");
+    check(data_row(SET_A, 0)[63:0] == {1'b1, z_line[30:0], 1'b1, x_line[30:0]}, "A does not hold X and Z");
+    check(data_row(SET_A, 0)[127:64] == 64'd0, "A holds more than X and Z");
+    check(data_row(SET_A, 1) == {96'd0, 1'b1, y_line[30:0]}, "B does not hold Y alone");
+    check(writes == 3, $sformatf("%0d training writes for three operations", writes));
+
+    // the same sequence with the writes held back by lookups of bank 0
+    a_line = function_line(SET_A, 9'h011);
+    b_line = function_line(SET_A, 9'h012);
+    tag_before = tag_sources;
+    data_before = data_sources;
+    fork
+      begin
+        train(a_line, 0, x_line);
+        train(b_line, 0, y_line);
+        train(a_line, 1, z_line);
+      end
+      begin
+        step(3);
+        for (int round = 0; round < 6; round++) begin
+          lookup(1'b1, function_line(9'h000, 9'(round + 9'h100)));
+        end
+      end
+    join
+    step(20);
+    check(way_field(SET_A, 2) == {1'b1, partial_tag(a_line), 3'd0}, "held back: A not in way 2");
+    check(way_field(SET_A, 3) == {1'b1, partial_tag(b_line), 3'd0}, "held back: B not in way 3");
+    check(data_row(SET_A, 2) == {64'd0, 1'b1, z_line[30:0], 1'b1, x_line[30:0]}, "held back: A does not hold X and Z");
+    check(data_row(SET_A, 3) == {96'd0, 1'b1, y_line[30:0]}, "held back: B does not hold Y alone");
+
+    // the same sequence a cycle apart, so that the last granted write is pending
+    a_line = function_line(SET_D, 9'h021);
+    b_line = function_line(SET_D, 9'h022);
+    train(a_line, 0, x_line);
+    step(1);
+    train(b_line, 0, y_line);
+    step(1);
+    train(a_line, 1, z_line);
+    step(20);
+    check(way_field(SET_D, 0) == {1'b1, partial_tag(a_line), 3'd0}, "a cycle apart: A not in way 0");
+    check(way_field(SET_D, 1) == {1'b1, partial_tag(b_line), 3'd0}, "a cycle apart: B not in way 1");
+    check(data_row(SET_D, 0) == {64'd0, 1'b1, z_line[30:0], 1'b1, x_line[30:0]}, "a cycle apart: A does not hold X and Z");
+    check(data_row(SET_D, 1) == {96'd0, 1'b1, y_line[30:0]}, "a cycle apart: B does not hold Y alone");
+
+    // one function twice, back to back and a cycle apart
+    a_line = function_line(SET_E, 9'h031);
+    b_line = function_line(SET_E, 9'h032);
+    train(a_line, 0, x_line);
+    train(a_line, 1, y_line);
+    step(10);
+    train(b_line, 2, z_line);
+    step(1);
+    train(b_line, 3, x_line);
+    step(20);
+    check(data_row(SET_E, 0) == {64'd0, 1'b1, y_line[30:0], 1'b1, x_line[30:0]}, "A does not hold X and Y");
+    check(data_row(SET_E, 1) == {1'b1, x_line[30:0], 1'b1, z_line[30:0], 64'd0}, "B does not hold Z and X");
+    $display("bypass sources of the tag row (newer, older, last, sram): %0d %0d %0d %0d",
+             tag_sources[0] - tag_before[0], tag_sources[1] - tag_before[1],
+             tag_sources[2] - tag_before[2], tag_sources[3] - tag_before[3]);
+    $display("bypass sources of the data row (newer, older, last, sram): %0d %0d %0d %0d",
+             data_sources[0] - data_before[0], data_sources[1] - data_before[1],
+             data_sources[2] - data_before[2], data_sources[3] - data_before[3]);
+
+    // allocation with aging
+    for (int key = 0; key < 6; key++) begin
+      aged[key] = function_line(SET_B, 9'(key + 9'h040));
+    end
+    for (int key = 0; key < 4; key++) begin
+      train_apart(aged[key], 0, 42'(32'h100 + key));
+    end
+    repeat (3) train_apart(aged[0], 0, 42'h100);
+    repeat (2) train_apart(aged[1], 0, 42'h101);
+    train_apart(aged[3], 0, 42'h103);
+    step(10);
+    check(way_field(SET_B, 0)[2:0] == 3'd3 && way_field(SET_B, 1)[2:0] == 3'd2
+          && way_field(SET_B, 2)[2:0] == 3'd0 && way_field(SET_B, 3)[2:0] == 3'd1,
+          "confidences before aging are not 3 2 0 1");
+    train_apart(aged[4], 0, 42'h104);
+    step(10);
+    check(way_field(SET_B, 2) == {1'b1, partial_tag(aged[4]), 3'd0}, "E did not replace way 2");
+    check(way_field(SET_B, 0)[2:0] == 3'd2 && way_field(SET_B, 1)[2:0] == 3'd1
+          && way_field(SET_B, 3)[2:0] == 3'd0, "other ways were not lowered to 2 1 0");
+    check(data_row(SET_B, 2) == {96'd0, 1'b1, 31'h104}, "E's data row is not its slot 0 alone");
+    train_apart(aged[5], 0, 42'h105);
+    step(10);
+    check(way_field(SET_B, 2) == {1'b1, partial_tag(aged[5]), 3'd0}, "a tie at confidence 0 did not take the lowest way");
+    check(way_field(SET_B, 3)[2:0] == 3'd0, "way 3 went below 0");
+
+    // unchanged rows are not written
+    repeat (9) train_apart(aged[0], 0, 42'h100);
+    step(10);
+    check(way_field(SET_B, 0)[2:0] == 3'd7, "confidence did not saturate at 7");
+    count_before = writes;
+    train_apart(aged[0], 0, 42'h100);
+    step(10);
+    check(writes == count_before, "an unchanged row was written");
+
+    // training candidate at position plus one
+    train_apart(aged[0], 1, 42'h200);
+    step(10);
+    threshold = 3'd6;
+    count_before = cycle;
+    train(aged[0], 0, 42'h100);
+    while (!candidate_valid[2] && cycle < count_before + 10) begin
+      step(1);
+    end
+    check(candidate_valid[2] && candidate_line[2] == 42'h200, "no training candidate of slot 1");
+    threshold = 3'd0;
+    step(10);
+
+    // hop loop interval and depth
+    for (int link = 0; link < 6; link++) begin
+      chain[link] = function_line(SET_C + 9'(4 * link), 9'(link + 9'h080));
+    end
+    for (int link = 0; link < 5; link++) begin
+      train_apart(chain[link], 0, chain[link + 1]);
+    end
+    step(20);
+    hop_cycles.delete();
+    walk_lines.delete();
+    walk_cycles.delete();
+    start = cycle;
+    lookup(1'b0, chain[0]);
+    step(20);
+    check(hop_cycles.size() == 3, $sformatf("%0d hops at depth 3", hop_cycles.size()));
+    if (hop_cycles.size() == 3) begin
+      check(hop_cycles[0] == start + 3 && hop_cycles[1] == start + 6 && hop_cycles[2] == start + 9,
+            $sformatf("hops granted at +%0d +%0d +%0d", hop_cycles[0] - start, hop_cycles[1] - start,
+                      hop_cycles[2] - start));
+    end
+    check(walk_lines.size() == 3 && walk_lines[0] == chain[2] && walk_lines[1] == chain[3]
+          && walk_lines[2] == chain[4], "walk candidates are not the chain");
+
+    // a lookup of the hop's bank delays the hop by one cycle
+    hop_cycles.delete();
+    start = cycle;
+    lookup(1'b0, chain[0]);
+    step(2);
+    lookup(1'b1, function_line(chain[1][8:0] ^ chain[1][17:9], 9'h1ff));
+    step(20);
+    check(hop_cycles.size() == 3 && hop_cycles[0] == start + 4 && hop_cycles[1] == start + 7,
+          "a lookup did not delay the hop by one cycle");
+
+    // a new walk replaces the old one and drops the old hop in flight
+    hop_cycles.delete();
+    walk_lines.delete();
+    walk_cycles.delete();
+    start = cycle;
+    lookup(1'b0, chain[0]);
+    step(3);
+    lookup(1'b0, chain[2]);
+    step(20);
+    check(walk_lines.size() == 3 && walk_lines[0] == chain[2] && walk_lines[1] == chain[4]
+          && walk_lines[2] == chain[5], "the replaced walk was not dropped");
+    if (walk_cycles.size() == 3) begin
+      check(walk_cycles[0] == start + 5 && walk_cycles[1] == start + 9 && walk_cycles[2] == start + 12,
+            $sformatf("walk candidates at +%0d +%0d +%0d", walk_cycles[0] - start, walk_cycles[1] - start,
+                      walk_cycles[2] - start));
+    end
+    check(hop_cycles.size() == 5, $sformatf("%0d hop grants around a replaced walk", hop_cycles.size()));
+
+    check(drops == 0, "training operations were dropped");
+    $display("%0d passed, %0d failed", checks - failures, failures);
+    if (failures != 0) begin
+      $error("unit test of the table failed");
+    end
+    $finish;
+  end
+
+endmodule
