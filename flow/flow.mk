@@ -1,0 +1,92 @@
+CGP_BUILD = build/cgp
+FLOW_WORK = $(CGP_BUILD)/orfs
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/cgp/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/cgp/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/cgp/base
+STAGE_KEYS = $(CGP_BUILD)/keys
+
+# the design's files: design.json's list, else rtl/ with the package first
+RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+
+export SYNTH_SDC = constraints/cgp_flow.sdc
+export CGP_PLACED_DEF = $(CURDIR)/$(CGP_BUILD)/placed.def
+export CGP_PLACED_NETLIST = $(CURDIR)/$(CGP_BUILD)/placed.v
+
+# the platform's list replaces one given in config.mk, so the flow gets it here
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(FLOW_WORK) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE_CELLS)'
+FLOW_SETTINGS = flow/config.mk flow/flow.mk tools/tools.mk
+
+# synthesis
+.PHONY: synth
+synth: $(CGP_BUILD)/synth.v
+
+$(CGP_BUILD)/synth.v: $(RTL_FILES) constraints/cgp_func.sdc $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
+	mkdir -p $(CGP_BUILD)
+	$(SYNTHESIS) $(CGP_BUILD) $(RTL_FILES) > $(CGP_BUILD)/synth.log 2>&1 || (tail -20 $(CGP_BUILD)/synth.log; exit 1)
+	grep -E "^(cells|registers|area|worst slack|total negative slack) " $(CGP_BUILD)/synth.log
+
+# Each stage runs again only when the content of its inputs changed, and these take in the key of the stage before.
+# arguments: stage, input files, commands
+define stage
+	@mkdir -p $(STAGE_KEYS)
+	@key=$$(cat $(2) | sha256sum | cut -c1-64); \
+	if [ -f $(STAGE_KEYS)/$(1) ] && [ "$$(cat $(STAGE_KEYS)/$(1))" = "$$key" ] && [ -f $(FLOW_RESULTS)/$(1).odb ]; then \
+	  echo "$(1): inputs unchanged, kept"; \
+	else \
+	  rm -f $(STAGE_KEYS)/$(1); \
+	  echo "$(1): running"; \
+	  start=$$(date +%s); \
+	  ( $(3) ) > $(CGP_BUILD)/$(1).log 2>&1 || { tail -20 $(CGP_BUILD)/$(1).log; exit 1; }; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" >> $(CGP_BUILD)/stage_times.txt; \
+	  echo $$key > $(STAGE_KEYS)/$(1); \
+	fi
+endef
+
+# floorplan and global placement
+.PHONY: place
+place: $(CGP_BUILD)/synth.v
+	$(call stage,1_synth,$(CGP_BUILD)/synth.v constraints/cgp_func.sdc $(SYNTH_SDC) $(FLOW_SETTINGS),\
+	  mkdir -p $(FLOW_RESULTS) && cp $(CGP_BUILD)/synth.v $(FLOW_RESULTS)/1_2_yosys.v && \
+	  cp $(SYNTH_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc && $(FLOW_MAKE) do-1_synth && \
+	  cp $(SYNTH_SDC) $(FLOW_RESULTS)/1_synth.sdc && ! grep -E "STA-[0-9]+\] .* not found" $(FLOW_LOGS)/1_synth.log)
+	$(call stage,2_1_floorplan,$(STAGE_KEYS)/1_synth flow/scan_swap.tcl,\
+	  $(FLOW_MAKE) do-2_1_floorplan && cp $(SYNTH_SDC) $(FLOW_RESULTS)/2_1_floorplan.sdc)
+	$(call stage,2_2_floorplan_macro,$(STAGE_KEYS)/2_1_floorplan flow/macros.tcl,\
+	  $(FLOW_MAKE) do-2_2_floorplan_macro)
+	$(call stage,2_3_floorplan_tapcell,$(STAGE_KEYS)/2_2_floorplan_macro flow/tapcell.tcl,\
+	  $(FLOW_MAKE) do-2_3_floorplan_tapcell)
+	$(call stage,2_4_floorplan_pdn,$(STAGE_KEYS)/2_3_floorplan_tapcell flow/pdn.tcl flow/supply_check.tcl,\
+	  $(FLOW_MAKE) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
+	$(call stage,3_1_place_gp_skip_io,$(STAGE_KEYS)/2_4_floorplan_pdn flow/scan_stitch.tcl,\
+	  $(FLOW_MAKE) do-3_1_place_gp_skip_io)
+	$(call stage,3_2_place_iop,$(STAGE_KEYS)/3_1_place_gp_skip_io flow/pins.tcl,\
+	  $(FLOW_MAKE) do-3_2_place_iop)
+	$(call stage,3_3_place_gp,$(STAGE_KEYS)/3_2_place_iop flow/place_report.tcl,\
+	  rm -f $(CGP_PLACED_DEF) && $(FLOW_MAKE) do-3_3_place_gp && test -s $(CGP_PLACED_DEF))
+	@cat $(FLOW_REPORTS)/3_3_place_timing.txt
+
+$(CGP_PLACED_DEF) $(CGP_PLACED_NETLIST):
+	$(MAKE) --no-print-directory place
+
+# the placed netlist against the RTL
+.PHONY: eqcheck
+eqcheck: $(CGP_PLACED_NETLIST)
+	$(EQUIVALENCE_CHECK)
+
+# sign-off's constraint and tap checks on the placed design
+.PHONY: early
+early: $(CGP_PLACED_DEF)
+	signoff run signoff/cgp.toml --early $(CGP_PLACED_DEF) --out build/signoff-early
+
+# the placed design and the flow's settings against the floorplan and scan plan
+.PHONY: check-floorplan
+check-floorplan: $(CGP_PLACED_DEF)
+	CGP_FLOW_SETTINGS=flow/config.mk CGP_SCAN_REPORT=$(FLOW_REPORTS)/scan_chains.txt \
+	  openroad -no_splash -exit flow/check_floorplan.tcl
+
+# picture of the placed design
+.PHONY: layout-picture
+layout-picture: $(CGP_PLACED_DEF)
+	CGP_PICTURE=doc/cgp_placed.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/layout_picture.tcl

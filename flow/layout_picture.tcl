@@ -1,0 +1,16 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeram_256x64.lef
+read_def $::env(CGP_PLACED_DEF)
+
+# cells, macros, pins and keep-outs, without the supply mesh
+save_image -resolution 0.25 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/names false} \
+  -display_option {Misc/Instances/Blockages true} \
+  $::env(CGP_PICTURE)

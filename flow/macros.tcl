@@ -1,0 +1,127 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# channel widths in um, from the pins and tracks of each channel
+set data_channel 10.8
+set tag_channel 6.48
+
+# Macro corners go on a 0.432 um grid in x (sites and M5 straps) and a 2.16 um grid in y,
+# which puts the M4 pins on their tracks and the macro on a row boundary.
+proc snap {value step} {
+  expr {ceil($value / $step - 1e-9) * $step}
+}
+
+proc find_macro {block master_name pattern} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "macro placement: [llength $found] instances match $pattern"
+  }
+  set inst [lindex $found 0]
+  if {[[$inst getMaster] getName] ne $master_name} {
+    error "macro placement: [$inst getName] is a [[$inst getMaster] getName], not a $master_name"
+  }
+  return $inst
+}
+
+set macros {}
+foreach bank {0 1} {
+  foreach way {data0 data1 data2 data3} {
+    dict set macros $bank $way [find_macro $block fakeram_256x128 "u_table?u_bank${bank}?u_${way}?u_ram"]
+  }
+  dict set macros $bank tag [find_macro $block fakeram_256x64 "u_table?u_bank${bank}?u_tag?u_ram"]
+}
+
+# band width: ten macros, four data channels and two tag channels
+set macro_width 16.72
+set band_width [expr {10 * $macro_width + 4 * $data_channel + 2 * $tag_channel}]
+set spare_width [expr {$core_right - $core_left - $band_width}]
+if {$spare_width < 40} {
+  error "macro placement: a core [expr {$core_right - $core_left}] um wide leaves $spare_width um beside the macro band"
+}
+
+# The intake (west) and the filter and output (east) each get 30% of the width left over, the walker and training between the banks 40%.
+set west_gap [expr {0.3 * $spare_width}]
+set center_gap [expr {0.4 * $spare_width}]
+set band_bottom [snap [expr {($core_bottom + $core_top) / 2 - 42}] 2.16]
+set band_top [expr {$band_bottom + 84}]
+set tag_bottom [snap [expr {$band_bottom + 21}] 2.16]
+
+# west to east; MY faces a macro's pins east and R0 west, so each channel has pins on both sides
+set band [list \
+  {0 data0 MY} [list channel $data_channel] {0 data1 R0} {0 data2 MY} [list channel $data_channel] {0 data3 R0} \
+  [list channel $tag_channel] {0 tag R0} \
+  [list gap $center_gap] \
+  {1 tag MY} [list channel $tag_channel] \
+  {1 data0 MY} [list channel $data_channel] {1 data1 R0} {1 data2 MY} [list channel $data_channel] {1 data3 R0}]
+
+set channels {}
+set x [snap [expr {$core_left + $west_gap}] 0.432]
+foreach item $band {
+  lassign $item bank way orientation
+  if {$bank eq "channel"} {
+    lappend channels [list $x [expr {$x + $way}]]
+    set x [snap [expr {$x + $way}] 0.432]
+  } elseif {$bank eq "gap"} {
+    set x [snap [expr {$x + $way}] 0.432]
+  } else {
+    set inst [dict get $macros $bank $way]
+    set y [expr {$way eq "tag" ? $tag_bottom : $band_bottom}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    set x [snap [expr {$x + $macro_width}] 0.432]
+  }
+}
+
+# keep-outs at the channel mouths, where the channel wires leave the band
+foreach channel $channels {
+  lassign $channel left right
+  foreach y [list $band_bottom $band_top] {
+    set mouth [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round(($y - 3) * $dbu)}] \
+      [expr {round($right * $dbu)}] [expr {round(($y + 3) * $dbu)}]]
+    $mouth setSoft
+  }
+}
+
+# room for the ECO cells beside the hop loop, between the banks' tag SRAMs
+set tag0_right [expr {[[[dict get $macros 0 tag] getBBox] xMax] / double($dbu)}]
+set tag1_left [expr {[[[dict get $macros 1 tag] getBBox] xMin] / double($dbu)}]
+set middle_x [expr {($tag0_right + $tag1_left) / 2}]
+set middle_y [expr {($band_bottom + $band_top) / 2}]
+set eco_room [odb::dbBlockage_create $block [expr {round(($middle_x - 8) * $dbu)}] [expr {round(($middle_y - 6) * $dbu)}] \
+  [expr {round(($middle_x + 8) * $dbu)}] [expr {round(($middle_y + 6) * $dbu)}]]
+$eco_room setMaxDensity 50
+
+# every macro inside the core, on the manufacturing grid, and clear of the others
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set placed {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {![$inst isFixed] || [$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+    error "macro placement: [$inst getName] is unplaced or outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    error "macro placement: [$inst getName] is off the manufacturing grid"
+  }
+  foreach other $placed {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "macro placement: [$inst getName] overlaps [$other getName]"
+    }
+  }
+  lappend placed $inst
+  puts [format "macro %-32s %-15s %-3s at %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] [$inst getOrient] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
