@@ -1,0 +1,55 @@
+# place and route: the stock flow's stages run on laypnr
+export OPENROAD_EXE := $(shell command -v laypnr)
+
+# synthesis: slow corner, LVT for the flops and most logic, SLVT where paths need it,
+# RVT only for the clock gate cell that the RTL instantiates
+SYNTHESIS = gatesyn tools/synth.tcl
+SYNTH_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_VT_LIBS = AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
+	SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz
+export SYNTH_LIBS = $(foreach vt,LVT SLVT,$(addprefix $(SYNTH_LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(SYNTH_VT_LIBS)))) \
+	$(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	$(SYNTH_LIB_DIR)/fakeram_256x128.lib $(SYNTH_LIB_DIR)/fakeram_256x64.lib
+export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFH*_ASAP7_75t_R FAx1*
+export SYNTH_THREADS = 8
+export SYNTH_EFFORT = medium
+export DESIGN_TOP = cgp
+
+# equivalence
+REFERENCE = gatesyn ref
+EQUIVALENCE = eqcheck
+
+# Equivalence of the placed netlist with the RTL. eqcheck refuses paths through links and inputs in
+# its working folder, so it runs in the build folder's real path with its inputs one folder below.
+# scan_out is taken off both designs and scan_en held at 0; with two clocks the control rule is off.
+EQCHECK_DIR = $(realpath build)/cgp/eqcheck
+EQCHECK_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(SYNTH_LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(SYNTH_VT_LIBS)))) \
+	$(SYNTH_LIB_DIR)/fakeram_256x128.lib $(SYNTH_LIB_DIR)/fakeram_256x64.lib
+define EQUIVALENCE_CHECK
+	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
+	$(REFERENCE) --top $(DESIGN_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out -o $(EQCHECK_DIR)/in/reference.v \
+	  --findings $(EQCHECK_DIR)/in/findings.txt $(RTL_FILES)
+	perl -0pe 's/,\s*scan_out\)/)/; s/\bscan_out,\s*//; s/output \[15:0\] scan_out;/wire [15:0] scan_out;/' \
+	  $(CGP_PLACED_NETLIST) > $(EQCHECK_DIR)/in/placed.v
+	cp -r $(CGP_BUILD)/stages $(EQCHECK_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/placed.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(EQCHECK_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk_core, clk_ring]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "ignored_cells: [TAPCELL_ASAP7_75t_L, TAPCELL_ASAP7_75t_R, TAPCELL_ASAP7_75t_SL]"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: 8"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(EQCHECK_DIR)/job.yaml
+	cd $(EQCHECK_DIR) && $(EQUIVALENCE) --config job.yaml
+endef
+comma = ,
