@@ -92,7 +92,7 @@ module cgp_bank
     lookup_grant = lookup_request & ~sweep_request;
     hop_grant[0] = hop_request[0] & ~sweep_request & ~lookup_request;
     hop_grant[1] = hop_request[1] & ~sweep_request & ~lookup_request & ~hop_request[0];
-    write_grant = write_valid[0] & ~sweep_request & ~lookup_request & ~(|hop_request) & ~reset;
+    write_grant = write_valid[0] & ~sweep_request & ~lookup_request & ~(|hop_request);
     train_grant = train_request & ~sweep_request & ~lookup_request & ~(|hop_request) & ~write_valid[0];
     read_grant = lookup_grant | (|hop_grant) | train_grant;
   end

@@ -93,8 +93,9 @@ module cgp_table
     end
   end
 
-  // the sweep does not write in the cycles of the reset, which keeps the SRAMs
-  assign sweep_request = sweep_busy & ~reset;
+  // the sweep also writes row 0 in the cycles of a reset, which no read can
+  // see, since the sweep that follows clears every tag row again
+  assign sweep_request = sweep_busy;
 
   // lookup context
   always_ff @(posedge clk) begin

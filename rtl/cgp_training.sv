@@ -73,37 +73,66 @@ module cgp_training
   logic [SLOT_BITS-1:0]        stage2_callee;
   logic                        stage2_clk;
 
-  logic                        bank;
-  logic [ROW_BITS-1:0]         row;
-  logic [31:0]                 callee_slot;
+  logic                                 bank;
+  logic [ROW_BITS-1:0]                  row;
+  logic [31:0]                          callee_slot;
+  logic [SRAM-1:0]                      set_match;
+  logic [SRAM-1:0][WAYS-1:0]            way_match;
   logic [SOURCES-1:0][TAG_ROW_BITS-1:0] source_tags;
   logic [SOURCES-1:0][DATA_BITS-1:0]    source_data;
   logic [SOURCES-1:0][WAYS-1:0]         source_first;
   logic [SOURCES-1:0][WAYS-1:0]         source_way;
+  logic [SOURCES-1:0][WAYS-1:0]         source_allocate;
+  logic [SOURCES-1:0][WAYS-1:0]         source_saturated;
+  logic [SOURCES-1:0][WAYS-1:0]         source_reached;
+  logic [SOURCES-1:0][WAYS-1:0][CONF_BITS-1:0] source_raised;
+  logic [SOURCES-1:0][WAYS-1:0][CONF_BITS-1:0] source_lowered;
   logic [SOURCES-1:0]                   source_slot_match;
-  logic [SRAM-1:0][WAYS-1:0]            way_match;
-  logic [SRAM-1:0]                      set_match;
+  logic [SOURCES-1:0]                   source_next_valid;
   logic [SOURCES-1:0]                   tag_take;
   logic [SOURCES-1:0][WAYS-1:0]         data_take;
   logic [SOURCES-1:0]                   data_source;
 
-  logic [TAG_ROW_BITS-1:0]     tags;
-  logic [WAYS-1:0]             first;
-  logic                        hit;
-  logic [DATA_BITS-1:0]        data;
-  logic                        slot_match;
-  logic [WAYS-1:0]             way_valid;
-  logic [WAYS-1:0][TAG_BITS-1:0]  way_tag;
-  logic [WAYS-1:0][CONF_BITS-1:0] confidence;
-  logic [WAYS-1:0][CONF_BITS-1:0] raised;
-  logic [WAYS-1:0][CONF_BITS-1:0] lowered;
-  logic [WAYS-1:0]             free_first;
-  logic [WAYS-1:0]             lowest;
-  logic [WAYS-1:0]             allocate;
-  logic                        saturated;
-  logic                        reached;
-  logic [31:0]                 next_slot;
-  logic                        changed;
+  logic [TAG_ROW_BITS-1:0]              tags;
+  logic [WAYS-1:0]                      first;
+  logic [WAYS-1:0]                      allocate;
+  logic [WAYS-1:0]                      saturated;
+  logic [WAYS-1:0]                      reached;
+  logic [WAYS-1:0][CONF_BITS-1:0]       raised;
+  logic [WAYS-1:0][CONF_BITS-1:0]       lowered;
+  logic [WAYS-1:0]                      way_slot_match;
+  logic [WAYS-1:0]                      way_next_valid;
+  logic                                 hit;
+  logic                                 slot_match;
+  logic [DATA_BITS-1:0]                 data;
+  logic [SLOT_BITS-1:0]                 next_line;
+  logic                                 changed;
+
+  // lowest set way
+  function automatic logic [WAYS-1:0] first_way(input logic [WAYS-1:0] ways);
+    first_way[0] = ways[0];
+    first_way[1] = ways[1] & ~ways[0];
+    first_way[2] = ways[2] & ~(|ways[1:0]);
+    first_way[3] = ways[3] & ~(|ways[2:0]);
+  endfunction
+
+  // first invalid way, else the lowest way of lowest confidence
+  function automatic logic [WAYS-1:0] lowest_way(input logic [TAG_ROW_BITS-1:0] tag_row);
+    logic [WAYS-1:0] invalid;
+    logic [WAYS-1:0] lowest;
+    for (int way = 0; way < WAYS; way++) begin
+      invalid[way] = ~tag_row[16*way+15];
+      lowest[way] = 1'b1;
+      for (int other = 0; other < WAYS; other++) begin
+        if (other < way) begin
+          lowest[way] = lowest[way] & (tag_row[16*way +: CONF_BITS] < tag_row[16*other +: CONF_BITS]);
+        end else if (other > way) begin
+          lowest[way] = lowest[way] & (tag_row[16*way +: CONF_BITS] <= tag_row[16*other +: CONF_BITS]);
+        end
+      end
+    end
+    lowest_way = (|invalid) ? first_way(invalid) : lowest;
+  endfunction
 
   // queue
   always_comb begin
@@ -216,8 +245,8 @@ module cgp_training
   end
 
   // row sources
-  // each source is compared on its own, so the hit does not wait for the
-  // tag row select
+  // every figure of the modify stage is formed for each source on its own,
+  // so that only the final selects wait for the set compare
   always_comb begin
     bank = stage2_index[0];
     row = stage2_index[INDEX_BITS-1:1];
@@ -231,17 +260,28 @@ module cgp_training
                                & (source_tags[source][16*way+3 +: TAG_BITS] == stage2_tag);
         source_way[source][way] = set_match[source] & (pending_way[bank][source] == 2'(way));
       end
-      source_first[source][0] = way_match[source][0];
-      source_first[source][1] = way_match[source][1] & ~way_match[source][0];
-      source_first[source][2] = way_match[source][2] & ~(|way_match[source][1:0]);
-      source_first[source][3] = way_match[source][3] & ~(|way_match[source][2:0]);
+      source_first[source] = first_way(way_match[source]);
     end
     source_tags[SRAM] = row_tags[bank];
     source_data[SRAM] = row_data[bank];
     source_first[SRAM] = row_first[bank];
     source_way[SRAM] = row_first[bank];
+  end
+
+  always_comb begin
     for (int source = 0; source < SOURCES; source++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        source_saturated[source][way] = source_tags[source][16*way +: CONF_BITS] == 3'd7;
+        source_reached[source][way] = source_tags[source][16*way +: CONF_BITS] >= threshold;
+        source_raised[source][way] = source_saturated[source][way] ? 3'd7
+                                   : source_tags[source][16*way +: CONF_BITS] + 3'd1;
+        source_lowered[source][way] = (source_tags[source][16*way +: CONF_BITS] == 3'd0) ? 3'd0
+                                    : source_tags[source][16*way +: CONF_BITS] - 3'd1;
+      end
+      source_allocate[source] = lowest_way(source_tags[source]);
       source_slot_match[source] = source_data[source][32*stage2_position +: 32] == callee_slot;
+      source_next_valid[source] = (stage2_position != 2'd3)
+                                & source_data[source][32*(2'(stage2_position + 2'd1))+31];
     end
   end
 
@@ -260,44 +300,33 @@ module cgp_training
     end
     tags = '0;
     first = '0;
+    allocate = '0;
+    saturated = '0;
+    reached = '0;
+    raised = '0;
+    lowered = '0;
     for (int source = 0; source < SOURCES; source++) begin
       tags = tags | ({TAG_ROW_BITS{tag_take[source]}} & source_tags[source]);
       first = first | ({WAYS{tag_take[source]}} & source_first[source]);
+      allocate = allocate | ({WAYS{tag_take[source]}} & source_allocate[source]);
+      saturated = saturated | ({WAYS{tag_take[source]}} & source_saturated[source]);
+      reached = reached | ({WAYS{tag_take[source]}} & source_reached[source]);
+      raised = raised | ({WAYS*CONF_BITS{tag_take[source]}} & source_raised[source]);
+      lowered = lowered | ({WAYS*CONF_BITS{tag_take[source]}} & source_lowered[source]);
+    end
+    way_slot_match = '0;
+    way_next_valid = '0;
+    for (int source = 0; source < SOURCES; source++) begin
+      way_slot_match = way_slot_match | (data_take[source] & {WAYS{source_slot_match[source]}});
+      way_next_valid = way_next_valid | (data_take[source] & {WAYS{source_next_valid[source]}});
     end
     hit = |first;
+    slot_match = |(first & way_slot_match);
     data = '0;
-    slot_match = 1'b0;
     for (int source = 0; source < SOURCES; source++) begin
       data_source[source] = |(first & data_take[source]);
       data = data | ({DATA_BITS{data_source[source]}} & source_data[source]);
-      slot_match = slot_match | (data_source[source] & source_slot_match[source]);
     end
-  end
-
-  // way fields and the allocation choice
-  always_comb begin
-    for (int way = 0; way < WAYS; way++) begin
-      way_valid[way] = tags[16*way+15];
-      way_tag[way] = tags[16*way+3 +: TAG_BITS];
-      confidence[way] = tags[16*way +: CONF_BITS];
-      raised[way] = (confidence[way] == 3'd7) ? 3'd7 : confidence[way] + 3'd1;
-      lowered[way] = (confidence[way] == 3'd0) ? 3'd0 : confidence[way] - 3'd1;
-    end
-    free_first[0] = ~way_valid[0];
-    free_first[1] = ~way_valid[1] & way_valid[0];
-    free_first[2] = ~way_valid[2] & (&way_valid[1:0]);
-    free_first[3] = ~way_valid[3] & (&way_valid[2:0]);
-    for (int way = 0; way < WAYS; way++) begin
-      lowest[way] = 1'b1;
-      for (int other = 0; other < WAYS; other++) begin
-        if (other < way) begin
-          lowest[way] = lowest[way] & (confidence[way] < confidence[other]);
-        end else if (other > way) begin
-          lowest[way] = lowest[way] & (confidence[way] <= confidence[other]);
-        end
-      end
-    end
-    allocate = (&way_valid) ? lowest : free_first;
   end
 
   // modified rows
@@ -305,7 +334,7 @@ module cgp_training
     for (int way = 0; way < WAYS; way++) begin
       if (hit) begin
         if (first[way]) begin
-          push_tags[16*way +: 16] = {1'b1, way_tag[way], slot_match ? raised[way] : lowered[way]};
+          push_tags[16*way +: 16] = {1'b1, stage2_tag, slot_match ? raised[way] : lowered[way]};
         end else begin
           push_tags[16*way +: 16] = tags[16*way +: 16];
         end
@@ -313,7 +342,7 @@ module cgp_training
         if (allocate[way]) begin
           push_tags[16*way +: 16] = {1'b1, stage2_tag, 3'd0};
         end else begin
-          push_tags[16*way +: 16] = {way_valid[way], way_tag[way], lowered[way]};
+          push_tags[16*way +: 16] = {tags[16*way+3 +: 13], lowered[way]};
         end
       end
     end
@@ -331,22 +360,17 @@ module cgp_training
   // only a hit that finds the callee in place at confidence 7 leaves both
   // rows as they were
   always_comb begin
-    saturated = |(first & {confidence[3] == 3'd7, confidence[2] == 3'd7,
-                           confidence[1] == 3'd7, confidence[0] == 3'd7});
-    reached = |(first & {confidence[3] >= threshold, confidence[2] >= threshold,
-                         confidence[1] >= threshold, confidence[0] >= threshold});
-    changed = ~(hit & slot_match & saturated);
+    changed = ~(|(first & way_slot_match & saturated));
     push_valid[0] = stage2_valid & changed & ~bank;
     push_valid[1] = stage2_valid & changed & bank;
     count_training_write = stage2_valid & changed;
     case (stage2_position)
-      2'd0: next_slot = data[63:32];
-      2'd1: next_slot = data[95:64];
-      2'd2: next_slot = data[127:96];
-      default: next_slot = '0;
+      2'd0: next_line = data[32 +: SLOT_BITS];
+      2'd1: next_line = data[64 +: SLOT_BITS];
+      default: next_line = data[96 +: SLOT_BITS];
     endcase
-    candidate_valid = stage2_valid & reached & next_slot[31];
-    candidate_line = {stage2_region, next_slot[SLOT_BITS-1:0]};
+    candidate_valid = stage2_valid & (|(first & reached & way_next_valid));
+    candidate_line = {stage2_region, next_line};
   end
 
 endmodule

@@ -1,5 +1,4 @@
 #!/bin/bash
-# builds and runs the table's unit test in build/unit-A
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/unit-A
