@@ -1,4 +1,6 @@
-module cgp_sync (
+module cgp_sync #(
+  parameter logic RESET_VALUE = 1'b0
+) (
   input  logic clk,
   input  logic reset,
   input  logic d,
@@ -10,8 +12,8 @@ module cgp_sync (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
+      stage1 <= RESET_VALUE;
+      stage2 <= RESET_VALUE;
     end else begin
       stage1 <= d;
       stage2 <= stage1;

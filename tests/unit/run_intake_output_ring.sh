@@ -53,6 +53,8 @@ rtl="rtl/cgp_pkg.sv rtl/cgp_clock_gate.sv rtl/cgp_sync.sv"
 
 run intake_32 intake_test $rtl rtl/cgp_intake.sv tests/unit/intake_test.sv
 run intake_20 intake_test -GSTACK_DEPTH=20 -GSEED=7 $rtl rtl/cgp_intake.sv tests/unit/intake_test.sv
+run output output_test $rtl rtl/cgp_candidate_queue.sv rtl/cgp_output.sv tests/unit/output_test.sv
+run ring ring_test $rtl rtl/cgp_reset_sync.sv rtl/cgp_ring_node.sv rtl/cgp_registers.sv tests/unit/ring_test.sv
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,200 @@
+module cgp_registers
+  import cgp_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     reset,
+  input  logic                     scan_en,
+
+  // ring node side, held on clk_ring while the request is high
+  input  logic                     request,
+  input  logic                     request_write,
+  input  logic [REG_ADDR_BITS-1:0] request_address,
+  input  logic [REG_DATA_BITS-1:0] request_data,
+  output logic                     acknowledge,
+  output logic [1:0]               response_status,
+  output logic [REG_DATA_BITS-1:0] response_data,
+  output logic                     closed,
+
+  // configuration
+  output logic                     enable,
+  output logic [1:0]               thread_enable,
+  output logic                     training_enable,
+  output logic                     walk_enable,
+  output logic [2:0]               threshold,
+  output logic [1:0]               depth,
+
+  // status
+  input  logic                     sweep_busy,
+  input  logic [3:0]               credits,
+  input  logic [1:0][5:0]          stack_count,
+  input  logic [3:0]               checkpoint_entries,
+
+  // counter increments
+  input  logic                     count_event,
+  input  logic                     count_call,
+  input  logic                     count_return,
+  input  logic                     count_redirect,
+  input  logic                     count_stack_overflow,
+  input  logic                     count_stack_underflow,
+  input  logic                     count_return_mismatch,
+  input  logic                     count_redirect_miss,
+  input  logic                     count_lookup_hit,
+  input  logic                     count_training_drop,
+  input  logic                     count_training_write,
+  input  logic [1:0]               count_walk_hop,
+  input  logic [2:0]               count_candidate_drop,
+  input  logic [1:0]               count_filter_drop,
+  input  logic [1:0]               count_output_drop,
+  input  logic [1:0]               count_request,
+  input  logic [1:0]               count_credit_excess
+);
+
+  localparam int COUNTERS = 17;
+  localparam logic [REG_ADDR_BITS-1:0] ADDRESS_CTRL = 6'h01;
+  localparam logic [REG_ADDR_BITS-1:0] ADDRESS_TUNE = 6'h02;
+  localparam logic [REG_ADDR_BITS-1:0] ADDRESS_STATUS = 6'h03;
+  localparam logic [REG_ADDR_BITS-1:0] ADDRESS_COUNTERS = 6'h10;
+
+  // handshake
+  logic request_seen;
+  logic access;
+
+  // the synchronizer resets high so that a request still held across a reset is not taken for a new one
+  cgp_sync #(
+    .RESET_VALUE(1'b1)
+  ) u_request_sync (
+    .clk(clk),
+    .reset(reset),
+    .d(request),
+    .q(request_seen)
+  );
+
+  // after a reset the core waits for the request to fall, so an access in flight is never performed twice
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      closed <= 1'b1;
+    end else if (!request_seen) begin
+      closed <= 1'b0;
+    end
+  end
+
+  assign access = request_seen && !acknowledge && !closed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      acknowledge <= 1'b0;
+    end else if (access) begin
+      acknowledge <= 1'b1;
+    end else if (!request_seen) begin
+      acknowledge <= 1'b0;
+    end
+  end
+
+  // configuration registers
+  logic [4:0] control;
+  logic [2:0] tune_threshold;
+  logic [1:0] tune_depth;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      control <= 5'h1f;
+      tune_threshold <= 3'd1;
+      tune_depth <= 2'd3;
+    end else if (access && request_write) begin
+      if (request_address == ADDRESS_CTRL) begin
+        control <= request_data[4:0];
+      end
+      if (request_address == ADDRESS_TUNE) begin
+        tune_threshold <= request_data[2:0];
+        tune_depth <= request_data[5:4];
+      end
+    end
+  end
+
+  assign enable = control[0];
+  assign thread_enable = control[2:1];
+  assign training_enable = control[3];
+  assign walk_enable = control[4];
+  assign threshold = tune_threshold;
+  assign depth = tune_depth;
+
+  // counters
+  logic [COUNTERS-1:0][REG_DATA_BITS-1:0] counters;
+  logic [COUNTERS-1:0][2:0]               increment;
+
+  assign increment[0] = 3'(count_event);
+  assign increment[1] = 3'(count_call);
+  assign increment[2] = 3'(count_return);
+  assign increment[3] = 3'(count_redirect);
+  assign increment[4] = 3'(count_stack_overflow);
+  assign increment[5] = 3'(count_stack_underflow);
+  assign increment[6] = 3'(count_return_mismatch);
+  assign increment[7] = 3'(count_redirect_miss);
+  assign increment[8] = 3'(count_lookup_hit);
+  assign increment[9] = 3'(count_training_drop);
+  assign increment[10] = 3'(count_training_write);
+  assign increment[11] = 3'(count_walk_hop);
+  assign increment[12] = count_candidate_drop;
+  assign increment[13] = 3'(count_filter_drop);
+  assign increment[14] = 3'(count_output_drop);
+  assign increment[15] = 3'(count_request);
+  assign increment[16] = 3'(count_credit_excess);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      counters <= '0;
+    end else begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        counters[i] <= counters[i] + REG_DATA_BITS'(increment[i]);
+      end
+    end
+  end
+
+  // register read
+  logic [REG_DATA_BITS-1:0] status;
+  logic [REG_DATA_BITS-1:0] read_data;
+  logic                     readable;
+  logic                     writable;
+  logic [REG_ADDR_BITS-1:0] counter_index;
+
+  assign status = {4'b0000, checkpoint_entries, 2'b00, stack_count[1], 2'b00, stack_count[0], credits, 3'b000, sweep_busy};
+  assign counter_index = request_address - ADDRESS_COUNTERS;
+  assign writable = request_address == ADDRESS_CTRL || request_address == ADDRESS_TUNE;
+
+  always_comb begin
+    readable = 1'b1;
+    read_data = '0;
+    if (request_address == ADDRESS_CTRL) begin
+      read_data = {27'b0, control};
+    end else if (request_address == ADDRESS_TUNE) begin
+      read_data = {26'b0, tune_depth, 1'b0, tune_threshold};
+    end else if (request_address == ADDRESS_STATUS) begin
+      read_data = status;
+    end else if (request_address >= ADDRESS_COUNTERS && counter_index < REG_ADDR_BITS'(COUNTERS)) begin
+      read_data = counters[counter_index[4:0]];
+    end else begin
+      readable = 1'b0;
+    end
+  end
+
+  // held response
+  logic gated_clk;
+
+  cgp_clock_gate u_response_gate (
+    .clk(clk),
+    .enable(access),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    if (request_write) begin
+      response_status <= writable ? STATUS_OK : STATUS_ERROR;
+      response_data <= request_data;
+    end else begin
+      response_status <= readable ? STATUS_OK : STATUS_ERROR;
+      response_data <= read_data;
+    end
+  end
+
+endmodule

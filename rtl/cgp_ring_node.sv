@@ -1,0 +1,176 @@
+module cgp_ring_node
+  import cgp_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     reset,
+  input  logic                     scan_en,
+
+  input  logic                     ring_in_valid,
+  input  logic [RING_BITS-1:0]     ring_in_data,
+  output logic                     ring_out_valid,
+  output logic [RING_BITS-1:0]     ring_out_data,
+
+  // core side, sampled through synchronizers
+  output logic                     request,
+  output logic                     request_write,
+  output logic [REG_ADDR_BITS-1:0] request_address,
+  output logic [REG_DATA_BITS-1:0] request_data,
+  input  logic                     acknowledge,
+  input  logic [1:0]               response_status,
+  input  logic [REG_DATA_BITS-1:0] response_data,
+  input  logic                     core_closed
+);
+
+  localparam int HOP_BITS = 7;
+
+  logic acknowledge_seen;
+  logic core_in_reset;
+
+  cgp_sync u_acknowledge_sync (
+    .clk(clk),
+    .reset(reset),
+    .d(acknowledge),
+    .q(acknowledge_seen)
+  );
+
+  cgp_sync u_core_reset_sync (
+    .clk(clk),
+    .reset(reset),
+    .d(core_closed),
+    .q(core_in_reset)
+  );
+
+  // incoming frame
+  logic [HOP_BITS-1:0]      in_hop;
+  logic                     in_write;
+  logic [1:0]               in_status;
+  logic [REG_ADDR_BITS-1:0] in_address;
+  logic [REG_DATA_BITS-1:0] in_data;
+  logic                     for_node;
+  logic                     forward;
+  logic [RING_BITS-1:0]     forward_frame;
+
+  assign in_hop = ring_in_data[47:41];
+  assign in_write = ring_in_data[40];
+  assign in_status = ring_in_data[39:38];
+  assign in_address = ring_in_data[37:32];
+  assign in_data = ring_in_data[31:0];
+
+  assign for_node = ring_in_valid && in_status == STATUS_REQUEST && in_hop == '0;
+  assign forward = ring_in_valid && !for_node;
+  // an answer carries the request's data for a write and zero for a read
+  logic [REG_DATA_BITS-1:0] answer_data;
+
+  assign answer_data = in_write ? in_data : '0;
+  assign forward_frame = (in_status == STATUS_REQUEST) ? {in_hop - 1'b1, ring_in_data[40:0]} : ring_in_data;
+
+  // node state
+  logic releasing;
+  logic pending;
+  logic busy;
+  logic identify;
+  logic answer_busy;
+  logic answer_error;
+  logic start;
+  logic take;
+  logic abort;
+
+  assign busy = request || releasing || pending;
+  assign identify = for_node && in_address == '0;
+  assign answer_busy = for_node && !identify && busy;
+  assign answer_error = for_node && !identify && !busy && core_in_reset;
+  assign start = for_node && !identify && !busy && !core_in_reset;
+  assign take = request && acknowledge_seen;
+  assign abort = request && !acknowledge_seen && core_in_reset;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request <= 1'b0;
+      releasing <= 1'b0;
+    end else if (start) begin
+      request <= 1'b1;
+    end else if (take || abort) begin
+      request <= 1'b0;
+      releasing <= 1'b1;
+    end else if (!acknowledge_seen) begin
+      releasing <= 1'b0;
+    end
+  end
+
+  // held request
+  logic request_clk;
+
+  cgp_clock_gate u_request_gate (
+    .clk(clk),
+    .enable(start),
+    .test_enable(scan_en),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_write <= in_write;
+    request_address <= in_address;
+    request_data <= in_data;
+  end
+
+  // held response
+  logic                     response_clk;
+  logic [1:0]               held_status;
+  logic [REG_DATA_BITS-1:0] held_data;
+
+  cgp_clock_gate u_response_gate (
+    .clk(clk),
+    .enable(take || abort),
+    .test_enable(scan_en),
+    .gated_clk(response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    if (take) begin
+      held_status <= response_status;
+      held_data <= response_data;
+    end else begin
+      held_status <= STATUS_ERROR;
+      held_data <= request_write ? request_data : '0;
+    end
+  end
+
+  // a forwarded frame goes before the node's own response
+  logic send_response;
+
+  assign send_response = pending && !ring_in_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending <= 1'b0;
+    end else if (take || abort) begin
+      pending <= 1'b1;
+    end else if (send_response) begin
+      pending <= 1'b0;
+    end
+  end
+
+  // frame stage
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ring_out_valid <= 1'b0;
+    end else begin
+      ring_out_valid <= forward || identify || answer_busy || answer_error || send_response;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (forward) begin
+      ring_out_data <= forward_frame;
+    end else if (identify && !in_write) begin
+      ring_out_data <= {7'd0, in_write, STATUS_OK, in_address, BLOCK_ID};
+    end else if (identify || answer_error) begin
+      ring_out_data <= {7'd0, in_write, STATUS_ERROR, in_address, answer_data};
+    end else if (answer_busy) begin
+      ring_out_data <= {7'd0, in_write, STATUS_BUSY, in_address, answer_data};
+    end else begin
+      ring_out_data <= {7'd0, request_write, held_status, request_address, held_data};
+    end
+  end
+
+endmodule
