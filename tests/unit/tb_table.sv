@@ -63,9 +63,11 @@ module tb_table;
   // monitors
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    writes <= writes + int'(count_training_write);
-    drops <= drops + int'(count_training_drop);
-    hops <= hops + int'(count_walk_hop);
+    if (!reset) begin
+      writes <= writes + int'(count_training_write);
+      drops <= drops + int'(count_training_drop);
+      hops <= hops + int'(count_walk_hop);
+    end
     if (count_walk_hop != 2'd0) begin
       hop_cycles.push_back(cycle);
     end
