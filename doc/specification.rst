@@ -280,7 +280,8 @@ Init sweep
 
 After each core reset the init sweep writes a zero tag row to every row of
 both tag SRAMs, one row a cycle in both banks at once, rows 0 to 255, in the
-256 cycles after the reset ends. The data SRAMs are not written, since a slot
+256 cycles after the reset ends. The status bit is set from the reset through
+the last of those cycles. The data SRAMs are not written, since a slot
 is read only through a valid tag. While the sweep runs, events update the
 stack and the checkpoint queue and are counted, but no lookup, walk or training
 operation starts. The status register shows the sweep.
@@ -299,8 +300,11 @@ synchronized reset is asserted until it is released: events and credit returns
 are ignored, ``pf_valid`` is low, the stacks are empty, the checkpoint, training,
 candidate and output queues, the write buffers, walks, filter and row registers
 hold nothing, the credit count is 8, the registers hold their reset values and
-the counters are zero. The SRAM contents are kept. When the reset is released,
-the init sweep runs. A ring access to a core register during the core reset is
+the counters are zero. The data SRAMs keep their contents, except that a write
+granted in the first cycle of the reset still completes. The tag SRAMs' row 0
+is written with zeros in every cycle of the reset, because the sweep's address
+and write enable are kept free of the reset to keep the SRAM pin paths short.
+When the reset is released, the init sweep runs. A ring access to a core register during the core reset is
 answered with an error (see below).
 
 Ring reset (``rst_ring_n`` low). The ring node's control state clears:
