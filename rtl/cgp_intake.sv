@@ -21,15 +21,14 @@ module cgp_intake
 
   output logic                  lookup_valid,
   output logic                  lookup_thread,
-  output logic [LINE_BITS-1:0]  lookup_line,
+  output logic [LINE_BITS-1:SLOT_BITS] lookup_line,
   output logic [INDEX_BITS-1:0] lookup_index,
   output logic [TAG_BITS-1:0]   lookup_tag,
 
   output logic                  train_valid,
-  output logic                  train_thread,
   output logic [LINE_BITS-1:0]  train_caller_line,
   output logic [1:0]            train_position,
-  output logic [LINE_BITS-1:0]  train_callee_line,
+  output logic [SLOT_BITS-1:0]  train_callee_line,
 
   output logic [1:0][5:0]       stack_count,
   output logic [3:0]            checkpoint_entries,
@@ -344,7 +343,7 @@ module cgp_intake
 
   always_ff @(posedge clk) begin
     lookup_thread <= event_thread;
-    lookup_line <= event_target[ADDR_BITS-1:6];
+    lookup_line <= event_target[ADDR_BITS-1:ADDR_BITS-REGION_BITS];
     lookup_index <= set_index(event_target[ADDR_BITS-1:6]);
     lookup_tag <= partial_tag(event_target[ADDR_BITS-1:6]);
   end
@@ -356,10 +355,9 @@ module cgp_intake
   assign same_region = event_target[ADDR_BITS-1:ADDR_BITS-REGION_BITS] == current.entry[ADDR_BITS-1:ADDR_BITS-REGION_BITS];
   assign training_on = enable && thread_enable[event_thread] && training_enable && !sweep_busy;
   assign train_valid = is_call && has_top && !current.position[2] && same_region && training_on;
-  assign train_thread = event_thread;
   assign train_caller_line = current.entry[ADDR_BITS-1:6];
   assign train_position = current.position[1:0];
-  assign train_callee_line = event_target[ADDR_BITS-1:6];
+  assign train_callee_line = event_target[SLOT_BITS+5:6];
 
   // status and counts
   assign stack_count[0] = 6'(count[0]);

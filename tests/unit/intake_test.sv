@@ -17,14 +17,13 @@ module intake_test;
   logic                  sweep_busy = 1'b0;
   logic                  lookup_valid;
   logic                  lookup_thread;
-  logic [LINE_BITS-1:0]  lookup_line;
+  logic [LINE_BITS-1:SLOT_BITS] lookup_line;
   logic [INDEX_BITS-1:0] lookup_index;
   logic [TAG_BITS-1:0]   lookup_tag;
   logic                  train_valid;
-  logic                  train_thread;
   logic [LINE_BITS-1:0]  train_caller_line;
   logic [1:0]            train_position;
-  logic [LINE_BITS-1:0]  train_callee_line;
+  logic [SLOT_BITS-1:0]  train_callee_line;
   logic [1:0][5:0]       stack_count;
   logic [3:0]            checkpoint_entries;
   logic [7:0]            pulses;
@@ -51,7 +50,6 @@ module intake_test;
     .lookup_index(lookup_index),
     .lookup_tag(lookup_tag),
     .train_valid(train_valid),
-    .train_thread(train_thread),
     .train_caller_line(train_caller_line),
     .train_position(train_position),
     .train_callee_line(train_callee_line),
@@ -197,13 +195,13 @@ module intake_test;
         if (counted[c] != e.counts[c]) fail($sformatf("counter %0d is %0d, expected %0d", c, counted[c], e.counts[c]));
       end
       l = lookups[(cycle - 2) % HISTORY];
-      if (lookup_valid != l.valid || (l.valid && (lookup_thread != l.thread || lookup_line != l.caller))) fail("lookup request");
+      if (lookup_valid != l.valid || (l.valid && (lookup_thread != l.thread || lookup_line != l.caller[41:31]))) fail("lookup request");
       if (l.valid && (lookup_index != set_index(l.caller) || lookup_tag != partial_tag(l.caller))) fail("lookup hash");
     end
     if (cycle >= 1) begin
       o = offers[(cycle - 1) % HISTORY];
       if (train_valid != o.valid) fail($sformatf("training offer %0d, expected %0d", train_valid, o.valid));
-      if (o.valid && (train_thread != o.thread || train_caller_line != o.caller || train_position != o.position || train_callee_line != o.callee)) fail("training fields");
+      if (o.valid && (train_caller_line != o.caller || train_position != o.position || train_callee_line != o.callee[30:0])) fail("training fields");
     end
     if (errors != errors_before) failed++;
   endtask
