@@ -20,15 +20,20 @@ export ADDITIONAL_LIBS = $(SRAM_LIBS)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
-# floorplan: 2:1 core, long axis west to east
+# Floorplan: a 2:1 core, long axis west to east, at 50% utilization. The first synthesis
+# gave 6,004 um2 of cells, 6,769 um2 after the scan swap, and the macros take 12,640 um2,
+# so the core is 516 rows (139.32 um) high and 5,160 sites (278.64 um) wide.
 CORE_MARGIN_UM = 2.16
-CORE_WIDTH_UM = 320.112
-CORE_HEIGHT_UM = 160.11
+CORE_WIDTH_UM = 278.64
+CORE_HEIGHT_UM = 139.32
 export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH_UM) + 2 * $(CORE_MARGIN_UM)" | bc) $(shell echo "$(CORE_HEIGHT_UM) + 2 * $(CORE_MARGIN_UM)" | bc)
 export CORE_AREA = $(CORE_MARGIN_UM) $(CORE_MARGIN_UM) $(shell echo "$(CORE_WIDTH_UM) + $(CORE_MARGIN_UM)" | bc) $(shell echo "$(CORE_HEIGHT_UM) + $(CORE_MARGIN_UM)" | bc)
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_FLOORPLAN_TCL = $(CGP_FLOW)/scan_swap.tcl
+export FOOTPRINT_TCL = $(CGP_FLOW)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
 export MACRO_PLACEMENT_TCL = $(CGP_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
@@ -42,7 +47,4 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CGP_FLOW)/scan_stitch.tcl
-export PRE_IO_PLACEMENT_TCL = $(CGP_FLOW)/pins.tcl
-export IO_PLACER_H = M4
-export IO_PLACER_V = M5
 export POST_GLOBAL_PLACE_TCL = $(CGP_FLOW)/place_report.tcl

@@ -51,7 +51,7 @@ place: $(CGP_BUILD)/synth.v
 	  mkdir -p $(FLOW_RESULTS) && cp $(CGP_BUILD)/synth.v $(FLOW_RESULTS)/1_2_yosys.v && \
 	  cp $(SYNTH_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc && $(FLOW_MAKE) do-1_synth && \
 	  cp $(SYNTH_SDC) $(FLOW_RESULTS)/1_synth.sdc && ! grep -E "STA-[0-9]+\] .* not found" $(FLOW_LOGS)/1_synth.log)
-	$(call stage,2_1_floorplan,$(STAGE_KEYS)/1_synth flow/scan_swap.tcl,\
+	$(call stage,2_1_floorplan,$(STAGE_KEYS)/1_synth flow/scan_swap.tcl flow/pins.tcl,\
 	  $(FLOW_MAKE) do-2_1_floorplan && cp $(SYNTH_SDC) $(FLOW_RESULTS)/2_1_floorplan.sdc)
 	$(call stage,2_2_floorplan_macro,$(STAGE_KEYS)/2_1_floorplan flow/macros.tcl,\
 	  $(FLOW_MAKE) do-2_2_floorplan_macro)
@@ -61,7 +61,7 @@ place: $(CGP_BUILD)/synth.v
 	  $(FLOW_MAKE) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
 	$(call stage,3_1_place_gp_skip_io,$(STAGE_KEYS)/2_4_floorplan_pdn flow/scan_stitch.tcl,\
 	  $(FLOW_MAKE) do-3_1_place_gp_skip_io)
-	$(call stage,3_2_place_iop,$(STAGE_KEYS)/3_1_place_gp_skip_io flow/pins.tcl,\
+	$(call stage,3_2_place_iop,$(STAGE_KEYS)/3_1_place_gp_skip_io,\
 	  $(FLOW_MAKE) do-3_2_place_iop)
 	$(call stage,3_3_place_gp,$(STAGE_KEYS)/3_2_place_iop flow/place_report.tcl,\
 	  rm -f $(CGP_PLACED_DEF) && $(FLOW_MAKE) do-3_3_place_gp && test -s $(CGP_PLACED_DEF))
