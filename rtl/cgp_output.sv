@@ -64,44 +64,102 @@ module cgp_output
   assign accept[1] = head_valid[1] && !duplicate[1] && !second_repeats;
   assign count_filter_drop = 2'(head_valid[0] && !accept[0]) + 2'(head_valid[1] && !accept[1]);
 
-  // queued lines first, then the accepted candidates
-  logic [1:0]           accepted;
-  logic [LINE_BITS-1:0] first_accepted;
-  logic [2:0]           total;
-  logic [1:0]           send;
-  logic [LINE_BITS-1:0] lines [QUEUE_ENTRIES + 2];
+  // Everything below is formed from registers for each of the four accept patterns, and the
+  // late accept bits only pick one pattern, which keeps the filter compare the only deep step.
+  localparam int PATTERNS = 4;
 
-  assign accepted = 2'(accept[0]) + 2'(accept[1]);
-  assign first_accepted = accept[0] ? head_line[0] : head_line[1];
-  assign total = queue_count + 3'(accepted);
+  logic [PATTERNS-1:0]                               pattern;
+  logic [PATTERNS-1:0][1:0]                          send_of;
+  logic [PATTERNS-1:0][2:0]                          left_of;
+  logic [PATTERNS-1:0]                               first_kept_of;
+  logic [PATTERNS-1:0]                               second_kept_of;
+  logic [PATTERNS-1:0][QUEUE_ENTRIES-1:0][LINE_BITS-1:0] queue_of;
+  logic [PATTERNS-1:0][1:0][LINE_BITS-1:0]           lane_of;
 
   always_comb begin
-    send = 2'd2;
-    if (credit_count < 4'd2) begin
-      send = credit_count[1:0];
-    end
-    if (total < 3'(send)) begin
-      send = total[1:0];
+    for (int p = 0; p < PATTERNS; p++) begin
+      pattern[p] = accept == 2'(p);
     end
   end
 
   always_comb begin
-    for (int m = 0; m < QUEUE_ENTRIES + 2; m++) begin
-      if (m < QUEUE_ENTRIES && 3'(m) < queue_count) begin
-        lines[m] = queue_lines[m % QUEUE_ENTRIES];
-      end else if (3'(m) == queue_count) begin
-        lines[m] = first_accepted;
-      end else begin
-        lines[m] = head_line[1];
+    for (int p = 0; p < PATTERNS; p++) begin
+      logic [2:0]                              count;
+      logic [2:0]                              total;
+      logic [LINE_BITS-1:0]                    first;
+      logic [QUEUE_ENTRIES+1:0][LINE_BITS-1:0] lines;
+
+      // queued lines first, then the accepted candidates
+      count = 3'(p & 1) + 3'(p >> 1);
+      total = queue_count + count;
+      first = (p & 1) != 0 ? head_line[0] : head_line[1];
+      for (int m = 0; m < QUEUE_ENTRIES + 2; m++) begin
+        if (m < QUEUE_ENTRIES && 3'(m) < queue_count) begin
+          lines[m] = queue_lines[m % QUEUE_ENTRIES];
+        end else if (3'(m) == queue_count) begin
+          lines[m] = first;
+        end else begin
+          lines[m] = head_line[1];
+        end
       end
+
+      send_of[p] = 2'd2;
+      if (credit_count < 4'd2) begin
+        send_of[p] = credit_count[1:0];
+      end
+      if (total < 3'(send_of[p])) begin
+        send_of[p] = total[1:0];
+      end
+
+      left_of[p] = total - 3'(send_of[p]);
+      for (int i = 0; i < QUEUE_ENTRIES; i++) begin
+        queue_of[p][i] = lines[i];
+        if (send_of[p] == 2'd1) begin
+          queue_of[p][i] = lines[i + 1];
+        end
+        if (send_of[p] == 2'd2) begin
+          queue_of[p][i] = lines[i + 2];
+        end
+      end
+      lane_of[p][0] = lines[0];
+      lane_of[p][1] = lines[1];
+
+      first_kept_of[p] = count != 3'd0 && {1'b0, queue_count} < {2'b00, send_of[p]} + 4'(QUEUE_ENTRIES);
+      second_kept_of[p] = count == 3'd2 && {1'b0, queue_count} + 4'd1 < {2'b00, send_of[p]} + 4'(QUEUE_ENTRIES);
     end
   end
+
+  // one-hot pick of the pattern
+  logic [1:0]                                send;
+  logic [2:0]                                left;
+  logic                                      first_kept;
+  logic                                      second_kept;
+  logic [QUEUE_ENTRIES-1:0][LINE_BITS-1:0]   queue_next;
+  logic [1:0][LINE_BITS-1:0]                 lane_next;
+  logic [LINE_BITS-1:0]                      first_accepted;
+
+  always_comb begin
+    send = '0;
+    left = '0;
+    first_kept = 1'b0;
+    second_kept = 1'b0;
+    queue_next = '0;
+    lane_next = '0;
+    for (int p = 0; p < PATTERNS; p++) begin
+      send = send | (send_of[p] & {2{pattern[p]}});
+      left = left | (left_of[p] & {3{pattern[p]}});
+      first_kept = first_kept | (first_kept_of[p] && pattern[p]);
+      second_kept = second_kept | (second_kept_of[p] && pattern[p]);
+      queue_next = queue_next | (queue_of[p] & {(QUEUE_ENTRIES * LINE_BITS){pattern[p]}});
+      lane_next = lane_next | (lane_of[p] & {(2 * LINE_BITS){pattern[p]}});
+    end
+  end
+
+  assign first_accepted = accept[0] ? head_line[0] : head_line[1];
 
   // output queue
-  logic [2:0] left;
   logic [2:0] queue_count_next;
 
-  assign left = total - 3'(send);
   assign queue_count_next = (left > 3'(QUEUE_ENTRIES)) ? 3'(QUEUE_ENTRIES) : left;
   assign count_output_drop = 2'(left - queue_count_next);
 
@@ -115,7 +173,7 @@ module cgp_output
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_ENTRIES; i++) begin
-      queue_lines[i] <= lines[i + 32'(send)];
+      queue_lines[i] <= queue_next[i];
     end
   end
 
@@ -131,10 +189,10 @@ module cgp_output
 
   always_ff @(posedge clk) begin
     if (send != 2'd0) begin
-      lane_line[0] <= lines[0];
+      lane_line[0] <= lane_next[0];
     end
     if (send == 2'd2) begin
-      lane_line[1] <= lines[1];
+      lane_line[1] <= lane_next[1];
     end
   end
 
@@ -144,12 +202,8 @@ module cgp_output
   assign count_request = send;
 
   // filter entries, written in turn
-  logic                      first_kept;
-  logic                      second_kept;
   logic [FILTER_BITS-1:0]    pointer_after;
 
-  assign first_kept = accepted != 2'd0 && {1'b0, queue_count} < {2'b00, send} + 4'(QUEUE_ENTRIES);
-  assign second_kept = accepted == 2'd2 && {1'b0, queue_count} + 4'd1 < {2'b00, send} + 4'(QUEUE_ENTRIES);
   assign pointer_after = filter_pointer + 1'b1;
 
   for (genvar i = 0; i < FILTER_ENTRIES; i++) begin : g_filter

@@ -140,12 +140,18 @@ module cgp_registers
   assign increment[15] = 3'(count_request);
   assign increment[16] = 3'(count_credit_excess);
 
+  // The increments come late in their cycle, so each is held for one cycle before it is
+  // added, and a read adds the one still held. A read thus sees every count up to its cycle.
+  logic [COUNTERS-1:0][2:0] pending;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       counters <= '0;
+      pending <= '0;
     end else begin
+      pending <= increment;
       for (int i = 0; i < COUNTERS; i++) begin
-        counters[i] <= counters[i] + REG_DATA_BITS'(increment[i]);
+        counters[i] <= counters[i] + REG_DATA_BITS'(pending[i]);
       end
     end
   end
@@ -155,11 +161,25 @@ module cgp_registers
   logic [REG_DATA_BITS-1:0] read_data;
   logic                     readable;
   logic                     writable;
-  logic [REG_ADDR_BITS-1:0] counter_index;
+  logic                     counter_read;
+  logic [REG_DATA_BITS-1:0] counter_value;
+  logic [2:0]               counter_pending;
 
   assign status = {4'b0000, checkpoint_entries, 2'b00, stack_count[1], 2'b00, stack_count[0], credits, 3'b000, sweep_busy};
-  assign counter_index = request_address - ADDRESS_COUNTERS;
   assign writable = request_address == ADDRESS_CTRL || request_address == ADDRESS_TUNE;
+
+  always_comb begin
+    counter_read = 1'b0;
+    counter_value = '0;
+    counter_pending = '0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (request_address == ADDRESS_COUNTERS + REG_ADDR_BITS'(i)) begin
+        counter_read = 1'b1;
+        counter_value = counters[i];
+        counter_pending = pending[i];
+      end
+    end
+  end
 
   always_comb begin
     readable = 1'b1;
@@ -170,8 +190,8 @@ module cgp_registers
       read_data = {26'b0, tune_depth, 1'b0, tune_threshold};
     end else if (request_address == ADDRESS_STATUS) begin
       read_data = status;
-    end else if (request_address >= ADDRESS_COUNTERS && counter_index < REG_ADDR_BITS'(COUNTERS)) begin
-      read_data = counters[counter_index[4:0]];
+    end else if (counter_read) begin
+      read_data = counter_value + REG_DATA_BITS'(counter_pending);
     end else begin
       readable = 1'b0;
     end
