@@ -122,9 +122,13 @@ module ring_test;
   endfunction
 
   int accesses = 0;
+  int pulses = 0;
+  int pulses_at_access = 0;
 
   always @(posedge clk_core) begin
     if (u_registers.access) accesses <= accesses + 1;
+    if (count_event) pulses <= pulses + 1;
+    if (u_registers.access) pulses_at_access <= pulses;
   end
 
   // every frame that leaves the node, with its ring cycle
@@ -218,6 +222,12 @@ module ring_test;
     repeat (10) @(negedge clk_core);
     count_event = 1'b0;
     access(0, 6'h10, 32'h0, STATUS_OK, 32'd10, "EVENTS read");
+    @(negedge clk_core);
+    count_event = 1'b1;
+    send(frame(0, 0, STATUS_REQUEST, 6'h10, 32'h0));
+    wait_response(response, timed_out);
+    count_event = 1'b0;
+    check(response == frame(0, 0, STATUS_OK, 6'h10, 32'(pulses_at_access)), $sformatf("EVENTS read while counting %h, expected %0d", response, pulses_at_access));
     send(frame(0, 0, STATUS_REQUEST, 6'h20, 32'h0));
     wait_response(response, timed_out);
     check(response[39:38] == STATUS_OK && response[31:0] > 32'd100, "CREDIT_EXCESS counts more than one a cycle");
