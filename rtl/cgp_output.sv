@@ -64,8 +64,8 @@ module cgp_output
   assign accept[1] = head_valid[1] && !duplicate[1] && !second_repeats;
   assign count_filter_drop = 2'(head_valid[0] && !accept[0]) + 2'(head_valid[1] && !accept[1]);
 
-  // Everything below is formed from registers for each of the four accept patterns, and the
-  // late accept bits only pick one pattern, which keeps the filter compare the only deep step.
+  // everything below is formed from registers for each of the four accept patterns, and the
+  // late accept bits only pick one pattern, so the filter compare stays the only deep step
   localparam int PATTERNS = 4;
 
   logic [PATTERNS-1:0]                               pattern;

@@ -140,8 +140,8 @@ module cgp_registers
   assign increment[15] = 3'(count_request);
   assign increment[16] = 3'(count_credit_excess);
 
-  // The increments come late in their cycle, so each is held for one cycle before it is
-  // added, and a read adds the one still held. A read thus sees every count up to its cycle.
+  // the increments come late in their cycle, so each is held a cycle before it is added,
+  // and a read adds the one still held to see every count up to its cycle
   logic [COUNTERS-1:0][2:0] pending;
 
   always_ff @(posedge clk) begin
