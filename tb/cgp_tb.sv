@@ -1,0 +1,1424 @@
+`timescale 1ns/1ps
+
+module cgp_tb;
+
+  import cgp_pkg::*;
+  import cgp_model_pkg::*;
+
+  localparam bit [10:0] REGION = 11'h2a5;
+  localparam bit [10:0] FAR_REGION = 11'h13c;
+
+  typedef struct packed {
+    bit        valid;
+    bit [1:0]  kind;
+    bit [47:0] target;
+    bit [47:0] return_address;
+    bit        thread;
+    bit [5:0]  tag;
+  } event_t;
+
+  // ports
+  logic        clk_core = 0;
+  logic        clk_ring = 0;
+  logic        rst_core_n = 0;
+  logic        rst_ring_n = 0;
+  logic        ev_valid = 0;
+  logic [1:0]  ev_type = 0;
+  logic [47:0] ev_target = 0;
+  logic [47:0] ev_return = 0;
+  logic        ev_thread = 0;
+  logic [5:0]  ev_tag = 0;
+  logic [1:0]  pf_valid;
+  logic [47:0] pf_addr0;
+  logic [47:0] pf_addr1;
+  logic [1:0]  cr_return = 0;
+  logic        ring_in_valid = 0;
+  logic [47:0] ring_in_data = 0;
+  logic        ring_out_valid;
+  logic [47:0] ring_out_data;
+  logic        scan_en = 0;
+  logic        test_mode = 0;
+  logic [15:0] scan_in = 0;
+  logic [15:0] scan_out;
+
+  cgp dut (
+    .clk_core(clk_core),
+    .clk_ring(clk_ring),
+    .rst_core_n(rst_core_n),
+    .rst_ring_n(rst_ring_n),
+    .ev_valid(ev_valid),
+    .ev_type(ev_type),
+    .ev_target(ev_target),
+    .ev_return(ev_return),
+    .ev_thread(ev_thread),
+    .ev_tag(ev_tag),
+    .pf_valid(pf_valid),
+    .pf_addr0(pf_addr0),
+    .pf_addr1(pf_addr1),
+    .cr_return(cr_return),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run state
+  string       test_name;
+  int          seed;
+  real         period_ns;
+  int          errors = 0;
+  int unsigned cycle = 0;
+  int unsigned ring_cycle = 0;
+  bit          checking = 0;
+  int          busy_retries = 0;
+  cgp_model    model;
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.25;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #0.3;
+    forever #5.0 clk_ring = ~clk_ring;
+  end
+
+  // watchdog
+  initial begin
+    #2_000_000;
+    $display("BENCH FAIL watchdog at core cycle %0d", cycle);
+    $finish;
+  end
+
+  task automatic fail(string message);
+    errors++;
+    $display("BENCH FAIL cycle %0d ring cycle %0d: %s", cycle, ring_cycle, message);
+    if (errors >= 10) begin
+      $display("BENCH FAIL too many errors");
+      $finish;
+    end
+  endtask
+
+  // stimulus sources read by the core process
+  event_t      event_queue[$];
+  bit          core_reset_request = 1;
+  bit          workload_on = 0;
+  int          ignored_percent = 0;
+
+  // L1I prefetch queue of this link
+  int          credit_mode = 0;
+  int          latency_min = 3;
+  int          latency_max = 10;
+  int unsigned release_cycle[$];
+  int          extra_returns = 0;
+  int          held_lines = 0;
+
+  // observation
+  int          peak_lines = 0;
+  int unsigned first_request_cycle = 0;
+  bit          seen_line[bit [41:0]];
+  bit          candidate_seen[bit [41:0]];
+  int unsigned seen_cycle[bit [41:0]];
+
+  // call graph
+  localparam int FUNCTIONS = 160;
+  bit [47:0]   entry[FUNCTIONS];
+  localparam int MAX_CALLEES = 6;
+  int          callee_list[FUNCTIONS][MAX_CALLEES];
+  int          callee_count[FUNCTIONS];
+  int          self_calls[FUNCTIONS];
+  int          roots[$];
+
+  typedef struct {
+    int        function_index;
+    int        next;
+    int        recursion;
+    bit [47:0] return_address;
+  } graph_frame_t;
+
+  graph_frame_t graph_stack[2][$];
+  graph_frame_t saved_stack[2][$];
+  bit [5:0]    next_tag[2];
+  bit [5:0]    saved_tag[2];
+  int          wrong_path[2];
+  int          redirect_percent = 2;
+
+  // sizes of the directed cases; variables, so that the loops stay loops
+  int          leaf_loops = 60;
+  int          working_set_rounds = 12;
+  int          recursion_depth = 70;
+  int          recursion_rounds = 3;
+  int          recursion_returns = 12;
+  int          deep_calls = 40;
+  int          mismatch_calls = 6;
+  int          other_thread_calls = 8;
+  int          undo_rounds = 30;
+  int          depth_settings = 4;
+  int          passes = 2;
+  int          reset_trials = 4;
+  int          busy_trials = 3;
+  int          forward_trials = 2;
+  int          forwarded_frames = 24;
+  int          traffic_reads = 20;
+  int          random_phases = 8;
+  int          far_percent = 10;
+  int          skip_percent = 5;
+
+  // directed return addresses
+  bit [47:0]   shadow[2][$];
+
+  function automatic bit [47:0] region_address(bit [10:0] region, bit [30:0] line_low, bit [5:0] offset);
+    return {region, line_low, offset};
+  endfunction
+
+  function automatic bit [47:0] random_function(bit [10:0] region);
+    return region_address(region, {$urandom, $urandom} >> 1, 6'($urandom_range(0, 15) * 4));
+  endfunction
+
+  // a function entry whose line falls in the given bank and row
+  function automatic bit [47:0] function_in_set(bit bank, bit [7:0] row, bit [10:0] region);
+    bit [41:0] line;
+    bit [8:0] index;
+    line = {region, 31'($urandom)};
+    line[8:0] = 0;
+    index = set_index(line);
+    line[8:0] = {row, bank} ^ index;
+    return {line, 6'h0};
+  endfunction
+
+  // ---------------------------------------------------------------- core side
+
+  task automatic compare_outputs();
+    int errors_before;
+    errors_before = errors;
+    if (pf_valid !== model.pf_valid) begin
+      fail($sformatf("pf_valid %b, model %b", pf_valid, model.pf_valid));
+    end else begin
+      if (pf_valid[0] && pf_addr0 !== model.pf_addr0)
+        fail($sformatf("pf_addr0 %h, model %h", pf_addr0, model.pf_addr0));
+      if (pf_valid[1] && pf_addr1 !== model.pf_addr1)
+        fail($sformatf("pf_addr1 %h, model %h", pf_addr1, model.pf_addr1));
+    end
+    if (scan_out !== 16'h0) fail($sformatf("scan_out %h with test_mode low", scan_out));
+    if (errors != errors_before) begin
+      $display("BENCH FAIL the model and the block diverged, run stopped");
+      $finish;
+    end
+  endtask
+
+  task automatic observe_outputs();
+    int lines;
+    lines = int'(pf_valid[0]) + int'(pf_valid[1]);
+    if (lines > peak_lines) peak_lines = lines;
+    if (lines != 0 && first_request_cycle == 0) first_request_cycle = cycle;
+    if (pf_valid[0]) begin
+      seen_line[pf_addr0[47:6]] = 1;
+      seen_cycle[pf_addr0[47:6]] = cycle;
+    end
+    if (pf_valid[1]) begin
+      seen_line[pf_addr1[47:6]] = 1;
+      seen_cycle[pf_addr1[47:6]] = cycle;
+    end
+    for (int i = 0; i < lines; i++) begin
+      release_cycle.push_back(cycle + $urandom_range(latency_min, latency_max));
+      held_lines++;
+    end
+  endtask
+
+  function automatic bit [1:0] credit_returns();
+    bit [1:0] returns;
+    returns = 0;
+    if (credit_mode == 2) return 2'b11;
+    if (credit_mode == 1) return 2'b00;
+    for (int bit_index = 0; bit_index < 2; bit_index++) begin
+      if (release_cycle.size() != 0 && release_cycle[0] <= cycle) begin
+        void'(release_cycle.pop_front());
+        held_lines--;
+        returns[bit_index] = 1;
+      end else if (extra_returns > 0) begin
+        extra_returns--;
+        returns[bit_index] = 1;
+      end
+    end
+    return returns;
+  endfunction
+
+  task automatic core_cycle();
+    event_t next;
+    bit [1:0] returns;
+
+    if (checking) begin
+      compare_outputs();
+      observe_outputs();
+    end
+
+    rst_core_n = !core_reset_request;
+    if (core_reset_request) begin
+      release_cycle.delete();
+      held_lines = 0;
+    end
+
+    next = '0;
+    if (event_queue.size() != 0) begin
+      next = event_queue.pop_front();
+      if (next.valid && next.kind == EVENT_CALL) begin
+        if (next.return_address == 0) next.return_address = {next.target[47:6] + 42'h5, 6'h8};
+        shadow[next.thread].push_back(next.return_address);
+      end
+      if (next.valid && next.kind == EVENT_RETURN && next.target == 0 && shadow[next.thread].size() != 0)
+        next.target = shadow[next.thread].pop_back();
+    end else if (workload_on) next = workload_event();
+    if (!next.valid) begin
+      next.kind = 2'($urandom);
+      next.target = {$urandom, $urandom};
+      next.return_address = {$urandom, $urandom};
+      next.thread = 1'($urandom);
+      next.tag = 6'($urandom);
+      if ($urandom_range(0, 99) < ignored_percent) begin
+        next.valid = 1;
+        next.kind = 2'd3;
+      end
+    end
+    returns = credit_returns();
+
+    ev_valid = next.valid;
+    ev_type = next.kind;
+    ev_target = next.target;
+    ev_return = next.return_address;
+    ev_thread = next.thread;
+    ev_tag = next.tag;
+    cr_return = returns;
+
+    model.step(next.valid, next.kind, next.target, next.return_address, next.thread, next.tag, returns, rst_core_n);
+    foreach (model.last_candidates[i]) candidate_seen[model.last_candidates[i]] = 1;
+    cycle++;
+  endtask
+
+  always @(negedge clk_core) core_cycle();
+
+  // ---------------------------------------------------------------- workload generator
+
+  task automatic build_graph();
+    int level_start[6];
+    int level_size[5];
+    level_size = '{4, 16, 36, 52, 52};
+    level_start[0] = 0;
+    for (int l = 0; l < 5; l++) level_start[l + 1] = level_start[l] + level_size[l];
+    roots.delete();
+    for (int f = 0; f < FUNCTIONS; f++) begin
+      entry[f] = random_function($urandom_range(0, 99) < far_percent ? FAR_REGION : REGION);
+      callee_count[f] = 0;
+      self_calls[f] = $urandom_range(0, 99) < 8 ? $urandom_range(1, 3) : 0;
+    end
+    for (int l = 0; l < 4; l++) begin
+      for (int f = level_start[l]; f < level_start[l + 1]; f++) begin
+        int calls;
+        if (l == 0) roots.push_back(f);
+        calls = $urandom_range(1, MAX_CALLEES);
+        for (int c = 0; c < calls; c++) begin
+          int target_level;
+          target_level = (l < 3 && $urandom_range(0, 3) == 0) ? l + 2 : l + 1;
+          callee_list[f][c] = $urandom_range(level_start[target_level], level_start[target_level + 1] - 1);
+        end
+        callee_count[f] = calls;
+      end
+    end
+  endtask
+
+  function automatic event_t make_event(bit thread, bit [1:0] kind, bit [47:0] target, bit [47:0] return_address);
+    event_t e;
+    e.valid = 1;
+    e.kind = kind;
+    e.thread = thread;
+    e.target = target;
+    e.return_address = return_address;
+    e.tag = next_tag[thread];
+    if (kind != EVENT_REDIRECT) next_tag[thread]++;
+    return e;
+  endfunction
+
+  function automatic event_t thread_event(bit t);
+    graph_frame_t frame;
+    graph_frame_t pushed;
+    int callee;
+
+    // wrong path: random events, then the redirect
+    if (wrong_path[t] > 0) begin
+      wrong_path[t]--;
+      if (wrong_path[t] == 0) begin
+        event_t e;
+        graph_stack[t] = saved_stack[t];
+        e = make_event(t, EVENT_REDIRECT, {$urandom, $urandom}, 48'h0);
+        e.tag = saved_tag[t];
+        next_tag[t] = saved_tag[t];
+        return e;
+      end
+      return make_event(t, $urandom_range(0, 1), entry[$urandom_range(0, FUNCTIONS - 1)], {REGION, 37'($urandom)});
+    end
+    if ($urandom_range(0, 999) < redirect_percent * 10) begin
+      saved_stack[t] = graph_stack[t];
+      saved_tag[t] = next_tag[t];
+      wrong_path[t] = $urandom_range(1, 6);
+      return make_event(t, $urandom_range(0, 1), entry[$urandom_range(0, FUNCTIONS - 1)], {REGION, 37'($urandom)});
+    end
+
+    if (graph_stack[t].size() == 0) begin
+      pushed.function_index = roots[$urandom_range(0, roots.size() - 1)];
+      pushed.next = 0;
+      pushed.recursion = self_calls[pushed.function_index];
+      pushed.return_address = {REGION, 37'($urandom)};
+      graph_stack[t].push_back(pushed);
+      return make_event(t, EVENT_CALL, entry[pushed.function_index], pushed.return_address);
+    end
+
+    frame = graph_stack[t][$];
+    if (frame.recursion > 0 && graph_stack[t].size() < 14) begin
+      graph_stack[t][graph_stack[t].size() - 1].recursion--;
+      pushed = frame;
+      pushed.next = 0;
+      pushed.recursion = 0;
+      pushed.return_address = entry[frame.function_index] + 48'h20;
+      graph_stack[t].push_back(pushed);
+      return make_event(t, EVENT_CALL, entry[frame.function_index], pushed.return_address);
+    end
+    while (frame.next < callee_count[frame.function_index]) begin
+      callee = callee_list[frame.function_index][frame.next];
+      frame.next++;
+      graph_stack[t][graph_stack[t].size() - 1].next = frame.next;
+      if ($urandom_range(0, 99) < skip_percent || graph_stack[t].size() >= 14) continue;
+      pushed.function_index = callee;
+      pushed.next = 0;
+      pushed.recursion = self_calls[callee];
+      pushed.return_address = entry[frame.function_index] + 48'h40 * frame.next + 48'h4;
+      graph_stack[t].push_back(pushed);
+      return make_event(t, EVENT_CALL, entry[callee], pushed.return_address);
+    end
+    void'(graph_stack[t].pop_back());
+    return make_event(t, EVENT_RETURN, frame.return_address, 48'h0);
+  endfunction
+
+  function automatic event_t workload_event();
+    return thread_event(1'($urandom));
+  endfunction
+
+  // ---------------------------------------------------------------- sequence helpers (driven from posedge clk_core)
+
+  task automatic core_wait(int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic push(event_t e);
+    event_queue.push_back(e);
+  endtask
+
+  // queued events take their tags now, and calls and returns their addresses when driven
+  task automatic queue_event(bit t, bit [1:0] kind, bit [47:0] target, bit [47:0] return_address);
+    event_queue.push_back('{1'b1, kind, target, return_address, t, next_tag[t]});
+    if (kind != EVENT_REDIRECT) next_tag[t]++;
+  endtask
+
+  task automatic call(bit t, bit [47:0] target);
+    queue_event(t, EVENT_CALL, target, 48'h0);
+  endtask
+
+  task automatic return_from(bit t);
+    queue_event(t, EVENT_RETURN, 48'h0, 48'h0);
+  endtask
+
+  // the undone events' tags are given out again, as a branch unit does
+  task automatic push_redirect(bit t, bit [5:0] tag);
+    event_queue.push_back('{1'b1, EVENT_REDIRECT, {$urandom, $urandom}, 48'h0, t, tag});
+    next_tag[t] = tag;
+  endtask
+
+  task automatic idle_cycles(int cycles);
+    repeat (cycles) push('0);
+  endtask
+
+  task automatic drain();
+    while (event_queue.size() != 0) @(posedge clk_core);
+  endtask
+
+  task automatic wait_quiet();
+    int calm;
+    int limit;
+    drain();
+    calm = 0;
+    limit = 0;
+    while (calm < 4) begin
+      @(posedge clk_core);
+      if (model.idle() && release_cycle.size() == 0 && event_queue.size() == 0 && !workload_on) calm++;
+      else calm = 0;
+      limit++;
+      if (limit > 20000) begin
+        fail("block did not become quiet");
+        return;
+      end
+    end
+  endtask
+
+  task automatic core_reset(int cycles);
+    @(posedge clk_core);
+    core_reset_request = 1;
+    core_wait(cycles);
+    core_reset_request = 0;
+  endtask
+
+  task automatic wait_sweep();
+    core_wait(262);
+    if (model.sweep_running) fail("init sweep still running in the model");
+  endtask
+
+  // ---------------------------------------------------------------- ring side
+
+  bit [47:0]   ring_received[$];
+  int unsigned ring_received_cycle[$];
+
+  // ring reset pin, changed mid-cycle
+  task automatic ring_reset_pin(bit asserted);
+    @(negedge clk_ring);
+    #0.01;
+    rst_ring_n = !asserted;
+  endtask
+
+  always @(posedge clk_ring) ring_cycle++;
+
+  always @(negedge clk_ring) begin
+    if (ring_out_valid === 1'b1) begin
+      ring_received.push_back(ring_out_data);
+      ring_received_cycle.push_back(ring_cycle);
+    end else if (rst_ring_n && ring_out_valid !== 1'b0 && checking) begin
+      fail("ring_out_valid unknown");
+    end
+  end
+
+  function automatic bit [47:0] frame(bit [6:0] hop, bit write, bit [1:0] status, bit [5:0] address, bit [31:0] data);
+    return {hop, write, status, address, data};
+  endfunction
+
+  // lets the node see the acknowledge of its last access fall before a raw frame
+  task automatic ring_settle();
+    repeat (6) @(negedge clk_ring);
+  endtask
+
+  // drives one frame for one ring cycle and returns the cycle it was on ring_in
+  task automatic ring_send(bit [47:0] data, output int unsigned sent);
+    @(negedge clk_ring);
+    #0.01;
+    ring_in_valid = 1;
+    ring_in_data = data;
+    sent = ring_cycle;
+    @(negedge clk_ring);
+    #0.01;
+    ring_in_valid = 0;
+    ring_in_data = {$urandom, $urandom};
+  endtask
+
+  // the next response frame (hop 0, status not request), or status request on a time-out
+  task automatic ring_wait_response(int limit, output bit [47:0] response, output int unsigned when);
+    response = '0;
+    when = 0;
+    for (int i = 0; i < limit; i++) begin
+      while (ring_received.size() != 0) begin
+        bit [47:0] f;
+        int unsigned c;
+        f = ring_received.pop_front();
+        c = ring_received_cycle.pop_front();
+        if (f[39:38] != STATUS_REQUEST && f[47:41] == 0) begin
+          response = f;
+          when = c;
+          return;
+        end
+        fail($sformatf("unexpected frame %h on ring_out", f));
+      end
+      @(negedge clk_ring);
+      #0.02;
+    end
+  endtask
+
+  // removes a frame seen on ring_out in the given cycle
+  function automatic bit take_frame(bit [47:0] expected, int unsigned when);
+    foreach (ring_received[i]) begin
+      if (ring_received[i] == expected && ring_received_cycle[i] == when) begin
+        ring_received.delete(i);
+        ring_received_cycle.delete(i);
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // a ring controller's access: a busy answer is sent again, as the integration notes allow
+  task automatic ring_transfer(bit write, bit [5:0] address, bit [31:0] data,
+                               output bit [1:0] status, output bit [31:0] value, output int latency);
+    bit [47:0] response;
+    int unsigned sent;
+    int unsigned when;
+    status = STATUS_BUSY;
+    for (int attempt = 0; attempt < 20 && status == STATUS_BUSY; attempt++) begin
+      if (attempt != 0) busy_retries++;
+      ring_received.delete();
+      ring_received_cycle.delete();
+      ring_send(frame(0, write, STATUS_REQUEST, address, data), sent);
+      ring_wait_response(400, response, when);
+      status = response[39:38];
+      value = response[31:0];
+      latency = when - sent;
+      if (response == '0) begin
+        fail($sformatf("no response to %s of register %h", write ? "write" : "read", address));
+        return;
+      end
+      if (response[40] != write || response[37:32] != address)
+        fail($sformatf("response %h does not match request %h", response, frame(0, write, 0, address, data)));
+      if (write && response[31:0] != data)
+        fail($sformatf("write response data %h, request data %h", response[31:0], data));
+    end
+    if (status == STATUS_BUSY) fail($sformatf("register %h busy on 20 attempts", address));
+  endtask
+
+  // one process performs every register access, so that its code exists once
+  localparam int SERVICE_ACCESS = 0;
+  localparam int SERVICE_CHECK = 1;
+  localparam int SERVICE_WRITE = 2;
+
+  int          service_kind[$];
+  bit          service_write[$];
+  bit [5:0]    service_address[$];
+  bit [31:0]   service_data[$];
+  int          service_issued = 0;
+  int          service_done = 0;
+  bit [1:0]    service_status;
+  bit [31:0]   service_value;
+  int          service_latency;
+  bit [5:0]    checked_addresses[$];
+
+  initial begin
+    for (int a = 0; a <= 3; a++) checked_addresses.push_back(6'(a));
+    for (int a = 'h10; a <= 'h20; a++) checked_addresses.push_back(6'(a));
+  end
+
+  initial begin
+    forever begin
+      int kind;
+      bit write;
+      bit [5:0] address;
+      bit [31:0] data;
+      bit [1:0] status;
+      bit [31:0] value;
+      bit [31:0] expected;
+      bit [1:0] expected_status;
+      int latency;
+      wait (service_kind.size() != 0);
+      kind = service_kind.pop_front();
+      write = service_write.pop_front();
+      address = service_address.pop_front();
+      data = service_data.pop_front();
+      if (kind == SERVICE_ACCESS) begin
+        ring_transfer(write, address, data, status, value, latency);
+        service_status = status;
+        service_value = value;
+        service_latency = latency;
+      end else begin
+        wait_quiet();
+        if (kind == SERVICE_WRITE) begin
+          ring_transfer(1, address, data, status, value, latency);
+          expected_status = model.register_access(1, address, data, expected);
+          if (status != expected_status)
+            fail($sformatf("write of register %h status %0d, expected %0d", address, status, expected_status));
+        end else begin
+          for (int i = 0; i < checked_addresses.size(); i++) begin
+            address = checked_addresses[i];
+            ring_transfer(0, address, 0, status, value, latency);
+            expected_status = model.register_access(0, address, 0, expected);
+            if (status != expected_status)
+              fail($sformatf("register %h status %0d, expected %0d", address, status, expected_status));
+            else if (status == STATUS_OK && value != expected)
+              fail($sformatf("register %h reads %h, model %h", address, value, expected));
+          end
+        end
+      end
+      service_done++;
+    end
+  end
+
+  task automatic service(int kind, bit write, bit [5:0] address, bit [31:0] data);
+    int ticket;
+    ticket = service_issued;
+    service_issued++;
+    service_kind.push_back(kind);
+    service_write.push_back(write);
+    service_address.push_back(address);
+    service_data.push_back(data);
+    wait (service_done > ticket);
+  endtask
+
+  task automatic ring_access(bit write, bit [5:0] address, bit [31:0] data,
+                             output bit [1:0] status, output bit [31:0] value, output int latency);
+    service(SERVICE_ACCESS, write, address, data);
+    status = service_status;
+    value = service_value;
+    latency = service_latency;
+  endtask
+
+  // a register read compared with the model
+  task automatic check_register(bit [5:0] address);
+    bit [1:0] status;
+    bit [31:0] value;
+    bit [31:0] expected;
+    bit [1:0] expected_status;
+    int latency;
+    ring_access(0, address, 0, status, value, latency);
+    expected_status = model.register_access(0, address, 0, expected);
+    if (status != expected_status)
+      fail($sformatf("register %h status %0d, expected %0d", address, status, expected_status));
+    else if (status == STATUS_OK && value != expected)
+      fail($sformatf("register %h reads %h, model %h", address, value, expected));
+  endtask
+
+  // every register at a quiet point
+  task automatic check_registers();
+    service(SERVICE_CHECK, 0, 0, 0);
+  endtask
+
+  task automatic write_register(bit [5:0] address, bit [31:0] data);
+    service(SERVICE_WRITE, 1, address, data);
+  endtask
+
+  function automatic bit [31:0] counter(int index);
+    return model.counters[index];
+  endfunction
+
+  task automatic expect_true(bit condition, string message);
+    if (!condition) fail(message);
+  endtask
+
+  // ---------------------------------------------------------------- runs
+
+  task automatic run_workload();
+    int unsigned start_cycle;
+    int unsigned end_cycle;
+    bit [1:0] status;
+    bit [31:0] events_before;
+    bit [31:0] events_after;
+    int latency;
+    real start_ns;
+    redirect_percent = 1;
+    latency_min = 4;
+    latency_max = 14;
+    wait_quiet();
+    ring_access(0, 6'h10, 0, status, events_before, latency);
+    @(posedge clk_core);
+    start_cycle = cycle;
+    start_ns = $realtime;
+    workload_on = 1;
+    core_wait(24000);
+    workload_on = 0;
+    end_cycle = cycle;
+    wait_quiet();
+    ring_access(0, 6'h10, 0, status, events_after, latency);
+    $display("FIGURE events_per_cycle %0.3f", real'(events_after - events_before) / real'(end_cycle - start_cycle));
+    $display("FIGURE peak_lines_per_cycle %0d", peak_lines);
+    $display("FIGURE workload_start_ns %0.1f", start_ns);
+    $display("FIGURE workload_end_ns %0.1f", start_ns + real'(end_cycle - start_cycle) * period_ns);
+    $display("workload: %0d distinct candidate lines, %0d distinct lines sent", candidate_seen.num(), seen_line.num());
+    $display("workload: %0d cycles, %0d requests, %0d lookup hits, %0d training writes, %0d hops",
+             end_cycle - start_cycle, counter(REQUESTS), counter(LOOKUP_HITS), counter(TRAINING_WRITES), counter(WALK_HOPS));
+    expect_true(events_after - events_before == end_cycle - start_cycle, "EVENTS did not count one event a cycle");
+    expect_true(peak_lines == 2, "no cycle carried two lines");
+    check_registers();
+  endtask
+
+  // a chain A -> B -> C -> D -> E, each with slot 0 only, trained twice
+  task automatic train_chain(bit [47:0] chain[], int passes);
+    for (int pass = 0; pass < passes; pass++) begin
+      for (int i = 0; i < chain.size(); i++) call(0, chain[i]);
+      for (int i = 0; i < chain.size(); i++) return_from(0);
+      idle_cycles(8);
+    end
+    wait_quiet();
+  endtask
+
+  task automatic run_latency();
+    bit [47:0] chain[5];
+    bit [47:0] other;
+    int unsigned call_cycle;
+    int unsigned hop_cycles[$];
+    for (int i = 0; i < 5; i++) chain[i] = random_function(REGION);
+    train_chain(chain, 2);
+
+    // uncontended call of A: B at n+6, then the walk's lines every 3 cycles
+    call_cycle = 0;
+    first_request_cycle = 0;
+    seen_line.delete();
+    @(posedge clk_core);
+    call(0, chain[0]);
+    @(posedge clk_core);
+    call_cycle = cycle - 1;
+    wait_quiet();
+    if (first_request_cycle == 0) begin
+      fail("the call made no request");
+    end else begin
+      $display("FIGURE first_request_cycles %0d", first_request_cycle - call_cycle);
+      expect_true(first_request_cycle - call_cycle <= 7, "first request later than 7 cycles");
+    end
+    for (int i = 2; i < 5; i++) begin
+      if (!seen_line.exists(chain[i][47:6])) fail($sformatf("walk did not request chain function %0d", i));
+    end
+    if (seen_line.exists(chain[2][47:6]) && seen_line.exists(chain[3][47:6]) && seen_line.exists(chain[4][47:6])) begin
+      $display("FIGURE hop_interval_cycles %0d", seen_cycle[chain[3][47:6]] - seen_cycle[chain[2][47:6]]);
+      expect_true(seen_cycle[chain[3][47:6]] - seen_cycle[chain[2][47:6]] == 3, "hops not 3 cycles apart");
+      expect_true(seen_cycle[chain[4][47:6]] - seen_cycle[chain[3][47:6]] == 3, "hops not 3 cycles apart");
+    end
+    drain();
+    for (int i = shadow[0].size(); i > 0; i--) return_from(0);
+    check_registers();
+
+    // walk depth and threshold settings
+    for (int d = 0; d < depth_settings; d++) begin
+      write_register(6'h02, 32'h1 | (d << 4));
+      for (int i = 0; i < 5; i++) chain[i] = random_function(REGION);
+      train_chain(chain, 2);
+      call(1, chain[0]);
+      return_from(1);
+      idle_cycles(20);
+      check_registers();
+    end
+    write_register(6'h02, 32'h31);
+  endtask
+
+  task automatic run_training();
+    bit [47:0] caller;
+    bit [47:0] root;
+    bit [47:0] leaf[4];
+    bit [47:0] set_a;
+    bit [47:0] set_b;
+    bit [47:0] x;
+    bit [47:0] y;
+    bit [47:0] z;
+    bit [63:0] tag_row;
+    bit [127:0] data_row;
+    bit [1:0] way;
+    bit [7:0] row;
+    int unsigned call_c;
+
+    // R1: leaf-call loop at one event a cycle
+    root = random_function(REGION);
+    caller = random_function(REGION);
+    for (int i = 0; i < 4; i++) leaf[i] = random_function(REGION);
+    call(0, root);
+    for (int loop = 0; loop < leaf_loops; loop++) begin
+      call(0, caller);
+      for (int i = 0; i < 4; i++) begin
+        call(0, leaf[i]);
+        return_from(0);
+      end
+      return_from(0);
+    end
+    check_registers();
+    expect_true(counter(TRAINING_DROPS) == 0, "leaf-call loop dropped training operations");
+    expect_true(model.table_lookup(caller[47:6], tag_row, data_row, way), "leaf-call loop: caller not in the table");
+    for (int i = 0; i < 4; i++) begin
+      expect_true(data_row[32*i+31] && data_row[32*i +: 31] == leaf[i][36:6],
+                  $sformatf("leaf-call loop: slot %0d does not hold callee %0d", i, i));
+      expect_true(seen_line.exists(leaf[i][47:6]), $sformatf("leaf-call loop: callee %0d never requested", i));
+    end
+
+    // R2: A calls B, C, D, E; in the second pass the call to C requests D
+    caller = random_function(REGION);
+    for (int i = 0; i < 4; i++) leaf[i] = random_function(REGION);
+    for (int pass = 0; pass < passes; pass++) begin
+      call(1, caller);
+      idle_cycles(12);
+      for (int i = 0; i < 4; i++) begin
+        if (pass == 1 && i == 1) begin
+          drain();
+          call_c = cycle;
+        end
+        call(1, leaf[i]);
+        idle_cycles(12);
+        return_from(1);
+        idle_cycles(12);
+      end
+      return_from(1);
+      idle_cycles(12);
+    end
+    wait_quiet();
+    if (!seen_line.exists(leaf[2][47:6])) fail("the call to C did not request D");
+    else expect_true(seen_cycle[leaf[2][47:6]] > call_c && seen_cycle[leaf[2][47:6]] <= call_c + 12,
+                     "D was not requested right after the call to C");
+
+    // pending-write bypass: A slot 0 = X, B slot 0 = Y, A slot 1 = Z
+    row = 8'($urandom);
+    set_a = function_in_set(0, row, REGION);
+    set_b = function_in_set(0, row, REGION);
+    x = function_in_set(1, 8'($urandom), REGION);
+    y = function_in_set(1, 8'($urandom), REGION);
+    z = function_in_set(1, 8'($urandom), REGION);
+    call(0, set_a);
+    call(0, x);
+    call(1, set_b);
+    call(1, y);
+    return_from(0);
+    call(0, z);
+    return_from(0);
+    return_from(0);
+    return_from(1);
+    return_from(1);
+    check_registers();
+    expect_true(model.table_lookup(set_a[47:6], tag_row, data_row, way), "bypass case: A not in the table");
+    expect_true(way == 0 && data_row[31] && data_row[30:0] == x[36:6] && data_row[63] && data_row[62:32] == z[36:6],
+                "bypass case: the model does not hold X and Z in A");
+    write_register(6'h02, 32'h30);
+    seen_line.delete();
+    call(1, set_a);
+    return_from(1);
+    check_registers();
+    expect_true(seen_line.exists(x[47:6]) && seen_line.exists(z[47:6]), "bypass case: A does not hold X and Z");
+    expect_true(!seen_line.exists(y[47:6]), "bypass case: A holds B's callee");
+    write_register(6'h02, 32'h31);
+  endtask
+
+  // R3: four functions of one set at confidence 7, then two new functions of that set in turn
+  task automatic run_working_sets();
+    bit [47:0] old_set[4];
+    bit [47:0] old_callee[4];
+    bit [47:0] new_set[2];
+    bit [47:0] new_callee[2];
+    bit [63:0] tag_row;
+    bit [127:0] data_row;
+    bit [1:0] way;
+    bit [7:0] row;
+    bit [31:0] hits_before;
+    row = 8'($urandom);
+    for (int i = 0; i < 4; i++) begin
+      old_set[i] = function_in_set(1, row, REGION);
+      old_callee[i] = random_function(REGION);
+    end
+    for (int i = 0; i < 2; i++) begin
+      new_set[i] = function_in_set(1, row, REGION);
+      new_callee[i] = random_function(REGION);
+    end
+    for (int round = 0; round < working_set_rounds; round++) begin
+      for (int i = 0; i < 4; i++) begin
+        call(0, old_set[i]);
+        call(0, old_callee[i]);
+        return_from(0);
+        return_from(0);
+      end
+    end
+    check_registers();
+    for (int i = 0; i < 4; i++) begin
+      expect_true(model.table_lookup(old_set[i][47:6], tag_row, data_row, way) && tag_row[16*way +: 3] == 7,
+                  $sformatf("old function %0d not at confidence 7", i));
+    end
+    for (int round = 0; round < working_set_rounds; round++) begin
+      for (int i = 0; i < 2; i++) begin
+        call(0, new_set[i]);
+        call(0, new_callee[i]);
+        return_from(0);
+        return_from(0);
+      end
+    end
+    check_registers();
+    hits_before = counter(LOOKUP_HITS);
+    for (int i = 0; i < 2; i++) begin
+      call(0, new_set[i]);
+      return_from(0);
+      idle_cycles(6);
+    end
+    check_registers();
+    if (counter(LOOKUP_HITS) - hits_before != 2) begin
+      void'(model.table_lookup(new_set[0][47:6], tag_row, data_row, way));
+      fail($sformatf("the new functions are not both resident (%0d lookup hits of 2), tag row %h",
+                     counter(LOOKUP_HITS) - hits_before, tag_row));
+    end
+  endtask
+
+  task automatic run_recursion();
+    bit [47:0] f;
+    bit [47:0] g;
+    bit [47:0] frames[40];
+
+    // R10: 70 direct recursive calls, then 70 returns
+    f = random_function(REGION);
+    g = random_function(REGION);
+    call(0, g);
+    for (int i = 0; i < recursion_depth; i++) call(0, f);
+    check_registers();
+    for (int i = 0; i < recursion_depth; i++) return_from(0);
+    check_registers();
+    expect_true(model.count[0] == 1, "recursion: the caller's frame was popped");
+    return_from(0);
+
+    // recursion with other calls between
+    for (int i = 0; i < recursion_rounds; i++) begin
+      call(1, f);
+      call(1, f);
+      call(1, g);
+      return_from(1);
+      call(1, f);
+    end
+    for (int i = 0; i < recursion_returns; i++) return_from(1);
+    check_registers();
+
+    // overflow on thread 0 while thread 1 runs, then underflow
+    for (int i = 0; i < 40; i++) frames[i] = random_function(i % 3 == 0 ? FAR_REGION : REGION);
+    for (int i = 0; i < deep_calls; i++) begin
+      call(0, frames[i]);
+      if (i % 4 == 0) call(1, frames[39 - i]);
+    end
+    check_registers();
+    expect_true(counter(STACK_OVERFLOWS) >= 8, "no stack overflow counted");
+    for (int i = 0; i < deep_calls; i++) begin
+      return_from(0);
+      return_from(1);
+    end
+    check_registers();
+    expect_true(counter(STACK_UNDERFLOWS) >= 8, "no stack underflow counted");
+
+    // mismatching returns
+    for (int i = 0; i < mismatch_calls; i++) begin
+      call(0, frames[i]);
+      queue_event(0, EVENT_RETURN, {$urandom, $urandom}, 0);
+    end
+    check_registers();
+  endtask
+
+  task automatic run_redirect();
+    bit [47:0] a;
+    bit [47:0] b;
+    bit [47:0] c;
+    event_t e;
+    bit [5:0] tag;
+    int count_before;
+
+    // R4: a squashed return that changed a frame below the restored top
+    a = random_function(REGION);
+    b = random_function(REGION);
+    c = random_function(REGION);
+    call(0, a);
+    call(0, a);
+    call(0, b);
+    tag = next_tag[0];
+    return_from(0);
+    return_from(0);
+    push_redirect(0, tag);
+    check_registers();
+    expect_true(model.count[0] == 2 && model.frames[0][model.top[0] - 1].recursion == 0,
+                "R4: the model did not keep the squashed change");
+    return_from(0);
+    return_from(0);
+    check_registers();
+    expect_true(model.count[0] == 0, "R4: the changed frame did not pop");
+    shadow[0].delete();
+
+    // R8: a redirect whose tag left the queue, the queue filled by the other thread
+    call(0, a);
+    tag = next_tag[0];
+    call(0, b);
+    for (int i = 0; i < other_thread_calls; i++) call(1, c);
+    push_redirect(0, tag);
+    call(0, c);
+    check_registers();
+    expect_true(counter(REDIRECT_MISSES) == 1, "R8: redirect miss not counted");
+    expect_true(model.count[0] == 3, "R8: stack changed by a missed redirect");
+    tag = next_tag[1];
+    push_redirect(1, tag - 6'd3);
+    check_registers();
+
+    // undone returns near empty
+    shadow[0].delete();
+    shadow[1].delete();
+    for (int i = 0; i < 4; i++) queue_event(0, EVENT_RETURN, 0, 0);
+    for (int i = 0; i < 12; i++) queue_event(1, EVENT_RETURN, 0, 0);
+    call(0, a);
+    for (int i = 0; i < undo_rounds; i++) begin
+      tag = next_tag[0];
+      queue_event(0, EVENT_RETURN, 0, 0);
+      if (i % 3 == 0) queue_event(0, EVENT_RETURN, 0, 0);
+      if (i % 5 == 0) queue_event(1, EVENT_CALL, b, 0);
+      push_redirect(0, tag);
+    end
+    check_registers();
+    expect_true(model.count[0] == 1, "undone returns: occupancy did not come back");
+
+    // undone calls near full
+    wait_quiet();
+    while (model.count[1] + event_queue.size() < 31) call(1, random_function(REGION));
+    for (int i = 0; i < undo_rounds; i++) begin
+      tag = next_tag[1];
+      call(1, a);
+      call(1, b);
+      if (i % 2 == 0) call(1, c);
+      push_redirect(1, tag);
+    end
+    check_registers();
+    expect_true(model.count[1] == 31, $sformatf("undone calls: occupancy %0d did not come back", model.count[1]));
+
+    // redirect traffic
+    redirect_percent = 12;
+    workload_on = 1;
+    core_wait(3000);
+    workload_on = 0;
+    check_registers();
+  endtask
+
+  task automatic run_credits();
+    redirect_percent = 0;
+    latency_min = 2;
+    latency_max = 6;
+    workload_on = 1;
+    core_wait(3000);
+
+    // credits withheld: lines wait, then the newest are dropped
+    credit_mode = 1;
+    core_wait(1500);
+    workload_on = 0;
+    core_wait(40);
+    expect_true(model.credits == 0, "credits not exhausted");
+    expect_true(counter(OUTPUT_DROPS) != 0, "no output drop with credits withheld");
+    credit_mode = 0;
+    check_registers();
+
+    // credits returned in excess, one and two a cycle
+    credit_mode = 2;
+    core_wait(30);
+    credit_mode = 0;
+    extra_returns = 5;
+    core_wait(10);
+    workload_on = 1;
+    latency_min = 1;
+    latency_max = 3;
+    core_wait(500);
+    extra_returns = 40;
+    core_wait(500);
+    workload_on = 0;
+    check_registers();
+    expect_true(counter(CREDIT_EXCESS) >= 60, "credit excess not counted");
+
+    // slow queue with some excess
+    latency_min = 20;
+    latency_max = 60;
+    workload_on = 1;
+    core_wait(2000);
+    workload_on = 0;
+    check_registers();
+  endtask
+
+  task automatic run_resets();
+    bit [1:0] status;
+    bit [31:0] value;
+    int latency;
+    bit [47:0] response;
+    int unsigned when;
+    int unsigned sent;
+
+    redirect_percent = 2;
+    latency_min = 15;
+    latency_max = 40;
+
+    // R7: core reset in traffic with credits outstanding
+    workload_on = 1;
+    core_wait(2000);
+    while (!(model.credits < 6 && !model.writes_pending())) @(posedge clk_core);
+    workload_on = 0;
+    graph_stack[0].delete();
+    graph_stack[1].delete();
+    wrong_path[0] = 0;
+    wrong_path[1] = 0;
+    core_reset_request = 1;
+    core_wait(5);
+    // the first cycle after the reset ends is two edges after the release
+    core_reset_request = 0;
+    core_wait(2);
+    queue_event(0, EVENT_CALL, entry[0], 48'h1234);
+    queue_event(1, EVENT_CALL, entry[1], 48'h5678);
+    queue_event(0, EVENT_RETURN, 48'h1234, 0);
+    ring_access(0, 6'h01, 0, status, value, latency);
+    expect_true(status == STATUS_ERROR || (status == STATUS_OK && value == 32'h1f),
+                $sformatf("read after core reset: status %0d value %h", status, value));
+    wait_sweep();
+    check_registers();
+    workload_on = 1;
+    core_wait(2000);
+    workload_on = 0;
+    check_registers();
+
+    // ring reset in traffic, then an access in the first cycle after it ends
+    workload_on = 1;
+    core_wait(300);
+    ring_settle();
+    ring_send(frame(0, 0, STATUS_REQUEST, 6'h11, 0), sent);
+    ring_reset_pin(1);
+    repeat (3) @(negedge clk_ring);
+    ring_reset_pin(0);
+    // the node leaves its reset two ring edges after the release
+    @(negedge clk_ring);
+    ring_received.delete();
+    ring_received_cycle.delete();
+    ring_access(0, 6'h01, 0, status, value, latency);
+    expect_true(status == STATUS_OK && value == model.ctrl,
+                $sformatf("first access after ring reset: status %0d value %h", status, value));
+    core_wait(300);
+    workload_on = 0;
+    check_registers();
+
+    // R6: core reset in mid-handshake, write then read
+    write_register(6'h01, 32'h0b);
+    ring_received.delete();
+    ring_settle();
+    ring_send(frame(0, 1, STATUS_REQUEST, 6'h02, 32'h25), sent);
+    core_reset_request = 1;
+    ring_wait_response(200, response, when);
+    expect_true(response != 0 && (response[39:38] == STATUS_OK || response[39:38] == STATUS_ERROR),
+                $sformatf("write in a core reset: response %h", response));
+    core_wait(60);
+    core_reset_request = 0;
+    wait_sweep();
+    check_registers();
+
+    write_register(6'h01, 32'h0b);
+    ring_received.delete();
+    ring_settle();
+    ring_send(frame(0, 0, STATUS_REQUEST, 6'h01, 0), sent);
+    core_reset_request = 1;
+    ring_wait_response(200, response, when);
+    expect_true(response[39:38] == STATUS_ERROR || (response[39:38] == STATUS_OK && response[31:0] == 32'h0b),
+                $sformatf("read in a core reset: response %h", response));
+    ring_access(0, 6'h00, 0, status, value, latency);
+    expect_true(status == STATUS_OK && value == BLOCK_ID, "identification not answered in core reset");
+    ring_access(0, 6'h10, 0, status, value, latency);
+    expect_true(status == STATUS_ERROR, "core register answered in core reset");
+    core_wait(20);
+    core_reset_request = 0;
+    wait_sweep();
+    check_registers();
+
+    // R6: ring reset in mid-handshake
+    for (int trial = 0; trial < reset_trials; trial++) begin
+      bit [31:0] old_value;
+      bit [31:0] new_value;
+      bit [31:0] ignored;
+      wait_quiet();
+      old_value = model.tune;
+      new_value = 32'h10 | trial;
+      ring_received.delete();
+      ring_settle();
+      ring_send(frame(0, 1, STATUS_REQUEST, 6'h02, new_value), sent);
+      repeat (trial) @(negedge clk_ring);
+      ring_reset_pin(1);
+      repeat (2) @(negedge clk_ring);
+      ring_reset_pin(0);
+      repeat (2) @(negedge clk_ring);
+      ring_received.delete();
+      ring_access(0, 6'h02, 0, status, value, latency);
+      if (status != STATUS_OK || (value != old_value && value != new_value))
+        fail($sformatf("write in a ring reset: status %0d value %h, old %h new %h", status, value, old_value, new_value));
+      else void'(model.register_access(1, 6'h02, value, ignored));
+    end
+    write_register(6'h02, 32'h31);
+    write_register(6'h01, 32'h1f);
+
+    // a second core reset while the init sweep runs
+    core_reset(10);
+    core_wait(100);
+    core_reset(3);
+    wait_sweep();
+    workload_on = 1;
+    core_wait(1000);
+    workload_on = 0;
+    check_registers();
+  endtask
+
+  task automatic run_ring();
+    bit [1:0] status;
+    bit [31:0] value;
+    int latency;
+    bit [47:0] response;
+    int unsigned when;
+    int unsigned sent;
+    int unsigned last_sent;
+
+    // identification, forwarded requests and responses
+    ring_access(0, 6'h00, 0, status, value, latency);
+    expect_true(status == STATUS_OK && value == BLOCK_ID && latency == 1, "identification read");
+    ring_access(1, 6'h00, 32'h1234, status, value, latency);
+    expect_true(status == STATUS_ERROR, "write to identification accepted");
+    for (int hop = 1; hop < 4; hop++) begin
+      bit [47:0] f;
+      ring_received.delete();
+      ring_received_cycle.delete();
+      f = frame(7'(hop * 37), 1'(hop), STATUS_REQUEST, 6'(hop), $urandom);
+      ring_send(f, sent);
+      @(negedge clk_ring);
+      #0.02;
+      if (ring_received.size() != 1 || ring_received[0] != {f[47:41] - 7'd1, f[40:0]} || ring_received_cycle[0] != sent + 1)
+        fail($sformatf("request with hop %0d not forwarded in the next cycle", f[47:41]));
+      ring_received.delete();
+      ring_received_cycle.delete();
+      f = frame(7'(hop - 1), 0, 2'(hop), 6'h11, $urandom);
+      ring_send(f, sent);
+      @(negedge clk_ring);
+      #0.02;
+      if (ring_received.size() != 1 || ring_received[0] != f || ring_received_cycle[0] != sent + 1)
+        fail($sformatf("response %h not forwarded unchanged", f));
+    end
+
+    // unlisted addresses and read-only registers
+    check_register(6'h04);
+    check_register(6'h0f);
+    check_register(6'h21);
+    check_register(6'h3f);
+    write_register(6'h03, 32'hffff);
+    write_register(6'h10, 32'h5);
+    write_register(6'h20, 32'h5);
+    write_register(6'h2a, 32'h5);
+    write_register(6'h01, 32'h15);
+    write_register(6'h02, 32'h27);
+    check_registers();
+    write_register(6'h01, 32'h1f);
+    write_register(6'h02, 32'h31);
+
+    // a second request while the node is busy, and identification meanwhile
+    for (int trial = 0; trial < busy_trials; trial++) begin
+      ring_received.delete();
+      ring_received_cycle.delete();
+      ring_settle();
+      ring_send(frame(0, 0, STATUS_REQUEST, 6'h10, 0), sent);
+      ring_send(frame(0, 1, STATUS_REQUEST, 6'h02, 32'h22), last_sent);
+      if (trial == 1) ring_send(frame(0, 0, STATUS_REQUEST, 6'h00, 0), when);
+      @(negedge clk_ring);
+      #0.02;
+      if (!take_frame(frame(0, 1, STATUS_BUSY, 6'h02, 32'h22), last_sent + 1))
+        fail("second request not returned busy in its own slot");
+      if (trial == 1 && !take_frame(frame(0, 0, STATUS_OK, 6'h00, BLOCK_ID), when + 1))
+        fail("identification not answered in the next cycle while busy");
+      ring_wait_response(200, response, when);
+      expect_true(response[39:38] == STATUS_OK && response[37:32] == 6'h10 && response[31:0] == counter(EVENTS),
+                  $sformatf("busy node lost its own access: %h", response));
+    end
+    check_registers();
+
+    // a response waits for forwarded frames
+    for (int gap = 0; gap < forward_trials; gap++) begin
+      ring_received.delete();
+      ring_received_cycle.delete();
+      ring_settle();
+      ring_send(frame(0, 0, STATUS_REQUEST, 6'h01, 0), sent);
+      for (int i = 0; i < forwarded_frames; i++) begin
+        @(negedge clk_ring);
+        #0.01;
+        ring_in_valid = 1;
+        ring_in_data = frame(7'd2, 0, STATUS_REQUEST, 6'(i), $urandom);
+        last_sent = ring_cycle;
+      end
+      @(negedge clk_ring);
+      #0.01;
+      ring_in_valid = 0;
+      repeat (4) @(negedge clk_ring);
+      #0.02;
+      begin
+        int responses;
+        responses = 0;
+        foreach (ring_received[i]) begin
+          if (ring_received[i][47:41] == 0) begin
+            responses++;
+            if (ring_received_cycle[i] != last_sent + 2)
+              fail($sformatf("response in ring cycle %0d, last forwarded frame out in %0d", ring_received_cycle[i], last_sent + 1));
+            if (ring_received[i] != frame(0, 0, STATUS_OK, 6'h01, model.ctrl))
+              fail($sformatf("response %h after forwarded frames", ring_received[i]));
+          end else if (ring_received[i][47:41] != 1) begin
+            fail($sformatf("forwarded frame %h", ring_received[i]));
+          end
+        end
+        if (responses != 1) fail($sformatf("%0d responses after forwarded frames", responses));
+        if (ring_received.size() != 25) fail($sformatf("%0d frames out for 24 forwarded and one response", ring_received.size()));
+      end
+    end
+
+    // register access with traffic
+    workload_on = 1;
+    for (int i = 0; i < traffic_reads; i++) begin
+      ring_access(0, 6'h01, 0, status, value, latency);
+      expect_true(status == STATUS_OK && value == model.ctrl, "CTRL read in traffic");
+      ring_access(0, 6'h02, 0, status, value, latency);
+      expect_true(status == STATUS_OK && value == model.tune, "TUNE read in traffic");
+    end
+    workload_on = 0;
+    check_registers();
+  endtask
+
+  task automatic run_random();
+    for (int phase = 0; phase < random_phases; phase++) begin
+      bit [31:0] ctrl;
+      bit [31:0] tune;
+      ctrl = 32'h1f & ~(32'h1 << $urandom_range(0, 7));
+      if (phase != 0 && $urandom_range(0, 3) == 0) ctrl = 32'($urandom_range(0, 31));
+      tune = {26'h0, 2'($urandom), 1'b0, 3'($urandom_range(0, 4))};
+      write_register(6'h01, ctrl);
+      write_register(6'h02, tune);
+      redirect_percent = $urandom_range(0, 8);
+      ignored_percent = $urandom_range(0, 10);
+      latency_min = $urandom_range(1, 10);
+      latency_max = latency_min + $urandom_range(0, 30);
+      workload_on = 1;
+      core_wait(1500);
+      workload_on = 0;
+      check_registers();
+      if (phase == 4) begin
+        core_reset($urandom_range(1, 8));
+        wait_sweep();
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------- main
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    model = new();
+    if (test_name == "credits") far_percent = 0;
+    if (test_name == "random") far_percent = $urandom_range(0, 30);
+    build_graph();
+    next_tag[0] = 0;
+    next_tag[1] = 0;
+
+    // both resets from time zero; the core's released mid-cycle
+    repeat (3) @(negedge clk_ring);
+    ring_reset_pin(0);
+    @(posedge clk_core);
+    checking = 1;
+    core_wait(10);
+    core_reset_request = 0;
+    wait_sweep();
+
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "training": run_training();
+      "working_sets": run_working_sets();
+      "recursion": run_recursion();
+      "redirect": run_redirect();
+      "credits": run_credits();
+      "resets": run_resets();
+      "ring": run_ring();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    check_registers();
+    $display("%s: %0d core cycles, %0d ring accesses sent again after busy", test_name, cycle, busy_retries);
+    for (int i = 0; i < COUNTERS; i++) $display("counter %h: %0d", 6'h10 + i, counter(i));
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule

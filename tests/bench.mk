@@ -1,0 +1,47 @@
+# testbench runs: make bench (Verilator, every run), make bench-poppy (one run in the simulator)
+
+BENCH_DIR := $(BUILD)/bench
+BENCH_TOP := cgp_tb
+BENCH_PERIOD := 1.25
+BENCH_RTL := rtl/cgp_pkg.sv $(filter-out rtl/cgp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
+	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) tb/cgp_model.sv tb/cgp_tb.sv
+BENCH_RUNS := workload latency training working_sets recursion redirect credits resets ring random,seed=1 random,seed=2
+BENCH_POPPY_RUN := training
+
+.PHONY: bench bench-build bench-poppy $(addprefix bench-run-,$(BENCH_RUNS))
+
+bench-build: $(BENCH_DIR)/obj/$(BENCH_TOP)
+
+$(BENCH_DIR)/obj/$(BENCH_TOP): $(BENCH_SOURCES)
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+		--top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) $(BENCH_SOURCES) \
+		> $(BENCH_DIR)/build.log 2>&1 || (tail -n 30 $(BENCH_DIR)/build.log; exit 1)
+
+# a run passes when its last line is BENCH PASS
+bench-run-%: $(BENCH_DIR)/obj/$(BENCH_TOP)
+	@args="$$(echo '$*' | tr ',' ' ' | sed 's/\([^ ]*\)/+\1/g; s/^+\([^=]*\)$$/+test=\1/; s/^+\([a-z]*\) /+test=\1 /')"; \
+	start=$$(date +%s.%N); \
+	timeout 120 $(BENCH_DIR)/obj/$(BENCH_TOP) $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$*.log 2>&1; \
+	end=$$(date +%s.%N); \
+	grep '^FIGURE' $(BENCH_DIR)/$*.log | sed 's/^/$*: /'; \
+	last="$$(grep -v '^- \|^$$' $(BENCH_DIR)/$*.log | tail -n 1)"; \
+	if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $(BENCH_DIR)/$*.log; then \
+		printf 'PASS %s (%.1f s)\n' '$*' "$$(echo "$$end - $$start" | bc)"; \
+	else \
+		printf 'FAIL %s (%.1f s): %s\n' '$*' "$$(echo "$$end - $$start" | bc)" "$$(grep -m1 'BENCH FAIL\|%Error' $(BENCH_DIR)/$*.log)"; \
+		exit 1; \
+	fi
+
+bench: $(BENCH_DIR)/obj/$(BENCH_TOP)
+	@failed=0; for run in $(BENCH_RUNS); do $(MAKE) --no-print-directory bench-run-$$run || failed=$$((failed + 1)); done; \
+	echo "bench: $$(( $(words $(BENCH_RUNS)) - failed )) passed, $$failed failed"; [ $$failed -eq 0 ]
+
+bench-poppy:
+	mkdir -p $(BENCH_DIR)/poppy
+	printf '%s\n' $(BENCH_SOURCES) > $(BENCH_DIR)/poppy/files.f
+	cd $(BENCH_DIR)/poppy && poppy sim -f files.f --top $(BENCH_TOP) --seed 1 \
+		+test=$(BENCH_POPPY_RUN) +period_ns=$(BENCH_PERIOD) > run.log 2>&1; status=$$?; \
+		tail -n 5 run.log; [ $$status -eq 0 ] && grep -q '^BENCH PASS' run.log
