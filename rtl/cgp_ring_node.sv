@@ -66,6 +66,7 @@ module cgp_ring_node
 
   // node state
   logic releasing;
+  logic queued;
   logic pending;
   logic busy;
   logic identify;
@@ -75,7 +76,10 @@ module cgp_ring_node
   logic take;
   logic abort;
 
-  assign busy = request || releasing || pending;
+  // a request that arrives while the acknowledge of the last access is still seen high is held,
+  // and its request line rises once the acknowledge is seen low, so the node is free as soon as
+  // its response has left
+  assign busy = request || queued || pending;
   assign identify = for_node && in_address == '0;
   assign answer_busy = for_node && !identify && busy;
   assign answer_error = for_node && !identify && !busy && core_in_reset;
@@ -86,11 +90,21 @@ module cgp_ring_node
   always_ff @(posedge clk) begin
     if (reset) begin
       request <= 1'b0;
-      releasing <= 1'b0;
-    end else if (start) begin
-      request <= 1'b1;
+      queued <= 1'b0;
     end else if (take || abort) begin
       request <= 1'b0;
+    end else if ((start || queued) && !releasing) begin
+      request <= 1'b1;
+      queued <= 1'b0;
+    end else if (start) begin
+      queued <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      releasing <= 1'b0;
+    end else if (take || abort) begin
       releasing <= 1'b1;
     end else if (!acknowledge_seen) begin
       releasing <= 1'b0;

@@ -252,6 +252,26 @@ module ring_test;
       check(threshold == 3'd2 && depth == 2'd1 && enable == 0, "busy request changed nothing");
     end
 
+    // a request in the cycle after a response finds the node free
+    for (int trial = 0; trial < 8; trial++) begin
+      @(negedge clk_ring);
+      ring_in_valid = 1'b1;
+      ring_in_data = frame(0, 0, STATUS_REQUEST, 6'h02, 32'h0);
+      @(negedge clk_ring);
+      ring_in_valid = 1'b0;
+      while (!ring_out_valid) @(negedge clk_ring);
+      @(negedge clk_ring);
+      ring_in_valid = 1'b1;
+      ring_in_data = frame(0, 0, STATUS_REQUEST, 6'h01, 32'h0);
+      @(negedge clk_ring);
+      ring_in_valid = 1'b0;
+      wait_response(response, timed_out);
+      check(response == frame(0, 0, STATUS_OK, 6'h02, 32'h12), $sformatf("first of two close requests %h", response));
+      wait_response(response, timed_out);
+      check(response == frame(0, 0, STATUS_OK, 6'h01, 32'h0a), $sformatf("request right after a response %h", response));
+      repeat (trial) @(negedge clk_core);
+    end
+
     // a waiting response lets forwarded frames go first
     begin
       @(negedge clk_ring);
