@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by readers who had no part in it
 and who had only the requirements and the plan. They worked concrete cases
 through it and reported the faults that they could show. A second reading of
-the plan against the requirements gave cases 13 to 15. Each row below gives the
+the plan against the requirements gave cases 13 to 15, and case 16 came from
+the first full bench run. Each row below gives the
 failing case, its severity, the change made, and the bench run or flow run that
 covers it. Bench runs are named as in the verification document
 (Matariki-CGP verification).
@@ -53,6 +54,11 @@ R12  SRAM input registers in the channels made the hop loop 4     high     No re
      second write in the next ring cycle had nowhere to go, and a          busy node returns a further request in its own frame slot
      finished response could meet a passing frame.                         with status busy. A forwarded frame goes before the node's
                                                                            own response, which leaves in the next free cycle.
+16   The fix of R1 still dropped operations while a caller's      high     Training reads go before training writes, each bank's write  bench run ``test=training``: leaf-call
+     callees were being learned. Every operation then changes its          buffer has four entries, and a write of the same set and     loop from an empty table
+     row, so it needs a read and a write on one bank, and with             way as the youngest buffered write replaces its rows. The
+     the two-entry buffer's issue rule the queue overflowed in the         issue rule allows fewer than 4 buffered plus in-flight
+     bench's leaf-call loop (found by the first full bench run).           operations.
 ==== ============================================================ ======== ============================================================ ==========================================
 
 Checked and held in the same round: the first request at n+6 against the

@@ -131,9 +131,10 @@ meeting                                           outcome
 ================================================  ===========================================================
 event lookup and any other access on one bank     the lookup is granted, the other asks again next cycle
 hops of both threads on one bank                  thread 0 first
-training write and training read on one bank      the write first
+training write and training read on one bank      the read first
 init sweep and any access                         only the sweep's writes; nothing else starts during it
 training operations on one set, back to back      each takes the newest pending write of the set (tag row) and of the set and way (data row)
+two training writes of one set and way             the newer replaces the buffered one while it waits, if it is the youngest
 walk start and that thread's walk in progress     the new walk replaces it, and the old walk's results are ignored
 more than two candidates in a cycle               order: lookup, training, walk of thread 0, walk of thread 1
 candidate queue full                              the newest arrivals are dropped and counted

@@ -149,8 +149,8 @@ Each bank grants one access per cycle, in this order of priority:
 1. the init sweep's write (only while the sweep runs)
 2. the event lookup
 3. a walker hop (thread 0 before thread 1)
-4. a training write (the head of the bank's write buffer)
-5. a training read (the head of the training queue)
+4. a training read (the head of the training queue)
+5. a training write (the oldest entry of the bank's write buffer)
 
 A granted read drives the SRAMs' address and enables in its grant cycle g. The
 read data arrives in cycle g+1, in which the tags are compared and the hit way
@@ -203,7 +203,7 @@ like any other call, with the function as its own callee.
 
 The head of the queue asks for a read of the caller's bank, and it may ask only
 while the bank's write buffer entries plus the training reads of that bank that
-were granted in the previous two cycles number fewer than 2. The read is the
+were granted in the previous two cycles number fewer than 4. The read is the
 operation's grant cycle g, and it leaves the queue then. In cycle g+2 the
 operation takes the bank's row register and the pending writes of its set, and
 modifies the rows:
@@ -232,9 +232,17 @@ confidence is lowered by one (saturating at 0).
 
 The whole data row of way w and the whole tag row are then written together,
 with no mask. When neither row differs from the rows that the modification
-started from, nothing is written. Otherwise the write enters the bank's
-two-entry write buffer at the end of cycle g+2 and is counted as a training
-write. A buffered write asks for its bank from the next cycle on, oldest first.
+started from, nothing is written. Otherwise the write is counted as a
+training write and goes to the bank's four-entry write buffer at the end of
+cycle g+2. If the buffer's youngest entry is of the same set and way and is not
+granted in cycle g+2, the new rows replace that entry's rows. Otherwise the
+write is appended as the youngest entry. A buffered write asks for its bank
+from the next cycle on, oldest first.
+
+Training reads go before training writes, and a write that replaces rows in
+the buffer saves a bank cycle, so that a caller whose callees are all being
+learned at one event a cycle (a training operation every 2 cycles on one set)
+still needs only about one bank cycle per operation.
 
 Candidates, filter and requests
 -------------------------------
