@@ -20,24 +20,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "clk_ring", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "cgp_tb",
-    "files": ["tb/cgp_model.sv", "tb/cgp_tb.sv"],
+    "files": [
+      "tb/cgp_model.sv",
+      "tb/cgp_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=training",
+      "+test=working_sets",
+      "+test=recursion",
+      "+test=redirect",
+      "+test=credits",
+      "+test=resets",
+      "+test=ring",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/cgp_model.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/cgp_func.sdc", "constraints/cgp_shift.sdc"]},
-  "goal": {"figure": "bench_events_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Design and realization of branch prediction for embedded microprocessor (Chen, Li and Wang, 2011), section 3.3"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/cgp_func.sdc",
+      "constraints/cgp_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_events_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Design and realization of branch prediction for embedded microprocessor (Chen, Li and Wang, 2011), section 3.3"
+    ]
+  }
 }

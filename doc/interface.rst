@@ -46,10 +46,10 @@ Timing at the ports
 ================  =========================  ================
 ports             budget                     against
 ================  =========================  ================
-ev_*              input 500 ps               clk_core
+``ev_*``          input 500 ps               clk_core
 cr_return         input 560 ps               clk_core
-pf_*              output 625 ps              clk_core
-ring_*            input and output 4 ns      clk_ring
+``pf_*``          output 625 ps              clk_core
+``ring_*``        input and output 4 ns      clk_ring
 all others        40% of the clock period    their clock in each mode
 ================  =========================  ================
 
@@ -73,15 +73,15 @@ Configuration ring
 
 Frames are 48 bits wide and move one node per clk_ring cycle.
 
-=========  =====  ============================================================
-bits       name   meaning
-=========  =====  ============================================================
-47:41      hop    nodes still to pass; a request with 0 is for the receiving node
-40         write  1 for a write, 0 for a read
-39:38      status 0 request, 1 response OK, 2 response error, 3 response busy
-37:32      addr   register address
-31:0       data   write data in a request, read data in a response
-=========  =====  ============================================================
+=========  ======  ============================================================
+bits       name    meaning
+=========  ======  ============================================================
+47:41      hop     nodes still to pass; a request with 0 is for the receiving node
+40         write   1 for a write, 0 for a read
+39:38      status  0 request, 1 response OK, 2 response error, 3 response busy
+37:32      addr    register address
+31:0       data    write data in a request, read data in a response
+=========  ======  ============================================================
 
 A node decrements the hop field of every request it forwards and forwards
 responses unchanged. A response keeps the request's write bit and address, its
