@@ -16,7 +16,7 @@ clk_core           in   1                 north  core clock, 800 MHz
 clk_ring           in   1                 north  ring clock, 100 MHz, asynchronous
 rst_core_n         in   1      async      north  core reset, active low
 rst_ring_n         in   1      async      north  ring reset, active low
-ev_valid           in   1      clk_core   west   an event is on the other ev_ ports
+ev_valid           in   1      clk_core   west   an event is on the other event ports
 ev_type            in   2      clk_core   west   0 call, 1 return, 2 redirect, 3 ignored
 ev_target          in   48     clk_core   west   callee entry or return target address
 ev_return          in   48     clk_core   west   return address of a call
