@@ -53,12 +53,14 @@ workload        One event a cycle for 24,000 cycles, the thread chosen at random
                 window of the workload for power.
 latency         An uncontended call of a trained function (first request cycle) and the
                 walk along a trained chain (hop interval). Walk depths 0 to 3.
-training        R1: a leaf-call loop at one event a cycle keeps TRAINING_DROPS at 0,
-                the table holds the four callees in order and all four are requested.
+training        R1: a leaf-call loop at one event a cycle from an empty table, with the
+                callees' lookups on the caller's bank, keeps TRAINING_DROPS at 0, the
+                table holds the four callees in order and all four are requested.
                 R2: A calls B, C, D and E, and in the second pass the call to C requests
                 D. Pending-write bypass: with A and B in ways 0 and 1 of one set, the
                 operations A slot 0 = X, B slot 0 = Y, A slot 1 = Z leave X and Z in A
-                (seen on the prefetch port with the threshold at 0), and not Y.
+                (seen on the prefetch port with the threshold at 0), and not Y. A fifth
+                function of a set whose four ways are valid.
 working_sets    R3: four functions of one set trained to confidence 7, then two new
                 functions of the same set trained in turn; both new functions must hit.
 recursion       R10: 70 direct recursive calls and 70 returns leave the caller's frame.
@@ -71,14 +73,17 @@ redirect        R4: a squashed return that decremented a frame below the restore
                 Then workload traffic with a redirect on 12% of the events.
 credits         Credits withheld until the count is 0 and lines are dropped from the
                 output queue, then returned. Credits returned in excess, two a cycle
-                and one a cycle, and a slow queue.
+                and one a cycle. Calls down the two spines of a trained binary tree of
+                511 functions with the threshold at 0, which fill the candidate queue.
+                A slow L1I queue.
 resets          R7: a core reset in traffic with credits outstanding, events in the
                 first cycle after it ends and a ring access right after. A ring reset
                 in traffic with a ring access in the first cycle after the node leaves
                 its reset. R6: a core reset during a ring write and during a ring read,
                 the identification register and a core register read during the core
-                reset, and four ring resets at different points of a write. A second
-                core reset during the init sweep.
+                reset, and four ring resets at different points of a write. Both
+                resets in test mode, where they follow their pins. A second core
+                reset during the init sweep.
 ring            Identification read (answered in the next cycle) and write, requests
                 and responses for other nodes forwarded in the next cycle, unlisted
                 addresses and writes to read-only registers, CTRL and TUNE writes, a
@@ -113,7 +118,7 @@ Running
 ``make bench`` builds the testbench in Verilator under ``build/bench`` and runs
 every run, with ``+period_ns=1.25`` last, as the function sign-off does.
 ``make bench-run-NAME`` repeats one run, and ``make bench-poppy`` runs the
-training run in the team's simulator. All eleven runs take about 5 s of
+training run in the team's simulator. All eleven runs take about 7 s of
 simulation together.
 
 Known misses

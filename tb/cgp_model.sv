@@ -5,7 +5,7 @@ package cgp_model_pkg;
   localparam int STACK_DEPTH = 32;
   localparam int CHECKPOINTS = 8;
   localparam int TRAINING_SLOTS = 4;
-  localparam int BUFFER_SLOTS = 2;
+  localparam int BUFFER_SLOTS = 4;
   localparam int CANDIDATE_SLOTS = 8;
   localparam int FILTER_SLOTS = 32;
   localparam int OUTPUT_SLOTS = 4;
@@ -164,6 +164,7 @@ package cgp_model_pkg;
     // core reset synchronizer
     bit          reset_stage1;
     bit          reset_stage2;
+    bit          test_mode;
 
     // activity of the last step, for directed checks
     bit [41:0]   last_candidates[$];
@@ -327,7 +328,8 @@ package cgp_model_pkg;
       int returned;
       int next_credits;
 
-      reset_edge = !reset_pin || !reset_stage2;
+      // in test mode the internal reset follows the pin
+      reset_edge = test_mode ? !reset_pin : !reset_pin || !reset_stage2;
       reset_stage2 = reset_pin && reset_stage1;
       reset_stage1 = reset_pin;
       last_candidates.delete();
@@ -369,17 +371,17 @@ package cgp_model_pkg;
           new_read[b].thread = 1;
           new_read[b].line = hop_request[1].line;
           hop_granted[1] = 1;
-        end else if (write_buffer[b].size() != 0) begin
-          write_granted[b] = 1;
-          granted_write[b] = write_buffer[b][0];
         end else if (training_queue.size() != 0 && bank_of(training_queue[0].caller) == b &&
-                     write_buffer[b].size() + int'(training_read_1[b]) + int'(training_read_2[b]) < 2) begin
+                     write_buffer[b].size() + int'(training_read_1[b]) + int'(training_read_2[b]) < BUFFER_SLOTS) begin
           new_read[b].valid = 1;
           new_read[b].owner = OWNER_TRAINING;
           new_read[b].thread = training_queue[0].thread;
           new_read[b].line = training_queue[0].caller;
           new_read[b].op = training_queue[0];
           read_granted[b] = 1;
+        end else if (write_buffer[b].size() != 0) begin
+          write_granted[b] = 1;
+          granted_write[b] = write_buffer[b][0];
         end
         if (new_read[b].valid) begin
           new_read[b].row = row_of(new_read[b].line);
@@ -534,7 +536,18 @@ package cgp_model_pkg;
       event_thread = ev_thread;
       event_tag = ev_tag;
 
-      // write buffers and SRAM writes
+      // write buffers and SRAM writes; a write of the youngest entry's set and way replaces its rows
+      if (new_write_valid) begin
+        int size;
+        size = write_buffer[new_write_bank].size();
+        counters[TRAINING_WRITES]++;
+        if (size != 0 && !(write_granted[new_write_bank] && size == 1) &&
+            write_buffer[new_write_bank][size - 1].row == new_write.row &&
+            write_buffer[new_write_bank][size - 1].way == new_write.way) begin
+          write_buffer[new_write_bank][size - 1] = new_write;
+          new_write_valid = 0;
+        end
+      end
       for (int b = 0; b < 2; b++) begin
         last_write_valid[b] = write_granted[b];
         if (write_granted[b]) begin
@@ -545,8 +558,8 @@ package cgp_model_pkg;
         end
       end
       if (new_write_valid) begin
+        if (write_buffer[new_write_bank].size() == BUFFER_SLOTS) $display("BENCH FAIL model write buffer overflow");
         write_buffer[new_write_bank].push_back(new_write);
-        counters[TRAINING_WRITES]++;
       end
       for (int b = 0; b < 2; b++) begin
         training_read_2[b] = training_read_1[b];
@@ -681,7 +694,7 @@ package cgp_model_pkg;
 
       // oldest first: the write granted last cycle, then the buffer
       if (last_write_valid[b]) pending.push_back(last_write[b]);
-      foreach (write_buffer[b][i]) pending.push_back(write_buffer[b][i]);
+      for (int i = 0; i < write_buffer[b].size(); i++) pending.push_back(write_buffer[b][i]);
 
       p = r.op.position;
       tag_row = r.tag_row;

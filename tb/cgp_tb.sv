@@ -107,6 +107,7 @@ module cgp_tb;
   // stimulus sources read by the core process
   event_t      event_queue[$];
   bit          core_reset_request = 1;
+  bit          test_mode_request = 0;
   bit          workload_on = 0;
   int          ignored_percent = 0;
 
@@ -120,6 +121,7 @@ module cgp_tb;
 
   // observation
   int          peak_lines = 0;
+  int          peak_candidates = 0;
   int unsigned first_request_cycle = 0;
   bit          seen_line[bit [41:0]];
   bit          candidate_seen[bit [41:0]];
@@ -166,6 +168,8 @@ module cgp_tb;
   int          forwarded_frames = 24;
   int          traffic_reads = 20;
   int          random_phases = 8;
+  int          tree_nodes = 255;
+  int          spine_rounds = 16;
   int          far_percent = 10;
   int          skip_percent = 5;
 
@@ -204,7 +208,7 @@ module cgp_tb;
       if (pf_valid[1] && pf_addr1 !== model.pf_addr1)
         fail($sformatf("pf_addr1 %h, model %h", pf_addr1, model.pf_addr1));
     end
-    if (scan_out !== 16'h0) fail($sformatf("scan_out %h with test_mode low", scan_out));
+    if (!test_mode && scan_out !== 16'h0) fail($sformatf("scan_out %h with test_mode low", scan_out));
     if (errors != errors_before) begin
       $display("BENCH FAIL the model and the block diverged, run stopped");
       $finish;
@@ -258,6 +262,8 @@ module cgp_tb;
     end
 
     rst_core_n = !core_reset_request;
+    test_mode = test_mode_request;
+    model.test_mode = test_mode_request;
     if (core_reset_request) begin
       release_cycle.delete();
       held_lines = 0;
@@ -296,6 +302,7 @@ module cgp_tb;
 
     model.step(next.valid, next.kind, next.target, next.return_address, next.thread, next.tag, returns, rst_core_n);
     foreach (model.last_candidates[i]) candidate_seen[model.last_candidates[i]] = 1;
+    if (model.candidate_queue.size() > peak_candidates) peak_candidates = model.candidate_queue.size();
     cycle++;
   endtask
 
@@ -806,10 +813,11 @@ module cgp_tb;
     bit [7:0] row;
     int unsigned call_c;
 
-    // R1: leaf-call loop at one event a cycle
-    root = random_function(REGION);
-    caller = random_function(REGION);
-    for (int i = 0; i < 4; i++) leaf[i] = random_function(REGION);
+    // R1: leaf-call loop at one event a cycle from an empty table, with the callees' lookups on
+    // the caller's bank; the root's training operations go to the other bank
+    root = function_in_set(1, 8'($urandom), REGION);
+    caller = function_in_set(0, 8'($urandom), REGION);
+    for (int i = 0; i < 4; i++) leaf[i] = function_in_set(0, 8'($urandom), REGION);
     call(0, root);
     for (int loop = 0; loop < leaf_loops; loop++) begin
       call(0, caller);
@@ -881,6 +889,18 @@ module cgp_tb;
     expect_true(seen_line.exists(x[47:6]) && seen_line.exists(z[47:6]), "bypass case: A does not hold X and Z");
     expect_true(!seen_line.exists(y[47:6]), "bypass case: A holds B's callee");
     write_register(6'h02, 32'h31);
+
+    // a fifth function in a set of four valid ways
+    row = 8'($urandom);
+    for (int i = 0; i < 5; i++) begin
+      set_a = function_in_set(1, row, REGION);
+      x = random_function(REGION);
+      call(0, set_a);
+      call(0, x);
+      return_from(0);
+      return_from(0);
+    end
+    check_registers();
   endtask
 
   // R3: four functions of one set at confidence 7, then two new functions of that set in turn
@@ -1069,6 +1089,7 @@ module cgp_tb;
   endtask
 
   task automatic run_credits();
+    bit [47:0] tree[511];
     redirect_percent = 0;
     latency_min = 2;
     latency_max = 6;
@@ -1100,6 +1121,32 @@ module cgp_tb;
     workload_on = 0;
     check_registers();
     expect_true(counter(CREDIT_EXCESS) >= 60, "credit excess not counted");
+
+    // a binary tree of functions, then calls down its two spines at one event a cycle: two
+    // lookup lines and a training line per call and the walks below, more than the filter takes
+    write_register(6'h02, 32'h30);
+    for (int i = 0; i < 511; i++) tree[i] = random_function(REGION);
+    for (int i = 0; i < tree_nodes; i++) begin
+      call(0, tree[i]);
+      call(0, tree[2 * i + 1]);
+      return_from(0);
+      call(0, tree[2 * i + 2]);
+      return_from(0);
+      return_from(0);
+    end
+    wait_quiet();
+    for (int round = 0; round < spine_rounds; round++) begin
+      bit [5:0] first_tag[2];
+      first_tag[0] = next_tag[0];
+      first_tag[1] = next_tag[1];
+      for (int level = 0; level < 6; level++) call(0, tree[(1 << level) - 1]);
+      for (int level = 0; level < 6; level++) call(1, tree[(2 << level) - 2]);
+      push_redirect(0, first_tag[0]);
+      push_redirect(1, first_tag[1]);
+    end
+    check_registers();
+    expect_true(counter(CANDIDATE_DROPS) != 0, "candidate queue never full");
+    write_register(6'h02, 32'h31);
 
     // slow queue with some excess
     latency_min = 20;
@@ -1223,6 +1270,25 @@ module cgp_tb;
     end
     write_register(6'h02, 32'h31);
     write_register(6'h01, 32'h1f);
+
+    // test mode: both internal resets follow their pins
+    @(posedge clk_core);
+    test_mode_request = 1;
+    core_wait(4);
+    core_reset_request = 1;
+    core_wait(3);
+    core_reset_request = 0;
+    queue_event(0, EVENT_CALL, entry[2], 48'h0);
+    queue_event(1, EVENT_CALL, entry[3], 48'h0);
+    ring_reset_pin(1);
+    ring_reset_pin(0);
+    ring_access(0, 6'h00, 0, status, value, latency);
+    expect_true(status == STATUS_OK && value == BLOCK_ID, "identification after a ring reset in test mode");
+    wait_sweep();
+    check_registers();
+    @(posedge clk_core);
+    test_mode_request = 0;
+    core_wait(4);
 
     // a second core reset while the init sweep runs
     core_reset(10);
@@ -1414,7 +1480,8 @@ module cgp_tb;
     endcase
 
     check_registers();
-    $display("%s: %0d core cycles, %0d ring accesses sent again after busy", test_name, cycle, busy_retries);
+    $display("%s: %0d core cycles, %0d ring accesses sent again after busy, candidate queue peak %0d",
+             test_name, cycle, busy_retries, peak_candidates);
     for (int i = 0; i < COUNTERS; i++) $display("counter %h: %0d", 6'h10 + i, counter(i));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);

@@ -1,4 +1,5 @@
 # testbench runs: make bench (Verilator, every run), make bench-poppy (one run in the simulator)
+# run NAME is +test=NAME, and randomN is +test=random +seed=N
 
 BENCH_DIR := $(BUILD)/bench
 BENCH_TOP := cgp_tb
@@ -7,7 +8,7 @@ BENCH_RTL := rtl/cgp_pkg.sv $(filter-out rtl/cgp_pkg.sv,$(sort $(wildcard rtl/*.
 BENCH_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
 	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) tb/cgp_model.sv tb/cgp_tb.sv
-BENCH_RUNS := workload latency training working_sets recursion redirect credits resets ring random,seed=1 random,seed=2
+BENCH_RUNS := workload latency training working_sets recursion redirect credits resets ring random1 random2
 BENCH_POPPY_RUN := training
 
 .PHONY: bench bench-build bench-poppy $(addprefix bench-run-,$(BENCH_RUNS))
@@ -21,17 +22,17 @@ $(BENCH_DIR)/obj/$(BENCH_TOP): $(BENCH_SOURCES)
 		> $(BENCH_DIR)/build.log 2>&1 || (tail -n 30 $(BENCH_DIR)/build.log; exit 1)
 
 # a run passes when its last line is BENCH PASS
-bench-run-%: $(BENCH_DIR)/obj/$(BENCH_TOP)
-	@args="$$(echo '$*' | tr ',' ' ' | sed 's/\([^ ]*\)/+\1/g; s/^+\([^=]*\)$$/+test=\1/; s/^+\([a-z]*\) /+test=\1 /')"; \
+$(addprefix bench-run-,$(BENCH_RUNS)): bench-run-%: $(BENCH_DIR)/obj/$(BENCH_TOP)
+	@case '$*' in random*) args="+test=random +seed=$$(echo '$*' | tr -d a-z)" ;; *) args="+test=$*" ;; esac; \
 	start=$$(date +%s.%N); \
 	timeout 120 $(BENCH_DIR)/obj/$(BENCH_TOP) $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$*.log 2>&1; \
 	end=$$(date +%s.%N); \
 	grep '^FIGURE' $(BENCH_DIR)/$*.log | sed 's/^/$*: /'; \
 	last="$$(grep -v '^- \|^$$' $(BENCH_DIR)/$*.log | tail -n 1)"; \
 	if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $(BENCH_DIR)/$*.log; then \
-		printf 'PASS %s (%.1f s)\n' '$*' "$$(echo "$$end - $$start" | bc)"; \
+		printf 'PASS %s (%.1f s)\n' '$*' "$$(awk "BEGIN { print $$end - $$start }")"; \
 	else \
-		printf 'FAIL %s (%.1f s): %s\n' '$*' "$$(echo "$$end - $$start" | bc)" "$$(grep -m1 'BENCH FAIL\|%Error' $(BENCH_DIR)/$*.log)"; \
+		printf 'FAIL %s (%.1f s): %s\n' '$*' "$$(awk "BEGIN { print $$end - $$start }")" "$$(grep -m1 'BENCH FAIL\|%Error' $(BENCH_DIR)/$*.log)"; \
 		exit 1; \
 	fi
 
@@ -42,6 +43,7 @@ bench: $(BENCH_DIR)/obj/$(BENCH_TOP)
 bench-poppy:
 	mkdir -p $(BENCH_DIR)/poppy
 	printf '%s\n' $(BENCH_SOURCES) > $(BENCH_DIR)/poppy/files.f
-	cd $(BENCH_DIR)/poppy && poppy sim -f files.f --top $(BENCH_TOP) --seed 1 \
-		+test=$(BENCH_POPPY_RUN) +period_ns=$(BENCH_PERIOD) > run.log 2>&1; status=$$?; \
-		tail -n 5 run.log; [ $$status -eq 0 ] && grep -q '^BENCH PASS' run.log
+	poppy sim -f $(BENCH_DIR)/poppy/files.f --top $(BENCH_TOP) --seed 1 \
+		+test=$(BENCH_POPPY_RUN) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/poppy/$(BENCH_POPPY_RUN).log 2>&1; \
+		status=$$?; tail -n 3 $(BENCH_DIR)/poppy/$(BENCH_POPPY_RUN).log; \
+		[ $$status -eq 0 ] && [ "$$(tail -n 1 $(BENCH_DIR)/poppy/$(BENCH_POPPY_RUN).log)" = "BENCH PASS" ]
