@@ -17,20 +17,24 @@ module cgp_bank
   input  logic [ROW_BITS-1:0]                train_row,
   input  logic [TAG_BITS-1:0]                train_tag,
   input  logic [1:0]                         walk_start,
+  input  logic [ROW_BITS-1:0]                match_row,
   output logic [1:0]                         hop_grant,
   output logic                               train_grant,
 
   input  logic                               push_valid,
+  input  logic                               push_merge,
   input  logic [ROW_BITS-1:0]                push_row,
   input  logic [1:0]                         push_way,
   input  logic [TAG_ROW_BITS-1:0]            push_tags,
   input  logic [DATA_BITS-1:0]               push_data,
-  output logic [1:0]                         write_valid,
-  output logic [2:0]                         pending_valid,
-  output logic [2:0][ROW_BITS-1:0]           pending_row,
-  output logic [2:0][1:0]                    pending_way,
-  output logic [2:0][TAG_ROW_BITS-1:0]       pending_tags,
-  output logic [2:0][DATA_BITS-1:0]          pending_data,
+  output logic [2:0]                         write_count,
+  output logic [4:0]                         pending_valid,
+  output logic [4:0]                         pending_match,
+  output logic [3:0][3:0]                    pending_newer,
+  output logic [3:0]                         youngest_entry,
+  output logic [4:0][1:0]                    pending_way,
+  output logic [4:0][TAG_ROW_BITS-1:0]       pending_tags,
+  output logic [4:0][DATA_BITS-1:0]          pending_data,
 
   output logic                               row_lookup,
   output logic [1:0]                         row_hop,
@@ -64,26 +68,30 @@ module cgp_bank
   logic                        row_load;
   logic                        row_clk;
 
-  logic [ROW_BITS-1:0]          older_row;
-  logic [1:0]                   older_way;
-  logic [TAG_ROW_BITS-1:0]      older_tags;
-  logic [DATA_BITS-1:0]         older_data;
-  logic [ROW_BITS-1:0]          newer_row;
-  logic [1:0]                   newer_way;
-  logic [TAG_ROW_BITS-1:0]      newer_tags;
-  logic [DATA_BITS-1:0]         newer_data;
+  logic [1:0]                   write_head;
+  logic [1:0]                   write_tail;
+  logic [1:0]                   write_youngest;
+  logic                         write_request;
+  logic                         append;
+  logic                         merge;
+  logic [3:0][1:0]              entry_order;
+  logic [3:0]                   entry_valid;
+  logic [3:0]                   entry_stays;
+  logic [3:0]                   entry_load;
+  logic [3:0][ROW_BITS-1:0]     entry_row;
+  logic [3:0][1:0]              entry_way;
+  logic [3:0][TAG_ROW_BITS-1:0] entry_tags;
+  logic [3:0][DATA_BITS-1:0]    entry_data;
+  logic [ROW_BITS-1:0]          oldest_row;
+  logic [1:0]                   oldest_way;
+  logic [TAG_ROW_BITS-1:0]      oldest_tags;
+  logic [DATA_BITS-1:0]         oldest_data;
   logic                         last_valid;
-  logic [ROW_BITS-1:0]          last_row;
   logic [1:0]                   last_way;
   logic [TAG_ROW_BITS-1:0]      last_tags;
   logic [DATA_BITS-1:0]         last_data;
-  logic [1:0]                   remaining;
-  logic                         shift;
-  logic                         older_load;
-  logic                         newer_load;
-  logic                         older_clk;
-  logic                         newer_clk;
   logic                         last_clk;
+  logic [4:0]                   next_match;
 
   // arbiter
   // the grant drives the SRAM pins with no register between, so every
@@ -92,8 +100,8 @@ module cgp_bank
     lookup_grant = lookup_request & ~sweep_request;
     hop_grant[0] = hop_request[0] & ~sweep_request & ~lookup_request;
     hop_grant[1] = hop_request[1] & ~sweep_request & ~lookup_request & ~hop_request[0];
-    write_grant = write_valid[0] & ~sweep_request & ~lookup_request & ~(|hop_request);
-    train_grant = train_request & ~sweep_request & ~lookup_request & ~(|hop_request) & ~write_valid[0];
+    train_grant = train_request & ~sweep_request & ~lookup_request & ~(|hop_request);
+    write_grant = write_request & ~sweep_request & ~lookup_request & ~(|hop_request) & ~train_request;
     read_grant = lookup_grant | (|hop_grant) | train_grant;
   end
 
@@ -102,7 +110,7 @@ module cgp_bank
             | ({ROW_BITS{lookup_grant}} & lookup_row)
             | ({ROW_BITS{hop_grant[0]}} & hop_row[0])
             | ({ROW_BITS{hop_grant[1]}} & hop_row[1])
-            | ({ROW_BITS{write_grant}} & older_row)
+            | ({ROW_BITS{write_grant}} & oldest_row)
             | ({ROW_BITS{train_grant}} & train_row);
     grant_tag = ({TAG_BITS{lookup_grant}} & lookup_tag)
               | ({TAG_BITS{hop_grant[0]}} & hop_tag[0])
@@ -114,9 +122,9 @@ module cgp_bank
   always_comb begin
     tag_enable = sweep_request | read_grant | write_grant;
     tag_write = sweep_request | write_grant;
-    tag_write_data = older_tags & {TAG_ROW_BITS{~sweep_request}};
+    tag_write_data = oldest_tags & {TAG_ROW_BITS{~sweep_request}};
     for (int way = 0; way < WAYS; way++) begin
-      data_enable[way] = read_grant | (write_grant & (older_way == 2'(way)));
+      data_enable[way] = read_grant | (write_grant & (oldest_way == 2'(way)));
     end
   end
 
@@ -134,7 +142,7 @@ module cgp_bank
     .ce_in   (data_enable[0]),
     .we_in   (write_grant),
     .addr_in (address),
-    .wd_in   (older_data),
+    .wd_in   (oldest_data),
     .rd_out  (data_read[0])
   );
 
@@ -143,7 +151,7 @@ module cgp_bank
     .ce_in   (data_enable[1]),
     .we_in   (write_grant),
     .addr_in (address),
-    .wd_in   (older_data),
+    .wd_in   (oldest_data),
     .rd_out  (data_read[1])
   );
 
@@ -152,7 +160,7 @@ module cgp_bank
     .ce_in   (data_enable[2]),
     .we_in   (write_grant),
     .addr_in (address),
-    .wd_in   (older_data),
+    .wd_in   (oldest_data),
     .rd_out  (data_read[2])
   );
 
@@ -161,7 +169,7 @@ module cgp_bank
     .ce_in   (data_enable[3]),
     .we_in   (write_grant),
     .addr_in (address),
-    .wd_in   (older_data),
+    .wd_in   (oldest_data),
     .rd_out  (data_read[3])
   );
 
@@ -228,38 +236,65 @@ module cgp_bank
   end
 
   // write buffer
-  // only the older entry is written to the SRAMs, and the write granted in
-  // the previous cycle is kept for the modify stage
+  // the entries stay in place and write_head is the oldest, the only one
+  // written to the SRAMs; the grant comes late, so a replacement of the
+  // youngest entry's rows is refused here when that entry is being written
   always_comb begin
-    remaining = write_grant ? {1'b0, write_valid[1]} : write_valid;
-    shift = write_grant & write_valid[1];
-    older_load = shift | (push_valid & ~remaining[0]);
-    newer_load = push_valid & remaining[0];
+    write_tail = write_head + write_count[1:0];
+    write_youngest = write_tail - 2'd1;
+    write_request = write_count != 3'd0;
+    merge = push_valid & push_merge & ~(write_grant & (write_count == 3'd1));
+    append = push_valid & ~merge;
+    for (int entry = 0; entry < 4; entry++) begin
+      entry_order[entry] = 2'(entry) - write_head;
+      entry_valid[entry] = {1'b0, entry_order[entry]} < write_count;
+      entry_stays[entry] = entry_valid[entry] & ~(write_grant & (write_head == 2'(entry)));
+      entry_load[entry] = (append & (write_tail == 2'(entry))) | (merge & (write_youngest == 2'(entry)));
+    end
+    oldest_row = entry_row[write_head];
+    oldest_way = entry_way[write_head];
+    oldest_tags = entry_tags[write_head];
+    oldest_data = entry_data[write_head];
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_valid <= 2'b00;
+      write_head <= 2'd0;
+      write_count <= 3'd0;
       last_valid <= 1'b0;
     end else begin
-      write_valid <= remaining | {push_valid & remaining[0], push_valid & ~remaining[0]};
+      write_head <= write_head + 2'(write_grant);
+      write_count <= write_count + 3'(append) - 3'(write_grant);
       last_valid <= write_grant;
     end
   end
 
-  cgp_clock_gate u_older_gate (
-    .clk         (clk),
-    .enable      (older_load),
-    .test_enable (scan_en),
-    .gated_clk   (older_clk)
-  );
+  for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+    logic [ROW_BITS-1:0]     row;
+    logic [1:0]              way;
+    logic [TAG_ROW_BITS-1:0] tags;
+    logic [DATA_BITS-1:0]    data;
+    logic                    entry_clk;
 
-  cgp_clock_gate u_newer_gate (
-    .clk         (clk),
-    .enable      (newer_load),
-    .test_enable (scan_en),
-    .gated_clk   (newer_clk)
-  );
+    cgp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      row <= push_row;
+      way <= push_way;
+      tags <= push_tags;
+      data <= push_data;
+    end
+
+    assign entry_row[entry] = row;
+    assign entry_way[entry] = way;
+    assign entry_tags[entry] = tags;
+    assign entry_data[entry] = data;
+  end
 
   cgp_clock_gate u_last_gate (
     .clk         (clk),
@@ -268,34 +303,42 @@ module cgp_bank
     .gated_clk   (last_clk)
   );
 
-  always_ff @(posedge older_clk) begin
-    older_row <= shift ? newer_row : push_row;
-    older_way <= shift ? newer_way : push_way;
-    older_tags <= shift ? newer_tags : push_tags;
-    older_data <= shift ? newer_data : push_data;
-  end
-
-  always_ff @(posedge newer_clk) begin
-    newer_row <= push_row;
-    newer_way <= push_way;
-    newer_tags <= push_tags;
-    newer_data <= push_data;
-  end
-
   always_ff @(posedge last_clk) begin
-    last_row <= older_row;
-    last_way <= older_way;
-    last_tags <= older_tags;
-    last_data <= older_data;
+    last_way <= oldest_way;
+    last_tags <= oldest_tags;
+    last_data <= oldest_data;
   end
 
-  // pending writes, newest first
+  // set match of the next modify
+  // the training read of the previous cycle is compared with the pending
+  // writes as they will stand in the next cycle, which keeps the row compare
+  // out of the modify stage; an entry that does not stay is either empty then
+  // or holds this cycle's push
   always_comb begin
-    pending_valid = {last_valid, write_valid[0], write_valid[1]};
-    pending_row = {last_row, older_row, newer_row};
-    pending_way = {last_way, older_way, newer_way};
-    pending_tags = {last_tags, older_tags, newer_tags};
-    pending_data = {last_data, older_data, newer_data};
+    for (int entry = 0; entry < 4; entry++) begin
+      next_match[entry] = (entry_stays[entry] ? entry_row[entry] : push_row) == match_row;
+    end
+    next_match[4] = oldest_row == match_row;
+  end
+
+  always_ff @(posedge clk) begin
+    pending_match <= next_match;
+  end
+
+  // pending writes
+  // entries 0 to 3 in place, then the write granted in the previous cycle,
+  // which is older than every entry
+  always_comb begin
+    pending_valid = {last_valid, entry_valid};
+    pending_way = {last_way, entry_way};
+    pending_tags = {last_tags, entry_tags};
+    pending_data = {last_data, entry_data};
+    for (int entry = 0; entry < 4; entry++) begin
+      for (int other = 0; other < 4; other++) begin
+        pending_newer[entry][other] = entry_order[other] > entry_order[entry];
+      end
+      youngest_entry[entry] = entry_valid[entry] & (write_youngest == 2'(entry));
+    end
   end
 
 endmodule

@@ -54,16 +54,20 @@ module cgp_table
   logic [1:0]                         train_grant;
 
   logic [1:0]                         push_valid;
+  logic                               push_merge;
   logic [ROW_BITS-1:0]                push_row;
   logic [1:0]                         push_way;
   logic [TAG_ROW_BITS-1:0]            push_tags;
   logic [DATA_BITS-1:0]               push_data;
-  logic [1:0][1:0]                    write_valid;
-  logic [1:0][2:0]                    pending_valid;
-  logic [1:0][2:0][ROW_BITS-1:0]      pending_row;
-  logic [1:0][2:0][1:0]               pending_way;
-  logic [1:0][2:0][TAG_ROW_BITS-1:0]  pending_tags;
-  logic [1:0][2:0][DATA_BITS-1:0]     pending_data;
+  logic [ROW_BITS-1:0]                match_row;
+  logic [1:0][2:0]                    write_count;
+  logic [1:0][4:0]                    pending_valid;
+  logic [1:0][4:0]                    pending_match;
+  logic [1:0][3:0][3:0]               pending_newer;
+  logic [1:0][3:0]                    youngest_entry;
+  logic [1:0][4:0][1:0]               pending_way;
+  logic [1:0][4:0][TAG_ROW_BITS-1:0]  pending_tags;
+  logic [1:0][4:0][DATA_BITS-1:0]     pending_data;
 
   logic [1:0]                         row_lookup;
   logic [1:0][1:0]                    row_hop;
@@ -136,16 +140,20 @@ module cgp_table
     .train_row      (train_row),
     .train_tag      (train_tag),
     .walk_start     (walk_start),
+    .match_row      (match_row),
     .hop_grant      (hop_grant_bank[0]),
     .train_grant    (train_grant[0]),
     .push_valid     (push_valid[0]),
+    .push_merge     (push_merge),
     .push_row       (push_row),
     .push_way       (push_way),
     .push_tags      (push_tags),
     .push_data      (push_data),
-    .write_valid    (write_valid[0]),
+    .write_count    (write_count[0]),
     .pending_valid  (pending_valid[0]),
-    .pending_row    (pending_row[0]),
+    .pending_match  (pending_match[0]),
+    .pending_newer  (pending_newer[0]),
+    .youngest_entry (youngest_entry[0]),
     .pending_way    (pending_way[0]),
     .pending_tags   (pending_tags[0]),
     .pending_data   (pending_data[0]),
@@ -174,16 +182,20 @@ module cgp_table
     .train_row      (train_row),
     .train_tag      (train_tag),
     .walk_start     (walk_start),
+    .match_row      (match_row),
     .hop_grant      (hop_grant_bank[1]),
     .train_grant    (train_grant[1]),
     .push_valid     (push_valid[1]),
+    .push_merge     (push_merge),
     .push_row       (push_row),
     .push_way       (push_way),
     .push_tags      (push_tags),
     .push_data      (push_data),
-    .write_valid    (write_valid[1]),
+    .write_count    (write_count[1]),
     .pending_valid  (pending_valid[1]),
-    .pending_row    (pending_row[1]),
+    .pending_match  (pending_match[1]),
+    .pending_newer  (pending_newer[1]),
+    .youngest_entry (youngest_entry[1]),
     .pending_way    (pending_way[1]),
     .pending_tags   (pending_tags[1]),
     .pending_data   (pending_data[1]),
@@ -266,16 +278,20 @@ module cgp_table
     .train_row            (train_row),
     .train_tag            (train_tag),
     .train_grant          (train_grant),
+    .match_row            (match_row),
     .row_first            (row_first),
     .row_tags             (row_tags),
     .row_data             (row_data),
-    .write_valid          (write_valid),
+    .write_count          (write_count),
     .pending_valid        (pending_valid),
-    .pending_row          (pending_row),
+    .pending_match        (pending_match),
+    .pending_newer        (pending_newer),
+    .youngest_entry       (youngest_entry),
     .pending_way          (pending_way),
     .pending_tags         (pending_tags),
     .pending_data         (pending_data),
     .push_valid           (push_valid),
+    .push_merge           (push_merge),
     .push_row             (push_row),
     .push_way             (push_way),
     .push_tags            (push_tags),

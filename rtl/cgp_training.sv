@@ -17,18 +17,22 @@ module cgp_training
   output logic [ROW_BITS-1:0]                     train_row,
   output logic [TAG_BITS-1:0]                     train_tag,
   input  logic [1:0]                              train_grant,
+  output logic [ROW_BITS-1:0]                     match_row,
 
   input  logic [1:0][WAYS-1:0]                    row_first,
   input  logic [1:0][TAG_ROW_BITS-1:0]            row_tags,
   input  logic [1:0][DATA_BITS-1:0]               row_data,
-  input  logic [1:0][1:0]                         write_valid,
-  input  logic [1:0][2:0]                         pending_valid,
-  input  logic [1:0][2:0][ROW_BITS-1:0]           pending_row,
-  input  logic [1:0][2:0][1:0]                    pending_way,
-  input  logic [1:0][2:0][TAG_ROW_BITS-1:0]       pending_tags,
-  input  logic [1:0][2:0][DATA_BITS-1:0]          pending_data,
+  input  logic [1:0][2:0]                         write_count,
+  input  logic [1:0][4:0]                         pending_valid,
+  input  logic [1:0][4:0]                         pending_match,
+  input  logic [1:0][3:0][3:0]                    pending_newer,
+  input  logic [1:0][3:0]                         youngest_entry,
+  input  logic [1:0][4:0][1:0]                    pending_way,
+  input  logic [1:0][4:0][TAG_ROW_BITS-1:0]       pending_tags,
+  input  logic [1:0][4:0][DATA_BITS-1:0]          pending_data,
 
   output logic [1:0]                              push_valid,
+  output logic                                    push_merge,
   output logic [ROW_BITS-1:0]                     push_row,
   output logic [1:0]                              push_way,
   output logic [TAG_ROW_BITS-1:0]                 push_tags,
@@ -39,8 +43,9 @@ module cgp_training
   output logic [LINE_BITS-1:0]                    candidate_line
 );
 
-  localparam int SOURCES = 4;
-  localparam int SRAM = 3;
+  localparam int SOURCES = 6;
+  localparam int SRAM = 5;
+  localparam int BUFFER = 4;
 
   logic [3:0][REGION_BITS-1:0] queue_region;
   logic [3:0][INDEX_BITS-1:0]  queue_index;
@@ -55,7 +60,7 @@ module cgp_training
   logic                        full;
   logic                        enqueue;
   logic [INDEX_BITS-1:0]       head_index;
-  logic [1:0][3:0]             bank_busy;
+  logic [1:0][1:0]             bank_reads;
   logic [1:0]                  issue_allowed;
 
   logic                        stage1_valid;
@@ -92,6 +97,10 @@ module cgp_training
   logic [SOURCES-1:0]                   tag_take;
   logic [SOURCES-1:0][WAYS-1:0]         data_take;
   logic [SOURCES-1:0]                   data_source;
+  logic                                 newer_set;
+  logic [WAYS-1:0]                      newer_way;
+  logic [WAYS-1:0]                      buffer_way;
+  logic [WAYS-1:0]                      merge_way;
 
   logic [TAG_ROW_BITS-1:0]              tags;
   logic [WAYS-1:0]                      first;
@@ -102,6 +111,7 @@ module cgp_training
   logic [WAYS-1:0][CONF_BITS-1:0]       lowered;
   logic [WAYS-1:0]                      way_slot_match;
   logic [WAYS-1:0]                      way_next_valid;
+  logic [WAYS-1:0]                      write_way;
   logic                                 hit;
   logic                                 slot_match;
   logic [DATA_BITS-1:0]                 data;
@@ -188,17 +198,16 @@ module cgp_training
   end
 
   // issue rule
-  // buffered writes plus reads still on their way to a write stay below two,
+  // buffered writes plus reads still on their way to a write stay below four,
   // so a write buffer never overflows
   always_comb begin
     head_index = queue_index[head];
     train_row = head_index[INDEX_BITS-1:1];
     train_tag = queue_tag[head];
     for (int b = 0; b < 2; b++) begin
-      bank_busy[b] = {write_valid[b],
-                      stage1_valid & (stage1_index[0] == b[0]),
-                      stage2_valid & (stage2_index[0] == b[0])};
-      issue_allowed[b] = (bank_busy[b] & (bank_busy[b] - 4'd1)) == 4'd0;
+      bank_reads[b] = 2'(stage1_valid & (stage1_index[0] == b[0]))
+                    + 2'(stage2_valid & (stage2_index[0] == b[0]));
+      issue_allowed[b] = (write_count[b] + 3'(bank_reads[b])) < 3'd4;
       train_request[b] = (count != 3'd0) & (head_index[0] == b[0]) & issue_allowed[b];
     end
   end
@@ -244,9 +253,11 @@ module cgp_training
     stage2_callee <= stage1_callee;
   end
 
+  assign match_row = stage1_index[INDEX_BITS-1:1];
+
   // row sources
   // every figure of the modify stage is formed for each source on its own,
-  // so that only the final selects wait for the set compare
+  // so that only the final selects wait for the set match
   always_comb begin
     bank = stage2_index[0];
     row = stage2_index[INDEX_BITS-1:1];
@@ -254,7 +265,7 @@ module cgp_training
     for (int source = 0; source < SRAM; source++) begin
       source_tags[source] = pending_tags[bank][source];
       source_data[source] = pending_data[bank][source];
-      set_match[source] = pending_valid[bank][source] & (pending_row[bank][source] == row);
+      set_match[source] = pending_valid[bank][source] & pending_match[bank][source];
       for (int way = 0; way < WAYS; way++) begin
         way_match[source][way] = source_tags[source][16*way+15]
                                & (source_tags[source][16*way+3 +: TAG_BITS] == stage2_tag);
@@ -286,18 +297,24 @@ module cgp_training
   end
 
   // newest source of the tag row and of each way's data row
+  // the buffer entries are ranked by the bank's age masks, then come the
+  // write granted in the previous cycle and the SRAM
   always_comb begin
-    tag_take[0] = set_match[0];
-    tag_take[1] = set_match[1] & ~set_match[0];
-    tag_take[2] = set_match[2] & ~(|set_match[1:0]);
-    tag_take[SRAM] = ~(|set_match);
-    for (int way = 0; way < WAYS; way++) begin
-      data_take[0][way] = source_way[0][way];
-      data_take[1][way] = source_way[1][way] & ~source_way[0][way];
-      data_take[2][way] = source_way[2][way] & ~source_way[1][way] & ~source_way[0][way];
-      data_take[SRAM][way] = source_way[SRAM][way] & ~source_way[2][way] & ~source_way[1][way]
-                           & ~source_way[0][way];
+    buffer_way = '0;
+    for (int source = 0; source < BUFFER; source++) begin
+      newer_set = |(set_match[BUFFER-1:0] & pending_newer[bank][source]);
+      newer_way = '0;
+      for (int other = 0; other < BUFFER; other++) begin
+        newer_way = newer_way | ({WAYS{pending_newer[bank][source][other]}} & source_way[other]);
+      end
+      tag_take[source] = set_match[source] & ~newer_set;
+      data_take[source] = source_way[source] & ~newer_way;
+      buffer_way = buffer_way | source_way[source];
     end
+    tag_take[BUFFER] = set_match[BUFFER] & ~(|set_match[BUFFER-1:0]);
+    data_take[BUFFER] = source_way[BUFFER] & ~buffer_way;
+    tag_take[SRAM] = ~(|set_match);
+    data_take[SRAM] = source_way[SRAM] & ~buffer_way & ~source_way[BUFFER];
     tags = '0;
     first = '0;
     allocate = '0;
@@ -349,11 +366,19 @@ module cgp_training
     push_data = data;
     push_data[32*stage2_position +: 32] = callee_slot;
     push_row = row;
-    if (hit) begin
-      push_way = {first[3] | first[2], first[3] | first[1]};
-    end else begin
-      push_way = {allocate[3] | allocate[2], allocate[3] | allocate[1]};
+    write_way = hit ? first : allocate;
+    push_way = {write_way[3] | write_way[2], write_way[3] | write_way[1]};
+  end
+
+  // merge with the youngest buffered write
+  // the youngest entry is matched by set and way ahead of the modify, so only
+  // the written way is left to select
+  always_comb begin
+    merge_way = '0;
+    for (int source = 0; source < BUFFER; source++) begin
+      merge_way = merge_way | ({WAYS{youngest_entry[bank][source]}} & source_way[source]);
     end
+    push_merge = |(write_way & merge_way);
   end
 
   // write decision and candidate

@@ -1,7 +1,7 @@
 #!/bin/bash
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/unit-A
+out=${1:-$root/build/unit-A}
 mkdir -p "$out"
 verilator --binary --timing -j 4 --x-initial unique --x-assign unique --Mdir "$out/obj" --top-module tb_table \
   -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --timescale 1ns/1ps \

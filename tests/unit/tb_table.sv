@@ -27,11 +27,28 @@ module tb_table;
   int writes = 0;
   int drops = 0;
   int hops = 0;
-  int tag_sources [4];
-  int data_sources [4];
+  int merges = 0;
+  int write_grants = 0;
+  int meetings = 0;
+  int request_errors = 0;
+  int tag_wraps = 0;
+  int data_wraps = 0;
+  int priority_errors = 0;
+  int most_taken [2];
+  int most_entries [2];
+  int tag_sources [6];
+  int data_sources [6];
   int hop_cycles [$];
   logic [LINE_BITS-1:0] walk_lines [$];
   int walk_cycles [$];
+  logic modify_merge [$];
+  logic modify_open [$];
+  logic modify_granted [$];
+  logic [1:0] write_grant;
+  logic [1:0] merge;
+  logic [1:0][1:0] read_history;
+  int taken [2];
+  logic [1:0] request_expected;
 
   cgp_table dut (
     .clk                  (clk),
@@ -60,6 +77,18 @@ module tb_table;
 
   always #5 clk = ~clk;
 
+  assign write_grant = {dut.u_bank1.write_grant, dut.u_bank0.write_grant};
+  assign merge = {dut.u_bank1.merge, dut.u_bank0.merge};
+
+  // writes plus training reads granted in the previous two cycles, per bank
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      taken[b] = int'(dut.write_count[b]) + int'(read_history[b][0]) + int'(read_history[b][1]);
+      request_expected[b] = (dut.u_training.count != 3'd0) && (dut.u_training.head_index[0] == b[0])
+                          && (taken[b] < 4);
+    end
+  end
+
   // monitors
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -78,9 +107,51 @@ module tb_table;
       end
     end
     if (dut.u_training.stage2_valid) begin
-      for (int source = 0; source < 4; source++) begin
+      for (int source = 0; source < 6; source++) begin
         tag_sources[source] <= tag_sources[source] + int'(dut.u_training.tag_take[source]);
         data_sources[source] <= data_sources[source] + int'(dut.u_training.data_source[source]);
+      end
+      // newest pending write held by a lower entry than an older one
+      for (int source = 0; source < 4; source++) begin
+        for (int other = source + 1; other < 4; other++) begin
+          if (dut.u_training.tag_take[source] && dut.u_training.set_match[other]) begin
+            tag_wraps <= tag_wraps + 1;
+          end
+          if (|(dut.u_training.data_take[source] & dut.u_training.first & dut.u_training.source_way[other])) begin
+            data_wraps <= data_wraps + 1;
+          end
+        end
+      end
+      modify_merge.push_back(|merge);
+      modify_open.push_back(|dut.youngest_entry[dut.u_training.bank]);
+      modify_granted.push_back(write_grant[dut.u_training.bank]
+                               && dut.write_count[dut.u_training.bank] == 3'd1);
+    end
+    if (reset) begin
+      read_history <= '0;
+    end else begin
+      merges <= merges + int'(|merge);
+      write_grants <= write_grants + int'(write_grant[0]) + int'(write_grant[1]);
+      for (int b = 0; b < 2; b++) begin
+        read_history[b] <= {read_history[b][0], dut.train_grant[b]};
+        if (dut.train_request[b] !== request_expected[b]) begin
+          request_errors <= request_errors + 1;
+          $display("cycle %0d: bank %0d training request %b with %0d taken", cycle, b,
+                   dut.train_request[b], taken[b]);
+        end
+        if (dut.train_request[b] && write_grant[b]) begin
+          priority_errors <= priority_errors + 1;
+          $display("cycle %0d: bank %0d granted a write over a training read", cycle, b);
+        end
+        if (dut.train_grant[b] && dut.write_count[b] != 3'd0) begin
+          meetings <= meetings + 1;
+        end
+        if (dut.train_grant[b] && taken[b] > most_taken[b]) begin
+          most_taken[b] <= taken[b];
+        end
+        if (int'(dut.write_count[b]) > most_entries[b]) begin
+          most_entries[b] <= int'(dut.write_count[b]);
+        end
       end
     end
   end
@@ -157,14 +228,21 @@ module tb_table;
   localparam logic [8:0] SET_C = 9'h062;
   localparam logic [8:0] SET_D = 9'h084;
   localparam logic [8:0] SET_E = 9'h0a6;
+  localparam logic [8:0] SET_F = 9'h0c8;
+  localparam logic [8:0] SET_G = 9'h100;
+  localparam logic [8:0] SET_H = 9'h120;
 
-  logic [LINE_BITS-1:0] a_line, b_line, x_line, y_line, z_line;
+  logic [LINE_BITS-1:0] a_line, b_line, v_line, w_line, x_line, y_line, z_line;
+  logic [LINE_BITS-1:0] burst [8];
   logic [LINE_BITS-1:0] aged [6];
   logic [LINE_BITS-1:0] chain [6];
   int start;
   int count_before;
-  int tag_before [4];
-  int data_before [4];
+  int tag_before [6];
+  int data_before [6];
+  int merges_before;
+  int grants_before;
+  int meetings_before;
 
   initial begin
     step(3);
@@ -246,12 +324,121 @@ module tb_table;
     step(20);
     check(data_row(SET_E, 0) == {64'd0, 1'b1, y_line[30:0], 1'b1, x_line[30:0]}, "A does not hold X and Y");
     check(data_row(SET_E, 1) == {1'b1, x_line[30:0], 1'b1, z_line[30:0], 64'd0}, "B does not hold Z and X");
-    $display("bypass sources of the tag row (newer, older, last, sram): %0d %0d %0d %0d",
+    $display("bypass sources of the tag row (entries 0 to 3, last, sram): %0d %0d %0d %0d %0d %0d",
              tag_sources[0] - tag_before[0], tag_sources[1] - tag_before[1],
-             tag_sources[2] - tag_before[2], tag_sources[3] - tag_before[3]);
-    $display("bypass sources of the data row (newer, older, last, sram): %0d %0d %0d %0d",
+             tag_sources[2] - tag_before[2], tag_sources[3] - tag_before[3],
+             tag_sources[4] - tag_before[4], tag_sources[5] - tag_before[5]);
+    $display("bypass sources of the data row (entries 0 to 3, last, sram): %0d %0d %0d %0d %0d %0d",
              data_sources[0] - data_before[0], data_sources[1] - data_before[1],
-             data_sources[2] - data_before[2], data_sources[3] - data_before[3]);
+             data_sources[2] - data_before[2], data_sources[3] - data_before[3],
+             data_sources[4] - data_before[4], data_sources[5] - data_before[5]);
+
+    // A slot 0 = X, A slot 1 = Y, A slot 2 = Z, B slot 0 = W back to back, with a lookup of the
+    // bank in the cycle of B's modify: Y merges into X's entry while B's read holds the write
+    // back, Z finds that entry being written and is appended, W has another way and is appended
+    a_line = function_line(SET_F, 9'h051);
+    b_line = function_line(SET_F, 9'h052);
+    w_line = 42'h0_4444_4400;
+    modify_merge.delete();
+    modify_open.delete();
+    modify_granted.delete();
+    count_before = writes;
+    merges_before = merges;
+    grants_before = write_grants;
+    meetings_before = meetings;
+    fork
+      begin
+        train(a_line, 0, x_line);
+        train(a_line, 1, y_line);
+        train(a_line, 2, z_line);
+        train(b_line, 0, w_line);
+      end
+      begin
+        step(6);
+        lookup(1'b1, function_line(9'h000, 9'h150));
+      end
+    join
+    step(20);
+    check(modify_merge.size() == 4, $sformatf("%0d modifies for four operations", modify_merge.size()));
+    if (modify_merge.size() == 4) begin
+      check(!modify_merge[0] && !modify_open[0], "merge: X did not go to an empty buffer");
+      check(modify_merge[1], "merge: Y did not replace X's entry");
+      check(!modify_merge[2] && modify_granted[2], "merge: Z did not find the youngest entry written and append");
+      check(!modify_merge[3] && modify_open[3] && !modify_granted[3],
+            "merge: W of another way did not append behind an entry that waits");
+    end
+    check(writes - count_before == 4, $sformatf("merge: %0d training writes for four operations", writes - count_before));
+    check(merges - merges_before == 1, $sformatf("merge: %0d merges", merges - merges_before));
+    check(write_grants - grants_before == 3, $sformatf("merge: %0d writes granted", write_grants - grants_before));
+    check(meetings - meetings_before >= 1, "merge: no training read met a waiting write");
+    check(way_field(SET_F, 0) == {1'b1, partial_tag(a_line), 3'd0}, "merge: A not in way 0 at confidence 0");
+    check(way_field(SET_F, 1) == {1'b1, partial_tag(b_line), 3'd0}, "merge: B not in way 1 at confidence 0");
+    check(data_row(SET_F, 0) == {32'd0, 1'b1, z_line[30:0], 1'b1, y_line[30:0], 1'b1, x_line[30:0]},
+          "merge: A does not hold X, Y and Z");
+    check(data_row(SET_F, 1) == {96'd0, 1'b1, w_line[30:0]}, "merge: B does not hold W alone");
+
+    // A slot 0 = X, B slot 0 = Y, A slot 0 = W, A slot 1 = V back to back, with the writes
+    // held back, on four sets so that the buffered writes of a set wrap around the buffer;
+    // the newest pending write wins by age, whatever entry holds it
+    v_line = 42'h0_5555_5500;
+    for (int round = 0; round < 4; round++) begin
+      a_line = function_line(SET_H + 9'(2 * round), 9'h071);
+      b_line = function_line(SET_H + 9'(2 * round), 9'h072);
+      fork
+        begin
+          train(a_line, 0, x_line);
+          train(b_line, 0, y_line);
+          train(a_line, 0, w_line);
+          train(a_line, 1, v_line);
+        end
+        begin
+          step(5);
+          lookup(1'b1, function_line(9'h000, 9'h170));
+          lookup(1'b1, function_line(9'h000, 9'h171));
+        end
+      join
+      step(20);
+      check(way_field(SET_H + 9'(2 * round), 0) == {1'b1, partial_tag(a_line), 3'd0}
+            && way_field(SET_H + 9'(2 * round), 1) == {1'b1, partial_tag(b_line), 3'd0},
+            $sformatf("wrap round %0d: A and B not in ways 0 and 1", round));
+      check(data_row(SET_H + 9'(2 * round), 0) == {64'd0, 1'b1, v_line[30:0], 1'b1, w_line[30:0]},
+            $sformatf("wrap round %0d: A does not hold W and V", round));
+      check(data_row(SET_H + 9'(2 * round), 1) == {96'd0, 1'b1, y_line[30:0]},
+            $sformatf("wrap round %0d: B does not hold Y alone", round));
+    end
+    check(tag_wraps > 0, "no tag row was taken from a lower entry than an older write of its set");
+    check(data_wraps > 0, "no data row was taken from a lower entry than an older write of its way");
+
+    // eight operations on eight sets of bank 0 back to back, with lookups of the bank holding
+    // the writes back: the reads go on while writes plus reads in flight stay below four
+    for (int key = 0; key < 8; key++) begin
+      burst[key] = function_line(SET_G + 9'(2 * key), 9'(key + 9'h060));
+    end
+    count_before = drops;
+    most_taken = '{0, 0};
+    most_entries = '{0, 0};
+    fork
+      begin
+        for (int key = 0; key < 8; key++) begin
+          train(burst[key], key % 4, 42'(32'h300 + key));
+        end
+      end
+      begin
+        step(5);
+        for (int round = 0; round < 3; round++) begin
+          lookup(1'b1, function_line(9'h000, 9'(round + 9'h160)));
+        end
+      end
+    join
+    step(30);
+    check(most_taken[0] == 3, $sformatf("limit: a read was granted with %0d taken at most", most_taken[0]));
+    check(most_entries[0] == 4, $sformatf("limit: the write buffer held %0d entries at most", most_entries[0]));
+    check(drops == count_before, "limit: operations were dropped");
+    for (int key = 0; key < 8; key++) begin
+      check(way_field(SET_G + 9'(2 * key), 0) == {1'b1, partial_tag(burst[key]), 3'd0}
+            && data_row(SET_G + 9'(2 * key), 0) == 128'({1'b1, 31'(32'h300 + key)}) << (32 * (key % 4)),
+            $sformatf("limit: operation %0d was not written", key));
+    end
 
     // allocation with aging
     for (int key = 0; key < 6; key++) begin
@@ -352,6 +539,8 @@ module tb_table;
     check(hop_cycles.size() == 5, $sformatf("%0d hop grants around a replaced walk", hop_cycles.size()));
 
     check(drops == 0, "training operations were dropped");
+    check(request_errors == 0, $sformatf("%0d cycles broke the issue rule", request_errors));
+    check(priority_errors == 0, $sformatf("%0d writes were granted over a training read", priority_errors));
     $display("%0d passed, %0d failed", checks - failures, failures);
     if (failures != 0) begin
       $error("unit test of the table failed");
