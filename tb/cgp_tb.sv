@@ -203,11 +203,13 @@ module cgp_tb;
     if (pf_valid !== model.pf_valid) begin
       fail($sformatf("pf_valid %b, model %b", pf_valid, model.pf_valid));
     end else begin
-      if (pf_valid[0] && pf_addr0 !== model.pf_addr0)
+      // a lane that is not loaded holds its last line
+      if (model.pf_addr0_known && pf_addr0 !== model.pf_addr0)
         fail($sformatf("pf_addr0 %h, model %h", pf_addr0, model.pf_addr0));
-      if (pf_valid[1] && pf_addr1 !== model.pf_addr1)
+      if (model.pf_addr1_known && pf_addr1 !== model.pf_addr1)
         fail($sformatf("pf_addr1 %h, model %h", pf_addr1, model.pf_addr1));
     end
+    if (pf_addr0[5:0] !== 6'h0 || pf_addr1[5:0] !== 6'h0) fail("offset bits of a lane not zero");
     if (!test_mode && scan_out !== 16'h0) fail($sformatf("scan_out %h with test_mode low", scan_out));
     if (errors != errors_before) begin
       $display("BENCH FAIL the model and the block diverged, run stopped");
