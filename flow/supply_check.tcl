@@ -5,7 +5,9 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set type [[$iterm getMTerm] getSigType]
     if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
-      puts "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+      if {$open_pins < 20} {
+        puts "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+      }
       incr open_pins
     }
   }
