@@ -170,7 +170,13 @@ package cgp_model_pkg;
     bit [41:0]   last_candidates[$];
     int          last_lines;
 
+    // data registers of the block start unknown; these flags say which lanes the model can predict
     function new();
+      pf_addr0_known = 0;
+      pf_addr1_known = 0;
+      reset_stage1 = 0;
+      reset_stage2 = 0;
+      test_mode = 0;
       reset_state();
     endfunction
 

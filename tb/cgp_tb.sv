@@ -1457,6 +1457,8 @@ module cgp_tb;
     build_graph();
     next_tag[0] = 0;
     next_tag[1] = 0;
+    wrong_path[0] = 0;
+    wrong_path[1] = 0;
 
     // both resets from time zero; the core's released mid-cycle
     repeat (3) @(negedge clk_ring);
