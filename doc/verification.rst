@@ -14,8 +14,10 @@ of every register and counter.
 Checking
 --------
 
-``pf_valid`` is compared in every cycle, and ``pf_addr0`` and ``pf_addr1``
-in the cycles in which their lane is valid. ``scan_out`` must stay low. The
+``pf_valid`` is compared in every cycle, and ``pf_addr0`` and ``pf_addr1`` in
+every cycle after their lane was first loaded, since a lane that is not loaded
+holds its last line. The offset bits of both lanes must be zero, and
+``scan_out`` must stay low while ``test_mode`` is low. The
 first difference stops the run, since the model and the block no longer share
 a state. The registers are read over the ring at quiet points, when the model
 holds no event, queue entry, walk or outstanding line, and each value and
@@ -118,8 +120,9 @@ Running
 ``make bench`` builds the testbench in Verilator under ``build/bench`` and runs
 every run, with ``+period_ns=1.25`` last, as the function sign-off does.
 ``make bench-run-NAME`` repeats one run, and ``make bench-poppy`` runs the
-training run in the team's simulator. All eleven runs take about 7 s of
-simulation together.
+training run in the team's simulator. All eleven runs take about 5 s of
+simulation together, after a build of about 35 s. ``+trace`` prints each
+event and the candidate lines that the model expects in each cycle.
 
 Known misses
 ------------

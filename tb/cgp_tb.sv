@@ -75,6 +75,7 @@ module cgp_tb;
   int unsigned ring_cycle = 0;
   bit          checking = 0;
   int          busy_retries = 0;
+  bit          trace = 0;
   cgp_model    model;
 
   // clocks
@@ -305,6 +306,9 @@ module cgp_tb;
     model.step(next.valid, next.kind, next.target, next.return_address, next.thread, next.tag, returns, rst_core_n);
     foreach (model.last_candidates[i]) candidate_seen[model.last_candidates[i]] = 1;
     if (model.candidate_queue.size() > peak_candidates) peak_candidates = model.candidate_queue.size();
+    if (trace && (model.last_candidates.size() != 0 || next.valid))
+      $display("trace cycle %0d: event %0d type %0d thread %0d target %h, candidates %p",
+               cycle, next.valid, next.kind, next.thread, next.target, model.last_candidates);
     cycle++;
   endtask
 
@@ -1450,6 +1454,7 @@ module cgp_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
     void'($urandom(seed));
     model = new();
     if (test_name == "credits") far_percent = 0;
