@@ -17,9 +17,9 @@ Checking
 ``pf_valid`` is compared in every cycle, and ``pf_addr0`` and ``pf_addr1`` in
 every cycle after their lane was first loaded, since a lane that is not loaded
 holds its last line. The offset bits of both lanes must be zero, and
-``scan_out`` must stay low while ``test_mode`` is low. The
-first difference stops the run, since the model and the block no longer share
-a state. The registers are read over the ring at quiet points, when the model
+``scan_out`` must stay low while ``test_mode`` is low. The first difference
+stops the run, since the model and the block no longer share a state. The
+registers are read over the ring at quiet points, when the model
 holds no event, queue entry, walk or outstanding line, and each value and
 status is compared with the model. A ring write changes the model at the same
 quiet point, so the handshake's latency is taken from what the testbench sees
