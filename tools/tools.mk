@@ -31,7 +31,7 @@ define EQUIVALENCE_CHECK
 	  --findings $(EQCHECK_DIR)/in/findings.txt $(RTL_FILES)
 	perl -0pe 's/,\s*scan_out\)/)/; s/\bscan_out,\s*//; s/output \[15:0\] scan_out;/wire [15:0] scan_out;/' \
 	  $(CGP_PLACED_NETLIST) > $(EQCHECK_DIR)/in/placed.v
-	cp -r $(CGP_BUILD)/stages $(EQCHECK_DIR)/in/stages
+	cp -r $(CGP_BUILD)/hints $(EQCHECK_DIR)/in/hints
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
 	  echo "  - ['in/placed.v', 'in/reference.v.boxes']"; \
@@ -45,9 +45,9 @@ define EQUIVALENCE_CHECK
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "ignored_cells: [TAPCELL_ASAP7_75t_L, TAPCELL_ASAP7_75t_R, TAPCELL_ASAP7_75t_SL]"; \
-	  echo "hints: ['in/stages']"; \
+	  echo "hints: ['in/hints']"; \
 	  echo "threads: 8"; \
-	  echo "budget_wall_s: 1800"; \
+	  echo "budget_wall_s: 900"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; } > $(EQCHECK_DIR)/job.yaml
 	cd $(EQCHECK_DIR) && $(EQUIVALENCE) --config job.yaml
