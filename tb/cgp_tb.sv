@@ -818,6 +818,10 @@ module cgp_tb;
     bit [1:0] way;
     bit [7:0] row;
     int unsigned call_c;
+    bit [47:0] way_function[5];
+    bit [47:0] way_callee[5];
+    int raises[4] = '{3, 4, 1, 5};
+    bit [31:0] hits_before;
 
     // R1: leaf-call loop at one event a cycle from an empty table, with the callees' lookups on
     // the caller's bank; the root's training operations go to the other bank
@@ -896,17 +900,40 @@ module cgp_tb;
     expect_true(!seen_line.exists(y[47:6]), "bypass case: A holds B's callee");
     write_register(6'h02, 32'h31);
 
-    // a fifth function in a set of four valid ways
+    // a fifth function in a set of four valid ways at confidences 3, 4, 1 and 5: it replaces way 2
     row = 8'($urandom);
     for (int i = 0; i < 5; i++) begin
-      set_a = function_in_set(1, row, REGION);
-      x = random_function(REGION);
-      call(0, set_a);
-      call(0, x);
+      way_function[i] = function_in_set(1, row, REGION);
+      way_callee[i] = random_function(REGION);
+    end
+    for (int i = 0; i < 4; i++) begin
+      call(0, way_function[i]);
+      call(0, way_callee[i]);
       return_from(0);
       return_from(0);
     end
+    for (int i = 0; i < 4; i++) begin
+      for (int round = 0; round < raises[i]; round++) begin
+        call(0, way_function[i]);
+        call(0, way_callee[i]);
+        return_from(0);
+        return_from(0);
+      end
+    end
+    call(0, way_function[4]);
+    call(0, way_callee[4]);
+    return_from(0);
+    return_from(0);
     check_registers();
+    expect_true(model.table_lookup(way_function[4][47:6], tag_row, data_row, way) && way == 2,
+                "the fifth function did not replace the way of lowest confidence");
+    hits_before = counter(LOOKUP_HITS);
+    for (int i = 0; i < 5; i++) begin
+      call(0, way_function[i]);
+      return_from(0);
+    end
+    check_registers();
+    expect_true(counter(LOOKUP_HITS) - hits_before == 3, "ways 0, 1 and 3 not kept");
   endtask
 
   // R3: four functions of one set at confidence 7, then two new functions of that set in turn
