@@ -62,7 +62,8 @@ training        R1: a leaf-call loop at one event a cycle from an empty table, w
                 D. Pending-write bypass: with A and B in ways 0 and 1 of one set, the
                 operations A slot 0 = X, B slot 0 = Y, A slot 1 = Z leave X and Z in A
                 (seen on the prefetch port with the threshold at 0), and not Y. A fifth
-                function of a set whose four ways are valid.
+                function of a set whose four ways stand at confidences 3, 4, 1 and 5
+                replaces way 2, and the other three still hit.
 working_sets    R3: four functions of one set trained to confidence 7, then two new
                 functions of the same set trained in turn; both new functions must hit.
 recursion       R10: 70 direct recursive calls and 70 returns leave the caller's frame.
