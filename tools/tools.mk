@@ -22,7 +22,7 @@ EQUIVALENCE = eqcheck
 # Equivalence of the placed netlist with the RTL. eqcheck refuses paths through links and inputs in
 # its working folder, so it runs in the build folder's real path with its inputs one folder below.
 # scan_out is taken off both designs and scan_en held at 0; with two clocks the control rule is off.
-EQCHECK_DIR = $(realpath build)/cgp/eqcheck
+EQCHECK_DIR = $(shell realpath -m build)/cgp/eqcheck
 EQCHECK_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(SYNTH_LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(SYNTH_VT_LIBS)))) \
 	$(SYNTH_LIB_DIR)/fakeram_256x128.lib $(SYNTH_LIB_DIR)/fakeram_256x64.lib
 define EQUIVALENCE_CHECK
