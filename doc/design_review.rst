@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before any design work by readers who had no part in it
 and who had only the requirements and the plan. They worked concrete cases
 through it and reported the faults that they could show. A second reading of
-the plan against the requirements gave cases 13 to 15, and case 16 came from
-the first full bench run. Each row below gives the
+the plan against the requirements gave cases 13 to 15, and cases 16 and 17 came
+from the first full bench runs. Each row below gives the
 failing case, its severity, the change made, and the bench run or flow run that
 covers it. Bench runs are named as in the verification document
 (Matariki-CGP verification).
@@ -99,6 +99,12 @@ covers it. Bench runs are named as in the verification document
      - high
      - Training reads go before training writes, each bank's write buffer has four entries, and a write of the same set and way as the youngest buffered write replaces its rows. The issue rule allows fewer than 4 buffered plus in-flight operations.
      - bench run ``test=training``: leaf-call loop from an empty table
+
+   * - 17
+     - The fix of R3 did not stop two new functions of one set from replacing each other. A new way started at confidence 0 and filling its empty slots lowered it, so once aging had brought the old ways to 0 the lowest way, the new one, was always the victim.
+     - medium
+     - A new way starts at confidence 1, and filling an empty slot keeps the confidence. The threshold's reset value is 2, so a row still needs one confirmation before it is used.
+     - bench run ``test=working_sets``
 
 
 Checked and held in the same round: the first request at n+6 against the

@@ -183,7 +183,8 @@ function of slot 0 when slot 0 is valid and fewer hops than the depth register
 have been made. Otherwise the walk ends. Uncontended, hops are therefore
 granted every 3 cycles.
 
-A new walk replaces its thread's walk in progress in the cycle it starts. A
+A new walk replaces its thread's walk in progress in the cycle it starts. A hop
+request of the replaced walk that is granted in that cycle is still counted. A
 hop result of a replaced walk, including one that arrives in that same cycle,
 is ignored: it gives no candidates and no next hop. Each granted hop read is
 counted.
@@ -219,16 +220,20 @@ modifies the rows:
   no valid slot.
 
 On a hit, if slot p is valid and holds the callee, way w's confidence is raised
-by one (saturating at 7). Otherwise slot p is written with the callee and way
-w's confidence is lowered by one (saturating at 0). If the row reached the
+by one (saturating at 7). If slot p is valid and holds another callee, it is
+written with the callee and way w's confidence is lowered by one (saturating at
+0). If slot p is empty, it is written with the callee and the confidence is
+kept. If the row reached the
 threshold before this change, slot p+1 is valid and p is below 3, the line of
 slot p+1 becomes a candidate line in this cycle.
 
 On a miss, the first way whose valid bit is clear is allocated, or else the
 way of lowest confidence (the lowest such way). Its tag field is written with
-valid set, the operation's partial tag and confidence 0, and its data row with
+valid set, the operation's partial tag and confidence 1, and its data row with
 slot p holding the callee and the other three slots invalid. Every other way's
-confidence is lowered by one (saturating at 0).
+confidence is lowered by one (saturating at 0). A new function thus starts
+above the old ones that aging has brought to 0, so that two new functions of
+one set stop replacing each other once the old ways have aged out.
 
 The whole data row of way w and the whole tag row are then written together,
 with no mask. When neither row differs from the rows that the modification
@@ -335,15 +340,21 @@ takes it. A response frame is forwarded unchanged.
 - A request for any other address while the node is busy (an access in
   progress or a response waiting) is returned in cycle r+1 in its own place
   with status busy. The node's own access is not disturbed.
-- A request for a core register while the synchronized core reset is asserted
-  is answered with status error in cycle r+1.
+- A request for a core register while the core is in reset, as the node sees
+  it through its synchronizer, is answered with status error in cycle r+1. The
+  node sees the core leave its reset up to three clk_ring cycles late, so an
+  access in the first cycles after a core reset may be answered with either
+  status OK and the register's value or status error.
 - Any other request starts a core access. The node loads the held request
   (write bit, address, data) and raises its request line. The core, through a
   two-flop synchronizer, performs the access in one clk_core cycle, loads the
   held response (data and status) and raises its acknowledge. The node, through
   a two-flop synchronizer, takes the held response, lowers its request and
   prepares the response frame. The core then lowers its acknowledge, and the
-  node takes no new core access until it has seen the acknowledge low.
+  node takes no new core access until it has seen the acknowledge low. A
+  request for a core register that arrives after the response has left but
+  before the acknowledge is seen low is held and started then, and is not
+  answered busy.
 - A prepared response leaves on ``ring_out`` in the first cycle in which no
   frame is being forwarded. A forwarded frame always goes first.
 - If the synchronized core reset is asserted while the node waits for the
@@ -364,7 +375,10 @@ Registers and counters
 
 The register map is in the interface document. Registers take effect in the
 cycle after the core performs the write. Each enable and the threshold and
-depth are read in the cycle in which they are used. Counters are 32 bits wide,
+depth are read in the cycle in which they are used (the threshold in the cycle
+in which a row register is used). Undefined bits of CTRL and TUNE read as 0. An
+error or busy response carries the request's data for a write and 0 for a
+read. Counters are 32 bits wide,
 count up by the number of events in a cycle (a credit excess may count 2) and
 wrap. They are read only.
 
