@@ -12,7 +12,7 @@ package cgp_model_pkg;
   localparam int SWEEP_ROWS = 256;
 
   localparam bit [31:0] CTRL_RESET = 32'h0000_001f;
-  localparam bit [31:0] TUNE_RESET = 32'h0000_0031;
+  localparam bit [31:0] TUNE_RESET = 32'h0000_0032;
   localparam bit [31:0] CTRL_MASK = 32'h0000_001f;
   localparam bit [31:0] TUNE_MASK = 32'h0000_0037;
 
@@ -734,9 +734,11 @@ package cgp_model_pkg;
         slot = data_row[32*p +: 32];
         if (slot[31] && slot[30:0] == r.op.callee[30:0]) begin
           if (conf != 7) new_tag_row[16*way +: 3] = conf + 1;
-        end else begin
+        end else if (slot[31]) begin
           new_data_row[32*p +: 32] = {1'b1, r.op.callee[30:0]};
           if (conf != 0) new_tag_row[16*way +: 3] = conf - 1;
+        end else begin
+          new_data_row[32*p +: 32] = {1'b1, r.op.callee[30:0]};
         end
         if (conf >= threshold() && p < 3 && data_row[32*(p+1)+31]) begin
           candidates.push_back(slot_line(r.op.caller, data_row, p + 1));
@@ -765,7 +767,7 @@ package cgp_model_pkg;
         for (int w = 0; w < WAYS; w++) begin
           if (w != way && confidence(tag_row, w[1:0]) != 0) new_tag_row[16*w +: 3] = confidence(tag_row, w[1:0]) - 1;
         end
-        new_tag_row[16*way +: 16] = {1'b1, r.tag, 3'b000};
+        new_tag_row[16*way +: 16] = {1'b1, r.tag, 3'b001};
         new_data_row = 128'h0;
         new_data_row[32*p +: 32] = {1'b1, r.op.callee[30:0]};
       end
