@@ -364,7 +364,14 @@ module cgp_training
       end
     end
     push_data = data;
-    push_data[32*stage2_position +: 32] = callee_slot;
+    // a case and not an indexed write, which Yosys turns into a select at a
+    // negative offset that Verilator reads as zero
+    case (stage2_position)
+      2'd0: push_data[31:0] = callee_slot;
+      2'd1: push_data[63:32] = callee_slot;
+      2'd2: push_data[95:64] = callee_slot;
+      default: push_data[127:96] = callee_slot;
+    endcase
     push_row = row;
     write_way = hit ? first : allocate;
     push_way = {write_way[3] | write_way[2], write_way[3] | write_way[1]};
