@@ -98,7 +98,7 @@ module cgp_registers
   always_ff @(posedge clk) begin
     if (reset) begin
       control <= 5'h1f;
-      tune_threshold <= 3'd1;
+      tune_threshold <= 3'd2;
       tune_depth <= 2'd3;
     end else if (access && request_write) begin
       if (request_address == ADDRESS_CTRL) begin

@@ -93,6 +93,7 @@ module cgp_training
   logic [SOURCES-1:0][WAYS-1:0][CONF_BITS-1:0] source_raised;
   logic [SOURCES-1:0][WAYS-1:0][CONF_BITS-1:0] source_lowered;
   logic [SOURCES-1:0]                   source_slot_match;
+  logic [SOURCES-1:0]                   source_slot_valid;
   logic [SOURCES-1:0]                   source_next_valid;
   logic [SOURCES-1:0]                   tag_take;
   logic [SOURCES-1:0][WAYS-1:0]         data_take;
@@ -110,10 +111,12 @@ module cgp_training
   logic [WAYS-1:0][CONF_BITS-1:0]       raised;
   logic [WAYS-1:0][CONF_BITS-1:0]       lowered;
   logic [WAYS-1:0]                      way_slot_match;
+  logic [WAYS-1:0]                      way_slot_valid;
   logic [WAYS-1:0]                      way_next_valid;
   logic [WAYS-1:0]                      write_way;
   logic                                 hit;
   logic                                 slot_match;
+  logic                                 slot_valid;
   logic [DATA_BITS-1:0]                 data;
   logic [SLOT_BITS-1:0]                 next_line;
   logic                                 changed;
@@ -291,6 +294,7 @@ module cgp_training
       end
       source_allocate[source] = lowest_way(source_tags[source]);
       source_slot_match[source] = source_data[source][32*stage2_position +: 32] == callee_slot;
+      source_slot_valid[source] = source_data[source][32*stage2_position+31];
       source_next_valid[source] = (stage2_position != 2'd3)
                                 & source_data[source][32*(2'(stage2_position + 2'd1))+31];
     end
@@ -332,13 +336,16 @@ module cgp_training
       lowered = lowered | ({WAYS*CONF_BITS{tag_take[source]}} & source_lowered[source]);
     end
     way_slot_match = '0;
+    way_slot_valid = '0;
     way_next_valid = '0;
     for (int source = 0; source < SOURCES; source++) begin
       way_slot_match = way_slot_match | (data_take[source] & {WAYS{source_slot_match[source]}});
+      way_slot_valid = way_slot_valid | (data_take[source] & {WAYS{source_slot_valid[source]}});
       way_next_valid = way_next_valid | (data_take[source] & {WAYS{source_next_valid[source]}});
     end
     hit = |first;
     slot_match = |(first & way_slot_match);
+    slot_valid = |(first & way_slot_valid);
     data = '0;
     for (int source = 0; source < SOURCES; source++) begin
       data_source[source] = |(first & data_take[source]);
@@ -347,17 +354,20 @@ module cgp_training
   end
 
   // modified rows
+  // filling an empty slot of the hit way keeps its tag field as it was
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
       if (hit) begin
-        if (first[way]) begin
-          push_tags[16*way +: 16] = {1'b1, stage2_tag, slot_match ? raised[way] : lowered[way]};
+        if (first[way] & slot_match) begin
+          push_tags[16*way +: 16] = {1'b1, stage2_tag, raised[way]};
+        end else if (first[way] & slot_valid) begin
+          push_tags[16*way +: 16] = {1'b1, stage2_tag, lowered[way]};
         end else begin
           push_tags[16*way +: 16] = tags[16*way +: 16];
         end
       end else begin
         if (allocate[way]) begin
-          push_tags[16*way +: 16] = {1'b1, stage2_tag, 3'd0};
+          push_tags[16*way +: 16] = {1'b1, stage2_tag, 3'd1};
         end else begin
           push_tags[16*way +: 16] = {tags[16*way+3 +: 13], lowered[way]};
         end

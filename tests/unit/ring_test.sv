@@ -202,7 +202,7 @@ module ring_test;
     wait_response(response, timed_out);
     check(response == frame(0, 0, STATUS_BUSY, 6'h02, 32'h77), $sformatf("forwarded response %h", response));
     access(0, 6'h01, 32'h0, STATUS_OK, 32'h1f, "CTRL reset value");
-    access(0, 6'h02, 32'h0, STATUS_OK, 32'h31, "TUNE reset value");
+    access(0, 6'h02, 32'h0, STATUS_OK, 32'h32, "TUNE reset value");
     access(1, 6'h01, 32'hffff_ffea, STATUS_OK, 32'hffff_ffea, "CTRL write");
     check(enable == 0 && thread_enable == 2'b01 && training_enable == 1 && walk_enable == 0, "CTRL fields");
     access(0, 6'h01, 32'h0, STATUS_OK, 32'h0a, "CTRL read");
@@ -314,7 +314,7 @@ module ring_test;
         quiet(12);
         ok = response == frame(0, 1, STATUS_OK, 6'h02, 32'h25);
         error = response == frame(0, 1, STATUS_ERROR, 6'h02, 32'h25);
-        reset_value = threshold == 3'd1 && depth == 2'd3;
+        reset_value = threshold == 3'd2 && depth == 2'd3;
         written = threshold == 3'd5 && depth == 2'd2;
         check(!timed_out, $sformatf("core reset %0d after %0d: no response", length, delay));
         check(seen.size() == 0, "core reset: a second response");
@@ -352,7 +352,7 @@ module ring_test;
     access(0, 6'h00, 32'h0, STATUS_OK, BLOCK_ID, "identification during core reset");
     rst_core_n = 1'b1;
     quiet(4);
-    access(0, 6'h02, 32'h0, STATUS_OK, 32'h31, "read after core reset");
+    access(0, 6'h02, 32'h0, STATUS_OK, 32'h32, "read after core reset");
 
     // ring reset in the middle of a write, at every phase
     for (int delay = 0; delay < 60; delay += 3) begin

@@ -234,7 +234,7 @@ module tb_table;
 
   logic [LINE_BITS-1:0] a_line, b_line, v_line, w_line, x_line, y_line, z_line;
   logic [LINE_BITS-1:0] burst [8];
-  logic [LINE_BITS-1:0] aged [6];
+  logic [LINE_BITS-1:0] aged [7];
   logic [LINE_BITS-1:0] chain [6];
   int start;
   int count_before;
@@ -268,7 +268,7 @@ module tb_table;
     train(a_line, 1, z_line);
     step(20);
     check(way_field(SET_A, 0) == {1'b1, partial_tag(a_line), 3'd0}, "A not in way 0 at confidence 0");
-    check(way_field(SET_A, 1) == {1'b1, partial_tag(b_line), 3'd0}, "B not in way 1 at confidence 0");
+    check(way_field(SET_A, 1) == {1'b1, partial_tag(b_line), 3'd1}, "B not in way 1 at confidence 1");
     check(data_row(SET_A, 0)[63:0] == {1'b1, z_line[30:0], 1'b1, x_line[30:0]}, "A does not hold X and Z");
     check(data_row(SET_A, 0)[127:64] == 64'd0, "A holds more than X and Z");
     check(data_row(SET_A, 1) == {96'd0, 1'b1, y_line[30:0]}, "B does not hold Y alone");
@@ -294,7 +294,7 @@ module tb_table;
     join
     step(20);
     check(way_field(SET_A, 2) == {1'b1, partial_tag(a_line), 3'd0}, "held back: A not in way 2");
-    check(way_field(SET_A, 3) == {1'b1, partial_tag(b_line), 3'd0}, "held back: B not in way 3");
+    check(way_field(SET_A, 3) == {1'b1, partial_tag(b_line), 3'd1}, "held back: B not in way 3");
     check(data_row(SET_A, 2) == {64'd0, 1'b1, z_line[30:0], 1'b1, x_line[30:0]}, "held back: A does not hold X and Z");
     check(data_row(SET_A, 3) == {96'd0, 1'b1, y_line[30:0]}, "held back: B does not hold Y alone");
 
@@ -308,7 +308,7 @@ module tb_table;
     train(a_line, 1, z_line);
     step(20);
     check(way_field(SET_D, 0) == {1'b1, partial_tag(a_line), 3'd0}, "a cycle apart: A not in way 0");
-    check(way_field(SET_D, 1) == {1'b1, partial_tag(b_line), 3'd0}, "a cycle apart: B not in way 1");
+    check(way_field(SET_D, 1) == {1'b1, partial_tag(b_line), 3'd1}, "a cycle apart: B not in way 1");
     check(data_row(SET_D, 0) == {64'd0, 1'b1, z_line[30:0], 1'b1, x_line[30:0]}, "a cycle apart: A does not hold X and Z");
     check(data_row(SET_D, 1) == {96'd0, 1'b1, y_line[30:0]}, "a cycle apart: B does not hold Y alone");
 
@@ -372,7 +372,7 @@ module tb_table;
     check(write_grants - grants_before == 3, $sformatf("merge: %0d writes granted", write_grants - grants_before));
     check(meetings - meetings_before >= 1, "merge: no training read met a waiting write");
     check(way_field(SET_F, 0) == {1'b1, partial_tag(a_line), 3'd0}, "merge: A not in way 0 at confidence 0");
-    check(way_field(SET_F, 1) == {1'b1, partial_tag(b_line), 3'd0}, "merge: B not in way 1 at confidence 0");
+    check(way_field(SET_F, 1) == {1'b1, partial_tag(b_line), 3'd1}, "merge: B not in way 1 at confidence 1");
     check(data_row(SET_F, 0) == {32'd0, 1'b1, z_line[30:0], 1'b1, y_line[30:0], 1'b1, x_line[30:0]},
           "merge: A does not hold X, Y and Z");
     check(data_row(SET_F, 1) == {96'd0, 1'b1, w_line[30:0]}, "merge: B does not hold W alone");
@@ -399,7 +399,7 @@ module tb_table;
       join
       step(20);
       check(way_field(SET_H + 9'(2 * round), 0) == {1'b1, partial_tag(a_line), 3'd0}
-            && way_field(SET_H + 9'(2 * round), 1) == {1'b1, partial_tag(b_line), 3'd0},
+            && way_field(SET_H + 9'(2 * round), 1) == {1'b1, partial_tag(b_line), 3'd1},
             $sformatf("wrap round %0d: A and B not in ways 0 and 1", round));
       check(data_row(SET_H + 9'(2 * round), 0) == {64'd0, 1'b1, v_line[30:0], 1'b1, w_line[30:0]},
             $sformatf("wrap round %0d: A does not hold W and V", round));
@@ -435,13 +435,13 @@ module tb_table;
     check(most_entries[0] == 4, $sformatf("limit: the write buffer held %0d entries at most", most_entries[0]));
     check(drops == count_before, "limit: operations were dropped");
     for (int key = 0; key < 8; key++) begin
-      check(way_field(SET_G + 9'(2 * key), 0) == {1'b1, partial_tag(burst[key]), 3'd0}
+      check(way_field(SET_G + 9'(2 * key), 0) == {1'b1, partial_tag(burst[key]), 3'd1}
             && data_row(SET_G + 9'(2 * key), 0) == 128'({1'b1, 31'(32'h300 + key)}) << (32 * (key % 4)),
             $sformatf("limit: operation %0d was not written", key));
     end
 
     // allocation with aging
-    for (int key = 0; key < 6; key++) begin
+    for (int key = 0; key < 7; key++) begin
       aged[key] = function_line(SET_B, 9'(key + 9'h040));
     end
     for (int key = 0; key < 4; key++) begin
@@ -452,17 +452,22 @@ module tb_table;
     train_apart(aged[3], 0, 42'h103);
     step(10);
     check(way_field(SET_B, 0)[2:0] == 3'd3 && way_field(SET_B, 1)[2:0] == 3'd2
-          && way_field(SET_B, 2)[2:0] == 3'd0 && way_field(SET_B, 3)[2:0] == 3'd1,
-          "confidences before aging are not 3 2 0 1");
+          && way_field(SET_B, 2)[2:0] == 3'd0 && way_field(SET_B, 3)[2:0] == 3'd2,
+          "confidences before aging are not 3 2 0 2");
     train_apart(aged[4], 0, 42'h104);
     step(10);
-    check(way_field(SET_B, 2) == {1'b1, partial_tag(aged[4]), 3'd0}, "E did not replace way 2");
+    check(way_field(SET_B, 2) == {1'b1, partial_tag(aged[4]), 3'd1}, "E did not replace way 2 at confidence 1");
     check(way_field(SET_B, 0)[2:0] == 3'd2 && way_field(SET_B, 1)[2:0] == 3'd1
-          && way_field(SET_B, 3)[2:0] == 3'd0, "other ways were not lowered to 2 1 0");
+          && way_field(SET_B, 3)[2:0] == 3'd1, "other ways were not lowered to 2 1 1");
     check(data_row(SET_B, 2) == {96'd0, 1'b1, 31'h104}, "E's data row is not its slot 0 alone");
     train_apart(aged[5], 0, 42'h105);
     step(10);
-    check(way_field(SET_B, 2) == {1'b1, partial_tag(aged[5]), 3'd0}, "a tie at confidence 0 did not take the lowest way");
+    check(way_field(SET_B, 1) == {1'b1, partial_tag(aged[5]), 3'd1}, "a tie at confidence 1 did not take the lowest way");
+    check(way_field(SET_B, 0)[2:0] == 3'd1 && way_field(SET_B, 2)[2:0] == 3'd0
+          && way_field(SET_B, 3)[2:0] == 3'd0, "other ways were not lowered to 1 0 0");
+    train_apart(aged[6], 0, 42'h106);
+    step(10);
+    check(way_field(SET_B, 2) == {1'b1, partial_tag(aged[6]), 3'd1}, "a tie at confidence 0 did not take the lowest way");
     check(way_field(SET_B, 3)[2:0] == 3'd0, "way 3 went below 0");
 
     // unchanged rows are not written
@@ -477,6 +482,7 @@ module tb_table;
     // training candidate at position plus one
     train_apart(aged[0], 1, 42'h200);
     step(10);
+    check(way_field(SET_B, 0)[2:0] == 3'd7, "filling an empty slot changed the confidence");
     threshold = 3'd6;
     count_before = cycle;
     train(aged[0], 0, 42'h100);
@@ -486,6 +492,10 @@ module tb_table;
     check(candidate_valid[2] && candidate_line[2] == 42'h200, "no training candidate of slot 1");
     threshold = 3'd0;
     step(10);
+    train_apart(aged[0], 1, 42'h201);
+    step(10);
+    check(way_field(SET_B, 0)[2:0] == 3'd6 && data_row(SET_B, 0)[63:32] == {1'b1, 31'h201},
+          "another callee in a valid slot did not replace it and lower the confidence");
 
     // hop loop interval and depth
     for (int link = 0; link < 6; link++) begin
