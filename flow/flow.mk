@@ -67,26 +67,26 @@ place: $(CGP_BUILD)/synth.v
 	  rm -f $(CGP_PLACED_DEF) && $(FLOW_MAKE) do-3_3_place_gp && test -s $(CGP_PLACED_DEF))
 	@cat $(FLOW_REPORTS)/3_3_place_timing.txt
 
-$(CGP_PLACED_DEF) $(CGP_PLACED_NETLIST):
-	$(MAKE) --no-print-directory place
+# The targets below go through place first, whose stages are kept when their inputs are
+# unchanged, so they never judge a placement older than the RTL.
 
 # the placed netlist against the RTL
 .PHONY: eqcheck
-eqcheck: $(CGP_PLACED_NETLIST)
+eqcheck: place
 	$(EQUIVALENCE_CHECK)
 
 # sign-off's constraint and tap checks on the placed design
 .PHONY: early
-early: $(CGP_PLACED_DEF)
+early: place
 	signoff run signoff/cgp.toml --early $(CGP_PLACED_DEF) --out build/signoff-early
 
 # the placed design and the flow's settings against the floorplan and scan plan
 .PHONY: check-floorplan
-check-floorplan: $(CGP_PLACED_DEF)
+check-floorplan: place
 	CGP_FLOW_SETTINGS=flow/config.mk CGP_SCAN_REPORT=$(FLOW_REPORTS)/scan_chains.txt \
 	  openroad -no_splash -exit flow/check_floorplan.tcl
 
 # picture of the placed design
 .PHONY: layout-picture
-layout-picture: $(CGP_PLACED_DEF)
+layout-picture: place
 	CGP_PICTURE=doc/cgp_placed.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/layout_picture.tcl
