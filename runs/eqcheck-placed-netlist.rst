@@ -18,10 +18,12 @@ ring_out_data[33] in frame 32 of a trace in which both clocks rose together,
 and the same difference with the resets named (mode reset, four cycles), with
 x of the RTL taken as don't-care, and with either hint folder. In each of these
 runs the reference was written from the RTL as it stood when the check started,
-while the netlist came from an earlier synthesis, and the RTL was being edited
-between the two (the output stage, the counters and the ring node changed in
-those minutes). The eqcheck target took the placed netlist that was on disk,
-so nothing forced the two to match. It now goes through place first, whose
+while the netlist came from an earlier synthesis. The RTL was being edited in
+those minutes (the output stage, the counters and the ring node), so the two
+designs need not have come from the same text: for the placed netlist the
+counter change of commit ca1b167 landed between its synthesis and its
+reference. The eqcheck target took the placed netlist that was on disk, so
+nothing forced the two to match. It now goes through place first, whose
 stages rerun only when their inputs changed.
 
 From a fresh clone of commit 7954288 the check passed in 20 s:
@@ -34,5 +36,4 @@ From a fresh clone of commit 7954288 the check passed in 20 s:
 
 The same job with the stage folder in place of the hint folder passed in 18 s
 on that commit. The cause of the earlier difference at ring_out_data[33] was
-not traced further, since neither of the two netlists behind it was built from
-the RTL that its reference came from. The budget of the job is now 15 minutes.
+not traced further, and it was not seen again. The budget of the job is now 15 minutes.
