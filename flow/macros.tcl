@@ -10,8 +10,9 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 set data_channel 10.8
 set tag_channel 6.48
 
-# Macro corners go on a 0.432 um grid in x (sites and M5 straps) and a 2.16 um grid in y,
-# which puts the M4 pins on their tracks and the macro on a row boundary.
+# A macro after a channel or gap starts on a 0.432 um grid in x (sites and M5 straps), and the
+# second of a back-to-back pair abuts the first. The 2.16 um grid in y puts the M4 pins on their
+# tracks and the macro on a row boundary.
 proc snap {value step} {
   expr {ceil($value / $step - 1e-9) * $step}
 }
@@ -78,7 +79,7 @@ foreach item $band {
     set y [expr {$way eq "tag" ? $tag_bottom : $band_bottom}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
-    set x [snap [expr {$x + $macro_width}] 0.432]
+    set x [expr {round(($x + $macro_width) * 1000) / 1000.0}]
   }
 }
 
