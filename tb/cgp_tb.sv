@@ -900,7 +900,7 @@ module cgp_tb;
     expect_true(!seen_line.exists(y[47:6]), "bypass case: A holds B's callee");
     write_register(6'h02, 32'h31);
 
-    // a fifth function in a set of four valid ways at confidences 3, 4, 1 and 5: it replaces way 2
+    // a fifth function in a set of four valid ways at confidences 3, 4, 1 and 6: it replaces way 2
     row = 8'($urandom);
     for (int i = 0; i < 5; i++) begin
       way_function[i] = function_in_set(1, row, REGION);
@@ -933,7 +933,8 @@ module cgp_tb;
       return_from(0);
     end
     check_registers();
-    expect_true(counter(LOOKUP_HITS) - hits_before == 3, "ways 0, 1 and 3 not kept");
+    // the fifth function starts at confidence 1, so only the replaced function misses
+    expect_true(counter(LOOKUP_HITS) - hits_before == 4, "ways 0, 1 and 3 not kept, or the fifth function not found");
   endtask
 
   // R3: four functions of one set at confidence 7, then two new functions of that set in turn
