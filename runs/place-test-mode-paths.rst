@@ -47,3 +47,11 @@ Each target ran from a fresh clone of commit 7954288: synth 11 s, place 74 s
 (of which global placement 23 s), check-floorplan 3 s, layout-picture 3 s.
 The slacks rest on ideal clocks and placement estimates of the wires, and on
 the SRAMs' single typical view, so they are estimates.
+
+A later run of all landing targets from a fresh clone of commit 220ece7, with
+the RTL of commit 112439e (41,472 cells after synthesis), gave +52.1 ps. Its
+worst paths run from the candidate queue (lines[0][24]) through the filter
+compare and the accept decision into the register block's pending counts
+(+52.1 ps) and the credit count (+58.8 ps), and from the pending counts through
+the 32-bit counter adds (+72.5 ps). The targets took: synth 15 s, place 92 s,
+check-floorplan 5 s, layout-picture 3 s, early 257 s, eqcheck 21 s.

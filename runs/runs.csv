@@ -3,3 +3,4 @@ place-outline-and-pins/pins-after-cells,d567b14,global placement,-25.0,-45.0,2.2
 place-outline-and-pins/pins-first,b0e624e,global placement,23.5,0.0,1.9,11,,7304
 place-test-mode-paths/before,c553038,global placement,-20.9,-20.9,2.3,,,7830
 place-test-mode-paths/after,7954288,global placement,67.1,0.0,2.2,,,7819
+landing-checks,220ece7,global placement,52.1,0.0,2.1,,,7913
