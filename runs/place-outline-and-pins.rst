@@ -50,9 +50,21 @@ tracks, the tightest spot at (82.1, 42.2) um in bank 0's second data channel
 at 101% of capacity, and 26.5 ps of setup slack on routed estimates. The
 channel widths (10.8 um for data pairs, 6.48 um for tags) stand.
 
-The floorplan check passed on the second run. On the placed stand-in used
-while the RTL was missing, whose cells fill only a third of the same core, it
-failed on utilization (32.6% against 45% to 56%), as it should.
+The floorplan check passed on the second run. It failed, as it should, on the
+placed stand-in used while the RTL was missing, whose cells fill only a third
+of its core (utilization 32.6% against 45% to 56%), and on a copy of a later
+placed DEF in which bank 0's data1 SRAM was turned to MY:
+
+.. code-block:: text
+
+   FAIL u_table.u_bank0.u_data1.u_ram faces its pins 0.00 um from another macro
+   Error: check_floorplan.tcl, 237 floorplan check: 1 failures
+
+The flow's own stops were each seen once as well: an SDC line naming a port
+that does not exist (STA-0366 in the synthesis stage's log), two SRAMs made
+to overlap (MPL-0041), VSS taken off every cell (47,241 supply pins
+unconnected), and output delays removed from pf_* (86 unconstrained
+endpoints).
 
 Not checked here: the clock tree, hold at the SRAM inputs after the tree, and
 detailed routing.
