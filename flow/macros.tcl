@@ -6,7 +6,9 @@ set core_right [expr {[$core xMax] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 
-# channel widths in um, from the pins and tracks of each channel
+# Channel widths in um. A data channel faces 2 x 267 pins; after the first level of the way
+# select about 280 nets leave it upright, which at half of the 64 tracks per um of M3, M5 and M7
+# take 8.7 um, plus the 1.08 um halos. A tag channel faces 139 pins and passes about 80 nets.
 set data_channel 10.8
 set tag_channel 6.48
 
