@@ -54,4 +54,5 @@ worst paths run from the candidate queue (lines[0][24]) through the filter
 compare and the accept decision into the register block's pending counts
 (+52.1 ps) and the credit count (+58.8 ps), and from the pending counts through
 the 32-bit counter adds (+72.5 ps). The targets took: synth 15 s, place 92 s,
-check-floorplan 5 s, layout-picture 3 s, early 257 s, eqcheck 21 s.
+check-floorplan 5 s, layout-picture 3 s, early 257 s, and the equivalence
+check 21 s.
