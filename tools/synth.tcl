@@ -15,7 +15,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $::env(DESIGN_TOP) {*}$sources
+# trial overrides of the top's parameters, as NAME=VALUE words
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach parameter $::env(SYNTH_PARAMETERS) {
+    lappend parameters -parameter $parameter
+  }
+}
+read_rtl -top $::env(DESIGN_TOP) {*}$parameters {*}$sources
 link_design $::env(DESIGN_TOP)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
