@@ -1,7 +1,7 @@
 module cgp
   import cgp_pkg::*;
 #(
-  parameter int STACK_DEPTH = 32
+  parameter int STACK_DEPTH = 40
 ) (
   input  logic                 clk_core,
   input  logic                 clk_ring,
