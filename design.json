@@ -76,8 +76,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/cgp_func.sdc",
-      "constraints/cgp_shift.sdc"
+      "constraints/cgp_func.sdc"
     ]
   },
   "goal": {
