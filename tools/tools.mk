@@ -15,6 +15,9 @@ export SYNTH_THREADS = 8
 export SYNTH_EFFORT = medium
 export DESIGN_TOP = cgp
 
+# four-state simulation of a file list from an unknown start: $(call FOUR_STATE_RUN,LIST,TOP)
+FOUR_STATE_RUN = poppy sim -f $(1) --top $(2) --seed 1 --threads 4 --build-threads 4
+
 # equivalence
 REFERENCE = gatesyn ref
 EQUIVALENCE = eqcheck
