@@ -15,6 +15,7 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 -include tools/tools.mk
 -include flow/flow.mk
 -include tests/bench.mk
+-include tests/checks.mk
 
 .PHONY: ci signoff-function signoff signoff-early clean
 
