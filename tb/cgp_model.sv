@@ -2,7 +2,7 @@ package cgp_model_pkg;
 
   import cgp_pkg::*;
 
-  localparam int STACK_DEPTH = 32;
+  localparam int STACK_DEPTH = 40;
   localparam int CHECKPOINTS = 8;
   localparam int TRAINING_SLOTS = 4;
   localparam int BUFFER_SLOTS = 4;

@@ -157,7 +157,7 @@ module cgp_tb;
   int          recursion_depth = 70;
   int          recursion_rounds = 3;
   int          recursion_returns = 12;
-  int          deep_calls = 40;
+  int          deep_calls = STACK_DEPTH + 8;
   int          mismatch_calls = 6;
   int          other_thread_calls = 8;
   int          undo_rounds = 30;
@@ -996,7 +996,7 @@ module cgp_tb;
   task automatic run_recursion();
     bit [47:0] f;
     bit [47:0] g;
-    bit [47:0] frames[40];
+    bit [47:0] frames[STACK_DEPTH + 8];
 
     // R10: 70 direct recursive calls, then 70 returns
     f = random_function(REGION);
@@ -1021,10 +1021,10 @@ module cgp_tb;
     check_registers();
 
     // overflow on thread 0 while thread 1 runs, then underflow
-    for (int i = 0; i < 40; i++) frames[i] = random_function(i % 3 == 0 ? FAR_REGION : REGION);
+    for (int i = 0; i < deep_calls; i++) frames[i] = random_function(i % 3 == 0 ? FAR_REGION : REGION);
     for (int i = 0; i < deep_calls; i++) begin
       call(0, frames[i]);
-      if (i % 4 == 0) call(1, frames[39 - i]);
+      if (i % 4 == 0) call(1, frames[deep_calls - 1 - i]);
     end
     check_registers();
     expect_true(counter(STACK_OVERFLOWS) >= 8, "no stack overflow counted");
@@ -1103,7 +1103,7 @@ module cgp_tb;
 
     // undone calls near full
     wait_quiet();
-    while (model.count[1] + event_queue.size() < 31) call(1, random_function(REGION));
+    while (model.count[1] + event_queue.size() < STACK_DEPTH - 1) call(1, random_function(REGION));
     for (int i = 0; i < undo_rounds; i++) begin
       tag = next_tag[1];
       call(1, a);
@@ -1112,7 +1112,7 @@ module cgp_tb;
       push_redirect(1, tag);
     end
     check_registers();
-    expect_true(model.count[1] == 31, $sformatf("undone calls: occupancy %0d did not come back", model.count[1]));
+    expect_true(model.count[1] == STACK_DEPTH - 1, $sformatf("undone calls: occupancy %0d did not come back", model.count[1]));
 
     // redirect traffic
     redirect_percent = 12;
