@@ -166,6 +166,8 @@ module cgp_tb;
   int          reset_trials = 4;
   int          busy_trials = 3;
   int          forward_trials = 2;
+  int          back_to_back_reads = 20;
+  bit [5:0]    back_to_back_addresses[5] = '{6'h01, 6'h02, 6'h11, 6'h03, 6'h10};
   int          forwarded_frames = 24;
   int          traffic_reads = 20;
   int          random_phases = 8;
@@ -804,6 +806,109 @@ module cgp_tb;
     write_register(6'h02, 32'h31);
   endtask
 
+  // a row of the bank whose four ways are all empty in the model
+  function automatic bit [7:0] empty_row(bit bank);
+    bit [7:0] row;
+    do begin
+      row = 8'($urandom);
+    end while (model.tag_ram[bank][row][15] || model.tag_ram[bank][row][31] ||
+               model.tag_ram[bank][row][47] || model.tag_ram[bank][row][63]);
+    return row;
+  endfunction
+
+  // leaf-call loop: root calls caller, which calls the four leaves, at one event a cycle
+  task automatic leaf_call_loop(bit [47:0] root, bit [47:0] caller, bit [47:0] leaf[4], string name);
+    bit [63:0] tag_row;
+    bit [127:0] data_row;
+    bit [1:0] way;
+    call(0, root);
+    for (int loop = 0; loop < leaf_loops; loop++) begin
+      call(0, caller);
+      for (int i = 0; i < 4; i++) begin
+        call(0, leaf[i]);
+        return_from(0);
+      end
+      return_from(0);
+    end
+    return_from(0);
+    check_registers();
+    expect_true(model.table_lookup(caller[47:6], tag_row, data_row, way), $sformatf("%s: caller not in the table", name));
+    for (int i = 0; i < 4; i++) begin
+      expect_true(data_row[32*i+31] && data_row[32*i +: 31] == leaf[i][36:6],
+                  $sformatf("%s: slot %0d does not hold callee %0d", name, i, i));
+      expect_true(seen_line.exists(leaf[i][47:6]), $sformatf("%s: callee %0d never requested", name, i));
+    end
+  endtask
+
+  // four functions of one set raised to confidences 3, 4, 1 and 6, then a fifth function of the set
+  task automatic replacement_case(bit bank);
+    bit [47:0] way_function[5];
+    bit [47:0] way_callee[5];
+    int raises[4] = '{3, 4, 1, 5};
+    bit [2:0] kept[4] = '{3'd2, 3'd3, 3'd1, 3'd5};
+    int resident[4] = '{0, 1, 4, 3};
+    bit [63:0] tag_row;
+    bit [127:0] data_row;
+    bit [1:0] way;
+    bit [7:0] row;
+    bit [31:0] hits_before;
+
+    row = empty_row(bank);
+    for (int i = 0; i < 5; i++) begin
+      way_function[i] = function_in_set(bank, row, REGION);
+      way_callee[i] = random_function(REGION);
+    end
+    for (int i = 0; i < 4; i++) begin
+      call(0, way_function[i]);
+      call(0, way_callee[i]);
+      return_from(0);
+      return_from(0);
+    end
+    for (int i = 0; i < 4; i++) begin
+      for (int round = 0; round < raises[i]; round++) begin
+        call(0, way_function[i]);
+        call(0, way_callee[i]);
+        return_from(0);
+        return_from(0);
+      end
+    end
+    call(0, way_function[4]);
+    call(0, way_callee[4]);
+    return_from(0);
+    return_from(0);
+    check_registers();
+    expect_true(model.table_lookup(way_function[4][47:6], tag_row, data_row, way) && way == 2,
+                $sformatf("bank %0d: the fifth function did not replace the way of lowest confidence", bank));
+    for (int w = 0; w < 4; w++) begin
+      expect_true(model.table_lookup(way_function[resident[w]][47:6], tag_row, data_row, way) && way == 2'(w) &&
+                  confidence(tag_row, way) == kept[w],
+                  $sformatf("bank %0d: way %0d not at confidence %0d after the replacement", bank, w, kept[w]));
+    end
+
+    // threshold 1: the fifth function starts at confidence 1, so only the replaced function misses
+    hits_before = counter(LOOKUP_HITS);
+    for (int i = 0; i < 5; i++) begin
+      call(0, way_function[i]);
+      return_from(0);
+    end
+    check_registers();
+    expect_true(counter(LOOKUP_HITS) - hits_before == 4,
+                $sformatf("bank %0d: ways 0, 1 and 3 not kept, or the fifth function not found", bank));
+
+    // threshold 4: only way 3, at confidence 5, reaches it; ways 0 to 2 stand at 2, 3 and 1
+    write_register(6'h02, 32'h34);
+    for (int w = 0; w < 4; w++) begin
+      hits_before = counter(LOOKUP_HITS);
+      call(0, way_function[resident[w]]);
+      return_from(0);
+      wait_quiet();
+      check_register(6'h18);
+      expect_true(counter(LOOKUP_HITS) - hits_before == (w == 3),
+                  $sformatf("bank %0d: lookup of way %0d at threshold 4 %s", bank, w, w == 3 ? "missed" : "hit"));
+    end
+    write_register(6'h02, 32'h31);
+  endtask
+
   task automatic run_training();
     bit [47:0] caller;
     bit [47:0] root;
@@ -818,33 +923,24 @@ module cgp_tb;
     bit [1:0] way;
     bit [7:0] row;
     int unsigned call_c;
-    bit [47:0] way_function[5];
-    bit [47:0] way_callee[5];
-    int raises[4] = '{3, 4, 1, 5};
-    bit [31:0] hits_before;
+    bit [31:0] drops_before;
 
     // R1: leaf-call loop at one event a cycle from an empty table, with the callees' lookups on
     // the caller's bank; the root's training operations go to the other bank
     root = function_in_set(1, 8'($urandom), REGION);
     caller = function_in_set(0, 8'($urandom), REGION);
     for (int i = 0; i < 4; i++) leaf[i] = function_in_set(0, 8'($urandom), REGION);
-    call(0, root);
-    for (int loop = 0; loop < leaf_loops; loop++) begin
-      call(0, caller);
-      for (int i = 0; i < 4; i++) begin
-        call(0, leaf[i]);
-        return_from(0);
-      end
-      return_from(0);
-    end
-    check_registers();
+    leaf_call_loop(root, caller, leaf, "leaf-call loop");
     expect_true(counter(TRAINING_DROPS) == 0, "leaf-call loop dropped training operations");
-    expect_true(model.table_lookup(caller[47:6], tag_row, data_row, way), "leaf-call loop: caller not in the table");
-    for (int i = 0; i < 4; i++) begin
-      expect_true(data_row[32*i+31] && data_row[32*i +: 31] == leaf[i][36:6],
-                  $sformatf("leaf-call loop: slot %0d does not hold callee %0d", i, i));
-      expect_true(seen_line.exists(leaf[i][47:6]), $sformatf("leaf-call loop: callee %0d never requested", i));
-    end
+
+    // the same loop with the root on the caller's bank too; training gives way to the lookups
+    // on its bank, so the drops while the table is first learned are printed and not checked
+    drops_before = counter(TRAINING_DROPS);
+    root = function_in_set(0, empty_row(0), REGION);
+    caller = function_in_set(0, empty_row(0), REGION);
+    for (int i = 0; i < 4; i++) leaf[i] = function_in_set(0, 8'($urandom), REGION);
+    leaf_call_loop(root, caller, leaf, "same-bank loop");
+    $display("FIGURE same_bank_training_drops %0d", counter(TRAINING_DROPS) - drops_before);
 
     // R2: A calls B, C, D, E; in the second pass the call to C requests D
     caller = random_function(REGION);
@@ -900,41 +996,9 @@ module cgp_tb;
     expect_true(!seen_line.exists(y[47:6]), "bypass case: A holds B's callee");
     write_register(6'h02, 32'h31);
 
-    // a fifth function in a set of four valid ways at confidences 3, 4, 1 and 6: it replaces way 2
-    row = 8'($urandom);
-    for (int i = 0; i < 5; i++) begin
-      way_function[i] = function_in_set(1, row, REGION);
-      way_callee[i] = random_function(REGION);
-    end
-    for (int i = 0; i < 4; i++) begin
-      call(0, way_function[i]);
-      call(0, way_callee[i]);
-      return_from(0);
-      return_from(0);
-    end
-    for (int i = 0; i < 4; i++) begin
-      for (int round = 0; round < raises[i]; round++) begin
-        call(0, way_function[i]);
-        call(0, way_callee[i]);
-        return_from(0);
-        return_from(0);
-      end
-    end
-    call(0, way_function[4]);
-    call(0, way_callee[4]);
-    return_from(0);
-    return_from(0);
-    check_registers();
-    expect_true(model.table_lookup(way_function[4][47:6], tag_row, data_row, way) && way == 2,
-                "the fifth function did not replace the way of lowest confidence");
-    hits_before = counter(LOOKUP_HITS);
-    for (int i = 0; i < 5; i++) begin
-      call(0, way_function[i]);
-      return_from(0);
-    end
-    check_registers();
-    // the fifth function starts at confidence 1, so only the replaced function misses
-    expect_true(counter(LOOKUP_HITS) - hits_before == 4, "ways 0, 1 and 3 not kept, or the fifth function not found");
+    // replacement on both banks
+    replacement_case(1);
+    replacement_case(0);
   endtask
 
   // R3: four functions of one set at confidence 7, then two new functions of that set in turn
@@ -1402,6 +1466,32 @@ module cgp_tb;
       expect_true(response[39:38] == STATUS_OK && response[37:32] == 6'h10 && response[31:0] == counter(EVENTS),
                   $sformatf("busy node lost its own access: %h", response));
     end
+    check_registers();
+
+    // back-to-back reads of registers that hold different values, each request sent in the ring
+    // cycle after the last response came back; none may be answered busy or carry the last value
+    write_register(6'h01, 32'h0d);
+    write_register(6'h02, 32'h26);
+    wait_quiet();
+    ring_received.delete();
+    ring_received_cycle.delete();
+    ring_settle();
+    when = 0;
+    for (int i = 0; i < back_to_back_reads; i++) begin
+      bit [5:0] address;
+      bit [31:0] expected;
+      bit [1:0] expected_status;
+      address = back_to_back_addresses[i % 5];
+      ring_send(frame(0, 0, STATUS_REQUEST, address, 0), sent);
+      if (i != 0 && sent != when + 1) fail($sformatf("read %0d sent %0d cycles after the last response", i, sent - when));
+      ring_wait_response(200, response, when);
+      expected_status = model.register_access(0, address, 0, expected);
+      if (response[47:32] != {7'd0, 1'b0, expected_status, address} || response[31:0] != expected)
+        fail($sformatf("back-to-back read %0d of register %h: response %h, expected status %0d value %h",
+                       i, address, response, expected_status, expected));
+    end
+    write_register(6'h01, 32'h1f);
+    write_register(6'h02, 32'h31);
     check_registers();
 
     // a response waits for forwarded frames
