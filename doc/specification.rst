@@ -60,8 +60,10 @@ cycle n+1, so an event sees every update made by the event before it.
 Position stack
 --------------
 
-Each thread has its own stack of ``STACK_DEPTH`` frames (32 in this
-implementation, 16 to 48 allowed). A frame holds:
+Each thread has its own stack of ``STACK_DEPTH`` frames (40 in this
+implementation, 16 to 48 allowed). The depth was chosen from the placed cell
+counts at 32, 40 and 48 frames as the one nearest 50,000 placed cells (run
+record "Position-stack depth for 50,000 placed cells"). A frame holds:
 
 ================  =====  =======================================================
 field             bits   meaning
@@ -387,7 +389,10 @@ Clocks, scan and clock gating
 
 clk_core runs at 800 MHz (1.25 ns) and clk_ring at 100 MHz (10 ns), with no
 phase relation. The only paths between them are the ring handshake and the
-synchronizer of the core reset into the ring node. In scan shift mode both
+synchronizer of the core reset into the ring node. The handshake makes no
+assumption on the ratio of the two clocks, so the core clock can be slowed
+(for frequency scaling) to or below the ring clock and every ring access still
+completes with the right value. In scan shift mode both
 clocks run at 100 MHz with ``scan_en`` high. All flip-flops but the reset
 synchronizers' are scan flip-flops in 16 chains, the clk_ring flip-flops on
 their own chain. Every clock gate's test enable is ``scan_en``, so every
