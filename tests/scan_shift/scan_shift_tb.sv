@@ -198,11 +198,11 @@ module scan_shift_tb;
       fail("test_mode low: no chain end held a 1, so the masking was not exercised");
     end
 
-    if (errors == 0) begin
-      $display("SCAN SHIFT PASS: 16 chains, %0d shifts each and %0d with test_mode low", cycles, MASKED_CYCLES);
-    end else begin
+    if (errors != 0) begin
       $display("SCAN SHIFT FAIL: %0d mismatches", errors);
+      $fatal(1);
     end
+    $display("SCAN SHIFT PASS: 16 chains, %0d shifts each and %0d with test_mode low", cycles, MASKED_CYCLES);
     $finish;
   end
 
