@@ -20,12 +20,13 @@ export ADDITIONAL_LIBS = $(SRAM_LIBS)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
-# Floorplan: a 2:1 core, long axis west to east, at 50% utilization. The first synthesis
-# gave 6,004 um2 of cells, 6,769 um2 after the scan swap, and the macros take 12,640 um2,
-# so the core is 516 rows (139.32 um) high and 5,160 sites (278.64 um) wide.
+# Floorplan: a 2:1 core, long axis west to east, at 50% utilization. Synthesis with a
+# 40-frame position stack gives 6,922 um2 of cells, 7,837 um2 after the scan swap, and the
+# macros take 12,640 um2, so the core is 530 rows (143.10 um) high and 5,300 sites
+# (286.20 um) wide.
 CORE_MARGIN_UM = 2.16
-CORE_WIDTH_UM = 278.64
-CORE_HEIGHT_UM = 139.32
+CORE_WIDTH_UM = 286.20
+CORE_HEIGHT_UM = 143.10
 export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH_UM) + 2 * $(CORE_MARGIN_UM)" | bc) $(shell echo "$(CORE_HEIGHT_UM) + 2 * $(CORE_MARGIN_UM)" | bc)
 export CORE_AREA = $(CORE_MARGIN_UM) $(CORE_MARGIN_UM) $(shell echo "$(CORE_WIDTH_UM) + $(CORE_MARGIN_UM)" | bc) $(shell echo "$(CORE_HEIGHT_UM) + $(CORE_MARGIN_UM)" | bc)
 export MIN_ROUTING_LAYER = M2
