@@ -49,3 +49,6 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CGP_FLOW)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(CGP_FLOW)/place_report.tcl
+
+# legalization, clock trees, repair, routing and the final report
+include $(CGP_FLOW)/closing.mk

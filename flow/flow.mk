@@ -16,7 +16,9 @@ export CGP_PLACED_NETLIST = $(CURDIR)/$(CGP_BUILD)/placed.v
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(FLOW_WORK) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE_CELLS)'
-FLOW_SETTINGS = flow/config.mk flow/flow.mk tools/tools.mk
+# Settings that every stage takes in. This file is left out, so that a target added here does
+# not run the flow again; a changed stage command needs its key in build/cgp/keys removed.
+FLOW_SETTINGS = flow/config.mk tools/tools.mk
 
 # synthesis
 .PHONY: synth
@@ -28,11 +30,11 @@ $(CGP_BUILD)/synth.v: $(RTL_FILES) constraints/cgp_func.sdc $(SYNTH_SDC) tools/s
 	grep -E "^(cells|registers|area|worst slack|total negative slack) " $(CGP_BUILD)/synth.log
 
 # Each stage runs again only when the content of its inputs changed, and these take in the key of the stage before.
-# arguments: stage, input files, commands
+# arguments: stage, input files, commands, and the result if not the stage's database
 define stage
 	@mkdir -p $(STAGE_KEYS)
 	@key=$$(cat $(2) | sha256sum | cut -c1-64); \
-	if [ -f $(STAGE_KEYS)/$(1) ] && [ "$$(cat $(STAGE_KEYS)/$(1))" = "$$key" ] && [ -f $(FLOW_RESULTS)/$(1).odb ]; then \
+	if [ -f $(STAGE_KEYS)/$(1) ] && [ "$$(cat $(STAGE_KEYS)/$(1))" = "$$key" ] && [ -f $(if $(4),$(4),$(FLOW_RESULTS)/$(1).odb) ]; then \
 	  echo "$(1): inputs unchanged, kept"; \
 	else \
 	  rm -f $(STAGE_KEYS)/$(1); \
@@ -67,6 +69,49 @@ place: $(CGP_BUILD)/synth.v
 	  rm -f $(CGP_PLACED_DEF) && $(FLOW_MAKE) do-3_3_place_gp && test -s $(CGP_PLACED_DEF))
 	@cat $(FLOW_REPORTS)/3_3_place_timing.txt
 
+# legalization, clock trees and timing repair
+.PHONY: cts
+cts: place
+	$(call stage,3_4_place_resized,$(STAGE_KEYS)/3_3_place_gp flow/closing.mk,\
+	  $(FLOW_MAKE) do-3_4_place_resized)
+	$(call stage,3_5_place_dp,$(STAGE_KEYS)/3_4_place_resized,\
+	  $(FLOW_MAKE) do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call stage,4_1_cts,$(STAGE_KEYS)/3_5_place_dp flow/cts_pre.tcl flow/cts_post.tcl,\
+	  $(FLOW_MAKE) do-4_1_cts do-4_cts)
+	@grep -E "^clock tree: (registers|SRAM group)" $(FLOW_LOGS)/4_1_cts.log
+
+# Detailed routing starts only from a global route without overflow, whose setup slack on the
+# router's wires is within ROUTE_WNS_LIMIT_PS of closing.
+ROUTE_WNS_LIMIT_PS = 15
+
+.PHONY: grt
+grt: cts
+	$(call stage,5_1_grt,$(STAGE_KEYS)/4_1_cts flow/route_report.tcl,\
+	  $(FLOW_MAKE) do-5_1_grt)
+	@cat $(FLOW_REPORTS)/5_1_grt_timing.txt
+
+.PHONY: route
+route: grt
+	@awk -v limit=$(ROUTE_WNS_LIMIT_PS) '$$1 == "setup_wns_ps" && $$2 < -limit { \
+	  print "global route: setup WNS " $$2 " ps is beyond the " limit " ps that detailed routing starts from"; exit 1 } \
+	  $$1 == "overflow_edges" && $$2 > 0 { print "global route: " $$2 " gcell edges overflow"; exit 1 }' \
+	  $(FLOW_REPORTS)/5_1_grt_timing.txt
+	$(call stage,5_2_route,$(STAGE_KEYS)/5_1_grt,\
+	  $(FLOW_MAKE) do-5_2_route)
+	$(call stage,5_3_fillcell,$(STAGE_KEYS)/5_2_route,\
+	  $(FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call stage,6_report,$(STAGE_KEYS)/5_3_fillcell flow/final_rc.tcl,\
+	  $(FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
+	  cp $(FLOW_RESULTS)/6_final.odb $(CGP_BUILD)/final.odb && cp $(FLOW_RESULTS)/6_final.def $(CGP_BUILD)/final.def,\
+	  $(CGP_BUILD)/final.def)
+
+# the final layout streamed with the cells' and SRAMs' layouts
+.PHONY: gds
+gds: route
+	$(call stage,6_gds,$(STAGE_KEYS)/6_report,\
+	  $(FLOW_MAKE) do-gds && cp $(FLOW_RESULTS)/6_final.gds $(CGP_BUILD)/final.gds,\
+	  $(CGP_BUILD)/final.gds)
+
 # The targets below go through place first, whose stages are kept when their inputs are
 # unchanged, so they never judge a placement older than the RTL.
 
@@ -89,4 +134,31 @@ check-floorplan: place
 # picture of the placed design
 .PHONY: layout-picture
 layout-picture: place
-	CGP_PICTURE=doc/cgp_placed.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/layout_picture.tcl
+	CGP_PICTURE=doc/cgp_placed.png CGP_PICTURE_DEF=$(CGP_PLACED_DEF) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/layout_picture.tcl
+
+# The targets below judge the routed design as it stands in the build folder.
+
+# picture of the routed design
+.PHONY: routed-picture
+routed-picture:
+	CGP_PICTURE=doc/cgp_layout.png CGP_PICTURE_DEF=$(CGP_BUILD)/final.def QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/layout_picture.tcl
+
+# skew and insertion delay of each clock at SS, TT and FF, on extracted wires
+CLOCK_CORNERS = SS TT FF
+.PHONY: clock-report
+clock-report:
+	for corner in $(CLOCK_CORNERS); do \
+	  CGP_CORNER=$$corner CGP_FINAL_DEF=$(CGP_BUILD)/final.def CGP_FUNC_SDC=constraints/cgp_func.sdc \
+	    CGP_CLOCK_REPORT=$(CGP_BUILD)/clock_report_$$corner.txt \
+	    openroad -no_splash -threads 4 -exit flow/clock_report.tcl > $(CGP_BUILD)/clock_report_$$corner.log 2>&1 \
+	    || { tail -20 $(CGP_BUILD)/clock_report_$$corner.log; exit 1; }; \
+	done
+	cat $(foreach corner,$(CLOCK_CORNERS),$(CGP_BUILD)/clock_report_$(corner).txt)
+
+# outline, starting and final utilization, cell count and SLVT share of the routed design
+.PHONY: layout-report
+layout-report:
+	CGP_FINAL_DEF=$(CGP_BUILD)/final.def CGP_SYNTH_NETLIST=$(CGP_BUILD)/synth.v CGP_LAYOUT_REPORT=$(CGP_BUILD)/layout_report.txt \
+	  openroad -no_splash -exit flow/layout_report.tcl

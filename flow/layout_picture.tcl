@@ -5,10 +5,14 @@ foreach flavor {L R SL} {
 }
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram_256x64.lef
-read_def $::env(CGP_PLACED_DEF)
+read_def $::env(CGP_PICTURE_DEF)
 
-# cells, macros, pins and keep-outs, without the supply mesh
-save_image -resolution 0.25 \
+# about 800 pixels across the die
+set block [ord::get_db_block]
+set resolution [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron]) / 800}]
+
+# cells, macros, pins, keep-outs and signal wires, without the supply mesh
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/names false} \
