@@ -158,3 +158,109 @@ request falling, so the node has seen it low by the time the controller's next
 request can arrive, and the hold only delays that request's start by one ring
 cycle. The testbench takes the handshake's latency as it comes, so a node
 without the hold passes every run.
+
+Scan shift check
+----------------
+
+``make scan-shift`` simulates the placed, stitched netlist
+(``build/cgp/placed.v``) in Verilator in shift mode, with ``test_mode`` and
+``scan_en`` high, both clocks at 100 MHz and both resets high. It goes through
+``make place`` first. The chain lengths are read from the chain report that the
+scan stitch writes among the flow's reports (``scan_chains.txt``), and the
+report's chains must hold every scan flip-flop of the netlist. Each chain is
+flushed to a constant level for the longest chain's length plus 64 shifts, with
+neighbouring chains at opposite levels. It is then fed its own sequence for as
+many shifts: the complement of the flush level, then a 16-bit LFSR sequence
+seeded by the chain's number. Each flip-flop feeds its QN to the next one's SI,
+so a chain of L flip-flops returns the bit shifted in L shifts earlier, inverted
+when L is odd. Each ``scan_out`` bit must show that value in every shift, and its
+first change after the flush must come after exactly the report's length. Then
+``test_mode`` is lowered for 256 more shifts, in which ``scan_out`` must stay 0
+although the chain ends hold a 1 in about 2,000 of the samples.
+
+The combinational cells run on the asap7 platform's Verilog models. These model
+the RVT flavor only, so a copy of the netlist in ``build/scan-shift`` takes RVT
+names for the LVT and SLVT cells, which have the same functions. The SRAMs use
+the models in ``tb/models``. The scan flip-flops, the reset synchronizers'
+flip-flops and the clock gate run on behavioural models of their functions in
+``tests/scan_shift``, because the platform's models of these cells are built on
+UDP tables that Verilator evaluates without edge ordering. With the platform's
+models, at commit b867ca3, the pattern came out after 391 to 435 shifts on the
+chains of 826 and 827 flip-flops and after 66 on the chain of 130, since a bit
+passed several flip-flops on one edge.
+
+The check was seen to fail on each of these inputs, made from the placed
+netlist and report of commit b867ca3 and given through ``SCAN_NETLIST``,
+``SCAN_REPORT`` and, for a netlist, a build folder of its own in
+``SCAN_SHIFT_DIR``:
+
+================================================  ==============================================
+input                                             result
+================================================  ==============================================
+``SCAN_REPORT`` or ``SCAN_NETLIST`` naming no     fails before the build, naming the missing file
+file
+report with chain 3 one flip-flop shorter         fails, 12,532 flip-flops on the chains against
+                                                  12,533 in the netlist
+report with chains 3 and 4 at 826 and 828         fails, both patterns out after 827 shifts and
+instead of 827                                    the wrong level after the flush
+netlist with the input buffer of ``scan_in[3]``   fails on chain 3 from the flush on
+fed from ``scan_in[4]``
+netlist with the input buffer of ``test_mode``    fails, ``scan_out`` high with ``test_mode``
+tied high                                         low in 2,092 samples
+================================================  ==============================================
+
+For example, the third netlist was made and run with:
+
+.. code-block:: sh
+
+   mkdir -p build/bad
+   sed 's/\.A(scan_in\[3\])/.A(scan_in[4])/' build/cgp/placed.v > build/bad/placed_crossed.v
+   make scan-shift SCAN_NETLIST=build/bad/placed_crossed.v SCAN_SHIFT_DIR=build/scan-shift-crossed
+
+X propagation check
+-------------------
+
+``make xprop`` runs the RTL in the team's simulator in four states, with every
+register, latch and SRAM word starting unknown, which is the simulator's
+default start. The testbench in ``tests/xprop`` drives and samples the ports
+only. Both resets are low from the start. ``rst_core_n`` is released after four
+ring cycles (32 core cycles) and ``rst_ring_n`` one ring cycle later, both away
+from the clock edges. After the init sweep and 320 idle core cycles, a ring
+write sets TUNE to 0x30 (threshold 0). Then 134 events in 12 rounds, on the two
+threads in turn, call a caller and its three callees, make a direct recursive
+call, return, undo one call by a redirect and send ignored events, while the
+identification register and STATUS are read over the ring. 200 idle core
+cycles follow. Each requested line's credit comes back within a few cycles, at
+most two a cycle. ``test_mode`` and ``scan_en`` are low throughout.
+
+``pf_valid`` and ``scan_out`` are sampled in the middle of every clk_core cycle
+and ``ring_out_valid`` in the middle of every clk_ring cycle, from the third
+edge of each clock, while the reset is still held, to the end. No sample may be
+X or Z, and the three ring requests must be answered. The address and data
+outputs are not checked.
+
+The check was seen to fail on a copy of the output stage in which the reset
+leaves the output queue's count as it is
+(``sed "s/queue_count <= '0;/queue_count <= queue_count;/" rtl/cgp_output.sv``),
+given with the other RTL files through ``XPROP_RTL`` and run in
+``XPROP_DIR=build/xprop-bad``. ``pf_valid`` was X in 10 samples from 597.5 ns
+on, during the events.
+
+Scan shift and X propagation results
+------------------------------------
+
+Both checks passed on commit 8baab59, in a clean checkout.
+
+===========  =========================================================================  ======================
+check        result                                                                     time
+===========  =========================================================================  ======================
+scan-shift   16 chains with 12,533 scan flip-flops: 15 of 826 or 827 on clk_core and    build 97 s, run 0.4 s
+             130 on clk_ring, each out after its reported length in 891 shifts, and
+             ``scan_out`` 0 in 256 shifts with ``test_mode`` low
+xprop        no X or Z in 33 core and 8 ring cycles of the reset and 747 core and 87    run 0.4 s
+             ring cycles after it, with 134 events, 7 lines requested and 3 ring
+             responses
+===========  =========================================================================  ======================
+
+From a clean checkout, ``make scan-shift`` took 191 s with synthesis and
+placement (at commit b867ca3, whose RTL and flow are those of 8baab59).
