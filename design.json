@@ -62,6 +62,7 @@
       "+test=credits",
       "+test=resets",
       "+test=ring",
+      "+test=ring +core_period_ns=20",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -31,10 +31,12 @@ allow. Like a controller with registered ring ports, it sends a request at the
 earliest in the ring cycle after the last response came back. It also models
 the L1I prefetch queue: each line sent holds a credit for a random time within
 a set range, at most two credits return per cycle, and a core reset drops the
-queue's entries for this link. Inputs change in the middle of the clk_core
-cycle and outputs are sampled there, and the resets are asserted and released
-away from the clock edges, so that each reset synchronizer releases after
-exactly two edges.
+queue's entries for this link. clk_ring runs at 10 ns, and clk_core at
+``+period_ns``, or at ``+core_period_ns`` where a run gives it, since the
+sign-off appends ``+period_ns`` to every run. Inputs change in the middle of
+the clk_core cycle and outputs are sampled there, and the resets are asserted
+and released away from the clock edges, so that each reset synchronizer
+releases after exactly two edges.
 
 The SRAMs use the behavioural models in ``tb/models`` and the clock gates the
 kit's ICGx1_ASAP7_75t_R model from the asap7 platform.
@@ -108,10 +110,20 @@ ring            Identification read (answered in the next cycle) and write, requ
                 addresses and writes to read-only registers, CTRL and TUNE writes, a
                 second request while the node is busy (busy in its own slot, and the
                 identification answered meanwhile), a response held back by 24
-                forwarded frames, and register reads during traffic. Twenty reads of
-                CTRL, TUNE, CALLS, STATUS and EVENTS, set to different values, each
-                sent in the ring cycle after the last response came back: each is
-                answered with its own value and status OK, and none busy.
+                forwarded frames, and register reads during traffic. Back-to-back
+                accesses, each sent in the ring cycle after the last response came
+                back: four rounds of CTRL and TUNE writes and reads, writes to STATUS
+                and EVENTS, reads of CALLS, STATUS, EVENTS, an unlisted address and
+                the identification register, ordered so that neighbouring responses
+                differ in status or data. Each response must carry its own status and
+                data. The 44 accesses run with clk_core at the run's period, then at
+                10, 15 and 20 ns, with clk_ring at 10 ns throughout. From 10 ns on,
+                the core still holds the acknowledge of one access when the next
+                request arrives, so the node must hold that request until it sees
+                the acknowledge low.
+ring_slow_core  The ring run with clk_core at 20 ns (``+core_period_ns=20``) from the
+                first reset, so every access of the run is made by a core slower than
+                the ring. Its back-to-back accesses run at 20 and then 10 ns.
 random1         Eight phases of traffic with random CTRL enables, threshold, walk
 random2         depth, redirect and ignored-event rates and credit latencies, and a core
                 reset in the middle (seeds 1 and 2).
@@ -141,7 +153,7 @@ Running
 ``make bench`` builds the testbench in Verilator under ``build/bench`` and runs
 every run, with ``+period_ns=1.25`` last, as the function sign-off does.
 ``make bench-run-NAME`` repeats one run, and ``make bench-poppy`` runs the
-training run in the team's simulator. All eleven runs take about 6 s of
+training run in the team's simulator. All twelve runs take about 7 s of
 simulation together, after a build of about 35 s. ``+trace`` prints each
 event and the candidate lines that the model expects in each cycle.
 
@@ -151,13 +163,9 @@ Known misses
 working_sets passes on the RTL of commit 1ca4a39, since a new way starts at
 confidence 1, above the old functions that aging has brought to 0.
 
-No run observes the ring node's hold of a request that arrives before the
-acknowledge of the last access is seen low. With clk_core at 800 MHz and
-clk_ring at 100 MHz the core lowers the acknowledge within 3.75 ns of the
-request falling, so the node has seen it low by the time the controller's next
-request can arrive, and the hold only delays that request's start by one ring
-cycle. The testbench takes the handshake's latency as it comes, so a node
-without the hold passes every run.
+The resets run is made only with clk_core at 800 MHz, so a core or ring reset
+in the middle of an access is not seen with a core clock slower than the ring
+clock.
 
 Scan shift check
 ----------------

@@ -79,14 +79,19 @@ module cgp_tb;
   cgp_model    model;
 
   // clocks
+  // +core_period_ns is read before +period_ns, which the sign-off appends to every run.
+  // A run may also change period_ns, and the change takes effect at the next edge.
+  localparam real RING_PERIOD_NS = 10.0;
+
   initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.25;
+    if (!$value$plusargs("core_period_ns=%f", period_ns))
+      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.25;
     forever #(period_ns / 2.0) clk_core = ~clk_core;
   end
 
   initial begin
     #0.3;
-    forever #5.0 clk_ring = ~clk_ring;
+    forever #(RING_PERIOD_NS / 2.0) clk_ring = ~clk_ring;
   end
 
   // watchdog
@@ -166,8 +171,9 @@ module cgp_tb;
   int          reset_trials = 4;
   int          busy_trials = 3;
   int          forward_trials = 2;
-  int          back_to_back_reads = 20;
-  bit [5:0]    back_to_back_addresses[5] = '{6'h01, 6'h02, 6'h11, 6'h03, 6'h10};
+  int          back_to_back_rounds = 4;
+  bit [31:0]   back_to_back_ctrl[4] = '{32'h0d, 32'h16, 32'h1b, 32'h07};
+  bit [31:0]   back_to_back_tune[4] = '{32'h21, 32'h13, 32'h34, 32'h02};
   int          forwarded_frames = 24;
   int          traffic_reads = 20;
   int          random_phases = 8;
@@ -518,6 +524,7 @@ module cgp_tb;
 
   // lets the node see the acknowledge of its last access fall before a raw frame
   task automatic ring_settle();
+    repeat (4) @(posedge clk_core);
     repeat (6) @(negedge clk_ring);
   endtask
 
@@ -1399,6 +1406,52 @@ module cgp_tb;
     check_registers();
   endtask
 
+  // the core clock changes at a quiet point and on a rising edge, so each half cycle has the old or the new length
+  task automatic set_core_period(real period);
+    wait_quiet();
+    @(posedge clk_core);
+    period_ns = period;
+    core_wait(4);
+  endtask
+
+  // each access is sent in the ring cycle after the last response came back, when a slow core may
+  // still hold the acknowledge of the last one. Neighbouring responses differ in status or data,
+  // so a response taken from the last access shows.
+  task automatic back_to_back_accesses();
+    bit        write[$];
+    bit [5:0]  address[$];
+    bit [31:0] data[$];
+    bit [47:0] response;
+    int unsigned sent;
+    int unsigned when;
+
+    for (int round = 0; round < back_to_back_rounds; round++) begin
+      write = {write, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0};
+      address = {address, 6'h01, 6'h02, 6'h02, 6'h01, 6'h03, 6'h11, 6'h04, 6'h03, 6'h10, 6'h10, 6'h00};
+      data = {data, back_to_back_ctrl[round % 4], 32'h0, back_to_back_tune[round % 4], 32'h0,
+              32'hffff_0000 | 32'(round), 32'h0, 32'h0, 32'h0, 32'h5a5a_0000 | 32'(round), 32'h0, 32'h0};
+    end
+
+    wait_quiet();
+    ring_received.delete();
+    ring_received_cycle.delete();
+    ring_settle();
+    when = 0;
+    foreach (write[i]) begin
+      bit [31:0] expected;
+      bit [1:0] expected_status;
+      string kind;
+      kind = write[i] ? "write" : "read";
+      ring_send(frame(0, write[i], STATUS_REQUEST, address[i], data[i]), sent);
+      if (i != 0 && sent != when + 1) fail($sformatf("access %0d sent %0d cycles after the last response", i, sent - when));
+      ring_wait_response(200, response, when);
+      expected_status = model.register_access(write[i], address[i], data[i], expected);
+      if (response[47:32] != {7'd0, write[i], expected_status, address[i]} || response[31:0] != expected)
+        fail($sformatf("back-to-back %s %0d of register %h at clk_core %0.2f ns: response %h, expected status %0d data %h",
+                       kind, i, address[i], period_ns, response, expected_status, expected));
+    end
+  endtask
+
   task automatic run_ring();
     bit [1:0] status;
     bit [31:0] value;
@@ -1468,27 +1521,20 @@ module cgp_tb;
     end
     check_registers();
 
-    // back-to-back reads of registers that hold different values, each request sent in the ring
-    // cycle after the last response came back; none may be answered busy or carry the last value
-    write_register(6'h01, 32'h0d);
+    // back-to-back accesses at the run's core period, then with clk_core as fast as clk_ring and slower
     write_register(6'h02, 32'h26);
-    wait_quiet();
-    ring_received.delete();
-    ring_received_cycle.delete();
-    ring_settle();
-    when = 0;
-    for (int i = 0; i < back_to_back_reads; i++) begin
-      bit [5:0] address;
-      bit [31:0] expected;
-      bit [1:0] expected_status;
-      address = back_to_back_addresses[i % 5];
-      ring_send(frame(0, 0, STATUS_REQUEST, address, 0), sent);
-      if (i != 0 && sent != when + 1) fail($sformatf("read %0d sent %0d cycles after the last response", i, sent - when));
-      ring_wait_response(200, response, when);
-      expected_status = model.register_access(0, address, 0, expected);
-      if (response[47:32] != {7'd0, 1'b0, expected_status, address} || response[31:0] != expected)
-        fail($sformatf("back-to-back read %0d of register %h: response %h, expected status %0d value %h",
-                       i, address, response, expected_status, expected));
+    back_to_back_accesses();
+    begin
+      real run_period;
+      real slower_periods[3];
+      run_period = period_ns;
+      slower_periods = '{RING_PERIOD_NS, 1.5 * RING_PERIOD_NS, 2.0 * RING_PERIOD_NS};
+      foreach (slower_periods[i]) begin
+        if (slower_periods[i] == run_period) continue;
+        set_core_period(slower_periods[i]);
+        back_to_back_accesses();
+      end
+      set_core_period(run_period);
     end
     write_register(6'h01, 32'h1f);
     write_register(6'h02, 32'h31);

@@ -1,5 +1,5 @@
-# testbench runs: make bench (Verilator, every run), make bench-poppy (one run in the simulator)
-# run NAME is +test=NAME, and randomN is +test=random +seed=N
+# testbench runs: make bench (Verilator, every run), make bench-four-state (one run in four states)
+# run NAME is +test=NAME, randomN is +test=random +seed=N, and ring_slow_core is the ring run with clk_core at 20 ns
 
 BENCH_DIR := $(BUILD)/bench
 BENCH_TOP := cgp_tb
@@ -8,10 +8,10 @@ BENCH_RTL := rtl/cgp_pkg.sv $(filter-out rtl/cgp_pkg.sv,$(sort $(wildcard rtl/*.
 BENCH_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
 	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) tb/cgp_model.sv tb/cgp_tb.sv
-BENCH_RUNS := workload latency training working_sets recursion redirect credits resets ring random1 random2
-BENCH_POPPY_RUN := training
+BENCH_RUNS := workload latency training working_sets recursion redirect credits resets ring ring_slow_core random1 random2
+BENCH_FOUR_STATE_RUN := training
 
-.PHONY: bench bench-build bench-poppy $(addprefix bench-run-,$(BENCH_RUNS))
+.PHONY: bench bench-build bench-four-state $(addprefix bench-run-,$(BENCH_RUNS))
 
 bench-build: $(BENCH_DIR)/obj/$(BENCH_TOP)
 
@@ -23,7 +23,8 @@ $(BENCH_DIR)/obj/$(BENCH_TOP): $(BENCH_SOURCES)
 
 # a run passes when its last line is BENCH PASS
 $(addprefix bench-run-,$(BENCH_RUNS)): bench-run-%: $(BENCH_DIR)/obj/$(BENCH_TOP)
-	@case '$*' in random*) args="+test=random +seed=$$(echo '$*' | tr -d a-z)" ;; *) args="+test=$*" ;; esac; \
+	@case '$*' in random*) args="+test=random +seed=$$(echo '$*' | tr -d a-z)" ;; \
+		ring_slow_core) args="+test=ring +core_period_ns=20" ;; *) args="+test=$*" ;; esac; \
 	start=$$(date +%s.%N); \
 	timeout 120 $(BENCH_DIR)/obj/$(BENCH_TOP) $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$*.log 2>&1; \
 	end=$$(date +%s.%N); \
@@ -40,10 +41,10 @@ bench: $(BENCH_DIR)/obj/$(BENCH_TOP)
 	@failed=0; for run in $(BENCH_RUNS); do $(MAKE) --no-print-directory bench-run-$$run || failed=$$((failed + 1)); done; \
 	echo "bench: $$(( $(words $(BENCH_RUNS)) - failed )) passed, $$failed failed"; [ $$failed -eq 0 ]
 
-bench-poppy:
-	mkdir -p $(BENCH_DIR)/poppy
-	printf '%s\n' $(BENCH_SOURCES) > $(BENCH_DIR)/poppy/files.f
-	poppy sim -f $(BENCH_DIR)/poppy/files.f --top $(BENCH_TOP) --seed 1 \
-		+test=$(BENCH_POPPY_RUN) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/poppy/$(BENCH_POPPY_RUN).log 2>&1; \
-		status=$$?; tail -n 3 $(BENCH_DIR)/poppy/$(BENCH_POPPY_RUN).log; \
-		[ $$status -eq 0 ] && [ "$$(tail -n 1 $(BENCH_DIR)/poppy/$(BENCH_POPPY_RUN).log)" = "BENCH PASS" ]
+bench-four-state:
+	mkdir -p $(BENCH_DIR)/four-state
+	printf '%s\n' $(BENCH_SOURCES) > $(BENCH_DIR)/four-state/files.f
+	$(call FOUR_STATE_RUN,$(BENCH_DIR)/four-state/files.f,$(BENCH_TOP)) \
+		+test=$(BENCH_FOUR_STATE_RUN) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/four-state/$(BENCH_FOUR_STATE_RUN).log 2>&1; \
+		status=$$?; tail -n 3 $(BENCH_DIR)/four-state/$(BENCH_FOUR_STATE_RUN).log; \
+		[ $$status -eq 0 ] && [ "$$(tail -n 1 $(BENCH_DIR)/four-state/$(BENCH_FOUR_STATE_RUN).log)" = "BENCH PASS" ]
