@@ -152,7 +152,7 @@ Running
 
 ``make bench`` builds the testbench in Verilator under ``build/bench`` and runs
 every run, with ``+period_ns=1.25`` last, as the function sign-off does.
-``make bench-run-NAME`` repeats one run, and ``make bench-poppy`` runs the
+``make bench-run-NAME`` repeats one run, and ``make bench-four-state`` runs the
 training run in the team's simulator. All twelve runs take about 7 s of
 simulation together, after a build of about 35 s. ``+trace`` prints each
 event and the candidate lines that the model expects in each cycle.
