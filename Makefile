@@ -8,6 +8,7 @@ SHELL := /bin/bash
 ROOT := $(CURDIR)
 BUILD := $(ROOT)/build
 THREADS ?= 8
+SIGNOFF_THREADS ?= 6
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -26,7 +27,7 @@ ci:
 	scripts/ci_steps.sh
 
 signoff:
-	signoff run signoff/cgp.toml -j $(THREADS)
+	THREADS=$(SIGNOFF_THREADS) scripts/signoff_steps.sh
 
 clean:
 	rm -rf $(BUILD)/*

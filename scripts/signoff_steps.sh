@@ -1,0 +1,31 @@
+#!/bin/bash
+# full sign-off: the layout from a clean build, the sign-off command, then the project's own checks
+cd "$(dirname "$0")/.."
+threads="${THREADS:-6}"
+mkdir -p build/signoff-steps
+
+passed=0
+failed=0
+step() {
+    local name="$1"
+    shift
+    local start
+    start=$(date +%s)
+    if "$@" > "build/signoff-steps/$name.log" 2>&1; then
+        echo "PASS $name ($(( $(date +%s) - start )) s)"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $name ($(( $(date +%s) - start )) s)"
+        tail -n 40 "build/signoff-steps/$name.log"
+        failed=$((failed + 1))
+    fi
+}
+
+step layout make --no-print-directory gds
+step signoff signoff run signoff/cgp.toml -j "$threads"
+for check in scan-shift xprop clock-report layout-report check-floorplan; do
+    step "$check" make --no-print-directory "$check"
+done
+
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
