@@ -62,17 +62,22 @@ module cgp_output
   assign second_repeats = head_line[1] == head_line[0];
   assign accept[0] = head_valid[0] && !duplicate[0];
   assign accept[1] = head_valid[1] && !duplicate[1] && !second_repeats;
-  assign count_filter_drop = 2'(head_valid[0] && !accept[0]) + 2'(head_valid[1] && !accept[1]);
 
-  // everything below is formed from registers for each of the four accept patterns, and the
-  // late accept bits only pick one pattern, so the filter compare stays the only deep step
+  // everything below is formed from registers and the credit returns for each of the four
+  // accept patterns, and the late accept bits only pick one pattern, so the filter compare
+  // stays the only deep step
   localparam int PATTERNS = 4;
 
   logic [PATTERNS-1:0]                               pattern;
   logic [PATTERNS-1:0][1:0]                          send_of;
-  logic [PATTERNS-1:0][2:0]                          left_of;
+  logic [PATTERNS-1:0][2:0]                          queue_count_of;
   logic [PATTERNS-1:0]                               first_kept_of;
   logic [PATTERNS-1:0]                               second_kept_of;
+  logic [PATTERNS-1:0][FILTER_BITS-1:0]              pointer_of;
+  logic [PATTERNS-1:0][3:0]                          credit_of;
+  logic [PATTERNS-1:0][1:0]                          filter_drop_of;
+  logic [PATTERNS-1:0][1:0]                          output_drop_of;
+  logic [PATTERNS-1:0][1:0]                          credit_excess_of;
   logic [PATTERNS-1:0][QUEUE_ENTRIES-1:0][LINE_BITS-1:0] queue_of;
   logic [PATTERNS-1:0][1:0][LINE_BITS-1:0]           lane_of;
 
@@ -86,6 +91,8 @@ module cgp_output
     for (int p = 0; p < PATTERNS; p++) begin
       logic [2:0]                              count;
       logic [2:0]                              total;
+      logic [2:0]                              left;
+      logic [3:0]                              credit_sum;
       logic [LINE_BITS-1:0]                    first;
       logic [QUEUE_ENTRIES+1:0][LINE_BITS-1:0] lines;
 
@@ -111,7 +118,11 @@ module cgp_output
         send_of[p] = total[1:0];
       end
 
-      left_of[p] = total - 3'(send_of[p]);
+      left = total - 3'(send_of[p]);
+      queue_count_of[p] = (left > 3'(QUEUE_ENTRIES)) ? 3'(QUEUE_ENTRIES) : left;
+      output_drop_of[p] = 2'(left - queue_count_of[p]);
+      filter_drop_of[p] = 2'(head_valid[0] && (p & 1) == 0) + 2'(head_valid[1] && (p & 2) == 0);
+
       for (int i = 0; i < QUEUE_ENTRIES; i++) begin
         queue_of[p][i] = lines[i];
         if (send_of[p] == 2'd1) begin
@@ -126,30 +137,48 @@ module cgp_output
 
       first_kept_of[p] = count != 3'd0 && {1'b0, queue_count} < {2'b00, send_of[p]} + 4'(QUEUE_ENTRIES);
       second_kept_of[p] = count == 3'd2 && {1'b0, queue_count} + 4'd1 < {2'b00, send_of[p]} + 4'(QUEUE_ENTRIES);
+      pointer_of[p] = filter_pointer + FILTER_BITS'(first_kept_of[p]) + FILTER_BITS'(second_kept_of[p]);
+
+      // credits
+      credit_sum = credit_count - 4'(send_of[p]) + 4'(cr_return[0]) + 4'(cr_return[1]);
+      credit_of[p] = (credit_sum > 4'(CREDITS)) ? 4'(CREDITS) : credit_sum;
+      credit_excess_of[p] = 2'(credit_sum - credit_of[p]);
     end
   end
 
   // one-hot pick of the pattern
   logic [1:0]                                send;
-  logic [2:0]                                left;
+  logic [2:0]                                queue_count_next;
   logic                                      first_kept;
   logic                                      second_kept;
+  logic [FILTER_BITS-1:0]                    pointer_next;
+  logic [3:0]                                credit_next;
   logic [QUEUE_ENTRIES-1:0][LINE_BITS-1:0]   queue_next;
   logic [1:0][LINE_BITS-1:0]                 lane_next;
   logic [LINE_BITS-1:0]                      first_accepted;
 
   always_comb begin
     send = '0;
-    left = '0;
+    queue_count_next = '0;
     first_kept = 1'b0;
     second_kept = 1'b0;
+    pointer_next = '0;
+    credit_next = '0;
+    count_filter_drop = '0;
+    count_output_drop = '0;
+    count_credit_excess = '0;
     queue_next = '0;
     lane_next = '0;
     for (int p = 0; p < PATTERNS; p++) begin
       send = send | (send_of[p] & {2{pattern[p]}});
-      left = left | (left_of[p] & {3{pattern[p]}});
+      queue_count_next = queue_count_next | (queue_count_of[p] & {3{pattern[p]}});
       first_kept = first_kept | (first_kept_of[p] && pattern[p]);
       second_kept = second_kept | (second_kept_of[p] && pattern[p]);
+      pointer_next = pointer_next | (pointer_of[p] & {FILTER_BITS{pattern[p]}});
+      credit_next = credit_next | (credit_of[p] & {4{pattern[p]}});
+      count_filter_drop = count_filter_drop | (filter_drop_of[p] & {2{pattern[p]}});
+      count_output_drop = count_output_drop | (output_drop_of[p] & {2{pattern[p]}});
+      count_credit_excess = count_credit_excess | (credit_excess_of[p] & {2{pattern[p]}});
       queue_next = queue_next | (queue_of[p] & {(QUEUE_ENTRIES * LINE_BITS){pattern[p]}});
       lane_next = lane_next | (lane_of[p] & {(2 * LINE_BITS){pattern[p]}});
     end
@@ -158,11 +187,6 @@ module cgp_output
   assign first_accepted = accept[0] ? head_line[0] : head_line[1];
 
   // output queue
-  logic [2:0] queue_count_next;
-
-  assign queue_count_next = (left > 3'(QUEUE_ENTRIES)) ? 3'(QUEUE_ENTRIES) : left;
-  assign count_output_drop = 2'(left - queue_count_next);
-
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_count <= '0;
@@ -241,24 +265,18 @@ module cgp_output
     if (reset) begin
       filter_pointer <= '0;
     end else begin
-      filter_pointer <= filter_pointer + FILTER_BITS'(first_kept) + FILTER_BITS'(second_kept);
+      filter_pointer <= pointer_next;
     end
   end
 
   // credits
-  logic [3:0] credit_sum;
-
-  assign credit_sum = credit_count - 4'(send) + 4'(cr_return[0]) + 4'(cr_return[1]);
-  assign count_credit_excess = (credit_sum > 4'(CREDITS)) ? 2'(credit_sum - 4'(CREDITS)) : 2'd0;
   assign credits = credit_count;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       credit_count <= 4'(CREDITS);
-    end else if (credit_sum > 4'(CREDITS)) begin
-      credit_count <= 4'(CREDITS);
     end else begin
-      credit_count <= credit_sum;
+      credit_count <= credit_next;
     end
   end
 

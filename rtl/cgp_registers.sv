@@ -144,6 +144,24 @@ module cgp_registers
   // and a read adds the one still held to see every count up to its cycle
   logic [COUNTERS-1:0][2:0] pending;
 
+  // The held increment is added to the low byte alone, and its carry picks the upper bits as
+  // they are or counted up by one. The upper sum is formed from the counter alone, so no 32-bit
+  // carry chain follows the increment.
+  localparam int LOW_BITS = 8;
+  localparam int HIGH_BITS = REG_DATA_BITS - LOW_BITS;
+
+  logic [COUNTERS-1:0][LOW_BITS:0]    low_sum;
+  logic [COUNTERS-1:0][HIGH_BITS-1:0] high_up;
+  logic [COUNTERS-1:0][HIGH_BITS-1:0] high_next;
+
+  always_comb begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      low_sum[i] = {1'b0, counters[i][LOW_BITS-1:0]} + (LOW_BITS + 1)'(pending[i]);
+      high_up[i] = counters[i][REG_DATA_BITS-1:LOW_BITS] + 1'b1;
+      high_next[i] = low_sum[i][LOW_BITS] ? high_up[i] : counters[i][REG_DATA_BITS-1:LOW_BITS];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       counters <= '0;
@@ -151,7 +169,7 @@ module cgp_registers
     end else begin
       pending <= increment;
       for (int i = 0; i < COUNTERS; i++) begin
-        counters[i] <= counters[i] + REG_DATA_BITS'(pending[i]);
+        counters[i] <= {high_next[i], low_sum[i][LOW_BITS-1:0]};
       end
     end
   end
