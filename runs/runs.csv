@@ -7,3 +7,6 @@ landing-checks,220ece7,global placement,52.1,0.0,2.1,,,7913
 stack-depth/32-frames,220ece7,global placement,52.1,0.0,2.1,,,7913
 stack-depth/40-frames,4f6650c,global placement,-77.6,-1103.3,2.2,,,8599
 stack-depth/48-frames,4f6650c,global placement,-30.6,-49.5,2.1,,,9324
+place-filter-count-paths/before,4f6650c,global placement,-77.6,-1103.3,,,,
+place-filter-count-paths/after,f603561,global placement,95.4,0.0,,,,
+place-filter-count-paths/after-40-frame-outline,f603561,global placement,59.0,0.0,,,,
