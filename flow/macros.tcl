@@ -52,9 +52,11 @@ if {$spare_width < 40} {
   error "macro placement: a core [expr {$core_right - $core_left}] um wide leaves $spare_width um beside the macro band"
 }
 
-# The intake (west) and the filter and output (east) each get 30% of the width left over, the walker and training between the banks 40%.
-set west_gap [expr {0.3 * $spare_width}]
-set center_gap [expr {0.4 * $spare_width}]
+# The intake with its two position stacks gets half of the width left over, west of the band. With
+# 30% there, its flops filled bank 0's channels and the rows under it, and global routing overflowed
+# in them. The walker and training between the banks get 30%, the filter and output east 20%.
+set west_gap [expr {0.5 * $spare_width}]
+set center_gap [expr {0.3 * $spare_width}]
 set band_bottom [snap [expr {($core_bottom + $core_top) / 2 - 42}] 2.16]
 set band_top [expr {$band_bottom + 84}]
 set tag_bottom [snap [expr {$band_bottom + 21}] 2.16]
@@ -93,6 +95,15 @@ foreach channel $channels {
       [expr {round($right * $dbu)}] [expr {round(($y + 3) * $dbu)}]]
     $mouth setSoft
   }
+}
+
+# Cells in a channel compete with its SRAM pins' wires. With the intake's flops on half of their
+# area, bank 0's channels overflowed in global routing, while bank 1's, at a quarter, did not.
+foreach channel $channels {
+  lassign $channel left right
+  set crowd [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($band_bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($band_top * $dbu)}]]
+  $crowd setMaxDensity 45
 }
 
 # room for the ECO cells beside the hop loop, between the banks' tag SRAMs

@@ -1,3 +1,11 @@
+# The SRAM channels' density limit is for global placement alone. Legalization counts the fixed
+# end caps under a blockage as faults, so the limit goes once the cells are placed.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] == 45} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # timing at the slow corner after global placement, on estimated wires
 set report $::env(REPORTS_DIR)/3_3_place_timing.rpt
 set summary $::env(REPORTS_DIR)/3_3_place_timing.txt
