@@ -1,6 +1,6 @@
 # Matariki-CGP block build
 #
-# make ci        the landing checks (function sign-off, flow to global placement,
+# make ci        the landing checks (function sign-off with coverage, flow to global placement,
 #                equivalence, early sign-off, floorplan check)
 # make signoff   every level from a clean checkout to GDS, and the full sign-off
 
@@ -21,7 +21,7 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 .PHONY: ci signoff-function signoff signoff-early clean
 
 signoff-function:
-	signoff run signoff/cgp.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff-function
+	signoff run signoff/cgp.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff-function
 
 ci:
 	scripts/ci_steps.sh
