@@ -21,6 +21,7 @@ export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 0
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(CGP_FLOW)/route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(CGP_FLOW)/route_report.tcl
 
 # The platform gives M8 and M9 no resistance, which stops the drop analysis of the final report.

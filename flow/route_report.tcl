@@ -11,12 +11,16 @@ report_clock_latency >> $report
 report_tns >> $report
 report_wns >> $report
 
-# overflow: the gcell edges that the last congestion report lists
+# Overflow: the gcell edges that the last congestion report lists. The router writes a report
+# only where it finds congestion, and the stage removes the old ones first.
 set reports [lsort -command {apply {{a b} { expr {[file mtime $a] - [file mtime $b]} }}} \
-  [glob $::env(REPORTS_DIR)/congestion*.rpt]]
-set congestion [open [lindex $reports end]]
-set overflow [regexp -all -line {^violation type:} [read $congestion]]
-close $congestion
+  [glob -nocomplain $::env(REPORTS_DIR)/congestion*.rpt]]
+set overflow 0
+if {[llength $reports]} {
+  set congestion [open [lindex $reports end]]
+  set overflow [regexp -all -line {^violation type:} [read $congestion]]
+  close $congestion
+}
 
 set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]
