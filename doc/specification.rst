@@ -397,3 +397,62 @@ clocks run at 100 MHz with ``scan_en`` high. All flip-flops but the reset
 synchronizers' are scan flip-flops in 16 chains, the clk_ring flip-flops on
 their own chain. Every clock gate's test enable is ``scan_en``, so every
 flip-flop shifts. ``scan_out`` is low while ``test_mode`` is low.
+
+Floorplan
+---------
+
+The outline is a rectangle twice as wide as it is tall, with its long axis
+west to east, sized for 50% starting utilization. Synthesis with 40-frame
+stacks gives 6,922 um2 of cells, and swapping 12,533 flip-flops for scan
+flip-flops adds 0.073 um2 each, so the scan netlist takes 7,837 um2. With the
+macros' 12,640 um2 (eight 16.72 x 84 um and two 16.72 x 42 um SRAMs) the core
+must hold 40,954 um2, which gives a core of 286.20 x 143.10 um (5,300 sites
+by 530 rows), inside a die with a 2.16 um margin.
+
+The SRAMs stand in one band across the middle of the core, 84 um tall, with
+about 30 um of rows above and below it for the west-to-east flow. Bank 0 lies
+west of bank 1. Every SRAM has its pins on its west edge (M4), so the data
+SRAMs stand in mirrored pairs (MY then R0) that face a shared channel, and each
+tag SRAM faces a channel of its own bank. A data channel faces 2 x 267 pins,
+and after the first level of the way select about 280 nets leave it upright,
+which at half of the tracks of M3, M5 and M7 need 8.7 um. With the 1.08 um
+halos a data channel is 10.8 um wide. A tag channel faces 139 pins and passes
+about 80 nets, so it is 6.48 um wide. The band takes 10 x 16.72 um of SRAMs,
+four data channels and two tag channels, 223.4 um in all, and leaves 62.8 um
+of the width. Half of that lies west of the band for the intake and its two
+position stacks, 30% between the banks for the walker and training (and room
+for about 300 ECO cells beside the hop loop), and the rest east of bank 1 for
+the filter and output. Soft blockages keep the placer out of the channel
+mouths and hold the channels to 45% of cells.
+
+Pins lie on the edges named in the interface document: events west, requests
+and credits east, and the ring, test, clock and reset pins north, with
+clk_core at the middle of the north edge. Signals use M2 to M7.
+
+Clocks
+------
+
+clk_core has one tree of BUFx12 buffers, from the middle of the north edge,
+for about 12,400 flip-flops and the clock gates, bounded to 40 ps of skew. The
+tree's wires are estimated with M5's resistance. The SRAMs' clock pins are a
+group of their own, built after the register tree and balanced among
+themselves, that arrives 45 ps ahead of the registers' mean. At the first tree,
+with the SRAMs level with the registers, paths out of the SRAMs had 157 ps of
+setup slack at the slow corner and paths into them 246 ps, and hold into the
+tag SRAMs missed by 5 ps at the fast corner, so the offset evens the two setup
+slacks and clears that hold. clk_ring has a tree of its own for the ring node's
+flip-flops. Skew and insertion delay of both clocks are reported at the slow,
+typical and fast corners by ``make clock-report``.
+
+Power
+-----
+
+The grid has M1 and M2 rails on every row, straps on M5 (10.8 um pitch), M6
+(10.8 um) and M7 (21.6 um), and a mesh on M8 and M9 (21.6 um), which carry no
+signals. Each SRAM's M4 supply pins are reached by M5 straps over the SRAM
+at a 2.16 um pitch. The block's supply pins are its M9 straps. For the static
+drop, the supply bumps stand over the M9 straps on a grid of 43.2 by 48 um for
+each rail, with the VSS bumps half a pitch east of the VDD bumps, and each
+16 um bump feeds its strap at three points. The limit is 3% of the supply on
+each rail at the slow corner, with the workload's activity and the data SRAMs
+at 2.0 mW and the tag SRAMs at 1.2 mW.
