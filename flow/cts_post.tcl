@@ -47,10 +47,11 @@ proc centre {locations} {
   list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 }
 
-# a buffer at the centre of its loads, driving them on a net of its own
+# a buffer at the centre of its loads, driving them on a net of its own; the net takes a suffix,
+# because a Verilog netlist can't hold a net and an instance of one name
 proc add_driver {block master name loads} {
   set location [centre [lmap load $loads { pin_location $load }]]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation {*}[lmap value $location { expr {int($value)} }]
