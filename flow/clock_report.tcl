@@ -7,21 +7,30 @@ foreach flavor {L R SL} {
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram_256x64.lef
 foreach vt {LVT RVT SLVT} {
-  set libraries [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib*]
-  if {[llength $libraries] != 5} {
-    error "clock report: [llength $libraries] $vt libraries for $corner, not 5"
-  }
-  foreach library $libraries {
-    read_liberty $library
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    # the first release where the platform ships two, as sign-off reads them
+    set libraries [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]]
+    if {![llength $libraries]} {
+      error "clock report: no $group $vt library for $corner"
+    }
+    read_liberty [lindex $libraries 0]
   }
 }
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_def $::env(CGP_FINAL_DEF)
 
-# wires as routed
+# Wires as routed. The technology LEF gives the cuts no resistance, so they take the platform's
+# values (ohms), as sign-off's extraction does.
+foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+  [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+# The timer takes the coupling capacitance only from a SPEF file, as sign-off reads it.
+write_spef $::env(CGP_CLOCK_SPEF)
+read_spef $::env(CGP_CLOCK_SPEF)
 
 set ::clock_tree_built 1
 read_sdc $::env(CGP_FUNC_SDC)
@@ -46,7 +55,7 @@ foreach clock {clk_core clk_ring} {
 
 # the SRAMs' own group against the registers of clk_core
 set sram_latencies {}
-foreach pin [get_pins -of_objects [get_cells -filter "is_macro == 1" *] -filter "name == clk"] {
+foreach pin [get_pins *u_ram/clk] {
   set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   lappend sram_latencies [sta::time_sta_ui [lindex [dict values [dict get $arrival clk_core]] 0]]
 }
@@ -60,12 +69,18 @@ puts $out [format "sram_group macros %d insertion_min_ps %.1f insertion_mean_ps 
 
 # skew between registers that share a path
 with_output_to_variable skew { report_clock_skew -digits 1 }
+set clock ""
+set skews {}
+foreach line [split $skew \n] {
+  regexp {^Clock (\S+)} $line -> clock
+  if {[regexp {^\s*(-?[0-9.]+)\s+setup skew} $line -> value]} {
+    dict set skews $clock $value
+  }
+}
 foreach clock {clk_core clk_ring} {
-  if {![regexp "Clock $clock\[^\n\]*\n(?:.*\n)*?\\s*(-?\[0-9.\]+)\\s+setup skew" $skew -> value]} {
+  if {![dict exists $skews $clock]} {
     error "clock report: report_clock_skew gave no setup skew for $clock"
   }
-  puts $out [format "%s path_skew_ps %s" $clock $value]
+  puts $out [format "%s path_skew_ps %s" $clock [dict get $skews $clock]]
 }
 close $out
-puts $skew
-puts [read [open $::env(CGP_CLOCK_REPORT)]]

@@ -151,7 +151,7 @@ CLOCK_CORNERS = SS TT FF
 clock-report:
 	for corner in $(CLOCK_CORNERS); do \
 	  CGP_CORNER=$$corner CGP_FINAL_DEF=$(CGP_BUILD)/final.def CGP_FUNC_SDC=constraints/cgp_func.sdc \
-	    CGP_CLOCK_REPORT=$(CGP_BUILD)/clock_report_$$corner.txt \
+	    CGP_CLOCK_REPORT=$(CGP_BUILD)/clock_report_$$corner.txt CGP_CLOCK_SPEF=$(CGP_BUILD)/clock_report_$$corner.spef \
 	    openroad -no_splash -threads 4 -exit flow/clock_report.tcl > $(CGP_BUILD)/clock_report_$$corner.log 2>&1 \
 	    || { tail -20 $(CGP_BUILD)/clock_report_$$corner.log; exit 1; }; \
 	done
