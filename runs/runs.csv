@@ -10,3 +10,11 @@ stack-depth/48-frames,4f6650c,global placement,-30.6,-49.5,2.1,,,9324
 place-filter-count-paths/before,4f6650c,global placement,-77.6,-1103.3,,,,
 place-filter-count-paths/after,f603561,global placement,95.4,0.0,,,,
 place-filter-count-paths/after-40-frame-outline,f603561,global placement,59.0,0.0,,,,
+route-first-layouts/2-offset-45-hold-margin-3,5b7982c,global route,25.2,0.0,6.1,60,,9828
+route-first-layouts/3-hold-margin-0,5b7982c,global route,28.1,0.0,4.2,101,,10012
+route-first-layouts/4-intake-half-spare-width,5b7982c,global route,22.9,0.0,2.7,30,,9578
+route-first-layouts/5-channels-30-percent,5b7982c,global route,48.6,0.0,4.4,125,,9762
+route-first-layouts/6-channels-45-percent,04f3c8c,global route,65.0,0.0,1.9,28,,9627
+route-first-layouts/7-horizontal-layers-tenth,56d6cd9,global route,75.9,0.0,1.9,0,,9570
+route-first-layouts/7-horizontal-layers-tenth,56d6cd9,detailed route,85.1,0.0,,0,0,9352
+route-first-layouts/7-horizontal-layers-tenth,56d6cd9,sign-off timing,97.0,0.0,0.1,0,0,9352
