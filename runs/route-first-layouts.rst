@@ -73,7 +73,9 @@ run  change                                hold      hold     setup     hold   o
 ===  ====================================  ========  =======  ========  =====  ========
 
 Setup and hold are the worst slacks on the global router's wires, setup at SS
-and hold at FF. Run 5's limit emptied the channels to a tenth and moved the
+and hold at FF. The route target's gate, which starts detailed routing only
+from a global route without overflow, refused a copy of the global-route
+summary that gave two overflowed edges. Run 5's limit emptied the channels to a tenth and moved the
 intake's flip-flops into the rows above bank 0, which then overflowed. At
 45% the last overflow (28 edges, one track each) was at the top of bank 0's
 tag channel, which the router's own measure put at 101% of what detailed
@@ -91,8 +93,6 @@ Sign-off's slack, electrical and clocks checks passed on it
 (``--only slack,electrical,clocks``). The SRAM group's nets were then renamed
 apart from their buffers (commit 5fdb33e), and the flow ran again from the
 clock trees to the same figures in the flow's own reports.
-
-
 
 =========================================  ==============================================
 figure                                     routed layout
