@@ -6,3 +6,7 @@
 set_global_routing_layer_adjustment M2 0.10
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M6 0.10
+
+# Hold is repaired with 5 ps in hand on the router's wires, since a top that times the block flat
+# reads its hold a few ps worse. The tree step repairs to 0 on estimated wires.
+set ::env(HOLD_SLACK_MARGIN) 5
