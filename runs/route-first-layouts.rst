@@ -104,7 +104,7 @@ hold WNS, FF                               +0.1 ps (a scan input in the intake's
 hold WNS, SS                               +9.9 ps
 clk_core insertion at SS, TT, FF           266, 194, 153 ps (mean over 12,405 registers)
 clk_core skew at the registers, SS         42 ps; port skew 19 ps; clock slew 31 ps
-SRAM group at SS                           183 to 195 ps, 73 ps ahead of the registers
+SRAM group at SS                           216 to 234 ps, mean 38 ps ahead of the registers
 clk_ring insertion at SS                   75 ps, 5 ps of skew over 132 registers
 placed cells (sign-off's count)            55,994, of which 3,566 hold buffers
 cell area, utilization                     9,352 um2; 54.2% with taps and macros
@@ -113,9 +113,38 @@ SLVT share of cells                        0.7%
 global route overflow, router violations   0, 0
 =========================================  ==============================================
 
-The SRAM group lands 73 ps ahead of the registers at SS, against the 45 ps
-aimed at: the tree step's estimates of the register tree and of the SRAM
-group came out 10 ps and 43 ps later than the extracted wires give.
+The SRAM group lands 38 ps ahead of the registers' mean at SS, against the
+45 ps aimed at: the tree step's estimates of the register tree and of the
+SRAM group came out 10 ps and 8 ps later than the extracted wires give. Its
+ten clock pins lie within 18 ps of each other.
+
+Hold margin at global routing
+-----------------------------
+
+Sign-off's worst hold at FF, +0.1 ps, was a scan input in the intake's stack
+fed straight from its chain neighbour on another clock gate's branch. The
+repair at global routing then kept 5 ps in hand (commit e687c0c). It
+inserted 2,867 hold buffers on 1,212 endpoints, and resizing and buffer
+removal left the layout with 998 more cells. Global routing ended at +75.9 ps
+setup and +5.0 ps hold without overflow, and detailed routing without
+violations. Sign-off read:
+
+=========================================  ===============  ===============
+figure                                     margin 0         margin 5 ps
+=========================================  ===============  ===============
+setup WNS, func SS (ps)                    +97.0            +98.4
+hold WNS, FF (ps)                          +0.1             +0.6
+hold WNS, TT (ps)                          +3.7             +4.8
+hold WNS, SS (ps)                          +9.9             +11.5
+placed cells                               55,994           56,992
+cell area (um2)                            9,352            9,432
+utilization with taps and macros           54.2%            54.4%
+=========================================  ===============  ===============
+
+The worst hold endpoint at FF still had no hold buffer: the router's wires
+had given it over 5 ps, and the extracted clock branches about 5 ps less.
+Its launching and capturing flip-flops hang on two clock gates whose branches
+arrive 27 ps apart at FF. The layout with the margin is the one kept.
 
 On 8 threads each stage took under a minute: synthesis 85 s, floorplan and
 macros 40 s, global placement 28 s, resizing and legalization 19 s, clock
