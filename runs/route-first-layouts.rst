@@ -136,6 +136,7 @@ setup WNS, func SS (ps)                    +97.0            +98.4
 hold WNS, FF (ps)                          +0.1             +0.6
 hold WNS, TT (ps)                          +3.7             +4.8
 hold WNS, SS (ps)                          +9.9             +11.5
+clk_core skew at the registers, SS (ps)    42               43
 placed cells                               55,994           56,992
 cell area (um2)                            9,352            9,432
 utilization with taps and macros           54.2%            54.4%
@@ -144,7 +145,8 @@ utilization with taps and macros           54.2%            54.4%
 The worst hold endpoint at FF still had no hold buffer: the router's wires
 had given it over 5 ps, and the extracted clock branches about 5 ps less.
 Its launching and capturing flip-flops hang on two clock gates whose branches
-arrive 27 ps apart at FF. The layout with the margin is the one kept.
+arrive 27 ps apart at FF. Sign-off's slack, electrical and clocks checks
+passed on both layouts, and the one with the margin is kept.
 
 On 8 threads each stage took under a minute: synthesis 85 s, floorplan and
 macros 40 s, global placement 28 s, resizing and legalization 19 s, clock
