@@ -116,8 +116,8 @@ gds: route
 # unchanged, so they never judge a placement older than the RTL.
 
 # the placed netlist against the RTL
-.PHONY: eqcheck
-eqcheck: place
+.PHONY: equivalence
+equivalence: place
 	$(EQUIVALENCE_CHECK)
 
 # sign-off's constraint and tap checks on the placed design
