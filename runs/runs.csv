@@ -20,3 +20,4 @@ route-first-layouts/7-horizontal-layers-tenth,56d6cd9,detailed route,85.1,0.0,,0
 route-first-layouts/7-horizontal-layers-tenth,56d6cd9,sign-off timing,97.0,0.0,0.1,0,0,9352
 route-first-layouts/8-hold-margin-5-at-global-route,e687c0c,global route,75.9,0.0,5.0,0,,9650
 route-first-layouts/8-hold-margin-5-at-global-route,e687c0c,sign-off timing,98.4,0.0,0.6,0,0,9432
+signoff-first-full/second,e687c0c,sign-off,98.4,0.0,0.6,0,0,9432
