@@ -52,5 +52,9 @@ chain of their own, so no lockup latch is needed, and both clocks run at
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, LEF, Liberty at the slow, typical and fast
-corners, the netlist, SPEF and the SDC of each mode into build/handoff.
+``make gds`` writes the routed database (build/cgp/final.odb), its DEF
+(final.def), the GDS (final.gds) and the synthesized netlist (synth.v). The
+constraints of each mode are constraints/cgp_func.sdc and
+constraints/cgp_shift.sdc, and the pin order is the one that flow/pins.tcl
+places. Abstract LEF and Liberty timing views of the block are not written
+yet.
