@@ -456,3 +456,11 @@ each rail, with the VSS bumps half a pitch east of the VDD bumps, and each
 16 um bump feeds its strap at three points. The limit is 3% of the supply on
 each rail at the slow corner, with the workload's activity and the data SRAMs
 at 2.0 mW and the tag SRAMs at 1.2 mW.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit f603561, with 40-frame stacks, on a core of
+286.20 x 143.10 um inside a die of 290.52 x 147.42 um. From then on an RTL
+change needs a reason from a report, a review or a failing test, and keeps
+the outline and the pins.
