@@ -23,7 +23,7 @@ covers it. Bench runs are named as in the verification document
      - A leaf-call loop at one event a cycle brings a training operation every 2 cycles, but same-set operations were interlocked to one every 4, so the queue filled.
      - high
      - The modify stage takes its rows from the pending writes of the set, so same-set operations issue back to back. Rows that do not change are not written. A full queue drops and counts.
-     - bench run ``test=training``: leaf-call loop, TRAINING_DROPS stays 0 and the table holds the sequence
+     - bench run ``test=training``: leaf-call loop, TRAINING_DROPS stays 0 and the table holds the sequence. With the root, caller and callees all on one bank, 3 operations are dropped while the table is first learned (``FIGURE same_bank_training_drops``), since training yields on bank conflicts
    * - R2
      - A calls B, C, D and E, but a call to A requested only B and C, and slots 2 and 3 were never read.
      - high
@@ -43,7 +43,7 @@ covers it. Bench runs are named as in the verification document
      - Request ports were 42 bits against 48-bit line requests.
      - medium
      - pf_addr0 and pf_addr1 are 48 bits, offset bits held at zero and listed as constant outputs.
-     - interface document; [[allow]] in the sign-off configuration
+     - interface document; the sign-off structure check, which lists the 12 constant outputs
    * - R6
      - A ring reset cleared held write data in mid-handshake, and a core reset returned zeros with status OK.
      - high
@@ -63,7 +63,7 @@ covers it. Bench runs are named as in the verification document
      - Full scan could not coexist with an asynchronous clear of every register, since ASAP7 has no scan flop with one.
      - medium
      - Only control state resets, synchronously. Data flops are plain scan flops. In test mode the resets follow the pins.
-     - scan shift simulation; flop types of the synthesized netlist
+     - ``make scan-shift`` (16 chains, 12,533 scan flops); the sign-off equivalence and gate-level checks
    * - R10
      - Recursion 64 deep wrapped the 6-bit count, and later returns popped the callers' frames.
      - low
@@ -73,12 +73,12 @@ covers it. Bench runs are named as in the verification document
      - The cell area was underestimated at about 5,000 um2, so the planned core gave 55% utilization.
      - medium
      - Area about 8,000 um2 and the outline fixed from the first synthesis. The filter checks two candidates a cycle.
-     - first synthesis and floorplan reports (runs table)
+     - run records "First placements of the RTL: outline and pin placement" and "Position-stack depth for 50,000 placed cells"
    * - R12
      - SRAM input registers in the channels made the hop loop 4 cycles and the first request n+7 or n+8.
      - high
      - No register between the bank arbiter and the SRAM address and enable pins. Only write data is staged.
-     - placed timing of the arbiter to SRAM paths; ``test=latency`` hop interval and first request figure
+     - sign-off slack of the routed block (run record "First whole sign-off of the routed block"); bench run ``test=latency``: hop interval 3 cycles, first request 6 cycles
    * - 13
      - A training write carries one way's data row and the set's tag row. With functions A and B in ways 0 and 1, three back-to-back operations (A slot 0, B slot 0, A slot 1) gave the third B's data row, so A was written with B's callees.
      - high
@@ -93,7 +93,7 @@ covers it. Bench runs are named as in the verification document
      - The ring has no backpressure and no rule for a busy node. A second write in the next ring cycle had nowhere to go, and a finished response could meet a passing frame.
      - medium
      - At most one request is outstanding on the whole ring. A busy node returns a further request in its own frame slot with status busy. A forwarded frame goes before the node's own response, which leaves in the next free cycle.
-     - bench run ``test=ring``
+     - bench runs ``test=ring`` and ``test=ring +core_period_ns=20``
    * - 16
      - The fix of R1 still dropped operations while a caller's callees were being learned. Every operation then changes its row, so it needs a read and a write on one bank, and with the two-entry buffer's issue rule the queue overflowed in the bench's leaf-call loop (found by the first full bench run).
      - high
