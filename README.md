@@ -10,6 +10,9 @@ daisy-chained configuration ring on its own clock, and full scan.
 
 ![layout](doc/cgp_layout.png)
 
+The routed block, bank 0 west of bank 1 in the SRAM band (picture made by
+`make routed-picture`).
+
 ## Targets and results
 
 Figures are from the whole sign-off of the routed layout (run record
