@@ -162,3 +162,26 @@ clock-report:
 layout-report:
 	CGP_FINAL_DEF=$(CGP_BUILD)/final.def CGP_SYNTH_NETLIST=$(CGP_BUILD)/synth.v CGP_LAYOUT_REPORT=$(CGP_BUILD)/layout_report.txt \
 	  openroad -no_splash -exit flow/layout_report.tcl
+
+# GDS, abstract, netlists, pin order, and parasitics and a timing view at each corner, for the
+# chip's integration. Each corner's view is written in a session with only that corner's
+# libraries, since with several loaded every view gets the slow clock-to-output.
+HANDOFF = build/handoff
+HANDOFF_WORK = $(CGP_BUILD)/handoff
+HANDOFF_CORNERS = SS TT FF
+.PHONY: handoff
+handoff: gds
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	cp $(CGP_BUILD)/final.gds $(HANDOFF)/cgp.gds
+	cp constraints/cgp_func.sdc constraints/cgp_shift.sdc $(HANDOFF)/
+	grep -v set_driving_cell constraints/cgp_func.sdc > $(HANDOFF_WORK)/cgp_func_views.sdc
+	CGP_HANDOFF=$(HANDOFF) CGP_FINAL_DEF=$(CGP_BUILD)/final.def \
+	  openroad -no_splash -threads 4 -exit flow/handoff_layout.tcl > $(HANDOFF_WORK)/layout.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/layout.log; exit 1; }
+	for corner in $(HANDOFF_CORNERS); do \
+	  CGP_CORNER=$$corner CGP_HANDOFF=$(HANDOFF) CGP_FINAL_DEF=$(CGP_BUILD)/final.def CGP_VIEW_SDC=$(HANDOFF_WORK)/cgp_func_views.sdc \
+	    openroad -no_splash -threads 4 -exit flow/handoff_timing.tcl > $(HANDOFF_WORK)/timing_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/timing_$$corner.log; exit 1; }; \
+	done
+	ls -l $(HANDOFF)
