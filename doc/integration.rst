@@ -53,8 +53,39 @@ Hand-off views
 --------------
 
 ``make gds`` writes the routed database (build/cgp/final.odb), its DEF
-(final.def), the GDS (final.gds) and the synthesized netlist (synth.v). The
-constraints of each mode are constraints/cgp_func.sdc and
-constraints/cgp_shift.sdc, and the pin order is the one that flow/pins.tcl
-places. Abstract LEF and Liberty timing views of the block are not written
-yet.
+(final.def), the GDS (final.gds) and the synthesized netlist (synth.v).
+``make handoff`` brings these up to date and writes the views that the chip
+reads into build/handoff:
+
+=====================================  =======================================
+File                                   Contents
+=====================================  =======================================
+cgp.gds                                the block's GDS, a copy of final.gds
+cgp.lef                                abstract view: outline, signal pins
+                                       on the block's edges (M4 on the west
+                                       and east edges, M5 on the north edge),
+                                       VDD and VSS on the M9 straps, and
+                                       obstructions over the layers in use
+cgp.v, cgp_pg.v                        routed netlist without and with supply
+                                       pins, without tap, fill and decap cells
+cgp_SS.lib, cgp_TT.lib, cgp_FF.lib     timing views of the functional mode
+cgp_SS.spef, cgp_TT.spef, cgp_FF.spef  parasitics extracted from the routed
+                                       wires
+cgp_func.sdc, cgp_shift.sdc            constraints of each mode
+cgp_pins.txt                           pin order of the signal ports: port,
+                                       edge, layer and position along the
+                                       edge in um, from the south-west corner
+=====================================  =======================================
+
+Each timing view and its SPEF are written in an OpenROAD session that loads
+only that corner's libraries, since with several corners loaded every view
+takes the slow corner's clock-to-output. The views are written from the
+functional constraints with the set_driving_cell line removed, because the
+timing model would otherwise count the input driver into every arc. The clock
+pins carry the block's clock insertion delay. In the functional mode scan_en
+and test_mode are constants, so the views have no arcs for them, for scan_out,
+or for pf_addr0[5:0] and pf_addr1[5:0], which are tied low. The reset pins
+have a setup arc only, as their hold is not checked.
+
+The platform's extraction rules have a single process corner, so the three SPEF
+files hold the same wires and values.
