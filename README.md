@@ -51,9 +51,12 @@ unknown start, clock skew and insertion at SS, TT and FF, outline, starting
 utilization and SLVT share) pass; their results are in the verification
 document and the runs table.
 
-Open: hold at the fast corner passes by only 0.6 ps; the block's LEF and
-Liberty views for integration are not written yet; and the ECO revision has
-not been started. The block is flat, so flat timing across a hierarchy does
+`make handoff` writes the hand-off views (GDS, abstract LEF, Liberty at SS,
+TT and FF for the functional mode, netlists, SPEF, the constraints of both
+modes and the pin order), as the integration notes describe.
+
+Open: hold at the fast corner passes by only 0.6 ps; the Liberty views do not
+describe the scan shift mode; and the ECO revision has not been started. The block is flat, so flat timing across a hierarchy does
 not apply. The static drop is the block's own, and the chip-level drop above
 the bumps adds to it.
 
@@ -64,7 +67,8 @@ bench and mutants), synthesis, the flow through global placement, the
 equivalence check of the placed netlist against the RTL, the early sign-off of
 the placed design, and the floorplan check, and ends with a line giving the
 number of steps passed and failed. `make signoff` builds the layout to GDS and
-runs the whole sign-off and the project's own checks.
+runs the whole sign-off and the project's own checks, and `make handoff`
+writes the hand-off views.
 
 The project needs the `signoff` command, OpenROAD-flow-scripts with its asap7
 platform, Verilator, KLayout and the team's synthesis, place-and-route,
