@@ -407,7 +407,9 @@ stacks gives 6,922 um2 of cells, and swapping 12,533 flip-flops for scan
 flip-flops adds 0.073 um2 each, so the scan netlist takes 7,837 um2. With the
 macros' 12,640 um2 (eight 16.72 x 84 um and two 16.72 x 42 um SRAMs) the core
 must hold 40,954 um2, which gives a core of 286.20 x 143.10 um (5,300 sites
-by 530 rows), inside a die with a 2.16 um margin.
+by 530 rows), inside a die with a 2.16 um margin. The die is 290.52 x
+147.42 um (42,828 um2), and the specification's limits hold it to at most
+42,900 um2 from RTL freeze on, so the outline does not grow.
 
 The SRAMs stand in one band across the middle of the core, 84 um tall, with
 about 30 um of rows above and below it for the west-to-east flow. Bank 0 lies

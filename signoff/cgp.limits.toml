@@ -84,3 +84,8 @@ min = 2.0
 [[goal]]
 figure = "bench_first_request_cycles"
 max = 7
+
+# outline at RTL freeze: 50% starting utilization gives a 286.20 x 143.10 um core in a 290.52 x 147.42 um die
+[[goal]]
+figure = "die_area_um2"
+max = 42900

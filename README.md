@@ -33,7 +33,7 @@ SRAMs' stated power and typical-only timing views, so they are estimates.
 | hop loop | a hop every 3 cycles | 3 cycles | bench run latency |
 | clock trees | built trees, skew and insertion at SS, TT and FF | clk_core insertion 265, 194 and 153 ps, spread 43, 33 and 31 ps; clk_ring 75, 55 and 43 ps, spread 5, 2 and 3 ps; SRAM group 37 ps ahead of the registers at SS | make clock-report |
 | SLVT share | at most 32% of cells | 0.7% | make layout-report |
-| outline | 2:1, long axis west to east, 50% starting utilization | core 286.20 x 143.10 um (2.00:1), die 290.52 x 147.42 um, 50.7% at the start, 54.4% routed | make layout-report, sign-off placement |
+| outline | 2:1, long axis west to east, 50% starting utilization, die at most 42,900 um2 from RTL freeze | core 286.20 x 143.10 um (2.00:1), die 290.52 x 147.42 um, 50.7% at the start, 54.4% routed | make layout-report, sign-off placement |
 | size | about 50,000 placed cells, ten SRAMs | 49,615 after global placement, 56,992 routed (about 6,400 hold buffers), 43,888 synthesized | run record "Position-stack depth for 50,000 placed cells", sign-off |
 | layers | M1 to M7 signal, M8 and M9 power | no signal above M7 | sign-off, routing |
 | static drop | 3% per rail, SRAMs at 2.0 and 1.2 mW | 2.18% (13.7 mV) on the worst rail | sign-off, ir |
