@@ -12,6 +12,12 @@ export CGP_SRAM_CLOCK_OFFSET_PS = 45
 # Timing repair after the tree runs in the hook, with the constraints read again so that the
 # port budgets follow the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
+export CGP_FLOW_DIR = $(CGP_FLOW)
+
+# With the chains in the first stitch's column order, 1,963 scan inputs missed hold at FF before
+# repair, fed from neighbours on other clock-gate branches. The chains are stitched again along the
+# tree's leaves before repair.
+export CGP_SCAN_RESTITCH ?= 1
 export POST_CTS_TCL = $(CGP_FLOW)/cts_post.tcl
 export CGP_SDC = $(CGP_ROOT)/constraints/cgp_flow.sdc
 export SETUP_SLACK_MARGIN = 5

@@ -154,6 +154,14 @@ report_checks -path_delay min -corner fast -group_path_count 5 -format end >> $r
 report_clock_skew >> $report
 report_clock_latency >> $report
 
+# Chains follow the tree's leaves, and the hold endpoints before repair are counted.
+if {$::env(CGP_SCAN_RESTITCH)} {
+  source $::env(CGP_FLOW_DIR)/scan_restitch.tcl
+  estimate_parasitics -placement
+}
+source $::env(CGP_FLOW_DIR)/hold_report.tcl
+hold_endpoint_report $::env(REPORTS_DIR)/4_1_cts_hold_before_repair.txt
+
 # Port budgets follow the tree, so the constraints above were read with it built.
 repair_timing_helper
 detailed_placement

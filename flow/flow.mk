@@ -76,9 +76,10 @@ cts: place
 	  $(FLOW_MAKE) do-3_4_place_resized)
 	$(call stage,3_5_place_dp,$(STAGE_KEYS)/3_4_place_resized,\
 	  $(FLOW_MAKE) do-3_5_place_dp do-3_place do-3_place.sdc)
-	$(call stage,4_1_cts,$(STAGE_KEYS)/3_5_place_dp flow/cts_pre.tcl flow/cts_post.tcl,\
+	$(call stage,4_1_cts,$(STAGE_KEYS)/3_5_place_dp flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl flow/hold_report.tcl,\
 	  $(FLOW_MAKE) do-4_1_cts do-4_cts)
-	@grep -E "^clock tree: (registers|SRAM group)" $(FLOW_LOGS)/4_1_cts.log
+	@grep -E "^clock tree: (registers|SRAM group)|^scan restitch" $(FLOW_LOGS)/4_1_cts.log
+	@cat $(FLOW_REPORTS)/4_1_cts_hold_before_repair.txt
 
 # Detailed routing starts only from a global route without overflow, whose setup slack on the
 # router's wires is within ROUTE_WNS_LIMIT_PS of closing.
@@ -102,7 +103,8 @@ route: grt
 	  $(FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc)
 	$(call stage,6_report,$(STAGE_KEYS)/5_3_fillcell flow/final_rc.tcl,\
 	  $(FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
-	  cp $(FLOW_RESULTS)/6_final.odb $(CGP_BUILD)/final.odb && cp $(FLOW_RESULTS)/6_final.def $(CGP_BUILD)/final.def,\
+	  cp $(FLOW_RESULTS)/6_final.odb $(CGP_BUILD)/final.odb && cp $(FLOW_RESULTS)/6_final.def $(CGP_BUILD)/final.def && \
+	  cp $(FLOW_RESULTS)/6_final.v $(CGP_BUILD)/final.v,\
 	  $(CGP_BUILD)/final.def)
 
 # the final layout streamed with the cells' and SRAMs' layouts

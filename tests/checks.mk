@@ -3,9 +3,9 @@ SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
 
 # scan shift
 SCAN_SHIFT_DIR ?= $(BUILD)/scan-shift
-SCAN_NETLIST ?= $(CGP_PLACED_NETLIST)
+SCAN_NETLIST ?= $(CGP_BUILD)/final.v
 SCAN_REPORT ?= $(FLOW_REPORTS)/scan_chains.txt
-SCAN_SHIFT_SOURCES := $(SCAN_SHIFT_DIR)/placed_rvt.v \
+SCAN_SHIFT_SOURCES := $(SCAN_SHIFT_DIR)/netlist_rvt.v \
 	$(addprefix $(CELL_MODELS)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v) \
 	$(CELL_MODELS)/empty.v tests/scan_shift/sequential_cells.v $(SRAM_MODELS) tests/scan_shift/scan_shift_tb.sv
 # The C++ is compiled without optimization, which takes a quarter of the optimized
@@ -16,15 +16,15 @@ SCAN_SHIFT_VERILATOR := verilator --binary --timing -j 4 -CFLAGS -O0 --timescale
 
 .PHONY: scan-shift xprop
 
-scan-shift: place
+scan-shift: route
 	@test -s '$(SCAN_NETLIST)' || { echo "scan-shift: FAIL, no netlist at $(SCAN_NETLIST)"; exit 1; }
 	@test -s '$(SCAN_REPORT)' || { echo "scan-shift: FAIL, no chain report at $(SCAN_REPORT)"; exit 1; }
 	@mkdir -p $(SCAN_SHIFT_DIR)
 
 	@# the platform models the RVT flavor only, and the flavors share their functions
-	@sed -E 's/\b([A-Za-z0-9]+_ASAP7_75t)_(L|SL)\b/\1_R/g' '$(SCAN_NETLIST)' > $(SCAN_SHIFT_DIR)/placed_rvt.v
+	@sed -E 's/\b([A-Za-z0-9]+_ASAP7_75t)_(L|SL)\b/\1_R/g' '$(SCAN_NETLIST)' > $(SCAN_SHIFT_DIR)/netlist_rvt.v
 
-	@flops=$$(grep -cE '^\s*SDFH' $(SCAN_SHIFT_DIR)/placed_rvt.v); \
+	@flops=$$(grep -cE '^\s*SDFH' $(SCAN_SHIFT_DIR)/netlist_rvt.v); \
 	chained=$$(awk '$$1 == "chain" { sum += $$5 } END { print sum + 0 }' '$(SCAN_REPORT)'); \
 	echo "scan-shift: $$flops scan flip-flops in the netlist, $$chained on the report's chains"; \
 	[ "$$flops" -eq "$$chained" ] || { echo "scan-shift: FAIL, the report's chains do not hold every scan flip-flop"; exit 1; }
