@@ -64,3 +64,13 @@ xprop:
 	grep -E 'checked in|events,|XPROP' $(XPROP_DIR)/run.log; \
 	printf 'xprop: run took %.1f s\n' "$$(awk "BEGIN { print $$(date +%s.%N) - $$start }")"; \
 	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(XPROP_DIR)/run.log)" = "XPROP PASS" ] && ! grep -q 'XPROP FAIL' $(XPROP_DIR)/run.log
+
+# ring register map: the interface document's table, the RTL's decode and the hand-off map
+.PHONY: register-map check-register-map
+
+register-map: doc/interface.rst scripts/register_map.py
+	python3 scripts/register_map.py generate
+
+check-register-map:
+	python3 scripts/register_map.py check
+
