@@ -66,7 +66,9 @@ xprop:
 	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(XPROP_DIR)/run.log)" = "XPROP PASS" ] && ! grep -q 'XPROP FAIL' $(XPROP_DIR)/run.log
 
 # ring register map: the interface document's table, the RTL's decode and the hand-off map
-.PHONY: register-map check-register-map
+REGISTER_MAP_CASES = tests/cases/register_map_wrong.rst tests/cases/register_map_unparsed.rst
+
+.PHONY: register-map check-register-map check-register-map-cases
 
 register-map: doc/interface.rst scripts/register_map.py
 	python3 scripts/register_map.py generate
@@ -74,3 +76,12 @@ register-map: doc/interface.rst scripts/register_map.py
 check-register-map:
 	python3 scripts/register_map.py check
 
+# each wrong copy of the table must fail the check
+check-register-map-cases:
+	@for case in $(REGISTER_MAP_CASES); do \
+	  echo "$$case:"; \
+	  if python3 scripts/register_map.py check --doc $$case; then \
+	    echo "check-register-map-cases: FAIL, $$case passed the check"; exit 1; \
+	  fi; \
+	done
+	@echo "check-register-map-cases: PASS, every wrong copy failed the check"
