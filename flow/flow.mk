@@ -163,25 +163,54 @@ layout-report:
 	CGP_FINAL_DEF=$(CGP_BUILD)/final.def CGP_SYNTH_NETLIST=$(CGP_BUILD)/synth.v CGP_LAYOUT_REPORT=$(CGP_BUILD)/layout_report.txt \
 	  openroad -no_splash -exit flow/layout_report.tcl
 
-# GDS, abstract, netlists, pin order, and parasitics and a timing view at each corner, for the
-# chip's integration. Each corner's view is written in a session with only that corner's
-# libraries, since with several loaded every view gets the slow clock-to-output.
+# The hand-off of a revision: its routed database, GDS, abstract, netlists, pin order, register
+# map, the constraints of both modes, and parasitics and a timing view of each mode at each corner.
+# Each view is written in a session with only that corner's libraries, since with several loaded
+# every view gets the slow clock-to-output. The corner's functional session extracts the wires and
+# its shift session reads them back.
 HANDOFF = build/handoff
-HANDOFF_WORK = $(CGP_BUILD)/handoff
 HANDOFF_CORNERS = SS TT FF
-.PHONY: handoff
-handoff: gds
-	rm -rf $(HANDOFF) $(HANDOFF_WORK)
-	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	cp $(CGP_BUILD)/final.gds $(HANDOFF)/cgp.gds
-	cp constraints/cgp_func.sdc constraints/cgp_shift.sdc $(HANDOFF)/
-	grep -v set_driving_cell constraints/cgp_func.sdc > $(HANDOFF_WORK)/cgp_func_views.sdc
-	CGP_HANDOFF=$(HANDOFF) CGP_FINAL_DEF=$(CGP_BUILD)/final.def \
-	  openroad -no_splash -threads 4 -exit flow/handoff_layout.tcl > $(HANDOFF_WORK)/layout.log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/layout.log; exit 1; }
-	for corner in $(HANDOFF_CORNERS); do \
-	  CGP_CORNER=$$corner CGP_HANDOFF=$(HANDOFF) CGP_FINAL_DEF=$(CGP_BUILD)/final.def CGP_VIEW_SDC=$(HANDOFF_WORK)/cgp_func_views.sdc \
-	    openroad -no_splash -threads 4 -exit flow/handoff_timing.tcl > $(HANDOFF_WORK)/timing_$$corner.log 2>&1 \
-	    || { tail -20 $(HANDOFF_WORK)/timing_$$corner.log; exit 1; }; \
+REGISTER_MAP = doc/cgp_registers.json doc/cgp_registers.h
+
+# arguments: the revision's build folder and its hand-off folder
+define handoff_views
+	@for file in final.def final.odb final.gds; do \
+	  test -s $(1)/$$file || { echo "handoff: $(1)/$$file is missing"; exit 1; }; \
 	done
-	ls -l $(HANDOFF)
+	rm -rf $(2) $(1)/handoff
+	mkdir -p $(2) $(1)/handoff
+	cp $(1)/final.gds $(2)/cgp.gds
+	cp $(1)/final.def $(2)/cgp.def
+	cp $(1)/final.odb $(2)/cgp.odb
+	cp constraints/cgp_func.sdc constraints/cgp_shift.sdc $(REGISTER_MAP) $(2)/
+
+	@# The shift view also goes without the mode's case analysis. With scan_en held at 1, OpenSTA
+	@# passes no clock through a clock gate, so the scan ports at the chains' gated flops would have
+	@# no arcs, and scan_en and test_mode get arcs of their own only while they are free.
+	grep -v set_driving_cell constraints/cgp_func.sdc > $(1)/handoff/cgp_views.sdc
+	grep -v -e set_driving_cell -e set_case_analysis constraints/cgp_shift.sdc > $(1)/handoff/cgp_shift_views.sdc
+
+	CGP_HANDOFF=$(2) CGP_FINAL_DEF=$(1)/final.def \
+	  openroad -no_splash -threads 4 -exit flow/handoff_layout.tcl > $(1)/handoff/layout.log 2>&1 \
+	  || { tail -20 $(1)/handoff/layout.log; exit 1; }
+	for corner in $(HANDOFF_CORNERS); do \
+	  for view in cgp cgp_shift; do \
+	    CGP_CORNER=$$corner CGP_VIEW=$${view}_$$corner CGP_VIEW_SDC=$(1)/handoff/$${view}_views.sdc \
+	      CGP_EXTRACT=$$([ $$view = cgp ] && echo 1 || echo 0) CGP_HANDOFF=$(2) CGP_FINAL_DEF=$(1)/final.def \
+	      openroad -no_splash -threads 4 -exit flow/handoff_timing.tcl > $(1)/handoff/timing_$${view}_$$corner.log 2>&1 \
+	      || { tail -20 $(1)/handoff/timing_$${view}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	ls -l $(2)
+endef
+
+.PHONY: handoff handoff-eco
+handoff: gds check-register-map
+	$(call handoff_views,$(CGP_BUILD),$(HANDOFF)/base)
+
+# The ECO revision is built into a folder of its own. HANDOFF_ECO_LAYOUT names the target that
+# builds its routed database and GDS there.
+CGP_ECO_BUILD = build/cgp_eco
+HANDOFF_ECO_LAYOUT =
+handoff-eco: $(HANDOFF_ECO_LAYOUT) check-register-map
+	$(call handoff_views,$(CGP_ECO_BUILD),$(HANDOFF)/eco)

@@ -21,18 +21,22 @@ read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_def $::env(CGP_FINAL_DEF)
 
-# Wires as routed. The technology LEF gives the cuts no resistance, so they take the platform's
-# values (ohms), as sign-off's extraction does.
-foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-  [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+# Wires as routed, extracted by the corner's first session and read back by the next. The technology
+# LEF gives the cuts no resistance, so they take the platform's values (ohms), as sign-off's
+# extraction does.
+set spef $out/cgp_$corner.spef
+if {$::env(CGP_EXTRACT)} {
+  foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
 }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/cgp_$corner.spef
-read_spef $out/cgp_$corner.spef
+read_spef $spef
 
-# The view is written from the functional constraints without set_driving_cell, which the model
-# would otherwise count into every arc.
+# The view is written from the mode's constraints without set_driving_cell, which the model would
+# otherwise count into every arc.
 set ::clock_tree_built 1
 read_sdc $::env(CGP_VIEW_SDC)
-write_timing_model -library_name cgp_$corner -cell_name cgp $out/cgp_$corner.lib
+write_timing_model -library_name $::env(CGP_VIEW) -cell_name cgp $out/$::env(CGP_VIEW).lib
