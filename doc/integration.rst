@@ -55,37 +55,77 @@ Hand-off views
 ``make gds`` writes the routed database (build/cgp/final.odb), its DEF
 (final.def), the GDS (final.gds) and the synthesized netlist (synth.v).
 ``make handoff`` brings these up to date and writes the views that the chip
-reads into build/handoff:
+reads into build/handoff/base. ``make handoff-eco`` writes the same views of
+the ECO revision from build/cgp_eco into build/handoff/eco.
 
-=====================================  =======================================
-File                                   Contents
-=====================================  =======================================
-cgp.gds                                the block's GDS, a copy of final.gds
-cgp.lef                                abstract view: outline, signal pins
-                                       on the block's edges (M4 on the west
-                                       and east edges, M5 on the north edge),
-                                       VDD and VSS on the M9 straps, and
-                                       obstructions over the layers in use
-cgp.v, cgp_pg.v                        routed netlist without and with supply
-                                       pins, without tap, fill and decap cells
-cgp_SS.lib, cgp_TT.lib, cgp_FF.lib     timing views of the functional mode
-cgp_SS.spef, cgp_TT.spef, cgp_FF.spef  parasitics extracted from the routed
-                                       wires
-cgp_func.sdc, cgp_shift.sdc            constraints of each mode
-cgp_pins.txt                           pin order of the signal ports: port,
-                                       edge, layer and position along the
-                                       edge in um, from the south-west corner
-=====================================  =======================================
+=========================================  =======================================
+File                                       Contents
+=========================================  =======================================
+cgp.odb, cgp.def                           routed database and its DEF, copies of
+                                           final.odb and final.def. The database
+                                           is the router's own, and other tools
+                                           read the DEF.
+cgp.gds                                    the block's GDS, a copy of final.gds
+cgp.lef                                    abstract view: outline, signal pins
+                                           on the block's edges (M4 on the west
+                                           and east edges, M5 on the north edge),
+                                           VDD and VSS on the M9 straps, and
+                                           obstructions over the layers in use
+cgp.v, cgp_pg.v                            routed netlist without and with supply
+                                           pins, without tap, fill and decap cells
+cgp_SS.lib, cgp_TT.lib, cgp_FF.lib         timing views of the functional mode
+cgp_shift_SS.lib, cgp_shift_TT.lib,        timing views of the scan shift mode
+cgp_shift_FF.lib
+cgp_SS.spef, cgp_TT.spef, cgp_FF.spef      parasitics extracted from the routed
+                                           wires
+cgp_func.sdc, cgp_shift.sdc                constraints of each mode
+cgp_pins.txt                               pin order of the signal ports: port,
+                                           edge, layer and position along the
+                                           edge in um, from the south-west corner
+cgp_registers.json, cgp_registers.h        ring register map: address, name,
+                                           access, reset value and fields of each
+                                           register, as JSON and as C macros
+                                           (``_ADDR``, ``_RESET``, and ``_SHIFT``
+                                           and ``_MASK`` of each field)
+=========================================  =======================================
 
-Each timing view and its SPEF are written in an OpenROAD session that loads
-only that corner's libraries, since with several corners loaded every view
-takes the slow corner's clock-to-output. The views are written from the
-functional constraints with the set_driving_cell line removed, because the
-timing model would otherwise count the input driver into every arc. The clock
-pins carry the block's clock insertion delay. In the functional mode scan_en
-and test_mode are constants, so the views have no arcs for them, for scan_out,
-or for pf_addr0[5:0] and pf_addr1[5:0], which are tied low. The reset pins
-have a setup arc only, as their hold is not checked.
+Each timing view is written in an OpenROAD session of its own that loads only
+that corner's libraries, since with several corners loaded every view takes
+the slow corner's clock-to-output. The functional session of each corner
+extracts the SPEF, and the shift session reads it back. The views are written
+from the mode's constraints with the set_driving_cell line removed, because
+the timing model would otherwise count the input driver into every arc. The
+clock pins carry the block's clock insertion delay. The library of a view is
+named after its file (cgp_SS, cgp_shift_SS), and the cell is cgp in every
+view.
+
+In the functional mode scan_en and test_mode are constants, so the functional
+views have no arcs for them, for scan_out, or for pf_addr0[5:0] and
+pf_addr1[5:0], which are tied low. The reset pins have a setup arc only, as
+their hold is not checked.
+
+The shift views are written with the shift mode's case analysis removed as
+well. With scan_en held high, the timer passes no clock through the block's
+clock gates, so the scan ports of chains that begin or end on gated flops
+would have no arcs. Every scan_in therefore has setup and hold arcs, and
+every scan_out a clock-to-output arc, against the clock of its chain (clk_ring
+for chain 15, clk_core for the others). scan_en and test_mode have setup and
+hold arcs against both clocks, and test_mode has a combinational arc to every
+scan_out. Because scan_en is free in these views, they also hold the arcs of
+the functional ports, timed under the shift mode's clocks. The chip's shift
+mode holds scan_en and test_mode high by its own case analysis.
 
 The platform's extraction rules have a single process corner, so the three SPEF
 files hold the same wires and values.
+
+The register map files are generated by scripts/register_map.py from the
+register table of the interface document and are kept in doc/ with the
+project. ``make check-register-map`` holds the table, the RTL's register decode
+(addresses, access, reset values and field positions) and the two files equal,
+and ``make handoff`` runs it before it copies them. ``make register-map``
+writes the files again after the table changes, and ``make
+check-register-map-cases`` shows the check failing on the wrong copies of the
+table in tests/cases/.
+
+The constraints and the register map are copied from the working tree, so a
+revision's hand-off takes the ones of the commit that is checked out.
