@@ -51,12 +51,13 @@ unknown start, clock skew and insertion at SS, TT and FF, outline, starting
 utilization and SLVT share) pass; their results are in the verification
 document and the runs table.
 
-`make handoff` writes the hand-off views (GDS, abstract LEF, Liberty at SS,
-TT and FF for the functional mode, netlists, SPEF, the constraints of both
-modes and the pin order), as the integration notes describe.
+`make handoff` writes the hand-off views (routed database, GDS, abstract LEF,
+Liberty at SS, TT and FF for the functional and the scan shift mode,
+netlists, SPEF, the constraints of both modes, the pin order and the ring
+register map) into build/handoff/base, as the integration notes describe.
 
-Open: hold at the fast corner passes by only 0.6 ps; the Liberty views do not
-describe the scan shift mode; and the ECO revision has not been started. The block is flat, so flat timing across a hierarchy does
+Open: hold at the fast corner passes by only 0.6 ps, and the ECO revision has
+not been started. The block is flat, so flat timing across a hierarchy does
 not apply. The static drop is the block's own, and the chip-level drop above
 the bumps adds to it.
 
