@@ -147,6 +147,13 @@ routed-picture:
 	CGP_PICTURE=doc/cgp_layout.png CGP_PICTURE_DEF=$(CGP_BUILD)/final.def QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/layout_picture.tcl
 
+# the routed design's cells by unit, without wires, for the README
+PICTURE_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef)
+.PHONY: unit-picture
+unit-picture:
+	$(or $(PYTHON_EXE),python3) scripts/unit_picture.py $(CGP_BUILD)/final.def doc/cgp_units.png $(PICTURE_LEFS)
+
 # skew and insertion delay of each clock at SS, TT and FF, on extracted wires
 CLOCK_CORNERS = SS TT FF
 .PHONY: clock-report

@@ -7,6 +7,7 @@ set_global_routing_layer_adjustment M2 0.10
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M6 0.10
 
-# Hold is repaired with 5 ps in hand on the router's wires, since a top that times the block flat
-# reads its hold a few ps worse. The tree step repairs to 0 on estimated wires.
-set ::env(HOLD_SLACK_MARGIN) 5
+# Hold is repaired with 10 ps in hand on the router's wires, since a top that times the block flat
+# reads its hold 4 to 6 ps worse. With the chains along the tree's leaves this took 1,001 hold
+# buffers, against 984 for 5 ps. The tree step repairs to 0 on estimated wires.
+set ::env(HOLD_SLACK_MARGIN) 10

@@ -22,7 +22,8 @@ step() {
 }
 
 step layout make --no-print-directory gds
-step signoff signoff run signoff/cgp.toml -j "$threads"
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
+step signoff signoff run signoff/cgp.toml -j "$threads" ${SIGNOFF_ARGS:-}
 for check in scan-shift xprop clock-report layout-report check-floorplan; do
     step "$check" make --no-print-directory "$check"
 done
