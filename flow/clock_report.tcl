@@ -51,7 +51,62 @@ foreach clock {clk_core clk_ring} {
   set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
   puts $out [format "%s registers %d insertion_min_ps %.1f insertion_mean_ps %.1f insertion_max_ps %.1f spread_ps %.1f" \
     $clock [llength $latencies] $low $mean $high [expr {$high - $low}]]
+  if {$clock eq "clk_core"} {
+    set core_pins $pins
+  }
 }
+
+# Each register of clk_core by the clock gate ahead of it, through the tree's buffers and
+# inverters; the registers on no gate are a branch of their own.
+proc clock_gate_of {pin} {
+  lassign [sta::sta_to_db_pin $pin] iterm
+  if {$iterm eq "" || $iterm eq "NULL"} {
+    error "clock report: [get_full_name $pin] is no pin of the layout"
+  }
+  set net [$iterm getNet]
+  set pin_name [get_full_name $pin]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ungated
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    }
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      error "clock report: [$driver getName] ($master) drives the clock of $pin_name"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ungated
+}
+set branches [dict create]
+dict for {pin corners} $core_pins {
+  set latency [sta::time_sta_ui [lindex [dict values $corners] 0]]
+  dict lappend branches [clock_gate_of $pin] $latency
+}
+set branch_means {}
+dict for {gate latencies} $branches {
+  set branch_mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  if {$gate eq "ungated"} {
+    set ungated_mean $branch_mean
+  } else {
+    lappend branch_means $branch_mean
+  }
+}
+if {![info exists ungated_mean] || ![llength $branch_means]} {
+  error "clock report: no gated or no ungated branch of clk_core"
+}
+set low [tcl::mathfunc::min {*}$branch_means]
+set high [tcl::mathfunc::max {*}$branch_means]
+puts $out [format "clk_core_gated_branches gates %d branch_mean_min_ps %.1f branch_mean_max_ps %.1f spread_ps %.1f ungated_mean_ps %.1f" \
+  [llength $branch_means] $low $high [expr {$high - $low}] $ungated_mean]
 
 # the SRAMs' own group against the registers of clk_core
 set sram_latencies {}
