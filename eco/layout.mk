@@ -1,0 +1,33 @@
+# The ECO revision's layout: the edit as a stage on the routed base database, then the flow's
+# final report and GDS. Each step runs again only when its inputs' content changed.
+CGP_ECO_BUILD = build/cgp_eco
+ECO_FLOW_WORK = $(CGP_ECO_BUILD)/orfs
+ECO_FLOW_RESULTS = $(ECO_FLOW_WORK)/results/asap7/cgp/eco
+ECO_FLOW_LOGS = $(ECO_FLOW_WORK)/logs/asap7/cgp/eco
+ECO_FLOW_REPORTS = $(ECO_FLOW_WORK)/reports/asap7/cgp/eco
+ECO_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(ECO_FLOW_WORK) FLOW_VARIANT=eco NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+.PHONY: eco-layout eco-gds
+eco-layout: gds
+	$(call stage,eco_1_edit,$(STAGE_KEYS)/6_report eco/stage.tcl eco/logic.tcl,\
+	  mkdir -p $(CGP_ECO_BUILD) $(ECO_FLOW_RESULTS) $(ECO_FLOW_LOGS) $(ECO_FLOW_REPORTS) && \
+	  rm -f $(ECO_FLOW_RESULTS)/6_1_fill.odb && \
+	  cp $(FLOW_RESULTS)/6_final.odb $(ECO_FLOW_RESULTS)/5_eco_start.odb && \
+	  cp $(FLOW_RESULTS)/6_final.sdc $(ECO_FLOW_RESULTS)/5_eco_start.sdc && \
+	  cp $(FLOW_RESULTS)/6_final.sdc $(ECO_FLOW_RESULTS)/6_1_fill.sdc && \
+	  CGP_ECO_LOGIC=$(CURDIR)/eco/logic.tcl CGP_ECO_CHANGED=$(CURDIR)/$(ECO_FLOW_REPORTS)/eco_changed.txt \
+	  $(ECO_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/eco/stage.tcl RUN_LOG_NAME_STEM=5_eco && \
+	  test -s $(ECO_FLOW_RESULTS)/6_1_fill.odb && ! grep -q "^Error" $(ECO_FLOW_LOGS)/5_eco.log,\
+	  $(ECO_FLOW_RESULTS)/6_1_fill.odb)
+	$(call stage,eco_2_report,$(STAGE_KEYS)/eco_1_edit flow/final_rc.tcl,\
+	  cp $(ECO_FLOW_RESULTS)/6_1_fill.sdc $(ECO_FLOW_RESULTS)/6_final.sdc && $(ECO_FLOW_MAKE) do-6_report && \
+	  cp $(ECO_FLOW_RESULTS)/6_final.odb $(CGP_ECO_BUILD)/final.odb && cp $(ECO_FLOW_RESULTS)/6_final.def $(CGP_ECO_BUILD)/final.def && \
+	  cp $(ECO_FLOW_RESULTS)/6_final.v $(CGP_ECO_BUILD)/final.v,\
+	  $(CGP_ECO_BUILD)/final.def)
+	@cat $(ECO_FLOW_REPORTS)/eco_summary.txt
+
+eco-gds: eco-layout
+	$(call stage,eco_3_gds,$(STAGE_KEYS)/eco_2_report,\
+	  $(ECO_FLOW_MAKE) do-gds && cp $(ECO_FLOW_RESULTS)/6_final.gds $(CGP_ECO_BUILD)/final.gds,\
+	  $(CGP_ECO_BUILD)/final.gds)
