@@ -251,6 +251,97 @@ the buffer saves a bank cycle, so that a caller whose callees are all being
 learned at one event a cycle (a training operation every 2 cycles on one set)
 still needs only about one bank cycle per operation.
 
+Recursion stop (ECO revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block ships in two revisions. The base revision is the one described in
+the sections above. The ECO revision is the base revision with two changes made
+after netlist freeze: the walker ends a chain whose next hop would read the
+row it has just read, and training never records a function as its own callee.
+Everything not named here is the same in both revisions, including every
+register, counter and port.
+
+Walker. Let the row register of hop k be used in cycle r, and let the walk continue
+in that cycle as the Walker section states (the row reaches the threshold, slot
+0 is valid, fewer hops than the depth register have been made and no new walk
+of the thread starts in cycle r). The next hop's index is ``set_index`` of its
+line, the region of the walk and the low 31 bits of slot 0. In the ECO revision,
+when that index equals the index of the hop whose row is in use, the walk ends:
+
+- The candidates of cycle r (slots 0 and 1 of the row in use) are made as in
+  the base revision.
+- The next hop is loaded as in the base revision (its request register, its
+  line, index and tag, and the hop count), but its request never asks for a
+  bank. In cycle r+1 the thread has no hop request, so the bank arbitrates as if
+  the request were absent, and a lower request (the other thread's hop, a
+  training read or a training write) can be granted in that cycle. The request
+  register is cleared at the end of cycle r+1.
+- The stopped hop is not granted, not counted as a walk hop and gives no row,
+  no candidate and no further hop. The walk has no outstanding request from
+  cycle r+1 on. The hop count holds k+1 from cycle r+1 until the next walk of
+  the thread starts, and it has no other effect.
+
+The compare uses the index only. A next hop of another function whose line
+falls in the same set also ends the walk. The base revision makes the next hop
+in every case, so a function that lists itself in slot 0 is read again at every
+hop up to the depth register, and repeats its candidates, which the filter
+then drops as duplicates.
+
+The walker holds no copy of the lookup's index, since the lookup request
+register is reloaded by every accepted call. The first hop is therefore never
+stopped, in either revision, even when its index equals that of the lookup's
+row. Only the second and third hops can be stopped: the second when the first
+hop's row leads back to the first hop's index and the depth register is 2 or 3,
+the third when the second hop's row leads back to the second hop's index and
+the depth register is 3. A walk with a depth of 1 is the same in both
+revisions.
+
+============================================  ======================================  ======================================
+case (thread t, hop k in use in cycle r)      base revision                           ECO revision
+============================================  ======================================  ======================================
+next index equal, k = 1 or 2, k < depth       hop k+1 asks from r+1, is granted,      hop k+1 never asks, is not granted
+                                              counted and read, and its row is used   or counted, and the walk ends after
+                                              three cycles after the grant            the candidates of cycle r
+next index differs                            hop k+1 as in the Walker section        same as base
+first hop's index equals the lookup's row     first hop made                          first hop made
+new walk of t starts in cycle r               the row of cycle r is ignored           same as base, no stop
+new walk of t starts in cycle r+1             hop k+1 may be granted and counted in   no hop k+1 request in r+1, the new
+                                              r+1, its read is dropped, and the new   walk's first hop asks from r+2
+                                              walk's first hop asks from r+2
+new walk of t starts in cycle r+2 or later    hop k+1 granted (counted) before the    no request in r+1 or later, the new
+                                              new walk; a read not yet used is        walk starts as from an ended walk
+                                              dropped as the Walker section states
+============================================  ======================================  ======================================
+
+The stop flag is loaded in every cycle and is not reset. It can only hold back
+a request loaded in the cycle before, and the core reset clears the request
+register, so a core reset has the same effect in both revisions.
+
+Training. In the ECO revision an accepted call offers no training operation
+when the callee's line (bits 47:6 of ``ev_target``) equals the caller's
+function, the line of the top frame's entry address, which the Terms section
+defines as the function. All other offer conditions are those of the Training
+section. A call that is not offered makes no queue entry, is not counted as a
+training drop, makes no bank read or write and no training candidate, and is
+not counted as a training write. The slot at the caller's position keeps its
+callee and the way keeps its confidence.
+
+The position stack is updated as in the base revision, so the caller's
+position still advances:
+
+- A direct recursion (an equal entry address with a recursion count below 63)
+  increments the recursion count and offers nothing.
+- With a recursion count of 63 the call pushes a new frame for the same
+  function, and the offer, whose caller is the old top frame, is suppressed.
+- A call to another entry address in the caller's own line is not a direct
+  recursion and pushes a frame, and its offer is suppressed as well, because
+  both addresses name one function.
+
+In the base revision each of these calls offers a training operation with the
+function as its own callee. Two functions can share one way of a set through
+the partial tag. A row can then still hold one of them as the other's callee,
+which the walker's stop ends at the next hop.
+
 Candidates, filter and requests
 -------------------------------
 
