@@ -258,8 +258,8 @@ The block ships in two revisions. The base revision is the one described in
 the sections above. The ECO revision is the base revision with two changes made
 after netlist freeze: the walker ends a chain whose next hop would read the
 row it has just read, and training never records a function as its own callee.
-Everything not named here is the same in both revisions, including every
-register, counter and port.
+Everything not named here is the same in both revisions. The ports, the
+register map and the meaning of every counter do not change.
 
 Walker. Let the row register of hop k be used in cycle r, and let the walk continue
 in that cycle as the Walker section states (the row reaches the threshold, slot
