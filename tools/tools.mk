@@ -56,3 +56,40 @@ define EQUIVALENCE_CHECK
 	cd $(EQCHECK_DIR) && $(EQUIVALENCE) --config job.yaml
 endef
 comma = ,
+
+# Equivalence of the ECO revision, set up as the check above. Arguments: working folder (a real
+# path), golden netlist (empty for the patched RTL itself), candidate netlist, hint folder (empty
+# for none) and the patched RTL files. The RTL's reference is written in every case for its list
+# of boxes.
+ECO_EQUIVALENCE_THREADS ?= 6
+define ECO_EQUIVALENCE_CHECK
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(REFERENCE) --top $(DESIGN_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out -o $(1)/in/reference.v \
+	  --findings $(1)/in/findings.txt $(5)
+	if [ -n "$(2)" ]; then \
+	  perl -0pe 's/,\s*scan_out\)/)/; s/\bscan_out,\s*//; s/output \[15:0\] scan_out;/wire [15:0] scan_out;/' $(2) > $(1)/in/golden.v; \
+	else cp $(1)/in/reference.v $(1)/in/golden.v; fi
+	perl -0pe 's/,\s*scan_out\)/)/; s/\bscan_out,\s*//; s/output \[15:0\] scan_out;/wire [15:0] scan_out;/' \
+	  $(3) > $(1)/in/candidate.v
+	if [ -n "$(4)" ]; then cp -r $(4) $(1)/in/hints; fi
+	{ echo "input_paths:"; \
+	  echo "  - ['in/golden.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/candidate.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(EQCHECK_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  if [ -z "$(2)" ]; then echo "coarse_cells: true"; fi; \
+	  echo "clock: [clk_core, clk_ring]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "ignored_cells: [TAPCELL_ASAP7_75t_L, TAPCELL_ASAP7_75t_R, TAPCELL_ASAP7_75t_SL]"; \
+	  if [ -n "$(4)" ]; then echo "hints: ['in/hints']"; fi; \
+	  echo "threads: $(ECO_EQUIVALENCE_THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(1)/job.yaml
+	cd $(1) && start=$$(date +%s) && $(EQUIVALENCE) --config job.yaml; status=$$?; \
+	  echo "equivalence $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+endef
