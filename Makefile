@@ -17,6 +17,7 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 -include flow/flow.mk
 -include tests/bench.mk
 -include tests/checks.mk
+-include eco/eco.mk
 
 .PHONY: ci signoff-function signoff signoff-early clean
 

@@ -1,0 +1,44 @@
+# the ECO revision: the base sources with eco/*.patch applied in name order
+ECO_BUILD = build/eco
+ECO_SOURCES = $(ECO_BUILD)/src
+ECO_SOURCES_KEY = $(ECO_BUILD)/sources.key
+ECO_COPIED = rtl tb tests design.json
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+# The patched copy is redone only when the content of a source or a patch changed. The key file
+# keeps its date otherwise, so that the synthesis below is not redone for a touched file.
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCES_KEY)
+
+$(ECO_SOURCES_KEY): FORCE
+	@mkdir -p $(ECO_BUILD)
+	@key=$$(find $(ECO_COPIED) $(ECO_PATCHES) -type f | LC_ALL=C sort | xargs sha256sum | sha256sum | cut -c1-64); \
+	if [ -f $@ ] && [ "$$(cat $@)" = "$$key" ] && [ -d $(ECO_SOURCES) ]; then \
+	  echo "eco sources: unchanged, kept"; \
+	else \
+	  rm -f $@ && rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES) && \
+	  cp -r $(ECO_COPIED) $(ECO_SOURCES)/ && \
+	  for patch in $(ECO_PATCHES); do \
+	    echo "eco sources: applying $$patch"; \
+	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCES) < $$patch > $(ECO_BUILD)/patch.log 2>&1 \
+	      && ! grep -q -i 'fuzz\|offset\|hunk .* failed' $(ECO_BUILD)/patch.log \
+	      || { cat $(ECO_BUILD)/patch.log; echo "eco sources: $$patch does not apply cleanly"; exit 1; }; \
+	  done && \
+	  echo $$key > $@; \
+	fi
+
+FORCE:
+
+# synthesis of the patched design with the base's script and settings
+ECO_SYNTH_BUILD = build/cgp_eco
+ECO_FILE_LIST = python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))'
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_BUILD)/synth.v
+
+$(ECO_SYNTH_BUILD)/synth.v: $(ECO_SOURCES_KEY) constraints/cgp_func.sdc $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
+	mkdir -p $(ECO_SYNTH_BUILD)
+	$(SYNTHESIS) $(ECO_SYNTH_BUILD) $$($(ECO_FILE_LIST) $(ECO_SOURCES)) > $(ECO_SYNTH_BUILD)/synth.log 2>&1 \
+	  || (tail -20 $(ECO_SYNTH_BUILD)/synth.log; exit 1)
+	grep -E "^(cells|registers|area|worst slack|total negative slack) " $(ECO_SYNTH_BUILD)/synth.log
+
