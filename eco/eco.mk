@@ -42,3 +42,26 @@ $(ECO_SYNTH_BUILD)/synth.v: $(ECO_SOURCES_KEY) constraints/cgp_func.sdc $(SYNTH_
 	  || (tail -20 $(ECO_SYNTH_BUILD)/synth.log; exit 1)
 	grep -E "^(cells|registers|area|worst slack|total negative slack) " $(ECO_SYNTH_BUILD)/synth.log
 
+# the synthesized ECO revision against its patched RTL
+ECO_CHECK_DIR = $(shell realpath -m build)/cgp_eco
+
+.PHONY: eco-rtl-equivalence
+eco-rtl-equivalence: $(ECO_SYNTH_BUILD)/synth.v
+	$(call ECO_EQUIVALENCE_CHECK,$(ECO_CHECK_DIR)/rtl_equivalence,,$(ECO_SYNTH_BUILD)/synth.v,$(ECO_SYNTH_BUILD)/hints,$$($(ECO_FILE_LIST) $(ECO_SOURCES)))
+
+# The netlist edit applied to a copy of the routed base and written out as Verilog, against the
+# synthesized ECO revision. Nothing is placed or routed for this.
+ECO_BASE_DB ?= $(CGP_BUILD)/final.odb
+ECO_EDIT = $(ECO_SYNTH_BUILD)/edit
+
+$(ECO_EDIT)/edited.v: $(ECO_BASE_DB) eco/logic.tcl eco/edit_netlist.tcl
+	mkdir -p $(ECO_EDIT)
+	CGP_ECO_BASE_DB=$(ECO_BASE_DB) CGP_ECO_INSTANCES=$(ECO_EDIT)/instances.txt CGP_ECO_NETLIST=$@.tmp \
+	  CGP_ECO_LIBS="$(EQCHECK_LIBS)" $(OPENROAD_EXE) -no_splash -exit eco/edit_netlist.tcl > $(ECO_EDIT)/edit.log 2>&1 \
+	  || { tail -20 $(ECO_EDIT)/edit.log; exit 1; }
+	grep '^eco:' $(ECO_EDIT)/edit.log
+	mv $@.tmp $@
+
+.PHONY: eco-netlist-equivalence
+eco-netlist-equivalence: $(ECO_SYNTH_BUILD)/synth.v $(ECO_EDIT)/edited.v
+	$(call ECO_EQUIVALENCE_CHECK,$(ECO_CHECK_DIR)/netlist_equivalence,$(ECO_SYNTH_BUILD)/synth.v,$(ECO_EDIT)/edited.v,,$$($(ECO_FILE_LIST) $(ECO_SOURCES)))

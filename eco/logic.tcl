@@ -1,0 +1,609 @@
+# The recursion stop and the new identification value, made on the routed base database.
+# Cells are created and pins reconnected only. Nothing is placed legally or routed here.
+
+if {![info exists ::eco_instance_list]} {
+  error "eco: set eco_instance_list to the file that takes the new and changed instance names"
+}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set eco_new_instances {}
+set eco_changed_instances {}
+set eco_touched_nets {}
+
+# lookups
+proc fail {message} {
+  error "eco: $message"
+}
+
+proc escaped {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+proc instance {name} {
+  set inst [$::block findInst [escaped $name]]
+  if {$inst eq "NULL"} {
+    fail "no instance $name"
+  }
+  return $inst
+}
+
+proc master_of {inst} {
+  [$inst getMaster] getName
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    fail "[$inst getName] has no pin $pin"
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    fail "[$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+
+proc named_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    fail "no net $name"
+  }
+  return $net
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc loads {net} {
+  set result {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend result $iterm
+    }
+  }
+  return $result
+}
+
+proc is_sequential {inst} {
+  regexp {^(DFF|SDF|ICG|fakeram)} [master_of $inst]
+}
+
+proc is_repeater {inst} {
+  regexp {^(BUF|INV|HB)} [master_of $inst]
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Back through buffers and inverters to the first other driver: the net there, the number of
+# inversions on the way and the port if a port drives it.
+proc source_of {net} {
+  set inversions 0
+  while {1} {
+    set iterm [driver $net]
+    if {$iterm eq ""} {
+      set ports [$net getBTerms]
+      return [list $net $inversions [expr {[llength $ports] ? [[lindex $ports 0] getName] : ""}]]
+    }
+    set inst [$iterm getInst]
+    if {![is_repeater $inst]} {
+      return [list $net $inversions ""]
+    }
+    if {[string match INV* [master_of $inst]]} {
+      incr inversions
+    }
+    set net [pin_net $inst A]
+  }
+}
+
+# loads beyond buffers and inverters
+proc sinks {net} {
+  set result {}
+  foreach iterm [loads $net] {
+    set inst [$iterm getInst]
+    if {[is_repeater $inst]} {
+      lappend result {*}[sinks [pin_net $inst Y]]
+    } else {
+      lappend result $iterm
+    }
+  }
+  return $result
+}
+
+# registers in the combinational fan-in of a net
+proc cone_registers {net} {
+  set registers {}
+  set seen [dict create]
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    set iterm [driver $net]
+    if {$iterm eq ""} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_sequential $inst]} {
+      lappend registers [string map {\\ {}} [$inst getName]]
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend pending [$input getNet]
+      }
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+# A clock or scan enable net of a register must come from its port through buffers alone,
+# clock gates and clock inverters not counted.
+proc check_tree {net port} {
+  lassign [source_of $net] root inversions source
+  if {$source ne $port || $inversions % 2} {
+    fail "[$net getName] is not a buffered leaf of $port"
+  }
+}
+
+# edits
+proc new_net {name} {
+  if {[$::block findNet $name] ne "NULL"} {
+    fail "net $name exists already"
+  }
+  set net [odb::dbNet_create $::block $name]
+  lappend ::eco_touched_nets $name
+  return $net
+}
+
+proc new_cell {master name connections} {
+  set cell [$::db findMaster $master]
+  if {$cell eq "NULL"} {
+    fail "no cell $master in the libraries"
+  }
+  if {[$::block findInst $name] ne "NULL"} {
+    fail "instance $name exists already"
+  }
+  set inst [odb::dbInst_create $::block $cell $name]
+  foreach {pin net} $connections {
+    connect $inst $pin $net
+  }
+  lappend ::eco_new_instances $inst
+  return $inst
+}
+
+proc connect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    fail "[$inst getName] has no pin $pin"
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  lappend ::eco_touched_nets [$net getName]
+}
+
+proc reconnect {iterm net} {
+  set inst [$iterm getInst]
+  lappend ::eco_touched_nets [[$iterm getNet] getName]
+  connect $inst [[$iterm getMTerm] getName] $net
+  if {[lsearch -exact $::eco_new_instances $inst] < 0} {
+    lappend ::eco_changed_instances $inst
+  }
+}
+
+# walker
+set same_master XOR2x2_ASAP7_75t_R
+set and_master AND5x1_ASAP7_75t_R
+set stop_master NAND3x1_ASAP7_75t_R
+set flop_master SDFHx1_ASAP7_75t_L
+set request_master OR2x2_ASAP7_75t_R
+
+foreach thread {0 1} {
+  set request [instance "u_table.u_walker.hop_request\[$thread\]\$_DFFE_PP_"]
+  set gate [instance "u_table.u_walker.g_hop\[$thread\].u_gate.u_icg"]
+  if {![string match ICG* [master_of $gate]]} {
+    fail "[$gate getName] is a [master_of $gate], not a clock gate"
+  }
+  set hop_load [pin_net $gate ENA]
+
+  # walk_start is the input of the enable's driver whose fan-in holds no walker register
+  set enable_driver [driver $hop_load]
+  if {$enable_driver eq ""} {
+    fail "the enable of [$gate getName] has no driver"
+  }
+  set starts {}
+  foreach input [[$enable_driver getInst] getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+      continue
+    }
+    lassign [source_of [$input getNet]] root inversions
+    set registers [cone_registers $root]
+    if {$inversions % 2 == 0 && [lsearch -glob $registers {u_table.u_walker.*}] < 0
+        && [lsearch -exact $registers {u_table.result_thread$_DFF_P_}] >= 0} {
+      lappend starts $root
+    }
+  }
+  set starts [lsort -unique $starts]
+  if {[llength $starts] != 1} {
+    fail "thread $thread: [llength $starts] walk-start candidates at the enable of [$gate getName]"
+  }
+  set walk_start [lindex $starts 0]
+  if {![string match AND* [master_of [[driver $walk_start] getInst]]]} {
+    fail "thread $thread: walk start [$walk_start getName] is not driven by an AND gate"
+  }
+
+  # an inverted copy of walk_start in its buffer tree, nearest the root, then fewest loads
+  set walk_start_n ""
+  set level [list [list $walk_start 0]]
+  while {$walk_start_n eq "" && [llength $level]} {
+    set next {}
+    set found {}
+    foreach entry $level {
+      lassign $entry net inversions
+      foreach iterm [loads $net] {
+        set inst [$iterm getInst]
+        if {![is_repeater $inst]} {
+          continue
+        }
+        set parity [expr {($inversions + [string match INV* [master_of $inst]]) % 2}]
+        set output [pin_net $inst Y]
+        if {$parity} {
+          lappend found [list [llength [loads $output]] [$output getName]]
+        }
+        lappend next [list $output $parity]
+      }
+    }
+    if {[llength $found]} {
+      set walk_start_n [named_net [lindex [lsort -integer -index 0 $found] 0 1]]
+    }
+    set level $next
+  }
+  if {$walk_start_n eq ""} {
+    fail "thread $thread: no inverted copy of walk start [$walk_start getName]"
+  }
+
+  # the hop index register, on the gated clock
+  set same_nets {}
+  for {set bit 0} {$bit < 9} {incr bit} {
+    set flop [instance "u_table.u_walker.g_hop\[$thread\].index\[$bit\]\$_DFF_P_"]
+    lassign [source_of [pin_net $flop CLK]] root
+    set clock_driver [driver $root]
+    if {$clock_driver eq "" || [[$clock_driver getInst] getName] ne [$gate getName]} {
+      fail "[$flop getName] is not clocked by [$gate getName]"
+    }
+    set same [new_net "eco_walker_same${thread}_$bit"]
+    new_cell $same_master "eco_walker_same${thread}_$bit" \
+      [list A [pin_net $flop D] B [pin_net $flop QN] Y $same]
+    lappend same_nets $same
+  }
+
+  set low [new_net "eco_walker_low$thread"]
+  new_cell $and_master "eco_walker_low$thread" \
+    [list A [lindex $same_nets 0] B [lindex $same_nets 1] C [lindex $same_nets 2] \
+       D [lindex $same_nets 3] E [lindex $same_nets 4] Y $low]
+  set high [new_net "eco_walker_high$thread"]
+  new_cell $and_master "eco_walker_high$thread" \
+    [list A [lindex $same_nets 5] B [lindex $same_nets 6] C [lindex $same_nets 7] \
+       D [lindex $same_nets 8] E $hop_load Y $high]
+  set stop_n [new_net "eco_walker_stop_n$thread"]
+  new_cell $stop_master "eco_walker_stop_n$thread" \
+    [list A $low B $high C $walk_start_n Y $stop_n]
+
+  # request flop: its clock leaf, scan enable and scan neighbours
+  set leaf [pin_net $request CLK]
+  check_tree $leaf clk_core
+  set scan_enable [pin_net $request SE]
+  check_tree $scan_enable scan_en
+  set request_q_n [pin_net $request QN]
+  set moved {}
+  set scan_loads {}
+  foreach iterm [loads $request_q_n] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend scan_loads $iterm
+      continue
+    }
+    # a repeater on the scan path must feed scan inputs alone
+    if {[is_repeater $inst]} {
+      set pins {}
+      foreach sink [sinks [pin_net $inst Y]] {
+        lappend pins [[$sink getMTerm] getName]
+      }
+      if {[lsort -unique $pins] eq "SI"} {
+        lappend scan_loads $iterm
+        continue
+      }
+      if {"SI" in $pins} {
+        fail "[$inst getName] feeds both a scan input and logic from [$request getName]"
+      }
+    }
+    lappend moved $iterm
+  }
+  if {[llength $scan_loads] != 1 || [llength $moved] == 0} {
+    fail "[$request getName]: [llength $scan_loads] scan and [llength $moved] logic loads on [$request_q_n getName]"
+  }
+
+  # the stop flag, named as synthesis names the register
+  set stop [new_net "eco_walker_stop$thread"]
+  set stop_name [escaped "u_table.u_walker.stop_n\[$thread\]\$_DFF_P_"]
+  set flag [new_cell $flop_master $stop_name \
+    [list CLK $leaf D $stop_n SE $scan_enable QN $stop]]
+
+  # masked request to every logic load of the request flop
+  set request_n [new_net "eco_walker_request_n$thread"]
+  new_cell $request_master "eco_walker_request$thread" [list A $request_q_n B $stop Y $request_n]
+  foreach iterm $moved {
+    reconnect $iterm $request_n
+  }
+
+  # Into the chain between two neighbours on the leaf: ahead of the request flop when its
+  # predecessor shares the leaf, else behind it, else beside the nearest such pair.
+  set successor_pin [lindex $scan_loads 0]
+  if {[[$successor_pin getMTerm] getName] ne "SI"} {
+    set successor_pin [lindex [sinks [pin_net [$successor_pin getInst] Y]] 0]
+  }
+  set predecessor [source_of [pin_net $request SI]]
+  set predecessor_driver [driver [lindex $predecessor 0]]
+  set after ""
+  if {$predecessor_driver ne "" && [[$predecessor_driver getMTerm] getName] eq "QN"
+      && [pin_net [$predecessor_driver getInst] CLK] eq $leaf} {
+    set after [$request findITerm SI]
+  } elseif {[pin_net [$successor_pin getInst] CLK] eq $leaf} {
+    set after $successor_pin
+  } else {
+    set best ""
+    lassign [$request getLocation] request_x request_y
+    foreach iterm [$leaf getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDF* [master_of $inst]]} {
+        continue
+      }
+      set link_driver [driver [lindex [source_of [pin_net $inst SI]] 0]]
+      if {$link_driver eq "" || [pin_net [$link_driver getInst] CLK] ne $leaf} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $request_x) + abs($y - $request_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance [$inst findITerm SI]]
+      }
+    }
+    if {$best eq ""} {
+      fail "no scan link between two flops of [$leaf getName]"
+    }
+    set after [lindex $best 1]
+  }
+  connect $flag SI [$after getNet]
+  reconnect $after $stop
+  set ::eco_scan_successor($thread) [[$after getInst] getName]
+}
+
+# training offer
+# The groups of the intake's recursion compare that cover bits 36:6 of the two addresses. Their
+# names are those of the frozen synthesized netlist, so their fan-in is checked bit by bit.
+set groups {
+  _19935_ {6 7 15 16 24 25 34 35}
+  _20730_ {10 11 12 20 21 28 29 30}
+  _21047_ {8 9 17 18 19 26 27 36}
+  _20252_ {13 22}
+  _20014_ {23 31}
+  _20093_ {14}
+  _20053_ {32}
+  _19614_ {33}
+}
+set covered {}
+set group_nets {}
+foreach {name bits} $groups {
+  set net [named_net $name]
+  set target_bits {}
+  set entry_bits {}
+  foreach register [cone_registers $net] {
+    if {[regexp {^u_intake\.event_target\[(\d+)\]\$} $register -> bit]} {
+      lappend target_bits $bit
+    } elseif {[regexp {^u_intake\.g_thread\[\d\]\.g_frame\[\d+\]\.stored\[(\d+)\]\$} $register -> bit]} {
+      # the frame's entry address starts at bit 25 of the stored frame
+      lappend entry_bits [expr {$bit - 25}]
+    } elseif {![regexp {^u_intake\.(top\[\d+\]|event_thread)\$} $register]} {
+      fail "group $name reads $register"
+    }
+  }
+  set bits [lsort -integer $bits]
+  if {[lsort -integer -unique $target_bits] ne $bits || [lsort -integer -unique $entry_bits] ne $bits} {
+    fail "group $name compares target bits [lsort -integer -unique $target_bits] and entry bits\
+      [lsort -integer -unique $entry_bits], not $bits"
+  }
+  lappend covered {*}$bits
+  lappend group_nets $net
+}
+set expected {}
+for {set bit 6} {$bit <= 36} {incr bit} {
+  lappend expected $bit
+}
+if {[lsort -integer $covered] ne $expected} {
+  fail "the groups cover bits [lsort -integer $covered], not 36:6"
+}
+
+set offer [named_net _19252_]
+set offer_registers [cone_registers $offer]
+foreach register {{u_intake.event_target[47]$_DFF_P_} {u_intake.event_target[37]$_DFF_P_}} {
+  if {[lsearch -exact $offer_registers $register] < 0} {
+    fail "the offer [$offer getName] does not read $register"
+  }
+}
+if {[lsearch -glob $offer_registers {u_intake.event_target\[3[0-6]\]*}] >= 0} {
+  fail "the offer [$offer getName] already reads bits 36:30 of the target"
+}
+set offer_loads [loads $offer]
+if {[llength $offer_loads] == 0} {
+  fail "the offer [$offer getName] has no load"
+}
+
+set line_low [new_net eco_training_line_low]
+new_cell AND4x1_ASAP7_75t_R eco_training_line_low \
+  [list A [lindex $group_nets 0] B [lindex $group_nets 1] C [lindex $group_nets 2] D [lindex $group_nets 3] Y $line_low]
+set line_high [new_net eco_training_line_high]
+new_cell AND4x1_ASAP7_75t_R eco_training_line_high \
+  [list A [lindex $group_nets 4] B [lindex $group_nets 5] C [lindex $group_nets 6] D [lindex $group_nets 7] Y $line_high]
+set other_line [new_net eco_training_other_line]
+new_cell NAND2x1_ASAP7_75t_R eco_training_other_line [list A $line_low B $line_high Y $other_line]
+set new_offer [new_net eco_training_offer]
+new_cell AND2x2_ASAP7_75t_R eco_training_offer [list A $offer B $other_line Y $new_offer]
+foreach iterm $offer_loads {
+  reconnect $iterm $new_offer
+}
+
+# identification value
+# Only bits 1:0 change (1 to 2). Bit 0's gate has the identification term, bit 1's has none,
+# so the two gates trade their bit's data inputs and outputs, and no cell is added.
+proc id_gate {bit} {
+  set flop [instance "u_ring_node.ring_out_data\[$bit\]\$_DFF_P_"]
+  set root [lindex [source_of [pin_net $flop D]] 0]
+  set iterm [driver $root]
+  if {$iterm eq "" || [is_sequential [$iterm getInst]]} {
+    fail "ring_out_data\[$bit\] has no logic at its D pin"
+  }
+  return [list $flop [$iterm getInst]]
+}
+
+proc id_pins {gate bit} {
+  set data {}
+  set held {}
+  set rest {}
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    lassign [source_of $net] root inversions port
+    if {[string map {\\ {}} $port] eq "ring_in_data\[$bit\]" && $inversions == 0} {
+      lappend data $iterm
+    } elseif {[cone_registers $net] eq [list "u_ring_node.held_data\[$bit\]\$_DFF_P_"]} {
+      lappend held $iterm
+    } else {
+      lappend rest $iterm
+    }
+  }
+  if {![llength $data] || [llength $held] != 1} {
+    fail "[$gate getName] has [llength $data] pins of ring_in_data\[$bit\] and [llength $held] of held_data\[$bit\]"
+  }
+  return [list $data $held $rest]
+}
+
+lassign [id_gate 0] flop0 gate0
+lassign [id_gate 1] flop1 gate1
+lassign [id_pins $gate0 0] data0 held0 rest0
+lassign [id_pins $gate1 1] data1 held1 rest1
+set shared {}
+foreach iterm $rest1 {
+  lappend shared [[$iterm getNet] getName]
+}
+set extra {}
+foreach iterm $rest0 {
+  if {[lsearch -exact $shared [[$iterm getNet] getName]] < 0} {
+    lappend extra $iterm
+  }
+}
+if {[llength $extra] != 1} {
+  fail "[$gate0 getName] has [llength $extra] terms beyond those of [$gate1 getName]"
+}
+foreach iterm $rest0 {
+  if {[lsearch -exact $extra $iterm] < 0 && [lsearch -exact $shared [[$iterm getNet] getName]] < 0} {
+    fail "[pin_name $iterm] is not shared with [$gate1 getName]"
+  }
+}
+foreach iterm $rest1 {
+  if {[lsearch -exact $shared [[$iterm getNet] getName]] >= 0} {
+    set found 0
+    foreach other $rest0 {
+      if {[$other getNet] eq [$iterm getNet]} {
+        set found 1
+      }
+    }
+    if {!$found} {
+      fail "[pin_name $iterm] is not shared with [$gate0 getName]"
+    }
+  }
+}
+
+set data_net0 [[lindex $data0 0] getNet]
+set data_net1 [[lindex $data1 0] getNet]
+set held_net0 [[lindex $held0 0] getNet]
+set held_net1 [[lindex $held1 0] getNet]
+set d_net0 [pin_net $flop0 D]
+set d_net1 [pin_net $flop1 D]
+foreach iterm $data0 {
+  reconnect $iterm $data_net1
+}
+reconnect [lindex $held0 0] $held_net1
+foreach iterm $data1 {
+  reconnect $iterm $data_net0
+}
+reconnect [lindex $held1 0] $held_net0
+reconnect [$flop0 findITerm D] $d_net1
+reconnect [$flop1 findITerm D] $d_net0
+
+# placement at the centre of the pins each new cell joins, new cells in the order made
+foreach inst $eco_new_instances {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getName] in {CLK SE}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set ends [list [driver $net]]
+    } else {
+      set ends [loads $net]
+    }
+    foreach end $ends {
+      if {$end eq "" || $end eq $iterm} {
+        continue
+      }
+      set other [$end getInst]
+      if {[$other getPlacementStatus] eq "NONE"} {
+        continue
+      }
+      lassign [$end getAvgXY] valid x y
+      if {!$valid} {
+        lassign [$other getLocation] x y
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    fail "[$inst getName] joins no placed pin"
+  }
+  set master [$inst getMaster]
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]) - [$master getWidth] / 2.0)}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]) - [$master getHeight] / 2.0)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# the list for the placement and routing that follow
+set eco_new_instances [lmap inst $eco_new_instances {$inst getName}]
+set eco_changed_instances [lsort -unique [lmap inst $eco_changed_instances {$inst getName}]]
+set eco_touched_nets [lsort -unique $eco_touched_nets]
+set list_file [open $eco_instance_list w]
+puts $list_file [join [concat $eco_new_instances $eco_changed_instances] \n]
+close $list_file
+puts "eco: [llength $eco_new_instances] cells added, [llength $eco_changed_instances] cells reconnected,\
+  [llength $eco_touched_nets] nets touched"
+foreach thread {0 1} {
+  puts "eco: stop flag $thread ahead of $eco_scan_successor($thread) in its scan chain"
+}
