@@ -255,18 +255,27 @@ Recursion stop (ECO revision)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The block ships in two revisions. The base revision is the one described in
-the sections above. The ECO revision is the base revision with two changes made
-after netlist freeze: the walker ends a chain whose next hop would read the
-row it has just read, and training never records a function as its own callee.
-Everything not named here is the same in both revisions. The ports, the
-register map and the meaning of every counter do not change.
+the sections above. The ECO revision is the base revision with three changes
+made after netlist freeze: from the second hop of a walk on, the walker ends a
+chain whose next hop would read the set of the row in use; training never
+records a function as its own callee; and the identification register reads
+0x43475002 in place of 0x43475001. Everything not named here is the same in
+both revisions. The ports, the register map's addresses and fields and the
+meaning of every counter do not change.
 
-Walker. Let the row register of hop k be used in cycle r, and let the walk continue
-in that cycle as the Walker section states (the row reaches the threshold, slot
-0 is valid, fewer hops than the depth register have been made and no new walk
-of the thread starts in cycle r). The next hop's index is ``set_index`` of its
-line, the region of the walk and the low 31 bits of slot 0. In the ECO revision,
-when that index equals the index of the hop whose row is in use, the walk ends:
+Identification. The low byte of the identification register is the revision:
+0x01 in the base revision and 0x02 in the ECO revision, so the ring controller
+can tell the two apart.
+
+Walker. Let the row register of hop k be used in cycle r, and let the walk
+continue in that cycle as the Walker section states (the row reaches the
+threshold, slot 0 is valid, fewer hops than the depth register have been made
+and no new walk of the thread starts in cycle r). The next hop's line is the
+region of the walk followed by the low 31 bits of slot 0, where the region of
+the walk is bits 41:31 of the line of the function whose call started it (the
+caller's line[41:31] of the Table section, the same for every hop of a walk).
+The next hop's index is ``index[8:0]`` of the Table section for that line. In
+the ECO revision, when that index equals the index of hop k, the walk ends:
 
 - The candidates of cycle r (slots 0 and 1 of the row in use) are made as in
   the base revision.
@@ -275,7 +284,8 @@ when that index equals the index of the hop whose row is in use, the walk ends:
   bank. In cycle r+1 the thread has no hop request, so the bank arbitrates as if
   the request were absent, and a lower request (the other thread's hop, a
   training read or a training write) can be granted in that cycle. The request
-  register is cleared at the end of cycle r+1.
+  register is cleared at the end of cycle r+1, unless a new walk of the thread
+  starts in cycle r+1, which loads it for its first hop as in the base revision.
 - The stopped hop is not granted, not counted as a walk hop and gives no row,
   no candidate and no further hop. The walk has no outstanding request from
   cycle r+1 on. The hop count holds k+1 from cycle r+1 until the next walk of
@@ -284,34 +294,42 @@ when that index equals the index of the hop whose row is in use, the walk ends:
 The compare uses the index only. A next hop of another function whose line
 falls in the same set also ends the walk. The base revision makes the next hop
 in every case, so a function that lists itself in slot 0 is read again at every
-hop up to the depth register, and repeats its candidates, which the filter
-then drops as duplicates.
+hop up to the depth register, and repeats its candidates. The filter usually
+drops the repeats as duplicates, but a candidate that was dropped on a full
+output queue never entered the filter, and its repeat is not a duplicate.
 
-The walker holds no copy of the lookup's index, since the lookup request
-register is reloaded by every accepted call. The first hop is therefore never
-stopped, in either revision, even when its index equals that of the lookup's
-row. Only the second and third hops can be stopped: the second when the first
-hop's row leads back to the first hop's index and the depth register is 2 or 3,
-the third when the second hop's row leads back to the second hop's index and
-the depth register is 3. A walk with a depth of 1 is the same in both
-revisions.
+The first hop of a walk is never stopped, in either revision, even when its
+index equals that of the lookup's row. This departs from the requirement's
+wording, by which a chain ends whenever the next hop's index equals that of the
+current row, for the first hop of every walk. The walker holds no copy of the
+lookup's index, because the lookup request register is reloaded by every
+accepted call, and a copy for each thread would take 18 more flip-flops. Only
+the second and third hops can be stopped: the second when the first hop's row
+leads back to the first hop's index and the depth register is 2 or 3, the third
+when the second hop's row leads back to the second hop's index and the depth
+register is 3. A walk with a depth of 1 is the same in both revisions.
 
-============================================  ======================================  ======================================
-case (thread t, hop k in use in cycle r)      base revision                           ECO revision
-============================================  ======================================  ======================================
-next index equal, k = 1 or 2, k < depth       hop k+1 asks from r+1, is granted,      hop k+1 never asks, is not granted
-                                              counted and read, and its row is used   or counted, and the walk ends after
-                                              three cycles after the grant            the candidates of cycle r
-next index differs                            hop k+1 as in the Walker section        same as base
-first hop's index equals the lookup's row     first hop made                          first hop made
-new walk of t starts in cycle r               the row of cycle r is ignored           same as base, no stop
-new walk of t starts in cycle r+1             hop k+1 may be granted and counted in   no hop k+1 request in r+1, the new
-                                              r+1, its read is dropped, and the new   walk's first hop asks from r+2
-                                              walk's first hop asks from r+2
-new walk of t starts in cycle r+2 or later    hop k+1 granted (counted) before the    no request in r+1 or later, the new
-                                              new walk; a read not yet used is        walk starts as from an ended walk
-                                              dropped as the Walker section states
-============================================  ======================================  ======================================
+==================  ==========================================  =====================================  =====================================
+case                thread t, hop k's row used in cycle r       base revision                          ECO revision
+==================  ==========================================  =====================================  =====================================
+stop at hop 2       next index equal, k = 1, depth 2 or 3       hop 2 asks from r+1, is granted,       hop 2 never asks, is not granted or
+                                                                counted and read, and its row is used  counted, and the walk ends after the
+                                                                two cycles after the grant             candidates of cycle r
+stop at hop 3       next index equal, k = 2, depth 3            as for hop 2, with hop 3               as for hop 2, with hop 3
+next differs        next index differs                          hop k+1 as in the Walker section       same as base
+first hop equal     first hop's index equals the lookup's row   first hop made                         first hop made
+new walk in r       new walk of t starts in cycle r             the row of cycle r is ignored          same as base, no stop
+new walk in r+1     next index equal, new walk of t starts in   hop k+1 may be granted and counted in  no hop k+1 request in r+1, the new
+                    cycle r+1                                   r+1, its read is dropped, and the new  walk's first hop asks from r+2
+                                                                walk's first hop asks from r+2
+new walk after r+1  next index equal, new walk of t starts in   hop k+1 asks from r+1 and is counted   no request in r+1 or later, the new
+                    cycle s, s >= r+2                           if granted by cycle s (in r+1 when     walk starts as from an ended walk
+                                                                uncontended); a read not yet used is
+                                                                dropped as the Walker section states
+new walk in flight  new walk of t starts after hop k's grant    hop k's row is ignored in r, and the   same as base, no stop
+                    and before cycle r                          new walk goes on as in the Walker
+                                                                section
+==================  ==========================================  =====================================  =====================================
 
 The stop flag is loaded in every cycle and is not reset. It can only hold back
 a request loaded in the cycle before, and the core reset clears the request
@@ -329,18 +347,27 @@ callee and the way keeps its confidence.
 The position stack is updated as in the base revision, so the caller's
 position still advances:
 
-- A direct recursion (an equal entry address with a recursion count below 63)
-  increments the recursion count and offers nothing.
-- With a recursion count of 63 the call pushes a new frame for the same
-  function, and the offer, whose caller is the old top frame, is suppressed.
-- A call to another entry address in the caller's own line is not a direct
-  recursion and pushes a frame, and its offer is suppressed as well, because
-  both addresses name one function.
+====================  ==================================================  ======================================
+case                  call                                                stack in both revisions
+====================  ==================================================  ======================================
+direct recursion      the top frame's entry address, recursion count      the recursion count increments
+                      below 63
+recursion count 63    the top frame's entry address, recursion count 63   a new frame for the same function is
+                                                                          pushed
+entry in caller line  another entry address in the caller's own line      a new frame is pushed, since this is
+                                                                          not a direct recursion
+====================  ==================================================  ======================================
 
-In the base revision each of these calls offers a training operation with the
-function as its own callee. Two functions can share one way of a set through
-the partial tag. A row can then still hold one of them as the other's callee,
-which the walker's stop ends at the next hop.
+In each of these cases the ECO revision offers nothing, because both addresses
+name one function, and the base revision offers a training operation with the
+function as its own callee (for a recursion count of 63 the caller is the old
+top frame).
+
+Two functions can share one way of a set through the partial tag, so a row can
+still hold one of them as the other's callee. From the second hop on, the
+walker's stop ends such a chain at the next hop. Where the row that leads back
+to its own set is the lookup's, the first hop is made and read as in the base
+revision, and the stop can act only at the hop after it.
 
 Candidates, filter and requests
 -------------------------------
@@ -511,10 +538,15 @@ halos a data channel is 10.8 um wide. A tag channel faces 139 pins and passes
 about 80 nets, so it is 6.48 um wide. The band takes 10 x 16.72 um of SRAMs,
 four data channels and two tag channels, 223.4 um in all, and leaves 62.8 um
 of the width. Half of that lies west of the band for the intake and its two
-position stacks, 30% between the banks for the walker and training (and room
-for about 300 ECO cells beside the hop loop), and the rest east of bank 1 for
-the filter and output. Soft blockages keep the placer out of the channel
-mouths and hold the channels to 45% of cells.
+position stacks, 30% between the banks for the walker and training, and the
+rest east of bank 1 for the filter and output. Soft blockages keep the placer
+out of the channel mouths and hold the channels to 45% of cells.
+
+A room of 16 by 12 um between the banks' tag SRAMs is kept at half density for
+about 300 ECO cells. It is not beside the hop loop: the placer put the hop
+registers south of bank 0, 68 to 89 um (Manhattan) from the room's centre, so
+the recursion-stop ECO puts its cells on free and fill sites beside the nets
+they join, and the room stays free.
 
 Pins lie on the edges named in the interface document: events west, requests
 and credits east, and the ring, test, clock and reset pins north, with
