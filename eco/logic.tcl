@@ -1,6 +1,3 @@
-# The recursion stop and the new identification value, made on the routed base database.
-# Cells are created and pins reconnected only. Nothing is placed legally or routed here.
-
 if {![info exists ::eco_instance_list]} {
   error "eco: set eco_instance_list to the file that takes the new and changed instance names"
 }
@@ -413,7 +410,8 @@ foreach {name bits} $groups {
   foreach register [cone_registers $net] {
     if {[regexp {^u_intake\.event_target\[(\d+)\]\$} $register -> bit]} {
       lappend target_bits $bit
-    } elseif {[regexp {^u_intake\.g_thread\[\d\]\.g_frame\[\d+\]\.stored\[(\d+)\]\$} $register -> bit]} {
+    } elseif {[regexp {^u_intake\.g_thread\[\d\]\.g_frame\[\d+\]\.stored\[(\d+)\]\$} $register -> bit]
+              && $bit >= 25} {
       # the frame's entry address starts at bit 25 of the stored frame
       lappend entry_bits [expr {$bit - 25}]
     } elseif {![regexp {^u_intake\.(top\[\d+\]|event_thread)\$} $register]} {
