@@ -127,7 +127,7 @@ revision)").
      - Nothing showed that the eight group nets are pure address equalities, that hop_load with ~walk_start is "the walk continues", or which polarity the request QN has.
      - medium
      - The RTL patch states the revision, and the edited routed base is proven equal to its synthesis, which is proven equal to the patched RTL. The netlist edit also checks each group's fan-in bit by bit. Directed cases for a recursion count of 63, another entry address in the caller's line and a new walk between a hop's grant and its row's use are in the specification.
-     - ``make eco-rtl-equivalence`` (19 s, exit 0) and ``make eco-netlist-equivalence`` (38 s, exit 0), with the unedited base refused (exit 1); bench cases "recursion count 63", "entry in caller line" and "new walk in flight"
+     - ``make eco-rtl-equivalence`` (19 s, exit 0) and ``make eco-netlist-equivalence`` (32 s, exit 0), with the unedited base refused (exit 1); bench cases "recursion count 63", "entry in caller line" and "new walk in flight"
    * - F5
      - The base column's "hop k+1 granted (counted) before the new walk" holds only when the bank is uncontended.
      - low

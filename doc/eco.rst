@@ -200,7 +200,7 @@ request and stop QN pins:
 proof                                           run                               time        result
 ==============================================  ================================  ==========  =======
 synthesized ECO revision against patched RTL    ``make eco-rtl-equivalence``      19 s        exit 0
-edited routed base against synthesized ECO      ``make eco-netlist-equivalence``  38 s        exit 0
+edited routed base against synthesized ECO      ``make eco-netlist-equivalence``  32 s        exit 0
 unedited routed base against synthesized ECO    the same job, base netlist        75 s        exit 1
 ==============================================  ================================  ==========  =======
 
