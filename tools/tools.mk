@@ -93,3 +93,6 @@ define ECO_EQUIVALENCE_CHECK
 	cd $(1) && start=$$(date +%s) && $(EQUIVALENCE) --config job.yaml; status=$$?; \
 	  echo "equivalence $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 endef
+
+# the cell libraries of every flavor, for the session that edits the routed netlist
+ECO_EDIT_LIBS = $(EQCHECK_LIBS)
