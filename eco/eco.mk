@@ -57,7 +57,7 @@ ECO_EDIT = $(ECO_SYNTH_BUILD)/edit
 $(ECO_EDIT)/edited.v: $(ECO_BASE_DB) eco/logic.tcl eco/edit_netlist.tcl
 	mkdir -p $(ECO_EDIT)
 	CGP_ECO_BASE_DB=$(ECO_BASE_DB) CGP_ECO_INSTANCES=$(ECO_EDIT)/instances.txt CGP_ECO_NETLIST=$@.tmp \
-	  CGP_ECO_LIBS="$(EQCHECK_LIBS)" $(OPENROAD_EXE) -no_splash -exit eco/edit_netlist.tcl > $(ECO_EDIT)/edit.log 2>&1 \
+	  CGP_ECO_LIBS="$(ECO_EDIT_LIBS)" $(OPENROAD_EXE) -no_splash -exit eco/edit_netlist.tcl > $(ECO_EDIT)/edit.log 2>&1 \
 	  || { tail -20 $(ECO_EDIT)/edit.log; exit 1; }
 	grep '^eco:' $(ECO_EDIT)/edit.log
 	mv $@.tmp $@
