@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
-  if {[string match TAPCELL* $name]} {
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
     continue
   }
   set cell_area [expr {$cell_area + $area}]

@@ -128,9 +128,16 @@ early: place
 	signoff run signoff/cgp.toml --early $(CGP_PLACED_DEF) --out build/signoff-early
 
 # the placed design and the flow's settings against the floorplan and scan plan
-.PHONY: check-floorplan
+.PHONY: check-floorplan check-floorplan-routed
 check-floorplan: place
 	CGP_FLOW_SETTINGS=flow/config.mk CGP_SCAN_REPORT=$(FLOW_REPORTS)/scan_chains.txt \
+	  openroad -no_splash -exit flow/check_floorplan.tcl
+
+# the same on a routed design as it stands, with the chains as the tree's restitch left them
+ROUTED_DEF ?= $(CGP_BUILD)/final.def
+ROUTED_SCAN_REPORT ?= $(FLOW_REPORTS)/scan_chains.txt
+check-floorplan-routed:
+	CGP_FLOW_SETTINGS=flow/config.mk CGP_SCAN_REPORT=$(ROUTED_SCAN_REPORT) CGP_PLACED_DEF=$(ROUTED_DEF) \
 	  openroad -no_splash -exit flow/check_floorplan.tcl
 
 # picture of the placed design
