@@ -4,6 +4,7 @@ ECO_SOURCES = $(ECO_BUILD)/src
 ECO_SOURCES_KEY = $(ECO_BUILD)/sources.key
 ECO_COPIED = rtl tb tests design.json
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_SCRIPTS = eco/design_json.py
 
 # The patched copy is redone only when the content of a source or a patch changed. The key file
 # keeps its date otherwise, so that the synthesis below is not redone for a touched file.
@@ -12,7 +13,7 @@ eco-sources: $(ECO_SOURCES_KEY)
 
 $(ECO_SOURCES_KEY): FORCE
 	@mkdir -p $(ECO_BUILD)
-	@key=$$(find $(ECO_COPIED) $(ECO_PATCHES) -type f | LC_ALL=C sort | xargs sha256sum | sha256sum | cut -c1-64); \
+	@key=$$(find $(ECO_COPIED) $(ECO_PATCHES) $(ECO_SCRIPTS) -type f | LC_ALL=C sort | xargs sha256sum | sha256sum | cut -c1-64); \
 	if [ -f $@ ] && [ "$$(cat $@)" = "$$key" ] && [ -d $(ECO_SOURCES) ]; then \
 	  echo "eco sources: unchanged, kept"; \
 	else \
@@ -24,6 +25,7 @@ $(ECO_SOURCES_KEY): FORCE
 	      && ! grep -q -i 'fuzz\|offset\|hunk .* failed' $(ECO_BUILD)/patch.log \
 	      || { cat $(ECO_BUILD)/patch.log; echo "eco sources: $$patch does not apply cleanly"; exit 1; }; \
 	  done && \
+	  python3 eco/design_json.py $(ECO_SOURCES)/design.json $(ECO_SOURCES) $(ECO_BUILD)/design.json && \
 	  echo $$key > $@; \
 	fi
 

@@ -31,3 +31,23 @@ eco-gds: eco-layout
 	$(call stage,eco_3_gds,$(STAGE_KEYS)/eco_2_report,\
 	  $(ECO_FLOW_MAKE) do-gds && cp $(ECO_FLOW_RESULTS)/6_final.gds $(CGP_ECO_BUILD)/final.gds,\
 	  $(CGP_ECO_BUILD)/final.gds)
+
+# the project's own checks on the ECO revision's layout and RTL
+ECO_RTL_FILES = $(ECO_SOURCES)/rtl/cgp_pkg.sv $(filter-out %/cgp_pkg.sv,$(sort $(wildcard $(ECO_SOURCES)/rtl/*.sv)))
+.PHONY: eco-scan-shift eco-xprop eco-clock-report eco-layout-report eco-check-floorplan
+eco-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(CGP_ECO_BUILD)/final.v \
+	  SCAN_REPORT=$(ECO_FLOW_REPORTS)/scan_chains.txt SCAN_SHIFT_DIR=$(BUILD)/scan-shift-eco
+
+eco-xprop: eco-sources
+	$(MAKE) --no-print-directory xprop XPROP_RTL="$(ECO_RTL_FILES)" XPROP_DIR=$(BUILD)/xprop-eco
+
+eco-clock-report:
+	$(MAKE) --no-print-directory clock-report CGP_BUILD=$(CGP_ECO_BUILD)
+
+eco-layout-report:
+	$(MAKE) --no-print-directory layout-report CGP_BUILD=$(CGP_ECO_BUILD)
+
+eco-check-floorplan:
+	$(MAKE) --no-print-directory check-floorplan-routed ROUTED_DEF=$(CGP_ECO_BUILD)/final.def \
+	  ROUTED_SCAN_REPORT=$(ECO_FLOW_REPORTS)/scan_chains.txt

@@ -155,7 +155,9 @@ proc check_tree {net port} {
 }
 
 # edits
+# A net takes a suffix, because a Verilog netlist can't hold a net and an instance of one name.
 proc new_net {name} {
+  set name ${name}_net
   if {[$::block findNet $name] ne "NULL"} {
     fail "net $name exists already"
   }

@@ -99,6 +99,42 @@ global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 global_connect
 
+# The chain report of the edited layout: each chain walked from its scan_in port, through the
+# buffers and inverter pairs on its nets, to the flip-flop whose QN feeds its scan_out gate.
+proc eco_scan_load {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return [$iterm getInst]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set found [eco_scan_load [[$inst findITerm Y] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+set chain_report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+for {set chain 0} {$chain < 16} {incr chain} {
+  set members {}
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  while {[set inst [eco_scan_load $net]] ne ""} {
+    lappend members $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  set gate [$block findInst "scan_out_gate_$chain"]
+  if {![llength $members] || $gate eq "NULL"} {
+    eco_fail "chain $chain not found"
+  }
+  set clock [expr {$chain == 15 ? "clk_ring" : "clk_core"}]
+  puts $chain_report "chain $chain $clock length [llength $members] first [[lindex $members 0] getName] last [[lindex $members end] getName]"
+}
+close $chain_report
+
 set dbu [$block getDbUnitsPerMicron]
 set out [open $::env(REPORTS_DIR)/eco_summary.txt w]
 puts $out "cells_added [llength $new_cells]"
