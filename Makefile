@@ -2,7 +2,8 @@
 #
 # make ci        the landing checks (function sign-off with coverage, flow to global placement,
 #                equivalence, early sign-off, floorplan check)
-# make signoff   every level from a clean checkout to GDS, and the full sign-off
+# make signoff   both revisions from a clean checkout to GDS, the base and then the ECO from it,
+#                and the full sign-off and own checks of each
 
 SHELL := /bin/bash
 ROOT := $(CURDIR)
@@ -20,10 +21,14 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 -include eco/eco.mk
 -include eco/layout.mk
 
-.PHONY: ci signoff-function signoff signoff-early clean
+.PHONY: ci signoff-function eco-signoff-function signoff signoff-early clean
 
 signoff-function:
 	signoff run signoff/cgp.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff-function
+
+# the ECO revision's, on its patched copy
+eco-signoff-function: eco-sources
+	signoff run signoff/cgp_eco.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff-eco-function
 
 ci:
 	scripts/ci_steps.sh

@@ -21,10 +21,16 @@ step() {
     fi
 }
 
+# the base revision, then the ECO revision as an edit of the base's routed database
 step layout make --no-print-directory gds
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
+step eco-layout make --no-print-directory eco-gds eco-synth
+
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from these runs, and --release applies the release bars
 step signoff signoff run signoff/cgp.toml -j "$threads" ${SIGNOFF_ARGS:-}
-for check in scan-shift xprop clock-report layout-report check-floorplan; do
+step signoff-eco signoff run signoff/cgp_eco.toml -j "$threads" ${SIGNOFF_ARGS:-}
+
+for check in scan-shift xprop clock-report layout-report check-floorplan-routed \
+    eco-scan-shift eco-xprop eco-clock-report eco-layout-report eco-check-floorplan; do
     step "$check" make --no-print-directory "$check"
 done
 
