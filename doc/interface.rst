@@ -100,7 +100,7 @@ register is in the clk_core domain.
 =======  =================  ====  ===========  =========================================
 addr     name               type  reset        fields
 =======  =================  ====  ===========  =========================================
-0x00     ID                 RO    see fields   identification: 0x43475001 in the base revision, 0x43475002 in the ECO revision (the low byte is the revision)
+0x00     ID                 RO    0x43475001   identification
 0x01     CTRL               RW    0x0000001f   [0] prefetch enable, [1] thread 0 enable, [2] thread 1 enable, [3] training enable, [4] walk enable
 0x02     TUNE               RW    0x00000032   [2:0] confidence threshold, [5:4] walk depth (0 to 3 hops)
 0x03     STATUS             RO    see fields   [0] init sweep running, [7:4] credits, [13:8] thread 0 stack count, [21:16] thread 1 stack count, [27:24] checkpoint entries
@@ -122,6 +122,9 @@ addr     name               type  reset        fields
 0x1f     REQUESTS           RO    0            lines sent
 0x20     CREDIT_EXCESS      RO    0            returned credits beyond 8
 =======  =================  ====  ===========  =========================================
+
+The ECO revision's identification register reads 0x43475002; the low byte is
+the revision.
 
 Where requests meet
 -------------------

@@ -188,7 +188,7 @@ HANDOFF = build/handoff
 HANDOFF_CORNERS = SS TT FF
 REGISTER_MAP = doc/cgp_registers.json doc/cgp_registers.h
 
-# arguments: the revision's build folder and its hand-off folder
+# arguments: the revision's build folder, its hand-off folder and its register map
 define handoff_views
 	@for file in final.def final.odb final.gds; do \
 	  test -s $(1)/$$file || { echo "handoff: $(1)/$$file is missing"; exit 1; }; \
@@ -198,7 +198,7 @@ define handoff_views
 	cp $(1)/final.gds $(2)/cgp.gds
 	cp $(1)/final.def $(2)/cgp.def
 	cp $(1)/final.odb $(2)/cgp.odb
-	cp constraints/cgp_func.sdc constraints/cgp_shift.sdc $(REGISTER_MAP) $(2)/
+	cp constraints/cgp_func.sdc constraints/cgp_shift.sdc $(3) $(2)/
 
 	@# The shift view also goes without the mode's case analysis. With scan_en held at 1, OpenSTA
 	@# passes no clock through a clock gate, so the scan ports at the chains' gated flops would have
@@ -220,13 +220,20 @@ define handoff_views
 	ls -l $(2)
 endef
 
-.PHONY: handoff handoff-eco
-handoff: gds check-register-map
-	$(call handoff_views,$(CGP_BUILD),$(HANDOFF)/base)
+.PHONY: handoff handoff-base handoff-eco eco-register-map
+handoff: handoff-base handoff-eco
 
-# The ECO revision is built into a folder of its own. HANDOFF_ECO_LAYOUT names the target that
-# builds its routed database and GDS there.
+handoff-base: gds check-register-map
+	$(call handoff_views,$(CGP_BUILD),$(HANDOFF)/base,$(REGISTER_MAP))
+
+# The ECO revision is built into a folder of its own, from the base's routed database. Its register
+# map differs from the base's in the identification value, and is made and checked against its RTL.
 CGP_ECO_BUILD = build/cgp_eco
-HANDOFF_ECO_LAYOUT =
-handoff-eco: $(HANDOFF_ECO_LAYOUT) check-register-map
-	$(call handoff_views,$(CGP_ECO_BUILD),$(HANDOFF)/eco)
+ECO_REGISTER_MAP = $(CGP_ECO_BUILD)/registers/cgp_registers.json $(CGP_ECO_BUILD)/registers/cgp_registers.h
+eco-register-map: eco-sources
+	mkdir -p $(CGP_ECO_BUILD)/registers
+	python3 scripts/register_map.py generate --revision eco --json $(word 1,$(ECO_REGISTER_MAP)) --header $(word 2,$(ECO_REGISTER_MAP))
+	python3 scripts/register_map.py check --revision eco --rtl build/eco/src/rtl --json $(word 1,$(ECO_REGISTER_MAP)) --header $(word 2,$(ECO_REGISTER_MAP))
+
+handoff-eco: eco-gds eco-register-map
+	$(call handoff_views,$(CGP_ECO_BUILD),$(HANDOFF)/eco,$(ECO_REGISTER_MAP))

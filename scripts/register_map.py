@@ -433,12 +433,23 @@ def main():
     parser.add_argument("--rtl", default=RTL)
     parser.add_argument("--json", default=MAP_JSON)
     parser.add_argument("--header", default=MAP_HEADER)
+    parser.add_argument("--revision", choices=["base", "eco"], default="base")
     arguments = parser.parse_args()
     for name in ("doc", "rtl", "json", "header"):
         setattr(arguments, name, os.path.relpath(getattr(arguments, name)))
 
     try:
         document = read_document(arguments.doc)
+        if arguments.revision == "eco":
+            # the ECO revision differs from the table in its identification value alone
+            found = re.search(r"ECO revision's identification register reads (0x[0-9a-f]{8})",
+                              " ".join(Path(arguments.doc).read_text().split()))
+            if not found:
+                raise ParseError(f"{arguments.doc}: no identification value of the ECO revision")
+            identity = [register for register in document if register["name"] == "ID"]
+            if len(identity) != 1:
+                raise ParseError(f"{arguments.doc}: no ID register")
+            identity[0]["reset"] = int(found.group(1), 16)
         expected_json = json.dumps(map_json(document), indent=2) + "\n"
         expected_header = map_header(document)
         if arguments.mode == "generate":
