@@ -140,11 +140,10 @@ check-floorplan-routed:
 	CGP_FLOW_SETTINGS=flow/config.mk CGP_SCAN_REPORT=$(ROUTED_SCAN_REPORT) CGP_PLACED_DEF=$(ROUTED_DEF) \
 	  openroad -no_splash -exit flow/check_floorplan.tcl
 
-# picture of the placed design
+# picture of the placed design, its cells by unit
 .PHONY: layout-picture
 layout-picture: place
-	CGP_PICTURE=doc/cgp_placed.png CGP_PICTURE_DEF=$(CGP_PLACED_DEF) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/layout_picture.tcl
+	$(or $(PYTHON_EXE),python3) scripts/unit_picture.py $(CGP_PLACED_DEF) doc/cgp_placed.png $(PICTURE_LEFS)
 
 # The targets below judge the routed design as it stands in the build folder.
 
