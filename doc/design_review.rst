@@ -112,37 +112,37 @@ revision)").
      - The revision table of the recursion stop said that the base revision uses a hop's row three cycles after the grant, where the Walker section says two.
      - medium
      - The table says two cycles after the grant.
-     - bench cases "stop at hop 2" and "stop at hop 3" (base column); bench run ``test=latency``: hop interval 3 cycles
+     - ECO bench run ``test=recursion_stop``, cases ``second_hop`` and ``third_hop``; bench run ``test=latency``: hop interval 3 cycles
    * - F2
      - A first hop whose index equals that of the lookup's row is never stopped, against the requirement's wording, while the summary claimed a stop for every next hop that reads the row just read and said that the stop ends every aliased chain at the next hop.
      - medium
      - The rule is kept, because the walker holds no copy of the lookup's index and one would take 18 more flip-flops. The summary now limits the stop to the second hop on, the departure from the requirement's wording is stated, and the aliasing paragraph says that a lookup row leading to itself still gives the first hop.
-     - bench case "first hop equal"
+     - no directed case: a first hop to the lookup's own index is made in both revisions, and the ECO bench has no case that shows it (listed as open in the verification document)
    * - F3
      - The plan's timing table left out endpoints of the touched nets: the hop clock gates' enables, the loads of ~walk_start in both banks, the stack update behind the eight group nets, hold from the stop flops and the scan shift mode.
      - medium
      - The estimated slacks are withdrawn. The plan lists every endpoint group reached through the 94 touched nets, to be reported for setup at SS and hold at FF, in functional and scan shift modes, on the routed and extracted ECO database beside the base's figures.
-     - the ECO stage's timing report on its routed database (not run yet)
+     - the ECO revision's whole sign-off (slack in both modes at SS, TT and FF, on its extracted wires)
    * - F4
      - Nothing showed that the eight group nets are pure address equalities, that hop_load with ~walk_start is "the walk continues", or which polarity the request QN has.
      - medium
      - The RTL patch states the revision, and the edited routed base is proven equal to its synthesis, which is proven equal to the patched RTL. The netlist edit also checks each group's fan-in bit by bit. Directed cases for a recursion count of 63, another entry address in the caller's line and a new walk between a hop's grant and its row's use are in the specification.
-     - ``make eco-rtl-equivalence`` (19 s, exit 0) and ``make eco-netlist-equivalence`` (32 s, exit 0), with the unedited base refused (exit 1); bench cases "recursion count 63", "entry in caller line" and "new walk in flight"
+     - ``make eco-rtl-equivalence`` (19 s, exit 0) and ``make eco-netlist-equivalence`` (32 s, exit 0), with the unedited base refused (exit 1); ECO bench cases ``limit``, ``same_line``, ``new_walk_1`` and ``new_walk_2``
    * - F5
      - The base column's "hop k+1 granted (counted) before the new walk" holds only when the bank is uncontended.
      - low
      - The base column says that hop k+1 is counted if granted by the new walk's start cycle, in r+1 when uncontended.
-     - bench case "new walk after r+1"
+     - ECO bench case ``new_walk_2``
    * - F6
      - "The request register is cleared at the end of cycle r+1" missed a new walk of the thread that starts in r+1 and loads it.
      - low
      - The exception is stated.
-     - bench case "new walk in r+1"
+     - ECO bench case ``new_walk_1``
    * - F7
      - ``set_index`` and "the region of the walk" were not defined in the section.
      - low
      - The next index is the Table section's ``index[8:0]`` of the next line, and the region is bits 41:31 of the line of the function whose call started the walk.
-     - bench cases "stop at hop 2" and "next differs"
+     - ECO bench cases ``second_hop`` and ``third_hop``
    * - F8
      - "The filter then drops as duplicates" is too strong, because a candidate dropped on a full output queue never enters the filter.
      - low
@@ -152,12 +152,12 @@ revision)").
      - The two revisions could not be told apart over the ring.
      - low
      - The ECO revision's identification register reads 0x43475002, the low byte being the revision, in the specification, the interface document and the RTL patch. The netlist edit trades two gates' inputs and adds no cell.
-     - ``make eco-netlist-equivalence`` (the unedited base differs first at ``ring_out_data[0]``); the identification read of bench run ``test=ring`` on the patched sources
+     - ``make eco-netlist-equivalence`` (the unedited base differs first at ``ring_out_data[0]``); ``make eco-register-map``, which holds the ECO RTL's value to the interface document's
    * - F10
      - Chain polarity is kept only end to end: the flops between the two stop flops shift with one more inversion, and the chain description no longer holds.
      - low
      - The plan gives the stop flops' positions (420th and 709th of chain 9, now 829 flops long) and the 288 flops between them, and leaves the chain description to be written again by the ECO stage.
-     - the ECO stage's scan chain report and ``make scan-shift`` on the ECO netlist (not run yet)
+     - the ECO stage's chain report (chain 9: 829 flip-flops) and ``make eco-scan-shift`` on the ECO revision's routed netlist: every chain flushed
    * - F11
      - XOR2xp5 is 0.486 um wide, wider than the AND5x1 whose 0.432 um the free runs were counted for.
      - low
@@ -167,7 +167,7 @@ revision)").
      - The refill of the part of a removed decap or fill cell that a new cell does not cover was neither stated nor counted.
      - low
      - The ECO stage refills each remainder with fill and decap cells, at most two for each of the 32 new cells, and lists removed and refilled cells apart from the added ones.
-     - the ECO stage's cell list (not run yet)
+     - the ECO revision's frozen check: 32 cells added, none removed or moved (fill is placed again by the flow's fill step and keeps its names where a gap is unchanged)
    * - F13
      - The floorplan text promised ECO room beside the hop loop between the banks, but the placer put the hop loop south of bank 0, 68 to 89 um from the room's centre.
      - low

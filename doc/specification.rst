@@ -554,6 +554,19 @@ Pins lie on the edges named in the interface document: events west, requests
 and credits east, and the ring, test, clock and reset pins north, with
 clk_core at the middle of the north edge. Signals use M2 to M7.
 
+.. figure:: cgp_units.png
+
+   The routed base revision's cells by unit: intake red, walker yellow,
+   training green, the banks' logic blue, the rest of the table purple,
+   candidate queue orange, output cyan, registers magenta and ring node lime,
+   with repair, clock and hold buffers grey and the SRAMs light grey
+   (``make unit-picture``; ``make layout-picture`` draws the placed design
+   the same way into cgp_placed.png).
+
+.. figure:: cgp_layout.png
+
+   The routed base revision with its signal wires (``make routed-picture``).
+
 Clocks
 ------
 
@@ -567,7 +580,15 @@ setup slack at the slow corner and paths into them 246 ps, and hold into the
 tag SRAMs missed by 5 ps at the fast corner, so the offset evens the two setup
 slacks and clears that hold. clk_ring has a tree of its own for the ring node's
 flip-flops. Skew and insertion delay of both clocks are reported at the slow,
-typical and fast corners by ``make clock-report``.
+typical and fast corners by ``make clock-report``, with the mean arrival of
+each clock gate's branch.
+
+The scan chains are stitched after the first global placement and stitched
+again once the tree stands, before timing repair: each chain keeps its
+flip-flops and ports and runs through them leaf by leaf, so that a shift path
+rarely crosses between clock-gate branches. This cut the scan inputs that
+missed hold at the fast corner before repair from 1,121 to 96 (run record
+"Hold repair at its cause: scan chains along the clock tree's leaves").
 
 Power
 -----
