@@ -166,7 +166,7 @@ revision)").
    * - F12
      - The refill of the part of a removed decap or fill cell that a new cell does not cover was neither stated nor counted.
      - low
-     - The ECO stage refills each remainder with fill and decap cells, at most two for each of the 32 new cells, and lists removed and refilled cells apart from the added ones.
+     - The ECO stage takes out the fill, places the new cells with every other cell locked, and places the fill again as the flow's fill step does, so that each remainder is filled and the fill keeps its names wherever a gap is unchanged.
      - the ECO revision's frozen check: 32 cells added, none removed or moved (fill is placed again by the flow's fill step and keeps its names where a gap is unchanged)
    * - F13
      - The floorplan text promised ECO room beside the hop loop between the banks, but the placer put the hop loop south of bank 0, 68 to 89 um from the room's centre.

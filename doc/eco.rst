@@ -229,13 +229,12 @@ it joins, and the room stays free.
 
 The script leaves each new cell at the centre of the pins it joins (the driver
 of each input net and the loads of its output net, clock and scan enable pins
-left out), with status PLACED and not legalized. The ECO stage places each
-cell on the legal site nearest that point that is free or taken by fill and
-decap cells only, removes those cells and moves no logic cell. A removed cell
-that the new cell covers only in part leaves a remainder at one or both ends,
-which the stage fills again with fill and decap cells. Each new cell leaves at
-most two remainders, so the 32 cells need at most 64 refills, and the stage
-lists the removed and refilled cells apart from the 32 added.
+left out), with status PLACED and not legalized. The ECO stage (eco/stage.tcl)
+takes out the fill and decap cells, locks every other cell, and lets the
+detailed placer move the new cells alone to the nearest free sites. It then
+places the fill again as the flow's fill step does, so that the remainders are
+filled and the fill keeps its names wherever a gap is unchanged; the frozen
+check of the ECO revision counts no fill cell as added, removed or moved.
 
 In the base's ``final.def``, around the hop loop (x 128 to 147 um, y 5 to
 32.4 um) decap takes 37% and fill 3.7% of the row length, in 424 runs at least
