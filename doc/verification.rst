@@ -167,6 +167,56 @@ The resets run is made only with clk_core at 800 MHz, so a core or ring reset
 in the middle of an access is not seen with a core clock slower than the ring
 clock.
 
+ECO revision
+------------
+
+The ECO revision's testbench and model are the base's with the patch
+eco/20-bench.patch, which ``make eco-sources`` applies to a copy in
+build/eco/src. The model's walker ends a walk where the next hop's index equals
+the index of the hop in use, and a call whose callee line is the caller's line
+offers no training operation; ``+revision=base`` turns both rules off. The
+sign-off allows twelve runs, so ``+test=recursion`` gives its place to
+``+test=recursion_stop``, which runs the directed cases below and then the
+recursion run's unchanged sequence. ``+case=NAME`` runs one case.
+
+============  ==============================================================================
+case          what it shows
+============  ==============================================================================
+second_hop    B is in A's set: one hop at depth 3 and at depth 2; A's candidates B and E
+              are sent, C and D are not
+own_way       a second function shares A's way, so the row lists A in slot 0: one hop, not 3
+third_hop     C is in B's set: two hops; A, B, C and E are sent, D is not
+new_walk_0    the thread's next walk starts in the stop cycle: two hops
+new_walk_1    ... one cycle after the stop cycle: two hops, B sent
+new_walk_2    ... two cycles after: two hops, B sent
+direct        f calls itself, then g: one training write and no drop; a later call of f
+              sends g and never f, with no hop
+limit         63 recursions, a new frame, a recursion on it and g: one training write
+same_line     a call to another entry in f's own line pushes a frame but trains nothing
+threads       thread 0 stops while thread 1's first hop waits on the same bank: 3 hops,
+              C never read
+============  ==============================================================================
+
+Each case checks the block against the model and checks its own outcome from
+the outputs and the counters read over the ring, so that it fails on the base
+RTL. On the base RTL every case and the whole ``recursion_stop`` run failed,
+and nine of the other eleven runs failed too, since each holds a direct
+recursion that the base trains as its own callee; with ``+revision=base``
+those nine passed. On the ECO RTL all twelve runs pass, as the ECO
+revision's function sign-off (``make eco-signoff-function``, in CI) runs them.
+The project's own checks run on the ECO revision's layout and RTL too:
+``make eco-scan-shift`` (16 chains, chain 9 now 829 flip-flops),
+``make eco-xprop``, ``make eco-clock-report``, ``make eco-layout-report`` and
+``make eco-check-floorplan``.
+
+Known misses of the ECO revision's bench: no case shows a first hop whose
+index equals the lookup's row, which both revisions make. A recursion count
+of 63 cannot offer training in either revision, because the position has
+reached 4 by then, so ``limit`` differs from the base only at the next
+recursive call on the new frame. The identification value is compared with
+the interface document by ``make eco-register-map``, not by the testbench,
+which reads it from the RTL's package.
+
 Scan shift check
 ----------------
 
