@@ -21,3 +21,10 @@ route-first-layouts/7-horizontal-layers-tenth,56d6cd9,sign-off timing,97.0,0.0,0
 route-first-layouts/8-hold-margin-5-at-global-route,e687c0c,global route,75.9,0.0,5.0,0,,9650
 route-first-layouts/8-hold-margin-5-at-global-route,e687c0c,sign-off timing,98.4,0.0,0.6,0,0,9432
 signoff-first-full/second,e687c0c,sign-off,98.4,0.0,0.6,0,0,9432
+hold-scan-order/leaves-margin-5,d06f2ee,global route,59.1,0.0,5.0,0,,
+hold-scan-order/leaves-hb-cells-not-kept,d06f2ee,global route,56.8,0.0,6.2,1,,
+hold-scan-order/leaves-skew-25-not-kept,d06f2ee,global route,32.5,0.0,10.4,1,,
+hold-scan-order/leaves-margin-5,d06f2ee,sign-off timing,82.1,0.0,4.9,0,0,
+hold-scan-order/leaves-margin-10,4fd5640,global route,59.1,0.0,10.1,0,,
+hold-scan-order/leaves-margin-10,4fd5640,sign-off timing,80.8,0.0,8.8,0,0,9098
+signoff-base-revision/clean-clone,b4c85d0,sign-off,80.8,0.0,8.8,0,0,9098
