@@ -610,3 +610,9 @@ The RTL was frozen at commit f603561, with 40-frame stacks, on a core of
 286.20 x 143.10 um inside a die of 290.52 x 147.42 um. From then on an RTL
 change needs a reason from a report, a review or a failing test, and keeps
 the outline and the pins.
+
+The base revision is the database that commit b4c85d0 builds from this RTL:
+its whole sign-off from a fresh clone gave SIGNOFF PASS (run record
+"Clean-checkout sign-off of the base revision"). The ECO revision starts from
+that routed database, and the base's RTL, testbench and flow scripts stay as
+they are, so that ``make`` builds it again.
