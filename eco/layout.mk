@@ -51,3 +51,17 @@ eco-layout-report:
 eco-check-floorplan:
 	$(MAKE) --no-print-directory check-floorplan-routed ROUTED_DEF=$(CGP_ECO_BUILD)/final.def \
 	  ROUTED_SCAN_REPORT=$(ECO_FLOW_REPORTS)/scan_chains.txt
+
+# setup at SS and hold at FF through the new cells, in both modes, each in a session of its own
+.PHONY: eco-timing-report
+eco-timing-report:
+	for corner in SS FF; do \
+	  for mode in func shift; do \
+	    CGP_CORNER=$$corner CGP_MODE=$$mode CGP_SDC=constraints/cgp_$$mode.sdc CGP_FINAL_DEF=$(CGP_ECO_BUILD)/final.def \
+	      CGP_EXTRACT=$$([ $$mode = func ] && echo 1 || echo 0) CGP_ECO_SPEF=$(CGP_ECO_BUILD)/eco_timing_$$corner.spef \
+	      CGP_ECO_TIMING=$(CGP_ECO_BUILD)/eco_timing_$${mode}_$$corner.txt \
+	      openroad -no_splash -threads 4 -exit eco/timing_report.tcl > $(CGP_ECO_BUILD)/eco_timing_$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(CGP_ECO_BUILD)/eco_timing_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	grep -h worst $(CGP_ECO_BUILD)/eco_timing_*_SS.txt $(CGP_ECO_BUILD)/eco_timing_*_FF.txt

@@ -1,0 +1,65 @@
+# Setup at SS and hold at FF through the ECO's new cells, in both modes, on the routed ECO
+# database with wires extracted as the clock report extracts them.
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner $::env(CGP_CORNER)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeram_256x64.lef
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    set libraries [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]]
+    if {![llength $libraries]} {
+      error "eco timing: no $group $vt library for $corner"
+    }
+    read_liberty [lindex $libraries 0]
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_def $::env(CGP_FINAL_DEF)
+
+# The functional session extracts the wires and the shift session reads them back.
+if {$::env(CGP_EXTRACT)} {
+  foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::env(CGP_ECO_SPEF)
+}
+read_spef $::env(CGP_ECO_SPEF)
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# the new cells, as the edit names them
+set cells [get_cells {eco_* u_table.u_walker.stop_n*}]
+if {[llength $cells] != 32} {
+  error "eco timing: [llength $cells] new cells found, not 32"
+}
+set check [expr {$corner eq "FF" ? "min" : "max"}]
+set mode $::env(CGP_MODE)
+set ::clock_tree_built 1
+read_sdc $::env(CGP_SDC)
+set out [open $::env(CGP_ECO_TIMING) w]
+set worst ""
+foreach cell $cells {
+  set name [get_full_name $cell]
+  set pins [get_pins -of_objects $cell -filter "direction == output"]
+  set paths [find_timing_paths -path_delay $check -through $pins -group_path_count 1]
+  if {![llength $paths]} {
+    puts $out [format "%s %s %s %s unconstrained" $mode $corner $check $name]
+    continue
+  }
+  # slack in the libraries' unit, ps
+  set slack [get_property [lindex $paths 0] slack]
+  set endpoint [get_full_name [get_property [lindex $paths 0] endpoint]]
+  puts $out [format "%s %s %s %s %.1f %s" $mode $corner $check $name $slack $endpoint]
+  if {$worst eq "" || $slack < $worst} {
+    set worst $slack
+  }
+}
+puts $out [format "%s %s %s worst %.1f" $mode $corner $check $worst]
+close $out

@@ -6,70 +6,105 @@ functions each function calls and in what order, and on every call requests
 the first cache lines of the callees expected next from the L1I prefetch
 queue, up to two lines a cycle over an 8-credit link. It is one flat hardened
 block in ASAP7 at 800 MHz with ten SRAM macros, about 50,000 placed cells, a
-daisy-chained configuration ring on its own clock, and full scan.
+daisy-chained configuration ring on its own clock, and full scan. It ships in
+two revisions: the base, and an ECO revision that adds a recursion stop to
+the walker and to training.
 
-![layout](doc/cgp_layout.png)
+![cells by unit](doc/cgp_units.png)
 
-The routed block, bank 0 west of bank 1 in the SRAM band (picture made by
-`make routed-picture`).
+The routed base revision's cells by unit: intake red, walker yellow, training
+green, the banks' logic blue, the rest of the table purple, candidate queue
+orange, output cyan, registers magenta, ring node lime, and repair, clock and
+hold buffers grey. The ten SRAMs (light grey) stand in one band, bank 0 west
+of bank 1, with their pin channels between them (picture made by
+`make unit-picture`; the routed view with its wires is in the specification).
 
 ## Targets and results
 
-Figures are from the whole sign-off of the routed layout (run record
-"First whole sign-off of the routed block", RTL f603561, flow e687c0c) unless
-the row names another run. Power, drop and paths through the SRAMs rest on the
-SRAMs' stated power and typical-only timing views, so they are estimates.
+Figures are from the whole sign-off of each revision: the base from a fresh
+clone at commit b4c85d0 (run record "Clean-checkout sign-off of the base
+revision"), the ECO revision from its first whole sign-off (run record
+"Recursion-stop ECO on the routed base database"), unless the row names another
+run. Power, drop and paths through the SRAMs rest on the SRAMs' stated power
+and typical-only timing views, so they are estimates.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| clk_core | 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 38 ps setup uncertainty | setup slack +98 ps, TNS 0 | sign-off, slack |
-| hold | 8 ps uncertainty, at FF too | +0.6 ps at FF, +4.8 ps at TT, +11.5 ps at SS | sign-off, slack |
-| clk_ring | 100 MHz, asynchronous to clk_core | met; crossings through synchronizers, 7 schemes listed | sign-off, slack and crossings |
-| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF; shift setup +137 ps | sign-off, slack |
-| port budgets | events 500 ps, credits 560 ps, requests 625 ps, ring 4 ns, others 40% | held by the constraints; port skew 19 ps | sign-off, sdc and clocks |
-| event throughput | one event per cycle | 1.000 events per cycle | bench run workload |
-| peak requests | two lines per cycle | 2 | bench run workload |
-| first request | at most 7 cycles | 6 cycles | bench run latency |
-| hop loop | a hop every 3 cycles | 3 cycles | bench run latency |
-| clock trees | built trees, skew and insertion at SS, TT and FF | clk_core insertion 265, 194 and 153 ps, spread 43, 33 and 31 ps; clk_ring 75, 55 and 43 ps, spread 5, 2 and 3 ps; SRAM group 37 ps ahead of the registers at SS | make clock-report |
-| SLVT share | at most 32% of cells | 0.7% | make layout-report |
-| outline | 2:1, long axis west to east, 50% starting utilization, die at most 42,900 um2 from RTL freeze | core 286.20 x 143.10 um (2.00:1), die 290.52 x 147.42 um, 50.7% at the start, 54.4% routed | make layout-report, sign-off placement |
-| size | about 50,000 placed cells, ten SRAMs | 49,615 after global placement, 56,992 routed (about 6,400 hold buffers), 43,888 synthesized | run record "Position-stack depth for 50,000 placed cells", sign-off |
-| layers | M1 to M7 signal, M8 and M9 power | no signal above M7 | sign-off, routing |
-| static drop | 3% per rail, SRAMs at 2.0 and 1.2 mW | 2.18% (13.7 mV) on the worst rail | sign-off, ir |
-| DRC, LVS | clean | 0 router violations, 0 DRC markers beyond a stock block's, LVS clean | sign-off, routing, drc and lvs |
-| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30 and 20 of 20 caught | sign-off, coverage and mutants |
-| position-stack depth | 16 to 48, planned 32 | 40 frames | run record "Position-stack depth for 50,000 placed cells" |
+| target | specification | base revision | ECO revision | run |
+|---|---|---|---|---|
+| clk_core | 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 38 ps setup uncertainty | setup slack +80.8 ps, TNS 0 | +79.9 ps, TNS 0 | sign-off, slack |
+| hold | 8 ps uncertainty, at FF too | +8.8 ps at FF, +16.8 at TT, +24.9 at SS | the same | sign-off, slack |
+| clk_ring | 100 MHz, asynchronous to clk_core | met; crossings through synchronizers, 7 schemes listed | the same | sign-off, slack and crossings |
+| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF; shift setup +90.1 ps | the same | sign-off, slack |
+| port budgets | events 500 ps, credits 560 ps, requests 625 ps, ring 4 ns, others 40% | held by the constraints; port skew 20.5 ps at SS (limit 62.5) | the same | sign-off, sdc and clocks |
+| event throughput | one event per cycle | 1.000 events per cycle | 1.000 | bench run workload |
+| peak requests | two lines per cycle | 2 | 2 | bench run workload |
+| first request | at most 7 cycles | 6 cycles | 6 | bench run latency |
+| hop loop | a hop every 3 cycles | 3 cycles | 3 | bench run latency |
+| clock trees | built trees, skew and insertion at SS, TT and FF | clk_core insertion 267.6, 195.4 and 154.5 ps, spread 45.2, 36.3 and 33.7 ps; clk_ring 75.8, 55.0 and 42.9 ps; SRAM group 40 ps ahead of the registers at SS | the base's tree, frozen, with two more sinks | make clock-report, sign-off frozen |
+| SLVT share | at most 32% of cells | 0.7% | 0.7% | make layout-report |
+| outline | 2:1, long axis west to east, 50% starting utilization, die at most 42,900 um2 from RTL freeze | core 286.20 x 143.10 um (2.00:1), die 290.52 x 147.42 um (42,828 um2), 50.7% at the start, 53.6% routed | the same outline, 53.6% | make layout-report, sign-off goals |
+| size | about 50,000 placed cells, ten SRAMs | 52,283 placed (1,697 of them hold buffers), 43,888 synthesized | 52,315 placed | sign-off placement, run record "Hold repair at its cause" |
+| layers | M1 to M7 signal, M8 and M9 power | no signal above M7 | the same; M8, M9 and their vias unchanged | sign-off, routing and frozen |
+| static drop | 3% per rail, SRAMs at 2.0 and 1.2 mW | 2.23% (14.1 mV) on the worst rail | 2.23% (14.1 mV) | sign-off, ir |
+| power | (estimate on the workload) | 51.2 mW, of which the SRAMs 41.5 | 50.9 mW | sign-off, power |
+| DRC, LVS | clean | 0 router violations, 0 DRC markers beyond a stock block's, LVS clean | the same | sign-off, routing, drc and lvs |
+| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30 and 20 of 20 caught | 100%, 100%; ECO_MUTANTS | sign-off, coverage and mutants |
+| ECO size | at most 300 cells added or moved; macros, pins, grid and clock tree frozen | | 32 added (30 gates, 2 scan flip-flops), 0 moved, removed or resized; 112 nets rerouted | sign-off, frozen and goals |
+| position-stack depth | 16 to 48, planned 32 | 40 frames | 40 frames | run record "Position-stack depth for 50,000 placed cells" |
 
 ## Status
 
-The base revision is signed off: the whole sign-off gave SIGNOFF PASS (28
-checks passed, 5 not applicable), and no item is pending. The RTL was frozen
-at commit f603561. The project's own checks of what the sign-off command does
-not measure (scan shift through all 16 chains, the four-state run from an
-unknown start, clock skew and insertion at SS, TT and FF, outline, starting
-utilization and SLVT share) pass; their results are in the verification
-document and the runs table.
+Both revisions are signed off: the base revision's whole sign-off from a
+fresh clone gave SIGNOFF PASS (28 checks passed), and the ECO revision's gave
+SIGNOFF PASS (29 passed), with no item pending. Each printed these checks as
+having nothing to judge, with these reasons: antenna, "the kit has no antenna
+rules"; rebuilt, "no [[rebuilt]] view is listed"; levels, "no macro is a
+hardened block with a gds and no netlist"; faults, "no [[fault]] is listed for
+this run"; record, "20 figures were written to runs/signoff.csv, not compared"
+(a run that renews the record); and, for the base alone, frozen, "the
+configuration freezes nothing". The project's own checks (scan shift through
+every chain, the four-state run, the clock report, the layout report and the
+floorplan check) pass on both layouts.
 
-`make handoff` writes the hand-off views (routed database, GDS, abstract LEF,
-Liberty at SS, TT and FF for the functional and the scan shift mode,
-netlists, SPEF, the constraints of both modes, the pin order and the ring
-register map) into build/handoff/base, as the integration notes describe.
+The base revision is the database that commit b4c85d0 builds, from the RTL
+frozen at commit f603561; the ECO revision is an edit of that routed database
+(eco/, and the specification's section "Recursion stop (ECO revision)"), and
+awaits the core architects' review. `make handoff` writes the hand-off views of
+both revisions, as the integration notes describe.
 
-Open: hold at the fast corner passes by only 0.6 ps, and the ECO revision has
-not been started. The block is flat, so flat timing across a hierarchy does
-not apply. The static drop is the block's own, and the chip-level drop above
-the bumps adds to it.
+Open and noted:
+
+- In the ECO revision a first hop whose index equals the lookup's row is
+  still made, against the requirement's wording, because the walker holds no
+  copy of the lookup's index (review row F2); no bench case shows it.
+- The room kept for ECO cells between the tag SRAMs stayed empty: the placer
+  put the hop loop south of bank 0, and the ECO's cells went on free sites
+  beside the nets they join.
+- Power and drop are estimates, since the SRAMs' power is as stated and their
+  timing views are typical only. The DRC deck ran on 90 of the die's 450
+  windows, as the sign-off command chooses.
+- With root, caller and callees all on one bank, the leaf-call loop drops 3
+  training operations while learning (figure same_bank_training_drops).
+- The shift-mode timing views are written without the mode's case analysis,
+  so that the scan ports have arcs; the chip holds scan_en and test_mode by
+  its own.
+- The block is flat, so flat timing across a hierarchy does not apply. The
+  static drop is the block's own, and the chip-level drop above the bumps adds
+  to it. A top that times the block flat reads its hold a few ps worse; the
+  block keeps 8.8 ps at FF.
+- Commit messages 0bebd2b and 3d47a8e name the team's simulator and
+  equivalence tool; history is kept as it is.
 
 ## Building and testing
 
-The test command is `make ci`. It runs the function sign-off (lock, design,
-bench and mutants), synthesis, the flow through global placement, the
-equivalence check of the placed netlist against the RTL, the early sign-off of
-the placed design, and the floorplan check, and ends with a line giving the
-number of steps passed and failed. `make signoff` builds the layout to GDS and
-runs the whole sign-off and the project's own checks, and `make handoff`
-writes the hand-off views.
+The test command is `make ci`. It runs the function sign-off of both
+revisions (lock, design, bench and mutants, and coverage for the base),
+synthesis, the flow through global placement, the equivalence check of the
+placed netlist against the RTL, the early sign-off of the placed design, the
+floorplan check and the register map check, and ends with a line giving the
+number of steps passed and failed. `make signoff` builds the base revision to
+GDS, then the ECO revision from its routed database, and runs the whole
+sign-off and the project's own checks on each. `make handoff` writes the
+hand-off views of both revisions.
 
 The project needs the `signoff` command, OpenROAD-flow-scripts with its asap7
 platform, Verilator, KLayout and the team's synthesis, place-and-route,
@@ -78,12 +113,14 @@ simulation and equivalence tools, whose versions and uses are listed in
 
 | folder | contents |
 |---|---|
-| rtl/ | SystemVerilog RTL, one module per file, top `cgp` |
+| rtl/ | SystemVerilog RTL of the base revision, one module per file, top `cgp` |
 | tb/ | self-checking testbench, reference model and SRAM models |
-| tests/ | unit tests, lint, scan shift and X-propagation checks |
+| eco/ | the ECO revision: patches to the RTL and testbench, the netlist edit and its layout stage |
+| tests/ | unit tests, lint, scan shift, X-propagation and register map checks |
 | constraints/ | constraints of the functional and scan shift modes, and the flow's |
 | flow/ | flow settings and the floorplan, macro, pin, grid, scan, clock and routing scripts |
+| scripts/ | the landing and sign-off sequences, the register map and the pictures |
 | tools/ | tool commands, the synthesis script and tool notes |
-| signoff/ | sign-off configuration, the specification's limits and the open items |
-| doc/ | specification, interface, integration notes, verification and design review |
+| signoff/ | sign-off configurations of both revisions and the specification's limits |
+| doc/ | specification, ECO plan, interface, integration notes, verification, design review |
 | runs/ | table of runs and the records of the runs that decided something |
