@@ -193,17 +193,34 @@ direct        f calls itself, then g: one training write and no drop; a later ca
               sends g and never f, with no hop
 limit         63 recursions, a new frame, a recursion on it and g: one training write
 same_line     a call to another entry in f's own line pushes a frame but trains nothing
+way_2         A and B fill ways 0 and 1 of an empty bank 0 set, and C's miss, read one cycle
+              after B's on the other thread, takes way 2, in four such sets. A, B and C hit
+              and C's callee is sent with line bit 18 set. In the first set a fifth function
+              then replaces C rather than D in way 3, with a callee whose bit 18 is clear
 threads       thread 0 stops while thread 1's first hop waits on the same bank: 3 hops,
               C never read
 ============  ==============================================================================
 
 Each case checks the block against the model and checks its own outcome from
 the outputs and the counters read over the ring, so that it fails on the base
-RTL. On the base RTL every case and the whole ``recursion_stop`` run failed,
-and nine of the other eleven runs failed too, since each holds a direct
-recursion that the base trains as its own callee; with ``+revision=base``
-those nine passed. On the ECO RTL all twelve runs pass, as the ECO
-revision's function sign-off (``make eco-signoff-function``, in CI) runs them.
+RTL. On the base RTL every case but ``way_2`` and the whole
+``recursion_stop`` run failed, and nine of the other eleven runs failed too,
+since each holds a direct recursion that the base trains as its own callee;
+with ``+revision=base`` those nine passed. On the ECO RTL all twelve runs pass,
+as the ECO revision's function sign-off (``make eco-signoff-function``, in CI)
+runs them.
+
+``way_2`` holds no recursion and no stopped walk, so it passes on the base RTL
+too. It was added because the ECO revision's traffic left two mutants alive
+that the base runs catch: the choice of way 2 as the first empty way on a
+training miss whose tag row comes from the write that has just entered the
+buffer, and bit 18 of the row written to way 2 of bank 0. Four sets are taught
+because the buffer entry that takes B's write depends on the writes before it.
+With one set the case caught the first mutant when run alone but not after the
+other cases, where B's write went to another entry. The case failed on a copy
+of the ECO RTL with the term that chooses way 2 tied to 0, and on a copy of the
+bench whose SRAM model of way 2 in bank 0 drops bit 18 of every write.
+
 The project's own checks run on the ECO revision's layout and RTL too:
 ``make eco-scan-shift`` (16 chains, chain 9 now 829 flip-flops),
 ``make eco-xprop``, ``make eco-clock-report``, ``make eco-layout-report`` and

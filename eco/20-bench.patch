@@ -62,7 +62,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
    int          seed;
    real         period_ns;
    int          errors = 0;
-@@ -1114,6 +1115,410 @@
+@@ -1114,6 +1115,537 @@
      check_registers();
    endtask
  
@@ -442,11 +442,137 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
 +                $sformatf("call within the line, thread %0d: the line's row does not hold g and h", t));
 +  endtask
 +
++  // A callee in a bank 1 set of its own, with line bit 18 (slot bit 18) as given. Its lookups
++  // leave bank 0 to the training reads of a case.
++  function automatic bit [47:0] lone_callee(ref bit [8:0] used[$], input bit line_bit_18);
++    bit [47:0] f;
++    bit [8:0] index;
++    bit taken;
++    do begin
++      f = random_function(REGION);
++      f[24] = line_bit_18;
++      index = set_index(f[47:6]);
++      taken = !index[0] || model.tag_ram[index[0]][index[8:1]] != 0;
++      foreach (used[i]) if (used[i] == index) taken = 1;
++    end while (taken);
++    used.push_back(index);
++    return f;
++  endfunction
++
++  // one training operation at position 0, whose write reaches the SRAM before the next one
++  task automatic teach(bit t, bit [47:0] caller, bit [47:0] callee);
++    train_call(t, caller);
++    train_call(t, callee);
++    repeat (2) train_return(t);
++    wait_quiet();
++  endtask
++
++  task automatic lookup_hit(bit t, bit [47:0] f, output bit hit);
++    bit [31:0] previous;
++    int change;
++    read_register(6'(6'h10 + LOOKUP_HITS), previous);
++    call(t, f);
++    return_from(t);
++    counter_change(LOOKUP_HITS, previous, change);
++    hit = change == 1;
++  endtask
++
++  // A and B fill ways 0 and 1 of an empty bank 0 set, and C's miss takes way 2 with a callee
++  // whose line bit 18 is set. B and C are taught on the two threads one cycle apart, so that C's
++  // training read follows B's and C's miss takes its tag row from B's write as that enters the
++  // write buffer. Four sets are taught in turn, three writes apiece, so that B's write meets
++  // every entry of the buffer.
++  task automatic allocate_way_2(bit t);
++    bit [8:0] used[$];
++    bit [7:0] row;
++    bit [47:0] caller[4][5];
++    bit [47:0] callee[4][5];
++    bit [47:0] other;
++    bit [11:0] tags[$];
++    bit [63:0] tag_row;
++    bit [127:0] data_row;
++    bit [1:0] way;
++    bit hit;
++
++    for (int set = 0; set < 4; set++) begin
++      do begin
++        row = empty_row(0);
++      end while ({row, 1'b0} inside {used});
++      used.push_back({row, 1'b0});
++      tags.delete();
++      for (int i = 0; i < 5; i++) begin
++        do begin
++          caller[set][i] = function_in_set(0, row, REGION);
++        end while (partial_tag(caller[set][i][47:6]) inside {tags});
++        tags.push_back(partial_tag(caller[set][i][47:6]));
++      end
++    end
++    foreach (callee[set, i]) callee[set][i] = lone_callee(used, i == 2);
++    other = lone_callee(used, 1'($urandom));
++
++    write_register(6'h02, 32'h37);
++    for (int set = 0; set < 4; set++) begin
++      teach(t, caller[set][0], callee[set][0]);
++      call(t, caller[set][1]);
++      call(!t, caller[set][2]);
++      call(t, callee[set][1]);
++      call(!t, callee[set][2]);
++      return_from(t);
++      return_from(!t);
++      return_from(t);
++      return_from(!t);
++      wait_quiet();
++      expect_true(model.table_lookup(caller[set][2][47:6], tag_row, data_row, way) && way == 2 &&
++                  data_row[31:0] == {1'b1, callee[set][2][36:6]},
++                  $sformatf("way 2, thread %0d, set %0d: the model did not learn C in way 2", t, set));
++    end
++
++    // at threshold 0 A, B and C hit, and C's callee goes out with bit 18 set
++    write_register(6'h02, 32'h30);
++    seen_line.delete();
++    for (int set = 0; set < 4; set++) begin
++      for (int i = 0; i < 3; i++) begin
++        lookup_hit(t, caller[set][i], hit);
++        expect_true(hit, $sformatf("way 2, thread %0d, set %0d: function %0d missed after C was learned", t, set, i));
++      end
++      expect_true(sent(callee[set][0]) && sent(callee[set][1]) && sent(callee[set][2]),
++                  $sformatf("way 2, thread %0d, set %0d: a callee of A, B or C not sent", t, set));
++    end
++
++    // In the first set D takes way 3 and, with A and B raised and D lowered, C and D tie at
++    // confidence 0. E replaces the lower of the two, so only C in way 2 loses its row to E, whose
++    // callee has bit 18 clear.
++    write_register(6'h02, 32'h37);
++    teach(t, caller[0][3], callee[0][3]);
++    teach(t, caller[0][0], callee[0][0]);
++    teach(t, caller[0][1], callee[0][1]);
++    teach(t, caller[0][3], other);
++    teach(t, caller[0][4], callee[0][4]);
++    expect_true(model.table_lookup(caller[0][4][47:6], tag_row, data_row, way) && way == 2 &&
++                !model.table_lookup(caller[0][2][47:6], tag_row, data_row, way),
++                $sformatf("way 2, thread %0d: the model did not replace C with E", t));
++
++    // at threshold 0 C misses, D keeps its row in way 3 and E's callee comes from way 2
++    write_register(6'h02, 32'h30);
++    seen_line.delete();
++    lookup_hit(t, caller[0][2], hit);
++    expect_true(!hit && !sent(callee[0][2]), $sformatf("way 2, thread %0d: C kept its row, so it was not below D", t));
++    lookup_hit(t, caller[0][3], hit);
++    expect_true(hit && sent(other), $sformatf("way 2, thread %0d: D lost its row", t));
++    lookup_hit(t, caller[0][4], hit);
++    expect_true(hit && sent(callee[0][4]), $sformatf("way 2, thread %0d: E's row not found", t));
++    for (int i = 0; i < 2; i++) begin
++      lookup_hit(t, caller[0][i], hit);
++      expect_true(hit, $sformatf("way 2, thread %0d: function %0d lost its row", t, i));
++    end
++    write_register(6'h02, 32'h31);
++  endtask
++
 +  // +case=NAME runs one case. The whole run ends with the recursion run's sequence, because
 +  // this run takes the recursion run's place in a run list that is full.
 +  task automatic run_recursion_stop();
 +    string cases[$] = '{"second_hop", "own_way", "third_hop", "new_walk_0", "new_walk_1", "new_walk_2",
-+                        "direct", "limit", "same_line", "threads"};
++                        "direct", "limit", "same_line", "way_2", "threads"};
 +    string selected;
 +    bit known;
 +    if (!$value$plusargs("case=%s", selected)) selected = "all";
@@ -464,6 +590,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
 +      if (selected == "all" || selected == "direct") direct_recursion(t);
 +      if (selected == "all" || selected == "limit") recursion_at_limit(t);
 +      if (selected == "all" || selected == "same_line") call_within_line(t);
++      if (selected == "all" || selected == "way_2") allocate_way_2(t);
 +    end
 +    if (selected == "all" || selected == "threads") stop_beside_other_thread();
 +    write_register(6'h02, 32'h32);
@@ -473,7 +600,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
    task automatic run_redirect();
      bit [47:0] a;
      bit [47:0] b;
-@@ -1621,6 +2026,10 @@
+@@ -1621,6 +2153,10 @@
      trace = $test$plusargs("trace");
      void'($urandom(seed));
      model = new();
@@ -484,7 +611,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      if (test_name == "credits") far_percent = 0;
      if (test_name == "random") far_percent = $urandom_range(0, 30);
      build_graph();
-@@ -1644,6 +2053,7 @@
+@@ -1644,6 +2180,7 @@
        "training": run_training();
        "working_sets": run_working_sets();
        "recursion": run_recursion();
