@@ -74,6 +74,16 @@ worst hold slack at FF is +16.3 ps, from ``stop_n[0]`` to the scan input of
 added no cell. The workload's power fell by 0.3 mW, since the ECO revision
 no longer makes the hops and training writes of a function as its own callee.
 
+The first whole sign-off's mutant check caught 28 of the 30 mutants of its
+draw and 20 of 20 in control logic. Two survived, both of which the base
+bench catches: way 2 chosen as the first empty way on a training miss
+(cgp_training.sv line 128, stuck at 0), and bit 18 of the data written to way
+2 of bank 0 (stuck at 0). With no function trained as its own callee, the ECO
+revision's runs no longer reached them. The ECO bench's case ``way_2`` of run
+``test=recursion_stop`` now allocates way 2 with ways 0 and 1 valid in four
+sets of bank 0 and sends a callee with bit 18 set from it; the mutant check
+then caught 30 of 30 (``signoff run signoff/cgp_eco.toml --only mutants``).
+
 Not checked: the first hop whose index equals the lookup's row has no bench
 case, and the ECO cells' paths were not timed at TT by the own script (the
 sign-off's slack check times every path at SS, TT and FF).

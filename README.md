@@ -47,7 +47,7 @@ and typical-only timing views, so they are estimates.
 | static drop | 3% per rail, SRAMs at 2.0 and 1.2 mW | 2.23% (14.1 mV) on the worst rail | 2.23% (14.1 mV) | sign-off, ir |
 | power | (estimate on the workload) | 51.2 mW, of which the SRAMs 41.5 | 50.9 mW | sign-off, power |
 | DRC, LVS | clean | 0 router violations, 0 DRC markers beyond a stock block's, LVS clean | the same | sign-off, routing, drc and lvs |
-| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30 and 20 of 20 caught | 100%, 100%; ECO_MUTANTS | sign-off, coverage and mutants |
+| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30 and 20 of 20 caught | 100%, 100%; 30 of 30 and 20 of 20 caught | sign-off, coverage and mutants |
 | ECO size | at most 300 cells added or moved; macros, pins, grid and clock tree frozen | | 32 added (30 gates, 2 scan flip-flops), 0 moved, removed or resized; 112 nets rerouted | sign-off, frozen and goals |
 | position-stack depth | 16 to 48, planned 32 | 40 frames | 40 frames | run record "Position-stack depth for 50,000 placed cells" |
 
