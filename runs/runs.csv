@@ -29,3 +29,5 @@ hold-scan-order/leaves-margin-10,4fd5640,global route,59.1,0.0,10.1,0,,
 hold-scan-order/leaves-margin-10,4fd5640,sign-off timing,80.8,0.0,8.8,0,0,9098
 signoff-base-revision/clean-clone,b4c85d0,sign-off,80.8,0.0,8.8,0,0,9098
 eco-recursion-stop/first-whole-signoff,a746213,sign-off,79.9,0.0,8.8,0,0,9103
+release-1.0/both-revisions,d14ce33,sign-off (release),80.8,0.0,8.8,0,0,9098
+release-1.0/both-revisions-eco,d14ce33,sign-off (release),79.9,0.0,8.8,0,0,9103

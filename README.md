@@ -19,13 +19,23 @@ hold buffers grey. The ten SRAMs (light grey) stand in one band, bank 0 west
 of bank 1, with their pin channels between them (picture made by
 `make unit-picture`; the routed view with its wires is in the specification).
 
+## Release 1.0
+
+Release 1.0 is commit d14ce33 (tag v1.0). A fresh clone of it ran
+`make signoff SIGNOFF_ARGS=--release`, which built both revisions and gave
+SIGNOFF PASS for `cgp` (29 checks passed) and for `cgp_eco` (30 passed) under
+the release bars, with nothing open, and passed the project's own checks on
+both layouts (run record "Release 1.0: clean-checkout sign-off of both
+revisions"). Its record check held every main figure to runs/signoff.csv, so
+the figures below are the release's.
+
 ## Targets and results
 
 Figures are from the whole sign-off of each revision: the base from a fresh
 clone at commit b4c85d0 (run record "Clean-checkout sign-off of the base
 revision"), the ECO revision from its first whole sign-off (run record
 "Recursion-stop ECO on the routed base database"), unless the row names another
-run. Power, drop and paths through the SRAMs rest on the SRAMs' stated power
+run. The release run of commit d14ce33 gave the same figures. Power, drop and paths through the SRAMs rest on the SRAMs' stated power
 and typical-only timing views, so they are estimates.
 
 | target | specification | base revision | ECO revision | run |
@@ -53,15 +63,14 @@ and typical-only timing views, so they are estimates.
 
 ## Status
 
-Both revisions are signed off: the base revision's whole sign-off from a
-fresh clone gave SIGNOFF PASS (28 checks passed), and the ECO revision's gave
-SIGNOFF PASS (29 passed), with no item pending. Each printed these checks as
-having nothing to judge, with these reasons: antenna, "the kit has no antenna
-rules"; rebuilt, "no [[rebuilt]] view is listed"; levels, "no macro is a
-hardened block with a gds and no netlist"; faults, "no [[fault]] is listed for
-this run"; record, "20 figures were written to runs/signoff.csv, not compared"
-(a run that renews the record); and, for the base alone, frozen, "the
-configuration freezes nothing". The project's own checks (scan shift through
+Both revisions are signed off at release 1.0, with no item pending. The
+release run printed these checks as having nothing to judge, with these
+reasons: antenna, "the kit has no antenna rules"; rebuilt, "no [[rebuilt]] view
+is listed"; levels, "no macro is a hardened block with a gds and no netlist";
+faults, "no [[fault]] is listed for this run"; and, for the base alone, frozen,
+"the configuration freezes nothing". The runs that renewed the record also
+printed record as not applicable ("20 figures were written to
+runs/signoff.csv, not compared"). The project's own checks (scan shift through
 every chain, the four-state run, the clock report, the layout report and the
 floorplan check) pass on both layouts.
 
