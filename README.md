@@ -35,8 +35,9 @@ Figures are from the whole sign-off of each revision: the base from a fresh
 clone at commit b4c85d0 (run record "Clean-checkout sign-off of the base
 revision"), the ECO revision from its first whole sign-off (run record
 "Recursion-stop ECO on the routed base database"), unless the row names another
-run. The release run of commit d14ce33 gave the same figures. Power, drop and paths through the SRAMs rest on the SRAMs' stated power
-and typical-only timing views, so they are estimates.
+run. The release run of commit d14ce33 gave the same figures. Power, drop and
+paths through the SRAMs rest on the SRAMs' stated power and typical-only
+timing views, so they are estimates.
 
 | target | specification | base revision | ECO revision | run |
 |---|---|---|---|---|
@@ -52,12 +53,12 @@ and typical-only timing views, so they are estimates.
 | clock trees | built trees, skew and insertion at SS, TT and FF | clk_core insertion 267.6, 195.4 and 154.5 ps, spread 45.2, 36.3 and 33.7 ps; clk_ring 75.8, 55.0 and 42.9 ps; SRAM group 40 ps ahead of the registers at SS | the base's tree, frozen, with two more sinks | make clock-report, sign-off frozen |
 | SLVT share | at most 32% of cells | 0.7% | 0.7% | make layout-report |
 | outline | 2:1, long axis west to east, 50% starting utilization, die at most 42,900 um2 from RTL freeze | core 286.20 x 143.10 um (2.00:1), die 290.52 x 147.42 um (42,828 um2), 50.7% at the start, 53.6% routed | the same outline, 53.6% | make layout-report, sign-off goals |
-| size | about 50,000 placed cells, ten SRAMs | 52,283 placed (1,697 of them hold buffers), 43,888 synthesized | 52,315 placed | sign-off placement, run record "Hold repair at its cause" |
+| size | about 50,000 placed cells, ten SRAMs | 52,283 placed, with 1,697 hold buffers inserted by repair; 43,888 synthesized | 52,315 placed | sign-off placement, run record "Hold repair at its cause" |
 | layers | M1 to M7 signal, M8 and M9 power | no signal above M7 | the same; M8, M9 and their vias unchanged | sign-off, routing and frozen |
 | static drop | 3% per rail, SRAMs at 2.0 and 1.2 mW | 2.23% (14.1 mV) on the worst rail | 2.23% (14.1 mV) | sign-off, ir |
 | power | (estimate on the workload) | 51.2 mW, of which the SRAMs 41.5 | 50.9 mW | sign-off, power |
 | DRC, LVS | clean | 0 router violations, 0 DRC markers beyond a stock block's, LVS clean | the same | sign-off, routing, drc and lvs |
-| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30 and 20 of 20 caught | 100%, 100%; 30 of 30 and 20 of 20 caught | sign-off, coverage and mutants |
+| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30 and 20 of 20 caught | 100%, 100%; 30 of 30 and 20 of 20 caught (28 of 30 at the first whole sign-off, before the bench case way_2) | sign-off, coverage and mutants; ECO: release run |
 | ECO size | at most 300 cells added or moved; macros, pins, grid and clock tree frozen | | 32 added (30 gates, 2 scan flip-flops), 0 moved, removed or resized; 112 nets rerouted | sign-off, frozen and goals |
 | position-stack depth | 16 to 48, planned 32 | 40 frames | 40 frames | run record "Position-stack depth for 50,000 placed cells" |
 
