@@ -256,26 +256,38 @@ Recursion stop (ECO revision)
 
 The block ships in two revisions. The base revision is the one described in
 the sections above. The ECO revision is the base revision with three changes
-made after netlist freeze: from the second hop of a walk on, the walker ends a
-chain whose next hop would read the set of the row in use; training never
-records a function as its own callee; and the identification register reads
-0x43475002 in place of 0x43475001. Everything not named here is the same in
-both revisions. The ports, the register map's addresses and fields and the
-meaning of every counter do not change.
+made after netlist freeze: the walker ends a walk whose next hop would read the
+set of the row in use, from the first hop on; training never records a function
+as its own callee; and the identification register reads 0x43475003 in place
+of 0x43475001. Everything not named here is the same in both revisions. The
+ports, the register map's addresses and fields and the meaning of every counter
+do not change.
+
+The ECO revision has had two releases. Release 1.0 (identification 0x43475002)
+stopped only the second and third hops, so its first hop was made even when its
+index equalled that of the lookup's row. Release 1.1 stops the first hop as
+well, and this section describes release 1.1. Its training change is that of
+release 1.0.
 
 Identification. The low byte of the identification register is the revision:
-0x01 in the base revision and 0x02 in the ECO revision, so the ring controller
-can tell the two apart.
+0x01 in the base revision, 0x02 in release 1.0 of the ECO revision and 0x03 in
+release 1.1, so the ring controller can tell the three apart.
 
-Walker. Let the row register of hop k be used in cycle r, and let the walk
-continue in that cycle as the Walker section states (the row reaches the
-threshold, slot 0 is valid, fewer hops than the depth register have been made
-and no new walk of the thread starts in cycle r). The next hop's line is the
-region of the walk followed by the low 31 bits of slot 0, where the region of
-the walk is bits 41:31 of the line of the function whose call started it (the
-caller's line[41:31] of the Table section, the same for every hop of a walk).
-The next hop's index is ``index[8:0]`` of the Table section for that line. In
-the ECO revision, when that index equals the index of hop k, the walk ends:
+Walker. A walk uses one row in each cycle in which it can make a hop. In the
+start cycle r of a walk (the cycle n+4 of the Walker section) that row is the
+lookup's row of the call, and the next hop is the first hop, k = 0. In a later
+cycle r it is the row register of hop k, k >= 1, and the walk continues in that
+cycle as the Walker section states (the row reaches the threshold, slot 0 is
+valid, fewer hops than the depth register have been made and no new walk of the
+thread starts in cycle r). In both cases the next hop's line is the region of
+the walk followed by the low 31 bits of slot 0 of the row in use, where the
+region of the walk is bits 41:31 of the line of the function whose call started
+it (the caller's line[41:31] of the Table section, the same for every hop of a
+walk). The next hop's index is ``index[8:0]`` of the Table section for that
+line. The index of the row in use is the lookup's index, that is the index of
+the called function's line, for k = 0, and the index of hop k for k >= 1. In
+the ECO revision, when the next hop's index equals the index of the row in use,
+the walk ends:
 
 - The candidates of cycle r (slots 0 and 1 of the row in use) are made as in
   the base revision.
@@ -298,42 +310,51 @@ hop up to the depth register, and repeats its candidates. The filter usually
 drops the repeats as duplicates, but a candidate that was dropped on a full
 output queue never entered the filter, and its repeat is not a duplicate.
 
-The first hop of a walk is never stopped, in either revision, even when its
-index equals that of the lookup's row. This departs from the requirement's
-wording, by which a chain ends whenever the next hop's index equals that of the
-current row, for the first hop of every walk. The walker holds no copy of the
-lookup's index, because the lookup request register is reloaded by every
-accepted call, and a copy for each thread would take 18 more flip-flops. Only
-the second and third hops can be stopped: the second when the first hop's row
-leads back to the first hop's index and the depth register is 2 or 3, the third
-when the second hop's row leads back to the second hop's index and the depth
-register is 3. A walk with a depth of 1 is the same in both revisions.
+The lookup's index is carried with the lookup through the bank's read and row
+stages, beside the lookup's thread and region, and it reaches the walker in the
+start cycle. Only one lookup is made in a cycle, so one copy serves both
+threads. With a depth register of 1 a walk makes only its first hop, which the
+ECO revision stops when its index equals the lookup's.
 
-==================  ==========================================  =====================================  =====================================
-case                thread t, hop k's row used in cycle r       base revision                          ECO revision
-==================  ==========================================  =====================================  =====================================
-stop at hop 2       next index equal, k = 1, depth 2 or 3       hop 2 asks from r+1, is granted,       hop 2 never asks, is not granted or
-                                                                counted and read, and its row is used  counted, and the walk ends after the
-                                                                two cycles after the grant             candidates of cycle r
-stop at hop 3       next index equal, k = 2, depth 3            as for hop 2, with hop 3               as for hop 2, with hop 3
-next differs        next index differs                          hop k+1 as in the Walker section       same as base
-first hop equal     first hop's index equals the lookup's row   first hop made                         first hop made
-new walk in r       new walk of t starts in cycle r             the row of cycle r is ignored          same as base, no stop
-new walk in r+1     next index equal, new walk of t starts in   hop k+1 may be granted and counted in  no hop k+1 request in r+1, the new
-                    cycle r+1                                   r+1, its read is dropped, and the new  walk's first hop asks from r+2
-                                                                walk's first hop asks from r+2
-new walk after r+1  next index equal, new walk of t starts in   hop k+1 asks from r+1 and is counted   no request in r+1 or later, the new
-                    cycle s, s >= r+2                           if granted by cycle s (in r+1 when     walk starts as from an ended walk
-                                                                uncontended); a read not yet used is
-                                                                dropped as the Walker section states
-new walk in flight  new walk of t starts after hop k's grant    hop k's row is ignored in r, and the   same as base, no stop
-                    and before cycle r                          new walk goes on as in the Walker
-                                                                section
-==================  ==========================================  =====================================  =====================================
+In the table, hop k is the hop whose row is in use in cycle r (hop 0 being the
+lookup's row), and "next index equal" means that hop k+1's index equals the
+index of that row.
+
+=====================  =============================================  =====================================  =====================================
+case                   thread t, row of hop k used in cycle r         base revision                          ECO revision
+=====================  =============================================  =====================================  =====================================
+first hop stop         walk of t starts in r, next index equal,       hop 1 asks from r+1, is granted,       hop 1 never asks, is not granted or
+                       k = 0, depth 1, 2 or 3                         counted and read, and its row is used  counted, and the walk ends after the
+                                                                      two cycles after the grant             lookup's candidates of cycle r
+stop at hop 2          next index equal, k = 1, depth 2 or 3          as for hop 1, with hop 2               as for hop 1, with hop 2
+stop at hop 3          next index equal, k = 2, depth 3               as for hop 1, with hop 3               as for hop 1, with hop 3
+next differs           next index differs                             hop k+1 as in the Walker section       same as base
+new walk in r          new walk of t starts in r, k >= 1              the row of cycle r is ignored          same as base, no stop
+new walk in r+1        next index equal, new walk of t starts in      hop k+1 may be granted and counted in  no hop k+1 request in r+1, the new
+                       cycle r+1 (k = 0 included)                     r+1, its read is dropped, and the new  walk's first hop asks from r+2 unless
+                                                                      walk's first hop asks from r+2         it is itself stopped
+new walk in r+2        next index equal, new walk of t starts in      hop k+1 asks from r+1, is counted if   no request in r+1, the register is
+                       cycle r+2 (k = 0 included)                     granted by r+2 (in r+1 when            clear in r+2, and the new walk starts
+                                                                      uncontended), and a read not yet used  as from an ended walk, its first hop
+                                                                      is dropped as the Walker section       asking from r+3 unless itself stopped
+                                                                      states
+new walk after r+2     next index equal, new walk of t starts in      as for r+2, with the new walk in s     as for r+2, with the new walk in s
+                       cycle s, s >= r+3
+other thread in r+1    next index equal for t, the other thread u     t's hop k+1 is granted in r+1 when t   t asks for no bank, so u's hop is
+                       asks for the same bank in r+1                  is thread 0 or u asks no bank          granted in r+1 as when t has no walk
+other thread stops     both threads have next index equal in r on     both hops ask from r+1, thread 0's     neither thread asks in r+1, a
+                       hops of one bank (k = 0 for one of them)       first, each granted in turn            training read or write can be granted
+                                                                                                             in r+1
+new walk in flight     new walk of t starts after hop k's grant       hop k's row is ignored in r, and the   same as base, no stop
+                       and before cycle r, k >= 1                     new walk goes on as in the Walker
+                                                                      section
+=====================  =============================================  =====================================  =====================================
 
 The stop flag is loaded in every cycle and is not reset. It can only hold back
 a request loaded in the cycle before, and the core reset clears the request
-register, so a core reset has the same effect in both revisions.
+register, so a core reset has the same effect in both revisions. The copies of
+the lookup's index are not reset either, because they are read only in a start
+cycle, two cycles after a lookup that loaded them.
 
 Training. In the ECO revision an accepted call offers no training operation
 when the callee's line (bits 47:6 of ``ev_target``) equals the caller's
@@ -363,11 +384,11 @@ name one function, and the base revision offers a training operation with the
 function as its own callee (for a recursion count of 63 the caller is the old
 top frame).
 
-Two functions can share one way of a set through the partial tag, so a row can
-still hold one of them as the other's callee. From the second hop on, the
-walker's stop ends such a chain at the next hop. Where the row that leads back
-to its own set is the lookup's, the first hop is made and read as in the base
-revision, and the stop can act only at the hop after it.
+The same-line rule keeps a function from recording itself, but not from
+recording another function of its set, and two functions can share one way of
+a set through the partial tag. A row can therefore still lead back to its own
+set. The walker's stop ends such a chain at the next hop, the first hop
+included.
 
 Candidates, filter and requests
 -------------------------------
