@@ -123,8 +123,8 @@ addr     name               type  reset        fields
 0x20     CREDIT_EXCESS      RO    0            returned credits beyond 8
 =======  =================  ====  ===========  =========================================
 
-The ECO revision's identification register reads 0x43475002; the low byte is
-the revision.
+The ECO revision's identification register reads 0x43475003; the low byte is
+the revision. Release 1.0 of the ECO revision read 0x43475002.
 
 Where requests meet
 -------------------

@@ -273,21 +273,23 @@ Identification. The low byte of the identification register is the revision:
 0x01 in the base revision, 0x02 in release 1.0 of the ECO revision and 0x03 in
 release 1.1, so the ring controller can tell the three apart.
 
-Walker. A walk uses one row in each cycle in which it can make a hop. In the
-start cycle r of a walk (the cycle n+4 of the Walker section) that row is the
-lookup's row of the call, and the next hop is the first hop, k = 0. In a later
-cycle r it is the row register of hop k, k >= 1, and the walk continues in that
-cycle as the Walker section states (the row reaches the threshold, slot 0 is
-valid, fewer hops than the depth register have been made and no new walk of the
+Walker. A walk uses one row in each cycle in which it can make a hop, and the
+hops are numbered from the row in use: hop k's row is used in cycle r and the
+next hop is hop k+1. In the start cycle r of a walk (the cycle n+4 of the
+Walker section, for a call in cycle n) the row in use is the lookup's row of
+the call, hop 0, and the next hop is the first hop, hop 1. In a later cycle r
+it is the row register of hop k, k >= 1, and the walk continues in that cycle
+as the Walker section states (the row reaches the threshold, slot 0 is valid,
+fewer hops than the depth register have been made and no new walk of the
 thread starts in cycle r). In both cases the next hop's line is the region of
 the walk followed by the low 31 bits of slot 0 of the row in use, where the
-region of the walk is bits 41:31 of the line of the function whose call started
-it (the caller's line[41:31] of the Table section, the same for every hop of a
-walk). The next hop's index is ``index[8:0]`` of the Table section for that
-line. The index of the row in use is the lookup's index, that is the index of
-the called function's line, for k = 0, and the index of hop k for k >= 1. In
-the ECO revision, when the next hop's index equals the index of the row in use,
-the walk ends:
+region of the walk is bits 41:31 of the called function's line, whose row the
+lookup reads (the caller's line[41:31] of the Table section, the same for
+every hop of a walk). The next hop's index is ``index[8:0]`` of the Table
+section for that line. The index of the row in use is the lookup's index (the
+index of the called function's line) for hop 0, and the index of hop k for
+k >= 1. In the ECO revision, when the next hop's index equals the index of the
+row in use, the walk ends:
 
 - The candidates of cycle r (slots 0 and 1 of the row in use) are made as in
   the base revision.
@@ -311,14 +313,28 @@ drops the repeats as duplicates, but a candidate that was dropped on a full
 output queue never entered the filter, and its repeat is not a duplicate.
 
 The lookup's index is carried with the lookup through the bank's read and row
-stages, beside the lookup's thread and region, and it reaches the walker in the
-start cycle. Only one lookup is made in a cycle, so one copy serves both
-threads. With a depth register of 1 a walk makes only its first hop, which the
-ECO revision stops when its index equals the lookup's.
+stages, beside the lookup's thread and region. For a call in cycle n, the
+lookup request register holds the call's index in cycle n+2, when the lookup is
+granted, and the two copies hold it in cycles n+3 and n+4, the start cycle.
+The lookup always wins its bank in cycle n+2 (Table section), since no lookup
+starts while the init sweep runs. Only one lookup is
+made in a cycle, so one copy serves both threads. The copies take 18
+flip-flops beyond the ECO's estimate of about 40 gates and 2 flip-flops,
+because no register holds the lookup's index in the start cycle: the lookup
+request register is loaded in every cycle. With a depth register of 1 a
+walk makes only its first hop, which the ECO revision stops when its index
+equals the lookup's.
+
+Each bank grants one access in a cycle and has one row register, and a row is
+used two cycles after its grant. The rows that the two threads use in one
+cycle therefore come from different banks, and since a stopped hop reads its
+row's set, two hops stopped in one cycle are on different banks. Two stops in
+one cycle on one bank cannot occur.
 
 In the table, hop k is the hop whose row is in use in cycle r (hop 0 being the
-lookup's row), and "next index equal" means that hop k+1's index equals the
-index of that row.
+lookup's row), "next index equal" means that hop k+1's index equals the index
+of that row, and the stop cycle is r+1, the cycle in which the stopped hop
+would first have asked for its bank.
 
 =====================  =============================================  =====================================  =====================================
 case                   thread t, row of hop k used in cycle r         base revision                          ECO revision
@@ -329,7 +345,10 @@ first hop stop         walk of t starts in r, next index equal,       hop 1 asks
 stop at hop 2          next index equal, k = 1, depth 2 or 3          as for hop 1, with hop 2               as for hop 1, with hop 2
 stop at hop 3          next index equal, k = 2, depth 3               as for hop 1, with hop 3               as for hop 1, with hop 3
 next differs           next index differs                             hop k+1 as in the Walker section       same as base
-new walk in r          new walk of t starts in r, k >= 1              the row of cycle r is ignored          same as base, no stop
+new walk in r          new walk of t starts in r, k >= 1              hop k's row of cycle r is ignored      hop k's row is ignored, and the new
+                                                                                                             walk's first hop is stopped or made
+                                                                                                             as in "first hop stop" and "next
+                                                                                                             differs"
 new walk in r+1        next index equal, new walk of t starts in      hop k+1 may be granted and counted in  no hop k+1 request in r+1, the new
                        cycle r+1 (k = 0 included)                     r+1, its read is dropped, and the new  walk's first hop asks from r+2 unless
                                                                       walk's first hop asks from r+2         it is itself stopped
@@ -340,14 +359,15 @@ new walk in r+2        next index equal, new walk of t starts in      hop k+1 as
                                                                       states
 new walk after r+2     next index equal, new walk of t starts in      as for r+2, with the new walk in s     as for r+2, with the new walk in s
                        cycle s, s >= r+3
-other thread in r+1    next index equal for t, the other thread u     t's hop k+1 is granted in r+1 when t   t asks for no bank, so u's hop is
-                       asks for the same bank in r+1                  is thread 0 or u asks no bank          granted in r+1 as when t has no walk
-other thread stops     both threads have next index equal in r on     both hops ask from r+1, thread 0's     neither thread asks in r+1, a
-                       hops of one bank (k = 0 for one of them)       first, each granted in turn            training read or write can be granted
-                                                                                                             in r+1
-new walk in flight     new walk of t starts after hop k's grant       hop k's row is ignored in r, and the   same as base, no stop
-                       and before cycle r, k >= 1                     new walk goes on as in the Walker
-                                                                      section
+other thread in r+1    next index equal for t, the other thread u     a lookup on the bank is granted in     t asks for no bank, so u's hop is
+                       asks for the same bank in r+1                  r+1, else t's hop k+1 when t is        granted in r+1 unless a lookup uses
+                                                                      thread 0, else u's hop                 the bank
+other thread stops     next index equal for both threads in r, on     each hop asks for its own bank from    neither thread asks in r+1, and each
+                       rows of the two banks (k = 0 for one of them)  r+1, and both are granted in r+1 when  bank can grant a training read or
+                                                                      uncontended                            write in r+1
+new walk in flight     new walk of t starts after hop k's grant       hop k's row is ignored in r, and the   hop k's row is ignored in r and
+                       and before cycle r, k >= 1                     new walk goes on as in the Walker      cannot stop a hop, and the new walk
+                                                                      section                                goes on as in this section
 =====================  =============================================  =====================================  =====================================
 
 The stop flag is loaded in every cycle and is not reset. It can only hold back
