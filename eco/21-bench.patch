@@ -1,0 +1,664 @@
+diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
+--- a/tb/cgp_model.sv
++++ b/tb/cgp_model.sv
+@@ -40,6 +40,17 @@
+   localparam int OWNER_HOP = 1;
+   localparam int OWNER_TRAINING = 2;
+ 
++  // what a bank granted in a cycle
++  localparam int GRANT_NONE = 0;
++  localparam int GRANT_LOOKUP = 1;
++  localparam int GRANT_HOP_0 = 2;
++  localparam int GRANT_HOP_1 = 3;
++  localparam int GRANT_READ = 4;
++  localparam int GRANT_WRITE = 5;
++
++  localparam bit [31:0] BASE_ID = 32'h4347_5001;
++  localparam bit [31:0] ECO_ID = 32'h4347_5003;
++
+   typedef struct packed {
+     bit [47:0] entry;
+     bit [2:0]  position;
+@@ -166,12 +177,15 @@
+     bit          reset_stage2;
+     bit          test_mode;
+ 
+-    // the ECO revision's recursion stop; cleared, the model follows the base revision
++    // the ECO revision's recursion stop (release 1.1); cleared, the model follows the base revision
+     bit          eco_revision = 1;
+ 
+     // activity of the last step, for directed checks
+     bit [41:0]   last_candidates[$];
+     int          last_lines;
++    int          last_grant[2];
++    bit          last_asked[2];
++    bit          last_stopped[2];
+ 
+     // data registers of the block start unknown; these flags say which lanes the model can predict
+     function new();
+@@ -229,6 +243,10 @@
+       return ctrl[0] && ctrl[1 + thread];
+     endfunction
+ 
++    function bit [31:0] identification();
++      return eco_revision ? ECO_ID : BASE_ID;
++    endfunction
++
+     function bit [31:0] status();
+       bit [31:0] value;
+       value = 0;
+@@ -245,7 +263,7 @@
+       value = write ? data : 32'h0;
+       if (address == 6'h00) begin
+         if (write) return STATUS_ERROR;
+-        value = BLOCK_ID;
++        value = identification();
+         return STATUS_OK;
+       end
+       if (address == 6'h01) begin
+@@ -343,6 +361,11 @@
+       reset_stage1 = reset_pin;
+       last_candidates.delete();
+       last_lines = 0;
++      for (int i = 0; i < 2; i++) begin
++        last_grant[i] = GRANT_NONE;
++        last_asked[i] = 0;
++        last_stopped[i] = 0;
++      end
+ 
+       if (reset_edge) begin
+         reset_state();
+@@ -353,6 +376,7 @@
+         walk_started[t] = 0;
+         hop_granted[t] = 0;
+         next_hop[t] = hop_request[t];
++        last_asked[t] = hop_request[t].valid;
+       end
+ 
+       // bank arbitration
+@@ -392,6 +416,10 @@
+           write_granted[b] = 1;
+           granted_write[b] = write_buffer[b][0];
+         end
++        if (new_read[b].valid && new_read[b].owner == OWNER_LOOKUP) last_grant[b] = GRANT_LOOKUP;
++        else if (new_read[b].valid && new_read[b].owner == OWNER_HOP) last_grant[b] = new_read[b].thread ? GRANT_HOP_1 : GRANT_HOP_0;
++        else if (read_granted[b]) last_grant[b] = GRANT_READ;
++        else if (write_granted[b]) last_grant[b] = GRANT_WRITE;
+         if (new_read[b].valid) begin
+           new_read[b].row = row_of(new_read[b].line);
+           new_read[b].tag = partial_tag(new_read[b].line);
+@@ -427,12 +455,22 @@
+           if (data[31]) candidates.push_back(slot_line(r.line, data, 0));
+           if (data[63]) candidates.push_back(slot_line(r.line, data, 1));
+           if (data[31] && ctrl[4] && depth() >= 1) begin
++            bit [41:0] first_line;
++            first_line = slot_line(r.line, data, 0);
+             walk_started[r.thread] = 1;
+             walk_id[r.thread]++;
+-            walk_active[r.thread] = 1;
+             hops_made[r.thread] = 0;
+-            next_hop[r.thread].valid = 1;
+-            next_hop[r.thread].line = slot_line(r.line, data, 0);
++
++            // the first hop stops on the lookup's own set, and the walk it replaced is gone too
++            if (eco_revision && set_index(first_line) == set_index(r.line)) begin
++              walk_active[r.thread] = 0;
++              next_hop[r.thread].valid = 0;
++              last_stopped[r.thread] = 1;
++            end else begin
++              walk_active[r.thread] = 1;
++              next_hop[r.thread].valid = 1;
++              next_hop[r.thread].line = first_line;
++            end
+           end
+         end
+       end
+@@ -466,6 +504,7 @@
+               // a stopped hop never asks for a bank, so the model does not load it at all
+               if (eco_revision && set_index(next_line) == set_index(r.line)) begin
+                 walk_active[t] = 0;
++                last_stopped[t] = 1;
+               end else begin
+                 next_hop[t].valid = 1;
+                 next_hop[t].line = next_line;
+diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
+--- a/tb/cgp_tb.sv
++++ b/tb/cgp_tb.sv
+@@ -134,6 +134,20 @@
+   bit          candidate_seen[bit [41:0]];
+   int unsigned seen_cycle[bit [41:0]];
+ 
++  // the model's bank grants, hop requests, stops, walk hops and candidates in each cycle of a case
++  typedef struct {
++    int        grant[2];
++    bit        asked[2];
++    bit        stopped[2];
++    bit [31:0] hops;
++    string     candidates;
++  } activity_t;
++
++  bit          recording = 0;
++  int unsigned recording_start;
++  activity_t   activity[$];
++  string       line_name[bit [41:0]];
++
+   // call graph
+   localparam int FUNCTIONS = 160;
+   bit [47:0]   entry[FUNCTIONS];
+@@ -205,6 +219,18 @@
+     return {line, 6'h0};
+   endfunction
+ 
++  // lines by the names a case gave them, else in hex
++  function automatic string line_list(bit [41:0] lines[$]);
++    string text;
++    text = "";
++    foreach (lines[i]) begin
++      if (i != 0) text = {text, " "};
++      if (line_name.exists(lines[i])) text = {text, line_name[lines[i]]};
++      else text = {text, $sformatf("%h", lines[i])};
++    end
++    return text == "" ? "none" : text;
++  endfunction
++
+   // ---------------------------------------------------------------- core side
+ 
+   task automatic compare_outputs();
+@@ -313,6 +339,15 @@
+     cr_return = returns;
+ 
+     model.step(next.valid, next.kind, next.target, next.return_address, next.thread, next.tag, returns, rst_core_n);
++    if (recording) begin
++      activity_t step;
++      step.grant = model.last_grant;
++      step.asked = model.last_asked;
++      step.stopped = model.last_stopped;
++      step.hops = model.counters[WALK_HOPS];
++      step.candidates = line_list(model.last_candidates);
++      activity.push_back(step);
++    end
+     foreach (model.last_candidates[i]) candidate_seen[model.last_candidates[i]] = 1;
+     if (model.candidate_queue.size() > peak_candidates) peak_candidates = model.candidate_queue.size();
+     if (trace && (model.last_candidates.size() != 0 || next.valid))
+@@ -1617,11 +1652,427 @@
+     write_register(6'h02, 32'h31);
+   endtask
+ 
++  // ---------------------------------------------------------------- first hop stop
++
++  // the activity that a case expects of the model, by cycle from the start of its recording; the
++  // grants are kept by 2 * cycle + bank, and the hop requests and stops by 2 * cycle + thread
++  int          planned_grant[int];
++  bit          planned_ask[int];
++  bit          planned_stop[int];
++  string       planned_candidates[int];
++  int          planned_sent[bit [41:0]];
++  bit          planned_unsent[bit [41:0]];
++  bit [31:0]   recording_hops;
++
++  function automatic string grant_name(int grant);
++    case (grant)
++      GRANT_NONE: return "nothing";
++      GRANT_LOOKUP: return "a lookup";
++      GRANT_HOP_0: return "a hop of thread 0";
++      GRANT_HOP_1: return "a hop of thread 1";
++      GRANT_READ: return "a training read";
++      GRANT_WRITE: return "a training write";
++      default: return "?";
++    endcase
++  endfunction
++
++  function automatic void name_line(bit [47:0] f, string name);
++    line_name[f[47:6]] = name;
++  endfunction
++
++  function automatic void plan_clear();
++    planned_grant.delete();
++    planned_ask.delete();
++    planned_stop.delete();
++    planned_candidates.delete();
++    planned_sent.delete();
++    planned_unsent.delete();
++  endfunction
++
++  function automatic void plan_lookup(int offset, bit [47:0] f);
++    planned_grant[2 * offset + model.bank_of(f[47:6])] = GRANT_LOOKUP;
++  endfunction
++
++  // a hop of thread t that asks for the bank of f in this cycle and is granted
++  function automatic void plan_hop(int offset, bit t, bit [47:0] f);
++    planned_grant[2 * offset + model.bank_of(f[47:6])] = t ? GRANT_HOP_1 : GRANT_HOP_0;
++    planned_ask[2 * offset + t] = 1;
++  endfunction
++
++  function automatic void plan_training(int offset, bit [47:0] caller, int grant);
++    planned_grant[2 * offset + model.bank_of(caller[47:6])] = grant;
++  endfunction
++
++  function automatic void plan_candidates(int offset, bit [47:0] lines[$]);
++    bit [41:0] candidates[$];
++    foreach (lines[i]) candidates.push_back(lines[i][47:6]);
++    planned_candidates[offset] = line_list(candidates);
++  endfunction
++
++  // f on the prefetch port in this cycle, or never
++  function automatic void plan_sent(int offset, bit [47:0] f);
++    planned_sent[f[47:6]] = offset;
++  endfunction
++
++  function automatic void plan_stop(int offset, bit t);
++    planned_stop[2 * offset + t] = 1;
++  endfunction
++
++  function automatic void plan_unsent(bit [47:0] f);
++    planned_unsent[f[47:6]] = 1;
++  endfunction
++
++  // The events that a case queues next are driven from cycle 0 of the recording on, one a cycle.
++  task automatic record_start();
++    read_register(6'(6'h10 + WALK_HOPS), recording_hops);
++    seen_line.delete();
++    @(posedge clk_core);
++    activity.delete();
++    recording = 1;
++    recording_start = cycle;
++  endtask
++
++  // Every cycle up to the quiet point must show the planned grants, hop requests, stops and
++  // candidates and nothing else, the walk counter must rise with each planned hop grant, and
++  // the block must send the planned lines in their cycles and count the same hops.
++  task automatic record_check(string name);
++    int hops;
++    int total;
++    int change;
++    wait_quiet();
++    recording = 0;
++
++    total = 0;
++    foreach (planned_grant[key]) if (planned_grant[key] inside {GRANT_HOP_0, GRANT_HOP_1}) total++;
++    hops = 0;
++    foreach (activity[k]) begin
++      string found;
++      string expected;
++      found = "";
++      expected = "";
++      for (int b = 0; b < 2; b++) begin
++        int grant;
++        grant = planned_grant.exists(2 * k + b) ? planned_grant[2 * k + b] : GRANT_NONE;
++        if (grant == GRANT_HOP_0 || grant == GRANT_HOP_1) hops++;
++        if (activity[k].grant[b] != grant)
++          found = {found, $sformatf(" bank %0d granted %s, %s planned;", b, grant_name(activity[k].grant[b]), grant_name(grant))};
++      end
++      for (int t = 0; t < 2; t++) begin
++        bit ask;
++        bit stop;
++        ask = planned_ask.exists(2 * k + t);
++        stop = planned_stop.exists(2 * k + t);
++        if (activity[k].asked[t] != ask)
++          found = {found, $sformatf(" thread %0d's hop %s;", t, ask ? "did not ask" : "asked")};
++        if (activity[k].stopped[t] != stop)
++          found = {found, $sformatf(" thread %0d's walk %s;", t, stop ? "did not stop" : "stopped")};
++      end
++      if (activity[k].hops - recording_hops != hops)
++        found = {found, $sformatf(" %0d walk hops counted, %0d planned;", activity[k].hops - recording_hops, hops)};
++      expected = planned_candidates.exists(k) ? planned_candidates[k] : "none";
++      if (activity[k].candidates != expected)
++        found = {found, $sformatf(" candidates %s, %s planned;", activity[k].candidates, expected)};
++      if (found != "") begin
++        fail($sformatf("%s, cycle %0d:%s", name, k, found));
++        break;
++      end
++    end
++    foreach (planned_grant[key]) if (key / 2 >= activity.size()) fail($sformatf("%s: cycle %0d not reached", name, key / 2));
++
++    foreach (planned_sent[line]) begin
++      string label;
++      label = line_name.exists(line) ? line_name[line] : $sformatf("%h", line);
++      if (!seen_line.exists(line)) fail($sformatf("%s: %s not sent, planned in cycle %0d", name, label, planned_sent[line]));
++      else if (int'(seen_cycle[line] - recording_start) != planned_sent[line])
++        fail($sformatf("%s: %s sent in cycle %0d, planned in %0d", name, label, seen_cycle[line] - recording_start, planned_sent[line]));
++    end
++    foreach (planned_unsent[line])
++      if (seen_line.exists(line)) fail($sformatf("%s: %s sent", name, line_name.exists(line) ? line_name[line] : "a line"));
++
++    counter_change(WALK_HOPS, recording_hops, change);
++    expect_true(change == total, $sformatf("%s: the block counted %0d walk hops, %0d planned", name, change, total));
++    plan_clear();
++    line_name.delete();
++  endtask
++
++  function automatic bit [47:0] lone_in_bank(ref bit [8:0] used[$], input int bank);
++    bit [47:0] f;
++    do begin
++      f = lone_function(used);
++    end while (model.bank_of(f[47:6]) != bank);
++    return f;
++  endfunction
++
++  // A lists B, a function of A's own set, in slot 0 and C in slot 1, and B lists D and E
++  task automatic train_first_stop(bit t, bit [47:0] a, bit [47:0] b, bit [47:0] c, bit [47:0] d, bit [47:0] e);
++    train_call(t, a);
++    train_call(t, b);
++    train_call(t, d);
++    train_return(t);
++    train_call(t, e);
++    repeat (2) train_return(t);
++    train_call(t, c);
++    repeat (2) train_return(t);
++  endtask
++
++  task automatic first_stop_functions(ref bit [8:0] used[$], output bit [47:0] a, output bit [47:0] b,
++                                      output bit [47:0] c, output bit [47:0] d, output bit [47:0] e);
++    a = lone_function(used);
++    b = same_set(a);
++    c = lone_function(used);
++    d = lone_function(used);
++    e = lone_function(used);
++    name_line(a, "A");
++    name_line(b, "B");
++    name_line(c, "C");
++    name_line(d, "D");
++    name_line(e, "E");
++  endtask
++
++  // The call of A starts a walk whose first hop, B, stops: A's candidates B and C are sent in
++  // cycle n+6, and B is never read, at walk depths 1, 2 and 3.
++  task automatic first_hop(bit t, int depth);
++    bit [8:0] used[$];
++    bit [47:0] a, b, c, d, e;
++    first_stop_functions(used, a, b, c, d, e);
++
++    write_register(6'h02, 32'h37);
++    for (int pass = 0; pass < passes; pass++) train_first_stop(t, a, b, c, d, e);
++    write_register(6'h01, 32'h17);
++    write_register(6'h02, 32'(depth << 4 | 1));
++
++    record_start();
++    call(t, a);
++    return_from(t);
++    plan_lookup(2, a);
++    plan_candidates(4, '{b, c});
++    plan_stop(4, t);
++    plan_sent(6, b);
++    plan_sent(6, c);
++    plan_unsent(d);
++    plan_unsent(e);
++    record_check($sformatf("first hop at depth %0d, thread %0d", depth, t));
++
++    write_register(6'h01, 32'h1f);
++    write_register(6'h02, 32'h31);
++  endtask
++
++  // The walk from A stops at its first hop in cycle r, and another walk of the thread is in
++  // use in r (gap 0) or starts in r+1 or r+2. With gap 0, X's walk reads P in r-2 and P's row
++  // is dropped in r. Otherwise Y's walk reads P from the cycle after its start, as from an
++  // ended walk, and goes on to R. Training is off while the walks run.
++  task automatic first_new_walk(bit t, int gap);
++    bit [8:0] used[$];
++    bit [47:0] a, b, c, d, e, w, p, r, s;
++    int n;
++    int start;
++    first_stop_functions(used, a, b, c, d, e);
++    w = lone_function(used);
++    p = lone_in_bank(used, 1 - model.bank_of(a[47:6]));
++    r = lone_function(used);
++    s = lone_function(used);
++    name_line(w, gap == 0 ? "X" : "Y");
++    name_line(p, "P");
++    name_line(r, "R");
++    name_line(s, "S");
++
++    write_register(6'h02, 32'h37);
++    for (int pass = 0; pass < passes; pass++) begin
++      train_first_stop(t, a, b, c, d, e);
++      train_call(t, w);
++      train_call(t, p);
++      train_call(t, r);
++      train_return(t);
++      train_call(t, s);
++      repeat (3) train_return(t);
++    end
++    write_register(6'h01, 32'h17);
++    write_register(6'h02, 32'h31);
++
++    record_start();
++    if (gap == 0) begin
++      n = 3;
++      call(t, w);
++      return_from(t);
++      idle_cycles(1);
++      call(t, a);
++      return_from(t);
++      plan_lookup(2, w);
++      plan_candidates(4, '{p});
++      plan_hop(5, t, p);
++      plan_sent(6, p);
++      plan_unsent(r);
++      plan_unsent(s);
++    end else begin
++      n = 0;
++      call(t, a);
++      if (gap == 2) return_from(t);
++      call(t, w);
++      return_from(t);
++      if (gap == 1) return_from(t);
++      start = n + 4 + gap;
++      plan_lookup(n + 2 + gap, w);
++      plan_candidates(start, '{p});
++      plan_hop(start + 1, t, p);
++      plan_candidates(start + 3, '{r, s});
++      plan_hop(start + 4, t, r);
++      plan_sent(start + 2, p);
++      plan_sent(start + 5, r);
++      plan_sent(start + 5, s);
++    end
++    plan_lookup(n + 2, a);
++    plan_candidates(n + 4, '{b, c});
++    plan_stop(n + 4, t);
++    plan_sent(n + 6, b);
++    plan_sent(n + 6, c);
++    plan_unsent(d);
++    plan_unsent(e);
++    record_check($sformatf("first hop with a new walk %0d cycles after the stop, thread %0d", gap, t));
++
++    write_register(6'h01, 32'h1f);
++  endtask
++
++  // Thread t's first hop B stops in cycle r = n+4 while the other thread's walk Y, P, Q asks
++  // for A's bank in r+1 with its hop Q. Q is granted in r+1, as if t had no walk, and its
++  // callees V and U are sent in r+5.
++  task automatic first_other_thread(bit t);
++    bit [8:0] used[$];
++    bit [47:0] a, b, c, d, e, y, p, q, v, u;
++    first_stop_functions(used, a, b, c, d, e);
++    y = lone_function(used);
++    p = lone_in_bank(used, 1 - model.bank_of(a[47:6]));
++    q = lone_in_bank(used, model.bank_of(a[47:6]));
++    v = lone_function(used);
++    u = lone_function(used);
++    name_line(y, "Y");
++    name_line(p, "P");
++    name_line(q, "Q");
++    name_line(v, "V");
++    name_line(u, "U");
++
++    write_register(6'h02, 32'h37);
++    for (int pass = 0; pass < passes; pass++) begin
++      train_first_stop(t, a, b, c, d, e);
++      train_call(!t, y);
++      train_call(!t, p);
++      train_call(!t, q);
++      train_call(!t, v);
++      train_return(!t);
++      train_call(!t, u);
++      repeat (4) train_return(!t);
++    end
++    write_register(6'h01, 32'h17);
++    write_register(6'h02, 32'h31);
++
++    record_start();
++    call(!t, y);
++    return_from(!t);
++    idle_cycles(1);
++    call(t, a);
++    return_from(t);
++    plan_lookup(2, y);
++    plan_candidates(4, '{p});
++    plan_hop(5, !t, p);
++    plan_lookup(5, a);
++    plan_candidates(7, '{b, c, q});
++    plan_stop(7, t);
++    plan_hop(8, !t, q);
++    plan_candidates(10, '{v, u});
++    plan_hop(11, !t, v);
++    plan_sent(6, p);
++    plan_sent(9, b);
++    plan_sent(9, c);
++    plan_sent(10, q);
++    plan_sent(12, v);
++    plan_sent(12, u);
++    plan_unsent(d);
++    plan_unsent(e);
++    record_check($sformatf("first hop beside the other thread's hop, thread %0d", t));
++
++    write_register(6'h01, 32'h1f);
++  endtask
++
++  // Thread t's first hop B and the other thread's second hop Q stop in one cycle r = n+4, B on
++  // bank a and Q on the other bank. The other thread's Y, on bank a, is at position 1 when it
++  // calls Z, and that training read is granted on bank a in r+1, so Y's slot 2 (V) is sent in
++  // r+5. Before it, Y's call of M trains slot 0, which lowers Y's confidence by one.
++  task automatic first_both_stop(bit t);
++    bit [8:0] used[$];
++    bit [47:0] a, b, c, d, e, y, p, q, w, v, m, z;
++    int bank;
++    first_stop_functions(used, a, b, c, d, e);
++    bank = model.bank_of(a[47:6]);
++    y = lone_in_bank(used, bank);
++    p = lone_in_bank(used, 1 - bank);
++    q = same_set(p);
++    w = lone_function(used);
++    v = lone_function(used);
++    m = lone_in_bank(used, 1 - bank);
++    z = lone_in_bank(used, 1 - bank);
++    name_line(y, "Y");
++    name_line(p, "P");
++    name_line(q, "Q");
++    name_line(w, "W");
++    name_line(v, "V");
++    name_line(m, "M");
++    name_line(z, "Z");
++
++    write_register(6'h02, 32'h37);
++    for (int pass = 0; pass < passes; pass++) begin
++      train_first_stop(t, a, b, c, d, e);
++      train_call(!t, y);
++      train_call(!t, p);
++      train_call(!t, q);
++      repeat (2) train_return(!t);
++      train_call(!t, w);
++      train_return(!t);
++      train_call(!t, v);
++      repeat (2) train_return(!t);
++    end
++    write_register(6'h02, 32'h31);
++
++    record_start();
++    call(!t, y);
++    call(!t, m);
++    return_from(!t);
++    call(t, a);
++    return_from(t);
++    idle_cycles(1);
++    call(!t, z);
++    repeat (2) return_from(!t);
++    plan_lookup(2, y);
++    plan_training(3, y, GRANT_READ);
++    plan_lookup(3, m);
++    plan_candidates(4, '{p, w});
++    plan_lookup(5, a);
++    plan_hop(5, !t, p);
++    plan_candidates(5, '{w});
++    plan_training(6, y, GRANT_WRITE);
++    plan_candidates(7, '{b, c, q});
++    plan_stop(7, t);
++    plan_stop(7, !t);
++    plan_training(8, y, GRANT_READ);
++    plan_lookup(8, z);
++    plan_candidates(10, '{v});
++    plan_training(11, y, GRANT_WRITE);
++    plan_sent(6, p);
++    plan_sent(6, w);
++    plan_sent(9, b);
++    plan_sent(9, c);
++    plan_sent(10, q);
++    plan_sent(12, v);
++    plan_unsent(d);
++    plan_unsent(e);
++    record_check($sformatf("first hop and second hop stopped together, thread %0d first", t));
++  endtask
++
+   // +case=NAME runs one case. The whole run ends with the recursion run's sequence, because
+   // this run takes the recursion run's place in a run list that is full.
+   task automatic run_recursion_stop();
+     string cases[$] = '{"second_hop", "own_way", "third_hop", "new_walk_0", "new_walk_1", "new_walk_2",
+-                        "direct", "limit", "same_line", "way_2", "threads"};
++                        "direct", "limit", "same_line", "way_2", "threads",
++                        "first_hop_1", "first_hop_2", "first_hop_3", "first_new_walk_0", "first_new_walk_1",
++                        "first_new_walk_2", "first_other_thread", "first_both_stop"};
+     string selected;
+     bit known;
+     if (!$value$plusargs("case=%s", selected)) selected = "all";
+@@ -1642,6 +2093,16 @@
+       if (selected == "all" || selected == "way_2") allocate_way_2(t);
+     end
+     if (selected == "all" || selected == "threads") stop_beside_other_thread();
++
++    // release 1.1's first hop stop, after the cases of release 1.0 so that these draw the same functions
++    for (int t = 0; t < 2; t++) begin
++      for (int depth = 1; depth <= 3; depth++)
++        if (selected == "all" || selected == $sformatf("first_hop_%0d", depth)) first_hop(t, depth);
++      for (int gap = 0; gap <= 2; gap++)
++        if (selected == "all" || selected == $sformatf("first_new_walk_%0d", gap)) first_new_walk(t, gap);
++      if (selected == "all" || selected == "first_other_thread") first_other_thread(t);
++      if (selected == "all" || selected == "first_both_stop") first_both_stop(t);
++    end
+     write_register(6'h02, 32'h32);
+     if (selected == "all") run_recursion();
+   endtask
+@@ -1875,7 +2336,7 @@
+     expect_true(response[39:38] == STATUS_ERROR || (response[39:38] == STATUS_OK && response[31:0] == 32'h0b),
+                 $sformatf("read in a core reset: response %h", response));
+     ring_access(0, 6'h00, 0, status, value, latency);
+-    expect_true(status == STATUS_OK && value == BLOCK_ID, "identification not answered in core reset");
++    expect_true(status == STATUS_OK && value == model.identification(), "identification not answered in core reset");
+     ring_access(0, 6'h10, 0, status, value, latency);
+     expect_true(status == STATUS_ERROR, "core register answered in core reset");
+     core_wait(20);
+@@ -1920,7 +2381,7 @@
+     ring_reset_pin(1);
+     ring_reset_pin(0);
+     ring_access(0, 6'h00, 0, status, value, latency);
+-    expect_true(status == STATUS_OK && value == BLOCK_ID, "identification after a ring reset in test mode");
++    expect_true(status == STATUS_OK && value == model.identification(), "identification after a ring reset in test mode");
+     wait_sweep();
+     check_registers();
+     @(posedge clk_core);
+@@ -1995,7 +2456,7 @@
+ 
+     // identification, forwarded requests and responses
+     ring_access(0, 6'h00, 0, status, value, latency);
+-    expect_true(status == STATUS_OK && value == BLOCK_ID && latency == 1, "identification read");
++    expect_true(status == STATUS_OK && value == model.identification() && latency == 1, "identification read");
+     ring_access(1, 6'h00, 32'h1234, status, value, latency);
+     expect_true(status == STATUS_ERROR, "write to identification accepted");
+     for (int hop = 1; hop < 4; hop++) begin
+@@ -2045,7 +2506,7 @@
+       #0.02;
+       if (!take_frame(frame(0, 1, STATUS_BUSY, 6'h02, 32'h22), last_sent + 1))
+         fail("second request not returned busy in its own slot");
+-      if (trial == 1 && !take_frame(frame(0, 0, STATUS_OK, 6'h00, BLOCK_ID), when + 1))
++      if (trial == 1 && !take_frame(frame(0, 0, STATUS_OK, 6'h00, model.identification()), when + 1))
+         fail("identification not answered in the next cycle while busy");
+       ring_wait_response(200, response, when);
+       expect_true(response[39:38] == STATUS_OK && response[37:32] == 6'h10 && response[31:0] == counter(EVENTS),
