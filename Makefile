@@ -19,6 +19,7 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 -include tests/bench.mk
 -include tests/checks.mk
 -include eco/eco.mk
+-include eco/cases.mk
 -include eco/layout.mk
 
 .PHONY: ci signoff-function eco-signoff-function signoff signoff-early clean
