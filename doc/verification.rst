@@ -170,14 +170,23 @@ clock.
 ECO revision
 ------------
 
-The ECO revision's testbench and model are the base's with the patch
-eco/20-bench.patch, which ``make eco-sources`` applies to a copy in
-build/eco/src. The model's walker ends a walk where the next hop's index equals
-the index of the hop in use, and a call whose callee line is the caller's line
-offers no training operation; ``+revision=base`` turns both rules off. The
-sign-off allows twelve runs, so ``+test=recursion`` gives its place to
-``+test=recursion_stop``, which runs the directed cases below and then the
-recursion run's unchanged sequence. ``+case=NAME`` runs one case.
+The ECO revision's testbench and model are the base's with the patches
+eco/20-bench.patch (release 1.0) and eco/21-bench.patch (release 1.1), which
+``make eco-sources`` applies to a copy in build/eco/src after the RTL patches.
+The model's walker ends a walk where the next hop's index equals the index of
+the row in use, from the first hop on, and a call whose callee line is the
+caller's line offers no training operation. The model gives the
+identification value 0x43475003 itself, so the testbench compares the block's
+value with the release rather than with the RTL's package. ``+revision=base``
+turns both rules off and gives 0x43475001. The sign-off allows twelve runs, so
+``+test=recursion`` gives its place to ``+test=recursion_stop``, which runs the
+directed cases below and then the recursion run's unchanged sequence.
+``+case=NAME`` runs one case alone, on both threads where the case takes a
+thread. The run list has no room for a run per case, so the sign-off runs the
+cases only within the whole ``recursion_stop`` run.
+
+Cases of release 1.0
+~~~~~~~~~~~~~~~~~~~~
 
 ============  ==============================================================================
 case          what it shows
@@ -203,12 +212,16 @@ threads       thread 0 stops while thread 1's first hop waits on the same bank: 
 
 Each case checks the block against the model and checks its own outcome from
 the outputs and the counters read over the ring, so that it fails on the base
-RTL. On the base RTL every case but ``way_2`` and the whole
-``recursion_stop`` run failed, and nine of the other eleven runs failed too,
-since each holds a direct recursion that the base trains as its own callee;
-with ``+revision=base`` those nine passed. On the ECO RTL all twelve runs pass,
-as the ECO revision's function sign-off (``make eco-signoff-function``, in CI)
-runs them.
+RTL. With the release 1.0 bench on the base RTL, every case but ``way_2`` and
+the whole ``recursion_stop`` run failed, and nine of the other eleven runs
+failed too, since each holds a direct recursion that the base trains as its
+own callee. With ``+revision=base`` those nine passed.
+
+None of these cases makes a first hop on the lookup's own set, so release 1.1
+changes none of their expectations, and none was changed. The release 1.0
+bench passed its ``recursion_stop`` run on the release 1.1 RTL. Its
+``workload``, ``redirect``, ``credits`` and ``resets`` runs failed there,
+because their traffic reaches first hops that release 1.1 stops.
 
 ``way_2`` holds no recursion and no stopped walk, so it passes on the base RTL
 too. It was added because the ECO revision's traffic left two mutants alive
@@ -221,18 +234,130 @@ other cases, where B's write went to another entry. The case failed on a copy
 of the ECO RTL with the term that chooses way 2 tied to 0, and on a copy of the
 bench whose SRAM model of way 2 in bank 0 drops bit 18 of every write.
 
+Cases of release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+The cases of release 1.1 run after those of release 1.0, so that the older
+cases draw the same functions as before. Each trains its functions at
+threshold 7, so that no line of the case is sent before its check, and then
+sets the threshold to 1 and, where training would disturb the walks, turns
+training off. While its events run, the testbench records the model's activity
+in each cycle until the block is quiet: what each bank granted, whether each
+thread's hop request asked for a bank, which walk stopped, the WALK_HOPS count
+and the candidate lines. Every recorded cycle is compared with a plan written
+from the specification's table, and a cycle that the plan does not name must
+show no grant, request, stop or candidate. The count must rise with each
+planned hop grant and with nothing else. The case then checks the cycle in
+which the block sent each planned line, that the lines of a stopped hop's row
+were not sent, and that the block's WALK_HOPS grew by the planned hops. As in
+every run, the block is compared with the model on the prefetch port in every
+cycle.
+
+In every case, A's slot 0 holds B, a function of A's own set, and slot 1 holds
+C. B lists D and E, so a hop that reads B sends them. A is called in cycle n,
+and its walk starts and stops in r = n+4. The other functions have sets of
+their own.
+
+==================  ==========================================================  ==========================================================
+case                set-up                                                      plan
+==================  ==========================================================  ==========================================================
+first_hop_N         walk depth N, one case each for 1, 2 and 3                  A's lookup granted in n+2, B and C made in r and sent in
+                                                                                n+6, no hop request from r+1 on, no hop counted, D and E
+                                                                                not sent
+first_new_walk_0    X, called three cycles before A, lists P, so X's walk's     P granted in n+2 beside A's lookup and counted, P's row
+                    first hop P is read in r-2                                  dropped in r, no request in r+1, one hop in all
+first_new_walk_1    Y, called in n+1, lists P, and P lists R and S              Y's walk starts in r+1 and its first hop P asks in r+2,
+                                                                                not in r+1, then R in r+5; two hops
+first_new_walk_2    Y called in n+2                                             P asks in r+3, R in r+6; two hops
+first_other_thread  the other thread's walk Y, P, Q, started three cycles       Q granted in r+1, its callees V and U made in r+3 and
+                    before A, asks for A's bank with Q in r+1                   sent in r+5; three hops, all of the other thread
+first_both_stop     the other thread's P lists Q of P's own set, on the bank    both walks stop in r, a training read granted on A's bank
+                    other than A's, and its Y, on A's bank, calls M and         in r+1 and Y's slot 2 (V) sent in r+5; training reads in
+                    returns before A and calls Z in n+3, at position 1          n and r+1, writes in n+3 and r+4; one hop (P)
+==================  ==========================================================  ==========================================================
+
+In ``first_other_thread`` and ``first_both_stop`` each thread takes each role
+once. On release 1.0, the stopped hop B of thread 0 wins A's bank in r+1, so
+the other thread's hop Q or the training read waits a cycle and its line is
+sent a cycle late. With thread 1 stopping, B is read and D and E are sent.
+
+The plans do not come from the model. A copy of the model without the first
+hop stop, run on the release 1.0 RTL, agreed with the block on the prefetch
+port, and every case of release 1.1 failed its plan, first on the walk that did
+not stop in r and then, depending on the case, on D and E sent, on a line sent
+a cycle late or on the block's WALK_HOPS count (run record "ECO release 1.1
+testbench").
+
+Release 1.0 check
+~~~~~~~~~~~~~~~~~
+
+``make eco-cases-1.0`` makes a second copy in build/eco-1.0 with every ECO
+patch but eco/11-rtl.patch, by eco/eco.mk's rules with ``ECO_BUILD`` and
+``ECO_PATCHES`` set for it, builds the testbench of each copy and runs each case
+of ``ECO_NEW_CASES`` alone on both. It fails unless each case fails on release
+1.0 and passes on release 1.1. On release 1.0 the closing register check of
+every run fails on the identification value alone, so a case counts as failing
+there only when its first failure is another one. A crash, a time-out or an
+unknown case counts as neither result. The check failed on a case list that
+includes ``way_2``, which passes on release 1.0 but for the identification,
+and on a list that names an unknown case.
+
+==================  ==============================================================  ============
+case                release 1.0, first failure                                      release 1.1
+==================  ==============================================================  ============
+first_hop_1         cycle 641: ``pf_valid`` 11, model 00                            pass
+first_hop_2         cycle 641: ``pf_valid`` 11, model 00                            pass
+first_hop_3         cycle 641: ``pf_valid`` 11, model 00                            pass
+first_new_walk_0    cycle 692: ``pf_valid`` 11, model 00                            pass
+first_new_walk_1    WALK_HOPS reads 3, model 2                                      pass
+first_new_walk_2    WALK_HOPS reads 3, model 2                                      pass
+first_other_thread  cycle 700: ``pf_addr0`` and ``pf_addr1`` differ                 pass
+first_both_stop     cycle 644: ``pf_valid`` 11, model 01                            pass
+==================  ==============================================================  ============
+
+Mutants
+~~~~~~~
+
+The ECO revision's function sign-off (``signoff run signoff/cgp_eco.toml
+--only lock,design,bench,mutants -j 4``, run "signoff-eco11-bench" at commit
+2e000a3) passed design and bench, with all twelve runs, and caught 30 of 30
+mutants in the draw over all modules and 20 of 20 in control logic. Its note
+gives 14 mutants set aside by the check's rule for RAM pins, unused reads and
+scan mode, and drawn again. None of that draw fell in the walker's stop logic.
+
+Three more draws for review (``--only mutants --seed 2``, 3 and 4, runs
+"signoff-eco11-bench-seed2" to "signoff-eco11-bench-seed4" at the same commit)
+caught 24, 30 and 26 of 30 over all modules and 20 of 20 in control logic each.
+The draw of seed 4 held the term of the walker's stop compare stuck at 0. The
+credits run caught it, and ``first_hop_1``, ``first_new_walk_1`` and
+``first_both_stop``, each run alone on that mutant, failed as on release 1.0.
+The ten survivors of seeds 2 and 4 lie in the output queue, the candidate
+queue, the filter, the intake, the ring node, the ring reset synchronizer and
+the training's way allocation, none of them in logic that the ECO changed. The
+24 of seed 2 is below the bar of 26, and these survivors have no case yet.
+
 The project's own checks run on the ECO revision's layout and RTL too:
 ``make eco-scan-shift`` (16 chains, chain 9 now 829 flip-flops),
 ``make eco-xprop``, ``make eco-clock-report``, ``make eco-layout-report`` and
 ``make eco-check-floorplan``.
 
-Known misses of the ECO revision's bench: no case shows a first hop whose
-index equals the lookup's row, which both revisions make. A recursion count
-of 63 cannot offer training in either revision, because the position has
-reached 4 by then, so ``limit`` differs from the base only at the next
-recursive call on the new frame. The identification value is compared with
-the interface document by ``make eco-register-map``, not by the testbench,
-which reads it from the RTL's package.
+Known misses of the ECO revision's bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both threads cannot stop in one cycle on one bank. The two rows in use in a
+cycle come from the row registers of the two banks, and a stopped hop lies in
+the set of its own row, so two stops in one cycle always lie on two banks.
+``first_both_stop`` shows the two stops in one cycle on the two banks, and the
+case "other thread stops" of the specification's table, in which both hops ask
+one bank from r+1 and are granted in turn, cannot be set up.
+
+The walk's hop count, which holds k+1 after a stop, has no effect on the
+outputs and is not checked. The cases "new walk after r+2" and "new walk in
+flight" have no first hop case of their own. A recursion count of 63 cannot
+offer training in either revision, because the position has reached 4 by then,
+so ``limit`` differs from the base only at the next recursive call on the new
+frame. The identification value is compared with the interface document by
+``make eco-register-map``, and with the model's value by the testbench.
 
 Scan shift check
 ----------------

@@ -1,0 +1,136 @@
+ECO release 1.1 testbench
+=========================
+
+Release 1.1 of the ECO revision stops a walk's first hop when its index equals
+that of the lookup's row. The bench patch eco/21-bench.patch (commit bc40499)
+gives the model that rule and the identification value 0x43475003, and adds
+eight directed cases to run ``test=recursion_stop``, which check the
+specification's table cycle by cycle. ``make eco-cases-1.0`` (commit 2e000a3)
+runs each new case alone on a copy of release 1.0 and on the ECO copy. The
+cases and the check are described in the verification document (Matariki-CGP
+verification, "ECO revision").
+
+Cause and fix
+-------------
+
+Release 1.0's bench had no case with a first hop on the lookup's own set, so it
+could not tell the two releases apart. Its ``recursion_stop`` run passed on the
+release 1.1 RTL, and its model lost step with the block in four other runs,
+whose traffic reaches such first hops:
+
+.. code-block:: text
+
+   +test=workload: BENCH FAIL cycle 3127 ring cycle 391: pf_valid 01, model 00
+   +test=redirect: BENCH FAIL cycle 11080 ring cycle 1385: register 19 reads 0000003b, model 0000003c
+   +test=credits: BENCH FAIL cycle 5696 ring cycle 712: register 1b reads 00000212, model 00000216
+   +test=resets: BENCH FAIL cycle 838 ring cycle 105: pf_valid 01, model 00
+
+The model now ends a walk at its start when the first hop's line falls in the
+lookup's set, and the new cases set up the table's rows for a first hop. No
+case of release 1.0 needed a new expectation.
+
+Runs
+----
+
+=====================================================  ====================================================
+run                                                    result
+=====================================================  ====================================================
+release 1.0 bench on the release 1.1 RTL, 12 runs      8 passed, ``recursion_stop`` among them; workload,
+                                                       redirect, credits and resets failed (above)
+release 1.1 bench on the release 1.1 RTL, 12 runs      12 passed, 9.6 s of simulation in all
+                                                       (``recursion_stop`` 1.4 s, 27,568 core cycles)
+``make eco-cases-1.0``                                 passed, 8 of 8 cases fail on release 1.0 and pass
+                                                       on release 1.1
+the same, ``ECO_NEW_CASES="first_hop_1 way_2"``        failed as it should, ``way_2`` passes on release 1.0
+                                                       but for the identification
+the same, ``ECO_NEW_CASES=first_hop``                  failed as it should, the case did not run on either
+                                                       release (unknown case)
+model without the first hop stop                       on the release 1.0 RTL, every new case failed its
+                                                       plan (below)
+function sign-off, run "signoff-eco11-bench"           design 14 of 14, bench 16 of 16, mutants 30 of 30
+                                                       and 20 of 20
+mutants ``--seed 2``, ``3`` and ``4``                  24, 30 and 26 of 30; 20 of 20 each
+=====================================================  ====================================================
+
+``make eco-cases-1.0`` printed:
+
+.. code-block:: text
+
+   first_hop_1: release 1.0 FAIL (cycle 641 ring cycle 80: pf_valid 11, model 00); release 1.1 PASS
+   first_hop_2: release 1.0 FAIL (cycle 641 ring cycle 80: pf_valid 11, model 00); release 1.1 PASS
+   first_hop_3: release 1.0 FAIL (cycle 641 ring cycle 80: pf_valid 11, model 00); release 1.1 PASS
+   first_new_walk_0: release 1.0 FAIL (cycle 692 ring cycle 87: pf_valid 11, model 00); release 1.1 PASS
+   first_new_walk_1: release 1.0 FAIL (cycle 752 ring cycle 94: register 1b: status 1 value 00000003, model 00000002); release 1.1 PASS
+   first_new_walk_2: release 1.0 FAIL (cycle 744 ring cycle 93: register 1b: status 1 value 00000003, model 00000002); release 1.1 PASS
+   first_other_thread: release 1.0 FAIL (cycle 700 ring cycle 88: pf_addr0 54b268abf0c0, model 54b7645cff40); release 1.1 PASS
+   first_both_stop: release 1.0 FAIL (cycle 644 ring cycle 81: pf_valid 11, model 01); release 1.1 PASS
+   eco-cases-1.0: 8 of 8 cases fail on release 1.0 and pass on release 1.1
+
+and on the bad input:
+
+.. code-block:: text
+
+   first_hop_1: release 1.0 FAIL (cycle 641 ring cycle 80: pf_valid 11, model 00); release 1.1 PASS
+   way_2: release 1.0 PASS but for the identification; release 1.1 PASS
+   eco-cases-1.0: 1 of 2 cases fail on release 1.0 and pass on release 1.1
+   make: *** [eco/cases.mk:28: eco-cases-1.0] Error 1
+
+The plans were checked apart from the model on a copy of the release 1.1 bench
+whose model makes the first hop (``sed 's/if (eco_revision &&
+set_index(first_line) == set_index(r.line)) begin/if (0) begin/'`` on
+tb/cgp_model.sv), built with the release 1.0 RTL. That model and the block
+agreed on the prefetch port, and each case failed on its plan, for example:
+
+.. code-block:: text
+
+   first hop at depth 3, thread 0, cycle 4: thread 0's walk did not stop;
+   first hop at depth 3, thread 0: D sent
+   first hop at depth 3, thread 0: the block counted 2 walk hops, 0 planned
+   first hop beside the other thread's hop, thread 0: V sent in cycle 13, planned in 12
+   first hop and second hop stopped together, thread 0 first: V sent in cycle 13, planned in 12
+
+Mutants
+-------
+
+The function sign-off (``signoff run signoff/cgp_eco.toml --only
+lock,design,bench,mutants -j 4 --out build/signoff-eco11-bench``) gave:
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 8 s
+   PASS  bench        16 of 16 items passed, 48 s
+   PASS  mutants      2 of 2 items passed, 208 s
+
+Its draw held no mutant of the walker's stop. Of the review draws, seed 4 held
+the term of the stop compare stuck at 0 (cgp_walker.sv line 67), which the
+credits run caught, and ``first_hop_1``, ``first_new_walk_1`` and
+``first_both_stop`` each failed on it when run alone, as on release 1.0. Seed 2
+caught 24 of 30, below the bar of 26, and seeds 2 and 4 left ten survivors
+outside the ECO's logic (paths and cell notes left out):
+
+.. code-block:: text
+
+   cgp_output.sv:54: bit 29 of 'queue_lines[i]' stuck at 0, in the logic of u_output.duplicate
+   cgp_candidate_queue.sv:54: bit 1 of '{1'b0, rank[j]} + remaining' inverted, in the logic of u_candidate_queue.lines_next
+   cgp_pkg.sv:32: u_table.u_training.train_caller_line[33] stuck at 1 in 'line[8:0] ^ line[17:9] ^ line[26:18] ^ line[35:27]', in the logic of u_table.u_training.g_queue[0].index
+   cgp_output.sv:192: u_registers.u_request_sync.reset stuck at 0 as the condition of 'queue_count <= '0;', in the logic of u_output.queue_count
+   cgp_output.sv:258: u_output.first_kept stuck at 1 in 'first_kept && at_pointer', in the logic of u_output.filter_valid
+   cgp_intake.sv:240: u_intake.g_thread[1].g_frame[32].stored[12] stuck at 0
+   cgp_intake.sv:334: u_table.sweep_busy stuck at 0 in '!sweep_busy', in the logic of u_intake.lookup_load
+   cgp_ring_node.sv:148: bit 4 of 'request_write ? request_data : '0' stuck at 1, in the logic of u_ring_node.held_data
+   cgp_reset_sync.sv:11: u_ring_reset_sync.stage1 is never reset
+   cgp_training.sv:147: '|invalid' stuck at 1 as the condition of '(|invalid) ? first_way(invalid) : lowest', in the logic of u_table.u_training.source_allocate
+
+Not checked
+-----------
+
+These ten survivors have no case yet, and whether the base revision's bench
+leaves them too was not run. No draw held a mutant of the lookup's index that
+release 1.1 carries to the walker, so the check that release 1.0 fails every
+new case stands in for it. Both threads stopping in one cycle on one bank
+cannot be set up, since the two rows in use in a cycle come from the two
+banks, and ``first_both_stop`` shows the two stops on the two banks. The walk's
+hop count after a stop has no output and is not checked. The sign-off runs the
+new cases only within the whole ``recursion_stop`` run, because the run list
+holds twelve runs already.
