@@ -389,10 +389,10 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
 +    write_register(6'h02, 32'h31);
 +  endtask
 +
-+  // The walk from A stops at its first hop in cycle r, and another walk of the thread is in
-+  // use in r (gap 0) or starts in r+1 or r+2. With gap 0, X's walk reads P in r-2 and P's row
-+  // is dropped in r. Otherwise Y's walk reads P from the cycle after its start, as from an
-+  // ended walk, and goes on to R. Training is off while the walks run.
++  // A's row, in use in cycle r, stops the walk's first hop, and another walk of the thread has
++  // a row in use in r (gap 0) or starts in r+1 or r+2. With gap 0, X's walk reads P in r-2 and
++  // P's row is dropped in r. Otherwise Y's walk reads P from the cycle after its start, as
++  // from an ended walk, and goes on to R. Training is off while the walks run.
 +  task automatic first_new_walk(bit t, int gap);
 +    bit [8:0] used[$];
 +    bit [47:0] a, b, c, d, e, w, p, r, s;
@@ -459,14 +459,14 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
 +    plan_sent(n + 6, c);
 +    plan_unsent(d);
 +    plan_unsent(e);
-+    record_check($sformatf("first hop with a new walk %0d cycles after the stop, thread %0d", gap, t));
++    record_check($sformatf("first hop stopped with a new walk in r+%0d, thread %0d", gap, t));
 +
 +    write_register(6'h01, 32'h1f);
 +  endtask
 +
-+  // Thread t's first hop B stops in cycle r = n+4 while the other thread's walk Y, P, Q asks
-+  // for A's bank in r+1 with its hop Q. Q is granted in r+1, as if t had no walk, and its
-+  // callees V and U are sent in r+5.
++  // A's row stops thread t's first hop B in cycle r = n+4 while the other thread's walk Y, P,
++  // Q asks for A's bank in r+1 with its hop Q. Q is granted in r+1, as if t had no walk, and
++  // its callees V and U are sent in r+5.
 +  task automatic first_other_thread(bit t);
 +    bit [8:0] used[$];
 +    bit [47:0] a, b, c, d, e, y, p, q, v, u;
@@ -524,8 +524,8 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
 +    write_register(6'h01, 32'h1f);
 +  endtask
 +
-+  // Thread t's first hop B and the other thread's second hop Q stop in one cycle r = n+4, B on
-+  // bank a and Q on the other bank. The other thread's Y, on bank a, is at position 1 when it
++  // The rows in use in cycle r = n+4 stop thread t's first hop B and the other thread's second
++  // hop Q, B on bank a and Q on the other bank. The other thread's Y, on bank a, is at position 1 when it
 +  // calls Z, and that training read is granted on bank a in r+1, so Y's slot 2 (V) is sent in
 +  // r+5. Before it, Y's call of M trains slot 0, which lowers Y's confidence by one.
 +  task automatic first_both_stop(bit t);
@@ -595,7 +595,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
 +    plan_sent(12, v);
 +    plan_unsent(d);
 +    plan_unsent(e);
-+    record_check($sformatf("first hop and second hop stopped together, thread %0d first", t));
++    record_check($sformatf("first and second hops stopped in one cycle, thread %0d first", t));
 +  endtask
 +
    // +case=NAME runs one case. The whole run ends with the recursion run's sequence, because
