@@ -195,9 +195,10 @@ second_hop    B is in A's set: one hop at depth 3 and at depth 2; A's candidates
               are sent, C and D are not
 own_way       a second function shares A's way, so the row lists A in slot 0: one hop, not 3
 third_hop     C is in B's set: two hops; A, B, C and E are sent, D is not
-new_walk_0    the thread's next walk starts in the stop cycle: two hops
-new_walk_1    ... one cycle after the stop cycle: two hops, B sent
-new_walk_2    ... two cycles after: two hops, B sent
+new_walk_0    the thread's next walk starts in r, the cycle in which A's row stops hop 2: two
+              hops
+new_walk_1    ... in r+1, the stop cycle: two hops, B sent
+new_walk_2    ... in r+2: two hops, B sent
 direct        f calls itself, then g: one training write and no drop; a later call of f
               sends g and never f, with no hop
 limit         63 recursions, a new frame, a recursion on it and g: one training write
@@ -255,8 +256,8 @@ cycle.
 
 In every case, A's slot 0 holds B, a function of A's own set, and slot 1 holds
 C. B lists D and E, so a hop that reads B sends them. A is called in cycle n,
-and its walk starts and stops in r = n+4. The other functions have sets of
-their own.
+and its walk starts in r = n+4, where A's row (hop 0) stops the first hop. The
+stop cycle is r+1. The other functions have sets of their own.
 
 ==================  ==========================================================  ==========================================================
 case                set-up                                                      plan
@@ -271,9 +272,10 @@ first_new_walk_1    Y, called in n+1, lists P, and P lists R and S              
 first_new_walk_2    Y called in n+2                                             P asks in r+3, R in r+6; two hops
 first_other_thread  the other thread's walk Y, P, Q, started three cycles       Q granted in r+1, its callees V and U made in r+3 and
                     before A, asks for A's bank with Q in r+1                   sent in r+5; three hops, all of the other thread
-first_both_stop     the other thread's P lists Q of P's own set, on the bank    both walks stop in r, a training read granted on A's bank
-                    other than A's, and its Y, on A's bank, calls M and         in r+1 and Y's slot 2 (V) sent in r+5; training reads in
-                    returns before A and calls Z in n+3, at position 1          n and r+1, writes in n+3 and r+4; one hop (P)
+first_both_stop     the other thread's P lists Q of P's own set, on the bank    both rows in use in r stop a hop, a training read granted
+                    other than A's, and its Y, on A's bank, calls M and         on A's bank in r+1 and Y's slot 2 (V) sent in r+5;
+                    returns before A and calls Z in n+3, at position 1          training reads in n and r+1, writes in n+3 and r+4, Z's
+                                                                                lookup in r+1; one hop (P)
 ==================  ==========================================================  ==========================================================
 
 In ``first_other_thread`` and ``first_both_stop`` each thread takes each role
@@ -320,14 +322,14 @@ Mutants
 
 The ECO revision's function sign-off (``signoff run signoff/cgp_eco.toml
 --only lock,design,bench,mutants -j 4``, run "signoff-eco11-bench" at commit
-2e000a3) passed design and bench, with all twelve runs, and caught 30 of 30
+68997a8) passed design and bench, with all twelve runs, and caught 30 of 30
 mutants in the draw over all modules and 20 of 20 in control logic. Its note
 gives 14 mutants set aside by the check's rule for RAM pins, unused reads and
 scan mode, and drawn again. None of that draw fell in the walker's stop logic.
 
 Three more draws for review (``--only mutants --seed 2``, 3 and 4, runs
-"signoff-eco11-bench-seed2" to "signoff-eco11-bench-seed4" at the same commit)
-caught 24, 30 and 26 of 30 over all modules and 20 of 20 in control logic each.
+"signoff-eco11-bench-seed2" to "signoff-eco11-bench-seed4" at commit 2e000a3,
+whose bench differs only in the cases' messages) caught 24, 30 and 26 of 30 over all modules and 20 of 20 in control logic each.
 The draw of seed 4 held the term of the walker's stop compare stuck at 0. The
 credits run caught it, and ``first_hop_1``, ``first_new_walk_1`` and
 ``first_both_stop``, each run alone on that mutant, failed as on release 1.0.
@@ -344,16 +346,14 @@ The project's own checks run on the ECO revision's layout and RTL too:
 Known misses of the ECO revision's bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both threads cannot stop in one cycle on one bank. The two rows in use in a
-cycle come from the row registers of the two banks, and a stopped hop lies in
-the set of its own row, so two stops in one cycle always lie on two banks.
-``first_both_stop`` shows the two stops in one cycle on the two banks, and the
-case "other thread stops" of the specification's table, in which both hops ask
-one bank from r+1 and are granted in turn, cannot be set up.
+Two hops stopped in one cycle lie on different banks, as the specification
+states, so ``first_both_stop`` stops one hop on each bank. Its call of Z, which
+makes the training read of r+1 on A's bank, also makes Z's lookup on the other
+bank in r+1, so a training access in r+1 is shown on A's bank only.
 
 The walk's hop count, which holds k+1 after a stop, has no effect on the
 outputs and is not checked. The cases "new walk after r+2" and "new walk in
-flight" have no first hop case of their own. A recursion count of 63 cannot
+flight" of the specification's table have no case of release 1.1. A recursion count of 63 cannot
 offer training in either revision, because the position has reached 4 by then,
 so ``limit`` differs from the base only at the next recursive call on the new
 frame. The identification value is compared with the interface document by

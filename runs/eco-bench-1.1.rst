@@ -2,10 +2,10 @@ ECO release 1.1 testbench
 =========================
 
 Release 1.1 of the ECO revision stops a walk's first hop when its index equals
-that of the lookup's row. The bench patch eco/21-bench.patch (commit bc40499)
-gives the model that rule and the identification value 0x43475003, and adds
-eight directed cases to run ``test=recursion_stop``, which check the
-specification's table cycle by cycle. ``make eco-cases-1.0`` (commit 2e000a3)
+that of the lookup's row. The bench patch eco/21-bench.patch (commits bc40499
+and 68997a8) gives the model that rule and the identification value
+0x43475003, and adds eight directed cases to run ``test=recursion_stop``, which
+check the specification's table cycle by cycle. ``make eco-cases-1.0`` (commit 2e000a3)
 runs each new case alone on a copy of release 1.0 and on the ECO copy. The
 cases and the check are described in the verification document (Matariki-CGP
 verification, "ECO revision").
@@ -52,7 +52,7 @@ function sign-off, run "signoff-eco11-bench"           design 14 of 14, bench 16
 mutants ``--seed 2``, ``3`` and ``4``                  24, 30 and 26 of 30; 20 of 20 each
 =====================================================  ====================================================
 
-``make eco-cases-1.0`` printed:
+``make eco-cases-1.0`` printed, at commit 68997a8:
 
 .. code-block:: text
 
@@ -79,7 +79,8 @@ The plans were checked apart from the model on a copy of the release 1.1 bench
 whose model makes the first hop (``sed 's/if (eco_revision &&
 set_index(first_line) == set_index(r.line)) begin/if (0) begin/'`` on
 tb/cgp_model.sv), built with the release 1.0 RTL. That model and the block
-agreed on the prefetch port, and each case failed on its plan, for example:
+agreed on the prefetch port, and each case failed on its plan, for example
+(messages of the bench of commit bc40499, renamed since):
 
 .. code-block:: text
 
@@ -93,16 +94,20 @@ Mutants
 -------
 
 The function sign-off (``signoff run signoff/cgp_eco.toml --only
-lock,design,bench,mutants -j 4 --out build/signoff-eco11-bench``) gave:
+lock,design,bench,mutants -j 4 --out build/signoff-eco11-bench``, commit
+68997a8) gave:
 
 .. code-block:: text
 
    N/A   lock         there is no ../shared/lock, so nothing was compared
-   PASS  design       14 of 14 items passed, 8 s
-   PASS  bench        16 of 16 items passed, 48 s
-   PASS  mutants      2 of 2 items passed, 208 s
+   PASS  design       14 of 14 items passed, 11 s
+   PASS  bench        16 of 16 items passed, 61 s
+   PASS  mutants      2 of 2 items passed, 286 s
 
-Its draw held no mutant of the walker's stop. Of the review draws, seed 4 held
+Its draw held no mutant of the walker's stop, and the same run at commit
+2e000a3 gave the same items. The review draws (``--only mutants --seed N``) ran
+at commit 2e000a3, whose bench differs from 68997a8's only in the cases'
+messages. Seed 4 held
 the term of the stop compare stuck at 0 (cgp_walker.sv line 67), which the
 credits run caught, and ``first_hop_1``, ``first_new_walk_1`` and
 ``first_both_stop`` each failed on it when run alone, as on release 1.0. Seed 2
@@ -128,9 +133,11 @@ Not checked
 These ten survivors have no case yet, and whether the base revision's bench
 leaves them too was not run. No draw held a mutant of the lookup's index that
 release 1.1 carries to the walker, so the check that release 1.0 fails every
-new case stands in for it. Both threads stopping in one cycle on one bank
-cannot be set up, since the two rows in use in a cycle come from the two
-banks, and ``first_both_stop`` shows the two stops on the two banks. The walk's
+new case stands in for it. Two hops stopped in one cycle lie on different
+banks, as the specification states, and the call that makes
+``first_both_stop``'s training read in r+1 on A's bank also makes a lookup on
+the other bank in r+1, so a training access in the stop cycle is shown on one
+bank only. The walk's
 hop count after a stop has no output and is not checked. The sign-off runs the
 new cases only within the whole ``recursion_stop`` run, because the run list
 holds twelve runs already.
