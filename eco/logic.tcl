@@ -147,11 +147,111 @@ proc cone_registers {net} {
 
 # A clock or scan enable net of a register must come from its port through buffers alone,
 # clock gates and clock inverters not counted.
-proc check_tree {net port} {
+proc is_leaf_of {net port} {
   lassign [source_of $net] root inversions source
-  if {$source ne $port || $inversions % 2} {
+  expr {$source eq $port && $inversions % 2 == 0}
+}
+
+proc check_tree {net port} {
+  if {![is_leaf_of $net $port]} {
     fail "[$net getName] is not a buffered leaf of $port"
   }
+}
+
+# The net of odd parity in the buffer tree of a net, nearest the root and then of fewest loads,
+# or none. Repeaters that lead to a scan input are passed over.
+proc inverted_copy {net} {
+  set level [list [list $net 0]]
+  while {[llength $level]} {
+    set next {}
+    set found {}
+    foreach entry $level {
+      lassign $entry net inversions
+      foreach iterm [loads $net] {
+        set inst [$iterm getInst]
+        if {![is_repeater $inst]} {
+          continue
+        }
+        set output [pin_net $inst Y]
+        if {"SI" in [lmap sink [sinks $output] {[$sink getMTerm] getName}]} {
+          continue
+        }
+        set parity [expr {($inversions + [string match INV* [master_of $inst]]) % 2}]
+        if {$parity} {
+          lappend found [list [llength [loads $output]] [$output getName]]
+        }
+        lappend next [list $output $parity]
+      }
+    }
+    if {[llength $found]} {
+      return [named_net [lindex [lsort -integer -index 0 $found] 0 1]]
+    }
+    set level $next
+  }
+  return ""
+}
+
+proc distance {inst x y} {
+  lassign [$inst getLocation] inst_x inst_y
+  expr {abs($inst_x - $x) + abs($inst_y - $y)}
+}
+
+# scan links of the base whose two flip-flops share a clk_core leaf, and the sinks of the base's
+# fullest clk_core leaf
+set clock_leaves [dict create]
+set scan_links {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [master_of $inst]]} {
+    continue
+  }
+  set leaf [[$inst findITerm CLK] getNet]
+  if {$leaf eq "NULL"} {
+    continue
+  }
+  if {![dict exists $clock_leaves [$leaf getName]]} {
+    dict set clock_leaves [$leaf getName] [is_leaf_of $leaf clk_core]
+  }
+  set link_net [[$inst findITerm SI] getNet]
+  if {![dict get $clock_leaves [$leaf getName]] || $link_net eq "NULL"} {
+    continue
+  }
+  set link_driver [driver [lindex [source_of $link_net] 0]]
+  if {$link_driver eq "" || [[$link_driver getMTerm] getName] ne "QN"
+      || [pin_net [$link_driver getInst] CLK] ne $leaf} {
+    continue
+  }
+  lappend scan_links [list [$inst findITerm SI] [$link_driver getInst] $leaf]
+}
+set leaf_limit 0
+dict for {name core} $clock_leaves {
+  if {$core} {
+    set leaf_limit [expr {max($leaf_limit, [llength [loads [named_net $name]]])}]
+  }
+}
+
+# The base link nearest a point, on one of the given leaves or on any clk_core leaf, that is
+# still whole and whose leaf has room: its successor's SI pin.
+proc nearest_link {leaves x y} {
+  set best ""
+  foreach link $::scan_links {
+    lassign $link successor_pin predecessor leaf
+    if {[llength $leaves] && [$leaf getName] ni $leaves} {
+      continue
+    }
+    set link_driver [driver [lindex [source_of [$successor_pin getNet]] 0]]
+    if {$link_driver eq "" || [$link_driver getInst] ne $predecessor
+        || [llength [loads $leaf]] >= $::leaf_limit} {
+      continue
+    }
+    set cost [expr {[distance $predecessor $x $y] + [distance [$successor_pin getInst] $x $y]}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $successor_pin]
+    }
+  }
+  if {$best eq ""} {
+    fail "no scan link with room on [expr {[llength $leaves] ? $leaves : {the clk_core leaves}}]"
+  }
+  return [lindex $best 1]
 }
 
 # edits
@@ -203,12 +303,28 @@ proc reconnect {iterm net} {
   }
 }
 
+proc insert_scan {flop after} {
+  connect $flop SI [$after getNet]
+  reconnect $after [pin_net $flop QN]
+  lassign [source_of [pin_net $flop SI]] link
+  lappend ::eco_scan_places [list [$flop getName] [[pin_net $flop CLK] getName] \
+    [[[driver $link] getInst] getName] [[$after getInst] getName]]
+}
+
 # walker
 set same_master XOR2x2_ASAP7_75t_R
 set and_master AND5x1_ASAP7_75t_R
-set stop_master NAND3x1_ASAP7_75t_R
+set hop_master AND3x1_ASAP7_75t_R
+set stop_master AOI21x1_ASAP7_75t_R
 set flop_master SDFHx1_ASAP7_75t_L
 set request_master OR2x2_ASAP7_75t_R
+set eco_scan_places {}
+set eco_far_pins {}
+
+# the complement of result_index, which its flip-flops drive further down
+for {set bit 0} {$bit < 9} {incr bit} {
+  set result_index_n($bit) [new_net "eco_table_result_index_n$bit"]
+}
 
 foreach thread {0 1} {
   set request [instance "u_table.u_walker.hop_request\[$thread\]\$_DFFE_PP_"]
@@ -243,39 +359,14 @@ foreach thread {0 1} {
   if {![string match AND* [master_of [[driver $walk_start] getInst]]]} {
     fail "thread $thread: walk start [$walk_start getName] is not driven by an AND gate"
   }
-
-  # an inverted copy of walk_start in its buffer tree, nearest the root, then fewest loads
-  set walk_start_n ""
-  set level [list [list $walk_start 0]]
-  while {$walk_start_n eq "" && [llength $level]} {
-    set next {}
-    set found {}
-    foreach entry $level {
-      lassign $entry net inversions
-      foreach iterm [loads $net] {
-        set inst [$iterm getInst]
-        if {![is_repeater $inst]} {
-          continue
-        }
-        set parity [expr {($inversions + [string match INV* [master_of $inst]]) % 2}]
-        set output [pin_net $inst Y]
-        if {$parity} {
-          lappend found [list [llength [loads $output]] [$output getName]]
-        }
-        lappend next [list $output $parity]
-      }
-    }
-    if {[llength $found]} {
-      set walk_start_n [named_net [lindex [lsort -integer -index 0 $found] 0 1]]
-    }
-    set level $next
-  }
+  set walk_start_n [inverted_copy $walk_start]
   if {$walk_start_n eq ""} {
     fail "thread $thread: no inverted copy of walk start [$walk_start getName]"
   }
 
   # the hop index register, on the gated clock
   set same_nets {}
+  set first_nets {}
   for {set bit 0} {$bit < 9} {incr bit} {
     set flop [instance "u_table.u_walker.g_hop\[$thread\].index\[$bit\]\$_DFF_P_"]
     lassign [source_of [pin_net $flop CLK]] root
@@ -283,12 +374,18 @@ foreach thread {0 1} {
     if {$clock_driver eq "" || [[$clock_driver getInst] getName] ne [$gate getName]} {
       fail "[$flop getName] is not clocked by [$gate getName]"
     }
+    set hop_index($thread,$bit) $flop
     set same [new_net "eco_walker_same${thread}_$bit"]
     new_cell $same_master "eco_walker_same${thread}_$bit" \
       [list A [pin_net $flop D] B [pin_net $flop QN] Y $same]
     lappend same_nets $same
+    set first [new_net "eco_walker_first_same${thread}_$bit"]
+    new_cell $same_master "eco_walker_first_same${thread}_$bit" \
+      [list A [pin_net $flop D] B $result_index_n($bit) Y $first]
+    lappend first_nets $first
   }
 
+  # a continuing walk whose next index is the current one
   set low [new_net "eco_walker_low$thread"]
   new_cell $and_master "eco_walker_low$thread" \
     [list A [lindex $same_nets 0] B [lindex $same_nets 1] C [lindex $same_nets 2] \
@@ -297,9 +394,21 @@ foreach thread {0 1} {
   new_cell $and_master "eco_walker_high$thread" \
     [list A [lindex $same_nets 5] B [lindex $same_nets 6] C [lindex $same_nets 7] \
        D [lindex $same_nets 8] E $hop_load Y $high]
+  set hop [new_net "eco_walker_hop$thread"]
+  new_cell $hop_master "eco_walker_hop$thread" [list A $low B $high C $walk_start_n Y $hop]
+
+  # a starting walk whose first index is the lookup's
+  set first_low [new_net "eco_walker_first_low$thread"]
+  new_cell $and_master "eco_walker_first_low$thread" \
+    [list A [lindex $first_nets 0] B [lindex $first_nets 1] C [lindex $first_nets 2] \
+       D [lindex $first_nets 3] E [lindex $first_nets 4] Y $first_low]
+  set first_high [new_net "eco_walker_first_high$thread"]
+  new_cell $and_master "eco_walker_first_high$thread" \
+    [list A [lindex $first_nets 5] B [lindex $first_nets 6] C [lindex $first_nets 7] \
+       D [lindex $first_nets 8] E $walk_start Y $first_high]
+
   set stop_n [new_net "eco_walker_stop_n$thread"]
-  new_cell $stop_master "eco_walker_stop_n$thread" \
-    [list A $low B $high C $walk_start_n Y $stop_n]
+  new_cell $stop_master "eco_walker_stop_n$thread" [list A1 $first_low A2 $first_high B $hop Y $stop_n]
 
   # request flop: its clock leaf, scan enable and scan neighbours
   set leaf [pin_net $request CLK]
@@ -356,38 +465,60 @@ foreach thread {0 1} {
   }
   set predecessor [source_of [pin_net $request SI]]
   set predecessor_driver [driver [lindex $predecessor 0]]
-  set after ""
   if {$predecessor_driver ne "" && [[$predecessor_driver getMTerm] getName] eq "QN"
       && [pin_net [$predecessor_driver getInst] CLK] eq $leaf} {
     set after [$request findITerm SI]
   } elseif {[pin_net [$successor_pin getInst] CLK] eq $leaf} {
     set after $successor_pin
   } else {
-    set best ""
     lassign [$request getLocation] request_x request_y
-    foreach iterm [$leaf getITerms] {
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDF* [master_of $inst]]} {
-        continue
-      }
-      set link_driver [driver [lindex [source_of [pin_net $inst SI]] 0]]
-      if {$link_driver eq "" || [pin_net [$link_driver getInst] CLK] ne $leaf} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      set distance [expr {abs($x - $request_x) + abs($y - $request_y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance [$inst findITerm SI]]
-      }
-    }
-    if {$best eq ""} {
-      fail "no scan link between two flops of [$leaf getName]"
-    }
-    set after [lindex $best 1]
+    set after [nearest_link [list [$leaf getName]] $request_x $request_y]
   }
-  connect $flag SI [$after getNet]
-  reconnect $after $stop
-  set ::eco_scan_successor($thread) [[$after getInst] getName]
+  insert_scan $flag $after
+}
+
+# lookup index, two cycles on
+# Both registers run on clk_core leaves: read_index on the lookup register's own leaf, and
+# result_index on a leaf near the walker's index flops of its bit, which its complement meets.
+set inverter_master INVx1_ASAP7_75t_R
+set wire_master INVx2_ASAP7_75t_R
+for {set bit 0} {$bit < 9} {incr bit} {
+  set lookup [instance "u_intake.lookup_index\[$bit\]\$_DFF_P_"]
+  set lookup_leaf [pin_net $lookup CLK]
+  check_tree $lookup_leaf clk_core
+  set lookup_index [inverted_copy [pin_net $lookup QN]]
+  if {$lookup_index eq ""} {
+    set lookup_index [new_net "eco_table_lookup_index$bit"]
+    new_cell $inverter_master "eco_table_lookup_index$bit" [list A [pin_net $lookup QN] Y $lookup_index]
+  }
+
+  lassign [$lookup getLocation] x y
+  set after [nearest_link [list [$lookup_leaf getName]] $x $y]
+  set scan_enable [pin_net [$after getInst] SE]
+  check_tree $scan_enable scan_en
+  set read_index_n [new_net "eco_table_read_index_n$bit"]
+  set read [new_cell $flop_master [escaped "u_table.read_index\[$bit\]\$_DFF_P_"] \
+    [list CLK $lookup_leaf D $lookup_index SE $scan_enable QN $read_index_n]]
+  insert_scan $read $after
+
+  set read_index [new_net "eco_table_read_index$bit"]
+  new_cell $wire_master "eco_table_read_index$bit" [list A $read_index_n Y $read_index]
+
+  set x 0
+  set y 0
+  foreach thread {0 1} {
+    lassign [$hop_index($thread,$bit) getLocation] flop_x flop_y
+    set x [expr {$x + $flop_x / 2}]
+    set y [expr {$y + $flop_y / 2}]
+  }
+  set after [nearest_link {} $x $y]
+  set scan_enable [pin_net [$after getInst] SE]
+  check_tree $scan_enable scan_en
+  set result [new_cell $flop_master [escaped "u_table.result_index\[$bit\]\$_DFF_P_"] \
+    [list CLK [pin_net [$after getInst] CLK] D $read_index SE $scan_enable QN $result_index_n($bit)]]
+  insert_scan $result $after
+  # placed among its own scan neighbours and compares, not towards the far end of its D wire
+  lappend eco_far_pins "[$result getName]/D"
 }
 
 # training offer
@@ -466,8 +597,8 @@ foreach iterm $offer_loads {
 }
 
 # identification value
-# Only bits 1:0 change (1 to 2). Bit 0's gate has the identification term, bit 1's has none,
-# so the two gates trade their bit's data inputs and outputs, and no cell is added.
+# Only bit 1 changes (1 to 3). Bit 0's gate has the identification term and bit 1's has none,
+# so bit 1 takes the same term through an OR gate ahead of its flop.
 proc id_gate {bit} {
   set flop [instance "u_ring_node.ring_out_data\[$bit\]\$_DFF_P_"]
   set root [lindex [source_of [pin_net $flop D]] 0]
@@ -538,22 +669,14 @@ foreach iterm $rest1 {
   }
 }
 
-set data_net0 [[lindex $data0 0] getNet]
-set data_net1 [[lindex $data1 0] getNet]
-set held_net0 [[lindex $held0 0] getNet]
-set held_net1 [[lindex $held1 0] getNet]
-set d_net0 [pin_net $flop0 D]
-set d_net1 [pin_net $flop1 D]
-foreach iterm $data0 {
-  reconnect $iterm $data_net1
+set term [lindex $extra 0]
+if {![string match AO* [master_of $gate0]] || ![regexp {^[A-Z]$} [[$term getMTerm] getName]]} {
+  fail "[pin_name $term] is not a term of its own in [$gate0 getName]"
 }
-reconnect [lindex $held0 0] $held_net1
-foreach iterm $data1 {
-  reconnect $iterm $data_net0
-}
-reconnect [lindex $held1 0] $held_net0
-reconnect [$flop0 findITerm D] $d_net1
-reconnect [$flop1 findITerm D] $d_net0
+set identification [new_net eco_ring_identification1]
+new_cell OR2x2_ASAP7_75t_R eco_ring_identification1 \
+  [list A [pin_net $flop1 D] B [$term getNet] Y $identification]
+reconnect [$flop1 findITerm D] $identification
 
 # placement at the centre of the pins each new cell joins, new cells in the order made
 foreach inst $eco_new_instances {
@@ -561,7 +684,7 @@ foreach inst $eco_new_instances {
   set ys {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [[$iterm getMTerm] getName] in {CLK SE}} {
+    if {$net eq "NULL" || [[$iterm getMTerm] getName] in {CLK SE} || [pin_name $iterm] in $eco_far_pins} {
       continue
     }
     if {[$iterm isInputSignal]} {
@@ -604,6 +727,7 @@ puts $list_file [join [concat $eco_new_instances $eco_changed_instances] \n]
 close $list_file
 puts "eco: [llength $eco_new_instances] cells added, [llength $eco_changed_instances] cells reconnected,\
   [llength $eco_touched_nets] nets touched"
-foreach thread {0 1} {
-  puts "eco: stop flag $thread ahead of $eco_scan_successor($thread) in its scan chain"
+foreach place $eco_scan_places {
+  lassign $place flop leaf predecessor successor
+  puts "eco: $flop on $leaf, between $predecessor and $successor in its scan chain"
 }
