@@ -314,8 +314,8 @@ proc insert_scan {flop after} {
 # walker
 set same_master XOR2x2_ASAP7_75t_R
 set and_master AND5x1_ASAP7_75t_R
-set hop_master AND3x1_ASAP7_75t_R
-set stop_master AOI21x1_ASAP7_75t_R
+set continue_master AND2x2_ASAP7_75t_R
+set stop_master AOI22x1_ASAP7_75t_R
 set flop_master SDFHx1_ASAP7_75t_L
 set request_master OR2x2_ASAP7_75t_R
 set eco_scan_places {}
@@ -385,7 +385,10 @@ foreach thread {0 1} {
     lappend first_nets $first
   }
 
-  # a continuing walk whose next index is the current one
+  # A continuing walk whose next index is the current one. The compares arrive last, so the
+  # walk terms are taken together first and each compare passes two gates to the flop.
+  set walk_continue [new_net "eco_walker_continue$thread"]
+  new_cell $continue_master "eco_walker_continue$thread" [list A $hop_load B $walk_start_n Y $walk_continue]
   set low [new_net "eco_walker_low$thread"]
   new_cell $and_master "eco_walker_low$thread" \
     [list A [lindex $same_nets 0] B [lindex $same_nets 1] C [lindex $same_nets 2] \
@@ -393,9 +396,7 @@ foreach thread {0 1} {
   set high [new_net "eco_walker_high$thread"]
   new_cell $and_master "eco_walker_high$thread" \
     [list A [lindex $same_nets 5] B [lindex $same_nets 6] C [lindex $same_nets 7] \
-       D [lindex $same_nets 8] E $hop_load Y $high]
-  set hop [new_net "eco_walker_hop$thread"]
-  new_cell $hop_master "eco_walker_hop$thread" [list A $low B $high C $walk_start_n Y $hop]
+       D [lindex $same_nets 8] E $walk_continue Y $high]
 
   # a starting walk whose first index is the lookup's
   set first_low [new_net "eco_walker_first_low$thread"]
@@ -408,7 +409,8 @@ foreach thread {0 1} {
        D [lindex $first_nets 8] E $walk_start Y $first_high]
 
   set stop_n [new_net "eco_walker_stop_n$thread"]
-  new_cell $stop_master "eco_walker_stop_n$thread" [list A1 $first_low A2 $first_high B $hop Y $stop_n]
+  new_cell $stop_master "eco_walker_stop_n$thread" \
+    [list A1 $low A2 $high B1 $first_low B2 $first_high Y $stop_n]
 
   # request flop: its clock leaf, scan enable and scan neighbours
   set leaf [pin_net $request CLK]
