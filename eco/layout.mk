@@ -60,6 +60,7 @@ eco-timing-report:
 	    CGP_CORNER=$$corner CGP_MODE=$$mode CGP_SDC=constraints/cgp_$$mode.sdc CGP_FINAL_DEF=$(CGP_ECO_BUILD)/final.def \
 	      CGP_EXTRACT=$$([ $$mode = func ] && echo 1 || echo 0) CGP_ECO_SPEF=$(CGP_ECO_BUILD)/eco_timing_$$corner.spef \
 	      CGP_ECO_TIMING=$(CGP_ECO_BUILD)/eco_timing_$${mode}_$$corner.txt \
+	      CGP_ECO_SUMMARY=$(ECO_FLOW_REPORTS)/eco_summary.txt \
 	      openroad -no_splash -threads 4 -exit eco/timing_report.tcl > $(CGP_ECO_BUILD)/eco_timing_$${mode}_$$corner.log 2>&1 \
 	      || { tail -20 $(CGP_ECO_BUILD)/eco_timing_$${mode}_$$corner.log; exit 1; }; \
 	  done; \

@@ -34,10 +34,13 @@ read_spef $::env(CGP_ECO_SPEF)
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# the new cells, as the edit names them
-set cells [get_cells {eco_* u_table.u_walker.stop_n*}]
-if {[llength $cells] != 32} {
-  error "eco timing: [llength $cells] new cells found, not 32"
+# the new cells, as the edit names them, against the stage's count
+set summary [open $::env(CGP_ECO_SUMMARY)]
+regexp -line {^cells_added (\d+)$} [read $summary] -> added
+close $summary
+set cells [get_cells {eco_* u_table.u_walker.stop_n* u_table.read_index* u_table.result_index*}]
+if {[llength $cells] != $added} {
+  error "eco timing: [llength $cells] new cells found, not the $added that the stage added"
 }
 set check [expr {$corner eq "FF" ? "min" : "max"}]
 set mode $::env(CGP_MODE)
@@ -45,10 +48,21 @@ set ::clock_tree_built 1
 read_sdc $::env(CGP_SDC)
 set out [open $::env(CGP_ECO_TIMING) w]
 set worst ""
+
+# through each cell's outputs, and into the data and scan pins of each new flop
+set groups {}
 foreach cell $cells {
   set name [get_full_name $cell]
-  set pins [get_pins -of_objects $cell -filter "direction == output"]
-  set paths [find_timing_paths -path_delay $check -through $pins -group_path_count 1]
+  lappend groups $name [list -through [get_pins -of_objects $cell -filter "direction == output"]]
+  foreach pin {D SI} {
+    set data [get_pins -quiet -of_objects $cell -filter "lib_pin_name == $pin"]
+    if {[llength $data] && [string match SDF* [get_property $cell ref_name]]} {
+      lappend groups $name/$pin [list -to $data]
+    }
+  }
+}
+foreach {name through} $groups {
+  set paths [find_timing_paths -path_delay $check {*}$through -group_path_count 1]
   if {![llength $paths]} {
     puts $out [format "%s %s %s %s unconstrained" $mode $corner $check $name]
     continue
