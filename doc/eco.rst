@@ -318,14 +318,17 @@ fill step does, so that the remainders are filled and the fill keeps its names
 wherever a gap is unchanged; the frozen check of the ECO revision counts no
 fill cell as added, removed or moved.
 
-Around the hop loop (x 128 to 147 um, y 5 to 32.4 um) the base's
-``final.def`` has 424 free or fill runs of at least 0.594 um (an XOR2x2, the
-widest new gate) and 161 of at least 1.35 um (an SDFHx1). The ``read_index``
-flops of bits 1, 4, 5, 6 and 8 sit in the 11 um channel between bank 0's data
-SRAMs, where sites are fewer. The detailed placer moved the new cells 91.0 um
-in all: ``read_index[4]`` and ``read_index[8]`` and their INVx2 in the channel
-by 8.5 to 9.2 um, ``result_index[0]``, ``[3]`` and ``[7]`` by 2.0 to 3.7 um,
-and every other new cell by less than 2 um.
+Around the hop loop (x 128 to 147 um, y 5 to 32.4 um) the rows of the base's
+routed database hold 395 runs of free, fill and decap sites at least 0.594 um
+long (an XOR2x2, the widest new gate) and 153 at least 1.35 um long (an
+SDFHx1), counted within the box. The channel between bank 0's data SRAMs 2 and
+3 (x 94.8 to 105.8 um, y 32.4 to 90 um) holds 898 and 341, and the training
+compare's box (x 100 to 112 um, y 116.4 to 125 um) 77 and 24. The scan links of
+``read_index[4]`` and ``read_index[8]`` run from the channel to flops east of
+data SRAM 3, so the centre of their pins falls on the SRAM. The detailed placer
+moved them and their INVx2 back into the channel by 8.5 to 9.2 um, and
+``result_index[0]``, ``[3]`` and ``[7]`` by 2.0 to 3.7 um. Every other new cell
+moved less than 2 um, and the new cells 91.0 um in all.
 
 Clock tree and scan
 -------------------

@@ -43,8 +43,10 @@ edit log (``make build/cgp_eco/edit/edited.v``) gave:
    eco: u_table.result_index\[8\]$_DFF_P_ on clknet_leaf_32_clk_core, between u_table.u_bank1.read_hop\[1\]$_DFF_P_ and u_table.u_bank0.read_hop\[0\]$_DFF_P_ in its scan chain
 
 The placer's only warning was ``DPL-9537 ... 6 cell(s) moved over 12 rows,
-u_table.read_index\[8\]$_DFF_P_ by 9.2 um``, for two flops and their inverters
-in the channel between bank 0's data SRAMs. No delay cell was needed.
+u_table.read_index\[8\]$_DFF_P_ by 9.2 um``. The scan links of
+``read_index[4]`` and ``[8]`` reach east of bank 0's data SRAM 3, so the centre
+of their pins fell on the SRAM, and the two flops and their inverters were
+moved back into the channel west of it. No delay cell was needed.
 
 Proofs
 ------
