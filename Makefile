@@ -15,6 +15,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 -include tools/tools.mk
+include tools/proofs.mk
 -include flow/flow.mk
 -include tests/bench.mk
 -include tests/checks.mk
