@@ -67,3 +67,25 @@ $(ECO_EDIT)/edited.v: $(ECO_BASE_DB) eco/logic.tcl eco/edit_netlist.tcl
 .PHONY: eco-netlist-equivalence
 eco-netlist-equivalence: $(ECO_SYNTH_BUILD)/synth.v $(ECO_EDIT)/edited.v
 	$(call ECO_EQUIVALENCE_CHECK,$(ECO_CHECK_DIR)/netlist_equivalence,$(ECO_SYNTH_BUILD)/synth.v,$(ECO_EDIT)/edited.v,,$$($(ECO_FILE_LIST) $(ECO_SOURCES)))
+
+# The netlist proof on an edit whose stop flags lack the first-hop term (the AOI22's second pair
+# takes the later-hop pair again). It must not be accepted, which shows that the proof sees the term.
+ECO_PROBE = $(ECO_SYNTH_BUILD)/probe
+
+$(ECO_PROBE)/edited.v: $(ECO_BASE_DB) eco/logic.tcl eco/edit_netlist.tcl
+	rm -rf $(ECO_PROBE) && mkdir -p $(ECO_PROBE)
+	cp eco/edit_netlist.tcl $(ECO_PROBE)/
+	sed 's/B1 \$$first_low B2 \$$first_high/B1 $$low B2 $$high/' eco/logic.tcl > $(ECO_PROBE)/logic.tcl
+	! cmp -s eco/logic.tcl $(ECO_PROBE)/logic.tcl
+	CGP_ECO_BASE_DB=$(ECO_BASE_DB) CGP_ECO_INSTANCES=$(ECO_PROBE)/instances.txt CGP_ECO_NETLIST=$@.tmp \
+	  CGP_ECO_LIBS="$(ECO_EDIT_LIBS)" $(OPENROAD_EXE) -no_splash -exit $(ECO_PROBE)/edit_netlist.tcl > $(ECO_PROBE)/edit.log 2>&1 \
+	  || { tail -20 $(ECO_PROBE)/edit.log; exit 1; }
+	mv $@.tmp $@
+
+.PHONY: eco-netlist-equivalence-probe eco-probe-proof
+eco-netlist-equivalence-probe: $(ECO_SYNTH_BUILD)/synth.v $(ECO_PROBE)/edited.v
+	-$(MAKE) --no-print-directory eco-probe-proof
+	$(call EQUIVALENCE_NOT_ACCEPTED,$(ECO_CHECK_DIR)/probe_equivalence)
+
+eco-probe-proof:
+	$(call ECO_EQUIVALENCE_CHECK,$(ECO_CHECK_DIR)/probe_equivalence,$(ECO_SYNTH_BUILD)/synth.v,$(ECO_PROBE)/edited.v,,$$($(ECO_FILE_LIST) $(ECO_SOURCES)))
