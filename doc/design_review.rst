@@ -6,7 +6,10 @@ and who had only the requirements and the plan. They worked concrete cases
 through it and reported the faults that they could show. A second reading of
 the plan against the requirements gave cases 13 to 15, and cases 16 and 17 came
 from the first full bench runs. Findings F1 to F13 came from a reading of the
-ECO revision's specification section and plan against the requirements. Each
+ECO revision's specification section and plan against the requirements, and
+G1 to G10 from a reading of release 1.1's changed section and plan by a reader
+who had only those and the requirements, who stopped after three serious
+faults and listed seven low ones. Each
 row below gives the failing case, its severity, the change made, and the bench
 run or flow run that covers it. Bench runs are named as in the verification
 document (Matariki-CGP verification), and bench cases of the ECO revision as in
@@ -116,8 +119,8 @@ revision)").
    * - F2
      - A first hop whose index equals that of the lookup's row is never stopped, against the requirement's wording, while the summary claimed a stop for every next hop that reads the row just read and said that the stop ends every aliased chain at the next hop.
      - medium
-     - The rule is kept, because the walker holds no copy of the lookup's index and one would take 18 more flip-flops. The summary now limits the stop to the second hop on, the departure from the requirement's wording is stated, and the aliasing paragraph says that a lookup row leading to itself still gives the first hop.
-     - no directed case: a first hop to the lookup's own index is made in both revisions, and the ECO bench has no case that shows it (listed as open in the verification document)
+     - Release 1.0 kept the rule and stated the departure. Release 1.1 closes it: the table carries the lookup's index two cycles to the walker (18 flip-flops), and a first hop whose index equals the lookup's is stopped as a later hop is. The specification gives the rule, its cases and the identification value 0x43475003.
+     - ECO bench cases ``first_hop_1``, ``first_hop_2`` and ``first_hop_3`` (depths 1 to 3), each failing on release 1.0's RTL (``make eco-cases-1.0``)
    * - F3
      - The plan's timing table left out endpoints of the touched nets: the hop clock gates' enables, the loads of ~walk_start in both banks, the stack update behind the eight group nets, hold from the stop flops and the scan shift mode.
      - medium
@@ -174,6 +177,56 @@ revision)").
      - The floorplan text says where the room is and that it is not beside the hop loop. The ECO cells go on free and fill sites beside the nets they join, and the room stays free.
      - specification, section Floorplan; ECO plan, section Placement
 
+   * - G1
+     - The carrying of the lookup's index was not given in cycles. The lookup request register is loaded in every cycle, so a copy one stage short or long would compare the first hop with a neighbouring call's index, and no listed case had neighbouring calls with different indexes.
+     - high
+     - The specification gives the cycles: the lookup request register holds the call's index in n+2, when the lookup is granted, and the copies hold it in n+3 and n+4, the start cycle. A directed case makes a call in every cycle, threads alternating and indexes different, once where the first hop must stop and once where it must be made.
+     - CASES_G1
+   * - G2
+     - The table's row for two threads stopping in one cycle on one bank cannot occur: each bank grants one access in a cycle and has one row register, so two rows used in one cycle come from different banks, and a stopped hop reads its own row's set. Its base column was also wrong.
+     - medium
+     - The row now has the two threads' rows on the two banks, with both hops granted in r+1 in the base revision. The specification states why two stops on one bank cannot occur. The directed case stops both threads in one cycle, one on each bank.
+     - ECO bench case ``first_both_stop`` (one stop on each bank in one cycle, a training read granted in r+1)
+   * - G3
+     - The row "new walk in r" said "no stop", while the new walk's first hop is itself stopped when its index equals the lookup's.
+     - medium
+     - The row says that hop k's row is ignored and the new walk's first hop is stopped or made as in "first hop stop" and "next differs". "New walk in flight" is worded the same way.
+     - ECO bench case ``first_new_walk_0`` (an older walk's row dropped, the new walk's first hop stopped)
+   * - G4
+     - "The line of the function whose call started it" can be read as the calling function, whose region differs for a call across regions.
+     - low
+     - The region is that of the called function's line, whose row the lookup reads.
+     - ECO bench cases for the first hop (the region of the walk is the callee's)
+   * - G5
+     - The base column of "other thread in r+1" contradicted the row's own condition and left out a lookup on the bank.
+     - low
+     - The column gives the order: a lookup, then thread 0's hop, then thread 1's.
+     - ECO bench case ``first_other_thread`` (the other thread's hop on the bank granted in r+1)
+   * - G6
+     - The text called the first hop k = 0 while the table calls it hop 1.
+     - low
+     - Hops are numbered from the row in use: hop 0 is the lookup's row, and the first hop is hop 1.
+     - specification text only
+   * - G7
+     - 20 flip-flops and about 60 gates stand against the estimate of about 40 gates and 2 flip-flops, with no reason written.
+     - low
+     - The specification gives the reason (no register holds the lookup's index in the start cycle), and the ECO plan counts every cell by type.
+     - ECO plan, section Cells; the ECO revision's frozen check and goal
+   * - G8
+     - The plan's netlist edit for 1.1 lacked detail: how the lookup index nets are found, how a value passes flip-flops that have only QN, the load added to frozen clock leaves, placement between the intake and the walker, hold on the direct links between the copies, and the chains' polarity.
+     - low
+     - The ECO plan gives each for release 1.1.
+     - ECO plan; the ECO stage's chain report and ``make eco-scan-shift``; hold at FF in the ECO revision's sign-off
+   * - G9
+     - A negative proof against the unedited base fails first on the identification bits and does not show that the check sees the first-hop term.
+     - low
+     - The proof is shown on an edit that differs from release 1.1's only in the first-hop term: the stop flags' AOI22 takes the later-hop pair twice. The proof did not accept it: undecided (exit 2), with a difference seen at ``u_table.u_walker.stop_n[1]`` under a guessed register pairing, and no trace to a port. An undecided proof stops the positive check as a refusal does.
+     - ``make eco-netlist-equivalence-probe`` (the check of the verdict fails on the correct edit, whose proof is accepted)
+   * - G10
+     - "The stop cycle" was not defined, and no case put a core reset in the stop cycle.
+     - low
+     - The stop cycle is r+1, the cycle in which the stopped hop would first have asked.
+     - CASES_G10
 
 Checked and held in the same round: the first request at n+6 against the
 bound of n+7, the 3-cycle hop loop, back-to-back stack updates, a single-event

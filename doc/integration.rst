@@ -54,17 +54,20 @@ Revisions
 
 The block ships in two revisions, and the chip takes one of them. The ECO
 revision awaits the core architects' review, and both meet the same targets.
+The ECO revision is now at release 1.1; the base revision is unchanged since
+release 1.0, and its database, views and register map are the same.
 
 =====================  ===============================  ===============================
-                       base revision                    ECO revision
+                       base revision                    ECO revision, release 1.1
 =====================  ===============================  ===============================
 function               as the specification's base      the recursion stop: a walk ends
                        sections state                   where its next hop would read
-                                                        the row in use (from the second
-                                                        hop on), and a call whose callee
-                                                        line is the caller's line offers
-                                                        no training operation
-identification         0x43475001                       0x43475002
+                                                        the set of the row in use, the
+                                                        first hop included, and a call
+                                                        whose callee line is the
+                                                        caller's line offers no
+                                                        training operation
+identification         0x43475001                       0x43475003
 made by                ``make gds``                     ``make eco-gds``: the edit as a
                                                         stage on the base's routed
                                                         database
@@ -74,14 +77,32 @@ database and netlist   build/cgp/final.odb, final.def,  build/cgp_eco/final.odb,
 hand-off folder        build/handoff/base               build/handoff/eco
 =====================  ===============================  ===============================
 
-The ECO revision adds 32 cells and two scan flip-flops to the base layout and
-moves no cell. Ports, pins, pin order, outline, macros, the power grid and the
-clock tree are those of the base, so the abstract views agree and a chip floorplan
-serves either revision. The timing views, netlists and parasitics differ:
-scan chain 9 holds 829 flip-flops in the ECO revision and 827 in the base, and
-the paths through the edited walker and training offer have their own delays.
-The patch to the RTL and testbench is in eco/, and the specification's
-section "Recursion stop (ECO revision)" gives each case.
+The ECO revision adds 90 cells to the base layout, 20 of them scan
+flip-flops, and moves no cell. Ports, pins, pin order, outline, macros, the
+power grid and the clock tree are those of the base, so the abstract views
+agree and a chip floorplan serves either revision. The timing views, netlists
+and parasitics differ: scan chains 7, 8 and 9 hold 830, 836 and 834
+flip-flops in the ECO revision and 826, 827 and 827 in the base, and the paths
+through the edited walker, the carried lookup index and the training offer
+have their own delays. The patches to the RTL and testbench are in eco/, and
+the specification's section "Recursion stop (ECO revision)" gives each case.
+
+Release 1.0 of the ECO revision, which the chip may already hold, differs from
+release 1.1 in these points:
+
+=====================  ===============================  ===============================
+                       release 1.0                      release 1.1
+=====================  ===============================  ===============================
+first hop of a walk    always made                      stopped when its index equals
+                                                        the lookup's
+identification         0x43475002                       0x43475003
+cells added            32, 2 of them scan flip-flops    90, 20 of them scan flip-flops
+scan chain lengths     chain 9 at 829, the others as    chains 7, 8 and 9 at 830, 836
+                       the base                         and 834, the others as the base
+=====================  ===============================  ===============================
+
+Nothing else that the chip sees changes between the two releases: ports,
+pins, abstract, register addresses and fields, constraints and the supplies.
 
 What the chip supplies
 ----------------------
@@ -186,7 +207,10 @@ The constraints and the register map are copied from the working tree, so a
 revision's hand-off takes the ones of the commit that is checked out.
 
 ``make handoff`` wrote 20 files for each revision in 30 minutes on 4 threads
-(at commit d14ce33). The two revisions' abstract LEF and pin order files were
-byte for byte the same, their routed netlists held 12,533 and 12,535 scan
-flip-flops, and their register maps differed in the identification value
-alone.
+at release 1.0 (commit d14ce33). For release 1.1, ``make handoff-eco`` wrote
+the ECO revision's 20 files again in 12 minutes on 4 threads, from the layout
+of the edit of commit ce201e8. Its abstract LEF and pin order file were byte
+for byte the base's, its routed netlist held 12,553 scan flip-flops against
+the base's 12,533, and its register map differed from the base's in the
+identification value alone (0x43475003, checked against the interface
+document and the patched RTL by ``make eco-register-map``).
