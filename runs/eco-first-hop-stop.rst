@@ -137,8 +137,9 @@ hold WNS, FF / TT / SS (ps)            +8.8 / +16.8 /      +8.8 / +16.8 /      +
                                        +24.9               +24.9               +24.9
 clk_core registers (clock report)      12,405              12,407              12,425
 clk_core insertion max, SS / FF (ps)   290.5 / 173.9       not recorded        290.6 / 174.0
-power on the workload (mW)             51.2                50.9                not measured
-static drop, worst rail                2.23% (14.07 mV)    2.23% (14.05 mV)    not measured
+power on the workload (mW)             51.2                50.9                50.9 (whole run)
+static drop, worst rail                2.23% (14.07 mV)    2.23% (14.05 mV)    2.23% (14.06 mV)
+                                                                               (whole run)
 DRC, router violations                 clean, 0            clean, 0            clean, 0
 =====================================  ==================  ==================  ==================
 
@@ -163,7 +164,7 @@ The 20 groups that passed are size, equiv, rtl, structure, crossings, frozen,
 placement, macros, grid, routing, drc, lvs, corners, parasitics, slack, clocks,
 electrical, sdc, constrained and exceptions.
 
-Power and drop were not measured. The bench of this tree models release 1.0,
+Power and drop were not measured in this run. The bench of this tree models release 1.0,
 and the workload stops where the model and the block first differ. The patched
 RTL fails in the same cycle with the same line (``make bench-run-workload
 BENCH_DIR=build/bench-eco11-rtl BENCH_SOURCES=<the ECO copy's RTL, models and
@@ -172,6 +173,46 @@ passed ``eco_cells_added_or_moved`` (90, at most 300) and the die area, and
 stopped on the three bench figures that only the bench group measures. The
 record check holds 1.0's cell count, which this release changes by design;
 runs/signoff.csv is renewed only by a whole run with ``--record``.
+
+Whole sign-off
+--------------
+
+After the release 1.1 bench joined the layout, a whole run with ``--record``
+on commit c96bc46 (``signoff run signoff/cgp_eco.toml -j 8 --record``, 20
+minutes) passed every group and renewed the ECO revision's row of
+runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed, 184 s
+           note: clock_tree: frozen.except allows 20 changes
+   PASS  bench        16 of 16 items passed, 695 s
+   PASS  power        4 of 4 items passed, 762 s
+   PASS  ir           2 of 2 items passed, 929 s
+   PASS  mutants      2 of 2 items passed, 1196 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cgp_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+==========================================  ===================  ===================
+figure (whole sign-off)                     1.0, commit d14ce33  1.1, commit c96bc46
+==========================================  ===================  ===================
+cells added, moved (frozen)                 32, 0                90, 0
+nets rerouted (frozen)                      112                  240
+setup WNS, func SS (ps)                     +79.9                +81.2
+hold WNS, FF (ps)                           +8.8                 +8.8
+power on the workload (mW)                  50.93                50.94
+static drop, worst rail (VDD)               2.23% (14.05 mV)     2.23% (14.06 mV)
+placed cells, cell area (um2)               52,315, 9,103        52,373, 9,114
+wire length (um)                            604,646              605,900
+coverage, lines and branches                729/729, 189/189     731/731, 189/189
+mutants, all and control                    30/30, 20/20         30/30, 20/20
+==========================================  ===================  ===================
+
+The 1.0 column is the recorded row that this run replaced. The worst VDD drop
+stays at the bank 0 SRAM clock buffer, and VSS at bank 1's tag SRAM (1.87%).
+Power rose by 0.01 mW with the 20 new flip-flops and 70 gates, beside the
+41.5 mW that the estimate gives the SRAMs as stated.
 
 Chains
 ------
@@ -193,6 +234,5 @@ chain    base    1.0     1.1
 
 Every other chain keeps the base's length.
 
-Not checked here: the function groups (the bench patch for 1.1 comes
-separately), power and drop, and the new cells' paths at TT by the own report
-(sign-off's slack check times every path at SS, TT and FF).
+Not checked by the own timing report: the new cells' paths at TT (the
+sign-off's slack check times every path at SS, TT and FF).
