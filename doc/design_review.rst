@@ -181,7 +181,7 @@ revision)").
      - The carrying of the lookup's index was not given in cycles. The lookup request register is loaded in every cycle, so a copy one stage short or long would compare the first hop with a neighbouring call's index, and no listed case had neighbouring calls with different indexes.
      - high
      - The specification gives the cycles: the lookup request register holds the call's index in n+2, when the lookup is granted, and the copies hold it in n+3 and n+4, the start cycle. A directed case makes a call in every cycle, threads alternating and indexes different, once where the first hop must stop and once where it must be made.
-     - CASES_G1
+     - ECO bench cases ``first_carry_stop`` and ``first_carry_made`` (a call in every cycle from n-2 to n+4, indexes different; they fail on release 1.0)
    * - G2
      - The table's row for two threads stopping in one cycle on one bank cannot occur: each bank grants one access in a cycle and has one row register, so two rows used in one cycle come from different banks, and a stopped hop reads its own row's set. Its base column was also wrong.
      - medium
@@ -226,7 +226,7 @@ revision)").
      - "The stop cycle" was not defined, and no case put a core reset in the stop cycle.
      - low
      - The stop cycle is r+1, the cycle in which the stopped hop would first have asked.
-     - CASES_G10
+     - ECO bench case ``first_reset_stop`` (the core reset asserted in r+1 for three cycles, nothing of the stopped walk sent, the walk count cleared)
 
 Checked and held in the same round: the first request at n+6 against the
 bound of n+7, the 3-cycle hop loop, back-to-back stack updates, a single-event
