@@ -124,7 +124,7 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
 diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
 --- a/tb/cgp_tb.sv
 +++ b/tb/cgp_tb.sv
-@@ -134,6 +134,20 @@
+@@ -134,6 +134,21 @@
    bit          candidate_seen[bit [41:0]];
    int unsigned seen_cycle[bit [41:0]];
  
@@ -135,6 +135,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
 +    bit        stopped[2];
 +    bit [31:0] hops;
 +    string     candidates;
++    bit        reset;
 +  } activity_t;
 +
 +  bit          recording = 0;
@@ -145,7 +146,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
    // call graph
    localparam int FUNCTIONS = 160;
    bit [47:0]   entry[FUNCTIONS];
-@@ -205,6 +219,18 @@
+@@ -205,6 +220,18 @@
      return {line, 6'h0};
    endfunction
  
@@ -164,7 +165,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
    // ---------------------------------------------------------------- core side
  
    task automatic compare_outputs();
-@@ -313,6 +339,15 @@
+@@ -313,6 +340,16 @@
      cr_return = returns;
  
      model.step(next.valid, next.kind, next.target, next.return_address, next.thread, next.tag, returns, rst_core_n);
@@ -175,12 +176,13 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
 +      step.stopped = model.last_stopped;
 +      step.hops = model.counters[WALK_HOPS];
 +      step.candidates = line_list(model.last_candidates);
++      step.reset = !rst_core_n;
 +      activity.push_back(step);
 +    end
      foreach (model.last_candidates[i]) candidate_seen[model.last_candidates[i]] = 1;
      if (model.candidate_queue.size() > peak_candidates) peak_candidates = model.candidate_queue.size();
      if (trace && (model.last_candidates.size() != 0 || next.valid))
-@@ -1617,11 +1652,427 @@
+@@ -1617,11 +1654,680 @@
      write_register(6'h02, 32'h31);
    endtask
  
@@ -257,6 +259,10 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
 +  // The events that a case queues next are driven from cycle 0 of the recording on, one a cycle.
 +  task automatic record_start();
 +    read_register(6'(6'h10 + WALK_HOPS), recording_hops);
++    record_begin();
++  endtask
++
++  task automatic record_begin();
 +    seen_line.delete();
 +    @(posedge clk_core);
 +    activity.delete();
@@ -264,24 +270,40 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
 +    recording_start = cycle;
 +  endtask
 +
++  // the cycle of the recording in which an event queued now is driven
++  function automatic int record_cycle();
++    return int'(cycle - recording_start) + event_queue.size();
++  endfunction
++
 +  // Every cycle up to the quiet point must show the planned grants, hop requests, stops and
 +  // candidates and nothing else, the walk counter must rise with each planned hop grant, and
-+  // the block must send the planned lines in their cycles and count the same hops.
++  // the block must send the planned lines in their cycles and count the same hops. A core reset
++  // in the recording zeroes both counts, so only the hops planned after it are counted then.
 +  task automatic record_check(string name);
 +    int hops;
 +    int total;
 +    int change;
++    int last_reset;
++    bit [31:0] base;
 +    wait_quiet();
 +    recording = 0;
 +
++    last_reset = -1;
++    foreach (activity[k]) if (activity[k].reset) last_reset = k;
 +    total = 0;
-+    foreach (planned_grant[key]) if (planned_grant[key] inside {GRANT_HOP_0, GRANT_HOP_1}) total++;
++    foreach (planned_grant[key])
++      if (planned_grant[key] inside {GRANT_HOP_0, GRANT_HOP_1} && key / 2 > last_reset) total++;
 +    hops = 0;
++    base = recording_hops;
 +    foreach (activity[k]) begin
 +      string found;
 +      string expected;
 +      found = "";
 +      expected = "";
++      if (activity[k].reset) begin
++        hops = 0;
++        base = 0;
++      end
 +      for (int b = 0; b < 2; b++) begin
 +        int grant;
 +        grant = planned_grant.exists(2 * k + b) ? planned_grant[2 * k + b] : GRANT_NONE;
@@ -299,8 +321,8 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
 +        if (activity[k].stopped[t] != stop)
 +          found = {found, $sformatf(" thread %0d's walk %s;", t, stop ? "did not stop" : "stopped")};
 +      end
-+      if (activity[k].hops - recording_hops != hops)
-+        found = {found, $sformatf(" %0d walk hops counted, %0d planned;", activity[k].hops - recording_hops, hops)};
++      if (activity[k].hops - base != hops)
++        found = {found, $sformatf(" %0d walk hops counted, %0d planned;", activity[k].hops - base, hops)};
 +      expected = planned_candidates.exists(k) ? planned_candidates[k] : "none";
 +      if (activity[k].candidates != expected)
 +        found = {found, $sformatf(" candidates %s, %s planned;", activity[k].candidates, expected)};
@@ -321,7 +343,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
 +    foreach (planned_unsent[line])
 +      if (seen_line.exists(line)) fail($sformatf("%s: %s sent", name, line_name.exists(line) ? line_name[line] : "a line"));
 +
-+    counter_change(WALK_HOPS, recording_hops, change);
++    counter_change(WALK_HOPS, base, change);
 +    expect_true(change == total, $sformatf("%s: the block counted %0d walk hops, %0d planned", name, change, total));
 +    plan_clear();
 +    line_name.delete();
@@ -390,8 +412,8 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
 +  endtask
 +
 +  // A's row, in use in cycle r, stops the walk's first hop, and another walk of the thread has
-+  // a row in use in r (gap 0) or starts in r+1 or r+2. With gap 0, X's walk reads P in r-2 and
-+  // P's row is dropped in r. Otherwise Y's walk reads P from the cycle after its start, as
++  // a row in use in r (gap 0) or starts in r+gap, up to r+4. With gap 0, X's walk reads P in r-2
++  // and P's row is dropped in r. Otherwise Y's walk reads P from the cycle after its start, as
 +  // from an ended walk, and goes on to R. Training is off while the walks run.
 +  task automatic first_new_walk(bit t, int gap);
 +    bit [8:0] used[$];
@@ -438,7 +460,10 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
 +    end else begin
 +      n = 0;
 +      call(t, a);
-+      if (gap == 2) return_from(t);
++      if (gap >= 2) begin
++        return_from(t);
++        idle_cycles(gap - 2);
++      end
 +      call(t, w);
 +      return_from(t);
 +      if (gap == 1) return_from(t);
@@ -598,6 +623,234 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
 +    record_check($sformatf("first and second hops stopped in one cycle, thread %0d first", t));
 +  endtask
 +
++  // Calls in seven cycles running, the threads taking turns, each of a set of its own: N0 to N6,
++  // with A in cycle 2 on thread t. A lists B and C, and B lists D and E. B is in A's own set
++  // (offset 0), so that the first hop stops, or in the set of the call before A (offset -1) or
++  // after it (offset 1), whose index the lookup stages hold a cycle before or after A's. Then the
++  // walk makes B in r+1 and D in r+4, and the lookups of r+1 and r+2 use the other bank.
++  task automatic first_carry(bit t, int offset);
++    bit [8:0] used[$];
++    bit [47:0] a, b, c, d, e;
++    bit [47:0] calls[7];
++    int bank;
++    a = lone_function(used);
++    c = lone_function(used);
++    d = lone_function(used);
++    e = lone_function(used);
++    foreach (calls[i]) if (i != 2 && i < 5) calls[i] = lone_function(used);
++    calls[2] = a;
++    b = same_set(calls[2 + offset]);
++    bank = model.bank_of(b[47:6]);
++    for (int i = 5; i < 7; i++) calls[i] = offset == 0 ? lone_function(used) : lone_in_bank(used, 1 - bank);
++    name_line(a, "A");
++    name_line(b, "B");
++    name_line(c, "C");
++    name_line(d, "D");
++    name_line(e, "E");
++    foreach (calls[i]) if (i != 2) name_line(calls[i], $sformatf("N%0d", i));
++
++    write_register(6'h02, 32'h37);
++    for (int pass = 0; pass < passes; pass++) train_first_stop(t, a, b, c, d, e);
++    write_register(6'h01, 32'h17);
++    write_register(6'h02, 32'h31);
++
++    record_start();
++    foreach (calls[i]) call(i % 2 == 0 ? t : !t, calls[i]);
++    for (int i = 0; i < 7; i++) return_from(i % 2 == 0 ? t : !t);
++    foreach (calls[i]) plan_lookup(i + 2, calls[i]);
++    plan_candidates(6, '{b, c});
++    plan_sent(8, b);
++    plan_sent(8, c);
++    if (offset == 0) begin
++      plan_stop(6, t);
++      plan_unsent(d);
++      plan_unsent(e);
++    end else begin
++      plan_hop(7, t, b);
++      plan_candidates(9, '{d, e});
++      plan_hop(10, t, d);
++      plan_sent(11, d);
++      plan_sent(11, e);
++    end
++    record_check($sformatf("first hop with a call in every cycle, B in the set of the call %s, thread %0d",
++                           offset == 0 ? "itself" : offset < 0 ? "before" : "after", t));
++
++    write_register(6'h01, 32'h1f);
++  endtask
++
++  // X's walk has its first hop P granted in g, and Y's walk replaces it in g+1. P's row, in use
++  // in r = g+2, lists Q of P's own set and R, and it is ignored: it gives no candidate and stops
++  // nothing. Y's first hop U, loaded in g+1, asks in r and goes on to K, or (stopped) U is in Y's
++  // set and Y's row stops it in g+1.
++  task automatic first_in_flight(bit t, bit stopped);
++    bit [8:0] used[$];
++    bit [47:0] x, p, q, r, y, u, v, k;
++    x = lone_function(used);
++    p = lone_function(used);
++    q = same_set(p);
++    r = lone_function(used);
++    y = lone_function(used);
++    u = stopped ? same_set(y) : lone_function(used);
++    v = lone_function(used);
++    k = lone_function(used);
++    name_line(x, "X");
++    name_line(p, "P");
++    name_line(q, "Q");
++    name_line(r, "R");
++    name_line(y, "Y");
++    name_line(u, "U");
++    name_line(v, "V");
++    name_line(k, "K");
++
++    write_register(6'h02, 32'h37);
++    for (int pass = 0; pass < passes; pass++) begin
++      train_call(t, x);
++      train_call(t, p);
++      train_call(t, q);
++      train_return(t);
++      train_call(t, r);
++      repeat (3) train_return(t);
++      train_call(t, y);
++      train_call(t, u);
++      train_call(t, k);
++      repeat (2) train_return(t);
++      train_call(t, v);
++      repeat (2) train_return(t);
++    end
++    write_register(6'h01, 32'h17);
++    write_register(6'h02, 32'h31);
++
++    record_start();
++    call(t, x);
++    return_from(t);
++    call(t, y);
++    return_from(t);
++    plan_lookup(2, x);
++    plan_candidates(4, '{p});
++    plan_lookup(4, y);
++    plan_hop(5, t, p);
++    plan_candidates(6, '{u, v});
++    plan_sent(6, p);
++    plan_sent(8, u);
++    plan_sent(8, v);
++    plan_unsent(q);
++    plan_unsent(r);
++    if (stopped) begin
++      plan_stop(6, t);
++      plan_unsent(k);
++    end else begin
++      plan_hop(7, t, u);
++      plan_candidates(9, '{k});
++      plan_hop(10, t, k);
++      plan_sent(11, k);
++    end
++    record_check($sformatf("first hop of a walk that replaced one with a hop in flight%s, thread %0d",
++                           stopped ? ", stopped" : "", t));
++
++    write_register(6'h01, 32'h1f);
++  endtask
++
++  // A, in row 255 of its bank, lists B of its own set before a core reset. From the sweep's row
++  // 248 on, thread t calls A in cycle 0 and the other thread Z in cycle 1, and neither makes a
++  // lookup. The sweep writes its last row in cycle 7. The other thread's call of Y in cycle 6 is
++  // refused, so Z does not learn Y, and thread t's call of B in cycle 7 is the first accepted: its
++  // lookup misses, A learns B at confidence 1, and A's call in cycle 12 stops the first hop B.
++  task automatic first_after_sweep(bit t);
++    bit [8:0] used[$];
++    bit [47:0] a, b, c, d, e, z, y;
++    a = function_in_set(t, 8'hff, REGION);
++    used.push_back({8'hff, t});
++    b = same_set(a);
++    c = lone_function(used);
++    d = lone_function(used);
++    e = lone_function(used);
++    z = lone_function(used);
++    y = lone_function(used);
++    name_line(a, "A");
++    name_line(b, "B");
++    name_line(c, "C");
++    name_line(d, "D");
++    name_line(e, "E");
++    name_line(z, "Z");
++    name_line(y, "Y");
++
++    write_register(6'h02, 32'h37);
++    for (int pass = 0; pass < passes; pass++) train_first_stop(t, a, b, c, d, e);
++    wait_quiet();
++    core_reset(3);
++
++    // the ring node sees the core leave its reset up to three ring cycles late
++    core_wait(32);
++    write_register(6'h02, 32'h31);
++    recording_hops = 0;
++    if (!model.sweep_running || model.sweep_row > 247) fail("first hop after the sweep: the sweep passed row 247 before the case");
++    while (model.sweep_row != 247) @(posedge clk_core);
++
++    record_begin();
++    call(t, a);
++    call(!t, z);
++    idle_cycles(4);
++    call(!t, y);
++    call(t, b);
++    repeat (2) return_from(t);
++    repeat (2) return_from(!t);
++    call(t, a);
++    return_from(t);
++    idle_cycles(4);
++    call(!t, z);
++    return_from(!t);
++    plan_lookup(9, b);
++    plan_training(10, a, GRANT_READ);
++    plan_training(13, a, GRANT_WRITE);
++    plan_lookup(14, a);
++    plan_candidates(16, '{b});
++    plan_stop(16, t);
++    plan_lookup(20, z);
++    plan_sent(18, b);
++    plan_unsent(c);
++    plan_unsent(d);
++    plan_unsent(e);
++    plan_unsent(y);
++    record_check($sformatf("first hop after the sweep, thread %0d", t));
++    expect_true(model.sweep_running == 0, "first hop after the sweep: sweep still running");
++  endtask
++
++  // A's row stops the first hop B in cycle r = 4, and the core reset is asserted in the stop
++  // cycle r+1. B and C, taken by the filter in r+1, are not sent, no hop is made or counted, and
++  // after the sweep A's lookup misses, since every tag row was cleared.
++  task automatic first_reset_stop(bit t);
++    bit [8:0] used[$];
++    bit [47:0] a, b, c, d, e;
++    int m;
++    first_stop_functions(used, a, b, c, d, e);
++
++    write_register(6'h02, 32'h37);
++    for (int pass = 0; pass < passes; pass++) train_first_stop(t, a, b, c, d, e);
++    write_register(6'h01, 32'h17);
++    write_register(6'h02, 32'h31);
++
++    record_start();
++    call(t, a);
++    return_from(t);
++    core_wait(5);
++    core_reset_request = 1;
++    core_wait(3);
++    core_reset_request = 0;
++    wait_sweep();
++    m = record_cycle();
++    call(t, a);
++    return_from(t);
++    plan_lookup(2, a);
++    plan_candidates(4, '{b, c});
++    plan_stop(4, t);
++    plan_lookup(m + 2, a);
++    plan_unsent(b);
++    plan_unsent(c);
++    plan_unsent(d);
++    plan_unsent(e);
++    record_check($sformatf("core reset in the stop cycle, thread %0d", t));
++  endtask
++
    // +case=NAME runs one case. The whole run ends with the recursion run's sequence, because
    // this run takes the recursion run's place in a run list that is full.
    task automatic run_recursion_stop();
@@ -605,11 +858,13 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
 -                        "direct", "limit", "same_line", "way_2", "threads"};
 +                        "direct", "limit", "same_line", "way_2", "threads",
 +                        "first_hop_1", "first_hop_2", "first_hop_3", "first_new_walk_0", "first_new_walk_1",
-+                        "first_new_walk_2", "first_other_thread", "first_both_stop"};
++                        "first_new_walk_2", "first_other_thread", "first_both_stop", "first_carry_stop",
++                        "first_carry_made", "first_new_walk_late", "first_in_flight", "first_after_sweep",
++                        "first_reset_stop"};
      string selected;
      bit known;
      if (!$value$plusargs("case=%s", selected)) selected = "all";
-@@ -1642,6 +2093,16 @@
+@@ -1642,6 +2348,36 @@
        if (selected == "all" || selected == "way_2") allocate_way_2(t);
      end
      if (selected == "all" || selected == "threads") stop_beside_other_thread();
@@ -622,11 +877,31 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
 +        if (selected == "all" || selected == $sformatf("first_new_walk_%0d", gap)) first_new_walk(t, gap);
 +      if (selected == "all" || selected == "first_other_thread") first_other_thread(t);
 +      if (selected == "all" || selected == "first_both_stop") first_both_stop(t);
++      if (selected == "all" || selected == "first_carry_stop") first_carry(t, 0);
++      if (selected == "all" || selected == "first_carry_made") begin
++        first_carry(t, -1);
++        first_carry(t, 1);
++      end
++      if (selected == "all" || selected == "first_new_walk_late") begin
++        first_new_walk(t, 3);
++        first_new_walk(t, 4);
++      end
++      if (selected == "all" || selected == "first_in_flight") begin
++        first_in_flight(t, 0);
++        first_in_flight(t, 1);
++      end
 +    end
++
++    // each core reset clears the table, so these come last
++    for (int t = 0; t < 2; t++) begin
++      if (selected == "all" || selected == "first_after_sweep") first_after_sweep(t);
++      if (selected == "all" || selected == "first_reset_stop") first_reset_stop(t);
++    end
++    write_register(6'h01, 32'h1f);
      write_register(6'h02, 32'h32);
      if (selected == "all") run_recursion();
    endtask
-@@ -1875,7 +2336,7 @@
+@@ -1875,7 +2611,7 @@
      expect_true(response[39:38] == STATUS_ERROR || (response[39:38] == STATUS_OK && response[31:0] == 32'h0b),
                  $sformatf("read in a core reset: response %h", response));
      ring_access(0, 6'h00, 0, status, value, latency);
@@ -635,7 +910,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      ring_access(0, 6'h10, 0, status, value, latency);
      expect_true(status == STATUS_ERROR, "core register answered in core reset");
      core_wait(20);
-@@ -1920,7 +2381,7 @@
+@@ -1920,7 +2656,7 @@
      ring_reset_pin(1);
      ring_reset_pin(0);
      ring_access(0, 6'h00, 0, status, value, latency);
@@ -644,7 +919,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      wait_sweep();
      check_registers();
      @(posedge clk_core);
-@@ -1995,7 +2456,7 @@
+@@ -1995,7 +2731,7 @@
  
      // identification, forwarded requests and responses
      ring_access(0, 6'h00, 0, status, value, latency);
@@ -653,7 +928,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      ring_access(1, 6'h00, 32'h1234, status, value, latency);
      expect_true(status == STATUS_ERROR, "write to identification accepted");
      for (int hop = 1; hop < 4; hop++) begin
-@@ -2045,7 +2506,7 @@
+@@ -2045,7 +2781,7 @@
        #0.02;
        if (!take_frame(frame(0, 1, STATUS_BUSY, 6'h02, 32'h22), last_sent + 1))
          fail("second request not returned busy in its own slot");

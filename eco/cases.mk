@@ -3,7 +3,11 @@ ECO_1_0_BUILD = build/eco-1.0
 ECO_1_0_PATCHES = $(filter-out eco/11-rtl.patch,$(sort $(wildcard eco/*.patch)))
 ECO_CASES_DIR = build/eco-cases
 ECO_NEW_CASES ?= first_hop_1 first_hop_2 first_hop_3 first_new_walk_0 first_new_walk_1 first_new_walk_2 \
-	first_other_thread first_both_stop
+	first_other_thread first_both_stop first_carry_stop first_new_walk_late first_in_flight first_after_sweep
+
+# Release 1.0 passes these too: a first hop that must be made, and a core reset in the stop cycle,
+# which the specification gives the same effect in both releases. They must pass on release 1.1.
+ECO_KEPT_CASES ?= first_carry_made first_reset_stop
 ECO_BENCH = $(ECO_BUILD)/bench/obj/cgp_tb
 
 # the testbench of the copy in ECO_BUILD, with the files of its own design.json
@@ -18,16 +22,18 @@ $(ECO_BENCH): $(ECO_SOURCES_KEY)
 		$(ECO_SOURCES)/tb/cgp_model.sv $(ECO_SOURCES)/tb/cgp_tb.sv > $(ECO_BUILD)/bench/build.log 2>&1 \
 		|| { tail -n 30 $(ECO_BUILD)/bench/build.log; exit 1; }
 
-# Each case runs alone (+case) on both releases. It must fail on release 1.0 by a difference that
-# the bench finds before its closing register check, which also fails there on the identification
-# value alone. A crash, a time-out or a case that the bench does not know is never a pass.
+# Each case runs alone (+case) on both releases. A new case must fail on release 1.0 by a
+# difference that the bench finds before its closing register check, which also fails there on the
+# identification value alone. A kept case must only run there. A crash, a time-out or a case that
+# the bench does not know is never a pass.
 .PHONY: eco-cases-1.0
 eco-cases-1.0:
 	$(MAKE) --no-print-directory ECO_BUILD=$(ECO_1_0_BUILD) ECO_PATCHES="$(ECO_1_0_PATCHES)" eco-bench-build
 	$(MAKE) --no-print-directory eco-bench-build
 	@mkdir -p $(ECO_CASES_DIR); failed=0; \
-	for name in $(ECO_NEW_CASES); do \
+	for name in $(ECO_NEW_CASES) $(ECO_KEPT_CASES); do \
 	  line="$$name:"; separator=""; good=1; \
+	  kept=$$(echo " $(ECO_KEPT_CASES) " | grep -c " $$name "); \
 	  for release in 1.0 1.1; do \
 	    bench=$$([ $$release = 1.0 ] && echo $(ECO_1_0_BUILD) || echo $(ECO_BUILD))/bench/obj/cgp_tb; \
 	    log=$(ECO_CASES_DIR)/$$name-$$release.log; \
@@ -40,9 +46,11 @@ eco-cases-1.0:
 	    elif echo "$$first" | grep -q 'register 00 '; then verdict="PASS but for the identification"; \
 	    else verdict="FAIL ($$first)"; fi; \
 	    line="$$line$$separator release $$release $$verdict"; separator=";"; \
-	    case "$$release $$verdict" in "1.0 FAIL"*|"1.1 PASS") ;; *) good=0 ;; esac; \
+	    case "$$kept $$release $$verdict" in "0 1.0 FAIL"*|*" 1.1 PASS") ;; "1 1.0 PASS"*|"1 1.0 FAIL"*) ;; *) good=0 ;; esac; \
 	  done; \
 	  echo "$$line"; [ $$good -eq 1 ] || failed=$$((failed + 1)); \
 	done; \
-	echo "eco-cases-1.0: $$(( $(words $(ECO_NEW_CASES)) - failed )) of $(words $(ECO_NEW_CASES)) cases fail on release 1.0 and pass on release 1.1"; \
+	echo "eco-cases-1.0: $$(( $(words $(ECO_NEW_CASES) $(ECO_KEPT_CASES)) - failed )) of $(words $(ECO_NEW_CASES) $(ECO_KEPT_CASES)) cases as required:" \
+	  "$(words $(ECO_NEW_CASES)) to fail on release 1.0 and pass on release 1.1, $(words $(ECO_KEPT_CASES)) to pass on release 1.1"; \
 	[ $$failed -eq 0 ]
+
