@@ -56,7 +56,7 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
          return STATUS_OK;
        end
        if (address == 6'h01) begin
-@@ -343,6 +361,11 @@
+@@ -343,9 +361,18 @@
        reset_stage1 = reset_pin;
        last_candidates.delete();
        last_lines = 0;
@@ -66,9 +66,16 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
 +        last_stopped[i] = 0;
 +      end
  
++      // The lanes have no reset and can be loaded in the cycle in which the reset is asserted,
++      // which the model does not compute, so neither lane is predicted until it is loaded again.
        if (reset_edge) begin
          reset_state();
-@@ -353,6 +376,7 @@
++        pf_addr0_known = 0;
++        pf_addr1_known = 0;
+         return;
+       end
+ 
+@@ -353,6 +380,7 @@
          walk_started[t] = 0;
          hop_granted[t] = 0;
          next_hop[t] = hop_request[t];
@@ -76,7 +83,7 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
        end
  
        // bank arbitration
-@@ -392,6 +416,10 @@
+@@ -392,6 +420,10 @@
            write_granted[b] = 1;
            granted_write[b] = write_buffer[b][0];
          end
@@ -87,7 +94,7 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
          if (new_read[b].valid) begin
            new_read[b].row = row_of(new_read[b].line);
            new_read[b].tag = partial_tag(new_read[b].line);
-@@ -427,12 +455,22 @@
+@@ -427,12 +459,22 @@
            if (data[31]) candidates.push_back(slot_line(r.line, data, 0));
            if (data[63]) candidates.push_back(slot_line(r.line, data, 1));
            if (data[31] && ctrl[4] && depth() >= 1) begin
@@ -113,7 +120,7 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
            end
          end
        end
-@@ -466,6 +504,7 @@
+@@ -466,6 +508,7 @@
                // a stopped hop never asks for a bank, so the model does not load it at all
                if (eco_revision && set_index(next_line) == set_index(r.line)) begin
                  walk_active[t] = 0;
@@ -182,7 +189,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      foreach (model.last_candidates[i]) candidate_seen[model.last_candidates[i]] = 1;
      if (model.candidate_queue.size() > peak_candidates) peak_candidates = model.candidate_queue.size();
      if (trace && (model.last_candidates.size() != 0 || next.valid))
-@@ -1617,11 +1654,680 @@
+@@ -1617,11 +1654,820 @@
      write_register(6'h02, 32'h31);
    endtask
  
@@ -851,6 +858,146 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
 +    record_check($sformatf("core reset in the stop cycle, thread %0d", t));
 +  endtask
 +
++  // cases for logic outside the ECO
++
++  // Every other case's lines have bit 33 set, which both regions give. F and G lie in a region
++  // with that bit clear, and F must learn G.
++  task automatic training_region(bit t);
++    bit [47:0] f, g;
++    do f = random_function(11'h2a1); while (model.tag_ram[model.bank_of(f[47:6])][model.row_of(f[47:6])] != 0);
++    g = random_function(11'h2a1);
++    seen_line.delete();
++    write_register(6'h01, 32'h0f);
++    write_register(6'h02, 32'h37);
++    for (int pass = 0; pass < passes; pass++) begin
++      train_call(t, f);
++      train_call(t, g);
++      repeat (2) train_return(t);
++    end
++    write_register(6'h02, 32'h31);
++    call(t, f);
++    return_from(t);
++    wait_quiet();
++    expect_true(sent(g), $sformatf("training with line bit 33 clear, thread %0d: G not sent", t));
++    write_register(6'h01, 32'h1f);
++  endtask
++
++  // A full stack of 40 frames, each return fold with bit 12 set, and every return address given
++  // back: no return mismatch on any frame of either thread.
++  task automatic deep_stack();
++    bit [31:0] previous;
++    int change;
++    int frames;
++    for (int t = 0; t < 2; t++) begin
++      stack_count(t, frames);
++      expect_true(frames == 0, $sformatf("full stacks: thread %0d starts with %0d frames", t, frames));
++    end
++    read_register(6'(6'h10 + RETURN_MISMATCHES), previous);
++    write_register(6'h01, 32'h19);
++    for (int t = 0; t < 2; t++) begin
++      repeat (STACK_DEPTH) begin
++        bit [47:0] address;
++        address = {REGION, 37'($urandom)};
++        address[12] = 1'b1 ^ address[28] ^ address[44];
++        queue_event(t, EVENT_CALL, random_function(REGION), address);
++      end
++      repeat (STACK_DEPTH) return_from(t);
++    end
++    counter_change(RETURN_MISMATCHES, previous, change);
++    expect_true(change == 0, $sformatf("full stacks with fold bit 12 set: %0d return mismatches", change));
++    write_register(6'h01, 32'h1f);
++  endtask
++
++  // Walks off and credits held back: G1 to G4 send eight lines, and G5's L and S9 wait in the
++  // output queue. L has line bit 29 set and G6's L2 is L with that bit clear, so L2 is not a
++  // duplicate and is sent when the credits return. Then H1 to H5 fill the queue again and a core
++  // reset empties it, so nothing is sent after the reset.
++  task automatic output_queue();
++    bit [47:0] callers[11];
++    bit [47:0] callees[11][2];
++    bit [8:0] used[$];
++    bit [47:0] line_29;
++    foreach (callers[i]) begin
++      callers[i] = lone_function(used);
++      for (int slot = 0; slot < 2; slot++) callees[i][slot] = random_function(REGION);
++    end
++    line_29 = callees[4][0];
++    line_29[35] = 1'b1;
++    callees[4][0] = line_29;
++    line_29[35] = 1'b0;
++    callees[5][0] = line_29;
++
++    write_register(6'h01, 32'h0f);
++    write_register(6'h02, 32'h37);
++    for (int pass = 0; pass < passes; pass++) begin
++      foreach (callers[i]) begin
++        train_call(0, callers[i]);
++        train_call(0, callees[i][0]);
++        train_return(0);
++        train_call(0, callees[i][1]);
++        repeat (2) train_return(0);
++      end
++    end
++    write_register(6'h01, 32'h07);
++    write_register(6'h02, 32'h31);
++
++    seen_line.delete();
++    credit_mode = 1;
++    for (int i = 0; i < 6; i++) begin
++      call(i % 2, callers[i]);
++      return_from(i % 2);
++    end
++    drain();
++    core_wait(20);
++    credit_mode = 0;
++    wait_quiet();
++    expect_true(sent(callees[4][0]) && sent(callees[5][0]), "output queue: L or L2 not sent");
++
++    credit_mode = 1;
++    for (int i = 6; i < 11; i++) begin
++      call(i % 2, callers[i]);
++      return_from(i % 2);
++    end
++    drain();
++    core_wait(20);
++    expect_true(model.output_queue.size() != 0, "output queue: empty at the core reset");
++    core_reset(3);
++    credit_mode = 0;
++    wait_sweep();
++    wait_quiet();
++  endtask
++
++  // An error response carries the request's data for a write and 0 for a read: an unlisted
++  // address, a write to STATUS, a read in flight when a core reset is asserted and a read of a
++  // counter during the reset.
++  task automatic error_data();
++    bit [1:0] status;
++    bit [31:0] value;
++    int latency;
++    bit [47:0] response;
++    int unsigned sent_cycle;
++    int unsigned when;
++    ring_access(0, 6'h3f, 0, status, value, latency);
++    expect_true(status == STATUS_ERROR && value == 0, $sformatf("read of 3f: status %0d data %h", status, value));
++    ring_access(1, 6'h03, 32'h5a5a_5a5a, status, value, latency);
++    expect_true(status == STATUS_ERROR && value == 32'h5a5a_5a5a, $sformatf("write of 03: status %0d data %h", status, value));
++
++    write_register(6'h01, 32'h0b);
++    ring_received.delete();
++    ring_settle();
++    ring_send(frame(0, 0, STATUS_REQUEST, 6'h01, 0), sent_cycle);
++    core_reset_request = 1;
++    ring_wait_response(200, response, when);
++    expect_true(response[39:38] == STATUS_ERROR ? response[31:0] == 0 : response[39:38] == STATUS_OK && response[31:0] == 32'h0b,
++                $sformatf("read in flight at a core reset: response %h", response));
++    ring_access(0, 6'h10, 0, status, value, latency);
++    expect_true(status == STATUS_ERROR && value == 0, $sformatf("read in a core reset: status %0d data %h", status, value));
++    core_wait(20);
++    core_reset_request = 0;
++    wait_sweep();
++    check_registers();
++  endtask
++
    // +case=NAME runs one case. The whole run ends with the recursion run's sequence, because
    // this run takes the recursion run's place in a run list that is full.
    task automatic run_recursion_stop();
@@ -860,11 +1007,11 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
 +                        "first_hop_1", "first_hop_2", "first_hop_3", "first_new_walk_0", "first_new_walk_1",
 +                        "first_new_walk_2", "first_other_thread", "first_both_stop", "first_carry_stop",
 +                        "first_carry_made", "first_new_walk_late", "first_in_flight", "first_after_sweep",
-+                        "first_reset_stop"};
++                        "first_reset_stop", "training_region", "deep_stack", "output_queue", "error_data"};
      string selected;
      bit known;
      if (!$value$plusargs("case=%s", selected)) selected = "all";
-@@ -1642,6 +2348,36 @@
+@@ -1642,6 +2488,42 @@
        if (selected == "all" || selected == "way_2") allocate_way_2(t);
      end
      if (selected == "all" || selected == "threads") stop_beside_other_thread();
@@ -892,16 +1039,22 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
 +      end
 +    end
 +
++    for (int t = 0; t < 2; t++)
++      if (selected == "all" || selected == "training_region") training_region(t);
++    if (selected == "all" || selected == "deep_stack") deep_stack();
++
 +    // each core reset clears the table, so these come last
 +    for (int t = 0; t < 2; t++) begin
 +      if (selected == "all" || selected == "first_after_sweep") first_after_sweep(t);
 +      if (selected == "all" || selected == "first_reset_stop") first_reset_stop(t);
 +    end
++    if (selected == "all" || selected == "output_queue") output_queue();
++    if (selected == "all" || selected == "error_data") error_data();
 +    write_register(6'h01, 32'h1f);
      write_register(6'h02, 32'h32);
      if (selected == "all") run_recursion();
    endtask
-@@ -1875,7 +2611,7 @@
+@@ -1875,7 +2757,7 @@
      expect_true(response[39:38] == STATUS_ERROR || (response[39:38] == STATUS_OK && response[31:0] == 32'h0b),
                  $sformatf("read in a core reset: response %h", response));
      ring_access(0, 6'h00, 0, status, value, latency);
@@ -910,7 +1063,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      ring_access(0, 6'h10, 0, status, value, latency);
      expect_true(status == STATUS_ERROR, "core register answered in core reset");
      core_wait(20);
-@@ -1920,7 +2656,7 @@
+@@ -1920,7 +2802,7 @@
      ring_reset_pin(1);
      ring_reset_pin(0);
      ring_access(0, 6'h00, 0, status, value, latency);
@@ -919,7 +1072,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      wait_sweep();
      check_registers();
      @(posedge clk_core);
-@@ -1995,7 +2731,7 @@
+@@ -1995,7 +2877,7 @@
  
      // identification, forwarded requests and responses
      ring_access(0, 6'h00, 0, status, value, latency);
@@ -928,7 +1081,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      ring_access(1, 6'h00, 32'h1234, status, value, latency);
      expect_true(status == STATUS_ERROR, "write to identification accepted");
      for (int hop = 1; hop < 4; hop++) begin
-@@ -2045,7 +2781,7 @@
+@@ -2045,7 +2927,7 @@
        #0.02;
        if (!take_frame(frame(0, 1, STATUS_BUSY, 6'h02, 32'h22), last_sent + 1))
          fail("second request not returned busy in its own slot");
