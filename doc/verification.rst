@@ -317,6 +317,44 @@ first_other_thread  cycle 700: ``pf_addr0`` and ``pf_addr1`` differ             
 first_both_stop     cycle 644: ``pf_valid`` 11, model 01                            pass
 ==================  ==============================================================  ============
 
+Planted faults
+~~~~~~~~~~~~~~
+
+``make eco-cases-faults`` checks that the bench finds faults in release 1.1's
+own logic. For each patch in tests/cases/eco-faults it makes a copy in
+build/eco-faults/NAME, which is the ECO copy with that patch applied last, builds
+its testbench and runs the whole ``recursion_stop`` run. A fault counts as
+caught when the run reports a failure other than an unknown case or the
+watchdog. A copy that does not build or does not run, or a run that passes,
+fails the target. ``ECO_FAULT_PATCHES`` gives other patches.
+
+=====================  ==================================================  =============================================
+fault                  change                                              first failure of ``recursion_stop``
+=====================  ==================================================  =============================================
+carry_long             the lookup's index passes a third register on its   cycle 12425: ``pf_valid`` 11, model 00
+                       way to the walker
+carry_short            the walker's copy of the index is loaded from the   cycle 6328: WALK_HOPS reads 0x1b, model 0x1c
+                       lookup request register, one stage early
+first_term_dropped     the first hop's term of the stop is left out, as    cycle 12425: ``pf_valid`` 11, model 00
+                       in release 1.0
+first_term_hop_index   the first hop is compared with the thread's hop     cycle 816: WALK_HOPS reads 1, model 2
+                       index instead of the lookup's index
+first_term_thread_0    the first hop's term acts on thread 0 only          cycle 19001: ``pf_valid`` 11, model 00
+=====================  ==================================================  =============================================
+
+All five were caught when the target ran on the sources of commit 9751493
+(24 min 15 s, five builds of about 4.5 min). Each patch applied without fuzz
+or offset, and a comparison of each copy's rtl folder with the ECO copy's
+showed only the change above. With
+``ECO_FAULT_PATCHES=tests/cases/eco-fault-comment.patch``, which changes a
+comment of the walker only, the run passed and the target failed as it should:
+
+.. code-block:: text
+
+   eco-fault-comment: survived, the run passed
+   eco-cases-faults: 0 of 1 planted faults caught
+   make: *** [eco/cases.mk:65: eco-cases-faults] Error 1
+
 Mutants
 ~~~~~~~
 

@@ -54,3 +54,31 @@ eco-cases-1.0:
 	  "$(words $(ECO_NEW_CASES)) to fail on release 1.0 and pass on release 1.1, $(words $(ECO_KEPT_CASES)) to pass on release 1.1"; \
 	[ $$failed -eq 0 ]
 
+# Planted faults in release 1.1's logic: each copy is the ECO copy with one patch of
+# tests/cases/eco-faults applied last, and its whole recursion_stop run must fail. A build error, a
+# crash, a time-out or a run that passes fails the target.
+ECO_FAULTS_DIR = build/eco-faults
+ECO_FAULT_PATCHES ?= $(sort $(wildcard tests/cases/eco-faults/*.patch))
+
+.PHONY: eco-cases-faults
+eco-cases-faults:
+	@mkdir -p $(ECO_FAULTS_DIR); failed=0; \
+	for patch in $(ECO_FAULT_PATCHES); do \
+	  name=$$(basename $$patch .patch); build=$(ECO_FAULTS_DIR)/$$name; log=$$build/recursion_stop.log; \
+	  if ! $(MAKE) --no-print-directory ECO_BUILD=$$build ECO_PATCHES="$(sort $(wildcard eco/*.patch)) $$patch" \
+	      eco-bench-build > $$build.log 2>&1; then \
+	    verdict="did not build ($$(tail -n 1 $$build.log))"; \
+	  else \
+	    timeout 120 $$build/bench/obj/cgp_tb +test=recursion_stop +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	    last="$$(grep -v '^- \|^$$' $$log | tail -n 1)"; \
+	    first="$$(grep -m1 'BENCH FAIL' $$log | sed 's/^BENCH FAIL //')"; \
+	    if [ $$status -ne 0 ] || grep -q '%Error' $$log; then verdict="did not run (status $$status)"; \
+	    elif echo "$$first" | grep -q 'unknown case\|watchdog'; then verdict="did not run ($$first)"; \
+	    elif [ -n "$$first" ]; then verdict="caught ($$first)"; \
+	    elif [ "$$last" = "BENCH PASS" ]; then verdict="survived, the run passed"; \
+	    else verdict="did not run (no verdict)"; fi; \
+	  fi; \
+	  echo "$$name: $$verdict"; case "$$verdict" in caught*) ;; *) failed=$$((failed + 1)) ;; esac; \
+	done; \
+	echo "eco-cases-faults: $$(( $(words $(ECO_FAULT_PATCHES)) - failed )) of $(words $(ECO_FAULT_PATCHES)) planted faults caught"; \
+	[ $$failed -eq 0 ] && [ $(words $(ECO_FAULT_PATCHES)) -ne 0 ]
