@@ -908,10 +908,10 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
 +    write_register(6'h01, 32'h1f);
 +  endtask
 +
-+  // Walks off and credits held back: G1 to G4 send eight lines, and G5's L and S9 wait in the
-+  // output queue. L has line bit 29 set and G6's L2 is L with that bit clear, so L2 is not a
-+  // duplicate and is sent when the credits return. Then H1 to H5 fill the queue again and a core
-+  // reset empties it, so nothing is sent after the reset.
++  // Walks off and credits held back: G1 to G4 send eight lines, and G5's L and M wait in output
++  // queue entries 0 and 1, with line bit 29 set. G6 lists M and L with that bit clear, which are
++  // no duplicates, so each entry is compared with the other candidate lane. Then H1 to H5 fill
++  // the queue again and a core reset empties it, so nothing is sent after the reset.
 +  task automatic output_queue();
 +    bit [47:0] callers[11];
 +    bit [47:0] callees[11][2];
@@ -921,11 +921,11 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
 +      callers[i] = lone_function(used);
 +      for (int slot = 0; slot < 2; slot++) callees[i][slot] = random_function(REGION);
 +    end
-+    line_29 = callees[4][0];
-+    line_29[35] = 1'b1;
-+    callees[4][0] = line_29;
-+    line_29[35] = 1'b0;
-+    callees[5][0] = line_29;
++    for (int slot = 0; slot < 2; slot++) begin
++      line_29 = callees[4][slot] | (48'h1 << 35);
++      callees[4][slot] = line_29;
++      callees[5][1 - slot] = line_29 & ~(48'h1 << 35);
++    end
 +
 +    write_register(6'h01, 32'h0f);
 +    write_register(6'h02, 32'h37);
@@ -951,7 +951,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
 +    core_wait(20);
 +    credit_mode = 0;
 +    wait_quiet();
-+    expect_true(sent(callees[4][0]) && sent(callees[5][0]), "output queue: L or L2 not sent");
++    expect_true(sent(callees[4][0]) && sent(callees[4][1]) && sent(callees[5][0]) && sent(callees[5][1]), "output queue: L or M not sent");
 +
 +    credit_mode = 1;
 +    for (int i = 6; i < 11; i++) begin
