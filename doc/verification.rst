@@ -259,29 +259,80 @@ C. B lists D and E, so a hop that reads B sends them. A is called in cycle n,
 and its walk starts in r = n+4, where A's row (hop 0) stops the first hop. The
 stop cycle is r+1. The other functions have sets of their own.
 
-==================  ==========================================================  ==========================================================
-case                set-up                                                      plan
-==================  ==========================================================  ==========================================================
-first_hop_N         walk depth N, one case each for 1, 2 and 3                  A's lookup granted in n+2, B and C made in r and sent in
-                                                                                n+6, no hop request from r+1 on, no hop counted, D and E
-                                                                                not sent
-first_new_walk_0    X, called three cycles before A, lists P, so X's walk's     P granted in n+2 beside A's lookup and counted, P's row
-                    first hop P is read in r-2                                  dropped in r, no request in r+1, one hop in all
-first_new_walk_1    Y, called in n+1, lists P, and P lists R and S              Y's walk starts in r+1 and its first hop P asks in r+2,
-                                                                                not in r+1, then R in r+5; two hops
-first_new_walk_2    Y called in n+2                                             P asks in r+3, R in r+6; two hops
-first_other_thread  the other thread's walk Y, P, Q, started three cycles       Q granted in r+1, its callees V and U made in r+3 and
-                    before A, asks for A's bank with Q in r+1                   sent in r+5; three hops, all of the other thread
-first_both_stop     the other thread's P lists Q of P's own set, on the bank    both rows in use in r stop a hop, a training read granted
-                    other than A's, and its Y, on A's bank, calls M and         on A's bank in r+1 and Y's slot 2 (V) sent in r+5;
-                    returns before A and calls Z in n+3, at position 1          training reads in n and r+1, writes in n+3 and r+4, Z's
-                                                                                lookup in r+1; one hop (P)
-==================  ==========================================================  ==========================================================
+=====================  ==========================================================  ==========================================================
+case                   set-up                                                      plan
+=====================  ==========================================================  ==========================================================
+first_hop_N            walk depth N, one case each for 1, 2 and 3                  A's lookup granted in n+2, B and C made in r and sent in
+                                                                                   n+6, no hop request from r+1 on, no hop counted, D and E
+                                                                                   not sent
+first_new_walk_0       X, called three cycles before A, lists P, so X's walk's     P granted in n+2 beside A's lookup and counted, P's row
+                       first hop P is read in r-2                                  dropped in r, no request in r+1, one hop in all
+first_new_walk_1       Y, called in n+1, lists P, and P lists R and S              Y's walk starts in r+1 and its first hop P asks in r+2,
+                                                                                   not in r+1, then R in r+5; two hops
+first_new_walk_2       Y called in n+2                                             P asks in r+3, R in r+6; two hops
+first_other_thread     the other thread's walk Y, P, Q, started three cycles       Q granted in r+1, its callees V and U made in r+3 and
+                       before A, asks for A's bank with Q in r+1                   sent in r+5; three hops, all of the other thread
+first_both_stop        the other thread's P lists Q of P's own set, on the bank    both rows in use in r stop a hop, a training read granted
+                       other than A's, and its Y, on A's bank, calls M and         on A's bank in r+1 and Y's slot 2 (V) sent in r+5;
+                       returns before A and calls Z in n+3, at position 1          training reads in n and r+1, writes in n+3 and r+4, Z's
+                                                                                   lookup in r+1; one hop (P)
+first_carry_stop       calls of seven functions in seven cycles running, from      A's row stops the first hop in r, with the neighbours'
+                       n-2 to n+4, the threads taking turns, each call of a set    indexes in the lookup stages; lookups granted in every
+                       of its own                                                  cycle from n, B and C sent in n+6, no hop counted
+first_carry_made       the same calls, with B in the set of the call in n-1,       B granted in r+1 beside a lookup on the other bank, D and
+                       and in a second walk in that of the call in n+1             E made in r+3 and sent in r+5, D granted in r+4; two hops
+first_new_walk_late    Y called in n+3, and in a second walk in n+4, so that       no request in r+1 or r+2, P asks from the cycle after Y's
+                       its walk starts in r+3 or r+4                               start and R three cycles later; two hops
+first_in_flight        X's walk has its first hop P granted in g, and Y's walk     P's row, in use in r = g+2, gives no candidate and stops
+                       starts in g+1. P lists Q of P's own set and R, Y lists U    nothing, U is granted in r and K in r+3; three hops. With
+                       and V, and U lists K. In a second walk U is in Y's set      U in Y's set, Y's row stops U in g+1; one hop (P)
+first_after_sweep      A, in row 255 of its bank, learns B again after a core      no lookup for the calls in the sweep, none for Y and no
+                       reset. In the sweep, whose last row is written in cycle     training operation of Z; B's lookup in L+2, A's training
+                       L, thread t calls A and the other thread Z, then Y in       read in L+3 and write in L+6, A called again in L+5 and
+                       L-1, and t calls B from A in L, the first accepted call     its hop stopped in L+9, B sent in L+11; Z's lookup misses
+first_reset_stop       as first_hop_3, with the core reset asserted in r+1 for     B and C not sent, no hop counted, and A's lookup after
+                       three cycles, and A called again after the sweep            the sweep misses, since every tag row was cleared
+=====================  ==========================================================  ==========================================================
 
 In ``first_other_thread`` and ``first_both_stop`` each thread takes each role
 once. On release 1.0, the stopped hop B of thread 0 wins A's bank in r+1, so
 the other thread's hop Q or the training read waits a cycle and its line is
 sent a cycle late. With thread 1 stopping, B is read and D and E are sent.
+
+The cases ``first_carry_stop`` and ``first_carry_made`` check that the lookup's
+index is carried exactly two cycles: a carry one stage short or long would
+compare the next hop with the index of the call after or before A. In
+``first_after_sweep``, A's row 255 is the sweep's last, and A learned B before
+the reset so that a lookup made during the sweep would hit the row that the
+sweep has not yet cleared. Calls of Z and Y, in the other thread, show that
+the call in L-1 offers no training operation, because Z's later lookup would
+otherwise hit with Y. ``first_reset_stop`` has the recording span the core
+reset, so the walk count planned after it starts from zero.
+
+Four more cases of ``recursion_stop`` are aimed at mutants that the review
+draws left alive in logic that the ECO did not change (see Mutants below).
+They check their outcome as above and are compared with the model throughout.
+
+===============  ===============================================================  ===========================================
+case             set-up                                                           checked
+===============  ===============================================================  ===========================================
+training_region  F and G in a region whose line bit 33 is clear, where every      G sent on F's call at threshold 1
+                 other case's lines have it set, F trained to call G
+deep_stack       both threads push 40 frames, a full stack, with return           no return mismatch counted
+                 addresses whose fold has bit 12 set, then return from each
+output_queue     walks off and credits held back. G1 to G4 send eight lines,      the four lines of G5 and G6 sent when the
+                 G5's L and M wait in output queue entries 0 and 1 with line      credits return, and nothing after the
+                 bit 29 set, and G6 lists M and L with that bit clear. H1 to H5   reset
+                 then fill the queue again and a core reset of three cycles
+                 empties it
+error_data       a read of an unlisted address, a write of STATUS, a read in      an error response carries the write's data,
+                 flight when a core reset is asserted and a counter read during   and 0 for a read
+                 the reset
+===============  ===============================================================  ===========================================
+
+``training_region`` runs on each thread, the other three once. They come after
+the first hop cases, and ``output_queue`` and ``error_data`` after the cases
+with a core reset, because a core reset clears the table.
 
 The plans do not come from the model. A copy of the model without the first
 hop stop, run on the release 1.0 RTL, agreed with the block on the prefetch
@@ -296,26 +347,39 @@ Release 1.0 check
 ``make eco-cases-1.0`` makes a second copy in build/eco-1.0 with every ECO
 patch but eco/11-rtl.patch, by eco/eco.mk's rules with ``ECO_BUILD`` and
 ``ECO_PATCHES`` set for it, builds the testbench of each copy and runs each case
-of ``ECO_NEW_CASES`` alone on both. It fails unless each case fails on release
-1.0 and passes on release 1.1. On release 1.0 the closing register check of
+of ``ECO_NEW_CASES`` and ``ECO_KEPT_CASES`` alone on both. It fails unless
+each case of the first list fails on release 1.0 and passes on release 1.1, and
+each of the second, which release 1.0 is allowed to pass, passes on release
+1.1. ``first_carry_made`` and ``first_reset_stop`` are kept cases, because the
+first hop they make or the core reset in the stop cycle behaves alike in both
+releases. On release 1.0 the closing register check of
 every run fails on the identification value alone, so a case counts as failing
 there only when its first failure is another one. A crash, a time-out or an
 unknown case counts as neither result. The check failed on a case list that
 includes ``way_2``, which passes on release 1.0 but for the identification,
 and on a list that names an unknown case.
 
-==================  ==============================================================  ============
-case                release 1.0, first failure                                      release 1.1
-==================  ==============================================================  ============
-first_hop_1         cycle 641: ``pf_valid`` 11, model 00                            pass
-first_hop_2         cycle 641: ``pf_valid`` 11, model 00                            pass
-first_hop_3         cycle 641: ``pf_valid`` 11, model 00                            pass
-first_new_walk_0    cycle 692: ``pf_valid`` 11, model 00                            pass
-first_new_walk_1    WALK_HOPS reads 3, model 2                                      pass
-first_new_walk_2    WALK_HOPS reads 3, model 2                                      pass
-first_other_thread  cycle 700: ``pf_addr0`` and ``pf_addr1`` differ                 pass
-first_both_stop     cycle 644: ``pf_valid`` 11, model 01                            pass
-==================  ==============================================================  ============
+===================  ==============================================================  ============
+case                 release 1.0, first failure                                      release 1.1
+===================  ==============================================================  ============
+first_hop_1          cycle 641: ``pf_valid`` 11, model 00                            pass
+first_hop_2          cycle 641: ``pf_valid`` 11, model 00                            pass
+first_hop_3          cycle 641: ``pf_valid`` 11, model 00                            pass
+first_new_walk_0     cycle 692: ``pf_valid`` 11, model 00                            pass
+first_new_walk_1     WALK_HOPS reads 3, model 2                                      pass
+first_new_walk_2     WALK_HOPS reads 3, model 2                                      pass
+first_other_thread   cycle 700: ``pf_addr0`` and ``pf_addr1`` differ                 pass
+first_both_stop      cycle 644: ``pf_valid`` 11, model 01                            pass
+first_carry_stop     cycle 643: ``pf_valid`` 11, model 00                            pass
+first_new_walk_late  WALK_HOPS reads 3, model 2                                      pass
+first_in_flight      cycle 1115: ``pf_valid`` 01, model 00                           pass
+first_after_sweep    WALK_HOPS reads 1, model 0                                      pass
+first_carry_made     passes but for the identification (kept case)                   pass
+first_reset_stop     passes but for the identification (kept case)                   pass
+===================  ==============================================================  ============
+
+The table is from the run at commit 9751493, which took 9 min 17 s with the
+two testbench builds and printed ``14 of 14 cases as required``.
 
 Planted faults
 ~~~~~~~~~~~~~~
@@ -358,23 +422,69 @@ comment of the walker only, the run passed and the target failed as it should:
 Mutants
 ~~~~~~~
 
-The ECO revision's function sign-off (``signoff run signoff/cgp_eco.toml
---only lock,design,bench,mutants -j 4``, run "signoff-eco11-bench" at commit
-68997a8) passed design and bench, with all twelve runs, and caught 30 of 30
-mutants in the draw over all modules and 20 of 20 in control logic. Its note
-gives 14 mutants set aside by the check's rule for RAM pins, unused reads and
-scan mode, and drawn again. None of that draw fell in the walker's stop logic.
+The ECO revision's function sign-off (``make eco-signoff-function
+THREADS=6``, which runs ``signoff run signoff/cgp_eco.toml --only
+lock,design,bench,mutants -j 6``) passed at commit 75b1e04 in 1 min 24 s. Lock
+was not applicable, since there is no lock file to compare with.
 
-Three more draws for review (``--only mutants --seed 2``, 3 and 4, runs
-"signoff-eco11-bench-seed2" to "signoff-eco11-bench-seed4" at commit 2e000a3,
-whose bench differs only in the cases' messages) caught 24, 30 and 26 of 30 over all modules and 20 of 20 in control logic each.
-The draw of seed 4 held the term of the walker's stop compare stuck at 0. The
-credits run caught it, and ``first_hop_1``, ``first_new_walk_1`` and
-``first_both_stop``, each run alone on that mutant, failed as on release 1.0.
-The ten survivors of seeds 2 and 4 lie in the output queue, the candidate
-queue, the filter, the intake, the ring node, the ring reset synchronizer and
-the training's way allocation, none of them in logic that the ECO changed. The
-24 of seed 2 is below the bar of 26, and these survivors have no case yet.
+==============================  ========================================================
+check                           result
+==============================  ========================================================
+design                          14 of 14 items
+bench                           16 of 16 items, all twelve runs passed
+mutants, draw over all modules  30 of 30 caught, 14 set aside by the check's rule for RAM
+                                pins, unused reads and scan mode, and drawn again
+mutants, control logic          20 of 20 caught
+==============================  ========================================================
+
+The same run on the sources of commit 9751493 gave the same figures. None of
+the draw fell in the logic that the ECO changed.
+
+Two more draws for review (``signoff run signoff/cgp_eco.toml --only mutants
+--seed N -j 6``) gave these results over all modules, with 20 of 20 in control
+logic each. The bar is 85 %, so 26 of 30.
+
+=====  =====================  ====================  ====================
+seed   commit 2e000a3         commit 9751493        commit 75b1e04
+=====  =====================  ====================  ====================
+2      24 of 30               25 of 30 (failed)     26 of 30
+4      26 of 30               27 of 30              27 of 30
+=====  =====================  ====================  ====================
+
+The draw of seed 4 holds the term of the walker's stop compare stuck at 0
+(cgp_walker.sv line 67), which the credits run caught at commit 2e000a3 and
+the redirect run catches first at 75b1e04. ``first_hop_1``,
+``first_new_walk_1`` and ``first_both_stop``, each run alone on that mutant at
+commit 2e000a3, failed as on release 1.0. ``deep_stack`` and ``error_data`` catch the survivors in the
+intake's stored frame (bit 12) and in the ring node's held data (bit 4), and
+``output_queue`` the one in the duplicate compare of output queue entry 1,
+from commit 75b1e04 on. The survivors left are outside the ECO's logic:
+
+=========================  ====  ==========================================  ==========================================
+place                      seed  mutant                                      status
+=========================  ====  ==========================================  ==========================================
+cgp_candidate_queue.sv:54  2     bit 1 of ``{1'b0, rank[j]} + remaining``    no case
+                                 inverted
+cgp_pkg.sv:32              2     ``train_caller_line[33]`` stuck at 1 in     ``training_region`` does not catch it. The
+                                 the set index of training queue entry 0     mutant changes entry 0 only, and which
+                                                                             entry takes F's operations was not checked
+cgp_output.sv:192          2     the core reset of ``queue_count`` stuck at  ``output_queue`` does not catch it,
+                                 0                                           although the model's queue is not empty
+                                                                             when the reset is asserted. The cause was
+                                                                             not found
+cgp_output.sv:258          2     ``first_kept`` stuck at 1 in                no case
+                                 ``first_kept && at_pointer``
+cgp_intake.sv:334          4     ``sweep_busy`` stuck at 0 in                no case
+                                 ``!sweep_busy``
+cgp_reset_sync.sv:11       4     the ring reset synchronizer's first stage   no case
+                                 never reset
+cgp_training.sv:147        4     ``|invalid`` stuck at 1 in the choice of    no case
+                                 the source way
+=========================  ====  ==========================================  ==========================================
+
+Both cases also passed when run alone on their mutants, at commit 9751493, on
+the mutated netlist of the seed 2 draw (``+signoff_mutant=N`` and
+``+case=NAME``).
 
 The project's own checks run on the ECO revision's layout and RTL too:
 ``make eco-scan-shift`` (16 chains, chain 9 now 829 flip-flops),
@@ -390,12 +500,18 @@ makes the training read of r+1 on A's bank, also makes Z's lookup on the other
 bank in r+1, so a training access in r+1 is shown on A's bank only.
 
 The walk's hop count, which holds k+1 after a stop, has no effect on the
-outputs and is not checked. The cases "new walk after r+2" and "new walk in
-flight" of the specification's table have no case of release 1.1. A recursion count of 63 cannot
+outputs and is not checked. A recursion count of 63 cannot
 offer training in either revision, because the position has reached 4 by then,
 so ``limit`` differs from the base only at the next recursive call on the new
 frame. The identification value is compared with the interface document by
 ``make eco-register-map``, and with the model's value by the testbench.
+
+The ECO revision's model predicts neither address lane after a core reset
+until that lane is loaded again, while ``pf_valid`` is still compared in every
+cycle. The lane registers have no reset, and a lane can be loaded in the cycle
+in which the core reset is asserted, which the model does not compute. A wrong
+line held on a lane after a core reset is therefore not seen until the lane's
+next load. The seven survivors listed under Mutants are misses too.
 
 Scan shift check
 ----------------

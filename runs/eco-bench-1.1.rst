@@ -4,11 +4,12 @@ ECO release 1.1 testbench
 Release 1.1 of the ECO revision stops a walk's first hop when its index equals
 that of the lookup's row. The bench patch eco/21-bench.patch (commits bc40499
 and 68997a8) gives the model that rule and the identification value
-0x43475003, and adds eight directed cases to run ``test=recursion_stop``, which
-check the specification's table cycle by cycle. ``make eco-cases-1.0`` (commit 2e000a3)
-runs each new case alone on a copy of release 1.0 and on the ECO copy. The
-cases and the check are described in the verification document (Matariki-CGP
-verification, "ECO revision").
+0x43475003, and adds directed cases to run ``test=recursion_stop``, which
+check the specification's table cycle by cycle: eight at first, six more at
+commit 60b561d, and four at commit 9751493 for survivors of the review draws.
+``make eco-cases-1.0`` (commit 2e000a3) runs each new case alone on a copy of
+release 1.0 and on the ECO copy. The cases and the check are described in the
+verification document (Matariki-CGP verification, "ECO revision").
 
 Cause and fix
 -------------
@@ -39,17 +40,25 @@ release 1.0 bench on the release 1.1 RTL, 12 runs      8 passed, ``recursion_sto
                                                        redirect, credits and resets failed (above)
 release 1.1 bench on the release 1.1 RTL, 12 runs      12 passed, 9.6 s of simulation in all
                                                        (``recursion_stop`` 1.4 s, 27,568 core cycles)
-``make eco-cases-1.0``                                 passed, 8 of 8 cases fail on release 1.0 and pass
+``make eco-cases-1.0``, commit 68997a8                 passed, 8 of 8 cases fail on release 1.0 and pass
                                                        on release 1.1
+``make eco-cases-1.0``, commit 9751493                 passed in 9 min 17 s, 12 of 12 fail on release 1.0
+                                                       and pass on release 1.1, and both kept cases pass
+                                                       on release 1.1
+``make eco-cases-faults``, sources of 9751493          passed in 24 min 15 s, 5 of 5 planted faults caught
+the same, with the comment-only patch                  failed as it should in 4 min 22 s, the run passed
 the same, ``ECO_NEW_CASES="first_hop_1 way_2"``        failed as it should, ``way_2`` passes on release 1.0
                                                        but for the identification
 the same, ``ECO_NEW_CASES=first_hop``                  failed as it should, the case did not run on either
                                                        release (unknown case)
 model without the first hop stop                       on the release 1.0 RTL, every new case failed its
                                                        plan (below)
-function sign-off, run "signoff-eco11-bench"           design 14 of 14, bench 16 of 16, mutants 30 of 30
+function sign-off, commit 68997a8                      design 14 of 14, bench 16 of 16, mutants 30 of 30
                                                        and 20 of 20
-mutants ``--seed 2``, ``3`` and ``4``                  24, 30 and 26 of 30; 20 of 20 each
+mutants ``--seed 2``, ``3`` and ``4``, commit 2e000a3  24, 30 and 26 of 30; 20 of 20 each
+function sign-off, commit 75b1e04                      passed in 1 min 24 s, with the same figures
+mutants ``--seed 2`` and ``4``, commit 9751493         25 (failed, below 26) and 27 of 30; 20 of 20 each
+mutants ``--seed 2`` and ``4``, commit 75b1e04         26 and 27 of 30; 20 of 20 each
 =====================================================  ====================================================
 
 ``make eco-cases-1.0`` printed, at commit 68997a8:
@@ -127,17 +136,83 @@ outside the ECO's logic (paths and cell notes left out):
    cgp_reset_sync.sv:11: u_ring_reset_sync.stage1 is never reset
    cgp_training.sv:147: '|invalid' stuck at 1 as the condition of '(|invalid) ? first_way(invalid) : lowest', in the logic of u_table.u_training.source_allocate
 
+Later cases and checks
+----------------------
+
+Commit 60b561d added six first hop cases (the verification document lists
+them) and lets ``make eco-cases-1.0`` take a second list of cases that only
+have to pass on release 1.1. Its run at commit 9751493 printed, for the cases
+added since:
+
+.. code-block:: text
+
+   first_carry_stop: release 1.0 FAIL (cycle 643 ring cycle 80: pf_valid 11, model 00); release 1.1 PASS
+   first_new_walk_late: release 1.0 FAIL (cycle 752 ring cycle 94: register 1b: status 1 value 00000003, model 00000002); release 1.1 PASS
+   first_in_flight: release 1.0 FAIL (cycle 1115 ring cycle 139: pf_valid 01, model 00); release 1.1 PASS
+   first_after_sweep: release 1.0 FAIL (cycle 800 ring cycle 100: register 1b: status 1 value 00000001, model 00000000); release 1.1 PASS
+   first_carry_made: release 1.0 PASS but for the identification; release 1.1 PASS
+   first_reset_stop: release 1.0 PASS but for the identification; release 1.1 PASS
+   eco-cases-1.0: 14 of 14 cases as required: 12 to fail on release 1.0 and pass on release 1.1, 2 to pass on release 1.1
+
+``make eco-cases-faults`` applies one planted fault of tests/cases/eco-faults
+to a copy of the ECO sources and runs ``recursion_stop`` on it. Every fault
+was caught:
+
+.. code-block:: text
+
+   carry_long: caught (cycle 12425 ring cycle 1553: pf_valid 11, model 00)
+   carry_short: caught (cycle 6328 ring cycle 791: register 1b: status 1 value 0000001b, model 0000001c)
+   first_term_dropped: caught (cycle 12425 ring cycle 1553: pf_valid 11, model 00)
+   first_term_hop_index: caught (cycle 816 ring cycle 102: register 1b: status 1 value 00000001, model 00000002)
+   first_term_thread_0: caught (cycle 19001 ring cycle 2375: pf_valid 11, model 00)
+   eco-cases-faults: 5 of 5 planted faults caught
+
+Commit 9751493 added ``training_region``, ``deep_stack``, ``output_queue`` and
+``error_data`` for four of the ten survivors above, and the model no longer
+predicts an address lane after a core reset until the lane is loaded again. The
+review draws at 9751493 showed that ``deep_stack`` and ``error_data`` catch
+their mutants, but seed 2 still left five:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 147 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+
+Run alone on the seed 2 draw's mutated netlist (``+signoff_mutant=0``,
+``+case=output_queue``), ``output_queue`` passed. The mutant sits in the compare
+of output queue entry 1 with candidate lane 0, and the case held its line L in
+entry 0 only. Commit 75b1e04 puts two lines with bit 29 set in entries 0 and 1
+and offers them again crossed, so each entry is compared with the other lane.
+Seed 2 then caught 26 of 30, with ``recursion_stop`` catching that mutant.
+
+=====  ==================  ==================  ==================
+seed   2e000a3             9751493             75b1e04
+=====  ==================  ==================  ==================
+2      24                  25                  26
+4      26                  27                  27
+=====  ==================  ==================  ==================
+
+``training_region`` (mutant 8 of seed 2, bit 33 of the set index of training
+queue entry 0) and ``output_queue`` (mutant 15, the core reset of the output
+queue count) passed on their mutants when run alone at 9751493, and both
+mutants survive the draw at 75b1e04, so these two and five more survivors
+without a case remain. They are listed in the verification
+document.
+
 Not checked
 -----------
 
-These ten survivors have no case yet, and whether the base revision's bench
-leaves them too was not run. No draw held a mutant of the lookup's index that
-release 1.1 carries to the walker, so the check that release 1.0 fails every
-new case stands in for it. Two hops stopped in one cycle lie on different
+Whether the base revision's bench leaves the same seven survivors was not run.
+The planted faults stand in for mutants of the lookup's index that release 1.1
+carries to the walker, since no draw held one. ``make eco-cases-faults`` ran on
+the bench of commit 9751493 and was not repeated after commit 75b1e04, which
+changes only ``output_queue``. Two hops stopped in one cycle lie on different
 banks, as the specification states, and the call that makes
 ``first_both_stop``'s training read in r+1 on A's bank also makes a lookup on
 the other bank in r+1, so a training access in the stop cycle is shown on one
-bank only. The walk's
-hop count after a stop has no output and is not checked. The sign-off runs the
+bank only. The walk's hop count after a stop has no output and is not checked.
+The model predicts no address lane after a core reset until the lane is loaded
+again, because the lanes have no reset and can be loaded in the cycle in which
+the reset is asserted, which the model does not compute. The sign-off runs the
 new cases only within the whole ``recursion_stop`` run, because the run list
 holds twelve runs already.
