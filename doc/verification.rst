@@ -465,13 +465,18 @@ place                      seed  mutant                                      sta
 =========================  ====  ==========================================  ==========================================
 cgp_candidate_queue.sv:54  2     bit 1 of ``{1'b0, rank[j]} + remaining``    no case
                                  inverted
-cgp_pkg.sv:32              2     ``train_caller_line[33]`` stuck at 1 in     ``training_region`` does not catch it. The
-                                 the set index of training queue entry 0     mutant changes entry 0 only, and which
-                                                                             entry takes F's operations was not checked
-cgp_output.sv:192          2     the core reset of ``queue_count`` stuck at  ``output_queue`` does not catch it,
-                                 0                                           although the model's queue is not empty
-                                                                             when the reset is asserted. The cause was
-                                                                             not found
+cgp_pkg.sv:32              2     ``train_caller_line[33]`` stuck at 1 in     ``training_region`` does not catch it. Its
+                                 the set index of training queue entry 0     two passes give F two operations in
+                                                                             neighbouring entries, and one operation
+                                                                             on the right set is likely enough for
+                                                                             threshold 1 (not confirmed by a run)
+cgp_output.sv:192          2     the core reset of ``queue_count`` stuck at  ``output_queue`` does not catch it. Outside
+                                 0                                           test mode the synchronized reset spans at
+                                                                             least three clk_core edges with 8 credits
+                                                                             from the first, so the four entries are
+                                                                             sent while ``pf_valid`` is held low. Only
+                                                                             a core reset of one cycle in test mode
+                                                                             would show it, and no case makes one
 cgp_output.sv:258          2     ``first_kept`` stuck at 1 in                no case
                                  ``first_kept && at_pointer``
 cgp_intake.sv:334          4     ``sweep_busy`` stuck at 0 in                no case
@@ -484,7 +489,9 @@ cgp_training.sv:147        4     ``|invalid`` stuck at 1 in the choice of    no 
 
 Both cases also passed when run alone on their mutants, at commit 9751493, on
 the mutated netlist of the seed 2 draw (``+signoff_mutant=N`` and
-``+case=NAME``).
+``+case=NAME``). A copy of ``output_queue`` with a core reset of one cycle
+instead of three, outside test mode, still left the queue count's mutant alive
+in the seed 2 draw, as the reset synchronizer predicts, and was not kept.
 
 The project's own checks run on the ECO revision's layout and RTL too:
 ``make eco-scan-shift`` (16 chains, chain 9 now 829 flip-flops),

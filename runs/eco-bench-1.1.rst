@@ -195,9 +195,16 @@ seed   2e000a3             9751493             75b1e04
 ``training_region`` (mutant 8 of seed 2, bit 33 of the set index of training
 queue entry 0) and ``output_queue`` (mutant 15, the core reset of the output
 queue count) passed on their mutants when run alone at 9751493, and both
-mutants survive the draw at 75b1e04, so these two and five more survivors
-without a case remain. They are listed in the verification
-document.
+mutants survive the draw at 75b1e04. ``training_region`` makes two operations
+for F in neighbouring queue entries, so at most one passes entry 0. The queue
+count's reset cannot be seen outside test mode: the reset synchronizer holds
+the core reset for at least three clk_core edges, and the credit count of 8
+from the first edge sends the four queue entries while ``pf_valid`` is held
+low. A copy of ``output_queue`` with a core reset of one cycle, run as the seed
+2 and 4 draws and the function sign-off on an uncommitted tree, passed the
+sign-off and gave 26 and 27 of 30 again with mutant 15 alive, so it was not
+kept. These two and five more survivors without a case remain, listed in the
+verification document.
 
 Not checked
 -----------
