@@ -104,11 +104,11 @@ Mutants
 
 The function sign-off (``signoff run signoff/cgp_eco.toml --only
 lock,design,bench,mutants -j 4 --out build/signoff-eco11-bench``, commit
-68997a8) gave:
+68997a8) gave the lines below. Lock had no locked copy to compare with in
+that checkout and was not applicable.
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 11 s
    PASS  bench        16 of 16 items passed, 61 s
    PASS  mutants      2 of 2 items passed, 286 s
