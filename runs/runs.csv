@@ -32,3 +32,6 @@ eco-recursion-stop/first-whole-signoff,a746213,sign-off,79.9,0.0,8.8,0,0,9103
 release-1.0/both-revisions,d14ce33,sign-off (release),80.8,0.0,8.8,0,0,9098
 release-1.0/both-revisions-eco,d14ce33,sign-off (release),79.9,0.0,8.8,0,0,9103
 eco-first-hop-stop/layout-signoff,50fa97c,sign-off (no function groups),81.2,0.0,8.8,0,0,9114
+eco-first-hop-stop/whole-signoff-record,c96bc46,sign-off,81.2,0.0,8.8,0,0,9114
+release-1.1/both-revisions,a6daf4d,sign-off (release),80.8,0.0,8.8,0,0,9098
+release-1.1/both-revisions-eco,a6daf4d,sign-off (release),81.2,0.0,8.8,0,0,9114
