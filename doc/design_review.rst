@@ -220,7 +220,7 @@ revision)").
    * - G9
      - A negative proof against the unedited base fails first on the identification bits and does not show that the check sees the first-hop term.
      - low
-     - The proof is shown on an edit that differs from release 1.1's only in the first-hop term: the stop flags' AOI22 takes the later-hop pair twice. The proof did not accept it: undecided (exit 2), with a difference seen at ``u_table.u_walker.stop_n[1]`` under a guessed register pairing, and no trace to a port. An undecided proof stops the positive check as a refusal does.
+     - The proof is shown on an edit that differs from release 1.1's only in the first-hop term: the stop flags' AOI22 takes the later-hop pair twice. The proof did not accept it: undecided (exit 2) in its first run, with a difference seen at ``u_table.u_walker.stop_n[1]`` under a guessed register pairing, and refused (exit 1) in release 1.1's run, with a trace to bank 1's data SRAM address in frame 530. An undecided proof stops the positive check as a refusal does.
      - ``make eco-netlist-equivalence-probe`` (the check of the verdict fails on the correct edit, whose proof is accepted)
    * - G10
      - "The stop cycle" was not defined, and no case put a core reset in the stop cycle.

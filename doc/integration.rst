@@ -209,8 +209,11 @@ revision's hand-off takes the ones of the commit that is checked out.
 ``make handoff`` wrote 20 files for each revision in 30 minutes on 4 threads
 at release 1.0 (commit d14ce33). For release 1.1, ``make handoff-eco`` wrote
 the ECO revision's 20 files again in 12 minutes on 4 threads, from the layout
-of the edit of commit ce201e8. Its abstract LEF and pin order file were byte
-for byte the base's, its routed netlist held 12,553 scan flip-flops against
+of the edit of commit ce201e8. In that run its abstract LEF and pin order file
+were byte for byte the base's, its routed netlist held 12,553 scan flip-flops against
 the base's 12,533, and its register map differed from the base's in the
 identification value alone (0x43475003, checked against the interface
-document and the patched RTL by ``make eco-register-map``).
+document and the patched RTL by ``make eco-register-map``). At commit a6daf4d,
+release 1.1's, ``make handoff-eco`` wrote the 20 files again in 9 minutes on
+4 threads, and its register map check passed with 21 registers and
+``CGP_ID_RESET`` 0x43475003.

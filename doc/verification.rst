@@ -407,7 +407,8 @@ first_term_thread_0    the first hop's term acts on thread 0 only          cycle
 =====================  ==================================================  =============================================
 
 All five were caught when the target ran on the sources of commit 9751493
-(24 min 15 s, five builds of about 4.5 min). Each patch applied without fuzz
+(24 min 15 s, five builds of about 4.5 min), and again on those of commit
+a6daf4d, release 1.1's (17 min 44 s), with the same first failures. Each patch applied without fuzz
 or offset, and a comparison of each copy's rtl folder with the ECO copy's
 showed only the change above. With
 ``ECO_FAULT_PATCHES=tests/cases/eco-fault-comment.patch``, which changes a
