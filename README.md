@@ -22,6 +22,15 @@ of bank 1, with their pin channels between them (picture made by
 
 ## Release 1.1
 
+Release 1.1 is commit a6daf4d. A fresh clone of it ran
+`make signoff SIGNOFF_ARGS=--release` in 69 minutes, which built both
+revisions and gave SIGNOFF PASS for `cgp` (29 checks passed) and for `cgp_eco`
+(30 passed) under the release bars, with nothing open, and passed the
+project's own checks on both layouts, the ECO's proofs and the release 1.1
+cases against release 1.0 (run record "Release 1.1: clean-checkout sign-off of
+both revisions"). Its record check held every main figure to
+runs/signoff.csv, so the figures below are the release's.
+
 The base revision is unchanged from release 1.0. The ECO
 revision's walker now also ends a walk at its first hop when the hop's index
 equals that of the lookup's row, which closes review row F2, and its
@@ -45,7 +54,8 @@ Figures are from the whole sign-off of each revision: the base from a fresh
 clone at commit b4c85d0 (run record "Clean-checkout sign-off of the base
 revision"), the ECO revision at release 1.1 from its whole run with
 `--record` at commit c96bc46 (run record "First-hop stop: release 1.1 of the
-ECO revision"), unless the row names another run. Power, drop and paths
+ECO revision"), unless the row names another run. The release run of commit
+a6daf4d gave the same figures. Power, drop and paths
 through the SRAMs rest on the SRAMs' stated power and typical-only timing
 views, so they are estimates.
 
@@ -75,18 +85,17 @@ views, so they are estimates.
 
 ## Status
 
-Both revisions passed their whole sign-off with no item pending: the base at
-release 1.0, and the ECO revision at release 1.1 with the run of commit
-c96bc46 that renewed its record. The runs printed these checks as having
-nothing to judge, with these reasons: antenna, "the kit has no antenna rules";
-rebuilt, "no [[rebuilt]] view is listed"; levels, "no macro is a hardened
-block with a gds and no netlist"; faults, "no [[fault]] is listed for this
-run"; and, for the base alone, frozen, "the configuration freezes nothing". A
-run that renews the record prints record as not applicable ("21 figures were
-written to runs/signoff.csv, not compared"). The project's own checks (scan
-shift through every chain, the four-state run, the clock report, the layout
-report and the floorplan check) pass on both layouts, as do the ECO revision's
-two equivalence proofs, the proof that must not accept an edit without the
+Both revisions are signed off at release 1.1 (commit a6daf4d), with no item
+pending. The release run printed these checks as having nothing to judge, with
+these reasons: antenna, "the kit has no antenna rules"; rebuilt, "no
+[[rebuilt]] view is listed"; levels, "no macro is a hardened block with a gds
+and no netlist"; faults, "no [[fault]] is listed for this run"; and, for the
+base alone, frozen, "the configuration freezes nothing". A run that renews the
+record prints record as not applicable ("21 figures were written to
+runs/signoff.csv, not compared"). The project's own checks (scan shift through
+every chain, the four-state run, the clock report, the layout report and the
+floorplan check) pass on both layouts, as do the ECO revision's two
+equivalence proofs, the proof that must not accept an edit without the
 first-hop term, and the release 1.1 cases against release 1.0.
 
 The base revision is the database that commit b4c85d0 builds, from the RTL
@@ -106,9 +115,9 @@ Open and noted:
   a later release of the base takes up both items.
 - Release 1.1 uses 20 flip-flops (18 carry the lookup's index to the walker),
   where the plan had estimated two; the specification gives the reason.
-- The proof that must not accept an edit without the first-hop term ends
-  undecided (exit 2), with a difference seen at the stop flag under a guessed
-  register pairing and no trace to a port, rather than with a refusal; an
+- The proof that must not accept an edit without the first-hop term was
+  refused with a trace (exit 1) in the release run, but ended undecided (exit
+  2) in an earlier run of the same edit; the cause was not looked into. An
   undecided proof is never taken as a pass.
 - The mutant draws of the sign-off pass at 30 of 30, but two review draws of
   the ECO revision's bench (seeds 2 and 4, commit 75b1e04) caught 26 and 27
