@@ -66,3 +66,9 @@ eco-timing-report:
 	  done; \
 	done
 	grep -h worst $(CGP_ECO_BUILD)/eco_timing_*_SS.txt $(CGP_ECO_BUILD)/eco_timing_*_FF.txt
+
+# the cells that the edit added, against the base's cells, the walker and the room kept for ECO cells
+.PHONY: eco-picture
+eco-picture:
+	$(or $(PYTHON_EXE),python3) scripts/eco_picture.py $(CGP_BUILD)/final.def $(CGP_ECO_BUILD)/final.def \
+	  doc/cgp_eco_cells.png $(PICTURE_LEFS)
