@@ -330,6 +330,14 @@ moved them and their INVx2 back into the channel by 8.5 to 9.2 um, and
 ``result_index[0]``, ``[3]`` and ``[7]`` by 2.0 to 3.7 um. Every other new cell
 moved less than 2 um, and the new cells 91.0 um in all.
 
+.. figure:: cgp_eco_cells.png
+
+   Release 1.1's 90 added cells (red, each drawn 0.8 um larger so that a
+   single cell shows) among the base's cells (dark grey) and the walker's
+   (ochre), with the SRAMs (light grey) and the empty ECO room between the tag
+   SRAMs (cyan frame). Made by ``make eco-picture`` from the routed base and
+   ECO layouts of commit a6daf4d.
+
 Clock tree and scan
 -------------------
 

@@ -39,6 +39,14 @@ routed database and moved none (run record "First-hop stop: release 1.1 of the
 ECO revision"), and the release 1.1 bench cases fail on release 1.0's ECO RTL
 (`make eco-cases-1.0`).
 
+![ECO cells](doc/cgp_eco_cells.png)
+
+Release 1.1's 90 added cells in red, each drawn 0.8 um larger so that it
+shows, among the base's cells (dark grey) and the walker's (ochre). Most sit
+beside the walker, south of bank 0, and the index flip-flops in the channel
+between bank 0's data SRAMs 2 and 3; the room kept for ECO cells between the tag
+SRAMs (cyan frame) stayed empty (picture made by `make eco-picture`).
+
 ## Release 1.0
 
 Release 1.0 is commit d14ce33; the repository holds no tag for it. It is
