@@ -192,7 +192,125 @@ if {$band_top - $band_bottom > 84.01} {
   fail "macros span [expr {$band_top - $band_bottom}] um, more than one band"
 }
 
-# keep-outs at the channel mouths and the room left for the ECO
+# spare islands against the pool's plan: every island of the grid and the hop island, each with its
+# kit, within its reach of its place, and on the base every spare input tied and every output open
+source [file join [file dirname [info script]] spare_pool.tcl]
+set islands [dict create]
+set pool 0
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(hop|r\d+c\d+)_} [$inst getName] -> island]} {
+    dict lappend islands $island $inst
+    incr pool
+  }
+}
+set core_box [$block getCoreArea]
+set x_pitch [expr {[$core_box dx] / $spare_columns}]
+set y_pitch [expr {[$core_box dy] / $spare_rows}]
+set hop_x 0
+set hop_y 0
+foreach inst [$block getInsts] {
+  if {[string match {u_table.u_walker.g_hop*index*} [$inst getName]]} {
+    set box [$inst getBBox]
+    set hop_x [expr {$hop_x + ([$box xMin] + [$box xMax]) / 36.0}]
+    set hop_y [expr {$hop_y + ([$box yMin] + [$box yMax]) / 36.0}]
+  }
+}
+set expected [list hop [list $hop_x $hop_y 15]]
+for {set row 0} {$row < $spare_rows} {incr row} {
+  for {set column 0} {$column < $spare_columns} {incr column} {
+    lappend expected "r${row}c$column" [list [expr {[$core_box xMin] + ($column + 0.5) * $x_pitch}] \
+      [expr {[$core_box yMin] + ($row + 0.5) * $y_pitch}] [expr {0.6 * min($x_pitch, $y_pitch) / $dbu + 3}]]
+  }
+}
+set spare_base [expr {![info exists ::env(CGP_SPARES_USED)]}]
+set used 0
+foreach {island place} $expected {
+  lassign $place x y reach
+  if {![dict exists $islands $island]} {
+    fail "spare island $island is missing"
+    continue
+  }
+  set counts [dict create]
+  set ties 0
+  set x_sum 0
+  set y_sum 0
+  set members [dict get $islands $island]
+  foreach inst $members {
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0}]
+    if {$master eq $spare_tie} {
+      incr ties
+      continue
+    }
+    dict incr counts $master
+    set free 1
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $pin ni {CLK SE SI}} {
+        if {$net eq "NULL" || ![string match spare_*_tie*_net [$net getName]]} {
+          set free 0
+        }
+      } elseif {[$iterm isOutputSignal] && ![string match SDF* $master] && $net ne "NULL"} {
+        set free 0
+      }
+    }
+    if {!$free} {
+      incr used
+      if {$spare_base} {
+        fail "spare [$inst getName] is not tied off"
+      }
+    }
+    if {[string match SDF* $master]} {
+      set leaf [[$inst findITerm CLK] getNet]
+      while {$leaf ne "NULL" && ![llength [$leaf getBTerms]]} {
+        set driver ""
+        foreach iterm [$leaf getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+          break
+        }
+        set leaf [[$driver findITerm A] getNet]
+      }
+      if {$leaf eq "NULL" || [[lindex [$leaf getBTerms] 0] getName] ne "clk_core"} {
+        fail "spare flip-flop [$inst getName] is not on the clk_core tree"
+      }
+    }
+  }
+  set kit [expr {$island eq "hop" ? "hop" : "regular"}]
+  dict for {master count} [dict get $spare_kits $kit] {
+    if {![dict exists $counts $master] || [dict get $counts $master] != $count} {
+      fail "spare island $island holds [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}] $master, not $count"
+    }
+  }
+  if {[dict size $counts] != [dict size [dict get $spare_kits $kit]]} {
+    fail "spare island $island holds types outside its kit"
+  }
+  set spares [expr {[llength $members] - $ties}]
+  if {$ties < $spares / $spare_tie_loads} {
+    fail "spare island $island has $ties tie cells for $spares spares"
+  }
+  set x_offset [um [expr {abs($x_sum / [llength $members] - $x)}]]
+  set y_offset [um [expr {abs($y_sum / [llength $members] - $y)}]]
+  if {$x_offset > $reach || $y_offset > $reach} {
+    fail [format "spare island %s lies %.1f um and %.1f um from its place, more than %.1f" $island $x_offset $y_offset $reach]
+  }
+}
+if {[dict size $islands] != [llength $expected] / 2} {
+  fail "[dict size $islands] spare islands, not [expr {[llength $expected] / 2}]"
+}
+puts [format "spares: %d cells in %d islands, %.2f%% of %d cells, %d in use" $pool [dict size $islands] \
+  [expr {100.0 * $pool / $cells}] $cells $used]
+if {$pool > 0.022 * $cells} {
+  fail "the spare pool is over 2.2% of the cells"
+}
+
+# keep-outs at the channel mouths
 set soft 0
 set partial 0
 foreach blockage [$block getBlockages] {
@@ -205,9 +323,6 @@ foreach blockage [$block getBlockages] {
 puts "keep-outs: $soft soft, $partial partial"
 if {$soft < 12} {
   fail "$soft soft keep-outs, fewer than two for each of six channels"
-}
-if {$partial < 1} {
-  fail "no room kept for the ECO cells"
 }
 
 # scan chains

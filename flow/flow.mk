@@ -61,11 +61,11 @@ place: $(CGP_BUILD)/synth.v
 	  $(FLOW_MAKE) do-2_3_floorplan_tapcell)
 	$(call stage,2_4_floorplan_pdn,$(STAGE_KEYS)/2_3_floorplan_tapcell flow/pdn.tcl flow/supply_check.tcl,\
 	  $(FLOW_MAKE) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
-	$(call stage,3_1_place_gp_skip_io,$(STAGE_KEYS)/2_4_floorplan_pdn flow/scan_stitch.tcl,\
+	$(call stage,3_1_place_gp_skip_io,$(STAGE_KEYS)/2_4_floorplan_pdn flow/scan_stitch.tcl flow/spares.tcl flow/spare_pool.tcl,\
 	  $(FLOW_MAKE) do-3_1_place_gp_skip_io)
 	$(call stage,3_2_place_iop,$(STAGE_KEYS)/3_1_place_gp_skip_io,\
 	  $(FLOW_MAKE) do-3_2_place_iop)
-	$(call stage,3_3_place_gp,$(STAGE_KEYS)/3_2_place_iop flow/place_report.tcl,\
+	$(call stage,3_3_place_gp,$(STAGE_KEYS)/3_2_place_iop flow/place_report.tcl flow/spares.tcl flow/spare_pool.tcl,\
 	  rm -f $(CGP_PLACED_DEF) && $(FLOW_MAKE) do-3_3_place_gp && test -s $(CGP_PLACED_DEF))
 	@cat $(FLOW_REPORTS)/3_3_place_timing.txt
 

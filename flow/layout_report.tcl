@@ -48,6 +48,40 @@ if {$flops == 0} {
 }
 lappend lines [format "starting_utilization_pct %.1f" [expr {100 * $synthesized / $core_area}]]
 
+# spare pool: count by type and by island, and the starting utilization with it
+set spare_area 0
+set spare_types [dict create]
+set spare_islands [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_([^_]+)_} [$inst getName] -> island]} {
+    continue
+  }
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  set spare_area [expr {$spare_area + [master_area $master]}]
+  dict incr spare_types [$master getName]
+  if {![dict exists $spare_islands $island]} {
+    dict set spare_islands $island [list 0 0 [$box xMin] [$box yMin]]
+  }
+  lassign [dict get $spare_islands $island] count ties x y
+  if {[string match TIE* [$master getName]]} {
+    incr ties
+  } else {
+    incr count
+  }
+  dict set spare_islands $island [list $count $ties [expr {min($x, [$box xMin])}] [expr {min($y, [$box yMin])}]]
+}
+lappend lines [format "spare_cells %d" [tcl::mathop::+ 0 {*}[dict values $spare_types]]]
+lappend lines [format "spare_area_um2 %.1f" $spare_area]
+lappend lines [format "starting_utilization_with_spares_pct %.1f" [expr {100 * ($synthesized + $spare_area) / $core_area}]]
+foreach type [lsort [dict keys $spare_types]] {
+  lappend lines [format "spare_type %s %d" $type [dict get $spare_types $type]]
+}
+foreach island [lsort -dictionary [dict keys $spare_islands]] {
+  lassign [dict get $spare_islands $island] count ties x y
+  lappend lines [format "spare_island %s %d spares %d ties at %.2f %.2f" $island $count $ties [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
+
 # final cells, counted as sign-off counts placed cells: standard cells with signal pins
 set cells 0
 set cell_area 0

@@ -106,15 +106,6 @@ foreach channel $channels {
   $crowd setMaxDensity 45
 }
 
-# room for the ECO cells beside the hop loop, between the banks' tag SRAMs
-set tag0_right [expr {[[[dict get $macros 0 tag] getBBox] xMax] / double($dbu)}]
-set tag1_left [expr {[[[dict get $macros 1 tag] getBBox] xMin] / double($dbu)}]
-set middle_x [expr {($tag0_right + $tag1_left) / 2}]
-set middle_y [expr {($band_bottom + $band_top) / 2}]
-set eco_room [odb::dbBlockage_create $block [expr {round(($middle_x - 8) * $dbu)}] [expr {round(($middle_y - 6) * $dbu)}] \
-  [expr {round(($middle_x + 8) * $dbu)}] [expr {round(($middle_y + 6) * $dbu)}]]
-$eco_room setMaxDensity 50
-
 # every macro inside the core, on the manufacturing grid, and clear of the others
 set grid [[[ord::get_db] getTech] getManufacturingGrid]
 set placed {}

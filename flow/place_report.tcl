@@ -6,6 +6,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+# spare cells: the hop island
+set spare_stage hop
+source $::env(CGP_FLOW_DIR)/spares.tcl
+
 # timing at the slow corner after global placement, on estimated wires
 set report $::env(REPORTS_DIR)/3_3_place_timing.rpt
 set summary $::env(REPORTS_DIR)/3_3_place_timing.txt

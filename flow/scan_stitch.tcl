@@ -1,7 +1,10 @@
 # Chains are stitched by location after the first global placement. clk_ring's flops form
 # chain 15 and clk_core's the other fifteen, so no chain crosses clocks and none needs a lockup latch.
 # The pins are fixed with the floorplan, so the flow leaves out its first global placement,
-# which the chains follow: it runs here.
+# which the chains follow: it runs here, around the regular spare islands.
+set spare_stage regular
+source $::env(CGP_FLOW_DIR)/spares.tcl
+
 global_placement -density [place_density_with_lb_addon] \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
