@@ -56,7 +56,7 @@ eco-rtl-equivalence: $(ECO_SYNTH_BUILD)/synth.v
 ECO_BASE_DB ?= $(CGP_BUILD)/final.odb
 ECO_EDIT = $(ECO_SYNTH_BUILD)/edit
 
-$(ECO_EDIT)/edited.v: $(ECO_BASE_DB) eco/logic.tcl eco/edit_netlist.tcl
+$(ECO_EDIT)/edited.v: $(ECO_BASE_DB) eco/logic.tcl eco/spare_map.tcl eco/edit_netlist.tcl
 	mkdir -p $(ECO_EDIT)
 	CGP_ECO_BASE_DB=$(ECO_BASE_DB) CGP_ECO_INSTANCES=$(ECO_EDIT)/instances.txt CGP_ECO_NETLIST=$@.tmp \
 	  CGP_ECO_LIBS="$(ECO_EDIT_LIBS)" $(OPENROAD_EXE) -no_splash -exit eco/edit_netlist.tcl > $(ECO_EDIT)/edit.log 2>&1 \
@@ -72,9 +72,9 @@ eco-netlist-equivalence: $(ECO_SYNTH_BUILD)/synth.v $(ECO_EDIT)/edited.v
 # takes the later-hop pair again). It must not be accepted, which shows that the proof sees the term.
 ECO_PROBE = $(ECO_SYNTH_BUILD)/probe
 
-$(ECO_PROBE)/edited.v: $(ECO_BASE_DB) eco/logic.tcl eco/edit_netlist.tcl
+$(ECO_PROBE)/edited.v: $(ECO_BASE_DB) eco/logic.tcl eco/spare_map.tcl eco/edit_netlist.tcl
 	rm -rf $(ECO_PROBE) && mkdir -p $(ECO_PROBE)
-	cp eco/edit_netlist.tcl $(ECO_PROBE)/
+	cp eco/edit_netlist.tcl eco/spare_map.tcl $(ECO_PROBE)/
 	sed 's/B1 \$$first_low B2 \$$first_high/B1 $$low B2 $$high/' eco/logic.tcl > $(ECO_PROBE)/logic.tcl
 	! cmp -s eco/logic.tcl $(ECO_PROBE)/logic.tcl
 	CGP_ECO_BASE_DB=$(ECO_BASE_DB) CGP_ECO_INSTANCES=$(ECO_PROBE)/instances.txt CGP_ECO_NETLIST=$@.tmp \

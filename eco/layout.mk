@@ -10,7 +10,7 @@ ECO_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CON
 
 .PHONY: eco-layout eco-gds
 eco-layout: gds
-	$(call stage,eco_1_edit,$(STAGE_KEYS)/6_report eco/stage.tcl eco/logic.tcl,\
+	$(call stage,eco_1_edit,$(STAGE_KEYS)/6_report eco/stage.tcl eco/logic.tcl eco/spare_map.tcl,\
 	  mkdir -p $(CGP_ECO_BUILD) $(ECO_FLOW_RESULTS) $(ECO_FLOW_LOGS) $(ECO_FLOW_REPORTS) && \
 	  rm -f $(ECO_FLOW_RESULTS)/6_1_fill.odb && \
 	  cp $(FLOW_RESULTS)/6_final.odb $(ECO_FLOW_RESULTS)/5_eco_start.odb && \
@@ -49,7 +49,7 @@ eco-layout-report:
 	$(MAKE) --no-print-directory layout-report CGP_BUILD=$(CGP_ECO_BUILD)
 
 eco-check-floorplan:
-	$(MAKE) --no-print-directory check-floorplan-routed ROUTED_DEF=$(CGP_ECO_BUILD)/final.def \
+	CGP_SPARES_USED=1 $(MAKE) --no-print-directory check-floorplan-routed ROUTED_DEF=$(CGP_ECO_BUILD)/final.def \
 	  ROUTED_SCAN_REPORT=$(ECO_FLOW_REPORTS)/scan_chains.txt
 
 # setup at SS and hold at FF through the new cells, in both modes, each in a session of its own
@@ -67,8 +67,8 @@ eco-timing-report:
 	done
 	grep -h worst $(CGP_ECO_BUILD)/eco_timing_*_SS.txt $(CGP_ECO_BUILD)/eco_timing_*_FF.txt
 
-# the cells that the edit added, against the base's cells, the walker and the room kept for ECO cells
+# the spares that the edit took and those left free, against the base's cells and the walker
 .PHONY: eco-picture
 eco-picture:
-	$(or $(PYTHON_EXE),python3) scripts/eco_picture.py $(CGP_BUILD)/final.def $(CGP_ECO_BUILD)/final.def \
+	$(or $(PYTHON_EXE),python3) scripts/eco_picture.py $(CGP_ECO_BUILD)/final.def $(ECO_FLOW_REPORTS)/eco_summary.txt \
 	  doc/cgp_eco_cells.png $(PICTURE_LEFS)

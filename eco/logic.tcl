@@ -4,6 +4,7 @@ if {![info exists ::eco_instance_list]} {
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+set eco_on_spares [expr {[$block findInst spare_hop_0] ne "NULL"}]
 set eco_new_instances {}
 set eco_changed_instances {}
 set eco_touched_nets {}
@@ -303,7 +304,11 @@ proc reconnect {iterm net} {
   }
 }
 
+# A new flop joins its chain ahead of the given scan input. On spares the chains stay as they are.
 proc insert_scan {flop after} {
+  if {$::eco_on_spares} {
+    return
+  }
   connect $flop SI [$after getNet]
   reconnect $after [pin_net $flop QN]
   lassign [source_of [pin_net $flop SI]] link
@@ -320,6 +325,7 @@ set flop_master SDFHx1_ASAP7_75t_L
 set request_master OR2x2_ASAP7_75t_R
 set eco_scan_places {}
 set eco_far_pins {}
+set eco_wire_drivers {}
 
 # the complement of result_index, which its flip-flops drive further down
 for {set bit 0} {$bit < 9} {incr bit} {
@@ -504,7 +510,7 @@ for {set bit 0} {$bit < 9} {incr bit} {
   insert_scan $read $after
 
   set read_index [new_net "eco_table_read_index$bit"]
-  new_cell $wire_master "eco_table_read_index$bit" [list A $read_index_n Y $read_index]
+  set wire [new_cell $wire_master "eco_table_read_index$bit" [list A $read_index_n Y $read_index]]
 
   set x 0
   set y 0
@@ -521,6 +527,7 @@ for {set bit 0} {$bit < 9} {incr bit} {
   insert_scan $result $after
   # placed among its own scan neighbours and compares, not towards the far end of its D wire
   lappend eco_far_pins "[$result getName]/D"
+  lappend eco_wire_drivers [list $wire $result]
 }
 
 # training offer
@@ -718,6 +725,16 @@ foreach inst $eco_new_instances {
   set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]) - [$master getHeight] / 2.0)}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+}
+
+# On spares, the inverter that drives the wire to the walker goes beside the result_index flop at
+# the wire's far end, so that it comes from the hop island.
+if {$eco_on_spares} {
+  foreach pair $eco_wire_drivers {
+    lassign $pair wire result
+    $wire setLocation {*}[$result getLocation]
+  }
+  source [file join [file dirname [info script]] spare_map.tcl]
 }
 
 # the list for the placement and routing that follow

@@ -1,6 +1,6 @@
-# The recursion-stop ECO on the routed base database: the netlist edit, placement of the new
-# cells alone, incremental routing of the nets that changed, and fill. Macros, pins, the power
-# grid, the clock tree and every other cell stay where they are.
+# The recursion-stop ECO on the routed base database, in metal alone: the netlist edit on the base's
+# spares and incremental routing of the nets that changed. Every cell, the fill included, stays
+# where it is, with the power grid and the clock tree.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_start.odb 5_eco_start.sdc
 set_propagated_clock [all_clocks]
@@ -23,51 +23,28 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# the edit, which lists the cells that it added and reconnected
+# the edit on the base's spares, which lists the cells that it reconnected
 set eco_instance_list $::env(CGP_ECO_CHANGED)
 source $::env(CGP_ECO_LOGIC)
+if {!$eco_on_spares || ![llength $eco_spare_map]} {
+  eco_fail "the edit took no spare"
+}
 set new_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $before_cells [$inst getName]]} {
     lappend new_cells $inst
   }
 }
-if {![llength $new_cells]} {
-  eco_fail "the edit added no cell"
+if {[llength $new_cells]} {
+  eco_fail "the edit added [llength $new_cells] cells, first [[lindex $new_cells 0] getName]"
 }
-
-# Placement: fill gives way to the new cells, every other cell is locked, and the detailed
-# placer moves only the new ones, each from the centre of its pins to the nearest free sites.
-set fill_pattern {^(FILLER|DECAP)}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[regexp $fill_pattern [[$inst getMaster] getName]]} {
-    continue
-  }
-  if {[lsearch -exact $new_cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+if {[llength [$block getInsts]] != [dict size $before_cells]} {
+  eco_fail "the edit removed cells"
 }
-remove_fillers
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-# The fill is placed again as the flow placed it, and keeps its names wherever a gap is unchanged.
-filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 
-# Wires: every net whose pins changed or whose cells moved loses its wires and is routed again.
+# Wires: every net whose pins changed loses its wires and is routed again.
 set rerouted {}
-foreach inst $new_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set rerouted [$net getName] $net
-    }
-  }
-}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before_cells $name]} {
@@ -138,10 +115,23 @@ close $chain_report
 set dbu [$block getDbUnitsPerMicron]
 set out [open $::env(REPORTS_DIR)/eco_summary.txt w]
 puts $out "cells_added [llength $new_cells]"
+puts $out "spares_used [llength $eco_spare_map]"
 puts $out "nets_rerouted [dict size $rerouted]"
-foreach inst $new_cells {
-  set box [$inst getBBox]
-  puts $out [format "cell %s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+set longest ""
+dict for {name net} $rerouted {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && ($longest eq "" || [$wire getLength] > [lindex $longest 1])} {
+    set longest [list $name [$wire getLength]]
+  }
+}
+puts $out [format "longest_wire_um %.1f %s" [expr {[lindex $longest 1] / double($dbu)}] [lindex $longest 0]]
+dict for {name net} $rerouted {
+  puts $out "net $name"
+}
+foreach entry $eco_spare_map {
+  lassign $entry role role_master spare spare_master
+  set box [[$block findInst $spare] getBBox]
+  puts $out [format "spare %s %s %s %.3f %.3f" $spare $spare_master $role \
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 }
 close $out

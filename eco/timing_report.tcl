@@ -34,13 +34,20 @@ read_spef $::env(CGP_ECO_SPEF)
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# the new cells, as the edit names them, against the stage's count
+# the spares that the edit took, from the stage's summary
 set summary [open $::env(CGP_ECO_SUMMARY)]
-regexp -line {^cells_added (\d+)$} [read $summary] -> added
+set text [read $summary]
 close $summary
-set cells [get_cells {eco_* u_table.u_walker.stop_n* u_table.read_index* u_table.result_index*}]
-if {[llength $cells] != $added} {
-  error "eco timing: [llength $cells] new cells found, not the $added that the stage added"
+if {![regexp -line {^spares_used (\d+)$} $text -> used]} {
+  error "eco timing: the summary gives no count of spares used"
+}
+set names [regexp -all -inline -line {^spare (\S+) } $text]
+set cells {}
+foreach {- name} $names {
+  lappend cells [get_cells $name]
+}
+if {[llength $cells] != $used || $used == 0} {
+  error "eco timing: [llength $cells] spares found, not the $used that the stage took"
 }
 set check [expr {$corner eq "FF" ? "min" : "max"}]
 set mode $::env(CGP_MODE)
@@ -60,6 +67,14 @@ foreach cell $cells {
       lappend groups $name/$pin [list -to $data]
     }
   }
+}
+# and through every net whose pins changed, which covers the other loads of the nets that gained one
+foreach {- name} [regexp -all -inline -line {^net (\S+)$} $text] {
+  set net [get_nets -quiet $name]
+  if {![llength $net]} {
+    error "eco timing: no net $name"
+  }
+  lappend groups "net $name" [list -through $net]
 }
 foreach {name through} $groups {
   set paths [find_timing_paths -path_delay $check {*}$through -group_path_count 1]

@@ -1,4 +1,4 @@
-"""Picture of the ECO revision: the cells that the edit added, against the base's cells, the walker and the room kept for ECO cells."""
+"""Picture of the ECO revision: the spares that the edit took and those left free, against the base's cells and the walker."""
 import re
 import sys
 
@@ -8,12 +8,12 @@ import klayout.lay as lay
 from unit_picture import macro_sizes
 
 PLACED = re.compile(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", re.S)
-ROOM = re.compile(r"PLACEMENT \+ PARTIAL \S+ RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)")
+TAKEN = re.compile(r"^spare (\S+) ", re.M)
 SKIPPED = ("FILLER", "DECAP", "TAPCELL")
 WALKER = "u_table.u_walker."
 
 COLOURS = {"cells": 0x3A3A3A, "walker": 0x9A7A10, "macro": 0xBBBBBB, "die": 0xFFFFFF,
-           "room": 0x00E0E0, "added": 0xFF2020}
+           "free": 0x00C0C0, "taken": 0xFF2020}
 
 
 def components(text, path):
@@ -29,35 +29,27 @@ def components(text, path):
     return cells
 
 
-def main(base_path, eco_path, png_path, lef_files):
+def main(eco_path, summary_path, png_path, lef_files):
     sizes = macro_sizes(lef_files)
-    base = components(open(base_path).read(), base_path)
     text = open(eco_path).read()
     eco = components(text, eco_path)
+    taken = set(TAKEN.findall(open(summary_path).read()))
+    if not taken:
+        sys.exit("eco picture: no spare listed in " + summary_path)
     dbu = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
     die = [int(value) for value in re.search(r"^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text, re.M).groups()]
-    rooms = [[int(value) for value in found] for found in ROOM.findall(text)]
-    if not rooms:
-        sys.exit("eco picture: no partial placement blockage (the ECO room) in " + eco_path)
 
     layout = db.Layout()
     layout.dbu = 1.0 / dbu
     top = layout.create_cell("cgp_eco")
     layers = {name: layout.layer(index + 1, 0) for index, name in enumerate(COLOURS)}
+    width = round(0.4 * dbu)
+    for box in (db.Box(die[0], die[1], die[2], die[1] + width), db.Box(die[0], die[3] - width, die[2], die[3]),
+                db.Box(die[0], die[1], die[0] + width, die[3]), db.Box(die[2] - width, die[1], die[2], die[3])):
+        top.shapes(layers["die"]).insert(box)
 
-    # die and room as frames of four thin boxes
-    def frame(x0, y0, x1, y1, layer, width):
-        for box in (db.Box(x0, y0, x1, y0 + width), db.Box(x0, y1 - width, x1, y1),
-                    db.Box(x0, y0, x0 + width, y1), db.Box(x1 - width, y0, x1, y1)):
-            top.shapes(layers[layer]).insert(box)
-
-    frame(*die, "die", round(0.4 * dbu))
-    for room in rooms:
-        frame(*room, "room", round(0.6 * dbu))
-
-    added = 0
-    # an added cell is drawn 0.8 um larger on each side, so that a single cell shows
-    halo = round(0.8 * dbu)
+    # a spare is drawn larger on each side, so that a single cell shows
+    counts = {"taken": 0, "free": 0}
     for name, (master, x, y, orient) in eco.items():
         if master.startswith(SKIPPED):
             continue
@@ -69,24 +61,29 @@ def main(base_path, eco_path, png_path, lef_files):
         box = db.Box(x, y, x + round(width * dbu), y + round(height * dbu))
         if master.startswith("fakeram"):
             layer = "macro"
-        elif name not in base:
-            layer = "added"
-            box = box.enlarged(halo, halo)
-            added += 1
+        elif name in taken:
+            layer = "taken"
+            box = box.enlarged(round(0.8 * dbu), round(0.8 * dbu))
+        elif name.startswith("spare_") and not master.startswith("TIE"):
+            layer = "free"
+            box = box.enlarged(round(0.4 * dbu), round(0.4 * dbu))
         elif name.lstrip("\\").startswith(WALKER):
             layer = "walker"
         else:
             layer = "cells"
+        if layer in counts:
+            counts[layer] += 1
         top.shapes(layers[layer]).insert(box)
-    if not added:
-        sys.exit("eco picture: no cell of the ECO layout is missing from the base")
+    if counts["taken"] != len(taken):
+        sys.exit(f"eco picture: {counts['taken']} of the {len(taken)} spares listed are in the layout")
 
     view = lay.LayoutView()
     view.set_config("background-color", "#000000")
     view.set_config("grid-visible", "false")
     view.show_layout(layout, False)
     view.max_hier()
-    for name, colour in COLOURS.items():
+    # taken spares drawn last, on top
+    for name, colour in sorted(COLOURS.items(), key=lambda item: item[0] == "taken"):
         properties = lay.LayerProperties()
         properties.source = f"{layout.get_info(layers[name]).layer}/0@1"
         properties.fill_color = colour
@@ -98,7 +95,7 @@ def main(base_path, eco_path, png_path, lef_files):
     width = 1000
     height = round(width * (die[3] - die[1]) / (die[2] - die[0]))
     view.save_image(png_path, width, height)
-    print(f"eco picture: {added} added cells drawn into {png_path}")
+    print(f"eco picture: {counts['taken']} taken and {counts['free']} free spares drawn into {png_path}")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,108 @@
+# The edit's new cells taken onto the base's spares: each new cell, in the order made, becomes the
+# nearest free spare of its type to the place that the edit gave it. A spare's inputs leave their
+# tie nets for the new cell's nets, and its output takes the new cell's loads. A spare flip-flop
+# keeps its clock leaf, scan enable and chain, and its QN net takes the logic loads as well.
+# Nothing is added, moved or removed: the new cells are deleted once mapped.
+
+# a spare is free while every input but clock, scan enable and scan input is on a tie net
+proc spare_is_free {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match spare_*_tie*_net [$net getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# types that stand in for one another
+set spare_substitutes [dict create INVx1_ASAP7_75t_R INVx2_ASAP7_75t_R]
+
+set spares {}
+foreach inst [$block getInsts] {
+  set master [master_of $inst]
+  if {[string match spare_* [$inst getName]] && ![string match TIE* $master] && [spare_is_free $inst]} {
+    lappend spares $inst
+  }
+}
+
+set eco_spare_map {}
+foreach cell $eco_new_instances {
+  set name [$cell getName]
+  set master [master_of $cell]
+  set wanted [list $master]
+  if {[dict exists $spare_substitutes $master]} {
+    lappend wanted [dict get $spare_substitutes $master]
+  }
+  lassign [$cell getLocation] x y
+  set best ""
+  foreach spare $spares {
+    if {[master_of $spare] ni $wanted} {
+      continue
+    }
+    set cost [distance $spare $x $y]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $spare]
+    }
+  }
+  if {$best eq ""} {
+    fail "no free spare $master for $name"
+  }
+  set spare [lindex $best 1]
+  set spares [lsearch -all -inline -not -exact $spares $spare]
+  if {[string match SDF* [master_of $spare]]} {
+    check_tree [pin_net $spare CLK] clk_core
+  }
+  $spare setDoNotTouch 0
+
+  foreach iterm [$cell getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isInputSignal] && $pin in {CLK SE SI}} {
+      continue
+    }
+    set target [$spare findITerm $pin]
+    if {$target eq "NULL"} {
+      fail "spare [$spare getName] has no pin $pin for $name"
+    }
+    $iterm disconnect
+    if {[$iterm isInputSignal]} {
+      set tie [$target getNet]
+      $tie setDoNotTouch 0
+      $target disconnect
+      $tie setDoNotTouch 1
+      lappend ::eco_touched_nets [$tie getName]
+      $target connect $net
+    } elseif {[$target getNet] eq "NULL"} {
+      $target connect $net
+    } else {
+      # a flip-flop's QN drives its chain already: the new net's loads join the chain net
+      set chain [$target getNet]
+      foreach load [$net getITerms] {
+        set load_inst [$load getInst]
+        set load_pin [[$load getMTerm] getName]
+        $load disconnect
+        [$load_inst findITerm $load_pin] connect $chain
+      }
+      set ::eco_touched_nets [lsearch -all -inline -not -exact $::eco_touched_nets [$net getName]]
+      lappend ::eco_touched_nets [$chain getName]
+      odb::dbNet_destroy $net
+    }
+  }
+  lappend eco_spare_map [list $name $master [$spare getName] [master_of $spare]]
+  lappend eco_changed_instances $spare
+  odb::dbInst_destroy $cell
+}
+
+# new nets left without a pin are the edit's clock and scan connections, which the spares keep
+foreach name $eco_touched_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    odb::dbNet_destroy $net
+  }
+}
+set eco_new_instances {}
+puts "eco: [llength $eco_spare_map] new cells taken onto spares"
