@@ -22,6 +22,7 @@ include tools/proofs.mk
 -include eco/eco.mk
 -include eco/cases.mk
 -include eco/layout.mk
+-include flow/masks.mk
 
 .PHONY: ci signoff-function eco-signoff-function signoff signoff-early clean
 
