@@ -4,8 +4,7 @@ MASK_DIR = $(BUILD)/masks
 MASK_THREADS ?= 4
 MASK_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 # The DEF reader puts the placement blockages on a layer of its own, PLACEMENT_BLK, which the
-# platform's map does not number. The GDS writer numbers it after the highest layer the layout
-# holds at that point, which is 31 in the flow's GDS.
+# platform's map does not number. The flow's GDS holds it at 31/0.
 MASK_READER_LAYERS ?= 31/0=PLACEMENT_BLK
 MASK_CHECK = $(or $(PYTHON_EXE),python3) scripts/mask_check.py --top cgp --tech $(MASK_TECH) --threads $(MASK_THREADS) \
 	$(addprefix --reader-layer ,$(MASK_READER_LAYERS))
