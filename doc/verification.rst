@@ -626,3 +626,169 @@ xprop        no X or Z in 33 core and 8 ring cycles of the reset and 747 core an
 
 From a clean checkout, ``make scan-shift`` took 191 s with synthesis and
 placement (at commit b867ca3, whose RTL and flow are those of 8baab59).
+
+Mask check
+----------
+
+In release 2.0 the ECO revision is a metal-only change of the base: the base
+holds spare cells and the ECO rewires them. The two GDS files must therefore
+differ in the metal and via layers only, M1 and V1 and up. ``make mask-check``
+compares ``build/cgp/final.gds`` with ``build/cgp_eco/final.gds`` by
+``scripts/mask_check.py``, run in KLayout's Python module, and writes its
+report to ``build/masks/mask_check.txt``. It does not build the layouts and
+fails when either file is missing. The report ends with the layers that
+differ in each class and the verdict, and its list of metal and via layers is
+the one the integration notes give as the masks the ECO changes.
+
+Both files must have the single top cell ``cgp`` and the same database unit.
+Every layer and datatype present in either file is flattened and XORed over
+the whole die, in tiles of 30 µm on four threads, and the texts on it are
+compared by string and position. For each layer the report gives its name,
+its class, the polygon and text counts of both files, the XOR area and polygon
+count and the number of texts that differ. The names are read at each run from
+the asap7 platform's KLayout layer properties and from the layer map of the
+LEF/DEF reader options in its technology file. The polygon counts are given
+for reading only, since the verdict is taken on the XOR and the texts.
+
+=============  ======================================================  =================
+class          layers (GDS layer)                                      a difference
+=============  ======================================================  =================
+base           well (1), P_SUB (3), Gate (7), Dummy (8), GCut (10),    fails the check
+               Active (11), Nselect (12), Pselect (13), LIG (16),
+               LISD (17), V0 (18, label 29), SDT (88), SLVT (97),
+               LVT (98), SRAMDRC (99), SRAMVT (110)
+metal and via  M1 (19), M2 (20), M3 to M9 (30 to 90), V1 (21),         is listed
+               V2 to V9 (25, 35 to 95)
+other          BOUNDARY (100), TEXT (101), die area (235),             is listed, not
+               PLACEMENT_BLK (31)                                      judged
+=============  ======================================================  =================
+
+The base layers are the ones made below the first metal: the wells, fins,
+gates and gate cuts, active, the implant and threshold voltage layers, the
+local interconnect and V0, which joins the local interconnect to M1. A
+metal-only revision reuses these masks, so any difference in them fails.
+
+Pin, label, net and blockage datatypes take the class of the layer they sit
+on. The block's pins on M4, M5 and M9 (datatype 251) and the cells' M1 and M2
+pin labels therefore count as metal. The platform's DRC deck reads only the
+drawing datatypes, so these shapes make no mask of their own, but a rewiring
+can move them with their metal. The pin labels on base layers (well at 1/251,
+P_SUB at 3/251) sit in the standard cells, and one that differs means that a
+cell was added, removed or moved, so they count as base.
+
+The other layers make no mask and do not decide the verdict, but they are
+listed with their differences. The flow's GDS step writes the DEF's placement
+blockages on PLACEMENT_BLK, a layer that the DEF reader adds by name and the
+platform's map does not number. It is 31/0 in the block's GDS, which holds the
+13 blockages of the DEF there. ``flow/masks.mk`` names it to the check in
+``MASK_READER_LAYERS``, and the check accepts it only if the name is a layer of
+the reader's options and its shapes lie in the top cell only. Any layer that the map does not name, or names in two
+classes, leaves the check unable to judge.
+
+=====  ===========================  ===================================================
+exit   verdict line                 meaning
+=====  ===========================  ===================================================
+0      ``MASK CHECK PASS``          no base layer differs and every layer is classified
+1      ``MASK CHECK FAIL``          base layers differ, and the line names them
+2      ``MASK CHECK CANNOT JUDGE``  a file missing or unreadable, another top cell or
+                                    database unit, an unclassified layer, or an error
+                                    in the check
+=====  ===========================  ===================================================
+
+``make mask-check-cases`` writes the check's own cases to
+``build/masks/cases``. Each is a 12 µm square clipped from ``MASK_CASE_SOURCE``
+(the base GDS by default), changed as listed, and compared with the unchanged
+clip.
+
+=========  ===========================================  =====================================
+case       change                                       expected
+=========  ===========================================  =====================================
+same       none                                         exit 0, nothing differs
+metal      a 20 by 90 nm box on M3                      exit 0, 30/0 listed
+metal_pin  a text on the M1 pin layer                   exit 0, 19/251 listed
+base       a 20 by 90 nm box on Active                  exit 1, 11/0 named
+base_pin   a text on the well pin layer                 exit 1, 1/251 named
+unmapped   a box on layer 63/0, which the map lacks     exit 2, 63/0 unclassified
+renamed    top cell renamed                             exit 2, top cell named
+missing    no file                                      exit 2, missing file named
+=========  ===========================================  =====================================
+
+``make mask-check-1.1`` shows that the check refuses release 1.1, whose ECO
+added cells. It extracts commit a6daf4d with ``git archive`` into
+``build/release-1.1/src``, builds both layouts there with that commit's
+``make eco-gds`` held to four CPUs (``MASK_BUILD_CPUS``), and runs the check on
+the two GDS files. The target passes only if the check exits with 1 and names
+a base layer, so a crash or a missing file fails it.
+
+Mask check results
+~~~~~~~~~~~~~~~~~~
+
+The runs below were made on four threads at commit dbc8848, except the last,
+which ran at the next commit (a comment changed). The block's base and ECO
+layouts were built at dbc8848 by ``make eco-gds``, whose flow and ECO edit are
+those of release 1.1.
+
+=============  =====================================================  =================
+run            result                                                 time
+=============  =====================================================  =================
+release 1.1    target passes, the check exits with 1 and names 10     build 260 s,
+               base layers                                            check 94 s
+block          exit 1, the same layers and XOR areas as release 1.1   check 120 s
+cases          8 of 8 cases as expected                               8 s
+same file      exit 0, nothing differs                                check 87 s
+metal change   exit 0, 30/0 listed with 0.0016 µm² in one polygon     check 85 s
+no 31/0 name   exit 2, 31/0 unclassified                              check 86 s
+=============  =====================================================  =================
+
+The runs were made in this order. The metal change is a copy of the base GDS
+with one 18 by 90 nm box added on M3.
+
+.. code-block:: sh
+
+   make mask-check-1.1
+   taskset -c 0-3 make eco-gds
+   make mask-check
+   make mask-check-cases MASK_CASE_SOURCE=build/release-1.1/src/build/cgp/final.gds
+   make mask-check CGP_ECO_BUILD=build/cgp MASK_DIR=build/masks/same
+   mkdir -p build/masks/metal-change
+   $PYTHON_EXE -c "import klayout.db as db; layout = db.Layout(); layout.read('build/cgp/final.gds'); \
+     layout.top_cell().shapes(layout.layer(30, 0)).insert(db.DBox(150, 70, 150.018, 70.09)); \
+     layout.write('build/masks/metal-change/final.gds')"
+   make mask-check CGP_ECO_BUILD=build/masks/metal-change MASK_DIR=build/masks/metal-change
+   make mask-check CGP_ECO_BUILD=build/cgp MASK_DIR=build/masks/unnamed MASK_READER_LAYERS=
+
+Of the 43 layers in release 1.1's two files, these differ:
+
+===========  ======  ==============  ============  =============
+layer        class   XOR area (µm²)  XOR polygons  texts differ
+===========  ======  ==============  ============  =============
+well pin     base    0               0             409
+P_SUB pin    base    0               0             409
+GCut         base    1.28            269           0
+Active       base    8.03            673           0
+LIG          base    1.10            753           0
+LISD         base    4.89            2,623         0
+V0           base    0.99            2,845         0
+SDT          base    3.72            2,210         0
+SLVT         base    0.44            1             0
+LVT          base    12.47           27            0
+M1           metal   6.10            678           0
+M1 pin       metal   0               0             1,085
+M2           metal   7.92            1,122         0
+M2 pin       metal   0               0             60
+V1 to V6     metal   0.18 to 0.48    179 to 1,484  0
+M3 to M7     metal   14.09 to 21.92  79 to 1,064   0
+===========  ======  ==============  ============  =============
+
+The wells, fins, gates, select layers and cell boundaries are the same in both
+files, because the added cells took filler sites whose shapes on these layers
+cover the same area. M8, M9, V7 and V8, the block's pins and PLACEMENT_BLK are
+unchanged too.
+
+The check compares geometry only. It does not check that the spare cells are
+in the base, nor the connectivity of the rewiring. No release 2.0 pair has been
+built yet, so the check has not been seen to pass on a real metal-only ECO.
+A whole run on the block took 85 to 120 s, of which the tiled XOR took 63 to
+92 s, so cells that are the same in both files are not compared
+hierarchically. If the flow's GDS writer numbered PLACEMENT_BLK otherwise, the
+check would stop as unable to judge until ``MASK_READER_LAYERS`` is changed.
