@@ -1,5 +1,5 @@
-# Mask check: the ECO revision's GDS against the base's, layer by layer. Only the metal and via
-# layers (M1 and V1 and up) may differ.
+# mask check of the ECO revision's GDS against the base's
+# Only the metal and via layers, M1 and V1 and up, may differ.
 MASK_DIR = $(BUILD)/masks
 MASK_THREADS ?= 4
 MASK_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -20,8 +20,8 @@ mask-check:
 	echo "report: $(MASK_DIR)/mask_check.txt"; \
 	exit $$status
 
-# The check's own cases, clipped from a 12 um square of MASK_CASE_SOURCE: each case file is
-# compared with the unchanged clip and must give the exit code and verdict listed.
+# The check's own cases are clipped from a 12 um square of MASK_CASE_SOURCE. Each is compared
+# with the unchanged clip and must give the exit code and verdict listed.
 MASK_CASE_SOURCE ?= $(CGP_BUILD)/final.gds
 MASK_CASE_DIR = $(MASK_DIR)/cases
 MASK_CASES = same:0:PASS.*none \
