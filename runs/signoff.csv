@@ -6,19 +6,19 @@ cgp,bench_peak_lines_per_cycle,2
 cgp,bench_same_bank_training_drops,3
 cgp,bench_workload_end_ns,30440.6
 cgp,bench_workload_start_ns,440.6
-cgp,cell_area_um2,9098.05
+cgp,cell_area_um2,9276.58
 cgp,core_area_um2,40955.2
 cgp,die_area_um2,42828.5
 cgp,excepted_endpoints,1922
 cgp,exceptions,16
-cgp,hold_slack_ns,0.008828
+cgp,hold_slack_ns,0.009006
 cgp,max_delays_ns,5.25
 cgp,period_ns,1.25
-cgp,power_mw,51.2195
-cgp,setup_slack_ns,0.080799
+cgp,power_mw,51.6503
+cgp,setup_slack_ns,0.078653
 cgp,synth_cells,43888
-cgp,timed_endpoints,53168
-cgp,wire_length_um,604421
+cgp,timed_endpoints,53384
+cgp,wire_length_um,609967
 cgp_eco,bench_events_per_cycle,1
 cgp_eco,bench_first_request_cycles,6
 cgp_eco,bench_hop_interval_cycles,3
