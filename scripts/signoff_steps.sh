@@ -39,5 +39,11 @@ for check in eco-rtl-equivalence eco-netlist-equivalence eco-netlist-equivalence
     step "$check" make --no-print-directory "$check"
 done
 
+# the ECO revision changes metal and via masks alone, and release 1.1's pair, which added cells,
+# is refused
+for check in mask-check mask-check-cases mask-check-1.1; do
+    step "$check" make --no-print-directory "$check"
+done
+
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
