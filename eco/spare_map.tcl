@@ -18,8 +18,9 @@ proc spare_is_free {inst} {
   return 1
 }
 
-# types that stand in for one another
-set spare_substitutes [dict create INVx1_ASAP7_75t_R INVx2_ASAP7_75t_R]
+# Types that stand in for others: a larger inverter, and a wider AND whose extra input joins the
+# net of the last one.
+set spare_substitutes [dict create INVx1_ASAP7_75t_R {INVx2_ASAP7_75t_R {}} AND4x1_ASAP7_75t_R {AND5x1_ASAP7_75t_R {E D}}]
 
 set spares {}
 foreach inst [$block getInsts] {
@@ -35,7 +36,7 @@ foreach cell $eco_new_instances {
   set master [master_of $cell]
   set wanted [list $master]
   if {[dict exists $spare_substitutes $master]} {
-    lappend wanted [dict get $spare_substitutes $master]
+    lappend wanted [lindex [dict get $spare_substitutes $master] 0]
   }
   lassign [$cell getLocation] x y
   set best ""
@@ -90,6 +91,17 @@ foreach cell $eco_new_instances {
       set ::eco_touched_nets [lsearch -all -inline -not -exact $::eco_touched_nets [$net getName]]
       lappend ::eco_touched_nets [$chain getName]
       odb::dbNet_destroy $net
+    }
+  }
+  if {[master_of $spare] ne $master} {
+    foreach {extra source} [lindex [dict get $spare_substitutes $master] 1] {
+      set target [$spare findITerm $extra]
+      set tie [$target getNet]
+      $tie setDoNotTouch 0
+      $target disconnect
+      $tie setDoNotTouch 1
+      lappend ::eco_touched_nets [$tie getName]
+      $target connect [pin_net $spare $source]
     }
   }
   lappend eco_spare_map [list $name $master [$spare getName] [master_of $spare]]
