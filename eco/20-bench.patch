@@ -13,7 +13,7 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
 --- a/tb/cgp_model.sv
 +++ b/tb/cgp_model.sv
-@@ -166,6 +166,9 @@
+@@ -175,6 +175,9 @@
      bit          reset_stage2;
      bit          test_mode;
  
@@ -23,7 +23,7 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
      // activity of the last step, for directed checks
      bit [41:0]   last_candidates[$];
      int          last_lines;
-@@ -457,8 +460,16 @@
+@@ -472,8 +475,16 @@
              if (data[31]) candidates.push_back(slot_line(r.line, data, 0));
              if (data[63]) candidates.push_back(slot_line(r.line, data, 1));
              if (data[31] && hops_made[t] < depth()) begin
@@ -42,7 +42,7 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
              end else begin
                walk_active[t] = 0;
              end
-@@ -647,7 +658,7 @@
+@@ -663,7 +674,7 @@
          end
  
          if (count[t] != 0 && top_frame.position < 4 && caller[41:31] == callee[41:31] &&
@@ -54,7 +54,7 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
 diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
 --- a/tb/cgp_tb.sv
 +++ b/tb/cgp_tb.sv
-@@ -68,6 +68,7 @@
+@@ -70,6 +70,7 @@
  
    // run state
    string       test_name;
@@ -62,7 +62,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
    int          seed;
    real         period_ns;
    int          errors = 0;
-@@ -1114,6 +1115,537 @@
+@@ -1257,6 +1258,537 @@
      check_registers();
    endtask
  
@@ -600,7 +600,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
    task automatic run_redirect();
      bit [47:0] a;
      bit [47:0] b;
-@@ -1621,6 +2153,10 @@
+@@ -1765,6 +2297,10 @@
      trace = $test$plusargs("trace");
      void'($urandom(seed));
      model = new();
@@ -611,7 +611,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      if (test_name == "credits") far_percent = 0;
      if (test_name == "random") far_percent = $urandom_range(0, 30);
      build_graph();
-@@ -1644,6 +2180,7 @@
+@@ -1788,6 +2324,7 @@
        "training": run_training();
        "working_sets": run_working_sets();
        "recursion": run_recursion();

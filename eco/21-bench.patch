@@ -19,7 +19,7 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
    typedef struct packed {
      bit [47:0] entry;
      bit [2:0]  position;
-@@ -166,12 +177,15 @@
+@@ -175,12 +186,15 @@
      bit          reset_stage2;
      bit          test_mode;
  
@@ -36,7 +36,7 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
  
      // data registers of the block start unknown; these flags say which lanes the model can predict
      function new();
-@@ -229,6 +243,10 @@
+@@ -241,6 +255,10 @@
        return ctrl[0] && ctrl[1 + thread];
      endfunction
  
@@ -47,7 +47,7 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
      function bit [31:0] status();
        bit [31:0] value;
        value = 0;
-@@ -245,7 +263,7 @@
+@@ -257,7 +275,7 @@
        value = write ? data : 32'h0;
        if (address == 6'h00) begin
          if (write) return STATUS_ERROR;
@@ -56,7 +56,7 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
          return STATUS_OK;
        end
        if (address == 6'h01) begin
-@@ -343,9 +361,18 @@
+@@ -356,9 +374,18 @@
        reset_stage1 = reset_pin;
        last_candidates.delete();
        last_lines = 0;
@@ -75,7 +75,7 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
          return;
        end
  
-@@ -353,6 +380,7 @@
+@@ -366,6 +393,7 @@
          walk_started[t] = 0;
          hop_granted[t] = 0;
          next_hop[t] = hop_request[t];
@@ -83,7 +83,7 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
        end
  
        // bank arbitration
-@@ -392,6 +420,10 @@
+@@ -405,6 +433,10 @@
            write_granted[b] = 1;
            granted_write[b] = write_buffer[b][0];
          end
@@ -94,7 +94,7 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
          if (new_read[b].valid) begin
            new_read[b].row = row_of(new_read[b].line);
            new_read[b].tag = partial_tag(new_read[b].line);
-@@ -427,12 +459,22 @@
+@@ -441,12 +473,22 @@
            if (data[31]) candidates.push_back(slot_line(r.line, data, 0));
            if (data[63]) candidates.push_back(slot_line(r.line, data, 1));
            if (data[31] && ctrl[4] && depth() >= 1) begin
@@ -120,7 +120,7 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
            end
          end
        end
-@@ -466,6 +508,7 @@
+@@ -481,6 +523,7 @@
                // a stopped hop never asks for a bank, so the model does not load it at all
                if (eco_revision && set_index(next_line) == set_index(r.line)) begin
                  walk_active[t] = 0;
@@ -131,7 +131,7 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
 diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
 --- a/tb/cgp_tb.sv
 +++ b/tb/cgp_tb.sv
-@@ -134,6 +134,21 @@
+@@ -136,6 +136,21 @@
    bit          candidate_seen[bit [41:0]];
    int unsigned seen_cycle[bit [41:0]];
  
@@ -153,7 +153,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
    // call graph
    localparam int FUNCTIONS = 160;
    bit [47:0]   entry[FUNCTIONS];
-@@ -205,6 +220,18 @@
+@@ -207,6 +222,18 @@
      return {line, 6'h0};
    endfunction
  
@@ -172,7 +172,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
    // ---------------------------------------------------------------- core side
  
    task automatic compare_outputs();
-@@ -313,6 +340,16 @@
+@@ -315,6 +342,16 @@
      cr_return = returns;
  
      model.step(next.valid, next.kind, next.target, next.return_address, next.thread, next.tag, returns, rst_core_n);
@@ -189,7 +189,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      foreach (model.last_candidates[i]) candidate_seen[model.last_candidates[i]] = 1;
      if (model.candidate_queue.size() > peak_candidates) peak_candidates = model.candidate_queue.size();
      if (trace && (model.last_candidates.size() != 0 || next.valid))
-@@ -1617,11 +1654,820 @@
+@@ -1760,11 +1797,820 @@
      write_register(6'h02, 32'h31);
    endtask
  
@@ -1011,7 +1011,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      string selected;
      bit known;
      if (!$value$plusargs("case=%s", selected)) selected = "all";
-@@ -1642,6 +2488,42 @@
+@@ -1785,6 +2631,42 @@
        if (selected == "all" || selected == "way_2") allocate_way_2(t);
      end
      if (selected == "all" || selected == "threads") stop_beside_other_thread();
@@ -1054,7 +1054,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      write_register(6'h02, 32'h32);
      if (selected == "all") run_recursion();
    endtask
-@@ -1875,7 +2757,7 @@
+@@ -2018,7 +2900,7 @@
      expect_true(response[39:38] == STATUS_ERROR || (response[39:38] == STATUS_OK && response[31:0] == 32'h0b),
                  $sformatf("read in a core reset: response %h", response));
      ring_access(0, 6'h00, 0, status, value, latency);
@@ -1063,7 +1063,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      ring_access(0, 6'h10, 0, status, value, latency);
      expect_true(status == STATUS_ERROR, "core register answered in core reset");
      core_wait(20);
-@@ -1920,7 +2802,7 @@
+@@ -2063,7 +2945,7 @@
      ring_reset_pin(1);
      ring_reset_pin(0);
      ring_access(0, 6'h00, 0, status, value, latency);
@@ -1072,7 +1072,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      wait_sweep();
      check_registers();
      @(posedge clk_core);
-@@ -1995,7 +2877,7 @@
+@@ -2139,7 +3021,7 @@
  
      // identification, forwarded requests and responses
      ring_access(0, 6'h00, 0, status, value, latency);
@@ -1081,7 +1081,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      ring_access(1, 6'h00, 32'h1234, status, value, latency);
      expect_true(status == STATUS_ERROR, "write to identification accepted");
      for (int hop = 1; hop < 4; hop++) begin
-@@ -2045,7 +2927,7 @@
+@@ -2189,7 +3071,7 @@
        #0.02;
        if (!take_frame(frame(0, 1, STATUS_BUSY, 6'h02, 32'h22), last_sent + 1))
          fail("second request not returned busy in its own slot");

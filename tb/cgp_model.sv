@@ -156,6 +156,15 @@ package cgp_model_pkg;
     bit          pf_addr0_known;
     bit          pf_addr1_known;
 
+    // where the block's structures stand, for directed cases: the lanes of the last step's
+    // candidates (the lookup's slots 0 and 1, training, thread 0's hop slots 0 and 1, then
+    // thread 1's), and the row writes granted on each bank and the training operations queued
+    // since the last core reset, which name the write buffer entry and the training queue entry
+    // that the next write and the next operation take
+    bit [6:0]    last_lanes;
+    int          writes_granted[2];
+    int          training_queued;
+
     // registers
     bit [31:0]   ctrl;
     bit [31:0]   tune;
@@ -212,6 +221,9 @@ package cgp_model_pkg;
       ctrl = CTRL_RESET;
       tune = TUNE_RESET;
       for (int i = 0; i < COUNTERS; i++) counters[i] = 0;
+      writes_granted[0] = 0;
+      writes_granted[1] = 0;
+      training_queued = 0;
     endfunction
 
     function bit [2:0] threshold();
@@ -334,6 +346,7 @@ package cgp_model_pkg;
       int returned;
       int next_credits;
 
+      last_lanes = 0;
       // in test mode the internal reset follows the pin
       reset_edge = test_mode ? !reset_pin : !reset_pin || !reset_stage2;
       reset_stage2 = reset_pin && reset_stage1;
@@ -421,6 +434,7 @@ package cgp_model_pkg;
           bit [127:0] data;
           data = r.data_row[way];
           counters[LOOKUP_HITS]++;
+          last_lanes[1:0] = {data[63], data[31]};
           if (data[31]) candidates.push_back(slot_line(r.line, data, 0));
           if (data[63]) candidates.push_back(slot_line(r.line, data, 1));
           if (data[31] && ctrl[4] && depth() >= 1) begin
@@ -454,6 +468,7 @@ package cgp_model_pkg;
           if (hit && confidence(r.tag_row, way) >= threshold()) begin
             bit [127:0] data;
             data = r.data_row[way];
+            last_lanes[3 + 2 * t +: 2] = {data[63], data[31]};
             if (data[31]) candidates.push_back(slot_line(r.line, data, 0));
             if (data[63]) candidates.push_back(slot_line(r.line, data, 1));
             if (data[31] && hops_made[t] < depth()) begin
@@ -561,6 +576,7 @@ package cgp_model_pkg;
           tag_ram[b][granted_write[b].row] = granted_write[b].tag_row;
           data_ram[b][granted_write[b].way][granted_write[b].row] = granted_write[b].data_row;
           void'(write_buffer[b].pop_front());
+          writes_granted[b]++;
         end
       end
       if (new_write_valid) begin
@@ -653,8 +669,12 @@ package cgp_model_pkg;
           op.caller = caller;
           op.position = top_frame.position[1:0];
           op.callee = callee;
-          if (training_queue.size() < TRAINING_SLOTS) training_queue.push_back(op);
-          else counters[TRAINING_DROPS]++;
+          if (training_queue.size() < TRAINING_SLOTS) begin
+            training_queue.push_back(op);
+            training_queued++;
+          end else begin
+            counters[TRAINING_DROPS]++;
+          end
         end
 
         if (count[t] != 0 && event_target == top_frame.entry && top_frame.recursion < 63) begin
@@ -742,6 +762,7 @@ package cgp_model_pkg;
         end
         if (conf >= threshold() && p < 3 && data_row[32*(p+1)+31]) begin
           candidates.push_back(slot_line(r.op.caller, data_row, p + 1));
+          last_lanes[2] = 1;
         end
         if (new_tag_row == tag_row && new_data_row == data_row) return;
       end else begin

@@ -7,6 +7,8 @@ module cgp_tb;
 
   localparam bit [10:0] REGION = 11'h2a5;
   localparam bit [10:0] FAR_REGION = 11'h13c;
+  // line bit 33 (region bit 2) enters the set index; REGION and FAR_REGION have it set
+  localparam bit [10:0] LOW_REGION = 11'h2a1;
 
   typedef struct packed {
     bit        valid;
@@ -719,6 +721,11 @@ module cgp_tb;
     if (!condition) fail(message);
   endtask
 
+  // the start of a directed case in the log, so that a failure can be placed
+  task automatic case_start(string name);
+    $display("case %s from cycle %0d", name, cycle);
+  endtask
+
   // ---------------------------------------------------------------- runs
 
   task automatic run_workload();
@@ -916,6 +923,137 @@ module cgp_tb;
     write_register(6'h02, 32'h31);
   endtask
 
+  // returns on both threads until the model's stacks are empty, so that the next call offers no
+  // training operation
+  task automatic empty_stacks();
+    wait_quiet();
+    for (int t = 0; t < 2; t++) begin
+      // a return from a recursive frame only counts the recursion down
+      for (int guard = 0; guard < 2600 && model.count[t] != 0; guard++) begin
+        return_from(1'(t));
+        drain();
+        core_wait(2);
+      end
+      expect_true(model.count[t] == 0, $sformatf("thread %0d's stack not emptied", t));
+      shadow[t].delete();
+    end
+    wait_quiet();
+  endtask
+
+  // one training operation whose caller is a new function of the bank, in a set of its own: one
+  // write, with the stacks empty
+  task automatic single_write(bit bank);
+    call(0, function_in_set(bank, empty_row(bank), REGION));
+    call(0, function_in_set(!bank, 8'($urandom), REGION));
+    return_from(0);
+    return_from(0);
+    wait_quiet();
+  endtask
+
+  // A training miss in a full set takes its tag row from the newest pending write of the set, here
+  // in each of the four write buffer entries in turn. A0 to A3 fill the set's ways 0 to 3 at
+  // confidences 0, 0, 0 and 1. With A3 on thread 0 and A4 on thread 1, their calls of X3 and X4 in
+  // neighbouring cycles make two operations granted one after the other: A3's raises way 3 and
+  // waits in the buffer entry, and A4's misses while that write is pending, so it replaces way 0,
+  // the lowest way of lowest confidence, from the pending row. A4 then hits and A0 misses.
+  task automatic replacement_from_buffer(bit bank);
+    case_start($sformatf("replacement_from_buffer bank %0d", bank));
+    for (int entry = 0; entry < 4; entry++) begin
+      bit [47:0] a[5];
+      bit [47:0] x[5];
+      bit [7:0] row;
+      bit [63:0] tag_row;
+      bit [127:0] data_row;
+      bit [1:0] way;
+      bit seen;
+      bit reached;
+      bit [31:0] hits_before;
+      row = empty_row(bank);
+      for (int i = 0; i < 5; i++) begin
+        bit distinct;
+        do begin
+          a[i] = function_in_set(bank, row, REGION);
+          distinct = 1;
+          for (int j = 0; j < i; j++) if (partial_tag(a[i][47:6]) == partial_tag(a[j][47:6])) distinct = 0;
+        end while (!distinct);
+        x[i] = function_in_set(!bank, 8'($urandom), REGION);
+      end
+      empty_stacks();
+      for (int i = 0; i < 4; i++) begin
+        call(0, a[i]);
+        call(0, x[i]);
+        return_from(0);
+        return_from(0);
+        wait_quiet();
+      end
+      while (model.writes_granted[bank] % 4 != entry) single_write(bank);
+      call(0, a[3]);
+      call(1, a[4]);
+      wait_quiet();
+
+      call(0, x[3]);
+      call(1, x[4]);
+      seen = 0;
+      reached = 0;
+      for (int c = 0; c < 40 && !seen; c++) begin
+        @(posedge clk_core);
+        if (model.row_register[bank].valid && model.row_register[bank].owner == OWNER_TRAINING &&
+            model.row_register[bank].line == a[4][47:6]) begin
+          seen = 1;
+          reached = model.write_buffer[bank].size() == 1 && model.write_buffer[bank][0].row == row &&
+                    model.write_buffer[bank][0].way == 2'd3 && model.writes_granted[bank] % 4 == entry;
+        end
+      end
+      expect_true(reached, $sformatf("replacement from buffer entry %0d of bank %0d: A4's miss did not meet A3's write there",
+                                     entry, bank));
+      return_from(0);
+      return_from(0);
+      return_from(1);
+      return_from(1);
+      wait_quiet();
+      expect_true(model.table_lookup(a[4][47:6], tag_row, data_row, way) && way == 0 && confidence(tag_row, way) == 1 &&
+                  !model.table_lookup(a[0][47:6], tag_row, data_row, way),
+                  $sformatf("replacement from buffer entry %0d of bank %0d: the model did not replace A0 by A4", entry, bank));
+
+      // threshold 1: A4 sends X4, and A0 misses
+      seen_line.delete();
+      hits_before = counter(LOOKUP_HITS);
+      call(1, a[4]);
+      return_from(1);
+      call(1, a[0]);
+      return_from(1);
+      check_registers();
+      expect_true(seen_line.exists(x[4][47:6]) && counter(LOOKUP_HITS) - hits_before == 1,
+                  $sformatf("replacement from buffer entry %0d of bank %0d: A4 does not send X4, or A0 hits", entry, bank));
+    end
+  endtask
+
+  // The set index of a training operation is taken when it enters the training queue, here in
+  // each of the four entries in turn, for a caller F whose line bit 33 is clear. F then sends G.
+  task automatic training_entries_low_region();
+    case_start("training_entries_low_region");
+    for (int entry = 0; entry < 4; entry++) begin
+      bit [47:0] f;
+      bit [47:0] g;
+      f = random_function(LOW_REGION);
+      g = random_function(LOW_REGION);
+      empty_stacks();
+      while (model.training_queued % 4 != entry) single_write(1'($urandom));
+      call(0, f);
+      call(0, g);
+      return_from(0);
+      return_from(0);
+      wait_quiet();
+      expect_true(model.training_queued % 4 == (entry + 1) % 4,
+                  $sformatf("training queue entry %0d: F's operation not the only one queued", entry));
+      seen_line.delete();
+      call(1, f);
+      return_from(1);
+      check_registers();
+      expect_true(seen_line.exists(g[47:6]), $sformatf("training queue entry %0d: F, trained there, does not send G", entry));
+    end
+  endtask
+
   task automatic run_training();
     bit [47:0] caller;
     bit [47:0] root;
@@ -1006,6 +1144,11 @@ module cgp_tb;
     // replacement on both banks
     replacement_case(1);
     replacement_case(0);
+
+    // replacement from a pending write, and training through each training queue entry
+    replacement_from_buffer(0);
+    replacement_from_buffer(1);
+    training_entries_low_region();
   endtask
 
   // R3: four functions of one set at confidence 7, then two new functions of that set in turn
@@ -1404,6 +1547,7 @@ module cgp_tb;
     core_wait(1000);
     workload_on = 0;
     check_registers();
+
   endtask
 
   // the core clock changes at a quiet point and on a rising edge, so each half cycle has the old or the new length
