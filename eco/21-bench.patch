@@ -131,7 +131,7 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
 diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
 --- a/tb/cgp_tb.sv
 +++ b/tb/cgp_tb.sv
-@@ -136,6 +136,21 @@
+@@ -138,6 +138,21 @@
    bit          candidate_seen[bit [41:0]];
    int unsigned seen_cycle[bit [41:0]];
  
@@ -153,7 +153,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
    // call graph
    localparam int FUNCTIONS = 160;
    bit [47:0]   entry[FUNCTIONS];
-@@ -207,6 +222,18 @@
+@@ -209,6 +224,18 @@
      return {line, 6'h0};
    endfunction
  
@@ -172,7 +172,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
    // ---------------------------------------------------------------- core side
  
    task automatic compare_outputs();
-@@ -315,6 +342,16 @@
+@@ -319,6 +346,16 @@
      cr_return = returns;
  
      model.step(next.valid, next.kind, next.target, next.return_address, next.thread, next.tag, returns, rst_core_n);
@@ -189,7 +189,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      foreach (model.last_candidates[i]) candidate_seen[model.last_candidates[i]] = 1;
      if (model.candidate_queue.size() > peak_candidates) peak_candidates = model.candidate_queue.size();
      if (trace && (model.last_candidates.size() != 0 || next.valid))
-@@ -1760,11 +1797,820 @@
+@@ -1768,11 +1805,820 @@
      write_register(6'h02, 32'h31);
    endtask
  
@@ -1011,7 +1011,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      string selected;
      bit known;
      if (!$value$plusargs("case=%s", selected)) selected = "all";
-@@ -1785,6 +2631,42 @@
+@@ -1793,6 +2639,42 @@
        if (selected == "all" || selected == "way_2") allocate_way_2(t);
      end
      if (selected == "all" || selected == "threads") stop_beside_other_thread();
@@ -1054,7 +1054,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      write_register(6'h02, 32'h32);
      if (selected == "all") run_recursion();
    endtask
-@@ -2018,7 +2900,7 @@
+@@ -2099,7 +2981,7 @@
      expect_true(response[39:38] == STATUS_ERROR || (response[39:38] == STATUS_OK && response[31:0] == 32'h0b),
                  $sformatf("read in a core reset: response %h", response));
      ring_access(0, 6'h00, 0, status, value, latency);
@@ -1063,7 +1063,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      ring_access(0, 6'h10, 0, status, value, latency);
      expect_true(status == STATUS_ERROR, "core register answered in core reset");
      core_wait(20);
-@@ -2063,7 +2945,7 @@
+@@ -2144,7 +3026,7 @@
      ring_reset_pin(1);
      ring_reset_pin(0);
      ring_access(0, 6'h00, 0, status, value, latency);
@@ -1072,7 +1072,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      wait_sweep();
      check_registers();
      @(posedge clk_core);
-@@ -2139,7 +3021,7 @@
+@@ -2220,7 +3102,7 @@
  
      // identification, forwarded requests and responses
      ring_access(0, 6'h00, 0, status, value, latency);
@@ -1081,7 +1081,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      ring_access(1, 6'h00, 32'h1234, status, value, latency);
      expect_true(status == STATUS_ERROR, "write to identification accepted");
      for (int hop = 1; hop < 4; hop++) begin
-@@ -2189,7 +3071,7 @@
+@@ -2270,7 +3152,7 @@
        #0.02;
        if (!take_frame(frame(0, 1, STATUS_BUSY, 6'h02, 32'h22), last_sent + 1))
          fail("second request not returned busy in its own slot");

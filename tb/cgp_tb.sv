@@ -130,6 +130,8 @@ module cgp_tb;
   // observation
   int          peak_lines = 0;
   int          peak_candidates = 0;
+  // cycles in which a line of thread 0's hop row (lane 3) took the candidate queue's last entry
+  int          last_place_lines = 0;
   int unsigned first_request_cycle = 0;
   bit          seen_line[bit [41:0]];
   bit          candidate_seen[bit [41:0]];
@@ -268,6 +270,7 @@ module cgp_tb;
   task automatic core_cycle();
     event_t next;
     bit [1:0] returns;
+    int queue_before;
 
     if (checking) begin
       compare_outputs();
@@ -304,6 +307,7 @@ module cgp_tb;
       end
     end
     returns = credit_returns();
+    queue_before = model.candidate_queue.size();
 
     ev_valid = next.valid;
     ev_type = next.kind;
@@ -319,6 +323,10 @@ module cgp_tb;
     if (trace && (model.last_candidates.size() != 0 || next.valid))
       $display("trace cycle %0d: event %0d type %0d thread %0d target %h, candidates %p",
                cycle, next.valid, next.kind, next.thread, next.target, model.last_candidates);
+    // the filter takes two entries, and the lines of the lanes before lane 3 go first
+    if (model.last_lanes[3] &&
+        $countones(model.last_lanes[2:0]) + (queue_before > 2 ? queue_before - 2 : 0) == CANDIDATE_SLOTS - 1)
+      last_place_lines++;
     cycle++;
   endtask
 
@@ -1336,6 +1344,75 @@ module cgp_tb;
     check_registers();
   endtask
 
+  // A full candidate queue takes a line of thread 0's hop row at its last entry. With training off
+  // and the threshold at 0, thread 1 calls P, which lists U and V, in every cycle, so that two
+  // lookup lines come as the filter takes two, and thread 0 calls Q twice, whose walk Q, R1, R2,
+  // R3 adds the two lines of each hop row. The first walk fills the queue. In the second, thread 1
+  // calls P', which lists W alone, so that W alone comes with R2's row: W takes entry 6, R3 entry 7
+  // and S2 is dropped. R3, sent in the first walk, is dropped by the filter in the second.
+  task automatic full_queue_last_place();
+    bit [47:0] chain[4];
+    bit [47:0] side[4];
+    bit [47:0] p;
+    bit [47:0] p_one;
+    bit [47:0] u;
+    bit [47:0] v;
+    bit [47:0] w;
+    bit [47:0] t_line;
+    int placed_before;
+    bit bank;
+    case_start("full_queue_last_place");
+    bank = 1'($urandom);
+    // Q, R1, R2 and R3 on one bank and P and P' on the other, each in a set of its own
+    for (int i = 0; i < 4; i++) begin
+      chain[i] = function_in_set(bank, 8'(8 * i + 1), REGION);
+      side[i] = random_function(REGION);
+    end
+    p = function_in_set(!bank, 8'd41, REGION);
+    p_one = function_in_set(!bank, 8'd43, REGION);
+    u = function_in_set(!bank, 8'd45, REGION);
+    v = random_function(REGION);
+    w = function_in_set(!bank, 8'd47, REGION);
+    t_line = random_function(REGION);
+    empty_stacks();
+    write_register(6'h01, 32'h1f);
+    write_register(6'h02, 32'h37);
+    for (int i = 0; i < 4; i++) begin
+      call(0, chain[i]);
+      call(0, i < 3 ? chain[i + 1] : t_line);
+      return_from(0);
+      call(0, side[i]);
+      return_from(0);
+      return_from(0);
+    end
+    call(0, p);
+    call(0, u);
+    return_from(0);
+    call(0, v);
+    return_from(0);
+    return_from(0);
+    call(0, p_one);
+    call(0, w);
+    return_from(0);
+    return_from(0);
+    empty_stacks();
+
+    write_register(6'h01, 32'h17);
+    write_register(6'h02, 32'h30);
+    placed_before = last_place_lines;
+    for (int walk = 0; walk < 2; walk++) begin
+      for (int i = 0; i < 8; i++) call(1, p);
+      call(0, chain[0]);
+      for (int i = 0; i < 16; i++) call(1, (walk == 1 && i == 5) ? p_one : p);
+    end
+    check_registers();
+    expect_true(last_place_lines > placed_before, "full queue: no hop line took the candidate queue's last entry");
+    expect_true(counter(CANDIDATE_DROPS) != 0, "full queue: no candidate dropped");
+    empty_stacks();
+    write_register(6'h01, 32'h1f);
+    write_register(6'h02, 32'h31);
+  endtask
+
   task automatic run_credits();
     bit [47:0] tree[511];
     redirect_percent = 0;
@@ -1403,6 +1480,10 @@ module cgp_tb;
     core_wait(2000);
     workload_on = 0;
     check_registers();
+
+    latency_min = 2;
+    latency_max = 6;
+    full_queue_last_place();
   endtask
 
   task automatic run_resets();
