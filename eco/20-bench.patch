@@ -600,7 +600,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
    task automatic run_redirect();
      bit [47:0] a;
      bit [47:0] b;
-@@ -1846,6 +2378,10 @@
+@@ -1926,6 +2458,10 @@
      trace = $test$plusargs("trace");
      void'($urandom(seed));
      model = new();
@@ -611,7 +611,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      if (test_name == "credits") far_percent = 0;
      if (test_name == "random") far_percent = $urandom_range(0, 30);
      build_graph();
-@@ -1869,6 +2405,7 @@
+@@ -1949,6 +2485,7 @@
        "training": run_training();
        "working_sets": run_working_sets();
        "recursion": run_recursion();

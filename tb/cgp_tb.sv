@@ -1486,6 +1486,83 @@ module cgp_tb;
     full_queue_last_place();
   endtask
 
+  // A core reset clears the filter's valid bits and leaves its lines. G, the first line kept after
+  // a core reset, stands in filter entry 0, and after the next core reset the first line kept is G
+  // again, which the empty filter must pass.
+  task automatic filter_after_reset();
+    bit [47:0] f;
+    bit [47:0] g;
+    case_start("filter_after_reset");
+    f = random_function(REGION);
+    g = random_function(REGION);
+    for (int round = 0; round < 2; round++) begin
+      core_reset(3);
+      wait_sweep();
+      write_register(6'h02, 32'h31);
+      call(0, f);
+      call(0, g);
+      return_from(0);
+      return_from(0);
+      wait_quiet();
+      expect_true(model.filter_pointer == 0, "filter after a core reset: a line was kept before G");
+      seen_line.delete();
+      call(0, f);
+      return_from(0);
+      check_registers();
+      expect_true(seen_line.exists(g[47:6]), $sformatf("filter after core reset %0d: G not sent", round + 1));
+    end
+  endtask
+
+  // The ring node leaves its reset at the second clk_ring edge after rst_ring_n rises, so a request
+  // sampled at that edge is ignored; one sampled at the next edge is answered (see run_resets).
+  task automatic ring_reset_last_edge();
+    int unsigned sent;
+    case_start("ring_reset_last_edge");
+    ring_settle();
+    ring_reset_pin(1);
+    repeat (2) @(negedge clk_ring);
+    ring_reset_pin(0);
+    ring_received.delete();
+    ring_received_cycle.delete();
+    ring_send(frame(0, 0, STATUS_REQUEST, 6'h00, 0), sent);
+    repeat (4) @(negedge clk_ring);
+    #0.02;
+    if (ring_received.size() != 0)
+      fail($sformatf("ring reset: frame %h sent for a request sampled at the reset's last edge", ring_received[0]));
+    ring_received.delete();
+    ring_received_cycle.delete();
+  endtask
+
+  // In test mode the core reset follows its pin, so it can last one cycle. It empties the output
+  // queue, which holds four lines while the credits are withheld, and nothing is sent after it.
+  task automatic one_cycle_reset();
+    int limit;
+    case_start("one_cycle_reset");
+    @(posedge clk_core);
+    test_mode_request = 1;
+    core_wait(4);
+    credit_mode = 1;
+    workload_on = 1;
+    limit = 0;
+    while (!(model.credits == 0 && model.output_queue.size() == 4) && limit < 20000) begin
+      @(posedge clk_core);
+      limit++;
+    end
+    workload_on = 0;
+    expect_true(model.credits == 0 && model.output_queue.size() == 4, "one-cycle reset: output queue not full");
+    core_reset(1);
+    credit_mode = 0;
+    graph_stack[0].delete();
+    graph_stack[1].delete();
+    wrong_path[0] = 0;
+    wrong_path[1] = 0;
+    wait_sweep();
+    check_registers();
+    @(posedge clk_core);
+    test_mode_request = 0;
+    core_wait(4);
+  endtask
+
   task automatic run_resets();
     bit [1:0] status;
     bit [31:0] value;
@@ -1629,6 +1706,9 @@ module cgp_tb;
     workload_on = 0;
     check_registers();
 
+    ring_reset_last_edge();
+    one_cycle_reset();
+    filter_after_reset();
   endtask
 
   // the core clock changes at a quiet point and on a rising edge, so each half cycle has the old or the new length
