@@ -1486,31 +1486,48 @@ module cgp_tb;
     full_queue_last_place();
   endtask
 
-  // A core reset clears the filter's valid bits and leaves its lines. G, the first line kept after
-  // a core reset, stands in filter entry 0, and after the next core reset the first line kept is G
-  // again, which the empty filter must pass.
+  // A core reset clears the filter's valid bits and leaves its lines. Sixteen functions F0 to F15,
+  // each listing two lines, send 32 lines after a core reset, so that filter entry k keeps the k-th
+  // of them. After the next core reset they send the same 32 lines in the same order, and each must
+  // pass the empty filter although its entry still holds it from before.
   task automatic filter_after_reset();
-    bit [47:0] f;
-    bit [47:0] g;
+    bit [47:0] f[16];
+    bit [47:0] g[32];
+    int saved_min;
+    int saved_max;
     case_start("filter_after_reset");
-    f = random_function(REGION);
-    g = random_function(REGION);
+    saved_min = latency_min;
+    saved_max = latency_max;
+    latency_min = 2;
+    latency_max = 6;
+    for (int k = 0; k < 16; k++) f[k] = random_function(REGION);
+    for (int k = 0; k < 32; k++) g[k] = random_function(REGION);
     for (int round = 0; round < 2; round++) begin
       core_reset(3);
       wait_sweep();
       write_register(6'h02, 32'h31);
-      call(0, f);
-      call(0, g);
-      return_from(0);
-      return_from(0);
-      wait_quiet();
-      expect_true(model.filter_pointer == 0, "filter after a core reset: a line was kept before G");
+      for (int k = 0; k < 16; k++) begin
+        call(0, f[k]);
+        call(0, g[2 * k]);
+        return_from(0);
+        call(0, g[2 * k + 1]);
+        return_from(0);
+        return_from(0);
+        wait_quiet();
+      end
+      expect_true(model.filter_pointer == 0, "filter after a core reset: a line was kept before the 32");
       seen_line.delete();
-      call(0, f);
-      return_from(0);
+      for (int k = 0; k < 16; k++) begin
+        call(1, f[k]);
+        return_from(1);
+        idle_cycles(8);
+      end
       check_registers();
-      expect_true(seen_line.exists(g[47:6]), $sformatf("filter after core reset %0d: G not sent", round + 1));
+      for (int k = 0; k < 32; k++)
+        expect_true(seen_line.exists(g[k][47:6]), $sformatf("filter after core reset %0d: line %0d not sent", round + 1, k));
     end
+    latency_min = saved_min;
+    latency_max = saved_max;
   endtask
 
   // The ring node leaves its reset at the second clk_ring edge after rst_ring_n rises, so a request
