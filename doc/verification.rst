@@ -81,6 +81,15 @@ training        R1: a leaf-call loop at one event a cycle from an empty table, w
                 resident functions are looked up one at a time and only way 3 hits,
                 so a confidence of way 3 that is lost, or that shows in the lookups of
                 ways 0 to 2, changes LOOKUP_HITS.
+                Replacement from a pending write, on each bank and with the write in
+                each of the four write buffer entries in turn: A0 to A3 fill a set's
+                ways at confidences 0, 0, 0 and 1, then A3's and A4's operations are
+                granted in neighbouring cycles, so that A4's miss meets A3's write
+                still in the buffer and replaces way 0 from that row. A4 then hits
+                at threshold 1 and A0 misses.
+                Training queue entries: a caller F in a region whose line bit 33 is
+                clear (11'h2a1; every other run's lines have it set) is trained
+                through each of the four queue entries in turn, and sends G.
 working_sets    R3: four functions of one set trained to confidence 7, then two new
                 functions of the same set trained in turn; both new functions must hit
                 at the reset threshold of 2.
@@ -96,7 +105,11 @@ credits         Credits withheld until the count is 0 and lines are dropped from
                 output queue, then returned. Credits returned in excess, two a cycle
                 and one a cycle. Calls down the two spines of a trained binary tree of
                 511 functions with the threshold at 0, which fill the candidate queue.
-                A slow L1I queue.
+                A slow L1I queue. A full candidate queue takes a line of thread 0's
+                hop row in its last entry, beside one lookup line: with training off
+                and the threshold at 0, thread 1 calls P in every cycle while thread 0
+                walks Q, R1, R2, R3 twice, and in the second walk thread 1 calls P',
+                which lists one line, in the cycle whose lookup result meets R2's row.
 resets          R7: a core reset in traffic with credits outstanding, events in the
                 first cycle after it ends and a ring access right after. A ring reset
                 in traffic with a ring access in the first cycle after the node leaves
@@ -104,7 +117,12 @@ resets          R7: a core reset in traffic with credits outstanding, events in 
                 the identification register and a core register read during the core
                 reset, and four ring resets at different points of a write. Both
                 resets in test mode, where they follow their pins. A second core
-                reset during the init sweep.
+                reset during the init sweep. A ring request sampled at the second
+                clk_ring edge after the ring reset's release, still in the reset, is
+                ignored. In test mode, a core reset of one cycle with four lines in
+                the output queue and no credits: nothing is sent after it. Sixteen
+                functions send the same 32 lines after two core resets, so that each
+                line passes the empty filter although its entry still holds it.
 ring            Identification read (answered in the next cycle) and write, requests
                 and responses for other nodes forwarded in the next cycle, unlisted
                 addresses and writes to read-only registers, CTRL and TUNE writes, a
@@ -128,6 +146,15 @@ random1         Eight phases of traffic with random CTRL enables, threshold, wal
 random2         depth, redirect and ignored-event rates and credit latencies, and a core
                 reset in the middle (seeds 1 and 2).
 ==============  ===========================================================================
+
+The last cases of the training, credits and resets runs were added for
+survivors of the mutant check's review draws (see Mutants below). Each prints
+``case NAME from cycle N`` when it starts, so that a failure can be placed,
+and checks from the model that it reached the state it aims at. For them the
+model notes the lanes of each cycle's candidates, the writes granted on each
+bank and the training operations queued since the last core reset, which name
+the write buffer entry and the training queue entry that the next write and
+operation take. These notes change no prediction.
 
 Figures
 -------
@@ -156,6 +183,69 @@ every run, with ``+period_ns=1.25`` last, as the function sign-off does.
 training run in the team's simulator. All twelve runs take about 7 s of
 simulation together, after a build of about 35 s. ``+trace`` prints each
 event and the candidate lines that the model expects in each cycle.
+
+Mutants
+-------
+
+``make signoff-function`` runs the mutant check with the sign-off's own draw.
+At commit e3530be, ``make signoff-function THREADS=6`` passed in 1 min 49 s:
+design 14 of 14 items, bench 16 of 16, coverage 725 of 725 lines and 189 of
+189 branches, mutants 30 of 30 and 20 of 20 in control logic.
+Two more draws for review, ``signoff run signoff/cgp.toml --only mutants
+--seed N -j 6 --out build/mutants-base-seedN``, gave these results over all
+modules and in control logic (the bars are 26 of 30 and 14 of 20):
+
+=====  ==========================  ==========================
+seed   commit f6fe0a6              commit e3530be
+=====  ==========================  ==========================
+2      26 of 30, 19 of 20          29 of 30, 19 of 20
+4      26 of 30, 20 of 20          28 of 30, 20 of 20
+=====  ==========================  ==========================
+
+The review draws of both revisions (see the ECO revision's Mutants below) had
+left seven survivors in logic that both revisions share. The last cases of
+three runs catch six of them. The check's runs on the mutated netlists of the
+ECO revision's draws at commit e3530be failed in these cases as below (the
+base's draws give the same first failures, except that the base's credits run
+catches the candidate queue's mutant earlier, at cycle 9798, before its new
+case):
+
+=========================  ====  ====================================  ==========================================
+survivor                   seed  case (run)                            first failure on the draw's mutant
+=========================  ====  ====================================  ==========================================
+cgp_candidate_queue.sv:54  2     ``full_queue_last_place`` (credits)   cycle 14784: ``pf_valid`` 11, model 01
+cgp_pkg.sv:32              2     ``training_entries_low_region``       cycle 21793: ``pf_valid`` 00, model 01
+                                 (training)
+cgp_output.sv:192          2     ``one_cycle_reset`` (resets)          cycle 16964: ``pf_valid`` 11, model 00
+cgp_output.sv:258          2     ``filter_after_reset`` (resets)       cycle 20798: ``pf_valid`` 01, model 11
+cgp_reset_sync.sv:11       4     ``ring_reset_last_edge`` (resets)     cycle 16888: a frame sent for the request
+                                                                       sampled at the reset's last edge
+cgp_training.sv:147        4     ``replacement_from_buffer``           cycle 13162: ``pf_valid`` 00, model 01
+                                 (training)
+=========================  ====  ====================================  ==========================================
+
+Each case was first run on a copy of the RTL with the same change made in
+the source, and the checks that tell whether a case reached its state were
+seen to fail on copies of the bench that miss it: P' left out of the second
+walk (no line in the last entry), eight idle cycles between the calls of X3
+and X4 (A4's miss no longer meets A3's write), A0 not trained (way 2 and not
+way 0 replaced), a second operation beside F's (the next entry taken), a line
+sent before the 32 (filter pointer not 0), no traffic before the one-cycle
+reset (queue not full), and the threshold at 2 before the final lookups (X4
+and G not sent).
+
+The filter case first kept one line in filter entry 0 (commit 2bf4242). The
+draw's mutant holds ``first_kept`` at 1 for filter entry 22 alone, so the
+seed 2 draws of both revisions still left it at that commit (28 of 30 in the
+base, 29 of 30 in the ECO revision); the case now fills all 32 entries.
+
+The base's draws leave three survivors that the ECO revision's
+``recursion_stop`` cases catch, since that run has no place in the base's run
+list: bit 29 of output queue entry 1 in the duplicate compare (seed 2,
+``output_queue``), the write of thread 0's frame 14 with ``push`` stuck at 1
+(seed 2, control logic, ``deep_stack``) and bit 4 of the ring node's held data
+(seed 4, ``error_data``). The fourth, cgp_intake.sv:334, changes no output
+(see the ECO revision's table).
 
 Known misses
 ------------
@@ -379,7 +469,9 @@ first_reset_stop     passes but for the identification (kept case)              
 ===================  ==============================================================  ============
 
 The table is from the run at commit 9751493, which took 9 min 17 s with the
-two testbench builds and printed ``14 of 14 cases as required``.
+two testbench builds and printed ``14 of 14 cases as required``. At commit
+e3530be, whose bench patches carry the base's new cases, it printed the same
+with the same first failures (15 min 53 s).
 
 Planted faults
 ~~~~~~~~~~~~~~
@@ -439,18 +531,23 @@ mutants, control logic          20 of 20 caught
 ==============================  ========================================================
 
 The same run on the sources of commit 9751493 gave the same figures. None of
-the draw fell in the logic that the ECO changed.
+the draw fell in the logic that the ECO changed. At commit e3530be it passed
+again in 2 min 3 s, with design 14 of 14, bench 16 of 16 and the same mutant
+figures.
 
 Two more draws for review (``signoff run signoff/cgp_eco.toml --only mutants
---seed N -j 6``) gave these results over all modules, with 20 of 20 in control
-logic each. The bar is 85 %, so 26 of 30.
+--seed N -j 6``, after ``make eco-sources``) gave these results over all
+modules, with 20 of 20 in control logic each. The bar is 85 %, so 26 of 30.
+The last column is from ``--out build/mutants-eco-seedN`` on the sources of
+commit e3530be, whose base bench cases (see Mutants of the base) reach six of
+the seven survivors below.
 
-=====  =====================  ====================  ====================
-seed   commit 2e000a3         commit 9751493        commit 75b1e04
-=====  =====================  ====================  ====================
-2      24 of 30               25 of 30 (failed)     26 of 30
-4      26 of 30               27 of 30              27 of 30
-=====  =====================  ====================  ====================
+=====  =====================  ====================  ====================  ====================
+seed   commit 2e000a3         commit 9751493        commit 75b1e04        commit e3530be
+=====  =====================  ====================  ====================  ====================
+2      24 of 30               25 of 30 (failed)     26 of 30              30 of 30
+4      26 of 30               27 of 30              27 of 30              29 of 30
+=====  =====================  ====================  ====================  ====================
 
 The draw of seed 4 holds the term of the walker's stop compare stuck at 0
 (cgp_walker.sv line 67), which the credits run caught at commit 2e000a3 and
@@ -459,40 +556,71 @@ the redirect run catches first at 75b1e04. ``first_hop_1``,
 commit 2e000a3, failed as on release 1.0. ``deep_stack`` and ``error_data`` catch the survivors in the
 intake's stored frame (bit 12) and in the ring node's held data (bit 4), and
 ``output_queue`` the one in the duplicate compare of output queue entry 1,
-from commit 75b1e04 on. The survivors left are outside the ECO's logic:
+from commit 75b1e04 on. The survivors that commit 75b1e04 left are outside
+the ECO's logic, and all but one are caught from commit e3530be on by cases of
+the base bench, which both revisions run:
 
 =========================  ====  ==========================================  ==========================================
 place                      seed  mutant                                      status
 =========================  ====  ==========================================  ==========================================
-cgp_candidate_queue.sv:54  2     bit 1 of ``{1'b0, rank[j]} + remaining``    no case
-                                 inverted
-cgp_pkg.sv:32              2     ``train_caller_line[33]`` stuck at 1 in     ``training_region`` does not catch it. Its
-                                 the set index of training queue entry 0     two passes give F two operations in
-                                                                             neighbouring entries, and one operation
-                                                                             on the right set is likely enough for
-                                                                             threshold 1 (not confirmed by a run)
-cgp_output.sv:192          2     the core reset of ``queue_count`` stuck at  ``output_queue`` does not catch it. Outside
-                                 0                                           test mode the synchronized reset spans at
-                                                                             least three clk_core edges with 8 credits
-                                                                             from the first, so the four entries are
-                                                                             sent while ``pf_valid`` is held low. Only
-                                                                             a core reset of one cycle in test mode
-                                                                             would show it, and no case makes one
-cgp_output.sv:258          2     ``first_kept`` stuck at 1 in                no case
-                                 ``first_kept && at_pointer``
-cgp_intake.sv:334          4     ``sweep_busy`` stuck at 0 in                no case
-                                 ``!sweep_busy``
-cgp_reset_sync.sv:11       4     the ring reset synchronizer's first stage   no case
-                                 never reset
-cgp_training.sv:147        4     ``|invalid`` stuck at 1 in the choice of    no case
-                                 the source way
+cgp_candidate_queue.sv:54  2     bit 1 of ``{1'b0, rank[j]} + remaining``    caught by ``full_queue_last_place``
+                                 inverted (lane 3's place compared with      (credits run)
+                                 entry 7)
+cgp_pkg.sv:32              2     ``train_caller_line[33]`` stuck at 1 in     caught by ``training_entries_low_region``
+                                 the set index of training queue entry 0     (training run), which trains a caller
+                                                                             with the bit clear through each entry;
+                                                                             ``training_region`` did not catch it
+cgp_output.sv:192          2     the core reset of ``queue_count`` stuck at  caught by ``one_cycle_reset`` (resets
+                                 0                                           run), a core reset of one cycle in test
+                                                                             mode with the output queue full
+cgp_output.sv:258          2     ``first_kept`` stuck at 1 in                caught by ``filter_after_reset`` (resets
+                                 ``first_kept && at_pointer`` (filter entry  run)
+                                 22)
+cgp_intake.sv:334          4     ``sweep_busy`` stuck at 0 in                no case can reach it: it changes no
+                                 ``!sweep_busy``                             output (below)
+cgp_reset_sync.sv:11       4     the ring reset synchronizer's first stage   caught by ``ring_reset_last_edge``
+                                 never reset                                 (resets run)
+cgp_training.sv:147        4     ``|invalid`` stuck at 1 in the choice of    caught by ``replacement_from_buffer``
+                                 the source way (write buffer entry 1's      (training run)
+                                 tag row)
 =========================  ====  ==========================================  ==========================================
+
+cgp_intake.sv:334 drops the sweep term of ``lookup_load``, and only the call
+in the event register in the sweep's last cycle L gains a lookup by it. Its
+request is in L+1, when ``sweep_busy`` is low and the grant no longer held
+back; a call in an earlier sweep cycle requests while the sweep still holds
+the bank, which grants nothing else then. That lookup reads a table in which
+every tag row has just been cleared and nothing has been written since: a
+training operation comes only from a call in the event register from L+1 on
+(``training_on`` keeps its sweep term), it asks for a bank at the earliest in
+the cycle after it enters the queue (L+2), so the first write follows later,
+and a walk starts only from a lookup hit. The extra lookup therefore misses:
+it makes no candidate and no walk, LOOKUP_HITS counts hits only, and in L+1
+no hop, training read or buffered write asks for either bank, so the grant
+delays nothing. The row register it loads in L+3 is loaded again by the
+bank's next read before any training operation's modify stage uses it. No
+output differs in any cycle, so the specification's rule that no lookup
+starts in the sweep cannot be seen at the ports for this call. The sign-off's
+proof left it undecided within its minute (it must pass the 256 cycles of the
+sweep from a start of zeros); no proof of our own was run. What was run: the
+seed 4 draws of both revisions at commits 75b1e04 (ECO) and f6fe0a6 and
+e3530be (both), where every run, ``first_after_sweep``'s calls at the end of
+the sweep among them, passed on it.
 
 Both cases also passed when run alone on their mutants, at commit 9751493, on
 the mutated netlist of the seed 2 draw (``+signoff_mutant=N`` and
 ``+case=NAME``). A copy of ``output_queue`` with a core reset of one cycle
 instead of three, outside test mode, still left the queue count's mutant alive
 in the seed 2 draw, as the reset synchronizer predicts, and was not kept.
+``one_cycle_reset`` makes that reset in test mode instead, where the core
+reset follows its pin.
+
+The base runs take no ``+case``, so each new case was shown on its mutant by
+repeating the whole run that the check named, as its ``runs/N.log.cmd`` in the
+draw's out folder gives it: ``build/mutants-eco-seedN/mutants/bench0/test=RUN.sh
++verilator+seed+1 +verilator+rand+reset+1 +test=RUN +period_ns=1.25
++signoff_mutant=N``, where the script runs the bench built on the draw's
+mutated netlist; without ``+signoff_mutant`` it runs unchanged. The ``case`` line before the first failure places it in the case.
 
 The project's own checks run on the ECO revision's layout and RTL too:
 ``make eco-scan-shift`` (16 chains, chain 9 now 829 flip-flops),
@@ -519,7 +647,8 @@ until that lane is loaded again, while ``pf_valid`` is still compared in every
 cycle. The lane registers have no reset, and a lane can be loaded in the cycle
 in which the core reset is asserted, which the model does not compute. A wrong
 line held on a lane after a core reset is therefore not seen until the lane's
-next load. The seven survivors listed under Mutants are misses too.
+next load. Of the seven survivors listed under Mutants, six are caught from
+commit e3530be on, and cgp_intake.sv:334 changes no output.
 
 Scan shift check
 ----------------
