@@ -7,6 +7,8 @@ module cgp_tb;
 
   localparam bit [10:0] REGION = 11'h2a5;
   localparam bit [10:0] FAR_REGION = 11'h13c;
+  // line bit 33 (region bit 2) enters the set index; REGION and FAR_REGION have it set
+  localparam bit [10:0] LOW_REGION = 11'h2a1;
 
   typedef struct packed {
     bit        valid;
@@ -128,6 +130,8 @@ module cgp_tb;
   // observation
   int          peak_lines = 0;
   int          peak_candidates = 0;
+  // cycles in which a line of thread 0's hop row (lane 3) took the candidate queue's last entry
+  int          last_place_lines = 0;
   int unsigned first_request_cycle = 0;
   bit          seen_line[bit [41:0]];
   bit          candidate_seen[bit [41:0]];
@@ -266,6 +270,7 @@ module cgp_tb;
   task automatic core_cycle();
     event_t next;
     bit [1:0] returns;
+    int queue_before;
 
     if (checking) begin
       compare_outputs();
@@ -302,6 +307,7 @@ module cgp_tb;
       end
     end
     returns = credit_returns();
+    queue_before = model.candidate_queue.size();
 
     ev_valid = next.valid;
     ev_type = next.kind;
@@ -317,6 +323,10 @@ module cgp_tb;
     if (trace && (model.last_candidates.size() != 0 || next.valid))
       $display("trace cycle %0d: event %0d type %0d thread %0d target %h, candidates %p",
                cycle, next.valid, next.kind, next.thread, next.target, model.last_candidates);
+    // the filter takes two entries, and the lines of the lanes before lane 3 go first
+    if (model.last_lanes[3] &&
+        $countones(model.last_lanes[2:0]) + (queue_before > 2 ? queue_before - 2 : 0) == CANDIDATE_SLOTS - 1)
+      last_place_lines++;
     cycle++;
   endtask
 
@@ -719,6 +729,11 @@ module cgp_tb;
     if (!condition) fail(message);
   endtask
 
+  // the start of a directed case in the log, so that a failure can be placed
+  task automatic case_start(string name);
+    $display("case %s from cycle %0d", name, cycle);
+  endtask
+
   // ---------------------------------------------------------------- runs
 
   task automatic run_workload();
@@ -916,6 +931,137 @@ module cgp_tb;
     write_register(6'h02, 32'h31);
   endtask
 
+  // returns on both threads until the model's stacks are empty, so that the next call offers no
+  // training operation
+  task automatic empty_stacks();
+    wait_quiet();
+    for (int t = 0; t < 2; t++) begin
+      // a return from a recursive frame only counts the recursion down
+      for (int guard = 0; guard < 2600 && model.count[t] != 0; guard++) begin
+        return_from(1'(t));
+        drain();
+        core_wait(2);
+      end
+      expect_true(model.count[t] == 0, $sformatf("thread %0d's stack not emptied", t));
+      shadow[t].delete();
+    end
+    wait_quiet();
+  endtask
+
+  // one training operation whose caller is a new function of the bank, in a set of its own: one
+  // write, with the stacks empty
+  task automatic single_write(bit bank);
+    call(0, function_in_set(bank, empty_row(bank), REGION));
+    call(0, function_in_set(!bank, 8'($urandom), REGION));
+    return_from(0);
+    return_from(0);
+    wait_quiet();
+  endtask
+
+  // A training miss in a full set takes its tag row from the newest pending write of the set, here
+  // in each of the four write buffer entries in turn. A0 to A3 fill the set's ways 0 to 3 at
+  // confidences 0, 0, 0 and 1. With A3 on thread 0 and A4 on thread 1, their calls of X3 and X4 in
+  // neighbouring cycles make two operations granted one after the other: A3's raises way 3 and
+  // waits in the buffer entry, and A4's misses while that write is pending, so it replaces way 0,
+  // the lowest way of lowest confidence, from the pending row. A4 then hits and A0 misses.
+  task automatic replacement_from_buffer(bit bank);
+    case_start($sformatf("replacement_from_buffer bank %0d", bank));
+    for (int entry = 0; entry < 4; entry++) begin
+      bit [47:0] a[5];
+      bit [47:0] x[5];
+      bit [7:0] row;
+      bit [63:0] tag_row;
+      bit [127:0] data_row;
+      bit [1:0] way;
+      bit seen;
+      bit reached;
+      bit [31:0] hits_before;
+      row = empty_row(bank);
+      for (int i = 0; i < 5; i++) begin
+        bit distinct;
+        do begin
+          a[i] = function_in_set(bank, row, REGION);
+          distinct = 1;
+          for (int j = 0; j < i; j++) if (partial_tag(a[i][47:6]) == partial_tag(a[j][47:6])) distinct = 0;
+        end while (!distinct);
+        x[i] = function_in_set(!bank, 8'($urandom), REGION);
+      end
+      empty_stacks();
+      for (int i = 0; i < 4; i++) begin
+        call(0, a[i]);
+        call(0, x[i]);
+        return_from(0);
+        return_from(0);
+        wait_quiet();
+      end
+      while (model.writes_granted[bank] % 4 != entry) single_write(bank);
+      call(0, a[3]);
+      call(1, a[4]);
+      wait_quiet();
+
+      call(0, x[3]);
+      call(1, x[4]);
+      seen = 0;
+      reached = 0;
+      for (int c = 0; c < 40 && !seen; c++) begin
+        @(posedge clk_core);
+        if (model.row_register[bank].valid && model.row_register[bank].owner == OWNER_TRAINING &&
+            model.row_register[bank].line == a[4][47:6]) begin
+          seen = 1;
+          reached = model.write_buffer[bank].size() == 1 && model.write_buffer[bank][0].row == row &&
+                    model.write_buffer[bank][0].way == 2'd3 && model.writes_granted[bank] % 4 == entry;
+        end
+      end
+      expect_true(reached, $sformatf("replacement from buffer entry %0d of bank %0d: A4's miss did not meet A3's write there",
+                                     entry, bank));
+      return_from(0);
+      return_from(0);
+      return_from(1);
+      return_from(1);
+      wait_quiet();
+      expect_true(model.table_lookup(a[4][47:6], tag_row, data_row, way) && way == 0 && confidence(tag_row, way) == 1 &&
+                  !model.table_lookup(a[0][47:6], tag_row, data_row, way),
+                  $sformatf("replacement from buffer entry %0d of bank %0d: the model did not replace A0 by A4", entry, bank));
+
+      // threshold 1: A4 sends X4, and A0 misses
+      seen_line.delete();
+      hits_before = counter(LOOKUP_HITS);
+      call(1, a[4]);
+      return_from(1);
+      call(1, a[0]);
+      return_from(1);
+      check_registers();
+      expect_true(seen_line.exists(x[4][47:6]) && counter(LOOKUP_HITS) - hits_before == 1,
+                  $sformatf("replacement from buffer entry %0d of bank %0d: A4 does not send X4, or A0 hits", entry, bank));
+    end
+  endtask
+
+  // The set index of a training operation is taken when it enters the training queue, here in
+  // each of the four entries in turn, for a caller F whose line bit 33 is clear. F then sends G.
+  task automatic training_entries_low_region();
+    case_start("training_entries_low_region");
+    for (int entry = 0; entry < 4; entry++) begin
+      bit [47:0] f;
+      bit [47:0] g;
+      f = random_function(LOW_REGION);
+      g = random_function(LOW_REGION);
+      empty_stacks();
+      while (model.training_queued % 4 != entry) single_write(1'($urandom));
+      call(0, f);
+      call(0, g);
+      return_from(0);
+      return_from(0);
+      wait_quiet();
+      expect_true(model.training_queued % 4 == (entry + 1) % 4,
+                  $sformatf("training queue entry %0d: F's operation not the only one queued", entry));
+      seen_line.delete();
+      call(1, f);
+      return_from(1);
+      check_registers();
+      expect_true(seen_line.exists(g[47:6]), $sformatf("training queue entry %0d: F, trained there, does not send G", entry));
+    end
+  endtask
+
   task automatic run_training();
     bit [47:0] caller;
     bit [47:0] root;
@@ -1006,6 +1152,11 @@ module cgp_tb;
     // replacement on both banks
     replacement_case(1);
     replacement_case(0);
+
+    // replacement from a pending write, and training through each training queue entry
+    replacement_from_buffer(0);
+    replacement_from_buffer(1);
+    training_entries_low_region();
   endtask
 
   // R3: four functions of one set at confidence 7, then two new functions of that set in turn
@@ -1193,6 +1344,75 @@ module cgp_tb;
     check_registers();
   endtask
 
+  // A full candidate queue takes a line of thread 0's hop row at its last entry. With training off
+  // and the threshold at 0, thread 1 calls P, which lists U and V, in every cycle, so that two
+  // lookup lines come as the filter takes two, and thread 0 calls Q twice, whose walk Q, R1, R2,
+  // R3 adds the two lines of each hop row. The first walk fills the queue. In the second, thread 1
+  // calls P', which lists W alone, so that W alone comes with R2's row: W takes entry 6, R3 entry 7
+  // and S2 is dropped. R3, sent in the first walk, is dropped by the filter in the second.
+  task automatic full_queue_last_place();
+    bit [47:0] chain[4];
+    bit [47:0] side[4];
+    bit [47:0] p;
+    bit [47:0] p_one;
+    bit [47:0] u;
+    bit [47:0] v;
+    bit [47:0] w;
+    bit [47:0] t_line;
+    int placed_before;
+    bit bank;
+    case_start("full_queue_last_place");
+    bank = 1'($urandom);
+    // Q, R1, R2 and R3 on one bank and P and P' on the other, each in a set of its own
+    for (int i = 0; i < 4; i++) begin
+      chain[i] = function_in_set(bank, 8'(8 * i + 1), REGION);
+      side[i] = random_function(REGION);
+    end
+    p = function_in_set(!bank, 8'd41, REGION);
+    p_one = function_in_set(!bank, 8'd43, REGION);
+    u = function_in_set(!bank, 8'd45, REGION);
+    v = random_function(REGION);
+    w = function_in_set(!bank, 8'd47, REGION);
+    t_line = random_function(REGION);
+    empty_stacks();
+    write_register(6'h01, 32'h1f);
+    write_register(6'h02, 32'h37);
+    for (int i = 0; i < 4; i++) begin
+      call(0, chain[i]);
+      call(0, i < 3 ? chain[i + 1] : t_line);
+      return_from(0);
+      call(0, side[i]);
+      return_from(0);
+      return_from(0);
+    end
+    call(0, p);
+    call(0, u);
+    return_from(0);
+    call(0, v);
+    return_from(0);
+    return_from(0);
+    call(0, p_one);
+    call(0, w);
+    return_from(0);
+    return_from(0);
+    empty_stacks();
+
+    write_register(6'h01, 32'h17);
+    write_register(6'h02, 32'h30);
+    placed_before = last_place_lines;
+    for (int walk = 0; walk < 2; walk++) begin
+      for (int i = 0; i < 8; i++) call(1, p);
+      call(0, chain[0]);
+      for (int i = 0; i < 16; i++) call(1, (walk == 1 && i == 5) ? p_one : p);
+    end
+    check_registers();
+    expect_true(last_place_lines > placed_before, "full queue: no hop line took the candidate queue's last entry");
+    expect_true(counter(CANDIDATE_DROPS) != 0, "full queue: no candidate dropped");
+    empty_stacks();
+    write_register(6'h01, 32'h1f);
+    write_register(6'h02, 32'h31);
+  endtask
+
   task automatic run_credits();
     bit [47:0] tree[511];
     redirect_percent = 0;
@@ -1260,6 +1480,104 @@ module cgp_tb;
     core_wait(2000);
     workload_on = 0;
     check_registers();
+
+    latency_min = 2;
+    latency_max = 6;
+    full_queue_last_place();
+  endtask
+
+  // A core reset clears the filter's valid bits and leaves its lines. Sixteen functions F0 to F15,
+  // each listing two lines, send 32 lines after a core reset, so that filter entry k keeps the k-th
+  // of them. After the next core reset they send the same 32 lines in the same order, and each must
+  // pass the empty filter although its entry still holds it from before.
+  task automatic filter_after_reset();
+    bit [47:0] f[16];
+    bit [47:0] g[32];
+    int saved_min;
+    int saved_max;
+    case_start("filter_after_reset");
+    saved_min = latency_min;
+    saved_max = latency_max;
+    latency_min = 2;
+    latency_max = 6;
+    for (int k = 0; k < 16; k++) f[k] = random_function(REGION);
+    for (int k = 0; k < 32; k++) g[k] = random_function(REGION);
+    for (int round = 0; round < 2; round++) begin
+      core_reset(3);
+      wait_sweep();
+      write_register(6'h02, 32'h31);
+      for (int k = 0; k < 16; k++) begin
+        call(0, f[k]);
+        call(0, g[2 * k]);
+        return_from(0);
+        call(0, g[2 * k + 1]);
+        return_from(0);
+        return_from(0);
+        wait_quiet();
+      end
+      expect_true(model.filter_pointer == 0, "filter after a core reset: a line was kept before the 32");
+      seen_line.delete();
+      for (int k = 0; k < 16; k++) begin
+        call(1, f[k]);
+        return_from(1);
+        idle_cycles(8);
+      end
+      check_registers();
+      for (int k = 0; k < 32; k++)
+        expect_true(seen_line.exists(g[k][47:6]), $sformatf("filter after core reset %0d: line %0d not sent", round + 1, k));
+    end
+    latency_min = saved_min;
+    latency_max = saved_max;
+  endtask
+
+  // The ring node leaves its reset at the second clk_ring edge after rst_ring_n rises, so a request
+  // sampled at that edge is ignored; one sampled at the next edge is answered (see run_resets).
+  task automatic ring_reset_last_edge();
+    int unsigned sent;
+    case_start("ring_reset_last_edge");
+    ring_settle();
+    ring_reset_pin(1);
+    repeat (2) @(negedge clk_ring);
+    ring_reset_pin(0);
+    ring_received.delete();
+    ring_received_cycle.delete();
+    ring_send(frame(0, 0, STATUS_REQUEST, 6'h00, 0), sent);
+    repeat (4) @(negedge clk_ring);
+    #0.02;
+    if (ring_received.size() != 0)
+      fail($sformatf("ring reset: frame %h sent for a request sampled at the reset's last edge", ring_received[0]));
+    ring_received.delete();
+    ring_received_cycle.delete();
+  endtask
+
+  // In test mode the core reset follows its pin, so it can last one cycle. It empties the output
+  // queue, which holds four lines while the credits are withheld, and nothing is sent after it.
+  task automatic one_cycle_reset();
+    int limit;
+    case_start("one_cycle_reset");
+    @(posedge clk_core);
+    test_mode_request = 1;
+    core_wait(4);
+    credit_mode = 1;
+    workload_on = 1;
+    limit = 0;
+    while (!(model.credits == 0 && model.output_queue.size() == 4) && limit < 20000) begin
+      @(posedge clk_core);
+      limit++;
+    end
+    workload_on = 0;
+    expect_true(model.credits == 0 && model.output_queue.size() == 4, "one-cycle reset: output queue not full");
+    core_reset(1);
+    credit_mode = 0;
+    graph_stack[0].delete();
+    graph_stack[1].delete();
+    wrong_path[0] = 0;
+    wrong_path[1] = 0;
+    wait_sweep();
+    check_registers();
+    @(posedge clk_core);
+    test_mode_request = 0;
+    core_wait(4);
   endtask
 
   task automatic run_resets();
@@ -1404,6 +1722,10 @@ module cgp_tb;
     core_wait(1000);
     workload_on = 0;
     check_registers();
+
+    ring_reset_last_edge();
+    one_cycle_reset();
+    filter_after_reset();
   endtask
 
   // the core clock changes at a quiet point and on a rising edge, so each half cycle has the old or the new length
