@@ -26,17 +26,17 @@ cgp_eco,bench_peak_lines_per_cycle,2
 cgp_eco,bench_same_bank_training_drops,3
 cgp_eco,bench_workload_end_ns,30440.6
 cgp_eco,bench_workload_start_ns,440.6
-cgp_eco,cell_area_um2,9113.94
+cgp_eco,cell_area_um2,9276.58
 cgp_eco,core_area_um2,40955.2
 cgp_eco,die_area_um2,42828.5
-cgp_eco,eco_cells_added_or_moved,90
+cgp_eco,eco_cells_changed,0
 cgp_eco,excepted_endpoints,1922
 cgp_eco,exceptions,16
-cgp_eco,hold_slack_ns,0.008829
+cgp_eco,hold_slack_ns,0.009014
 cgp_eco,max_delays_ns,5.25
 cgp_eco,period_ns,1.25
-cgp_eco,power_mw,50.9352
-cgp_eco,setup_slack_ns,0.081249
+cgp_eco,power_mw,51.3565
+cgp_eco,setup_slack_ns,0.057516
 cgp_eco,synth_cells,43854
-cgp_eco,timed_endpoints,53248
-cgp_eco,wire_length_um,605900
+cgp_eco,timed_endpoints,53424
+cgp_eco,wire_length_um,611249
