@@ -9,7 +9,10 @@ from the first full bench runs. Findings F1 to F13 came from a reading of the
 ECO revision's specification section and plan against the requirements, and
 G1 to G10 from a reading of release 1.1's changed section and plan by a reader
 who had only those and the requirements, who stopped after three serious
-faults and listed seven low ones. Each
+faults and listed seven low ones. H1 to H10 came from a reading of release
+2.0's changed floorplan section and ECO plan by a reader who had only those and
+the requirements, who stopped after five serious faults and listed five low
+ones. Each
 row below gives the failing case, its severity, the change made, and the bench
 run or flow run that covers it. Bench runs are named as in the verification
 document (Matariki-CGP verification), and bench cases of the ECO revision as in
@@ -227,6 +230,56 @@ revision)").
      - low
      - The stop cycle is r+1, the cycle in which the stopped hop would first have asked.
      - ECO bench case ``first_reset_stop`` (the core reset asserted in r+1 for three cycles, nothing of the stopped walk sent, the walk count cleared)
+   * - H1
+     - The base holds 108 spare flip-flops with no RTL partner, and each taken spare keeps its own name, while the proofs pair registers by name and the ECO plan's results were release 1.1's.
+     - high
+     - Spare flip-flops have D tied low and QN on the scan path alone, so with scan_en at 0 they reach no output. The sign-off's equiv and rtl checks pair registers by function and passed on both revisions with them. The project's netlist proof renames each taken spare flip-flop to its register's name in the proof's copy of the netlist only; the database keeps the spare names, since a new name would count as a changed cell. The proofs were run again on the 2.0 layouts, and the plan names the runs.
+     - ``make equivalence`` (placed base 2.0 against the RTL), ``make eco-netlist-equivalence``, ``make eco-netlist-equivalence-probe``; sign-off equiv and rtl of ``cgp`` and ``cgp_eco``
+   * - H2
+     - The floorplan put the inverters that drive the lookup's index to the walker in the hop island, but the mapping placed each beside its ``read_index`` flop at the intake, whose islands hold two inverters each.
+     - high
+     - The edit leaves each of those inverters at its load, the ``result_index`` flop, before the mapping, so the hop island gives them. Only the lookup's inverted copies come from the islands at the intake.
+     - the ECO stage's summary (the ``eco_table_read_index`` roles on hop island inverters); ``make eco-timing-report``
+   * - H3
+     - Hold on the new paths between leaves was not planned, and a spare-buffer repair had no script.
+     - high
+     - Sign-off times hold in both modes at SS, TT and FF on both revisions, and the ECO's timing report gives hold at FF through every net whose pins changed. No path missed hold, so no spare buffer was taken. A repair with spare buffers is not scripted, and it is listed as open.
+     - sign-off slack of ``cgp_eco``; ``make eco-timing-report``
+   * - H4
+     - The extra loads on the hop loop's index nets and the lookup registers' nets were neither listed nor reported, and a setup miss there would have no metal-only remedy.
+     - high
+     - The timing report now takes the worst path through every net whose pins changed, so the other loads of a net that gained one are covered, in both modes. A miss would be met by moving the new load to a nearer spare or by a spare buffer that isolates it. The first run showed the training offer at +21 ps at SS, through an AND4 taken 27 um away. An AND5 with its fifth input on its fourth's net now stands in for an AND4, so the offer's gates come from one island.
+     - ``make eco-timing-report``; sign-off slack of ``cgp_eco``
+   * - H5
+     - Nothing required spare flip-flops to sit on ungated leaves, while the edit's flip-flops must load in every cycle.
+     - high
+     - Spare clock pins join clk_core itself before the tree is built, so the tree builder hangs them on ungated leaves. The floorplan check requires buffers alone between each spare's clock pin and the clk_core port, and the mapping checks each flip-flop that it takes in the same way.
+     - ``make check-floorplan`` and ``make eco-check-floorplan``; the ECO stage
+   * - H6
+     - The reserve for a second change held by count, not by type: a change like 1.1's needs 36 XOR2, and a regular island holds two.
+     - low
+     - The specification states the reserve by type for the seven nearest islands, and that a change that needs more of one type takes it from further islands or builds the function from the types at hand.
+     - specification, section Spare cells
+   * - H7
+     - A grid point in the tag channel cannot hold a 5.4 um island.
+     - low
+     - The placement tries moves in x and in y, and the island of that point stands below bank 0's tag SRAM. Every one of the 32 regular islands found a place.
+     - ``make check-floorplan`` (32 regular islands and the hop island, each within its reach); ``make layout-report``
+   * - H8
+     - Antenna repair in a metal-only ECO was not addressed, since diodes would be added cells.
+     - low
+     - The edit adds no diode. The router's own layer changes are the only repair it has, and the kit has no antenna rules that the sign-off's antenna check applies.
+     - sign-off antenna of ``cgp_eco`` (not applicable: the kit has no antenna rules)
+   * - H9
+     - Placing the hop island after the timing-driven placement displaces hop loop cells, and the plan said nothing of a hop island that does not fit.
+     - low
+     - The flow stops if no free box lies within 15 um of the hop registers. The base's setup and hold are signed off with the island in place.
+     - sign-off slack of ``cgp``; the place stage
+   * - H10
+     - Figures of release 1.1 stood as release 2.0's: the cell count, the inverted copies and the stop flop's leaf.
+     - low
+     - The plan gives 92 cells with 8 inverted copies, says that flip-flops keep their spare's leaf, and marks the tables of names as release 1.1's.
+     - ECO plan, sections Cells and Spares
 
 Checked and held in the same round: the first request at n+6 against the
 bound of n+7, the 3-cycle hop loop, back-to-back stack updates, a single-event

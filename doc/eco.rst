@@ -2,16 +2,18 @@ Matariki-CGP recursion-stop ECO
 ===============================
 
 The recursion stop is made after netlist freeze, on the routed base database,
-by a script that adds cells and reconnects pins (``eco/logic.tcl``). Macros,
-pins, the power grid and the clock tree stay as they are. The behaviour of the
-ECO revision is given in the specification (Matariki-CGP specification,
-section "Recursion stop (ECO revision)"). Its RTL is the base RTL with
-``eco/10-rtl.patch`` and ``eco/11-rtl.patch`` applied, and this document
-describes the edit of release 1.1, which stops the first hop of a walk as well
-as the later ones. It gives the logic in terms of the base netlist, how the
-script finds it, where the cells go, how they join the clock tree and the scan
-chains, how the edit is proven, and what timing is measured on the routed ECO
-database. The last section lists what changed from release 1.0's edit.
+by a script that rewires the base's spare cells (``eco/logic.tcl`` and
+``eco/spare_map.tcl``). Every cell, the fill included, stays where it is, so the
+ECO revision differs from the base in metal and via masks alone. The behaviour
+of the ECO revision is given in the specification (Matariki-CGP specification,
+section "Recursion stop (ECO revision)"), and the spare pool in its section
+"Spare cells". Its RTL is the base RTL with ``eco/10-rtl.patch`` and
+``eco/11-rtl.patch`` applied. This document describes the edit of release 2.0,
+whose function is release 1.1's: the walker stops the first hop of a walk as
+well as the later ones. It gives the logic in terms of the base netlist, how the
+script finds it, how each new cell is taken onto a spare, which masks change,
+how the edit is proven, and what timing is measured on the routed ECO database.
+The last sections list what changed from the edits of releases 1.0 and 1.1.
 
 Instance and net names are those of the routed base database
 (``build/cgp/final.odb``). Names that synthesis made (``_18301_``) are those of
@@ -20,7 +22,9 @@ placer and the repair made (``rebuffer*``, ``hold*``, ``net*``,
 ``clknet_leaf_*``) and the scan chain order belong to one routing of the base,
 so the script never looks them up. It finds every object from a register, clock
 gate or port name, or by its structure from one, and stops with an error that
-names what it did not find.
+names what it did not find. Tables below that name such objects were read from
+release 1.1's routed base. The script finds the same objects in release 2.0's
+base, and the ECO stage's report lists the spares that it took.
 
 Walker
 ------
@@ -250,11 +254,11 @@ cell                               type                    count  connection
 ``eco_walker_first_low{t}``        AND5x1_ASAP7_75t_R      2      first[0..4]
 ``eco_walker_first_high{t}``       AND5x1_ASAP7_75t_R      2      first[5..8], walk_start
 ``eco_walker_stop_n{t}``           AOI22x1_ASAP7_75t_R     2      low, high, first_low, first_high
-``u_table.u_walker.``              SDFHx1_ASAP7_75t_L      2      D stop_n, QN stop, CLK and SE as the request
-``stop_n[t]$_DFF_P_``                                             flop
+``u_table.u_walker.``              SDFHx1_ASAP7_75t_L      2      D stop_n, QN stop
+``stop_n[t]$_DFF_P_``
 ``eco_walker_request{t}``          OR2x2_ASAP7_75t_R       2      request QN, stop
-``eco_table_lookup_index{i}``      INVx1_ASAP7_75t_R       6      lookup QN, for bits 1, 2, 3, 4, 7 and 8
-``u_table.read_index[i]$_DFF_P_``  SDFHx1_ASAP7_75t_L      9      D lookup_index[i], CLK the lookup's leaf
+``eco_table_lookup_index{i}``      INVx1_ASAP7_75t_R       8      lookup QN, where no inverted copy exists
+``u_table.read_index[i]$_DFF_P_``  SDFHx1_ASAP7_75t_L      9      D lookup_index[i]
 ``eco_table_read_index{i}``        INVx2_ASAP7_75t_R       9      read_index QN
 ``u_table.result_index[i]``        SDFHx1_ASAP7_75t_L      9      D read_index[i], QN to both threads' first
 ``$_DFF_P_``                                                      compares
@@ -265,12 +269,14 @@ cell                               type                    count  connection
 ``eco_ring_identification1``       OR2x2_ASAP7_75t_R       1      ``_39133_``, ``_39130_``
 =================================  ======================  =====  ============================================
 
-The change adds 70 gates and 20 flip-flops (90 cells): 52 in the walker, 33
-for the lookup index, 4 in training and 1 for the identification value. It
-reconnects pins of 28 existing cells: the six request loads, the offer's load,
-the flop of identification bit 1, and the 20 scan successors of the new
-flip-flops. Counting the new nets, it touches 191 nets. No gate is of a size
-that the flow's don't-use list excludes.
+The edit makes 72 gates and 20 flip-flops (92 cells): 52 in the walker, 35 for
+the lookup index, 4 in training and 1 for the identification value. Where a
+lookup register has no inverted copy, the edit makes one INVx1, so the count of
+those follows the base's routing (6 in release 1.1's base, 8 in release 2.0's).
+Each flip-flop keeps the clock leaf and scan enable of its spare. It
+reconnects pins of 8 existing cells: the six request loads, the offer's load
+and the flop of identification bit 1. Every one of these cells is then taken
+onto a spare (section "Spares").
 
 Proof
 -----
@@ -280,122 +286,100 @@ including that the eight groups are pure address equalities, that
 ``hop_load & ~walk_start`` is "the walk continues", the identification term,
 and the polarity of the request, stop and index QN pins:
 
-==============================================  ================================  ==========  =======
-proof                                           run                               time        result
-==============================================  ================================  ==========  =======
-synthesized ECO revision against patched RTL    ``make eco-rtl-equivalence``      17 s        exit 0
-edited routed base against synthesized ECO      ``make eco-netlist-equivalence``  38 s        exit 0
-release 1.0's edit against synthesized 1.1      the same job, 1.0's edited        52 s        exit 1
-                                                netlist
-==============================================  ================================  ==========  =======
+==============================================  ======================================  ==========  =======
+proof                                           run                                     time        result
+==============================================  ======================================  ==========  =======
+synthesized ECO revision against patched RTL    ``make eco-rtl-equivalence``            14 s        exit 0
+edited base 2.0 against synthesized ECO         ``make eco-netlist-equivalence``        18 s        exit 0
+edit without the first-hop term, on base 2.0    ``make eco-netlist-equivalence-probe``  53 s        exit 1
+==============================================  ======================================  ==========  =======
 
 Both are set up as the base's equivalence check: scan_en held at 0, scan_out
-removed, the control rule off for the two clocks. The third run shows the check
-failing on the edit of release 1.0: the first difference is at
-``ring_out_data[0]``, and the 18 registers ``u_table.read_index`` and
-``u_table.result_index`` of the synthesized netlist have no partner. The edited
-netlist was written, without fill, decap and tap cells, from the base's routed
-database as it stood for these runs.
+removed, the control rule off for the two clocks. The edited netlist is written,
+without fill, decap and tap cells, from the base's routed database with the
+edit and the spare mapping applied. The proof pairs registers by name, so in
+that copy alone each taken spare flip-flop takes the name of the register it
+stands for (``eco/edit_netlist.tcl``). The third run must not be accepted, and
+was refused with a difference at bank 0's data SRAM 0 chip enable in frame 676.
+The runs were made on the layouts of commit 67ef510. In release 1.1 the proof
+of 1.0's edit against 1.1's synthesis failed at ``ring_out_data[0]`` with the
+18 index registers unpartnered, which showed the check failing once on a wrong
+edit.
 
-Placement
----------
+The sign-off's equiv and rtl checks pair registers by their function, so they
+take the spare names as they stand, and passed on both revisions.
 
-The floorplan keeps an empty room for ECO cells between the banks' tag SRAMs,
-16 by 12 um from (147.46, 68.40) to (163.46, 80.40) um. It is beside none of the
-logic that the edit joins, so every ECO cell goes on free and fill sites beside
-the nets it joins, and the room stays free.
+Spares
+------
 
-The script leaves each new cell at the centre of the pins it joins (the driver
-of each input net and the loads of its output net, clock and scan enable pins
-left out), with status PLACED and not legalized. Cells are placed in the order
-made, and a pin of a cell not yet placed is left out. Each ``result_index``
-flop leaves out its D pin as well, so that it sits among its scan neighbours
-and the compares it feeds, and not towards the ``read_index`` flop at the far
-end of its D wire. The ECO stage (eco/stage.tcl) takes out the fill and decap
-cells, locks every other cell, and lets the detailed placer move the new cells
-alone to the nearest free sites. It then places the fill again as the flow's
-fill step does, so that the remainders are filled and the fill keeps its names
-wherever a gap is unchanged; the frozen check of the ECO revision counts no
-fill cell as added, removed or moved.
+The edit first makes its cells as release 1.1 did, unplaced, and leaves each
+at the centre of the pins it joins (the driver of each input net and the loads
+of its output net, clock and scan pins left out), in the order made, a pin of a
+cell not yet placed left out. Each ``result_index`` flop leaves out its D pin as
+well, so that it goes beside the compares that it feeds. ``eco/spare_map.tcl``
+then takes the cells in the order made, and each becomes the nearest free spare
+of its type, by Manhattan distance from that centre. An INVx2 stands in for an
+INVx1, and an AND5 whose fifth input joins the net of its fourth for an AND4.
+A spare is free while every input but clock, scan enable and scan input is on
+a tie net. For each taken spare:
 
-Around the hop loop (x 128 to 147 um, y 5 to 32.4 um) the rows of the base's
-routed database hold 395 runs of free, fill and decap sites at least 0.594 um
-long (an XOR2x2, the widest new gate) and 153 at least 1.35 um long (an
-SDFHx1), counted within the box. The channel between bank 0's data SRAMs 2 and
-3 (x 94.8 to 105.8 um, y 32.4 to 90 um) holds 898 and 341, and the training
-compare's box (x 100 to 112 um, y 116.4 to 125 um) 77 and 24. The scan links of
-``read_index[4]`` and ``read_index[8]`` run from the channel to flops east of
-data SRAM 3, so the centre of their pins falls on the SRAM. The detailed placer
-moved them and their INVx2 back into the channel by 8.5 to 9.2 um, and
-``result_index[0]``, ``[3]`` and ``[7]`` by 2.0 to 3.7 um. Every other new cell
-moved less than 2 um, and the new cells 91.0 um in all.
+- each input leaves its tie net and joins the new cell's net,
+- a gate's open output joins the new cell's output net,
+- a flip-flop's QN keeps its chain net, and the new cell's logic loads join it,
+- a flip-flop keeps its clock leaf, scan enable and scan input.
 
-.. figure:: cgp_eco_cells.png
+The new cell is then deleted, so that no cell is added, moved, removed or
+resized, and the fill stays as it was. The script stops if a type has no free
+spare left. The tie cells stay, with fewer loads. The spares that the edit
+takes are listed with their roles and places in the stage's summary
+(``eco_summary.txt``), and ``make eco-picture`` draws them.
 
-   Release 1.1's 90 added cells (red, each drawn 0.8 um larger so that a
-   single cell shows) among the base's cells (dark grey) and the walker's
-   (ochre), with the SRAMs (light grey) and the empty ECO room between the tag
-   SRAMs (cyan frame). Made by ``make eco-picture`` from the routed base and
-   ECO layouts of commit a6daf4d.
+The inverter that drives the lookup's index towards the walker is left at its
+load, the ``result_index`` flop, before the mapping, so that it comes from the
+hop island. The regular islands nearest the lookup registers give the
+``read_index`` flops and the lookup's inverted copies, the hop island gives the
+walker's compares, the stop flags, the ``result_index`` flops and the
+inverters towards the walker, and the islands nearest the training compare and
+the ring node give the training offer and the identification OR2. Where the hop
+island has run out of a type, the next nearest island gives it.
+
+In the first layout the training offer took the AND4 of the next island north,
+27 um from the compare, and its path into the training count had +21.2 ps of
+setup slack at SS. With the AND5 standing in, the four offer gates come from
+the island beside the compare, and the path has +57.5 ps.
 
 Clock tree and scan
 -------------------
 
-Each stop flop joins the clock leaf and the scan enable net of its thread's
-request flop. Each index flop joins the leaf and the scan enable net of the
-scan link it goes into, as given in the section "Lookup index". The tree is not
-changed otherwise. A stop flop goes into the request flop's scan chain between
-two neighbours on that leaf: ahead of the request flop when its scan
-predecessor shares the leaf, else behind it when its successor does, else into
-the nearest link of the leaf. In every case the new flop's SI takes the net
-that fed the successor's SI, and its QN feeds the successor's SI. Nothing else
-of the chain changes.
+Each spare flip-flop is a sink of the clk_core tree and a member of a core scan
+chain in the base, so the edit changes neither. A taken flip-flop keeps its
+leaf and its place in the chain, and its QN feeds the chain as before, so the
+chain report of the base holds for the ECO revision, and the scan shift check
+runs through the same chains. The ECO stage walks the chains again and writes
+the report for the scan shift check and the test patterns.
 
-================  ==============================  ==============================
-                  ``stop_n[0]``                   ``stop_n[1]``
-================  ==============================  ==============================
-clock leaf        ``clknet_leaf_32_clk_core``     ``clknet_leaf_69_clk_core``
-leaf buffer       ``clkbuf_leaf_32_clk_core``     ``clkbuf_leaf_69_clk_core``
-                  (BUFx12) at (135.2, 28.6) um    (BUFx12) at (135.5, 10.3) um
-sinks before      27                              29
-scan enable       ``net4506``                     ``net4508``
-chain             9                               9
-scan predecessor  ``u_table.u_walker.``           ``u_table.u_walker.``
-                  ``hop_count[2]$_DFFE_PP_``      ``hop_request[1]$_DFFE_PP_``
-scan successor    ``u_table.u_walker.``           ``u_candidate_queue.``
-                  ``hop_request[0]$_DFFE_PP_``    ``lines[6][33]$_DFF_P_``
-================  ==============================  ==============================
+Release 1.1 put its 20 flip-flops on the leaves of the registers they join
+(read_index on the lookup register's leaf, the stop flags on the request flop's)
+and into the chains there. In release 2.0 the flip-flops hang on the leaves of
+their islands, which are clk_core leaves like those, so each new path starts and
+ends on leaves of the same tree, and its skew is read in the timing report.
 
-The leaves and chains that take the new flip-flops:
+Masks
+-----
 
-===================  =============  ===========  ====================================
-leaf                 sinks before   new sinks    flip-flops
-===================  =============  ===========  ====================================
-67                   22             4            ``read_index[0, 2, 3, 7]``
-57                   9              3            ``read_index[1, 5, 6]``
-56                   12             2            ``read_index[4, 8]``
-69                   29             7            ``stop_n[1]``, ``result_index[0..5]``
-32                   27             3            ``stop_n[0]``, ``result_index[6, 8]``
-70                   35             1            ``result_index[7]``
-===================  =============  ===========  ====================================
-
-======  ============  ===========  ============================================
-chain   base length   ECO length   new flip-flops, from ``scan_in``
-======  ============  ===========  ============================================
-7       826           830          ``read_index[6, 5, 1, 2]``
-8       827           836          ``read_index[4, 8, 3, 0, 7]``,
-                                   ``result_index[2, 1, 5, 4]``
-9       827           834          ``result_index[8, 6]``, ``stop_n[0, 1]``,
-                                   ``result_index[0, 3, 7]``
-======  ============  ===========  ============================================
-
-Every other chain keeps its length, and the core chains stay within the
-floorplan check's bound of 5% and one flop. Each QN-to-SI link inverts, so a
-new link keeps the chain's polarity end to end, but the flops between two new
-flip-flops of a chain shift in and out with one more inversion than in the
-base. The chain description that the scan stitch writes for the base does not
-hold for the ECO revision: the ECO stage writes it again, with the new lengths
-and order, for the scan shift check and the test patterns.
+The edit rewires in metal: the wires of every net whose pins changed are taken
+out and routed again by the router's incremental mode, on the signal layers M2
+to M7 with their vias, and the pin access vias to M1. The router may also move
+a neighbour's wire. Diffusion, gates, local interconnect and the contacts to
+the first metal (the base layers) are those of the base, since every cell and
+fill cell stands where it stood. M8 and M9, which carry only the supply grid,
+and their vias V7 and V8 are frozen. The sign-off's frozen check of the ECO
+revision holds base_layers, M8, M9, V7, V8, the ports, pins, pin order, outline
+and clock tree to the base's routed database, and a goal holds cells added,
+moved, removed and resized to 0. ``make mask-check`` compares the two GDS files
+layer by layer and fails if a layer below the first metal differs. The masks
+that the ECO revision changes are listed in the integration notes from that
+check's report.
 
 Timing
 ------
@@ -404,10 +388,11 @@ Timing is measured on the ECO stage's routed database, after extraction, with
 the platform's NLDM Liberty, the sign-off's derate and propagated clocks.
 Setup is checked at SS and hold at FF, each in two modes: functional (clk_core
 at 1.25 ns, scan_en low) and scan shift (both clocks at 10 ns, scan_en high).
-``make eco-timing-report`` reports, for every cell the stage added, the worst
-path through its outputs, and for each new flip-flop also the worst path into
-its D and SI pins, so that the lookup-to-read and read-to-result paths and the
-new scan links are covered. The paths that the edit changes are these:
+``make eco-timing-report`` reports, for every spare that the stage took, the
+worst path through its outputs, which covers the spare's fan-out, and for each
+taken flip-flop also the worst path into its D and SI pins, so that the
+lookup-to-read and read-to-result paths are covered. It also gives the longest
+new wire. The paths that the edit changes are these:
 
 ==========================================  ==============================================
 endpoints                                   through
@@ -423,8 +408,6 @@ stop flops' D pins                          the walker's two compares
                                             inverted copies, from the same leaf
 ``result_index`` D pins                     the ``read_index`` flops and their INVx2,
                                             48 to 98 um away and on other leaves
-stop flops' and index flops' SI pins, and   the new scan links, each on one leaf
-their scan successors' SI pins
 bank requests, arbiter, grants, SRAM        ``request_n`` nets from the OR2 gates, paths
 address and enable pins, hop_request D      from both the request and the stop flops
 stack update (frames' recursion counts,     the eight group nets, now also at the AND4
@@ -433,8 +416,9 @@ training queue and drop count               ``_19252_`` and the new offer net
 ``ring_out_data[1]`` D pin (clk_ring)       the OR2 of the identification term
 ==========================================  ==============================================
 
-A hold miss at FF on one of these paths is mended in the script by a delay cell,
-which counts as an added cell. The routed layout of release 1.1 needed none.
+A hold miss at FF on one of these paths is mended with a spare buffer of the
+nearest island or by a longer wire, never by an added cell. Release 1.1's
+routed layout needed no hold fix.
 
 Cycle bounds
 ------------
@@ -474,3 +458,21 @@ approach, names and checks. It differs as follows:
 The edit adds 90 cells, against 32, and reconnects 28 cells, against 13. The
 training cells, and the stop flags' leaves, scan enables and scan links, are
 those of 1.0.
+
+Changes from release 1.1's edit
+-------------------------------
+
+Release 2.0 keeps 1.1's logic, names and searches, and takes the edit onto the
+spares of a new base layout, whose RTL and synthesized netlist are those of
+1.0 and 1.1. It differs as follows:
+
+- No cell is added. Each new cell of 1.1's edit becomes the nearest free spare
+  of its type, an INVx2 for an INVx1, and its output net, or its QN loads, join
+  the spare.
+- The flip-flops are spares on their own clk_core leaves and in their own
+  chains, so no leaf gains a sink and no chain gains a link. 1.1's leaf and
+  link choices for new flip-flops are not used.
+- The detailed placer and the fill step do not run, and the fill keeps its
+  places.
+- Only the signal wires change. The frozen check holds the base layers, and the
+  mask check compares the GDS files.

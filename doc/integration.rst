@@ -54,11 +54,13 @@ Revisions
 
 The block ships in two revisions, and the chip takes one of them. The ECO
 revision awaits the core architects' review, and both meet the same targets.
-The ECO revision is now at release 1.1; the base revision is unchanged since
-release 1.0, and its database, views and register map are the same.
+Release 2.0 lays the base out again, from the same frozen RTL, with a pool of
+spare cells, and makes the ECO revision a metal-only change of it, so that the
+base can go to tapeout first and the ECO revision follow by new metal and via
+masks alone. The function of each revision is release 1.1's.
 
 =====================  ===============================  ===============================
-                       base revision                    ECO revision, release 1.1
+                       base revision                    ECO revision
 =====================  ===============================  ===============================
 function               as the specification's base      the recursion stop: a walk ends
                        sections state                   where its next hop would read
@@ -68,41 +70,63 @@ function               as the specification's base      the recursion stop: a wa
                                                         caller's line offers no
                                                         training operation
 identification         0x43475001                       0x43475003
-made by                ``make gds``                     ``make eco-gds``: the edit as a
-                                                        stage on the base's routed
-                                                        database
+made by                ``make gds``                     ``make eco-gds``: the edit
+                                                        rewires the base's spares in a
+                                                        stage on its routed database
 database and netlist   build/cgp/final.odb, final.def,  build/cgp_eco/final.odb,
                        final.v; synthesis in synth.v    final.def, final.v; the patched
                                                         RTL's synthesis in synth.v
 hand-off folder        build/handoff/base               build/handoff/eco
 =====================  ===============================  ===============================
 
-The ECO revision adds 90 cells to the base layout, 20 of them scan
-flip-flops, and moves no cell. Ports, pins, pin order, outline, macros, the
-power grid and the clock tree are those of the base, so the abstract views
-agree and a chip floorplan serves either revision. The timing views, netlists
-and parasitics differ: scan chains 7, 8 and 9 hold 830, 836 and 834
-flip-flops in the ECO revision and 826, 827 and 827 in the base, and the paths
-through the edited walker, the carried lookup index and the training offer
-have their own delays. The patches to the RTL and testbench are in eco/, and
-the specification's section "Recursion stop (ECO revision)" gives each case.
+The spare pool holds 620 spares and 358 tie cells (978 cells) in 32 regular
+islands on an 8 by 4 grid over the core and a hop island beside the walker's
+hop registers, as the specification's section "Spare cells" gives them. Every
+spare input is tied low and every spare output is open. The 108 spare
+flip-flops are scan flip-flops on ungated clk_core leaves and in the core scan
+chains, so the base's chains are longer than release 1.1's (833 to 845
+flip-flops on the core chains, against 826 and 827) and its clk_core tree has
+108 more sinks.
 
-Release 1.0 of the ECO revision, which the chip may already hold, differs from
-release 1.1 in these points:
+The ECO revision takes 92 spares and adds, moves, removes and resizes no
+cell. Its fill, ports, pins, pin order, outline, macros, power grid, clock
+tree and scan chains are those of the base, so the abstract views and the
+chain report agree and a chip floorplan serves either revision. It changes
+these masks, as ``make mask-check`` found them between the two GDS files:
 
-=====================  ===============================  ===============================
-                       release 1.0                      release 1.1
-=====================  ===============================  ===============================
-first hop of a walk    always made                      stopped when its index equals
-                                                        the lookup's
-identification         0x43475002                       0x43475003
-cells added            32, 2 of them scan flip-flops    90, 20 of them scan flip-flops
-scan chain lengths     chain 9 at 829, the others as    chains 7, 8 and 9 at 830, 836
-                       the base                         and 834, the others as the base
-=====================  ===============================  ===============================
+=============  =============================================
+class          layers
+=============  =============================================
+metal          M2, M3, M4, M5, M6, M7
+via            V1, V2, V3, V4, V5, V6
+=============  =============================================
 
-Nothing else that the chip sees changes between the two releases: ports,
-pins, abstract, register addresses and fields, constraints and the supplies.
+M1, V7, M8, V8 and M9 and every base layer below M1 (wells, fins, gates,
+active, selects, local interconnect and V0) are the base's. The timing views,
+netlists and parasitics differ: the paths through the edited walker, the
+carried lookup index and the training offer have their own delays. The patches
+to the RTL and testbench are in eco/, and the specification's section
+"Recursion stop (ECO revision)" gives each case.
+
+Releases 1.0 and 1.1 of the ECO revision were made by adding cells to the base
+layout of release 1.0, which has no spares, so they changed every mask:
+
+=====================  ===================  ===================  ======================
+                       release 1.0          release 1.1          release 2.0
+=====================  ===================  ===================  ======================
+first hop of a walk    always made          stopped when its     as release 1.1
+                                            index equals the
+                                            lookup's
+identification         0x43475002           0x43475003           0x43475003
+cells added            32, 2 of them scan   90, 20 of them scan  none; 92 spares taken,
+                       flip-flops           flip-flops           20 of them flip-flops
+masks changed          all                  all                  V1 to V6, M2 to M7
+=====================  ===================  ===================  ======================
+
+Between releases 1.1 and 2.0 the ports, pins, abstract outline, register
+addresses and fields, identification values, constraints and supplies are
+unchanged. The base's layout, chain lengths and clock insertion differ, so the
+chip takes release 2.0's timing views of both revisions.
 
 What the chip supplies
 ----------------------

@@ -585,11 +585,86 @@ position stacks, 30% between the banks for the walker and training, and the
 rest east of bank 1 for the filter and output. Soft blockages keep the placer
 out of the channel mouths and hold the channels to 45% of cells.
 
-A room of 16 by 12 um between the banks' tag SRAMs is kept at half density for
-about 300 ECO cells. It is not beside the hop loop: the placer put the hop
-registers south of bank 0, 68 to 89 um (Manhattan) from the room's centre, so
-the recursion-stop ECO puts its cells on free and fill sites beside the nets
-they join, and the room stays free.
+Spare cells
+~~~~~~~~~~~
+
+The base holds a pool of spare cells, so that a functional ECO can be made in
+metal alone and the base can go to tapeout ahead of it. The pool is derived
+from release 1.1's recursion-stop edit, which used 20 scan flip-flops, 15
+inverters and 55 other gates in the places below, plus one more change of the same
+size anywhere in the logic:
+
+================================  ==========  =========  =======================================
+share of release 1.1's edit       flip-flops  inverters  gates
+================================  ==========  =========  =======================================
+walker, south of bank 0           11          none       36 XOR2, 8 AND5, 2 AND2, 2 AOI22, 2 OR2
+lookup's pipeline, in the intake  9           6          none
+wire from the intake to walker    none        9          none
+training compare                  none        none       2 AND4, 1 NAND2, 1 AND2
+ring node                         none        none       1 OR2
+one more change anywhere          20          15         55 of any common function
+================================  ==========  =========  =======================================
+
+The walker's share is held in one hop island beside the hop registers, where
+the room for ECO cells of release 1.1 now lies. It also holds the ten
+inverters that drive the lookup's index from the intake to the walker, at the
+wire's far end, and four buffers for hold repair. The rest comes from regular
+islands that cover the standard-cell area on a grid of 8 by 4, on a pitch of
+35.8 um in both axes (the core's width over 8 and its height over 4). Each
+regular island is placed on the free box nearest its grid point, moved by at
+most 0.6 pitch in x and in y to clear the SRAMs and their halos, and so it
+stands in a channel, or beside a tag SRAM, where its point falls on an SRAM.
+By count, a change of release 1.1's size finds its 20 flip-flops in the seven
+islands nearest it, its 15 inverters and buffers in the five nearest and its
+55 gates in the five nearest, all within about 1.5 pitches. By type, the seven
+nearest islands give 14 NAND2 and 14 XOR2 and 7 of each other gate type, so a
+change that needs more of one type takes them from further islands, or builds
+the function from the types at hand.
+
+=====================  =======  ====================================================
+type                   regular  hop
+=====================  =======  ====================================================
+SDFHx1_ASAP7_75t_L     3        12
+INVx2_ASAP7_75t_R      2        10
+BUFx2_ASAP7_75t_R      1        4
+NAND2x1_ASAP7_75t_R    2
+NOR2x1_ASAP7_75t_R     1
+XOR2x2_ASAP7_75t_R     2        36
+AOI22x1_ASAP7_75t_R    1        2
+OAI22x1_ASAP7_75t_R    1
+AND2x2_ASAP7_75t_R     1        2
+OR2x2_ASAP7_75t_R      1        2
+AND4x1_ASAP7_75t_R     1
+AND5x1_ASAP7_75t_R     1        8
+cells                  17       76
+=====================  =======  ====================================================
+
+The 32 regular islands and the hop island hold 620 spares. Every spare input is
+held low by a TIELOx1_ASAP7_75t_R, one ahead of every two spares in a row and
+at the start of each row, so that each tie net stays a few sites long in the
+crowded rows north of bank 0, where a tie net for a whole island row
+overflowed the global route. Spare outputs are left open. With its 358 tie
+cells the pool is 978 cells, under 2% of the placed cells. Spare flip-flops are
+scan flip-flops in the core scan chains, with their clock pins on clk_core
+itself, so that the tree builder hangs them on ungated leaves: an ECO
+flip-flop is loaded in every clk_core cycle, as the recursion stop's are. A
+metal-only change then alters neither the tree nor a chain. The ring node's
+share is one gate, so there are no spares on clk_ring.
+
+A regular island is 5.4 um wide, its spares one site apart. The hop island is
+10.8 um wide, with one cell's width free beside each spare, because most of
+its pins take a new wire in the ECO. The regular islands are placed ahead of
+the first global placement, and their flip-flops are stitched into the chains
+with every other flop. The hop registers move by up to 30 um between the first
+and the main global placement, so the hop island is placed after the main
+global placement, on the free box nearest the centre of the 18 hop index
+registers (within 15 um in each axis; the flow stops if there is none), and
+each of its flip-flops goes into the nearest clk_core chain link. Islands are
+fixed, and legalization moves the logic off them. The floorplan check holds
+every island to its kit and its place, every spare flip-flop to an ungated
+clk_core leaf (buffers alone between the pin and the port), and on the base
+every spare input to a tie and every spare output open
+(``make check-floorplan``).
 
 Pins lie on the edges named in the interface document: events west, requests
 and credits east, and the ring, test, clock and reset pins north, with

@@ -872,6 +872,10 @@ no 31/0 name   exit 2, 31/0 unclassified                              check 86 s
 The runs were made in this order. The metal change is a copy of the base GDS
 with one 18 by 90 nm box added on M3.
 
+On release 2.0's layouts (commit 67ef510, the base with its spares and the ECO
+revision that rewires them), ``make mask-check`` exited with 0 in 92 s: no base
+layer differs, and V1 to V6 and M2 to M7 do. M1, V7, M8, V8 and M9 are equal.
+
 .. code-block:: sh
 
    make mask-check-1.1
