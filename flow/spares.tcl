@@ -292,7 +292,8 @@ foreach inst [$block getInsts] {
   incr spliced
 }
 
-# the chain report, each chain walked from its scan_in port through the port's buffer
+# The chain report, each chain walked from its scan_in port. Global placement has put buffers and
+# inverter pairs on some scan links, so the walk passes repeaters that lead to a scan input.
 proc spare_scan_load {net} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SI"} {
@@ -301,8 +302,11 @@ proc spare_scan_load {net} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      return [spare_scan_load [[$inst findITerm Y] getNet]]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set found [spare_scan_load [[$inst findITerm Y] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
     }
   }
   return ""
