@@ -377,9 +377,10 @@ and their vias V7 and V8 are frozen. The sign-off's frozen check of the ECO
 revision holds base_layers, M8, M9, V7, V8, the ports, pins, pin order, outline
 and clock tree to the base's routed database, and a goal holds cells added,
 moved, removed and resized to 0. ``make mask-check`` compares the two GDS files
-layer by layer and fails if a layer below the first metal differs. The masks
-that the ECO revision changes are listed in the integration notes from that
-check's report.
+layer by layer and fails if a layer below the first metal differs. On release
+2.0's layouts it found V1 to V6 and M2 to M7 changed, and M1, V7, M8, V8, M9
+and every base layer equal, so the ECO revision needs 12 new masks. The
+integration notes list them.
 
 Timing
 ------

@@ -241,3 +241,12 @@ document and the patched RTL by ``make eco-register-map``). At commit a6daf4d,
 release 1.1's, ``make handoff-eco`` wrote the 20 files again in 9 minutes on
 4 threads, and its register map check passed with 21 registers and
 ``CGP_ID_RESET`` 0x43475003.
+
+For release 2.0, ``make handoff-base`` and ``make handoff-eco`` wrote the 20
+files of each revision in 12 and 13 minutes on 4 threads, from the layouts of
+commits 9fc6d42 and 67ef510, which release 2.0 (commit dc601c3) builds again
+unchanged. The two revisions' abstract LEF, pin order file and constraints are
+byte for byte equal, both routed netlists hold 12,641 scan flip-flops, and
+the register maps differ in the identification value alone (0x43475001 and
+0x43475003). The base's map passed ``make check-register-map`` and the ECO
+revision's ``make eco-register-map``, each with 21 registers.

@@ -669,6 +669,14 @@ first change after the flush must come after exactly the report's length. Then
 ``test_mode`` is lowered for 256 more shifts, in which ``scan_out`` must stay 0
 although the chain ends hold a 1 in about 2,000 of the samples.
 
+From release 2.0 on, the chains hold the base's 108 spare flip-flops as well:
+the regular islands' flip-flops are stitched with the others, and the hop
+island's are spliced into the nearest links after the main global placement,
+where the flow writes the chain report again. The report's chains must hold
+them too. At commit 9fc6d42 the check passed on the routed base with 12,641
+scan flip-flops on 16 chains of 833 to 845 flip-flops (130 on chain 15), and
+the ECO revision's chains are the same.
+
 The combinational cells run on the asap7 platform's Verilog models. These model
 the RVT flavor only, so a copy of the netlist in ``build/scan-shift`` takes RVT
 names for the LVT and SLVT cells, which have the same functions. The SRAMs use

@@ -35,3 +35,11 @@ eco-first-hop-stop/layout-signoff,50fa97c,sign-off (no function groups),81.2,0.0
 eco-first-hop-stop/whole-signoff-record,c96bc46,sign-off,81.2,0.0,8.8,0,0,9114
 release-1.1/both-revisions,a6daf4d,sign-off (release),80.8,0.0,8.8,0,0,9098
 release-1.1/both-revisions-eco,a6daf4d,sign-off (release),81.2,0.0,8.8,0,0,9114
+release-2.0/islands-before-placement-hop-at-tag-sram,f6fe0a6 (uncommitted),global route,34.5,0.0,10.1,0,,
+release-2.0/islands-after-placement-tie-per-row,f6fe0a6 (uncommitted),global route,41.8,0.0,10.0,4,,
+release-2.0/hop-island-after-placement-tie-per-row,f6fe0a6 (uncommitted),global route,51.3,0.0,10.0,9,,
+release-2.0/tie-per-two-spares,9fc6d42,global route,59.7,0.0,10.0,0,,
+release-2.0/base-whole-signoff-record,9fc6d42,sign-off,78.7,0.0,9.0,0,0,9277
+release-2.0/eco-whole-signoff-record,67ef510,sign-off,57.5,0.0,9.0,0,0,9277
+release-2.0/both-revisions,dc601c3,sign-off (release),78.7,0.0,9.0,0,0,9277
+release-2.0/both-revisions-eco,dc601c3,sign-off (release),57.5,0.0,9.0,0,0,9277

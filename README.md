@@ -8,8 +8,9 @@ queue, up to two lines a cycle over an 8-credit link. It is one flat hardened
 block in ASAP7 at 800 MHz with ten SRAM macros, about 50,000 placed cells, a
 daisy-chained configuration ring on its own clock, and full scan. It ships in
 two revisions: the base, and an ECO revision that adds a recursion stop to
-the walker and to training. The ECO revision is at release 1.1, which stops a
-walk's first hop as well as its later ones.
+the walker and to training. At release 2.0 the base holds a pool of spare
+cells, and the ECO revision is a metal-only change of it: it rewires spares
+and adds no cell, so it changes the metal and via masks alone.
 
 ![cells by unit](doc/cgp_units.png)
 
@@ -20,32 +21,44 @@ hold buffers grey. The ten SRAMs (light grey) stand in one band, bank 0 west
 of bank 1, with their pin channels between them (picture made by
 `make unit-picture`; the routed view with its wires is in the specification).
 
+## Release 2.0
+
+Release 2.0 is commit dc601c3. A fresh clone of it ran
+`make signoff SIGNOFF_ARGS=--release` in 104 minutes (beside a CI rehearsal
+for its first 24), which built both
+revisions and gave SIGNOFF PASS for `cgp` (29 checks passed) and for
+`cgp_eco` (30 passed) under the release bars, with nothing open, and passed
+the project's own checks on both layouts, the mask check, the ECO's proofs and
+the release 1.1 cases against release 1.0 (run record "Release 2.0: spare
+cells in the base and a metal-only ECO revision"). Its record check held every
+main figure to runs/signoff.csv, so the figures below are the release's.
+
+The base is the same frozen RTL in a new layout with 620 spare cells and 358
+tie cells in 33 islands (specification, section "Spare cells"). The ECO
+revision has release 1.1's function and identification value (0x43475003). Its
+edit takes 92 spares, 20 of them scan flip-flops, and adds, moves, removes and
+resizes no cell. Between the two GDS files only V1 to V6 and M2 to M7 differ
+(`make mask-check`), and the check refuses release 1.1's pair, whose added
+cells changed ten base layers (`make mask-check-1.1`).
+
+![ECO spares](doc/cgp_eco_cells.png)
+
+Release 2.0's spare islands: the 92 spares that the ECO revision takes in red,
+the 528 left free in cyan, each drawn larger so that it shows, among the base's
+cells (dark grey) and the walker's (ochre, under the hop island south of the
+SRAM band, between the banks). The regular islands stand on an 8 by 4 grid,
+in the channels where a grid point falls on an SRAM (picture made by
+`make eco-picture`).
+
 ## Release 1.1
 
-Release 1.1 is commit a6daf4d. A fresh clone of it ran
-`make signoff SIGNOFF_ARGS=--release` in 69 minutes, which built both
-revisions and gave SIGNOFF PASS for `cgp` (29 checks passed) and for `cgp_eco`
-(30 passed) under the release bars, with nothing open, and passed the
-project's own checks on both layouts, the ECO's proofs and the release 1.1
-cases against release 1.0 (run record "Release 1.1: clean-checkout sign-off of
-both revisions"). Its record check held every main figure to
-runs/signoff.csv, so the figures below are the release's.
-
-The base revision is unchanged from release 1.0. The ECO
-revision's walker now also ends a walk at its first hop when the hop's index
-equals that of the lookup's row, which closes review row F2, and its
-identification value is 0x43475003. The edit added 90 cells to the base's
-routed database and moved none (run record "First-hop stop: release 1.1 of the
-ECO revision"), and the release 1.1 bench cases fail on release 1.0's ECO RTL
-(`make eco-cases-1.0`).
-
-![ECO cells](doc/cgp_eco_cells.png)
-
-Release 1.1's 90 added cells in red, each drawn 0.8 um larger so that it
-shows, among the base's cells (dark grey) and the walker's (ochre). Most sit
-beside the walker, south of bank 0, and the index flip-flops in the channel
-between bank 0's data SRAMs 2 and 3; the room kept for ECO cells between the tag
-SRAMs (cyan frame) stayed empty (picture made by `make eco-picture`).
+Release 1.1 is commit a6daf4d; the repository holds no tag for it. It is
+rebuilt by checking out that commit and running
+`make signoff SIGNOFF_ARGS=--release` with an empty build folder, which gave
+SIGNOFF PASS for both revisions in 69 minutes (run record "Release 1.1:
+clean-checkout sign-off of both revisions"). Its base has no spare cells, and
+its ECO revision added 90 cells to the base's routed database. `make
+mask-check-1.1` rebuilds its two layouts from that commit.
 
 ## Release 1.0
 
@@ -58,82 +71,82 @@ walk's first hop whatever its index.
 
 ## Targets and results
 
-Figures are from the whole sign-off of each revision: the base from a fresh
-clone at commit b4c85d0 (run record "Clean-checkout sign-off of the base
-revision"), the ECO revision at release 1.1 from its whole run with
-`--record` at commit c96bc46 (run record "First-hop stop: release 1.1 of the
-ECO revision"), unless the row names another run. The release run of commit
-a6daf4d gave the same figures. Power, drop and paths
+Figures are from the whole sign-off of each revision with `--record`, on the
+layouts of release 2.0 (base layout of commit 9fc6d42, ECO edit of commit
+67ef510, neither changed since), unless the row names another run. The
+release run of commit dc601c3 held them to runs/signoff.csv. Power, drop and paths
 through the SRAMs rest on the SRAMs' stated power and typical-only timing
-views, so they are estimates.
+views, so they are estimates. Release 1.1's figures are in its run record.
 
 | target | specification | base revision | ECO revision | run |
 |---|---|---|---|---|
-| clk_core | 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 38 ps setup uncertainty | setup slack +80.8 ps, TNS 0 | +81.2 ps, TNS 0 | sign-off, slack |
-| hold | 8 ps uncertainty, at FF too | +8.8 ps at FF, +16.8 at TT, +24.9 at SS | the same | sign-off, slack |
+| clk_core | 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 38 ps setup uncertainty | setup slack +78.7 ps, TNS 0 | +57.5 ps, TNS 0 (the training offer through its spares) | sign-off, slack |
+| hold | 8 ps uncertainty, at FF too | +9.0 ps at FF, +14.9 at TT, +24.7 at SS | +9.0, +14.9, +24.7 ps | sign-off, slack |
 | clk_ring | 100 MHz, asynchronous to clk_core | met; crossings through synchronizers, 7 schemes listed | the same | sign-off, slack and crossings |
-| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF; shift setup +90.1 ps | the same | sign-off, slack |
-| port budgets | events 500 ps, credits 560 ps, requests 625 ps, ring 4 ns, others 40% | held by the constraints; port skew 20.5 ps at SS (limit 62.5) | the same | sign-off, sdc and clocks |
+| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF; shift setup +119.4 ps | shift setup +119.1 ps | sign-off, slack |
+| port budgets | events 500 ps, credits 560 ps, requests 625 ps, ring 4 ns, others 40% | held by the constraints; port skew 15.1 ps at SS (limit 62.5) | the same | sign-off, sdc and clocks |
 | event throughput | one event per cycle | 1.000 events per cycle | 1.000 | bench run workload |
 | peak requests | two lines per cycle | 2 | 2 | bench run workload |
 | first request | at most 7 cycles | 6 cycles | 6 | bench run latency |
 | hop loop | a hop every 3 cycles | 3 cycles | 3 | bench run latency |
-| clock trees | built trees, skew and insertion at SS, TT and FF | clk_core insertion 267.6, 195.4 and 154.5 ps, spread 45.2, 36.3 and 33.7 ps; clk_ring 75.8, 55.0 and 42.9 ps; SRAM group 40 ps ahead of the registers at SS | the base's tree, frozen, with 20 more sinks (12,425 registers) | make clock-report, sign-off frozen |
-| SLVT share | at most 32% of cells | 0.7% | 0.7% | make layout-report |
-| outline | 2:1, long axis west to east, 50% starting utilization, die at most 42,900 um2 from RTL freeze | core 286.20 x 143.10 um (2.00:1), die 290.52 x 147.42 um (42,828 um2), 50.7% at the start, 53.6% routed | the same outline, 53.6% | make layout-report, sign-off goals |
-| size | about 50,000 placed cells, ten SRAMs | 52,283 placed, with 1,697 hold buffers inserted by repair; 43,888 synthesized | 52,373 placed; 43,854 synthesized from the patched RTL | sign-off placement, run record "Hold repair at its cause" |
+| clock trees | built trees, skew and insertion at SS, TT and FF | clk_core 12,513 registers (108 spare flip-flops more than release 1.1), insertion 294.7, 217.0 and 172.7 ps, spread 34.1, 24.9 and 23.3 ps; clk_ring 92.1, 67.2 and 52.9 ps; SRAM group 38 ps ahead of the registers at SS | the base's tree, frozen, with the same sinks | make clock-report, sign-off frozen |
+| SLVT share | at most 32% of cells | 1.4% | 1.4% | make layout-report |
+| outline | 2:1, long axis west to east, 50% starting utilization, die at most 42,900 um2 from RTL freeze | core 286.20 x 143.10 um (2.00:1), die 290.52 x 147.42 um (42,828 um2), 50.7% at the start, 51.0% with the spares, 54.0% routed | the same outline and cells | make layout-report, sign-off goals |
+| size | about 50,000 placed cells, ten SRAMs | 53,775 placed, of which 620 spares and 358 tie cells; 43,888 synthesized | 53,775 placed; 43,854 synthesized from the patched RTL | sign-off placement, make layout-report |
+| spare pool | spares for a metal-only ECO of release 1.1's size and one more | 33 islands (32 on an 8 x 4 grid, one beside the hop loop), 1.8% of the placed cells; 108 scan flip-flops in the chains (833 to 845 flip-flops on the core chains) | 92 taken: 20 SDFHx1, 36 XOR2, 17 INVx2, 9 AND5, 3 AND2, 3 OR2, 2 AOI22, 1 AND4, 1 NAND2 | make check-floorplan, the ECO stage's summary |
 | layers | M1 to M7 signal, M8 and M9 power | no signal above M7 | the same; M8, M9 and their vias unchanged | sign-off, routing and frozen |
-| static drop | 3% per rail, SRAMs at 2.0 and 1.2 mW | 2.23% (14.1 mV) on the worst rail | 2.23% (14.1 mV) | sign-off, ir |
-| power | (estimate on the workload) | 51.2 mW, of which the SRAMs 41.5 | 50.9 mW | sign-off, power |
+| static drop | 3% per rail, SRAMs at 2.0 and 1.2 mW | 2.42% (15.2 mV) on the worst rail | 2.36% (14.9 mV) | sign-off, ir |
+| power | (estimate on the workload) | 51.65 mW | 51.36 mW | sign-off, power |
 | DRC, LVS | clean | 0 router violations, 0 DRC markers beyond a stock block's, LVS clean | the same | sign-off, routing, drc and lvs |
 | coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30 and 20 of 20 caught | 100%, 100%; 30 of 30 and 20 of 20 caught | sign-off, coverage and mutants |
-| ECO size | at most 300 cells added or moved; macros, pins, grid and clock tree frozen | | 90 added (70 gates, 20 scan flip-flops), 0 moved, removed or resized; 240 nets rerouted (release 1.0: 32 added, 112 rerouted) | sign-off, frozen and goals |
-| ECO timing | through the new cells, setup at SS and hold at FF in both modes | | setup +88.9 ps (walker compares +144.5), shift setup +5,206 ps, hold +15.3 ps (release 1.0: +87.4, +158.3, +8,837 and +16.3) | make eco-timing-report |
+| ECO size | at most 300 cells added or moved; at release 2.0 none added, moved, removed or resized, base layers, macros, pins, grid and clock tree frozen | | 0 added, moved, removed or resized; 212 nets rerouted; masks changed V1 to V6 and M2 to M7 (release 1.1: 90 added, 240 rerouted, every mask) | sign-off, frozen and goals; make mask-check |
+| ECO timing | through the taken spares and every net whose pins changed, setup at SS and hold at FF in both modes | | setup +57.5 ps, shift setup +5,162.7 ps, hold +12.7 ps; longest rerouted net 111.4 um, a spare flip-flop's chain net (release 1.1 through its new cells: +88.9, +5,206 and +15.3 ps) | make eco-timing-report at commit 67ef510 |
 | position-stack depth | 16 to 48, planned 32 | 40 frames | 40 frames | run record "Position-stack depth for 50,000 placed cells" |
 
 ## Status
 
-Both revisions are signed off at release 1.1 (commit a6daf4d), with no item
+Both revisions are signed off at release 2.0 (commit dc601c3), with no item
 pending. The release run printed these checks as having nothing to judge, with
 these reasons: antenna, "the kit has no antenna rules"; rebuilt, "no
 [[rebuilt]] view is listed"; levels, "no macro is a hardened block with a gds
 and no netlist"; faults, "no [[fault]] is listed for this run"; and, for the
-base alone, frozen, "the configuration freezes nothing". A run that renews the
-record prints record as not applicable ("21 figures were written to
-runs/signoff.csv, not compared"). The project's own checks (scan shift through
-every chain, the four-state run, the clock report, the layout report and the
-floorplan check) pass on both layouts, as do the ECO revision's two
-equivalence proofs, the proof that must not accept an edit without the
-first-hop term, and the release 1.1 cases against release 1.0.
+base alone, frozen, "the configuration freezes nothing". The project's own
+checks (scan shift through every chain, spare flip-flops included, the
+four-state run, the clock report, the layout report and the floorplan check)
+pass on both layouts, as do the mask check and its own cases, its refusal of
+release 1.1's pair, the ECO revision's two equivalence proofs, the proof that
+must not accept an edit without the first-hop term, and the release 1.1 cases
+against release 1.0.
 
-The base revision is the database that commit b4c85d0 builds, from the RTL
-frozen at commit f603561, and it did not change for release 1.1. The ECO
-revision is an edit of that routed database (eco/, and the specification's
-section "Recursion stop (ECO revision)"), and awaits the core architects'
-review. `make handoff` writes the hand-off views of both revisions, as the
-integration notes describe.
+The base revision is built from the RTL frozen at commit f603561 by the flow
+of release 2.0, with its spare pool. The ECO revision rewires that routed
+database's spares (eco/, and the specification's section "Recursion stop (ECO
+revision)"), and awaits the core architects' review. `make handoff` writes the
+hand-off views of both revisions, as the integration notes describe.
 
 Open and noted:
 
-- The base revision holds no spare cells, so every ECO cell is a new cell on
-  free or fill sites.
-- The room kept for ECO cells between the tag SRAMs is not beside the hop
-  loop, which the placer put south of bank 0, and it stayed empty: the ECO's
-  cells went on free sites beside the nets they join. The base is frozen, so
-  a later release of the base takes up both items.
-- Release 1.1 uses 20 flip-flops (18 carry the lookup's index to the walker),
-  where the plan had estimated two; the specification gives the reason.
-- The proof that must not accept an edit without the first-hop term was
-  refused with a trace (exit 1) in the release run, but ended undecided (exit
-  2) in an earlier run of the same edit; the cause was not looked into. An
-  undecided proof is never taken as a pass.
-- The mutant draws of the sign-off pass at 30 of 30, but two review draws of
-  the ECO revision's bench (seeds 2 and 4, commit 75b1e04) caught 26 and 27
-  of 30. Their seven survivors lie outside the ECO's logic and are listed in
-  the verification document with their reasons; five have no case yet.
-- `make eco-cases-faults` (five faults planted in release 1.1's logic, each
-  caught at commit 9751493) takes 24 minutes, so neither `make ci` nor
-  `make signoff` runs it.
+- A hold miss on an ECO path would be mended by a spare buffer, but that
+  repair is not scripted; release 2.0's edit needed none.
+- The ECO revision's worst setup path, +57.5 ps at SS, runs through the
+  training offer's spares, against +81.2 ps in release 1.1, where its cells
+  stood beside the compare. It is still the edit's, and the base's worst path
+  is +78.7 ps.
+- The base's clk_core insertion grew by 27 ps at SS over release 1.1 (294.7
+  against 267.6 ps mean) with the 108 spare flip-flops as sinks, while its
+  spread fell from 45.2 to 34.1 ps. The chip's clock must arrive with the
+  latency of release 2.0's timing views.
+- The reserve for a second change holds by count; by type, the seven nearest
+  islands give 14 NAND2 and 14 XOR2 and 7 of each other gate type.
+- The mutant draws of the sign-off pass at 30 of 30, and review draws of
+  seeds 2 and 4 (commit e3530be) caught 29 and 28 of 30 on the base and 30 and
+  29 on the ECO revision. One survivor, `sweep_busy` stuck at 0 in the
+  intake, changes no output, and the verification document gives the reason.
+  Three more survive the base's draws, since only the ECO revision's
+  `recursion_stop` cases catch them and the base's run list has no room for
+  that run.
+- `make eco-cases-faults` (five faults planted in release 1.1's logic) takes
+  about 20 minutes, so neither `make ci` nor `make signoff` runs it.
 - After a core reset the bench's model predicts neither prefetch address lane
   until it is loaded again, because the lanes have no reset and can be loaded
   in the cycle the reset is asserted.
@@ -148,7 +161,7 @@ Open and noted:
 - The block is flat, so flat timing across a hierarchy does not apply. The
   static drop is the block's own, and the chip-level drop above the bumps adds
   to it. A top that times the block flat reads its hold a few ps worse; the
-  block keeps 8.8 ps at FF.
+  block keeps 9.0 ps at FF.
 - Commit messages 0bebd2b and 3d47a8e name the team's simulator and
   equivalence tool; history is kept as it is.
 
