@@ -602,7 +602,7 @@ bank's next read before any training operation's modify stage uses it. No
 output differs in any cycle, so the specification's rule that no lookup
 starts in the sweep cannot be seen at the ports for this call. The sign-off's
 proof left it undecided within its minute (it must pass the 256 cycles of the
-sweep from a start of zeros); no proof of our own was run. What was run: the
+sweep from a start of zeros); no proof of the project's own was run. What was run: the
 seed 4 draws of both revisions at commits 75b1e04 (ECO) and f6fe0a6 and
 e3530be (both), where every run, ``first_after_sweep``'s calls at the end of
 the sweep among them, passed on it.
