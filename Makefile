@@ -29,6 +29,17 @@ include tools/proofs.mk
 signoff-function:
 	signoff run signoff/cgp.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff-function
 
+# the 1 GHz grade's, on design.json with clk_core at 1.0 ns
+GRADE_1G_DESIGN = build/cgp_1g/design.json
+.PHONY: grade-1g-design signoff-function-1g
+grade-1g-design: $(GRADE_1G_DESIGN)
+$(GRADE_1G_DESIGN): design.json scripts/design_grade.py
+	mkdir -p $(dir $@)
+	python3 scripts/design_grade.py design.json 1.0 constraints/cgp_func_1g.sdc $@
+
+signoff-function-1g: $(GRADE_1G_DESIGN)
+	signoff run signoff/cgp_1g.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff-function-1g
+
 # the ECO revision's, on its patched copy
 eco-signoff-function: eco-sources
 	signoff run signoff/cgp_eco.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff-eco-function

@@ -5,3 +5,11 @@ design = "design.json"
 synth = "build/cgp/synth.v"
 def = "build/cgp/final.def"
 gds = "build/cgp/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cgp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cgp_shift.sdc"]

@@ -1,12 +1,4 @@
-# the block's modes, macro models, inserted scan, crossings and power, for both revisions
-
-[[mode]]
-name = "func"
-sdc = ["constraints/cgp_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cgp_shift.sdc"]
+# the block's macro models, inserted scan, crossings and power, for both revisions and both grades
 
 # the kit's model ORs a write into the old word; these replace it
 [[macro]]

@@ -8,6 +8,14 @@ synth = "build/cgp_eco/synth.v"
 def = "build/cgp_eco/final.def"
 gds = "build/cgp_eco/final.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/cgp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cgp_shift.sdc"]
+
 # The start is the base revision's routed database, and the edit rewires its spares alone: every
 # cell, fill included, stays as it was, and only signal wires on M2 to M7 may change. M8, M9 and
 # their vias carry only the supply grid.

@@ -1,0 +1,99 @@
+# cgp_1g: the specification's limits for the 1 GHz speed grade of the call-graph prefetcher block.
+# The same block, outline and function as cgp; clk_core runs at 1 GHz, and the SRAMs' stated power
+# is scaled with the clock. Port budgets keep their absolute times, since the neighbours' delays do
+# not shrink with this block's clock.
+
+kind = "block"
+kit = "asap7"
+
+# ceiling: twice the planned 50,000 placed cells
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# static drop at the slow corner, SRAMs at their stated power scaled from 800 MHz to 1 GHz
+[power]
+corner = "SS"
+macro_mw.fakeram_256x128 = 2.5
+macro_mw.fakeram_256x64 = 1.5
+
+# clocks
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.038]
+
+[[timing.clock]]
+name = ["clk_ring"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.038]
+
+# scan shift at 100 MHz on every clock
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.038]
+
+# west events
+[[timing.port]]
+name = ["ev_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+# east credits
+[[timing.port]]
+name = ["cr_*"]
+modes = ["func"]
+input_ns = [0.0, 0.56]
+
+# east requests
+[[timing.port]]
+name = ["pf_*"]
+modes = ["func"]
+output_ns = [0.0, 0.625]
+
+# configuration ring
+[[timing.port]]
+name = ["ring_*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# every other port and mode, scan included: 40% of its clock's period
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# workload throughput and latency, in cycles as at 800 MHz
+[[goal]]
+figure = "bench_events_per_cycle"
+min = 1.0
+
+[[goal]]
+figure = "bench_peak_lines_per_cycle"
+min = 2.0
+
+[[goal]]
+figure = "bench_first_request_cycles"
+max = 7
+
+# lookahead hops back to back every 3 cycles
+[[goal]]
+figure = "bench_hop_interval_cycles"
+max = 3
+
+# the outline of cgp: 290.52 x 147.42 um die
+[[goal]]
+figure = "die_area_um2"
+max = 42900
