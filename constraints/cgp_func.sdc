@@ -1,5 +1,8 @@
 # clocks
-create_clock -name clk_core -period 1250 [get_ports clk_core]
+if {![info exists core_period]} {
+  set core_period 1250
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_ring -period 10000 [get_ports clk_ring]
 set_clock_uncertainty -setup 38 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -58,15 +61,15 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]
 
 # resets
 # Both reset pins are asynchronous and enter reset synchronizers, so they carry a bound of one clk_core period in place of a clocked budget.
-set_max_delay -ignore_clock_latency 1250 -from [get_ports {rst_core_n rst_ring_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_core_n rst_ring_n}]
 # The synchronizers take care of metastability, so there is no hold relation to check.
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
 # clock domain crossings
 # clk_core and clk_ring are asynchronous. The ring handshake crosses by two-flop synchronizers with held data, and the core reset state by a two-flop synchronizer, so each direction is bounded to one clk_core period.
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # the other direction of the same crossings
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # No hold relation exists between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # the other direction

@@ -38,7 +38,7 @@ ECO_FILE_LIST = python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" +
 .PHONY: eco-synth
 eco-synth: $(ECO_SYNTH_BUILD)/synth.v
 
-$(ECO_SYNTH_BUILD)/synth.v: $(ECO_SOURCES_KEY) constraints/cgp_func.sdc $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
+$(ECO_SYNTH_BUILD)/synth.v: $(ECO_SOURCES_KEY) constraints/cgp_func.sdc $(FLOW_SDC) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
 	mkdir -p $(ECO_SYNTH_BUILD)
 	$(SYNTHESIS) $(ECO_SYNTH_BUILD) $$($(ECO_FILE_LIST) $(ECO_SOURCES)) > $(ECO_SYNTH_BUILD)/synth.log 2>&1 \
 	  || (tail -20 $(ECO_SYNTH_BUILD)/synth.log; exit 1)

@@ -8,7 +8,8 @@ STAGE_KEYS = $(CGP_BUILD)/keys
 # the design's files: design.json's list, else rtl/ with the package first
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 
-export SYNTH_SDC = constraints/cgp_flow.sdc
+export SYNTH_SDC = constraints/cgp_synth.sdc
+FLOW_SDC = constraints/cgp_flow.sdc
 export CGP_PLACED_DEF = $(CURDIR)/$(CGP_BUILD)/placed.def
 export CGP_PLACED_NETLIST = $(CURDIR)/$(CGP_BUILD)/placed.v
 
@@ -24,7 +25,7 @@ FLOW_SETTINGS = flow/config.mk tools/tools.mk
 .PHONY: synth
 synth: $(CGP_BUILD)/synth.v
 
-$(CGP_BUILD)/synth.v: $(RTL_FILES) constraints/cgp_func.sdc $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
+$(CGP_BUILD)/synth.v: $(RTL_FILES) constraints/cgp_func.sdc $(FLOW_SDC) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
 	mkdir -p $(CGP_BUILD)
 	$(SYNTHESIS) $(CGP_BUILD) $(RTL_FILES) > $(CGP_BUILD)/synth.log 2>&1 || (tail -20 $(CGP_BUILD)/synth.log; exit 1)
 	grep -E "^(cells|registers|area|worst slack|total negative slack) " $(CGP_BUILD)/synth.log
@@ -49,12 +50,12 @@ endef
 # floorplan and global placement
 .PHONY: place
 place: $(CGP_BUILD)/synth.v
-	$(call stage,1_synth,$(CGP_BUILD)/synth.v constraints/cgp_func.sdc $(SYNTH_SDC) $(FLOW_SETTINGS),\
+	$(call stage,1_synth,$(CGP_BUILD)/synth.v constraints/cgp_func.sdc $(FLOW_SDC) $(SYNTH_SDC) $(FLOW_SETTINGS),\
 	  mkdir -p $(FLOW_RESULTS) && cp $(CGP_BUILD)/synth.v $(FLOW_RESULTS)/1_2_yosys.v && \
-	  cp $(SYNTH_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc && $(FLOW_MAKE) do-1_synth && \
-	  cp $(SYNTH_SDC) $(FLOW_RESULTS)/1_synth.sdc && ! grep -E "STA-[0-9]+\] .* not found" $(FLOW_LOGS)/1_synth.log)
+	  cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc && $(FLOW_MAKE) do-1_synth && \
+	  cp $(FLOW_SDC) $(FLOW_RESULTS)/1_synth.sdc && ! grep -E "STA-[0-9]+\] .* not found" $(FLOW_LOGS)/1_synth.log)
 	$(call stage,2_1_floorplan,$(STAGE_KEYS)/1_synth flow/scan_swap.tcl flow/pins.tcl,\
-	  $(FLOW_MAKE) do-2_1_floorplan && cp $(SYNTH_SDC) $(FLOW_RESULTS)/2_1_floorplan.sdc)
+	  $(FLOW_MAKE) do-2_1_floorplan && cp $(FLOW_SDC) $(FLOW_RESULTS)/2_1_floorplan.sdc)
 	$(call stage,2_2_floorplan_macro,$(STAGE_KEYS)/2_1_floorplan flow/macros.tcl,\
 	  $(FLOW_MAKE) do-2_2_floorplan_macro)
 	$(call stage,2_3_floorplan_tapcell,$(STAGE_KEYS)/2_2_floorplan_macro flow/tapcell.tcl,\
