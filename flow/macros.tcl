@@ -70,7 +70,8 @@ set band [list \
   {1 data0 MY} [list channel $data_channel] {1 data1 R0} {1 data2 MY} [list channel $data_channel] {1 data3 R0}]
 
 set channels {}
-set x [snap [expr {$core_left + $west_gap}] 0.432]
+set band_left [snap [expr {$core_left + $west_gap}] 0.432]
+set x $band_left
 foreach item $band {
   lassign $item bank way orientation
   if {$bank eq "channel"} {
@@ -105,6 +106,14 @@ foreach channel $channels {
     [expr {round($right * $dbu)}] [expr {round($band_top * $dbu)}]]
   $crowd setMaxDensity 45
 }
+
+# The intake's west and south parts meet at the band's south-west corner, and their wires turn
+# there. With the cells sized for 1 GHz the placer filled that corner to 70-85%, and two gcell
+# edges beside it overflowed in global routing.
+# The area stops short of the end cells of the rows beside the SRAM.
+set corner [odb::dbBlockage_create $block [expr {round(($band_left - 10.8) * $dbu)}] [expr {round(($band_bottom - 6.48) * $dbu)}] \
+  [expr {round(($band_left - 2.16) * $dbu)}] [expr {round(($band_bottom + 25.92) * $dbu)}]]
+$corner setMaxDensity 50
 
 # every macro inside the core, on the manufacturing grid, and clear of the others
 set grid [[[ord::get_db] getTech] getManufacturingGrid]
