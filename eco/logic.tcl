@@ -543,10 +543,68 @@ set groups {
   _20053_ {32}
   _19614_ {33}
 }
+
+# A group's net that the base's timing repair rebuilt under another name is found again by its
+# fan-in: the one net, not driven by a buffer or inverter, within a few gates of the group's target
+# flip-flops whose registers are those of the group alone.
+proc group_cone_matches {net bits} {
+  set target_bits {}
+  set entry_bits {}
+  foreach register [cone_registers $net] {
+    if {[regexp {^u_intake\.event_target\[(\d+)\]\$} $register -> bit]} {
+      lappend target_bits $bit
+    } elseif {[regexp {^u_intake\.g_thread\[\d\]\.g_frame\[\d+\]\.stored\[(\d+)\]\$} $register -> bit]
+              && $bit >= 25} {
+      lappend entry_bits [expr {$bit - 25}]
+    } elseif {![regexp {^u_intake\.(top\[\d+\]|event_thread)\$} $register]} {
+      return 0
+    }
+  }
+  set bits [lsort -integer $bits]
+  expr {[lsort -integer -unique $target_bits] eq $bits && [lsort -integer -unique $entry_bits] eq $bits}
+}
+
+proc group_net {name bits} {
+  set net [$::block findNet $name]
+  if {$net ne "NULL"} {
+    return $net
+  }
+  set flop [instance "u_intake.event_target\[[lindex $bits 0]\]\$_DFF_P_"]
+  set level [list [pin_net $flop QN]]
+  set seen [dict create]
+  set found {}
+  for {set depth 0} {$depth < 8 && [llength $level]} {incr depth} {
+    set next {}
+    foreach net $level {
+      foreach iterm [loads $net] {
+        set inst [$iterm getInst]
+        if {[is_sequential $inst]} {
+          continue
+        }
+        set output [pin_net $inst Y]
+        if {[dict exists $seen [$output getId]]} {
+          continue
+        }
+        dict set seen [$output getId] 1
+        lappend next $output
+        if {![is_repeater $inst] && [group_cone_matches $output $bits]} {
+          lappend found $output
+        }
+      }
+    }
+    set level $next
+  }
+  if {[llength $found] != 1} {
+    fail "group $name is gone, and [llength $found] nets ([lmap net $found {$net getName}]) have its fan-in"
+  }
+  puts "eco: group $name found again as [[lindex $found 0] getName]"
+  return [lindex $found 0]
+}
+
 set covered {}
 set group_nets {}
 foreach {name bits} $groups {
-  set net [named_net $name]
+  set net [group_net $name $bits]
   set target_bits {}
   set entry_bits {}
   foreach register [cone_registers $net] {
