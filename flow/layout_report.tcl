@@ -82,6 +82,82 @@ foreach island [lsort -dictionary [dict keys $spare_islands]] {
   lappend lines [format "spare_island %s %d spares %d ties at %.2f %.2f" $island $count $ties [expr {$x / $dbu}] [expr {$y / $dbu}]]
 }
 
+# units by instance name; cells that repair, the clock trees and the spare pool added carry none
+set units {
+  intake u_intake.
+  walker u_table.u_walker.
+  training u_table.u_training.
+  banks u_table.u_bank
+  table u_table.
+  candidate_queue u_candidate_queue.
+  output u_output.
+  registers u_registers.
+  ring_node u_ring_node.
+  spares spare_
+}
+proc unit_of {name} {
+  foreach {unit prefix} $::units {
+    if {[string first $prefix $name] == 0} {
+      return $unit
+    }
+  }
+  return ""
+}
+
+# Synthesis names only the flip-flops and the instantiated cells by unit. Every other cell takes
+# the unit of a cell that it drives, found back from the named ones, and a cell on a clock net
+# counts as the clock tree's.
+set cell_unit [dict create]
+set unnamed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set unit [unit_of [string map {\\ {}} [$inst getName]]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set unit clock
+    }
+  }
+  if {$unit ne ""} {
+    dict set cell_unit [$inst getId] $unit
+  } else {
+    lappend unnamed $inst
+  }
+}
+while {[llength $unnamed]} {
+  set left {}
+  foreach inst $unnamed {
+    set unit ""
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set id [[$load getInst] getId]
+        if {[$load isInputSignal] && [dict exists $cell_unit $id]} {
+          set unit [dict get $cell_unit $id]
+          break
+        }
+      }
+    }
+    if {$unit eq ""} {
+      lappend left $inst
+    } else {
+      dict set cell_unit [$inst getId] $unit
+    }
+  }
+  if {[llength $left] == [llength $unnamed]} {
+    break
+  }
+  set unnamed $left
+}
+foreach inst $unnamed {
+  dict set cell_unit [$inst getId] ports
+}
+set unit_cells [dict create]
+set unit_slvt [dict create]
+
 # final cells, counted as sign-off counts placed cells: standard cells with signal pins
 set cells 0
 set cell_area 0
@@ -107,8 +183,11 @@ foreach inst [$block getInsts] {
   }
   incr cells
   set cell_area [expr {$cell_area + [master_area $master]}]
+  set unit [dict get $cell_unit [$inst getId]]
+  dict incr unit_cells $unit
   if {[string match *_ASAP7_75t_SL [$master getName]]} {
     incr slvt
+    dict incr unit_slvt $unit
   }
 }
 lappend lines [format "placed_cells %d" $cells]
@@ -116,6 +195,14 @@ lappend lines [format "cell_area_um2 %.0f" $cell_area]
 lappend lines [format "utilization_pct %.1f" [expr {100 * ($cell_area + $other_area) / $core_area}]]
 lappend lines [format "slvt_cells %d" $slvt]
 lappend lines [format "slvt_share_pct %.1f" [expr {100.0 * $slvt / $cells}]]
+foreach unit [concat [dict keys $units] clock ports] {
+  if {![dict exists $unit_cells $unit]} {
+    error "layout report: no cells of unit $unit"
+  }
+  set unit_count [dict get $unit_cells $unit]
+  set unit_share [expr {[dict exists $unit_slvt $unit] ? [dict get $unit_slvt $unit] : 0}]
+  lappend lines [format "slvt_unit %s %d of %d cells, %.1f%%" $unit $unit_share $unit_count [expr {100.0 * $unit_share / $unit_count}]]
+}
 
 set out [open $::env(CGP_LAYOUT_REPORT) w]
 puts $out [join $lines \n]
