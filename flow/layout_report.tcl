@@ -105,8 +105,8 @@ proc unit_of {name} {
 }
 
 # Synthesis names only the flip-flops and the instantiated cells by unit. Every other cell takes
-# the unit of a cell that it drives, found back from the named ones, and a cell on a clock net
-# counts as the clock tree's.
+# the unit of a cell that it drives, found back from the named ones, and an unnamed cell on a
+# clock net counts as the clock tree's.
 set cell_unit [dict create]
 set unnamed {}
 foreach inst [$block getInsts] {
@@ -115,7 +115,7 @@ foreach inst [$block getInsts] {
   }
   set unit [unit_of [string map {\\ {}} [$inst getName]]]
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+    if {$unit eq "" && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
       set unit clock
     }
   }
