@@ -128,6 +128,11 @@ equivalence: place
 early: place
 	signoff run signoff/cgp.toml --early $(CGP_PLACED_DEF) --out build/signoff-early
 
+# the same for the 1 GHz grade
+.PHONY: early-1g
+early-1g: place grade-1g-design
+	signoff run signoff/cgp_1g.toml --early $(CGP_PLACED_DEF) --out build/signoff-early-1g
+
 # the placed design and the flow's settings against the floorplan and scan plan
 .PHONY: check-floorplan check-floorplan-routed
 check-floorplan: place
@@ -237,3 +242,18 @@ eco-register-map: eco-sources
 
 handoff-eco: eco-gds eco-register-map
 	$(call handoff_views,$(CGP_ECO_BUILD),$(HANDOFF)/eco,$(ECO_REGISTER_MAP))
+
+# Setup at SS by class of endpoint, with the worst path of each class in full: the routed design
+# against the constraints of one grade (CLASS_SDC), for the worst paths before and after a change.
+CLASS_SDC ?= constraints/cgp_func_1g.sdc
+CLASS_DEF ?= $(CGP_BUILD)/final.def
+CLASS_OUT ?= $(CGP_BUILD)/class_report
+.PHONY: class-report
+class-report:
+	mkdir -p $(CLASS_OUT)
+	rm -f $(CLASS_OUT)/paths.txt $(if $(CLASS_KEEP_SPEF),,$(CLASS_OUT)/SS.spef)
+	CGP_FINAL_DEF=$(CLASS_DEF) CGP_CLASS_SDC=$(CLASS_SDC) CGP_CLASS_WINDOW_PS=100 CGP_CLASS_SPEF=$(CLASS_OUT)/SS.spef \
+	  CGP_CLASS_REPORT=$(CLASS_OUT)/classes.txt CGP_CLASS_PATHS=$(CLASS_OUT)/paths.txt \
+	  openroad -no_splash -threads 4 -exit flow/class_report.tcl > $(CLASS_OUT)/class_report.log 2>&1 \
+	  || { tail -20 $(CLASS_OUT)/class_report.log; exit 1; }
+	cat $(CLASS_OUT)/classes.txt
