@@ -52,20 +52,28 @@ eco-check-floorplan:
 	CGP_SPARES_USED=1 $(MAKE) --no-print-directory check-floorplan-routed ROUTED_DEF=$(CGP_ECO_BUILD)/final.def \
 	  ROUTED_SCAN_REPORT=$(ECO_FLOW_REPORTS)/scan_chains.txt
 
-# setup at SS and hold at FF through the new cells, in both modes, each in a session of its own
-.PHONY: eco-timing-report
+# setup at SS and hold at FF through the new cells, in both modes, each in a session of its own;
+# ECO_TIMING_GRADE=1g takes the functional mode at 1 GHz
+ECO_TIMING_GRADE ?=
+ECO_TIMING_FUNC_SDC = constraints/cgp_func$(if $(ECO_TIMING_GRADE),_$(ECO_TIMING_GRADE)).sdc
+ECO_TIMING_PREFIX = $(CGP_ECO_BUILD)/eco_timing$(if $(ECO_TIMING_GRADE),_$(ECO_TIMING_GRADE))
+.PHONY: eco-timing-report eco-timing-report-1g
 eco-timing-report:
 	for corner in SS FF; do \
 	  for mode in func shift; do \
-	    CGP_CORNER=$$corner CGP_MODE=$$mode CGP_SDC=constraints/cgp_$$mode.sdc CGP_FINAL_DEF=$(CGP_ECO_BUILD)/final.def \
-	      CGP_EXTRACT=$$([ $$mode = func ] && echo 1 || echo 0) CGP_ECO_SPEF=$(CGP_ECO_BUILD)/eco_timing_$$corner.spef \
-	      CGP_ECO_TIMING=$(CGP_ECO_BUILD)/eco_timing_$${mode}_$$corner.txt \
+	    sdc=$$([ $$mode = func ] && echo $(ECO_TIMING_FUNC_SDC) || echo constraints/cgp_shift.sdc); \
+	    CGP_CORNER=$$corner CGP_MODE=$$mode CGP_SDC=$$sdc CGP_FINAL_DEF=$(CGP_ECO_BUILD)/final.def \
+	      CGP_EXTRACT=$$([ $$mode = func ] && echo 1 || echo 0) CGP_ECO_SPEF=$(ECO_TIMING_PREFIX)_$$corner.spef \
+	      CGP_ECO_TIMING=$(ECO_TIMING_PREFIX)_$${mode}_$$corner.txt \
 	      CGP_ECO_SUMMARY=$(ECO_FLOW_REPORTS)/eco_summary.txt \
-	      openroad -no_splash -threads 4 -exit eco/timing_report.tcl > $(CGP_ECO_BUILD)/eco_timing_$${mode}_$$corner.log 2>&1 \
-	      || { tail -20 $(CGP_ECO_BUILD)/eco_timing_$${mode}_$$corner.log; exit 1; }; \
+	      openroad -no_splash -threads 4 -exit eco/timing_report.tcl > $(ECO_TIMING_PREFIX)_$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(ECO_TIMING_PREFIX)_$${mode}_$$corner.log; exit 1; }; \
 	  done; \
 	done
-	grep -h worst $(CGP_ECO_BUILD)/eco_timing_*_SS.txt $(CGP_ECO_BUILD)/eco_timing_*_FF.txt
+	grep -h worst $(foreach corner,SS FF,$(foreach mode,func shift,$(ECO_TIMING_PREFIX)_$(mode)_$(corner).txt))
+
+eco-timing-report-1g:
+	$(MAKE) --no-print-directory eco-timing-report ECO_TIMING_GRADE=1g
 
 # the spares that the edit took and those left free, against the base's cells and the walker
 .PHONY: eco-picture

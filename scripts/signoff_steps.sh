@@ -27,6 +27,8 @@ step eco-layout make --no-print-directory eco-gds eco-synth
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from these runs, and --release applies the release bars
 step signoff signoff run signoff/cgp.toml -j "$threads" ${SIGNOFF_ARGS:-}
+step grade-1g-design make --no-print-directory grade-1g-design
+step signoff-1g signoff run signoff/cgp_1g.toml -j "$threads" ${SIGNOFF_ARGS:-}
 step signoff-eco signoff run signoff/cgp_eco.toml -j "$threads" ${SIGNOFF_ARGS:-}
 
 for check in scan-shift xprop clock-report layout-report check-floorplan-routed \
