@@ -182,13 +182,18 @@ layout-report:
 # The hand-off of a revision: its routed database, GDS, abstract, netlists, pin order, register
 # map, the constraints of both modes, and parasitics and a timing view of each mode at each corner.
 # Each view is written in a session with only that corner's libraries, since with several loaded
-# every view gets the slow clock-to-output. The corner's functional session extracts the wires and
-# its shift session reads them back.
+# every view gets the slow clock-to-output. The corner's first session extracts the wires and the
+# others read them back.
 HANDOFF = build/handoff
 HANDOFF_CORNERS = SS TT FF
 REGISTER_MAP = doc/cgp_registers.json doc/cgp_registers.h
 
-# arguments: the revision's build folder, its hand-off folder and its register map
+# The base's functional mode has a view at each grade, cgp at 800 MHz and cgp_1g at 1 GHz. The ECO
+# revision is signed off at 800 MHz only, so it gets no 1 GHz view.
+HANDOFF_BASE_VIEWS = cgp cgp_1g cgp_shift
+HANDOFF_ECO_VIEWS = cgp cgp_shift
+
+# arguments: the revision's build folder, its hand-off folder, its register map and its views
 define handoff_views
 	@for file in final.def final.odb final.gds; do \
 	  test -s $(1)/$$file || { echo "handoff: $(1)/$$file is missing"; exit 1; }; \
@@ -200,21 +205,29 @@ define handoff_views
 	cp $(1)/final.odb $(2)/cgp.odb
 	cp constraints/cgp_func.sdc constraints/cgp_shift.sdc $(3) $(2)/
 
+	@# The 1 GHz constraints are handed off with cgp_func.sdc written in where cgp_func_1g.sdc
+	@# sources it, since the chip reads them without the project's files.
+	$(if $(filter cgp_1g,$(4)),sed -e '/^source constraints\/cgp_func.sdc$$/{r constraints/cgp_func.sdc' -e 'd}' \
+	  constraints/cgp_func_1g.sdc > $(2)/cgp_func_1g.sdc && ! grep -n "^source constraints/" $(2)/cgp_func_1g.sdc)
+
 	@# The shift view also goes without the mode's case analysis. With scan_en held at 1, OpenSTA
 	@# passes no clock through a clock gate, so the scan ports at the chains' gated flops would have
 	@# no arcs, and scan_en and test_mode get arcs of their own only while they are free.
 	grep -v set_driving_cell constraints/cgp_func.sdc > $(1)/handoff/cgp_views.sdc
+	$(if $(filter cgp_1g,$(4)),grep -v set_driving_cell $(2)/cgp_func_1g.sdc > $(1)/handoff/cgp_1g_views.sdc)
 	grep -v -e set_driving_cell -e set_case_analysis constraints/cgp_shift.sdc > $(1)/handoff/cgp_shift_views.sdc
 
 	CGP_HANDOFF=$(2) CGP_FINAL_DEF=$(1)/final.def \
 	  openroad -no_splash -threads 4 -exit flow/handoff_layout.tcl > $(1)/handoff/layout.log 2>&1 \
 	  || { tail -20 $(1)/handoff/layout.log; exit 1; }
 	for corner in $(HANDOFF_CORNERS); do \
-	  for view in cgp cgp_shift; do \
+	  extract=1; \
+	  for view in $(4); do \
 	    CGP_CORNER=$$corner CGP_VIEW=$${view}_$$corner CGP_VIEW_SDC=$(1)/handoff/$${view}_views.sdc \
-	      CGP_EXTRACT=$$([ $$view = cgp ] && echo 1 || echo 0) CGP_HANDOFF=$(2) CGP_FINAL_DEF=$(1)/final.def \
+	      CGP_EXTRACT=$$extract CGP_HANDOFF=$(2) CGP_FINAL_DEF=$(1)/final.def \
 	      openroad -no_splash -threads 4 -exit flow/handoff_timing.tcl > $(1)/handoff/timing_$${view}_$$corner.log 2>&1 \
 	      || { tail -20 $(1)/handoff/timing_$${view}_$$corner.log; exit 1; }; \
+	    extract=0; \
 	  done; \
 	done
 	ls -l $(2)
@@ -224,7 +237,7 @@ endef
 handoff: handoff-base handoff-eco
 
 handoff-base: gds check-register-map
-	$(call handoff_views,$(CGP_BUILD),$(HANDOFF)/base,$(REGISTER_MAP))
+	$(call handoff_views,$(CGP_BUILD),$(HANDOFF)/base,$(REGISTER_MAP),$(HANDOFF_BASE_VIEWS))
 
 # The ECO revision is built into a folder of its own, from the base's routed database. Its register
 # map differs from the base's in the identification value, and is made and checked against its RTL.
@@ -236,4 +249,4 @@ eco-register-map: eco-sources
 	python3 scripts/register_map.py check --revision eco --rtl build/eco/src/rtl --json $(word 1,$(ECO_REGISTER_MAP)) --header $(word 2,$(ECO_REGISTER_MAP))
 
 handoff-eco: eco-gds eco-register-map
-	$(call handoff_views,$(CGP_ECO_BUILD),$(HANDOFF)/eco,$(ECO_REGISTER_MAP))
+	$(call handoff_views,$(CGP_ECO_BUILD),$(HANDOFF)/eco,$(ECO_REGISTER_MAP),$(HANDOFF_ECO_VIEWS))
