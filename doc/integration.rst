@@ -15,13 +15,59 @@ edge, with clk_core at the middle of that edge. Signals are routed on M1 to M7.
 M8 and M9 carry only the power grid, and the block's supply pins are its M9
 straps. The pin order is written by the flow into the hand-off LEF.
 
+Speed grades
+------------
+
+The base revision ships in two speed grades, 800 MHz and 1 GHz, made from one
+layout. Its layout is closed with clk_core at 1.0 ns and is also signed off at
+1.25 ns. Both grades therefore have the same GDS, outline, pins, pin order,
+abstract, netlists and parasitics, and they differ only in the constraints of
+the functional mode, whose clk_core period sets the grade. Each grade has
+timing views of its own, written from its constraints. The scan shift mode is
+the same for both. The ECO revision is signed off at 800 MHz only.
+
+=========================  ==================================  ==================================
+                           800 MHz grade                       1 GHz grade
+=========================  ==================================  ==================================
+revisions                  base and ECO                        base
+clk_core period            1.25 ns                             1.0 ns
+clk_ring period            10 ns                               10 ns
+functional constraints     cgp_func.sdc                        cgp_func_1g.sdc
+functional timing views    cgp_SS.lib, cgp_TT.lib, cgp_FF.lib  cgp_1g_SS.lib, cgp_1g_TT.lib,
+                                                               cgp_1g_FF.lib
+scan shift constraints     cgp_shift.sdc                       cgp_shift.sdc
+scan shift timing views    cgp_shift_SS.lib, cgp_shift_TT.lib  cgp_shift_SS.lib, cgp_shift_TT.lib
+                           and cgp_shift_FF.lib                and cgp_shift_FF.lib
+=========================  ==================================  ==================================
+
+The port budgets are the same number of picoseconds in both grades, so the
+chip's side of each functional path has the same time at 1 GHz as at 800 MHz,
+and the block's side has 250 ps less. The reset pins and the crossings between
+the two clocks are bounded to one clk_core period, which is 1.0 ns in the
+1 GHz grade.
+
 Clocks and resets
 -----------------
 
-clk_core (800 MHz) and clk_ring (100 MHz) have no phase relation, and each
-gets its own tree inside the block. Budgets at the ports count from the mean
-clock arrival at the block's registers, so the chip's clock tree must deliver
-clk_core to the pin with the latency that the hand-off timing views assume.
+clk_core (800 MHz or 1 GHz, by grade) and clk_ring (100 MHz) have no phase
+relation, and each gets its own tree inside the block. Budgets at the ports
+count from the mean clock arrival at the block's registers, so the chip's clock
+tree must deliver clk_core to the pin with the latency that the hand-off timing
+views assume. The tree is the same in both grades.
+
+``make clock-report`` on the base layout of commit 508235a gave these mean
+insertion delays from the clock pin to the registers, on extracted wires:
+
+======  ========================  ========================
+corner  clk_core insertion (ps)   clk_ring insertion (ps)
+======  ========================  ========================
+SS      306.6                     95.4
+TT      225.2                     69.6
+FF      179.2                     54.8
+======  ========================  ========================
+
+The ECO revision keeps the base's clock tree. Its own figures are [to be
+measured by ``make eco-clock-report``].
 
 rst_core_n and rst_ring_n are asynchronous, active low, and each can be
 asserted alone. A core reset must also reset this link of the L1I prefetch
@@ -53,7 +99,8 @@ Revisions
 ---------
 
 The block ships in two revisions, and the chip takes one of them. The ECO
-revision awaits the core architects' review, and both meet the same targets.
+revision awaits the core architects' review, and both meet the targets of
+the 800 MHz grade.
 Release 2.0 lays the base out again, from the same frozen RTL, with a pool of
 spare cells, and makes the ECO revision a metal-only change of it, so that the
 base can go to tapeout first and the ECO revision follow by new metal and via
@@ -135,9 +182,10 @@ What the chip supplies
   48 um for each rail, with the VSS bumps half a pitch east of the VDD bumps.
   The block's static drop (within 3% per rail) assumes these bumps; the
   chip's own drop above them adds to it.
-- Clocks: clk_core at 800 MHz and clk_ring at 100 MHz, unrelated, each at the
-  middle of the north edge with the latency that the timing views assume; in
-  scan shift both at 100 MHz.
+- Clocks: clk_core with a period of 1.25 ns in the 800 MHz grade or 1.0 ns
+  in the 1 GHz grade, and clk_ring with a period of 10 ns, unrelated, each at
+  the middle of the north edge with the latency that the timing views assume.
+  In scan shift both clocks have a period of 10 ns, in either grade.
 - Resets: rst_core_n and rst_ring_n, asynchronous and active low, each from
   its own domain's reset controller; a core reset also resets this block's
   link of the L1I prefetch queue (see above).
@@ -172,11 +220,18 @@ cgp.lef                                    abstract view: outline, signal pins
 cgp.v, cgp_pg.v                            routed netlist without and with supply
                                            pins, without tap, fill and decap cells
 cgp_SS.lib, cgp_TT.lib, cgp_FF.lib         timing views of the functional mode
+                                           at 800 MHz
+cgp_1g_SS.lib, cgp_1g_TT.lib,              timing views of the functional mode
+cgp_1g_FF.lib                              at 1 GHz, base revision only
 cgp_shift_SS.lib, cgp_shift_TT.lib,        timing views of the scan shift mode
 cgp_shift_FF.lib
 cgp_SS.spef, cgp_TT.spef, cgp_FF.spef      parasitics extracted from the routed
                                            wires
-cgp_func.sdc, cgp_shift.sdc                constraints of each mode
+cgp_func.sdc                               constraints of the functional mode
+                                           at 800 MHz
+cgp_func_1g.sdc                            constraints of the functional mode
+                                           at 1 GHz, base revision only
+cgp_shift.sdc                              constraints of the scan shift mode
 cgp_pins.txt                               pin order of the signal ports: port,
                                            edge, layer and position along the
                                            edge in um, from the south-west corner
@@ -189,18 +244,29 @@ cgp_registers.json, cgp_registers.h        ring register map: address, name,
 
 Each timing view is written in an OpenROAD session of its own that loads only
 that corner's libraries, since with several corners loaded every view takes
-the slow corner's clock-to-output. The functional session of each corner
-extracts the SPEF, and the shift session reads it back. The views are written
-from the mode's constraints with the set_driving_cell line removed, because
-the timing model would otherwise count the input driver into every arc. The
-clock pins carry the block's clock insertion delay. The library of a view is
-named after its file (cgp_SS, cgp_shift_SS), and the cell is cgp in every
-view.
+the slow corner's clock-to-output. The first session of each corner, the
+800 MHz functional one, extracts the SPEF, and the others read it back. The
+views are written from the mode's constraints with the set_driving_cell line
+removed, because the timing model would otherwise count the input driver into
+every arc. The clock pins carry the block's clock insertion delay. The library
+of a view is named after its file (cgp_SS, cgp_1g_SS, cgp_shift_SS), and the
+cell is cgp in every view.
+
+In the project, the 1 GHz constraints set core_period to 1000 and source the
+800 MHz file. The hand-off copy cgp_func_1g.sdc has the 800 MHz file written in
+at that line, so it is read without the project's files. Its constraints are
+those of cgp_func.sdc with clk_core at 1.0 ns.
+
+A timing view holds delays and setup and hold margins but not the clock
+period, so the 1 GHz and 800 MHz views of a corner have the same arcs and
+values. The period and the bounds that follow from it are in the constraints
+alone, and the chip's timing of each grade reads the views with that grade's
+constraints.
 
 In the functional mode scan_en and test_mode are constants, so the functional
-views have no arcs for them, for scan_out, or for pf_addr0[5:0] and
-pf_addr1[5:0], which are tied low. The reset pins have a setup arc only, as
-their hold is not checked.
+views of both grades have no arcs for them, for scan_out, or for pf_addr0[5:0]
+and pf_addr1[5:0], which are tied low. The reset pins have a setup arc only,
+as their hold is not checked.
 
 The shift views are written with the shift mode's case analysis removed as
 well. With scan_en held high, the timer passes no clock through the block's
@@ -250,3 +316,14 @@ byte for byte equal, both routed netlists hold 12,641 scan flip-flops, and
 the register maps differ in the identification value alone (0x43475001 and
 0x43475003). The base's map passed ``make check-register-map`` and the ECO
 revision's ``make eco-register-map``, each with 21 registers.
+
+With the 1 GHz views added, ``make handoff-base`` wrote the base revision's
+24 files in 12 minutes on 4 threads, with the flow of commit af50297 and the
+layout of commit 508235a. The view logs held no error. Each 1 GHz view had the
+342 signal pins of the netlist and the arcs of the 800 MHz view of its corner,
+with clk_core's clock tree and 333 arcs against clk_core, and was equal to it
+apart from the library name and, at SS, one value of clk_core's clock tree
+that differed by 0.00006 ps. The 800 MHz session at SS is the one that
+extracts the wires, and the others read them back.
+cgp_func_1g.sdc differed from cgp_func.sdc in its comment and core_period
+lines alone.
