@@ -326,4 +326,5 @@ apart from the library name and, at SS, one value of clk_core's clock tree
 that differed by 0.00006 ps. The 800 MHz session at SS is the one that
 extracts the wires, and the others read them back.
 cgp_func_1g.sdc differed from cgp_func.sdc in its comment and core_period
-lines alone.
+lines alone. ``make handoff-eco`` then built the ECO revision from that layout
+and wrote its 20 files in 10 minutes on 4 threads, without a 1 GHz view.
