@@ -11,8 +11,9 @@ over an 8-credit link. Enables, thresholds and counters are reached over a
 daisy-chained configuration ring on a clock of its own. One instance serves
 one core, and a CPU has 128 of them.
 
-The block is built in ASAP7 at 800 MHz as one flat hardened block with ten
-SRAM macros and about 50,000 placed cells. The ports, the ring frame and the
+The block is built in ASAP7 as one flat hardened block with ten SRAM macros
+and about 50,000 placed cells. One layout serves two speed grades, 800 MHz and
+1 GHz (section "1 GHz grade"). The ports, the ring frame and the
 register map are given in the interface document (Matariki-CGP interface),
 which also states the outcome wherever two requests meet on one address or
 resource. This document gives the behaviour that the reference model
@@ -546,8 +547,8 @@ wrap. They are read only.
 Clocks, scan and clock gating
 -----------------------------
 
-clk_core runs at 800 MHz (1.25 ns) and clk_ring at 100 MHz (10 ns), with no
-phase relation. The only paths between them are the ring handshake and the
+clk_core runs at 800 MHz (1.25 ns), or at 1 GHz (1.0 ns) in the 1 GHz grade,
+and clk_ring at 100 MHz (10 ns), with no phase relation. The only paths between them are the ring handshake and the
 synchronizer of the core reset into the ring node. The handshake makes no
 assumption on the ratio of the two clocks, so the core clock can be slowed
 (for frequency scaling) to or below the ring clock and every ring access still
@@ -709,7 +710,7 @@ missed hold at the fast corner before repair from 1,121 to 96 (run record
 Power
 -----
 
-The grid has M1 and M2 rails on every row, straps on M5 (10.8 um pitch), M6
+The grid has M1 and M2 rails on every row, straps on M5 (5.4 um pitch), M6
 (10.8 um) and M7 (21.6 um), and a mesh on M8 and M9 (21.6 um), which carry no
 signals. Each SRAM's M4 supply pins are reached by M5 straps over the SRAM
 at a 2.16 um pitch. The block's supply pins are its M9 straps. For the static
@@ -717,7 +718,200 @@ drop, the supply bumps stand over the M9 straps on a grid of 43.2 by 48 um for
 each rail, with the VSS bumps half a pitch east of the VDD bumps, and each
 16 um bump feeds its strap at three points. The limit is 3% of the supply on
 each rail at the slow corner, with the workload's activity and the data SRAMs
-at 2.0 mW and the tag SRAMs at 1.2 mW.
+at 2.0 mW and the tag SRAMs at 1.2 mW (2.5 and 1.5 mW in the 1 GHz grade).
+
+1 GHz grade
+-----------
+
+The 1 GHz grade is the base revision's layout with clk_core at 1.0 ns. It has
+the same RTL, synthesized netlist, outline, pins, pin order, SRAMs and spare
+pool as the 800 MHz grade, and the same slow corner (SS, 0.63 V, 100 C, 5% OCV),
+uncertainties (38 ps setup, 8 ps hold) and modes. Its function is the same
+cycle for cycle, so the bench's cycle figures hold at both grades: one event a
+cycle, two lines a cycle at peak, the first request 6 cycles after the call and
+a hop every 3 cycles. The ECO revision is signed off at 800 MHz only.
+
+Constraints
+~~~~~~~~~~~
+
+``constraints/cgp_func_1g.sdc`` sets the clk_core period to 1.0 ns and reads
+the functional constraints of the 800 MHz grade. The port budgets keep their
+absolute times (events 500 ps, credits 560 ps, requests 625 ps, ring 4 ns),
+because the neighbours' delays do not depend on this block's clock. The bound
+on the reset pins and on both directions of the ring handshake stays at one
+clk_core period, so it tightens from 1.25 to 1.0 ns. The handshake's proof is
+unchanged by this. The held request and response are loaded at least one
+cycle of their own clock before the request or acknowledge rises, and are
+read only after two more edges of the other clock, so any bound of one
+clk_core period or less leaves them stable when read. The shift mode is the
+same for both grades.
+
+Synthesis still maps for 1.25 ns, so the synthesized netlist is exactly that of
+release 2.0. The ECO revision's edit names gates of that netlist, and the
+netlist proofs take its hints. The layout is closed at 1.0 ns by the timing
+repair after the clock tree and after global routing, which sizes cells and
+swaps their threshold voltage, and one layout is signed off at both periods.
+
+Failing paths and their fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's routed layout, repaired for 1.25 ns and timed at 1.0 ns with
+extracted wires at SS, missed setup by up to 171.3 ps at 4,110 endpoints (run
+record "Release 3.0"). The failing endpoints fall into five classes by the
+unit of the capturing register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 34 36
+
+   * - class
+     - at 1.0 ns on release 2.0
+     - cause
+     - fix and result on release 3.0
+   * - intake
+     - 2,601 endpoints, worst -122.5 ps
+     - The frame clock gates' enables run from the stack's top pointer through
+       the checkpoint select, with 874 ps of logic in LVT cells sized for
+       1.25 ns. The gate's clock arrives 166 ps before the top register's,
+       because the gate is a sink high in the tree and its frame's flip-flops
+       hang below it.
+     - Sizing and SLVT on the enable logic cut it to 683 ps. The gates stay
+       where the tree puts them, and the enable bears the branch's insertion
+       (163 ps). Worst +82.0 ps.
+   * - candidate queue to output
+     - 503 endpoints, worst -147.7 ps
+     - The credit return input keeps its 560 ps budget, so the credit counter
+       and the request select have 402 ps less the setup, where LVT cells
+       sized for 1.25 ns took more.
+     - Sizing and SLVT. Worst +44.8 ps.
+   * - table
+     - 578 endpoints, worst -139.3 ps
+     - The training pipeline's row index fans out to both banks' write
+       buffers and counters across the SRAM band, in LVT cells.
+     - Sizing, buffering and SLVT. Worst +47.1 ps.
+   * - table to candidate queue
+     - 340 endpoints, worst -171.3 ps
+     - The training offer and the way select reach the candidate lines from
+       between the banks, east of bank 0, over the longest wires of the
+       block.
+     - Buffering and SLVT. Worst +52.4 ps.
+   * - registers
+     - 88 endpoints, worst -146.6 ps
+     - The register read and the counters' update are deep selects in LVT
+       cells. The held ring request into the response data took 1,114 ps
+       against the 1.0 ns crossing bound.
+     - Sizing and SLVT. Worst +46.5 ps, and the crossing path CROSSING_AFTER
+
+No class is limited by logic depth. Each met with at least 44 ps once its
+cells were sized for the period, so no RTL change was made. No path needed
+a fix in placement or useful skew in the tree.
+
+Two changes to the layout came with the new target. At 1.0 ns the cells near
+bank 0's south-west corner, where the intake's west and south parts meet and
+their wires turn, grew until two gcell edges there overflowed in global
+routing. A partial blockage holds that strip west of the band to 50% of cells,
+and global routing then has no overflow. The flow also frees ``scan_en``, so
+that hold repair sees the shift paths, and under the 1.0 ns crossing bound its
+path into the clk_ring flip-flops' scan enables missed setup by 37 ps. No
+sign-off mode has that path, since ``scan_en`` is a constant in both, so the
+flow's constraints drop its setup check and keep its hold.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+SLVT cells may be at most 32% of the block's cells. Each unit is held to the
+same share, so that the block stays within it whatever the units' sizes. The
+repair takes SLVT only where a path needs it. The layout report
+(``make layout-report``) gives the share of the block and of each unit, with
+every cell that synthesis or the flow left without a unit's name counted in
+the unit of a cell that it drives, and cells on clock nets counted apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - unit
+     - budget
+     - 2.0 at 1.25 ns
+     - 3.0 at 1.0 ns
+   * - intake
+     - 32%
+     - 1.7%
+     - 15.4%
+   * - walker
+     - 32%
+     - 0.0%
+     - 3.6%
+   * - training
+     - 32%
+     - 2.6%
+     - 24.8%
+   * - banks
+     - 32%
+     - 1.5%
+     - 20.0%
+   * - candidate queue
+     - 32%
+     - 3.0%
+     - 30.1%
+   * - output
+     - 32%
+     - 0.2%
+     - 10.3%
+   * - registers
+     - 32%
+     - 0.8%
+     - 13.8%
+   * - ring node
+     - 32%
+     - 1.6%
+     - 3.1%
+   * - clock tree
+     - 0%
+     - 0.0%
+     - 0.0%
+   * - block
+     - 32%
+     - 1.4% of 53,775
+     - 15.2% of 55,846
+
+The candidate queue comes nearest its budget, because its lines are loaded
+from the table through the longest wires in the block. The clock tree's
+buffers stay LVT, so that the trees' insertion does not change with the
+threshold mix and the skew at FF stays that of the 800 MHz grade.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are built as for the 800 MHz grade, with LVT BUFx12 buffers bounded
+to 40 ps of skew, wires estimated on M5, and the SRAM group 45 ps ahead of
+the registers' mean. The targets stay the same in picoseconds at 1.0 ns, since
+the uncertainty is unchanged. The registers' spread at SS is held within
+45 ps and the mean insertion within 320 ps, and the clock gates' branches
+within 40 ps of one another. A clock gate is a sink of the tree above its
+branch, so its clock arrives earlier than its registers' by the branch's own
+insertion, about 160 ps at SS. Each gate's enable must arrive that much
+earlier as well, and the repair sizes the enable logic for it. CLOCK_FIGURES
+
+Hold at FF is repaired with 10 ps in hand on the router's wires, as at
+800 MHz. Setup repair at 1.0 ns sizes up and swaps to SLVT the cells of long
+paths, which are seldom on short ones, and the tree is unchanged, so hold
+depends on the same short paths as before. The routed layout has 1,215 hold
+buffers (release 2.0: 2,321) and holds at least 8.4 ps at FF.
+
+Static drop
+~~~~~~~~~~~
+
+At 1 GHz the cells switch 1.25 times as often as at 800 MHz, and the SRAMs
+are taken at 2.5 mW (256x128) and 1.5 mW (256x64). With release 2.0's grid the
+drop on VDD was 3.12% (19.6 mV), at the output logic east of bank 1, where up
+to 4 mV of it built up along the M1 and M2 rails on the way to the M5
+straps 10.8 um apart. The M5 straps now stand 5.4 um apart, which halves the
+rails' run to a via stack and doubles the stacks down from M5. The drop is then
+2.71% (17.0 mV) on VDD and 2.33% on VSS, worst at bank 1's tag SRAM. The
+straps take a further 2.5% of M5's tracks, and the channels still route
+without overflow. The layers are those of the 800 MHz grade: M8 and M9 carry
+the supply alone, and M5 to M7 carry straps beside signals.
 
 RTL freeze
 ----------
@@ -732,3 +926,8 @@ its whole sign-off from a fresh clone gave SIGNOFF PASS (run record
 "Clean-checkout sign-off of the base revision"). The ECO revision starts from
 that routed database, and the base's RTL, testbench and flow scripts stay as
 they are, so that ``make`` builds it again.
+
+Release 3.0 lays the base out again from the same RTL and the same
+synthesized netlist, closed at 1 GHz on the same outline, pins and spare pool
+(section "1 GHz grade"). The ECO revision's edit is taken onto that layout's
+spares, as it was onto release 2.0's.
