@@ -800,7 +800,8 @@ unit of the capturing register.
      - The register read and the counters' update are deep selects in LVT
        cells. The held ring request into the response data took 1,114 ps
        against the 1.0 ns crossing bound.
-     - Sizing and SLVT. Worst +46.5 ps, and the crossing path CROSSING_AFTER
+     - Sizing and SLVT. Worst +46.5 ps, and the crossing path takes 908 ps
+       (+75.5 ps against its bound).
 
 No class is limited by logic depth. Each met with at least 44 ps once its
 cells were sized for the period, so no RTL change was made. No path needed
@@ -891,7 +892,8 @@ the uncertainty is unchanged. The registers' spread at SS is held within
 within 40 ps of one another. A clock gate is a sink of the tree above its
 branch, so its clock arrives earlier than its registers' by the branch's own
 insertion, about 160 ps at SS. Each gate's enable must arrive that much
-earlier as well, and the repair sizes the enable logic for it. CLOCK_FIGURES
+earlier as well, and the repair sizes the enable logic for it. The measured
+insertion and spread at SS, TT and FF are in the run record "Release 3.0".
 
 Hold at FF is repaired with 10 ps in hand on the router's wires, as at
 800 MHz. Setup repair at 1.0 ns sizes up and swaps to SLVT the cells of long
