@@ -93,7 +93,9 @@ With test_mode high, both internal resets follow their pins, and scan_out
 drives the last flop of each of the 16 chains. With scan_en high, every clock
 gate passes the clock, so every scan flop shifts. The clk_ring flops form a
 chain of their own, so no lockup latch is needed, and both clocks run at
-100 MHz in shift mode.
+100 MHz in shift mode. scan_en and test_mode are constants within each mode,
+and neither grade times a path through them. The chip changes scan_en between
+shift and capture only while both clocks are stopped.
 
 Revisions
 ---------

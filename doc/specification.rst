@@ -723,13 +723,27 @@ at 2.0 mW and the tag SRAMs at 1.2 mW (2.5 and 1.5 mW in the 1 GHz grade).
 1 GHz grade
 -----------
 
-The 1 GHz grade is the base revision's layout with clk_core at 1.0 ns. It has
-the same RTL, synthesized netlist, outline, pins, pin order, SRAMs and spare
-pool as the 800 MHz grade, and the same slow corner (SS, 0.63 V, 100 C, 5% OCV),
-uncertainties (38 ps setup, 8 ps hold) and modes. Its function is the same
-cycle for cycle, so the bench's cycle figures hold at both grades: one event a
-cycle, two lines a cycle at peak, the first request 6 cycles after the call and
-a hop every 3 cycles. The ECO revision is signed off at 800 MHz only.
+Release 3.0 lays the base revision out again and closes it at 1 GHz. The new
+layout keeps release 2.0's RTL, synthesized netlist, outline, pins, pin order,
+SRAMs and spare pool, while its placement, clock tree, repair and M5 straps
+are its own. Both grades are signed off on this one layout. The 800 MHz grade
+keeps the requirements' targets, and the 1 GHz grade has clk_core at 1.0 ns
+with the same slow corner (SS, 0.63 V, 100 C, 5% OCV), uncertainties (38 ps
+setup, 8 ps hold) and modes. The ECO revision is a metal-only edit of this
+layout, and its frozen check holds this layout's grid, clock tree, pins and
+base layers.
+
+The logic behaves the same cycle for cycle of clk_core at both grades, so the
+bench's cycle figures hold at both: one event a cycle, two lines a cycle at
+peak, the first request 6 cycles after the call and a hop every 3 cycles.
+clk_ring stays at 10 ns, so a ring access takes about ten clk_core cycles in
+the handshake at 1 GHz against eight at 800 MHz, which section "Configuration
+ring" allows. The bench's ring runs pass at both periods.
+
+The ECO revision is signed off at 800 MHz only. Its 1 GHz timing through the
+taken spares and every net whose pins changed is reported by
+``make eco-timing-report-1g`` (run record "Release 3.0"), and its 1 GHz grade
+stays open until it has a sign-off of its own.
 
 Constraints
 ~~~~~~~~~~~
@@ -739,26 +753,30 @@ the functional constraints of the 800 MHz grade. The port budgets keep their
 absolute times (events 500 ps, credits 560 ps, requests 625 ps, ring 4 ns),
 because the neighbours' delays do not depend on this block's clock. The bound
 on the reset pins and on both directions of the ring handshake stays at one
-clk_core period, so it tightens from 1.25 to 1.0 ns. The handshake's proof is
-unchanged by this. The held request and response are loaded at least one
+clk_core period, so it tightens from 1.25 to 1.0 ns. These bounds are
+maximum delays between unrelated clocks and carry no clock uncertainty. The
+handshake's proof is unchanged by this. The held request and response are loaded at least one
 cycle of their own clock before the request or acknowledge rises, and are
 read only after two more edges of the other clock, so any bound of one
 clk_core period or less leaves them stable when read. The shift mode is the
 same for both grades.
 
 Synthesis still maps for 1.25 ns, so the synthesized netlist is exactly that of
-release 2.0. The ECO revision's edit names gates of that netlist, and the
-netlist proofs take its hints. The layout is closed at 1.0 ns by the timing
-repair after the clock tree and after global routing, which sizes cells and
-swaps their threshold voltage, and one layout is signed off at both periods.
+release 2.0. The ECO revision's edit names gates of that netlist. The layout
+is closed at 1.0 ns by the timing repair after the clock tree and after global
+routing, which sizes cells and swaps their threshold voltage. Where that
+repair rebuilds a gate of the recursion compare under a new name, the edit
+finds its net again by its fan-in, and the netlist proof checks the result.
 
 Failing paths and their fixes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 2.0's routed layout, repaired for 1.25 ns and timed at 1.0 ns with
 extracted wires at SS, missed setup by up to 171.3 ps at 4,110 endpoints (run
-record "Release 3.0"). The failing endpoints fall into five classes by the
-unit of the capturing register.
+record "Release 3.0", ``make class-report``). The failing endpoints fall into
+five classes by the unit of the capturing register. Paths that start or end
+at an SRAM rest on its typical-only timing view with 10% derates, so their
+slacks are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -775,9 +793,11 @@ unit of the capturing register.
        1.25 ns. The gate's clock arrives 166 ps before the top register's,
        because the gate is a sink high in the tree and its frame's flip-flops
        hang below it.
-     - Sizing and SLVT on the enable logic cut it to 683 ps. The gates stay
-       where the tree puts them, and the enable bears the branch's insertion
-       (163 ps). Worst +82.0 ps.
+     - Sizing and SLVT on the enable logic cut it to 683 ps, clock to output
+       included. The gates stay where the tree puts them, and the enable
+       bears the branch's insertion (163 ps). Worst +82.0 ps: the gate's
+       clock at 1182.7 ps, less 49.5 ps of setup and 38 ps of uncertainty,
+       plus 15.1 ps of common clock path, against an arrival of 1028.4 ps.
    * - candidate queue to output
      - 503 endpoints, worst -147.7 ps
      - The credit return input keeps its 560 ps budget, so the credit counter
@@ -801,13 +821,14 @@ unit of the capturing register.
        cells. The held ring request into the response data took 1,114 ps
        against the 1.0 ns crossing bound.
      - Sizing and SLVT. Worst +46.5 ps, and the crossing path takes 908 ps
-       (+75.5 ps against its bound).
+       (+75.5 ps against its bound, and +37.5 ps even with the 38 ps of
+       clk_core's uncertainty taken off).
 
 No class is limited by logic depth. Each met with at least 44 ps once its
 cells were sized for the period, so no RTL change was made. No path needed
 a fix in placement or useful skew in the tree.
 
-Two changes to the layout came with the new target. At 1.0 ns the cells near
+Two changes to the flow came with the new target. At 1.0 ns the cells near
 bank 0's south-west corner, where the intake's west and south parts meet and
 their wires turn, grew until two gcell edges there overflowed in global
 routing. A partial blockage holds that strip west of the band to 50% of cells,
@@ -815,7 +836,9 @@ and global routing then has no overflow. The flow also frees ``scan_en``, so
 that hold repair sees the shift paths, and under the 1.0 ns crossing bound its
 path into the clk_ring flip-flops' scan enables missed setup by 37 ps. No
 sign-off mode has that path, since ``scan_en`` is a constant in both, so the
-flow's constraints drop its setup check and keep its hold.
+flow's constraints drop its setup check and keep its hold. The chip changes
+``scan_en`` between shift and capture only with both clocks stopped, as the
+integration notes state, so no grade puts a timed path through it.
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
@@ -823,9 +846,12 @@ Threshold voltage
 SLVT cells may be at most 32% of the block's cells. Each unit is held to the
 same share, so that the block stays within it whatever the units' sizes. The
 repair takes SLVT only where a path needs it. The layout report
-(``make layout-report``) gives the share of the block and of each unit, with
-every cell that synthesis or the flow left without a unit's name counted in
-the unit of a cell that it drives, and cells on clock nets counted apart.
+(``make layout-report``) gives the share of the block and of each unit.
+Synthesis names only the flip-flops and the instantiated cells by unit. Every
+other cell counts in the unit of the first named cell found among its loads,
+through unnamed cells if need be, so a repair buffer that drives two units
+counts in one of them. A cell on a clock net without a unit's name counts as
+the clock tree's, and a cell that reaches only ports counts under ports.
 
 .. list-table::
    :header-rows: 1
@@ -896,10 +922,15 @@ earlier as well, and the repair sizes the enable logic for it. The measured
 insertion and spread at SS, TT and FF are in the run record "Release 3.0".
 
 Hold at FF is repaired with 10 ps in hand on the router's wires, as at
-800 MHz. Setup repair at 1.0 ns sizes up and swaps to SLVT the cells of long
-paths, which are seldom on short ones, and the tree is unchanged, so hold
-depends on the same short paths as before. The routed layout has 1,215 hold
-buffers (release 2.0: 2,321) and holds at least 8.4 ps at FF.
+800 MHz, in both modes and at every port, the credit and event inputs with
+their 0 ps minimum delay included. The faster cells that setup repair adds
+make some short paths shorter, and hold repair pads them where they miss.
+The routed layout has 1,215 hold buffers against release 2.0's 2,321. Before
+repair, 145 endpoints missed hold at FF after the tree against 424 in release
+2.0, and 20 of them were scan inputs against 306, which accounts for most of
+the difference. Why fewer scan links missed on this tree was not traced. The
+sign-off's hold check, one corner at a time on extracted wires, gives at least
+8.4 ps at FF in both modes.
 
 Static drop
 ~~~~~~~~~~~
@@ -910,7 +941,8 @@ drop on VDD was 3.12% (19.6 mV), at the output logic east of bank 1, where up
 to 4 mV of it built up along the M1 and M2 rails on the way to the M5
 straps 10.8 um apart. The M5 straps now stand 5.4 um apart, which halves the
 rails' run to a via stack and doubles the stacks down from M5. The drop is then
-2.71% (17.0 mV) on VDD and 2.33% on VSS, worst at bank 1's tag SRAM. The
+2.71% (17.0 mV) on VDD and 2.33% on VSS, worst at bank 1's tag SRAM. These
+figures rest on the SRAMs' stated power, so they are estimates. The
 straps take a further 2.5% of M5's tracks, and the channels still route
 without overflow. The layers are those of the 800 MHz grade: M8 and M9 carry
 the supply alone, and M5 to M7 carry straps beside signals.
