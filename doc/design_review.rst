@@ -12,7 +12,10 @@ who had only those and the requirements, who stopped after three serious
 faults and listed seven low ones. H1 to H10 came from a reading of release
 2.0's changed floorplan section and ECO plan by a reader who had only those and
 the requirements, who stopped after five serious faults and listed five low
-ones. Each
+ones. J1 to J9 came from a reading of release 3.0's specification section "1
+GHz grade" against the requirements and the locked limits of both grades, by a
+reader who had only those, started from the commonest cases and stopped after
+five serious faults. Each
 row below gives the failing case, its severity, the change made, and the bench
 run or flow run that covers it. Bench runs are named as in the verification
 document (Matariki-CGP verification), and bench cases of the ECO revision as in
@@ -281,8 +284,61 @@ revision)").
      - The plan gives 92 cells with 8 inverted copies, says that flip-flops keep their spare's leaf, and marks the tables of names as release 1.1's.
      - ECO plan, sections Cells and Spares
 
+   * - J1
+     - The section called the 1 GHz grade "the base revision's layout" and "the same layout" while it listed a new grid pitch, a new blockage, a new tree and 2,071 more cells, so it was not clear which database the ECO revision edits or which grid and tree it freezes.
+     - high
+     - The section now says that release 3.0 is a new base layout from the same RTL and synthesized netlist, that both grades sign off this one layout, and that the ECO revision edits it with its frozen check holding this layout's grid, tree, pins and base layers. Release 2.0 stays rebuildable from its own commit.
+     - sign-off frozen and goals of ``cgp_eco`` (0 cells changed); ``make mask-check``
+   * - J2
+     - With only the base signed off at 1 GHz, a chip built at 1 GHz has no signed-off part with the recursion stop, and the ECO's timing at 1.0 ns through the hop loop was not stated.
+     - high
+     - The ECO revision's 1 GHz grade is listed as open, with its worst path through the taken spares from ``make eco-timing-report-1g`` and the spare that would close it. The integration notes say that the recursion stop is signed off at 800 MHz only.
+     - ``make eco-timing-report-1g``; run record "Release 3.0"; README open list
+   * - J3
+     - Hold buffers fell from 2,321 to 1,215 while SLVT cells were added beside 0 ps input paths, against the section's claim that hold depends on the same short paths.
+     - medium
+     - The section now gives the hold endpoints that missed before repair (145 against 424, of which scan inputs 20 against 306), which account for most of the difference, and says that the cause of the fewer scan misses was not traced. Hold is judged by the sign-off at every corner, mode and port.
+     - sign-off slack of ``cgp`` and ``cgp_1g`` (hold at FF, TT and SS in both modes)
+   * - J4
+     - Slacks of paths through the SRAMs and the static drop at the tag SRAM rest on the abstract SRAM models but were given as plain results.
+     - medium
+     - The section marks paths that start or end at an SRAM, and the drop figures, as estimates.
+     - specification, section 1 GHz grade
+   * - J5
+     - The crossing path's +75.5 ps against the 1.0 ns bound leaves out clk_core's 38 ps setup uncertainty.
+     - medium
+     - The bounds are maximum delays between unrelated clocks and carry no clock uncertainty, as the section now says. It also gives the margin with the uncertainty taken off (+37.5 ps).
+     - sign-off constrained and slack of ``cgp_1g``
+   * - J6
+     - The clock-gate enable's slack did not follow from the figures given (1000 - 163 - 38 - 683 less setup and clock to output gives about +71 ps, not +82.0 ps).
+     - low
+     - The 683 ps include the clock to output, and the path gains 15.1 ps of common clock path. The section now gives the path's arithmetic from the class report.
+     - ``make class-report``
+   * - J7
+     - "The same cycle for cycle" does not hold for a ring access, whose handshake takes ten clk_core cycles at 1 GHz against eight at 800 MHz.
+     - low
+     - The claim is limited to clk_core's cycles, and the section says that the ring's latency follows the clock ratio, as section "Configuration ring" allows.
+     - bench runs ring and ring with a 20 ns core clock, at both periods (function sign-off of ``cgp`` and ``cgp_1g``)
+   * - J8
+     - No settling time was stated for scan_en, whose setup into the clk_ring flip-flops the flow drops.
+     - low
+     - The integration notes say that the chip changes scan_en only with both clocks stopped, and the section says so where the flow drops the check.
+     - integration notes, section Test
+   * - J9
+     - The SLVT count by unit had no rule for a repair buffer that drives two units or a cell that drives only ports.
+     - low
+     - The section states the rule: the first named load found, through unnamed cells, and a group of its own for cells that reach only ports.
+     - ``make layout-report``
+
 Checked and held in the same round: the first request at n+6 against the
 bound of n+7, the 3-cycle hop loop, back-to-back stack updates, a single-event
 checkpoint undo, the credit excess rule, the field widths, the 256-cycle init
 sweep, a redirect followed at once by a call, reset recovery, the size of the
 ECO, scan chain lengths and the stage timings at the slow corner.
+
+Checked and held in the reading of section "1 GHz grade": the port budgets at
+1.0 ns (462 ps for events, 402 ps for credits and 337 ps for requests after the
+uncertainty), the count of failing endpoints, the SRAMs' scaled power, the
+drop in mV at 0.63 V, the handshake with a 1.0 ns bound, hold at the clock
+gates' enables, the SLVT total, the cell ceiling, the die area and the cycle
+goals.

@@ -24,7 +24,9 @@ layout. Its layout is closed with clk_core at 1.0 ns and is also signed off at
 abstract, netlists and parasitics, and they differ only in the constraints of
 the functional mode, whose clk_core period sets the grade. Each grade has
 timing views of its own, written from its constraints. The scan shift mode is
-the same for both. The ECO revision is signed off at 800 MHz only.
+the same for both. The ECO revision is signed off at 800 MHz only, so the
+recursion stop is available in the 800 MHz grade alone until its 1 GHz grade
+has a sign-off of its own.
 
 =========================  ==================================  ==================================
                            800 MHz grade                       1 GHz grade
