@@ -196,7 +196,13 @@ net               equal bits of ``event_target`` and the entry
 ================  ===========================================
 
 No register name leads to these nets by a short path, so the script takes them
-by their synthesized names and checks each one's fan-in. It must read exactly
+by their synthesized names and checks each one's fan-in. The base's timing
+repair may rebuild a group's gate under a new name, as it did on a first
+1 GHz layout of release 3.0 (``_19614_`` became ``net15611``). The script then
+takes the one net within eight gates of the group's first target flip-flop,
+not driven by a buffer or inverter, whose fan-in is exactly the group's, and
+stops if it finds none or more than one. On release 3.0's layout every group
+kept its name. It must read exactly
 the listed bits of ``u_intake.event_target`` and the same bits of the frames'
 entry addresses (bit k of the entry is bit k+25 of a stored frame), and
 otherwise only the top pointers and ``u_intake.event_thread``, so that no
@@ -269,10 +275,11 @@ cell                               type                    count  connection
 ``eco_ring_identification1``       OR2x2_ASAP7_75t_R       1      ``_39133_``, ``_39130_``
 =================================  ======================  =====  ============================================
 
-The edit makes 72 gates and 20 flip-flops (92 cells): 52 in the walker, 35 for
-the lookup index, 4 in training and 1 for the identification value. Where a
-lookup register has no inverted copy, the edit makes one INVx1, so the count of
-those follows the base's routing (6 in release 1.1's base, 8 in release 2.0's).
+The edit makes 73 gates and 20 flip-flops (93 cells) on release 3.0's base:
+52 in the walker, 36 for the lookup index, 4 in training and 1 for the
+identification value. Where a lookup register has no inverted copy, the edit
+makes one INVx1, so the count of those follows the base's routing (6 in
+release 1.1's base, 8 in release 2.0's and 9 in release 3.0's).
 Each flip-flop keeps the clock leaf and scan enable of its spare. It
 reconnects pins of 8 existing cells: the six request loads, the offer's load
 and the flop of identification bit 1. Every one of these cells is then taken
