@@ -61,7 +61,14 @@ comma = ,
 # path), golden netlist (empty for the patched RTL itself), candidate netlist, hint folder (empty
 # for none) and the patched RTL files. The RTL's reference is written in every case for its list
 # of boxes.
+# The search is bounded in eqcheck's steps, which do not hang on the machine's speed, so that a job
+# ends the same way on a slow machine; eqcheck leaves its timed searches out under them. The count
+# does hang on the threads: 0.30e9 to 0.37e9 for the ECO's two proofs, 0.43e9 (6 threads) to 2.7e9
+# (2 threads) for the probe's. The wall clock is a guard alone: a job that reaches it has failed,
+# whatever its verdict. eqcheck's exit status is kept beside the report in exit_status.
 ECO_EQUIVALENCE_THREADS ?= 6
+ECO_EQUIVALENCE_STEPS ?= 20000000000
+ECO_EQUIVALENCE_WALL_GUARD_S ?= 3600
 define ECO_EQUIVALENCE_CHECK
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(REFERENCE) --top $(DESIGN_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out -o $(1)/in/reference.v \
@@ -87,11 +94,15 @@ define ECO_EQUIVALENCE_CHECK
 	  echo "ignored_cells: [TAPCELL_ASAP7_75t_L, TAPCELL_ASAP7_75t_R, TAPCELL_ASAP7_75t_SL]"; \
 	  if [ -n "$(4)" ]; then echo "hints: ['in/hints']"; fi; \
 	  echo "threads: $(ECO_EQUIVALENCE_THREADS)"; \
-	  echo "budget_wall_s: 1800"; \
+	  echo "budget_steps: $(ECO_EQUIVALENCE_STEPS)"; \
+	  echo "budget_wall_s: $(ECO_EQUIVALENCE_WALL_GUARD_S)"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; } > $(1)/job.yaml
-	cd $(1) && start=$$(date +%s) && $(EQUIVALENCE) --config job.yaml; status=$$?; \
-	  echo "equivalence $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+	cd $(1) && start=$$(date +%s) && $(EQUIVALENCE) --config job.yaml; status=$$?; echo $$status > exit_status; \
+	  echo "equivalence $$(( $$(date +%s) - start )) s, exit $$status"; \
+	  python3 -c 'import json, sys; report = json.load(open("report.json")); print("equivalence steps:", report["resources"].get("steps"), "of", report["budgets"].get("steps")); sys.exit(report.get("budget") == "wall")' \
+	  || { echo "equivalence: the wall-clock guard of $(ECO_EQUIVALENCE_WALL_GUARD_S) s was reached, or the report is missing: failed"; exit 2; }; \
+	  exit $$status
 endef
 
 # the cell libraries of every flavor, for the session that edits the routed netlist
