@@ -69,23 +69,43 @@ eco-netlist-equivalence: $(ECO_SYNTH_BUILD)/synth.v $(ECO_EDIT)/edited.v
 	$(call ECO_EQUIVALENCE_CHECK,$(ECO_CHECK_DIR)/netlist_equivalence,$(ECO_SYNTH_BUILD)/synth.v,$(ECO_EDIT)/edited.v,,$$($(ECO_FILE_LIST) $(ECO_SOURCES)))
 
 # The netlist proof on an edit whose stop flags lack the first-hop term (the AOI22's second pair
-# takes the later-hop pair again). It must not be accepted, which shows that the proof sees the term.
-ECO_PROBE = $(ECO_SYNTH_BUILD)/probe
+# takes the later-hop pair again). The proof must refuse it with a difference, which shows that it
+# sees the term; an undecided proof fails the check. ECO_PROBE_SED is the change to the edit, and
+# ECO_PROBE_CHANGES=yes asks that it change eco/logic.tcl.
+ECO_PROBE_SED ?= s/B1 \$$first_low B2 \$$first_high/B1 $$low B2 $$high/
+ECO_PROBE_CHANGES ?= yes
+ECO_PROBE ?= $(ECO_SYNTH_BUILD)/probe
+ECO_PROBE_CHECK_DIR ?= $(ECO_CHECK_DIR)/probe_equivalence
 
 $(ECO_PROBE)/edited.v: $(ECO_BASE_DB) eco/logic.tcl eco/spare_map.tcl eco/edit_netlist.tcl
 	rm -rf $(ECO_PROBE) && mkdir -p $(ECO_PROBE)
 	cp eco/edit_netlist.tcl eco/spare_map.tcl $(ECO_PROBE)/
-	sed 's/B1 \$$first_low B2 \$$first_high/B1 $$low B2 $$high/' eco/logic.tcl > $(ECO_PROBE)/logic.tcl
-	! cmp -s eco/logic.tcl $(ECO_PROBE)/logic.tcl
+	sed '$(ECO_PROBE_SED)' eco/logic.tcl > $(ECO_PROBE)/logic.tcl
+	if [ "$(ECO_PROBE_CHANGES)" = yes ]; then ! cmp -s eco/logic.tcl $(ECO_PROBE)/logic.tcl; \
+	else cmp eco/logic.tcl $(ECO_PROBE)/logic.tcl; fi
 	CGP_ECO_BASE_DB=$(ECO_BASE_DB) CGP_ECO_INSTANCES=$(ECO_PROBE)/instances.txt CGP_ECO_NETLIST=$@.tmp \
 	  CGP_ECO_LIBS="$(ECO_EDIT_LIBS)" $(OPENROAD_EXE) -no_splash -exit $(ECO_PROBE)/edit_netlist.tcl > $(ECO_PROBE)/edit.log 2>&1 \
 	  || { tail -20 $(ECO_PROBE)/edit.log; exit 1; }
 	mv $@.tmp $@
 
-.PHONY: eco-netlist-equivalence-probe eco-probe-proof
+.PHONY: eco-netlist-equivalence-probe eco-probe-proof eco-netlist-equivalence-probe-case
 eco-netlist-equivalence-probe: $(ECO_SYNTH_BUILD)/synth.v $(ECO_PROBE)/edited.v
 	-$(MAKE) --no-print-directory eco-probe-proof
-	$(call EQUIVALENCE_NOT_ACCEPTED,$(ECO_CHECK_DIR)/probe_equivalence)
+	$(call EQUIVALENCE_REFUTED,$(ECO_PROBE_CHECK_DIR))
 
 eco-probe-proof:
-	$(call ECO_EQUIVALENCE_CHECK,$(ECO_CHECK_DIR)/probe_equivalence,$(ECO_SYNTH_BUILD)/synth.v,$(ECO_PROBE)/edited.v,,$$($(ECO_FILE_LIST) $(ECO_SOURCES)))
+	$(call ECO_EQUIVALENCE_CHECK,$(ECO_PROBE_CHECK_DIR),$(ECO_SYNTH_BUILD)/synth.v,$(ECO_PROBE)/edited.v,,$$($(ECO_FILE_LIST) $(ECO_SOURCES)))
+
+# The probe on the correct edit (the change left out, in folders of its own): the probe has to fail,
+# and for the right reason, an edit the same as the correct one that the proof accepts.
+ECO_PROBE_CASE = $(ECO_SYNTH_BUILD)/probe_case
+ECO_PROBE_CASE_CHECK_DIR = $(ECO_CHECK_DIR)/probe_case_equivalence
+
+eco-netlist-equivalence-probe-case: $(ECO_SYNTH_BUILD)/synth.v $(ECO_EDIT)/edited.v
+	rm -rf $(ECO_PROBE_CASE) $(ECO_PROBE_CASE_CHECK_DIR)
+	if $(MAKE) --no-print-directory eco-netlist-equivalence-probe ECO_PROBE_SED= ECO_PROBE_CHANGES=no \
+	    ECO_PROBE=$(ECO_PROBE_CASE) ECO_PROBE_CHECK_DIR=$(ECO_PROBE_CASE_CHECK_DIR); then \
+	  echo "probe case: the probe passed on the correct edit"; exit 1; fi
+	cmp $(ECO_EDIT)/edited.v $(ECO_PROBE_CASE)/edited.v
+	test "$$(cat $(ECO_PROBE_CASE_CHECK_DIR)/exit_status)" = 0
+	echo "probe case: the probe failed on the correct edit, which the proof accepted"
