@@ -62,10 +62,11 @@ comma = ,
 # for none) and the patched RTL files. The RTL's reference is written in every case for its list
 # of boxes.
 # The search is bounded in eqcheck's steps, which do not hang on the machine's speed, so that a job
-# ends the same way on a slow machine; eqcheck leaves its timed searches out under them. The count
-# does hang on the threads: 0.30e9 to 0.37e9 for the ECO's two proofs, 0.43e9 (6 threads) to 2.7e9
-# (2 threads) for the probe's. The wall clock is a guard alone: a job that reaches it has failed,
-# whatever its verdict. eqcheck's exit status is kept beside the report in exit_status.
+# ends the same way on a slow machine; eqcheck leaves out its timed guided run from the reset under
+# them. The count does hang on the threads: 0.30e9 to 0.37e9 for the ECO's two proofs, 0.43e9
+# (6 threads) to 2.7e9 (2 threads) for the probe's. The wall clock is a guard alone: a job that
+# reaches it has failed, whatever its verdict. eqcheck's exit status is kept beside the report in
+# exit_status.
 ECO_EQUIVALENCE_THREADS ?= 6
 ECO_EQUIVALENCE_STEPS ?= 20000000000
 ECO_EQUIVALENCE_WALL_GUARD_S ?= 3600
