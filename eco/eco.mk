@@ -109,3 +109,16 @@ eco-netlist-equivalence-probe-case: $(ECO_SYNTH_BUILD)/synth.v $(ECO_EDIT)/edite
 	cmp $(ECO_EDIT)/edited.v $(ECO_PROBE_CASE)/edited.v
 	test "$$(cat $(ECO_PROBE_CASE_CHECK_DIR)/exit_status)" = 0
 	echo "probe case: the probe failed on the correct edit, which the proof accepted"
+
+# The proof's copy on a netlist whose spare flip-flop has an open SI: taking the spares out has to
+# fail there, and name that pin.
+ECO_SPARE_CASE = tests/cases/spare_flop_scan_open.v
+
+.PHONY: eco-unchain-spares-case
+eco-unchain-spares-case:
+	mkdir -p $(ECO_SYNTH_BUILD)
+	if python3 eco/unchain_spare_flops.py $(ECO_SPARE_CASE) $(ECO_SYNTH_BUILD)/spare_case.v 2> $(ECO_SYNTH_BUILD)/spare_case.log; then \
+	  echo "spare case: $(ECO_SPARE_CASE) passed"; exit 1; fi
+	cat $(ECO_SYNTH_BUILD)/spare_case.log
+	grep -q 'spare_r0c0_0: SI is open' $(ECO_SYNTH_BUILD)/spare_case.log
+	echo "spare case: refused for the open SI"
