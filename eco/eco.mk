@@ -56,7 +56,16 @@ eco-rtl-equivalence: $(ECO_SYNTH_BUILD)/synth.v
 ECO_BASE_DB ?= $(CGP_BUILD)/final.odb
 ECO_EDIT = $(ECO_SYNTH_BUILD)/edit
 
-$(ECO_EDIT)/edited.v: $(ECO_BASE_DB) eco/logic.tcl eco/spare_map.tcl eco/edit_netlist.tcl
+# The key holds the base's checksum, so that the edit is redone on another base even when that one
+# is older than the last edit.
+ECO_BASE_KEY = $(ECO_SYNTH_BUILD)/base.key
+
+$(ECO_BASE_KEY): $(ECO_BASE_DB) FORCE
+	@mkdir -p $(@D)
+	@key=$$(sha256sum < $(ECO_BASE_DB) | cut -c1-64); \
+	if [ "$$(cat $@ 2>/dev/null)" != "$$key" ]; then echo "eco base: $(ECO_BASE_DB), new key"; echo $$key > $@; fi
+
+$(ECO_EDIT)/edited.v: $(ECO_BASE_KEY) eco/logic.tcl eco/spare_map.tcl eco/edit_netlist.tcl
 	mkdir -p $(ECO_EDIT)
 	CGP_ECO_BASE_DB=$(ECO_BASE_DB) CGP_ECO_INSTANCES=$(ECO_EDIT)/instances.txt CGP_ECO_NETLIST=$@.tmp \
 	  CGP_ECO_LIBS="$(ECO_EDIT_LIBS)" $(OPENROAD_EXE) -no_splash -exit eco/edit_netlist.tcl > $(ECO_EDIT)/edit.log 2>&1 \
@@ -77,7 +86,7 @@ ECO_PROBE_CHANGES ?= yes
 ECO_PROBE ?= $(ECO_SYNTH_BUILD)/probe
 ECO_PROBE_CHECK_DIR ?= $(ECO_CHECK_DIR)/probe_equivalence
 
-$(ECO_PROBE)/edited.v: $(ECO_BASE_DB) eco/logic.tcl eco/spare_map.tcl eco/edit_netlist.tcl
+$(ECO_PROBE)/edited.v: $(ECO_BASE_KEY) eco/logic.tcl eco/spare_map.tcl eco/edit_netlist.tcl
 	rm -rf $(ECO_PROBE) && mkdir -p $(ECO_PROBE)
 	cp eco/edit_netlist.tcl eco/spare_map.tcl $(ECO_PROBE)/
 	sed '$(ECO_PROBE_SED)' eco/logic.tcl > $(ECO_PROBE)/logic.tcl
