@@ -61,6 +61,10 @@ comma = ,
 # path), golden netlist (empty for the patched RTL itself), candidate netlist, hint folder (empty
 # for none) and the patched RTL files. The RTL's reference is written in every case for its list
 # of boxes.
+# Against a golden netlist the registers are paired by name, one to one. Under free registers a
+# difference at a register's input does not refute the proof, so the probe's refusal hung on a timed
+# search. The base's untaken spare flip-flops have no partner, and their outputs feed scan inputs,
+# so eco/unchain_spare_flops.py takes them out of the candidate's copy first.
 # The search is bounded in eqcheck's steps, which do not hang on the machine's speed, so that a job
 # ends the same way on a slow machine; eqcheck leaves out its timed guided run from the reset under
 # them. The count does hang on the threads: 0.30e9 to 0.37e9 for the ECO's two proofs, 0.43e9
@@ -77,8 +81,11 @@ define ECO_EQUIVALENCE_CHECK
 	if [ -n "$(2)" ]; then \
 	  perl -0pe 's/,\s*scan_out\)/)/; s/\bscan_out,\s*//; s/output \[15:0\] scan_out;/wire [15:0] scan_out;/' $(2) > $(1)/in/golden.v; \
 	else cp $(1)/in/reference.v $(1)/in/golden.v; fi
+	if [ -n "$(2)" ]; then python3 eco/unchain_spare_flops.py $(3) $(1)/in/unchained.v; \
+	else cp $(3) $(1)/in/unchained.v; fi
 	perl -0pe 's/,\s*scan_out\)/)/; s/\bscan_out,\s*//; s/output \[15:0\] scan_out;/wire [15:0] scan_out;/' \
-	  $(3) > $(1)/in/candidate.v
+	  $(1)/in/unchained.v > $(1)/in/candidate.v
+	rm $(1)/in/unchained.v
 	if [ -n "$(4)" ]; then cp -r $(4) $(1)/in/hints; fi
 	{ echo "input_paths:"; \
 	  echo "  - ['in/golden.v', 'in/reference.v.boxes']"; \
@@ -87,6 +94,7 @@ define ECO_EQUIVALENCE_CHECK
 	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
 	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(EQCHECK_LIBS)))]"; \
 	  echo "mode: replace"; \
+	  if [ -n "$(2)" ]; then echo "registers: paired"; fi; \
 	  echo "golden_x: free"; \
 	  if [ -z "$(2)" ]; then echo "coarse_cells: true"; fi; \
 	  echo "clock: [clk_core, clk_ring]"; \
