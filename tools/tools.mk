@@ -61,16 +61,17 @@ comma = ,
 # path), golden netlist (empty for the patched RTL itself), candidate netlist, hint folder (empty
 # for none) and the patched RTL files. The RTL's reference is written in every case for its list
 # of boxes.
-# Against a golden netlist the registers are paired by name, one to one. Under free registers a
-# difference at a register's input does not refute the proof, so the probe's refusal hung on a timed
-# search. The base's untaken spare flip-flops have no partner, and their outputs feed scan inputs,
-# so eco/unchain_spare_flops.py takes them out of the candidate's copy first.
+# Against a golden netlist the registers are paired by name, one to one (registers: paired, which
+# eqcheck proves as mode strict). Under free registers a difference at a register's input did not
+# refute the proof, and the probe's refusal came from a timed search alone. The base's untaken spare
+# flip-flops have no partner and feed scan inputs, so eco/unchain_spare_flops.py takes them out of
+# the candidate's copy first.
 # The search is bounded in eqcheck's steps, which do not hang on the machine's speed, so that a job
 # ends the same way on a slow machine; eqcheck leaves out its timed guided run from the reset under
-# them. The count does hang on the threads: 0.30e9 to 0.37e9 for the ECO's two proofs, 0.43e9
-# (6 threads) to 2.7e9 (2 threads) for the probe's. The wall clock is a guard alone: a job that
-# reaches it has failed, whatever its verdict. eqcheck's exit status is kept beside the report in
-# exit_status.
+# them. On the bases of release 2.0 and after, the netlist proofs take about 0.22e9 steps, the RTL
+# proof 0.30e9 to 0.31e9 and the probe's 4.1e6, at 6 threads as at 2. The wall clock is a guard
+# alone: a job that reaches it has failed, whatever its verdict. eqcheck's exit status is kept
+# beside the report in exit_status.
 ECO_EQUIVALENCE_THREADS ?= 6
 ECO_EQUIVALENCE_STEPS ?= 20000000000
 ECO_EQUIVALENCE_WALL_GUARD_S ?= 3600
