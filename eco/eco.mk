@@ -56,7 +56,16 @@ eco-rtl-equivalence: $(ECO_SYNTH_BUILD)/synth.v
 ECO_BASE_DB ?= $(CGP_BUILD)/final.odb
 ECO_EDIT = $(ECO_SYNTH_BUILD)/edit
 
-$(ECO_EDIT)/edited.v: $(ECO_BASE_DB) eco/logic.tcl eco/spare_map.tcl eco/edit_netlist.tcl
+# The key holds the base's checksum, so that the edit is redone on another base even when that one
+# is older than the last edit.
+ECO_BASE_KEY = $(ECO_SYNTH_BUILD)/base.key
+
+$(ECO_BASE_KEY): $(ECO_BASE_DB) FORCE
+	@mkdir -p $(@D)
+	@key=$$(sha256sum < $(ECO_BASE_DB) | cut -c1-64); \
+	if [ "$$(cat $@ 2>/dev/null)" != "$$key" ]; then echo "eco base: $(ECO_BASE_DB), new key"; echo $$key > $@; fi
+
+$(ECO_EDIT)/edited.v: $(ECO_BASE_KEY) eco/logic.tcl eco/spare_map.tcl eco/edit_netlist.tcl
 	mkdir -p $(ECO_EDIT)
 	CGP_ECO_BASE_DB=$(ECO_BASE_DB) CGP_ECO_INSTANCES=$(ECO_EDIT)/instances.txt CGP_ECO_NETLIST=$@.tmp \
 	  CGP_ECO_LIBS="$(ECO_EDIT_LIBS)" $(OPENROAD_EXE) -no_splash -exit eco/edit_netlist.tcl > $(ECO_EDIT)/edit.log 2>&1 \
@@ -69,23 +78,56 @@ eco-netlist-equivalence: $(ECO_SYNTH_BUILD)/synth.v $(ECO_EDIT)/edited.v
 	$(call ECO_EQUIVALENCE_CHECK,$(ECO_CHECK_DIR)/netlist_equivalence,$(ECO_SYNTH_BUILD)/synth.v,$(ECO_EDIT)/edited.v,,$$($(ECO_FILE_LIST) $(ECO_SOURCES)))
 
 # The netlist proof on an edit whose stop flags lack the first-hop term (the AOI22's second pair
-# takes the later-hop pair again). It must not be accepted, which shows that the proof sees the term.
-ECO_PROBE = $(ECO_SYNTH_BUILD)/probe
+# takes the later-hop pair again). The proof must refuse it with a difference, which shows that it
+# sees the term; an undecided proof fails the check. ECO_PROBE_SED is the change to the edit, and
+# ECO_PROBE_CHANGES=yes asks that it change eco/logic.tcl.
+ECO_PROBE_SED ?= s/B1 \$$first_low B2 \$$first_high/B1 $$low B2 $$high/
+ECO_PROBE_CHANGES ?= yes
+ECO_PROBE ?= $(ECO_SYNTH_BUILD)/probe
+ECO_PROBE_CHECK_DIR ?= $(ECO_CHECK_DIR)/probe_equivalence
 
-$(ECO_PROBE)/edited.v: $(ECO_BASE_DB) eco/logic.tcl eco/spare_map.tcl eco/edit_netlist.tcl
+$(ECO_PROBE)/edited.v: $(ECO_BASE_KEY) eco/logic.tcl eco/spare_map.tcl eco/edit_netlist.tcl
 	rm -rf $(ECO_PROBE) && mkdir -p $(ECO_PROBE)
 	cp eco/edit_netlist.tcl eco/spare_map.tcl $(ECO_PROBE)/
-	sed 's/B1 \$$first_low B2 \$$first_high/B1 $$low B2 $$high/' eco/logic.tcl > $(ECO_PROBE)/logic.tcl
-	! cmp -s eco/logic.tcl $(ECO_PROBE)/logic.tcl
+	sed '$(ECO_PROBE_SED)' eco/logic.tcl > $(ECO_PROBE)/logic.tcl
+	if [ "$(ECO_PROBE_CHANGES)" = yes ]; then ! cmp -s eco/logic.tcl $(ECO_PROBE)/logic.tcl; \
+	else cmp eco/logic.tcl $(ECO_PROBE)/logic.tcl; fi
 	CGP_ECO_BASE_DB=$(ECO_BASE_DB) CGP_ECO_INSTANCES=$(ECO_PROBE)/instances.txt CGP_ECO_NETLIST=$@.tmp \
 	  CGP_ECO_LIBS="$(ECO_EDIT_LIBS)" $(OPENROAD_EXE) -no_splash -exit $(ECO_PROBE)/edit_netlist.tcl > $(ECO_PROBE)/edit.log 2>&1 \
 	  || { tail -20 $(ECO_PROBE)/edit.log; exit 1; }
 	mv $@.tmp $@
 
-.PHONY: eco-netlist-equivalence-probe eco-probe-proof
+.PHONY: eco-netlist-equivalence-probe eco-probe-proof eco-netlist-equivalence-probe-case
 eco-netlist-equivalence-probe: $(ECO_SYNTH_BUILD)/synth.v $(ECO_PROBE)/edited.v
 	-$(MAKE) --no-print-directory eco-probe-proof
-	$(call EQUIVALENCE_NOT_ACCEPTED,$(ECO_CHECK_DIR)/probe_equivalence)
+	$(call EQUIVALENCE_REFUTED,$(ECO_PROBE_CHECK_DIR))
 
 eco-probe-proof:
-	$(call ECO_EQUIVALENCE_CHECK,$(ECO_CHECK_DIR)/probe_equivalence,$(ECO_SYNTH_BUILD)/synth.v,$(ECO_PROBE)/edited.v,,$$($(ECO_FILE_LIST) $(ECO_SOURCES)))
+	$(call ECO_EQUIVALENCE_CHECK,$(ECO_PROBE_CHECK_DIR),$(ECO_SYNTH_BUILD)/synth.v,$(ECO_PROBE)/edited.v,,$$($(ECO_FILE_LIST) $(ECO_SOURCES)))
+
+# The probe on the correct edit (the change left out, in folders of its own): the probe has to fail,
+# and for the right reason, an edit the same as the correct one that the proof accepts.
+ECO_PROBE_CASE = $(ECO_SYNTH_BUILD)/probe_case
+ECO_PROBE_CASE_CHECK_DIR = $(ECO_CHECK_DIR)/probe_case_equivalence
+
+eco-netlist-equivalence-probe-case: $(ECO_SYNTH_BUILD)/synth.v $(ECO_EDIT)/edited.v
+	rm -rf $(ECO_PROBE_CASE) $(ECO_PROBE_CASE_CHECK_DIR)
+	if $(MAKE) --no-print-directory eco-netlist-equivalence-probe ECO_PROBE_SED= ECO_PROBE_CHANGES=no \
+	    ECO_PROBE=$(ECO_PROBE_CASE) ECO_PROBE_CHECK_DIR=$(ECO_PROBE_CASE_CHECK_DIR); then \
+	  echo "probe case: the probe passed on the correct edit"; exit 1; fi
+	cmp $(ECO_EDIT)/edited.v $(ECO_PROBE_CASE)/edited.v
+	test "$$(cat $(ECO_PROBE_CASE_CHECK_DIR)/exit_status)" = 0
+	echo "probe case: the probe failed on the correct edit, which the proof accepted"
+
+# The proof's copy on a netlist whose spare flip-flop has an open SI: taking the spares out has to
+# fail there, and name that pin.
+ECO_SPARE_CASE = tests/cases/spare_flop_scan_open.v
+
+.PHONY: eco-unchain-spares-case
+eco-unchain-spares-case:
+	mkdir -p $(ECO_SYNTH_BUILD)
+	if python3 eco/unchain_spare_flops.py $(ECO_SPARE_CASE) $(ECO_SYNTH_BUILD)/spare_case.v 2> $(ECO_SYNTH_BUILD)/spare_case.log; then \
+	  echo "spare case: $(ECO_SPARE_CASE) passed"; exit 1; fi
+	cat $(ECO_SYNTH_BUILD)/spare_case.log
+	grep -q 'spare_r0c0_0: SI is open' $(ECO_SYNTH_BUILD)/spare_case.log
+	echo "spare case: refused for the open SI"

@@ -61,7 +61,20 @@ comma = ,
 # path), golden netlist (empty for the patched RTL itself), candidate netlist, hint folder (empty
 # for none) and the patched RTL files. The RTL's reference is written in every case for its list
 # of boxes.
+# Against a golden netlist the registers are paired by name, one to one (registers: paired, which
+# eqcheck proves as mode strict). Under free registers a difference at a register's input did not
+# refute the proof, and the probe's refusal came from a timed search alone. The base's untaken spare
+# flip-flops have no partner and feed scan inputs, so eco/unchain_spare_flops.py takes them out of
+# the candidate's copy first.
+# The search is bounded in eqcheck's steps, which do not hang on the machine's speed, so that a job
+# ends the same way on a slow machine; eqcheck leaves out its timed guided run from the reset under
+# them. On the bases of release 2.0 and after, the netlist proofs take about 0.22e9 steps, the RTL
+# proof 0.30e9 to 0.31e9 and the probe's 4.1e6, at 6 threads as at 2. The wall clock is a guard
+# alone: a job that reaches it has failed, whatever its verdict. eqcheck's exit status is kept
+# beside the report in exit_status.
 ECO_EQUIVALENCE_THREADS ?= 6
+ECO_EQUIVALENCE_STEPS ?= 20000000000
+ECO_EQUIVALENCE_WALL_GUARD_S ?= 3600
 define ECO_EQUIVALENCE_CHECK
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(REFERENCE) --top $(DESIGN_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out -o $(1)/in/reference.v \
@@ -69,8 +82,11 @@ define ECO_EQUIVALENCE_CHECK
 	if [ -n "$(2)" ]; then \
 	  perl -0pe 's/,\s*scan_out\)/)/; s/\bscan_out,\s*//; s/output \[15:0\] scan_out;/wire [15:0] scan_out;/' $(2) > $(1)/in/golden.v; \
 	else cp $(1)/in/reference.v $(1)/in/golden.v; fi
+	if [ -n "$(2)" ]; then python3 eco/unchain_spare_flops.py $(3) $(1)/in/unchained.v; \
+	else cp $(3) $(1)/in/unchained.v; fi
 	perl -0pe 's/,\s*scan_out\)/)/; s/\bscan_out,\s*//; s/output \[15:0\] scan_out;/wire [15:0] scan_out;/' \
-	  $(3) > $(1)/in/candidate.v
+	  $(1)/in/unchained.v > $(1)/in/candidate.v
+	rm $(1)/in/unchained.v
 	if [ -n "$(4)" ]; then cp -r $(4) $(1)/in/hints; fi
 	{ echo "input_paths:"; \
 	  echo "  - ['in/golden.v', 'in/reference.v.boxes']"; \
@@ -79,6 +95,7 @@ define ECO_EQUIVALENCE_CHECK
 	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
 	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(EQCHECK_LIBS)))]"; \
 	  echo "mode: replace"; \
+	  if [ -n "$(2)" ]; then echo "registers: paired"; fi; \
 	  echo "golden_x: free"; \
 	  if [ -z "$(2)" ]; then echo "coarse_cells: true"; fi; \
 	  echo "clock: [clk_core, clk_ring]"; \
@@ -87,11 +104,15 @@ define ECO_EQUIVALENCE_CHECK
 	  echo "ignored_cells: [TAPCELL_ASAP7_75t_L, TAPCELL_ASAP7_75t_R, TAPCELL_ASAP7_75t_SL]"; \
 	  if [ -n "$(4)" ]; then echo "hints: ['in/hints']"; fi; \
 	  echo "threads: $(ECO_EQUIVALENCE_THREADS)"; \
-	  echo "budget_wall_s: 1800"; \
+	  echo "budget_steps: $(ECO_EQUIVALENCE_STEPS)"; \
+	  echo "budget_wall_s: $(ECO_EQUIVALENCE_WALL_GUARD_S)"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; } > $(1)/job.yaml
-	cd $(1) && start=$$(date +%s) && $(EQUIVALENCE) --config job.yaml; status=$$?; \
-	  echo "equivalence $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+	cd $(1) && start=$$(date +%s) && $(EQUIVALENCE) --config job.yaml; status=$$?; echo $$status > exit_status; \
+	  echo "equivalence $$(( $$(date +%s) - start )) s, exit $$status"; \
+	  python3 -c 'import json, sys; report = json.load(open("report.json")); print("equivalence steps:", report["resources"].get("steps"), "of", report["budgets"].get("steps")); sys.exit(report.get("budget") == "wall")' \
+	  || { echo "equivalence: the wall-clock guard of $(ECO_EQUIVALENCE_WALL_GUARD_S) s was reached, or the report is missing: failed"; exit 2; }; \
+	  exit $$status
 endef
 
 # the cell libraries of every flavor, for the session that edits the routed netlist
