@@ -36,8 +36,10 @@ for check in scan-shift xprop clock-report layout-report check-floorplan-routed 
     step "$check" make --no-print-directory "$check"
 done
 
-# the ECO's proofs and the release 1.1 cases against release 1.0
-for check in eco-rtl-equivalence eco-netlist-equivalence eco-netlist-equivalence-probe eco-cases-1.0; do
+# the ECO's proofs, the refusal of an edit without the first-hop term and its own cases, and the
+# release 1.1 cases against release 1.0
+for check in eco-rtl-equivalence eco-netlist-equivalence eco-netlist-equivalence-probe eco-netlist-equivalence-probe-case \
+    eco-unchain-spares-case eco-cases-1.0; do
     step "$check" make --no-print-directory "$check"
 done
 
