@@ -247,15 +247,44 @@ list: bit 29 of output queue entry 1 in the duplicate compare (seed 2,
 (seed 4, ``error_data``). The fourth, cgp_intake.sv:334, changes no output
 (see the ECO revision's table).
 
+1 GHz grade
+-----------
+
+The bench is the same for both grades and is locked from release 3.0 on. The
+1 GHz grade's sign-off (``signoff/cgp_1g.toml``) runs it from a design
+description with clk_core at 1.0 ns (``make grade-1g-design``), so every run
+gets ``+period_ns=1.0`` last, and the model and the checks count in clk_core
+cycles as before. Its whole sign-off with ``--record`` on release 3.0's layout
+gave bench 16 of 16 items, coverage 100% of lines and branches, and mutants
+28 of 30 over all modules and 20 of 20 in control logic, with the figures of
+the 800 MHz runs: 1 event a cycle, 2 lines a cycle at peak, the first request
+at 6 cycles and hops 3 cycles apart.
+
+The same draw at 1.25 ns catches all 30. Two mutants survive at 1.0 ns:
+
+===============================  ===================================================================
+survivor                         change
+===============================  ===================================================================
+cgp_training.sv:128              ``ways[2] & ~(|ways[1:0])`` stuck at 0 in ``source_allocate``
+cgp_training.sv:330              bit 52 of the taken source tags stuck at 1 in the row's ``tags``
+===============================  ===================================================================
+
+Why the 1.0 ns runs miss them was not traced. clk_ring stays at 10 ns, so
+every ring access, reset release and other step timed on clk_ring takes a
+different number of clk_core cycles at 1.0 ns, which can move a run past the
+training states in which these two were caught at 1.25 ns. The bench is
+locked, so no case was added for them, and they stand as known misses of the
+1 GHz grade's runs.
+
 Known misses
 ------------
 
 working_sets passes on the RTL of commit 1ca4a39, since a new way starts at
 confidence 1, above the old functions that aging has brought to 0.
 
-The resets run is made only with clk_core at 800 MHz, so a core or ring reset
-in the middle of an access is not seen with a core clock slower than the ring
-clock.
+The resets run is made only with clk_core at 800 MHz and at 1 GHz, so a core
+or ring reset in the middle of an access is not seen with a core clock slower
+than the ring clock.
 
 ECO revision
 ------------
