@@ -811,9 +811,9 @@ slacks are estimates.
      - Sizing, buffering and SLVT. Worst +47.1 ps.
    * - table to candidate queue
      - 340 endpoints, worst -171.3 ps
-     - The training offer and the way select reach the candidate lines from
-       between the banks, east of bank 0, over the longest wires of the
-       block.
+     - The training pipeline's row index selects the offered line, which
+       runs from between the banks to the candidate lines south of bank 1
+       over some of the longest wires of the block.
      - Buffering and SLVT. Worst +52.4 ps.
    * - registers
      - 88 endpoints, worst -146.6 ps
@@ -914,8 +914,9 @@ The trees are built as for the 800 MHz grade, with LVT BUFx12 buffers bounded
 to 40 ps of skew, wires estimated on M5, and the SRAM group 45 ps ahead of
 the registers' mean. The targets stay the same in picoseconds at 1.0 ns, since
 the uncertainty is unchanged. The registers' spread at SS is held within
-45 ps and the mean insertion within 320 ps, and the clock gates' branches
-within 40 ps of one another. A clock gate is a sink of the tree above its
+45 ps, the clock gates' branches within 40 ps of one another, and the mean
+insertion near release 2.0's (294.7 ps at SS), since the chip's clock arrives
+ahead of it by the latency of the timing views. A clock gate is a sink of the tree above its
 branch, so its clock arrives earlier than its registers' by the branch's own
 insertion, about 160 ps at SS. Each gate's enable must arrive that much
 earlier as well, and the repair sizes the enable logic for it. The measured
