@@ -43,3 +43,13 @@ release-2.0/base-whole-signoff-record,9fc6d42,sign-off,78.7,0.0,9.0,0,0,9277
 release-2.0/eco-whole-signoff-record,67ef510,sign-off,57.5,0.0,9.0,0,0,9277
 release-2.0/both-revisions,dc601c3,sign-off (release),78.7,0.0,9.0,0,0,9277
 release-2.0/both-revisions-eco,dc601c3,sign-off (release),57.5,0.0,9.0,0,0,9277
+release-3.0/release-2.0-layout-at-1g,dc601c3,sign-off (slack only),-171.3,-189998.1,9.0,,,9277
+release-3.0/resynthesized-at-1g,1386b21 (uncommitted),global route,18.2,0.0,10.0,0,,
+release-3.0/resynthesized-at-1g-signoff,1386b21 (uncommitted),sign-off (slack only),31.1,0.0,6.8,,,
+release-3.0/frozen-netlist,aea2966 (uncommitted),global route,-37.1,-453.7,10.2,1,,
+release-3.0/frozen-netlist-scan-en-setup-dropped,aea2966,global route,18.0,0.0,10.4,2,,
+release-3.0/corner-blockage,6e9f47c,global route,26.9,0.0,10.1,0,,
+release-3.0/corner-blockage-signoff,6e9f47c,sign-off (slack only),41.9,0.0,8.4,,,
+release-3.0/m5-straps-5p4,a9ef3e7,global route,20.6,0.0,10.1,0,,
+release-3.0/base-whole-signoff-record,a9ef3e7,sign-off,294.8,0.0,8.4,0,0,9342
+release-3.0/base-1g-whole-signoff-record,a9ef3e7,sign-off,44.8,0.0,8.4,0,0,9342
