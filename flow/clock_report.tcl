@@ -108,6 +108,26 @@ set high [tcl::mathfunc::max {*}$branch_means]
 puts $out [format "clk_core_gated_branches gates %d branch_mean_min_ps %.1f branch_mean_max_ps %.1f spread_ps %.1f ungated_mean_ps %.1f" \
   [llength $branch_means] $low $high [expr {$high - $low}] $ungated_mean]
 
+# each clock gate's own clock against its branch's registers, the time that its enable loses
+set leads {}
+dict for {gate latencies} $branches {
+  if {$gate eq "ungated"} {
+    continue
+  }
+  set branch_mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  set pin [get_pins $gate/CLK]
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrival clk_core]} {
+    error "clock report: no clk_core arrival at $gate/CLK"
+  }
+  set gate_arrival [sta::time_sta_ui [lindex [dict values [dict get $arrival clk_core]] 0]]
+  lappend leads [expr {$branch_mean - $gate_arrival}]
+}
+set low [tcl::mathfunc::min {*}$leads]
+set high [tcl::mathfunc::max {*}$leads]
+puts $out [format "clk_core_gates_ahead_of_branch gates %d min_ps %.1f mean_ps %.1f max_ps %.1f" \
+  [llength $leads] $low [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}] $high]
+
 # the SRAMs' own group against the registers of clk_core
 set sram_latencies {}
 foreach pin [get_pins *u_ram/clk] {
