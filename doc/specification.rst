@@ -736,9 +736,9 @@ base layers.
 The logic behaves the same cycle for cycle of clk_core at both grades, so the
 bench's cycle figures hold at both: one event a cycle, two lines a cycle at
 peak, the first request 6 cycles after the call and a hop every 3 cycles.
-clk_ring stays at 10 ns, so a ring access takes about ten clk_core cycles in
-the handshake at 1 GHz against eight at 800 MHz, which section "Configuration
-ring" allows. The bench's ring runs pass at both periods.
+clk_ring stays at 10 ns, so the ring handshake's steps on clk_ring span ten
+clk_core cycles each at 1 GHz against eight at 800 MHz, which section
+"Configuration ring" allows. The bench's ring runs pass at both periods.
 
 The ECO revision is signed off at 800 MHz only. Its 1 GHz timing through the
 taken spares and every net whose pins changed is reported by
@@ -755,11 +755,11 @@ because the neighbours' delays do not depend on this block's clock. The bound
 on the reset pins and on both directions of the ring handshake stays at one
 clk_core period, so it tightens from 1.25 to 1.0 ns. These bounds are
 maximum delays between unrelated clocks and carry no clock uncertainty. The
-handshake's proof is unchanged by this. The held request and response are loaded at least one
-cycle of their own clock before the request or acknowledge rises, and are
-read only after two more edges of the other clock, so any bound of one
-clk_core period or less leaves them stable when read. The shift mode is the
-same for both grades.
+handshake's proof is unchanged by this. The held request and response are
+loaded at least one cycle of their own clock before the request or
+acknowledge rises, and are read only after two more edges of the other clock,
+so any bound of one clk_core period or less leaves them stable when read. The
+shift mode is the same for both grades.
 
 Synthesis still maps for 1.25 ns, so the synthesized netlist is exactly that of
 release 2.0. The ECO revision's edit names gates of that netlist. The layout
@@ -826,7 +826,7 @@ slacks are estimates.
 
 No class is limited by logic depth. Each met with at least 44 ps once its
 cells were sized for the period, so no RTL change was made. No path needed
-a fix in placement or useful skew in the tree.
+a unit region, useful skew or a move of the clock gates in the tree.
 
 Two changes to the flow came with the new target. At 1.0 ns the cells near
 bank 0's south-west corner, where the intake's west and south parts meet and
