@@ -904,8 +904,8 @@ the clock tree's, and a cell that reaches only ports counts under ports.
 
 The candidate queue comes nearest its budget, because its lines are loaded
 from the table through the longest wires in the block. The clock tree's
-buffers stay LVT, so that the trees' insertion does not change with the
-threshold mix and the skew at FF stays that of the 800 MHz grade.
+buffers stay LVT, so that its insertion does not depend on the repair's
+choice of threshold voltage.
 
 Clock trees
 ~~~~~~~~~~~
@@ -915,8 +915,8 @@ to 40 ps of skew, wires estimated on M5, and the SRAM group 45 ps ahead of
 the registers' mean. The targets stay the same in picoseconds at 1.0 ns, since
 the uncertainty is unchanged. The registers' spread at SS is held within
 45 ps, the clock gates' branches within 40 ps of one another, and the mean
-insertion near release 2.0's (294.7 ps at SS), since the chip's clock arrives
-ahead of it by the latency of the timing views. A clock gate is a sink of the tree above its
+insertion near release 2.0's (294.7 ps at SS), which the chip's clock tree
+takes from the timing views. A clock gate is a sink of the tree above its
 branch, so its clock arrives earlier than its registers' by the branch's own
 insertion, about 160 ps at SS. Each gate's enable must arrive that much
 earlier as well, and the repair sizes the enable logic for it. The measured
@@ -944,8 +944,8 @@ straps 10.8 um apart. The M5 straps now stand 5.4 um apart, which halves the
 rails' run to a via stack and doubles the stacks down from M5. The drop is then
 2.71% (17.0 mV) on VDD and 2.33% on VSS, worst at bank 1's tag SRAM. These
 figures rest on the SRAMs' stated power, so they are estimates. The
-straps take a further 2.5% of M5's tracks, and the channels still route
-without overflow. The layers are those of the 800 MHz grade: M8 and M9 carry
+straps take twice as many of M5's tracks as before, and the channels still
+route without overflow. The layers are those of the 800 MHz grade: M8 and M9 carry
 the supply alone, and M5 to M7 carry straps beside signals.
 
 RTL freeze
