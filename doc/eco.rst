@@ -324,11 +324,13 @@ at the centre of the pins it joins (the driver of each input net and the loads
 of its output net, clock and scan pins left out), in the order made, a pin of a
 cell not yet placed left out. Each ``result_index`` flop leaves out its D pin as
 well, so that it goes beside the compares that it feeds. ``eco/spare_map.tcl``
-then takes the cells in the order made, and each becomes the nearest free spare
-of its type, by Manhattan distance from that centre. An INVx2 stands in for an
-INVx1, and an AND5 whose fifth input joins the net of its fourth for an AND4.
-A spare is free while every input but clock, scan enable and scan input is on
-a tie net. For each taken spare:
+then takes the cells in the order made. An INVx2 stands in for an INVx1, and
+an AND5 whose fifth input joins the net of its fourth for an AND4. Each cell
+goes to the island nearest that centre, by Manhattan distance to the outline of
+the island's cells, among those with a free spare of its type or of its
+stand-in; within the island it takes its own type before the stand-in, and then
+the nearest spare. A spare is free while every input but clock, scan enable
+and scan input is on a tie net. For each taken spare:
 
 - each input leaves its tie net and joins the new cell's net,
 - a gate's open output joins the new cell's output net,
@@ -354,6 +356,16 @@ In the first layout the training offer took the AND4 of the next island north,
 27 um from the compare, and its path into the training count had +21.2 ps of
 setup slack at SS. With the AND5 standing in, the four offer gates come from
 the island beside the compare, and the path has +57.5 ps.
+
+Taken by distance to the spare alone, two cells on release 3.0's base went
+where the 1 GHz grade could not afford them. Thread 1's first-hop AND5 was
+placed from its XORs' centres before they were mapped, found the hop island's
+AND5s near that point taken, and went to island r0c4, 0.2 um nearer than the
+hop island's free one and 17 um from the hop island. The training
+offer's low line, whose groups arrive last, took the AND5 stand-in (69 ps)
+and left the island's one AND4 to the high line, which has some 57 ps to
+spare. Choosing the island first and the own type before the stand-in keeps
+the walker's cells on the hop island and gives the low line the AND4 (54 ps).
 
 Clock tree and scan
 -------------------

@@ -1,8 +1,10 @@
-# The edit's new cells taken onto the base's spares: each new cell, in the order made, becomes the
-# nearest free spare of its type to the place that the edit gave it. A spare's inputs leave their
-# tie nets for the new cell's nets, and its output takes the new cell's loads. A spare flip-flop
-# keeps its clock leaf, scan enable and chain, and its QN net takes the logic loads as well.
-# Nothing is added, moved or removed: the new cells are deleted once mapped.
+# The edit's new cells taken onto the base's spares, in the order made. Each new cell goes to the
+# nearest island, measured to the island's outline from the place that the edit gave it, that still
+# has a free spare of its type or of a stand-in type, and there to a spare of its own type before a
+# stand-in, then to the nearest. A spare's inputs leave their tie nets for the new cell's nets, and
+# its output takes the new cell's loads. A spare flip-flop keeps its clock leaf, scan enable and
+# chain, and its QN net takes the logic loads as well. Nothing is added, moved or removed: the new
+# cells are deleted once mapped.
 
 # a spare is free while every input but clock, scan enable and scan input is on a tie net
 proc spare_is_free {inst} {
@@ -22,11 +24,25 @@ proc spare_is_free {inst} {
 # net of the last one.
 set spare_substitutes [dict create INVx1_ASAP7_75t_R {INVx2_ASAP7_75t_R {}} AND4x1_ASAP7_75t_R {AND5x1_ASAP7_75t_R {E D}}]
 
+# free spares, and the outline of each island
 set spares {}
+set spare_island [dict create]
+set island_box [dict create]
 foreach inst [$block getInsts] {
-  set master [master_of $inst]
-  if {[string match spare_* [$inst getName]] && ![string match TIE* $master] && [spare_is_free $inst]} {
+  if {![regexp {^spare_(.+)_(tie)?\d+$} [$inst getName] -> island]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set outline [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[dict exists $island_box $island]} {
+    lassign [dict get $island_box $island] x0 y0 x1 y1
+    set outline [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  }
+  dict set island_box $island $outline
+  if {![string match TIE* [master_of $inst]] && [spare_is_free $inst]} {
     lappend spares $inst
+    dict set spare_island $inst $island
   }
 }
 
@@ -39,20 +55,27 @@ foreach cell $eco_new_instances {
     lappend wanted [lindex [dict get $spare_substitutes $master] 0]
   }
   lassign [$cell getLocation] x y
-  set best ""
+
+  # Rank by island, then own type before stand-in, then distance. By distance alone a cell made
+  # late lost its island to a spare 0.2 um nearer in the next one, and a critical AND4 took the
+  # slower AND5 stand-in while the island's AND4 went to a line with margin.
+  set candidates {}
   foreach spare $spares {
-    if {[master_of $spare] ni $wanted} {
+    set spare_master [master_of $spare]
+    if {$spare_master ni $wanted} {
       continue
     }
-    set cost [distance $spare $x $y]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $spare]
-    }
+    lassign [dict get $island_box [dict get $spare_island $spare]] x0 y0 x1 y1
+    set island_cost [expr {max($x0 - $x, $x - $x1, 0) + max($y0 - $y, $y - $y1, 0)}]
+    lappend candidates [list $island_cost [expr {$spare_master ne $master}] [distance $spare $x $y] $spare]
   }
-  if {$best eq ""} {
+  if {![llength $candidates]} {
     fail "no free spare $master for $name"
   }
-  set spare [lindex $best 1]
+  foreach index {2 1 0} {
+    set candidates [lsort -integer -index $index $candidates]
+  }
+  set spare [lindex $candidates 0 3]
   set spares [lsearch -all -inline -not -exact $spares $spare]
   if {[string match SDF* [master_of $spare]]} {
     check_tree [pin_net $spare CLK] clk_core
