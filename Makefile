@@ -40,6 +40,13 @@ $(GRADE_1G_DESIGN): design.json scripts/design_grade.py
 signoff-function-1g: $(GRADE_1G_DESIGN)
 	signoff run signoff/cgp_1g.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff-function-1g
 
+# the ECO revision's 1 GHz grade, on its own design.json with clk_core at 1.0 ns
+ECO_GRADE_1G_DESIGN = build/eco_1g/design.json
+.PHONY: eco-grade-1g-design
+eco-grade-1g-design: eco-sources
+	mkdir -p $(dir $(ECO_GRADE_1G_DESIGN))
+	python3 scripts/design_grade.py build/eco/design.json 1.0 constraints/cgp_func_1g.sdc $(ECO_GRADE_1G_DESIGN)
+
 # the ECO revision's, on its patched copy
 eco-signoff-function: eco-sources
 	signoff run signoff/cgp_eco.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff-eco-function

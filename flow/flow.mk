@@ -193,10 +193,9 @@ HANDOFF = build/handoff
 HANDOFF_CORNERS = SS TT FF
 REGISTER_MAP = doc/cgp_registers.json doc/cgp_registers.h
 
-# The base's functional mode has a view at each grade, cgp at 800 MHz and cgp_1g at 1 GHz. The ECO
-# revision is signed off at 800 MHz only, so it gets no 1 GHz view.
+# each revision's functional mode at each grade, cgp at 800 MHz and cgp_1g at 1 GHz
 HANDOFF_BASE_VIEWS = cgp cgp_1g cgp_shift
-HANDOFF_ECO_VIEWS = cgp cgp_shift
+HANDOFF_ECO_VIEWS = cgp cgp_1g cgp_shift
 
 # arguments: the revision's build folder, its hand-off folder, its register map and its views
 define handoff_views

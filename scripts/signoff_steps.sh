@@ -30,6 +30,8 @@ step signoff signoff run signoff/cgp.toml -j "$threads" ${SIGNOFF_ARGS:-}
 step grade-1g-design make --no-print-directory grade-1g-design
 step signoff-1g signoff run signoff/cgp_1g.toml -j "$threads" ${SIGNOFF_ARGS:-}
 step signoff-eco signoff run signoff/cgp_eco.toml -j "$threads" ${SIGNOFF_ARGS:-}
+step eco-grade-1g-design make --no-print-directory eco-grade-1g-design
+step signoff-eco-1g signoff run signoff/cgp_eco_1g.toml -j "$threads" ${SIGNOFF_ARGS:-}
 
 for check in scan-shift xprop clock-report layout-report check-floorplan-routed \
     eco-scan-shift eco-xprop eco-clock-report eco-layout-report eco-check-floorplan; do
