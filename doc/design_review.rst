@@ -292,8 +292,8 @@ revision)").
    * - J2
      - With only the base signed off at 1 GHz, a chip built at 1 GHz has no signed-off part with the recursion stop, and the ECO's timing at 1.0 ns through the hop loop was not stated.
      - high
-     - The ECO revision's 1 GHz grade is listed as open, with its worst path through the taken spares from ``make eco-timing-report-1g`` and the spare that would close it. The integration notes say that the recursion stop is signed off at 800 MHz only.
-     - ``make eco-timing-report-1g``; run record "Release 3.0"; README open list
+     - The spare mapping takes the nearest island first and a cell's own type before its stand-in, which keeps the walker's cells on the hop island and gives the training offer's late line the AND4. The ECO revision has a 1 GHz sign-off level of its own, ``cgp_eco_1g``, and the integration notes give it both grades.
+     - whole sign-off of ``cgp_eco_1g``; ``make eco-timing-report-1g``; run record "Release 3.0"
    * - J3
      - Hold buffers fell from 2,321 to 1,215 while SLVT cells were added beside 0 ps input paths, against the section's claim that hold depends on the same short paths.
      - medium

@@ -740,10 +740,10 @@ clk_ring stays at 10 ns, so the ring handshake's steps on clk_ring span ten
 clk_core cycles each at 1 GHz against eight at 800 MHz, which section
 "Configuration ring" allows. The bench's ring runs pass at both periods.
 
-The ECO revision is signed off at 800 MHz only. Its 1 GHz timing through the
-taken spares and every net whose pins changed is reported by
-``make eco-timing-report-1g`` (run record "Release 3.0"), and its 1 GHz grade
-stays open until it has a sign-off of its own.
+The ECO revision is signed off at both grades too, as ``cgp_eco`` and
+``cgp_eco_1g``, on its one edited layout. Its 1 GHz timing through the taken
+spares and every net whose pins changed is also reported by
+``make eco-timing-report-1g`` (run record "Release 3.0").
 
 Constraints
 ~~~~~~~~~~~

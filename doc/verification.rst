@@ -679,6 +679,18 @@ line held on a lane after a core reset is therefore not seen until the lane's
 next load. Of the seven survivors listed under Mutants, six are caught from
 commit e3530be on, and cgp_intake.sv:334 changes no output.
 
+ECO revision at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~
+
+The ECO revision's 1 GHz sign-off (``signoff/cgp_eco_1g.toml``) runs its
+bench from the ECO's design description with clk_core at 1.0 ns (``make
+eco-grade-1g-design``). Its whole sign-off with ``--record`` at commit 9ba7a90
+gave bench 16 of 16 items, coverage 100% of lines and branches, and mutants 29 of 30 over
+all modules and 20 of 20 in control logic. The survivor is cgp_training.sv:330,
+bit 52 of the taken source tags stuck at 1, which the base's 1 GHz runs miss as
+well (section "1 GHz grade"). It stands as a known miss of the 1 GHz runs of
+both revisions.
+
 Scan shift check
 ----------------
 
