@@ -18,20 +18,19 @@ straps. The pin order is written by the flow into the hand-off LEF.
 Speed grades
 ------------
 
-The base revision ships in two speed grades, 800 MHz and 1 GHz, made from one
-layout. Its layout is closed with clk_core at 1.0 ns and is also signed off at
-1.25 ns. Both grades therefore have the same GDS, outline, pins, pin order,
-abstract, netlists and parasitics, and they differ only in the constraints of
-the functional mode, whose clk_core period sets the grade. Each grade has
-timing views of its own, written from its constraints. The scan shift mode is
-the same for both. The ECO revision is signed off at 800 MHz only, so the
-recursion stop is available in the 800 MHz grade alone until its 1 GHz grade
-has a sign-off of its own.
+Each revision ships in two speed grades, 800 MHz and 1 GHz, made from one
+layout. The base layout is closed with clk_core at 1.0 ns and is also signed
+off at 1.25 ns, and the ECO revision's edit of it is signed off at both. The
+two grades of a revision therefore have the same GDS, outline, pins, pin
+order, abstract, netlists and parasitics, and they differ only in the
+constraints of the functional mode, whose clk_core period sets the grade.
+Each grade has timing views of its own, written from its constraints. The scan
+shift mode is the same for both.
 
 =========================  ==================================  ==================================
                            800 MHz grade                       1 GHz grade
 =========================  ==================================  ==================================
-revisions                  base and ECO                        base
+revisions                  base and ECO                        base and ECO
 clk_core period            1.25 ns                             1.0 ns
 clk_ring period            10 ns                               10 ns
 functional constraints     cgp_func.sdc                        cgp_func_1g.sdc
@@ -57,19 +56,21 @@ count from the mean clock arrival at the block's registers, so the chip's clock
 tree must deliver clk_core to the pin with the latency that the hand-off timing
 views assume. The tree is the same in both grades.
 
-``make clock-report`` on the base layout of commit 508235a gave these mean
-insertion delays from the clock pin to the registers, on extracted wires:
+``make clock-report`` on release 3.0's base layout (commit a9ef3e7, which the
+release builds unchanged) gave these mean insertion delays from the clock pin
+to the registers, on extracted wires. The same figures hold in both grades.
 
 ======  ========================  ========================
 corner  clk_core insertion (ps)   clk_ring insertion (ps)
 ======  ========================  ========================
-SS      306.6                     95.4
-TT      225.2                     69.6
-FF      179.2                     54.8
+SS      320.8                     95.1
+TT      235.0                     69.2
+FF      186.8                     54.4
 ======  ========================  ========================
 
-The ECO revision keeps the base's clock tree. Its own figures are [to be
-measured by ``make eco-clock-report``].
+The ECO revision keeps the base's clock tree and its sinks. ``make
+eco-clock-report`` on its layout of commit 9ba7a90 gave the same means as the
+base's to within 0.1 ps at each corner.
 
 rst_core_n and rst_ring_n are asynchronous, active low, and each can be
 asserted alone. A core reset must also reset this link of the L1I prefetch
@@ -226,7 +227,7 @@ cgp.v, cgp_pg.v                            routed netlist without and with suppl
 cgp_SS.lib, cgp_TT.lib, cgp_FF.lib         timing views of the functional mode
                                            at 800 MHz
 cgp_1g_SS.lib, cgp_1g_TT.lib,              timing views of the functional mode
-cgp_1g_FF.lib                              at 1 GHz, base revision only
+cgp_1g_FF.lib                              at 1 GHz
 cgp_shift_SS.lib, cgp_shift_TT.lib,        timing views of the scan shift mode
 cgp_shift_FF.lib
 cgp_SS.spef, cgp_TT.spef, cgp_FF.spef      parasitics extracted from the routed
@@ -234,7 +235,7 @@ cgp_SS.spef, cgp_TT.spef, cgp_FF.spef      parasitics extracted from the routed
 cgp_func.sdc                               constraints of the functional mode
                                            at 800 MHz
 cgp_func_1g.sdc                            constraints of the functional mode
-                                           at 1 GHz, base revision only
+                                           at 1 GHz
 cgp_shift.sdc                              constraints of the scan shift mode
 cgp_pins.txt                               pin order of the signal ports: port,
                                            edge, layer and position along the
@@ -321,14 +322,13 @@ the register maps differ in the identification value alone (0x43475001 and
 0x43475003). The base's map passed ``make check-register-map`` and the ECO
 revision's ``make eco-register-map``, each with 21 registers.
 
-With the 1 GHz views added, ``make handoff-base`` wrote the base revision's
-24 files in 12 minutes on 4 threads, with the flow of commit af50297 and the
-layout of commit 508235a. The view logs held no error. Each 1 GHz view had the
-342 signal pins of the netlist and the arcs of the 800 MHz view of its corner,
-with clk_core's clock tree and 333 arcs against clk_core, and was equal to it
-apart from the library name and, at SS, one value of clk_core's clock tree
-that differed by 0.00006 ps. The 800 MHz session at SS is the one that
-extracts the wires, and the others read them back.
-cgp_func_1g.sdc differed from cgp_func.sdc in its comment and core_period
-lines alone. ``make handoff-eco`` then built the ECO revision from that layout
-and wrote its 20 files in 10 minutes on 4 threads, without a 1 GHz view.
+For release 3.0, ``make handoff`` wrote the 24 files of each revision in
+25 minutes on 4 threads, from the layouts of commit 9ba7a90, which the release
+builds unchanged. The view logs held no error. Each 1 GHz view has the pins
+and arcs of the 800 MHz view of its corner and equals it apart from the
+library name and, at SS, one value of clk_core's clock tree that differs by
+0.00007 ps, since the 800 MHz session at SS extracts the wires and the others
+read them back. cgp_func_1g.sdc differs from cgp_func.sdc in its comment and
+core_period lines alone, and is the same file in both revisions. The two
+revisions' abstract LEF and pin order file are byte for byte equal, and both
+routed netlists hold 12,641 scan flip-flops.
