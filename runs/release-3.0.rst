@@ -6,7 +6,7 @@ synthesized netlist, closed with clk_core at 1.0 ns, and signs the one layout
 off at both 1.0 and 1.25 ns (specification, section "1 GHz grade"). The
 outline, pins, pin order, SRAMs and spare pool are release 2.0's. The ECO
 revision takes release 2.0's edit onto the new base's spares and is signed off
-at 800 MHz.
+at both grades as well.
 
 Starting point
 --------------
@@ -109,10 +109,10 @@ on that layout. On release 3.0's layout every group kept its name. The edit
 takes 93 spares, one more INVx2 than on release 2.0's base, because one more
 lookup register had no inverted copy in the new routing.
 
-At 800 MHz the ECO revision signs off with +249.6 ps, through the walker's
-stop logic. At 1.0 ns, ``make eco-timing-report-1g`` and a slack-only
-sign-off of the ECO's layout with the 1 GHz constraints both found one
-endpoint short:
+With the spare mapping of release 2.0, the ECO revision signed off at 800 MHz
+with +249.6 ps, through the walker's stop logic. At 1.0 ns,
+``make eco-timing-report-1g`` and a slack-only sign-off of the ECO's layout
+with the 1 GHz constraints both found one endpoint short:
 
 .. code-block:: text
 
@@ -120,34 +120,63 @@ endpoint short:
      to spare_hop_7/D; 1 of 26566 endpoints miss, by 0.00037 ns in all
    func SS max spare_hop_22 -0.4 spare_hop_7/D          (XOR2, first-hop compare of thread 1)
    func SS max spare_r0c4_16 -0.4 spare_hop_7/D         (AND5, first-hop compare of thread 1)
+   func SS max net eco_training_offer_net 0.5 u_table.u_training.count[2]$_DFF_P_/D
 
-The mapping takes each new cell onto the free spare of its type nearest the
+The mapping took each new cell onto the free spare of its type nearest the
 place that the edit gave it, one cell at a time. The AND5 of thread 1's
 first-hop compare was placed from its XORs' places before they were mapped,
 and by then the hop island's AND5s nearest that place were taken, so it went
-to island r0c4, 0.2 um nearer than the hop island's free ``spare_hop_52``. A
-trial mapping that takes each cell from the nearest island with a free spare
-of its type put all the walker's cells on the hop island: thread 1's stop
-flag then had +26.0 ps at 1.0 ns, and the worst path was the training offer
-through island r0c1 at +1.0 ps, with +251.0 ps at 1.25 ns, hold +13.5 ps and
-the netlist proof passing. It was not kept, since 1 ps is within the
-difference between the report and the sign-off, and the ECO's 1 GHz grade is
-left open with these figures.
+to island r0c4, 0.2 um nearer than the hop island's free ``spare_hop_52`` and
+17 um from the hop island. The path ran out to it and back. A trial mapping
+that takes each cell from the nearest island with a free spare of its type
+put all the walker's cells on the hop island (+26.0 ps there), but left the
+training offer at +1.0 ps, through island r0c1. The offer's low line, whose
+groups arrive last (input slacks +0.5, +2.6, +9.4 and +40.1 ps), had taken the
+island's AND5 stand-in (69 ps), while the island's one AND4 (54 ps) had gone
+to the high line, which had 57.6 ps to spare. Island r0c1 is the only one near
+the offer's drivers and its load, so the detour to it stays.
+
+The mapping now ranks the spares by island first (distance to the outline of
+the island's cells), then its own type before the stand-in, then distance
+(commit a374d3c). The low line then takes the AND4, and the report gives:
+
+.. code-block:: text
+
+   func SS max spare_r0c1_13 15.1 u_table.u_training.count[2]$_DFF_P_/D
+   func SS max spare_hop_52 26.6 spare_hop_7/D
+
+The edit still takes 93 spares, and the stage reroutes 211 nets against 214,
+with its longest rerouted net 84.4 um against 103.8 um. The netlist proof, the
+probe's refusal and its case, the frozen check and the mask check pass on the
+new edit. The ECO revision then has a sign-off level of its own at 1 GHz,
+``cgp_eco_1g``, with the 1 GHz limits, the ECO's design description at 1.0 ns
+and the frozen table of ``cgp_eco``. Its whole sign-off with
+``--record`` at commit 9ba7a90 gave SIGNOFF PASS with 29 checks passed:
+
+.. code-block:: text
+
+   setup_slack_ns=0.015081 hold_slack_ns=0.008407 power_mw=64.413 eco_cells_changed=0
+   PASS  frozen       10 of 10 items passed
+   SIGNOFF PASS cgp_eco_1g: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its static drop is 2.70% (17.0 mV), and its mutants 29 of 30 over all
+modules, the survivor being one of the base's two at 1.0 ns.
 
 Release 2.0 against release 3.0
 -------------------------------
 
 Release 2.0's figures are from its recorded sign-offs and its run record.
 Release 3.0's are from the whole sign-offs with ``--record`` of ``cgp``,
-``cgp_1g`` and ``cgp_eco`` on the layouts of commit a9ef3e7, ``make
-layout-report``, ``make clock-report``, ``make class-report`` and ``make
-eco-timing-report`` (also with ``-1g``).
+``cgp_1g`` on the layout of commit a9ef3e7 and of ``cgp_eco`` and
+``cgp_eco_1g`` on the edit of commit 9ba7a90, ``make layout-report``, ``make
+clock-report``, ``make class-report`` and ``make eco-timing-report`` (also with
+``-1g``).
 
 ==========================================  ==================  ==================  ==================  ==================
 figure                                      base 2.0            base 3.0            ECO 2.0             ECO 3.0
 ==========================================  ==================  ==================  ==================  ==================
-setup WNS, TNS at SS, 1.25 ns (ps)          +78.7, 0            +294.8, 0           +57.5, 0            +249.6, 0
-setup WNS, TNS at SS, 1.0 ns (ps)           -171.3, -189,998    +44.8, 0                                -0.37, -0.37
+setup WNS, TNS at SS, 1.25 ns (ps)          +78.7, 0            +294.8, 0           +57.5, 0            +265.1, 0
+setup WNS, TNS at SS, 1.0 ns (ps)           -171.3, -189,998    +44.8, 0                                +15.1, 0
 hold WNS at FF, TT, SS (ps)                 +9.0, +14.9, +24.7  +8.4, +14.1, +26.5  +9.0                +8.4, +14.1, +26.5
 shift setup at SS (ps)                      +119.4              +325.5              +119.1              +325.5
 placed cells                                53,775              55,846              53,775              55,846
@@ -160,12 +189,12 @@ clk_core spread SS, TT, FF (ps)             34.1, 24.9, 23.3    41.0, 30.0, 25.5
 clock gates ahead of their registers,                           69.0 to 145.2,
 SS (ps)                                                         mean 108.0
 clk_ring insertion mean SS (ps)             92.1                95.1
-power, 800 MHz and 1 GHz (mW)               51.65               52.25, 64.79        51.36               51.93
-static drop, worst rail, 800 MHz and        2.42%, 3.12% with   2.18%, 2.71%        2.36%               2.18%
+power, 800 MHz and 1 GHz (mW)               51.65               52.25, 64.79        51.36               51.93, 64.41
+static drop, worst rail, 800 MHz and        2.42%, 3.12% with   2.18%, 2.71%        2.36%               2.18%, 2.70%
 1 GHz                                       its grid at 1 GHz
 router violations                           0                   0                   0                   0
-spares taken, nets rerouted                                                         92, 212             93, 220
-through the taken spares: setup SS                                                  +57.5, +12.7        +249.6, +13.5
+spares taken, nets rerouted                                                         92, 212             93, 217
+through the taken spares: setup SS                                                  +57.5, +12.7        +265.1, +13.5
 1.25 ns, hold FF (ps)
 ==========================================  ==================  ==================  ==================  ==================
 

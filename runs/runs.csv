@@ -53,3 +53,9 @@ release-3.0/corner-blockage-signoff,6e9f47c,sign-off (slack only),41.9,0.0,8.4,,
 release-3.0/m5-straps-5p4,a9ef3e7,global route,20.6,0.0,10.1,0,,
 release-3.0/base-whole-signoff-record,a9ef3e7,sign-off,294.8,0.0,8.4,0,0,9342
 release-3.0/base-1g-whole-signoff-record,a9ef3e7,sign-off,44.8,0.0,8.4,0,0,9342
+release-3.0/release-run-d316f04,d316f04,sign-off (release),294.8,0.0,8.4,0,0,9342
+release-3.0/release-run-d316f04-1g,d316f04,sign-off (release),44.8,0.0,8.4,0,0,9342
+release-3.0/release-run-d316f04-eco,d316f04,sign-off (release),249.6,0.0,8.4,0,0,9342
+release-3.0/eco-island-first-own-type-1g,a374d3c,sign-off (slack only),15.1,0.0,8.4,,,
+release-3.0/eco-1g-whole-signoff-record,9ba7a90,sign-off,15.1,0.0,8.4,0,0,9342
+release-3.0/eco-whole-signoff-record,9ba7a90,sign-off,265.1,0.0,8.4,0,0,9342
