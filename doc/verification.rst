@@ -269,12 +269,38 @@ cgp_training.sv:128              ``ways[2] & ~(|ways[1:0])`` stuck at 0 in ``sou
 cgp_training.sv:330              bit 52 of the taken source tags stuck at 1 in the row's ``tags``
 ===============================  ===================================================================
 
-Why the 1.0 ns runs miss them was not traced. clk_ring stays at 10 ns, so
-every ring access, reset release and other step timed on clk_ring takes a
-different number of clk_core cycles at 1.0 ns, which can move a run past the
-training states in which these two were caught at 1.25 ns. The bench is
-locked, so no case was added for them, and they stand as known misses of the
-1 GHz grade's runs.
+The block is the same at both periods, and the runs miss them because their
+stimulus differs. The bench draws every random number from one stream, and
+the ring's start-up reset and register accesses take a fixed time on clk_ring,
+so at 1.0 ns each run spends more idle clk_core cycles there, and each of
+them draws from the stream. From the first ring access on, the 1.0 ns runs
+call other addresses in another order. The call graph, built at time 0, is
+the same. Both mutants were run from the sign-off's own mutant builds with
+``+period_ns`` changed, on copies of the RTL with the same change made by
+hand (which failed at the same cycles), and with a probe that printed every
+training operation of the unmutated RTL at both periods:
+
+- ``cgp_training.sv:330`` holds bit 1 of way 3's partial tag at 1, which only
+  matters when a write carries a valid way 3 whose tag bit is 0. At 1.25 ns
+  ``working_sets`` meets this in bank 1 row 0x24 (tag 0x359 carried over at
+  cycle 327, the function's miss at 339, failure at 354), and ``training``
+  in ``replacement_case`` (failure at 6486). At 1.0 ns the working set falls
+  in row 0x61, whose way 3 tag (0xb0b) already has the bit set, and
+  ``training`` meets the condition only in ``replacement_from_buffer``, which
+  does not look that function up again. ``working_sets`` with ``+seed=3``, 7
+  or 8 catches it at both periods (cycle 362 at 1.0 ns).
+- ``cgp_training.sv:128`` stops way 2 being allocated from write buffer entry
+  1, which only matters on a training miss in a set with ways 0 and 1 valid
+  and way 2 empty while the newest write to that set waits in entry 1. At
+  1.25 ns ``random`` seed 1 meets this in bank 0 row 0x89 at cycle 8734
+  (failure at 8773). At 1.0 ns the same function enters that set at cycle
+  8003, long after the last write there (cycle 7871), so the row comes from
+  the SRAM. No run of the locked bench that was tried (random seeds 2 to 20,
+  seeds 1 to 4 of workload, training, redirect, credits, recursion and
+  resets) reaches the condition at 1.0 ns. A directed case would be needed.
+
+The bench is locked and its run list is full, so no case or seed was changed,
+and they stand as known misses of the 1 GHz grade's runs.
 
 Known misses
 ------------
