@@ -312,6 +312,32 @@ The resets run is made only with clk_core at 800 MHz and at 1 GHz, so a core
 or ring reset in the middle of an access is not seen with a core clock slower
 than the ring clock.
 
+The resets run passes with the seed that the sign-off gives it (1) at both
+periods, but not with every seed. On the unmutated RTL of release 3.0, seeds
+1 to 20 at each period failed in 13 of 40 runs, for two reasons that lie in
+the bench and not in the block, whose outputs matched the model in every
+compared cycle:
+
+- ``filter_after_reset`` draws its 16 functions at random without keeping
+  them in different sets, and then sets the threshold to 1. Where two of them
+  share a set, training the second lowers the first's confidence to 0, as
+  section "Training" of the specification requires, so the first's two lines
+  are never sent and the case's own check fails (``filter after core reset
+  1: line 0 not sent`` at cycle 23170 with seed 4 at 1.0 ns). It failed in
+  exactly the runs with such a pair: seeds 4 and 20 at 1.0 ns, and 5, 9, 13,
+  14, 17, 19 and 20 at 1.25 ns.
+- Where the core reset is asserted in a cycle in which the output sends, the
+  block loads the lane address register, which has no reset, and the model
+  keeps the old line. ``pf_valid`` is low, so nothing is requested, but the
+  bench compares the lane's address (seeds 7 and 13 at 1.0 ns, 12 and 15 at
+  1.25 ns, near cycle 2310). This is the model's limit that the ECO
+  revision's bench relaxes (section "Known misses of the ECO revision's
+  bench"), and the base bench does not.
+
+The bench is locked, so neither was changed. The first would need the case to
+draw its functions in distinct sets or to keep the threshold at 0, and the
+second the same relaxation as the ECO revision's bench.
+
 ECO revision
 ------------
 
