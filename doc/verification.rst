@@ -315,8 +315,8 @@ than the ring clock.
 The resets run passes with the seed that the sign-off gives it (1) at both
 periods, but not with every seed. On the unmutated RTL of release 3.0, seeds
 1 to 20 at each period failed in 13 of 40 runs, for two reasons that lie in
-the bench and not in the block, whose outputs matched the model in every
-compared cycle:
+the bench and not in the block, as a probe of the filter, candidates,
+training and lanes showed in each failing run:
 
 - ``filter_after_reset`` draws its 16 functions at random without keeping
   them in different sets, and then sets the threshold to 1. Where two of them
