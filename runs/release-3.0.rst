@@ -220,3 +220,51 @@ Release 2.0's drop at 1 GHz (3.12%) is that of the first 1 GHz layout, which
 had release 2.0's grid. The hold buffers and the shift setup follow from the
 new placement and repair. Why fewer scan links missed hold before repair (20
 against 306) was not traced.
+
+Release run
+-----------
+
+The machine was replaced before the first release run, so every result was
+rebuilt from the committed files into empty build folders. A fresh clone of
+commit d316f04, the release with the former spare mapping, ran ``make
+signoff SIGNOFF_ARGS=--release`` in 101 minutes on 6 threads and passed 25 of
+25 steps: SIGNOFF PASS for ``cgp``, ``cgp_1g`` and ``cgp_eco`` (29, 29 and 30
+checks passed, record 22 of 22, 22 of 22 and 23 of 23), and every own check.
+Its base DEF was byte for byte the one of the recorded sign-offs (md5
+c57a11cc), so the layout does not depend on the machine.
+
+With the new spare mapping and the ``cgp_eco_1g`` level, a fresh clone of
+commit 650a592 ran ``make signoff SIGNOFF_ARGS=--release SIGNOFF_THREADS=8``
+in 111 minutes and passed 27 of 27 steps:
+
+.. code-block:: text
+
+   PASS layout (165 s)
+   PASS eco-layout (41 s)
+   PASS signoff (1220 s)
+   PASS grade-1g-design (1 s)
+   PASS signoff-1g (1111 s)
+   PASS signoff-eco (1016 s)
+   PASS eco-grade-1g-design (0 s)
+   PASS signoff-eco-1g (1044 s)
+   PASS scan-shift (65 s)
+   ...
+   PASS eco-netlist-equivalence-probe (6 s)
+   PASS eco-cases-1.0 (666 s)
+   PASS mask-check (61 s)
+   PASS mask-check-1.1 (317 s)
+   signoff: 27 passed, 0 failed
+   SIGNOFF PASS cgp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cgp_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cgp_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS cgp_eco_1g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check passed 22 of 22 items for each base level and 23 of 23 for
+each ECO level, so every main figure lies within the record's bounds of the
+whole sign-offs with ``--record``. The base DEF was again byte for byte the
+recorded one, and the ECO DEF the one of the ECO's record runs (md5 63660c1b).
+The netlist proof passed, the probe without the first-hop term was refused at
+``u_table.u_walker.stop_n[1]`` in frame 1, and the mask check found only M2 to
+M7 and V1 to V6 changed. A CI rehearsal (``.ci/run`` on a clean clone with
+an empty HOME) at commit ce0156a, which adds only the ECO picture to 650a592,
+passed 12 of 12 steps in 18 minutes.

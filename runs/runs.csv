@@ -59,3 +59,7 @@ release-3.0/release-run-d316f04-eco,d316f04,sign-off (release),249.6,0.0,8.4,0,0
 release-3.0/eco-island-first-own-type-1g,a374d3c,sign-off (slack only),15.1,0.0,8.4,,,
 release-3.0/eco-1g-whole-signoff-record,9ba7a90,sign-off,15.1,0.0,8.4,0,0,9342
 release-3.0/eco-whole-signoff-record,9ba7a90,sign-off,265.1,0.0,8.4,0,0,9342
+release-3.0/release-run,650a592,sign-off (release),294.8,0.0,8.4,0,0,9342
+release-3.0/release-run-1g,650a592,sign-off (release),44.8,0.0,8.4,0,0,9342
+release-3.0/release-run-eco,650a592,sign-off (release),265.1,0.0,8.4,0,0,9342
+release-3.0/release-run-eco-1g,650a592,sign-off (release),15.1,0.0,8.4,0,0,9342

@@ -5,50 +5,85 @@ follows each thread's calls and returns from the branch unit, learns which
 functions each function calls and in what order, and on every call requests
 the first cache lines of the callees expected next from the L1I prefetch
 queue, up to two lines a cycle over an 8-credit link. It is one flat hardened
-block in ASAP7 at 800 MHz with ten SRAM macros, about 50,000 placed cells, a
-daisy-chained configuration ring on its own clock, and full scan. It ships in
-two revisions: the base, and an ECO revision that adds a recursion stop to
-the walker and to training. At release 2.0 the base holds a pool of spare
+block in ASAP7 with ten SRAM macros, about 50,000 placed cells, a
+daisy-chained configuration ring on its own clock, and full scan. Its clk_core
+runs at 800 MHz, the requirements' clock, or at 1 GHz in the faster speed
+grade. It ships in two revisions: the base, and an ECO revision that adds a
+recursion stop to the walker and to training. The base holds a pool of spare
 cells, and the ECO revision is a metal-only change of it: it rewires spares
-and adds no cell, so it changes the metal and via masks alone.
+and adds no cell, so it changes the metal and via masks alone. From release
+3.0 each revision is one layout, signed off at both grades.
 
 ![cells by unit](doc/cgp_units.png)
 
-The routed base revision's cells by unit: intake red, walker yellow, training
-green, the banks' logic blue, the rest of the table purple, candidate queue
-orange, output cyan, registers magenta, ring node lime, and repair, clock and
-hold buffers grey. The ten SRAMs (light grey) stand in one band, bank 0 west
-of bank 1, with their pin channels between them (picture made by
+Release 3.0's routed base revision, cells by unit: intake red, walker yellow,
+training green, the banks' logic blue, the rest of the table purple, candidate
+queue orange, output cyan, registers magenta, ring node lime, and repair,
+clock and hold buffers grey. The ten SRAMs (light grey) stand in one band,
+bank 0 west of bank 1, with their pin channels between them (picture made by
 `make unit-picture`; the routed view with its wires is in the specification).
 
-## Release 2.0
+## Release 3.0
 
-Release 2.0 is commit dc601c3. A fresh clone of it ran
-`make signoff SIGNOFF_ARGS=--release` in 104 minutes (beside a CI rehearsal
-for its first 24), which built both
-revisions and gave SIGNOFF PASS for `cgp` (29 checks passed) and for
-`cgp_eco` (30 passed) under the release bars, with nothing open, and passed
-the project's own checks on both layouts, the mask check, the ECO's proofs and
-the release 1.1 cases against release 1.0 (run record "Release 2.0: spare
-cells in the base and a metal-only ECO revision"). Its record check held every
-main figure to runs/signoff.csv, so the figures below are the release's.
+Release 3.0 is commit 650a592. It adds a 1 GHz speed grade: the base is laid
+out again from release 2.0's RTL and synthesized netlist, closed with clk_core
+at 1.0 ns on the same outline, pins, pin order, SRAMs and spare pool, and the
+one layout is signed off at 1.25 ns (`cgp`) and at 1.0 ns (`cgp_1g`)
+(specification, section "1 GHz grade"). The ECO revision takes release 2.0's
+edit onto the new base's spares and is signed off at both grades too
+(`cgp_eco` and `cgp_eco_1g`).
 
-The base is the same frozen RTL in a new layout with 620 spare cells and 358
-tie cells in 33 islands (specification, section "Spare cells"). The ECO
-revision has release 1.1's function and identification value (0x43475003). Its
-edit takes 92 spares, 20 of them scan flip-flops, and adds, moves, removes and
-resizes no cell. Between the two GDS files only V1 to V6 and M2 to M7 differ
-(`make mask-check`), and the check refuses release 1.1's pair, whose added
-cells changed ten base layers (`make mask-check-1.1`).
+A fresh clone of commit 650a592, with an empty build folder, ran
+`make signoff SIGNOFF_ARGS=--release SIGNOFF_THREADS=8` in 111
+minutes. It built both revisions and gave SIGNOFF PASS for `cgp`
+(29 checks passed), `cgp_1g` (29), `cgp_eco` (30) and
+`cgp_eco_1g` (30) under the release bars, with nothing open, and
+passed the project's own checks on both layouts, the mask check, the ECO's
+proofs, the probe that the proof must refuse, and the release 1.1 cases
+against release 1.0 (27 of 27 steps; run record "Release 3.0: a 1 GHz
+grade of the base on the same outline", section "Release run"). Its record
+check held every main figure of the four levels to runs/signoff.csv, so the
+figures below are the release's.
+
+Release 2.0's layout, timed at 1.0 ns, missed setup by 171.3 ps at 4,110
+endpoints. Synthesis still maps for 1.25 ns, so the netlist and the gate names
+that the ECO edit reads stay release 2.0's, and the flow closes 1.0 ns by
+sizing, buffering and SLVT cells (15.2% of the cells, against 32% allowed). A
+partial placement blockage at bank 0's south-west corner cleared the global
+route's overflow there, and M5 straps at 5.4 um in place of 10.8 brought the
+static drop at 1 GHz from 3.12% to 2.71%. No path needed an RTL change. The
+ECO's spare mapping now takes the nearest island first and a cell's own type
+before its stand-in, which took the ECO revision at 1.0 ns from -0.37 ps to
++15.1 ps. The run record gives each attempt and the worst path of each class
+before and after.
+
+![routed base](doc/cgp_layout.png)
+
+Release 3.0's routed base revision (picture made by `make routed-picture`).
 
 ![ECO spares](doc/cgp_eco_cells.png)
 
-Release 2.0's spare islands: the 92 spares that the ECO revision takes in red,
-the 528 left free in cyan, each drawn larger so that it shows, among the base's
+Release 3.0's spare islands: the 93 spares that the ECO revision takes in red,
+the 527 left free in cyan, each drawn larger so that it shows, among the base's
 cells (dark grey) and the walker's (ochre, under the hop island south of the
 SRAM band, between the banks). The regular islands stand on an 8 by 4 grid,
 in the channels where a grid point falls on an SRAM (picture made by
-`make eco-picture`).
+`make eco-picture`). Between the two revisions' GDS files only V1 to V6 and
+M2 to M7 differ (`make mask-check`), and the check refuses release 1.1's pair, whose
+added cells changed ten base layers (`make mask-check-1.1`).
+
+## Release 2.0
+
+Release 2.0 is commit dc601c3; the repository holds no tag for it. A fresh
+clone of it ran `make signoff SIGNOFF_ARGS=--release` in 104 minutes, which
+built both revisions and gave SIGNOFF PASS for `cgp` and `cgp_eco` at
+800 MHz under the release bars (run record "Release 2.0: spare cells in the
+base and a metal-only ECO revision"). It put 620 spare cells and 358 tie
+cells in 33 islands into the base (specification, section "Spare cells"),
+and made the ECO revision, with release 1.1's function and identification
+value (0x43475003), a rewiring of 92 of those spares that adds, moves,
+removes and resizes no cell. Its base had setup slack +78.7 ps at 1.25 ns
+and missed 1.0 ns by 171.3 ps.
 
 ## Release 1.1
 
@@ -71,97 +106,127 @@ walk's first hop whatever its index.
 
 ## Targets and results
 
-Figures are from the whole sign-off of each revision with `--record`, on the
-layouts of release 2.0 (base layout of commit 9fc6d42, ECO edit of commit
-67ef510, neither changed since), unless the row names another run. The
-release run of commit dc601c3 held them to runs/signoff.csv. Power, drop and paths
-through the SRAMs rest on the SRAMs' stated power and typical-only timing
-views, so they are estimates. Release 1.1's figures are in its run record.
+Figures are from the release run of commit 650a592, whose record check held
+each level's main figures to runs/signoff.csv, and from the project's own
+reports on the same layouts (`make layout-report`, `make clock-report`, the ECO
+stage's summary and `make eco-timing-report`), unless the row names another
+run. Both grades of a revision are the same layout, so a figure given once
+for a revision holds at both. Power, drop and paths through the SRAMs rest on
+the SRAMs' stated power and typical-only timing views, so they are estimates.
+The run record "Release 3.0" sets release 2.0's figures beside these.
 
-| target | specification | base revision | ECO revision | run |
-|---|---|---|---|---|
-| clk_core | 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 38 ps setup uncertainty | setup slack +78.7 ps, TNS 0 | +57.5 ps, TNS 0 (the training offer through its spares) | sign-off, slack |
-| hold | 8 ps uncertainty, at FF too | +9.0 ps at FF, +14.9 at TT, +24.7 at SS | +9.0, +14.9, +24.7 ps | sign-off, slack |
-| clk_ring | 100 MHz, asynchronous to clk_core | met; crossings through synchronizers, 7 schemes listed | the same | sign-off, slack and crossings |
-| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF; shift setup +119.4 ps | shift setup +119.1 ps | sign-off, slack |
-| port budgets | events 500 ps, credits 560 ps, requests 625 ps, ring 4 ns, others 40% | held by the constraints; port skew 15.1 ps at SS (limit 62.5) | the same | sign-off, sdc and clocks |
-| event throughput | one event per cycle | 1.000 events per cycle | 1.000 | bench run workload |
-| peak requests | two lines per cycle | 2 | 2 | bench run workload |
-| first request | at most 7 cycles | 6 cycles | 6 | bench run latency |
-| hop loop | a hop every 3 cycles | 3 cycles | 3 | bench run latency |
-| clock trees | built trees, skew and insertion at SS, TT and FF | clk_core 12,513 registers (108 spare flip-flops more than release 1.1), insertion 294.7, 217.0 and 172.7 ps, spread 34.1, 24.9 and 23.3 ps; clk_ring 92.1, 67.2 and 52.9 ps; SRAM group 38 ps ahead of the registers at SS | the base's tree, frozen, with the same sinks | make clock-report, sign-off frozen |
-| SLVT share | at most 32% of cells | 1.4% | 1.4% | make layout-report |
-| outline | 2:1, long axis west to east, 50% starting utilization, die at most 42,900 um2 from RTL freeze | core 286.20 x 143.10 um (2.00:1), die 290.52 x 147.42 um (42,828 um2), 50.7% at the start, 51.0% with the spares, 54.0% routed | the same outline and cells | make layout-report, sign-off goals |
-| size | about 50,000 placed cells, ten SRAMs | 53,775 placed, of which 620 spares and 358 tie cells; 43,888 synthesized | 53,775 placed; 43,854 synthesized from the patched RTL | sign-off placement, make layout-report |
-| spare pool | spares for a metal-only ECO of release 1.1's size and one more | 33 islands (32 on an 8 x 4 grid, one beside the hop loop), 1.8% of the placed cells; 108 scan flip-flops in the chains (833 to 845 flip-flops on the core chains) | 92 taken: 20 SDFHx1, 36 XOR2, 17 INVx2, 9 AND5, 3 AND2, 3 OR2, 2 AOI22, 1 AND4, 1 NAND2 | make check-floorplan, the ECO stage's summary |
-| layers | M1 to M7 signal, M8 and M9 power | no signal above M7 | the same; M8, M9 and their vias unchanged | sign-off, routing and frozen |
-| static drop | 3% per rail, SRAMs at 2.0 and 1.2 mW | 2.42% (15.2 mV) on the worst rail | 2.36% (14.9 mV) | sign-off, ir |
-| power | (estimate on the workload) | 51.65 mW | 51.36 mW | sign-off, power |
-| DRC, LVS | clean | 0 router violations, 0 DRC markers beyond a stock block's, LVS clean | the same | sign-off, routing, drc and lvs |
-| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30 and 20 of 20 caught | 100%, 100%; 30 of 30 and 20 of 20 caught | sign-off, coverage and mutants |
-| ECO size | at most 300 cells added or moved; at release 2.0 none added, moved, removed or resized, base layers, macros, pins, grid and clock tree frozen | | 0 added, moved, removed or resized; 212 nets rerouted; masks changed V1 to V6 and M2 to M7 (release 1.1: 90 added, 240 rerouted, every mask) | sign-off, frozen and goals; make mask-check |
-| ECO timing | through the taken spares and every net whose pins changed, setup at SS and hold at FF in both modes | | setup +57.5 ps, shift setup +5,162.7 ps, hold +12.7 ps; longest rerouted net 111.4 um, a spare flip-flop's chain net (release 1.1 through its new cells: +88.9, +5,206 and +15.3 ps) | make eco-timing-report at commit 67ef510 |
-| position-stack depth | 16 to 48, planned 32 | 40 frames | 40 frames | run record "Position-stack depth for 50,000 placed cells" |
+| target | specification | base, 800 MHz (`cgp`) | base, 1 GHz (`cgp_1g`) | ECO, 800 MHz (`cgp_eco`) | ECO, 1 GHz (`cgp_eco_1g`) | run |
+|---|---|---|---|---|---|---|
+| clk_core | 800 MHz, or 1 GHz in the faster grade, at SS, 0.63 V, 100 C, 5% OCV, 38 ps setup uncertainty | setup slack +294.8 ps, TNS 0 | +44.8 ps, TNS 0 | +265.1 ps, TNS 0 | +15.1 ps, TNS 0 | sign-off, slack |
+| hold | 8 ps uncertainty, at FF too | +8.4 ps at FF, +14.1 at TT, +26.5 at SS | the same | +8.4, +14.1, +26.5 ps | the same | sign-off, slack |
+| clk_ring | 100 MHz, asynchronous to clk_core | met; crossings through synchronizers, bounded to one clk_core period | bounded to 1.0 ns | as the base | as the base | sign-off, slack and crossings |
+| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF; shift setup +325.5 ps | the same | shift setup +325.5 ps | the same | sign-off, slack |
+| port budgets | events 500 ps, credits 560 ps, requests 625 ps, ring 4 ns, others 40% | held by the constraints; port skew 15.7 ps at SS (limit 62.5) | the same times; 15.7 ps (limit 50) | 15.7 ps | 15.7 ps | sign-off, sdc and clocks |
+| event throughput | one event per cycle | 1.000 events per cycle | 1.000 | 1.000 | 1.000 | bench run workload |
+| peak requests | two lines per cycle | 2 | 2 | 2 | 2 | bench run workload |
+| first request | at most 7 cycles | 6 cycles | 6 | 6 | 6 | bench run latency |
+| hop loop | a hop every 3 cycles | 3 cycles | 3 | 3 | 3 | bench run latency |
+| clock trees | built trees, skew and insertion at SS, TT and FF | clk_core insertion 320.8, 235.0 and 186.8 ps, spread 41.0, 30.0 and 25.5 ps; clk_ring 95.1, 69.2 and 54.4 ps; clock gates 69 to 145 ps ahead of their registers at SS | the same tree | the base's tree, frozen, with the same sinks | the same | make clock-report, sign-off frozen |
+| SLVT share | at most 32% of cells | 15.2% (8,476 cells); 30.1% in the candidate queue, the most of any unit | the same cells | the same cells | the same cells | make layout-report |
+| outline | 2:1, long axis west to east, 50% starting utilization, die at most 42,900 um2 from RTL freeze | core 286.20 x 143.10 um (2.00:1), die 290.52 x 147.42 um (42,828 um2), 54.2% routed | the same | the same outline and cells | the same | make layout-report, sign-off goals |
+| size | about 50,000 placed cells, ten SRAMs | 55,846 placed, of which 620 spares and 358 tie cells; 43,888 synthesized | the same | 55,846 placed; 43,854 synthesized from the patched RTL | the same | sign-off placement, make layout-report |
+| spare pool | spares for a metal-only ECO of release 1.1's size and one more | 33 islands (32 on an 8 x 4 grid, one beside the hop loop); 108 scan flip-flops in the chains | the same | 93 taken: 20 SDFHx1, 36 XOR2, 18 INVx2, 9 AND5, 3 AND2, 3 OR2, 2 AOI22, 1 AND4, 1 NAND2 | the same edit | make check-floorplan, the ECO stage's summary |
+| layers | M1 to M7 signal, M8 and M9 power | no signal above M7 | the same | the same; M8, M9 and their vias unchanged | the same | sign-off, routing and frozen |
+| static drop | 3% per rail, SRAMs at 2.0 and 1.2 mW (2.5 and 1.5 mW at 1 GHz) | 2.18% (13.7 mV) on the worst rail | 2.71% (17.0 mV) | 2.18% (13.7 mV) | 2.70% (17.0 mV) | sign-off, ir |
+| power | (estimate on the workload) | 52.25 mW | 64.79 mW | 51.93 mW | 64.41 mW | sign-off, power |
+| DRC, LVS | clean | 0 router violations, 0 DRC markers beyond a stock block's, LVS clean | the same | the same | the same | sign-off, routing, drc and lvs |
+| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30 and 20 of 20 caught | 100%, 100%; 28 of 30 and 20 of 20 | 100%, 100%; 30 of 30 and 20 of 20 | 100%, 100%; 29 of 30 and 20 of 20 | sign-off, coverage and mutants |
+| ECO size | at most 300 cells added or moved; none added, moved, removed or resized, base layers, macros, pins, grid and clock tree frozen | | | 0 added, moved, removed or resized; 217 nets rerouted; masks changed V1 to V6 and M2 to M7 | the same edit | sign-off, frozen and goals; make mask-check |
+| ECO timing | through the taken spares and every net whose pins changed, setup at SS and hold at FF in both modes | | | setup +265.1 ps, shift setup +5,161.0 ps, hold +13.5 ps, longest rerouted net 84.4 um | setup +15.1 ps, shift setup +5,161.0 ps, hold +13.5 ps | make eco-timing-report, make eco-timing-report-1g |
+| position-stack depth | 16 to 48, planned 32 | 40 frames | 40 frames | 40 frames | 40 frames | run record "Position-stack depth for 50,000 placed cells" |
 
 ## Status
 
-Both revisions are signed off at release 2.0 (commit dc601c3), with no item
-pending. The release run printed these checks as having nothing to judge, with
-these reasons: antenna, "the kit has no antenna rules"; rebuilt, "no
-[[rebuilt]] view is listed"; levels, "no macro is a hardened block with a gds
-and no netlist"; faults, "no [[fault]] is listed for this run"; and, for the
-base alone, frozen, "the configuration freezes nothing". The project's own
-checks (scan shift through every chain, spare flip-flops included, the
-four-state run, the clock report, the layout report and the floorplan check)
-pass on both layouts, as do the mask check and its own cases, its refusal of
-release 1.1's pair, the ECO revision's two equivalence proofs, the proof that
-must not accept an edit without the first-hop term, and the release 1.1 cases
-against release 1.0.
+Both revisions are signed off at both grades at release 3.0 (commit
+650a592), with no item pending. The release run printed these checks as
+having nothing to judge, with these reasons: antenna, "the kit has no antenna
+rules"; rebuilt, "no [[rebuilt]] view is listed"; levels, "no macro is a
+hardened block with a gds and no netlist"; faults, "no [[fault]] is listed for
+this run"; and, for the base at both grades, frozen, "the configuration
+freezes nothing". The project's own checks (scan shift through every chain,
+spare flip-flops included, the four-state run, the clock report, the layout
+report and the floorplan check) pass on both layouts, as do the mask
+check and its own cases, its refusal of release 1.1's pair, the ECO
+revision's two equivalence proofs, the proof's refusal of an edit without the
+first-hop term and its acceptance of the correct edit, the spare unchaining
+script's refusal of a spare with an open scan input, and the release 1.1
+cases against release 1.0.
 
-The base revision is built from the RTL frozen at commit f603561 by the flow
-of release 2.0, with its spare pool. The ECO revision rewires that routed
+The base revision is built from the RTL frozen at commit f603561, synthesized
+for 1.25 ns as at release 2.0, and laid out by the flow of release 3.0 with
+clk_core at 1.0 ns and its spare pool. The ECO revision rewires that routed
 database's spares (eco/, and the specification's section "Recursion stop (ECO
 revision)"), and awaits the core architects' review. `make handoff` writes the
-hand-off views of both revisions, as the integration notes describe.
+hand-off views of both revisions, with functional views at each grade, as
+the integration notes describe.
 
 Open and noted:
 
+- The ECO revision's 1 GHz margin, +15.1 ps, is set by the training offer's
+  run to island r0c1, the only island near its drivers and its load. Putting
+  the latest group on the AND4's fastest pin would gain a few picoseconds,
+  which the mapping cannot know without timing, and was not tried.
+- Two mutants survive the base's 1 GHz draw (28 of 30 over all modules, 20
+  of 20 in control logic), in training's source allocation and in a taken
+  source tag, and the second of them survives the ECO revision's (29 of 30).
+  The same draws at 1.25 ns catch all 30. The bench draws its random numbers
+  from one stream, and the ring's steps take more core cycles at 1.0 ns, so
+  the 1.0 ns runs call other functions and never reach the states that expose
+  them. `working_sets` with another seed would catch the tag mutant, and no
+  run of the locked bench that was tried reaches the other. The bench is
+  locked, so they stand as known misses (verification document, section
+  "1 GHz grade").
+- A ring access takes ten clk_core cycles a handshake step at 1 GHz against
+  eight at 800 MHz, since clk_ring stays at 10 ns; every other bench figure is
+  the same cycle for cycle at both grades.
+- A revision's two grades have timing views equal apart from the library name
+  and one value at SS (under 0.0001 ps), because the layout, tree and arcs are
+  the same and the period enters only the constraints. The chip's timing picks
+  the grade by the constraints it reads.
+- The base has 1,215 hold buffers against release 2.0's 2,321, mostly since
+  20 scan links missed hold before repair against 306. Why fewer scan links
+  missed on this tree was not traced.
+- Each clock gate's clock runs 69 to 145 ps (mean 108 ps) ahead of its
+  branch's registers at SS (`make clock-report`), and its enable loses that
+  time; the repair sized the enable logic for it, and no gate was moved in
+  the tree.
+- The ECO stage's summary lists 211 rerouted nets and the sign-off's frozen
+  check counts 217. The two count differently, and the difference was not
+  traced.
 - A hold miss on an ECO path would be mended by a spare buffer, but that
-  repair is not scripted; release 2.0's edit needed none.
-- The ECO revision's worst setup path, +57.5 ps at SS, runs through the
-  training offer's spares, against +81.2 ps in release 1.1, where its cells
-  stood beside the compare. It is still the edit's, and the base's worst path
-  is +78.7 ps.
-- The base's clk_core insertion grew by 27 ps at SS over release 1.1 (294.7
-  against 267.6 ps mean) with the 108 spare flip-flops as sinks, while its
-  spread fell from 45.2 to 34.1 ps. The chip's clock must arrive with the
-  latency of release 2.0's timing views.
+  repair is not scripted; release 3.0's edit needed none.
+- The base's clk_core insertion grew to 320.8 ps at SS (release 2.0: 294.7)
+  and its spread to 41.0 ps (34.1). The chip's clock must arrive with the
+  latency of release 3.0's timing views.
 - The reserve for a second change holds by count; by type, the seven nearest
   islands give 14 NAND2 and 14 XOR2 and 7 of each other gate type.
-- The mutant draws of the sign-off pass at 30 of 30, and review draws of
-  seeds 2 and 4 (commit e3530be) caught 29 and 28 of 30 on the base and 30 and
-  29 on the ECO revision. One survivor, `sweep_busy` stuck at 0 in the
-  intake, changes no output, and the verification document gives the reason.
-  Three more survive the base's draws, since only the ECO revision's
-  `recursion_stop` cases catch them and the base's run list has no room for
-  that run.
 - `make eco-cases-faults` (five faults planted in release 1.1's logic) takes
   about 20 minutes, so neither `make ci` nor `make signoff` runs it.
-- After a core reset the bench's model predicts neither prefetch address lane
-  until it is loaded again, because the lanes have no reset and can be loaded
-  in the cycle the reset is asserted.
+- The resets run passes with the sign-off's seed, but seeds 1 to 20 at both
+  periods failed in 13 of 40 runs on the unmutated RTL, from two limits of
+  the locked bench: `filter_after_reset` may draw two functions into one set,
+  and the model does not load a lane in the cycle a core reset is asserted
+  (verification document, section "Known misses"). The ECO revision's bench
+  relaxes the second: after a core reset its model predicts neither address
+  lane until the lane is loaded again.
 - Power and drop are estimates, since the SRAMs' power is as stated and their
   timing views are typical only. The DRC deck ran on 90 of the die's 450
   windows, as the sign-off command chooses.
 - With root, caller and callees all on one bank, the leaf-call loop drops 3
-  training operations while learning (figure same_bank_training_drops).
+  training operations while learning (figure same_bank_training_drops), at
+  both grades.
 - The shift-mode timing views are written without the mode's case analysis,
   so that the scan ports have arcs; the chip holds scan_en and test_mode by
   its own.
 - The block is flat, so flat timing across a hierarchy does not apply. The
   static drop is the block's own, and the chip-level drop above the bumps adds
   to it. A top that times the block flat reads its hold a few ps worse; the
-  block keeps 9.0 ps at FF.
+  block keeps 8.4 ps at FF.
 - Commit messages 0bebd2b and 3d47a8e name the team's simulator and
   equivalence tool; history is kept as it is.
 
@@ -169,31 +234,35 @@ Open and noted:
 
 The test command is `make ci`. It runs the function sign-off of both
 revisions (lock, design, bench and mutants, and coverage for the base),
+the release 1.1 cases against release 1.0's ECO RTL (`make eco-cases-1.0`),
 synthesis, the flow through global placement, the equivalence check of the
-placed netlist against the RTL, the early sign-off of the placed design, the
-floorplan check, the register map checks of both revisions, and the release
-1.1 cases against release 1.0's ECO RTL (`make eco-cases-1.0`), and ends with
-a line giving the number of steps passed and failed. `make signoff` builds the
-base revision to GDS, then the ECO revision from its routed database, and runs
-the whole sign-off and the project's own checks on each, with the ECO's
-equivalence proofs. `make handoff` writes the
-hand-off views of both revisions.
+placed netlist against the RTL, the early sign-off of the placed design at
+each grade (`cgp` and `cgp_1g`), the floorplan check and the register map
+checks of both revisions, and ends with a line giving the number of steps
+passed and failed. `make signoff` builds the base revision to GDS, then the
+ECO revision from its routed database, and runs the whole sign-off of `cgp`,
+`cgp_1g` and `cgp_eco` and the project's own checks on each layout, with the
+ECO's equivalence proofs and the mask check. `make handoff` writes the
+hand-off views of both revisions. `make signoff-function-1g` runs the locked
+bench at 1.0 ns alone, `make class-report` gives the worst setup path of each
+class of endpoint, and `make eco-timing-report-1g` times the ECO's paths at
+1.0 ns.
 
-The project needs the `signoff` command, OpenROAD-flow-scripts with its asap7
-platform, Verilator, KLayout and the team's synthesis, place-and-route,
-simulation and equivalence tools, whose versions and uses are listed in
-[tools/README.rst](tools/README.rst).
+The project needs the `signoff` command, which is its sign-off,
+OpenROAD-flow-scripts with its asap7 platform, Verilator, KLayout and the
+team's synthesis, place-and-route, simulation and equivalence tools, whose
+versions and uses are listed in [tools/README.rst](tools/README.rst).
 
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog RTL of the base revision, one module per file, top `cgp` |
-| tb/ | self-checking testbench, reference model and SRAM models |
+| tb/ | self-checking testbench, reference model and SRAM models, locked from release 3.0 |
 | eco/ | the ECO revision: patches to the RTL and testbench, the netlist edit and its layout stage |
 | tests/ | unit tests, lint, scan shift, X-propagation and register map checks |
-| constraints/ | constraints of the functional and scan shift modes, and the flow's |
+| constraints/ | constraints of the functional mode at each grade and the scan shift mode, and the flow's |
 | flow/ | flow settings and the floorplan, macro, pin, grid, scan, clock and routing scripts |
-| scripts/ | the landing and sign-off sequences, the register map and the pictures |
+| scripts/ | the landing and sign-off sequences, the grade's design description, the register map and the pictures |
 | tools/ | tool commands, the synthesis script and tool notes |
-| signoff/ | sign-off configurations of both revisions and the specification's limits |
+| signoff/ | sign-off configurations of both revisions and both grades, and the specification's limits |
 | doc/ | specification, ECO plan, interface, integration notes, verification, design review |
 | runs/ | table of runs and the records of the runs that decided something |
