@@ -267,4 +267,5 @@ The netlist proof passed, the probe without the first-hop term was refused at
 ``u_table.u_walker.stop_n[1]`` in frame 1, and the mask check found only M2 to
 M7 and V1 to V6 changed. A CI rehearsal (``.ci/run`` on a clean clone with
 an empty HOME) at commit ce0156a, which adds only the ECO picture to 650a592,
-passed 12 of 12 steps in 18 minutes.
+passed 12 of 12 steps in 18 minutes, and again at commit 3bec7f3, with the
+README and this record, in 23 minutes.
