@@ -45,6 +45,9 @@ for check in eco-rtl-equivalence eco-netlist-equivalence eco-netlist-equivalence
     step "$check" make --no-print-directory "$check"
 done
 
+# every bench run of both revisions with seeds 1 to 20 at both periods, against the listed misses
+step bench-seeds make --no-print-directory bench-seeds
+
 # the ECO revision changes metal and via masks alone, and release 1.1's pair, which added cells,
 # is refused
 for check in mask-check mask-check-cases mask-check-1.1; do
