@@ -21,6 +21,26 @@ foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] $nets
 }
 
+# each signal net's wires, coded as the database keeps them, empty for a net without wires
+proc eco_wires {block} {
+  set wires [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set wire [$net getWire]
+    set code {}
+    if {$wire ne "NULL"} {
+      for {set index 0} {$index < [$wire count]} {incr index} {
+        lappend code [$wire getOpcode $index] [$wire getData $index]
+      }
+    }
+    dict set wires [$net getName] $code
+  }
+  return $wires
+}
+set before_wires [eco_wires $block]
+
 global_route -start_incremental
 
 # the edit on the base's spares, which lists the cells that it reconnected
@@ -76,6 +96,20 @@ global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 global_connect
 
+# The router may move the wires of a net whose pins stayed, so the nets whose wires changed are
+# counted apart, as the sign-off's frozen check counts them.
+set wires_changed {}
+dict for {name code} [eco_wires $block] {
+  if {![dict exists $before_wires $name] || [dict get $before_wires $name] ne $code} {
+    lappend wires_changed $name
+  }
+}
+foreach name [dict keys $before_wires] {
+  if {[$block findNet $name] eq "NULL"} {
+    lappend wires_changed $name
+  }
+}
+
 # The chain report of the edited layout: each chain walked from its scan_in port, through the
 # buffers and inverter pairs on its nets, to the flip-flop whose QN feeds its scan_out gate.
 proc eco_scan_load {net} {
@@ -116,7 +150,8 @@ set dbu [$block getDbUnitsPerMicron]
 set out [open $::env(REPORTS_DIR)/eco_summary.txt w]
 puts $out "cells_added [llength $new_cells]"
 puts $out "spares_used [llength $eco_spare_map]"
-puts $out "nets_rerouted [dict size $rerouted]"
+puts $out "nets_pins_changed [dict size $rerouted]"
+puts $out "nets_wires_changed [llength $wires_changed]"
 set longest ""
 dict for {name net} $rerouted {
   set wire [$net getWire]
@@ -127,6 +162,11 @@ dict for {name net} $rerouted {
 puts $out [format "longest_wire_um %.1f %s" [expr {[lindex $longest 1] / double($dbu)}] [lindex $longest 0]]
 dict for {name net} $rerouted {
   puts $out "net $name"
+}
+foreach name $wires_changed {
+  if {![dict exists $rerouted $name]} {
+    puts $out "wires_moved $name"
+  }
 }
 foreach entry $eco_spare_map {
   lassign $entry role role_master spare spare_master
