@@ -5,22 +5,52 @@ ECO_FLOW_WORK = $(CGP_ECO_BUILD)/orfs
 ECO_FLOW_RESULTS = $(ECO_FLOW_WORK)/results/asap7/cgp/eco
 ECO_FLOW_LOGS = $(ECO_FLOW_WORK)/logs/asap7/cgp/eco
 ECO_FLOW_REPORTS = $(ECO_FLOW_WORK)/reports/asap7/cgp/eco
-ECO_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(CURDIR)/$(ECO_FLOW_WORK) FLOW_VARIANT=eco NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE_CELLS)'
+ECO_FLOW_MAKE_IN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(1) FLOW_VARIANT=eco NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE_CELLS)'
+ECO_FLOW_MAKE = $(call ECO_FLOW_MAKE_IN,$(ECO_FLOW_WORK))
+
+# Hold repair on the ECO's paths: every path through the taken spares and the nets whose pins
+# changed gets at least ECO_HOLD_TARGET_PS of hold slack at FF, from free spares within
+# ECO_HOLD_DISTANCE_UM of its endpoint. The pool holds one buffer in each regular island, so the
+# distance is 2.5 island pitches of 35.8 um, which reaches the islands around the endpoint's own.
+ECO_HOLD_TARGET_PS ?= 0
+ECO_HOLD_DISTANCE_UM ?= 90
+ECO_HOLD_ROUNDS ?= 6
+ECO_HOLD_FUNC_SDC ?= constraints/cgp_func_1g.sdc
+# The timing sessions of each round, four side by side.
+ECO_HOLD_TIMER ?= openroad -no_splash -threads 1 -exit
+
+# The hold stage as a flow call. Arguments: the flow's work folder, the target in ps and the
+# distance in um.
+ECO_HOLD_RUN = CGP_HOLD_TARGET_PS=$(2) CGP_HOLD_DISTANCE_UM=$(3) CGP_HOLD_ROUNDS=$(ECO_HOLD_ROUNDS) \
+	CGP_HOLD_FUNC_SDC=$(CURDIR)/$(ECO_HOLD_FUNC_SDC) CGP_HOLD_SHIFT_SDC=$(CURDIR)/constraints/cgp_shift.sdc \
+	CGP_HOLD_TIMER='$(ECO_HOLD_TIMER)' CGP_HOLD_TIMING_SCRIPT=$(CURDIR)/eco/timing_report.tcl \
+	CGP_HOLD_WORK=$(CURDIR)/$(1)/hold CGP_HOLD_EDIT_SUMMARY=$(CURDIR)/$(ECO_FLOW_REPORTS)/eco_edit_summary.txt \
+	$(call ECO_FLOW_MAKE_IN,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/hold_repair.tcl RUN_LOG_NAME_STEM=5_eco_hold
+ECO_HOLD_INPUTS = eco/hold_repair.tcl eco/timing_report.tcl $(ECO_HOLD_FUNC_SDC) constraints/cgp_func.sdc \
+	constraints/cgp_shift.sdc
 
 .PHONY: eco-layout eco-gds
 eco-layout: gds
 	$(call stage,eco_1_edit,$(STAGE_KEYS)/6_report eco/stage.tcl eco/logic.tcl eco/spare_map.tcl,\
 	  mkdir -p $(CGP_ECO_BUILD) $(ECO_FLOW_RESULTS) $(ECO_FLOW_LOGS) $(ECO_FLOW_REPORTS) && \
-	  rm -f $(ECO_FLOW_RESULTS)/6_1_fill.odb && \
+	  rm -f $(ECO_FLOW_RESULTS)/5_eco_edit.odb && \
 	  cp $(FLOW_RESULTS)/6_final.odb $(ECO_FLOW_RESULTS)/5_eco_start.odb && \
 	  cp $(FLOW_RESULTS)/6_final.sdc $(ECO_FLOW_RESULTS)/5_eco_start.sdc && \
 	  cp $(FLOW_RESULTS)/6_final.sdc $(ECO_FLOW_RESULTS)/6_1_fill.sdc && \
 	  CGP_ECO_LOGIC=$(CURDIR)/eco/logic.tcl CGP_ECO_CHANGED=$(CURDIR)/$(ECO_FLOW_REPORTS)/eco_changed.txt \
 	  $(ECO_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/eco/stage.tcl RUN_LOG_NAME_STEM=5_eco && \
-	  test -s $(ECO_FLOW_RESULTS)/6_1_fill.odb && ! grep -q "^Error" $(ECO_FLOW_LOGS)/5_eco.log,\
+	  test -s $(ECO_FLOW_RESULTS)/5_eco_edit.odb && ! grep -q "^Error" $(ECO_FLOW_LOGS)/5_eco.log && \
+	  cp $(ECO_FLOW_REPORTS)/eco_summary.txt $(ECO_FLOW_REPORTS)/eco_edit_summary.txt,\
+	  $(ECO_FLOW_RESULTS)/5_eco_edit.odb)
+	@echo "target $(ECO_HOLD_TARGET_PS) distance $(ECO_HOLD_DISTANCE_UM) rounds $(ECO_HOLD_ROUNDS)" > $(CGP_ECO_BUILD)/hold_settings.txt
+	$(call stage,eco_1_hold,$(STAGE_KEYS)/eco_1_edit $(ECO_HOLD_INPUTS) $(CGP_ECO_BUILD)/hold_settings.txt,\
+	  rm -f $(ECO_FLOW_RESULTS)/6_1_fill.odb && \
+	  $(call ECO_HOLD_RUN,$(ECO_FLOW_WORK),$(ECO_HOLD_TARGET_PS),$(ECO_HOLD_DISTANCE_UM)) && \
+	  test -s $(ECO_FLOW_RESULTS)/6_1_fill.odb && ! grep -q "^Error" $(ECO_FLOW_LOGS)/5_eco_hold.log,\
 	  $(ECO_FLOW_RESULTS)/6_1_fill.odb)
-	$(call stage,eco_2_report,$(STAGE_KEYS)/eco_1_edit flow/final_rc.tcl,\
+	@cat $(ECO_FLOW_REPORTS)/eco_hold_summary.txt
+	$(call stage,eco_2_report,$(STAGE_KEYS)/eco_1_hold flow/final_rc.tcl,\
 	  cp $(ECO_FLOW_RESULTS)/6_1_fill.sdc $(ECO_FLOW_RESULTS)/6_final.sdc && $(ECO_FLOW_MAKE) do-6_report && \
 	  cp $(ECO_FLOW_RESULTS)/6_final.odb $(CGP_ECO_BUILD)/final.odb && cp $(ECO_FLOW_RESULTS)/6_final.def $(CGP_ECO_BUILD)/final.def && \
 	  cp $(ECO_FLOW_RESULTS)/6_final.v $(CGP_ECO_BUILD)/final.v,\
@@ -80,3 +110,4 @@ eco-timing-report-1g:
 eco-picture:
 	$(or $(PYTHON_EXE),python3) scripts/eco_picture.py $(CGP_ECO_BUILD)/final.def $(ECO_FLOW_REPORTS)/eco_summary.txt \
 	  doc/cgp_eco_cells.png $(PICTURE_LEFS)
+

@@ -176,4 +176,4 @@ foreach entry $eco_spare_map {
 }
 close $out
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_db $::env(RESULTS_DIR)/5_eco_edit.odb

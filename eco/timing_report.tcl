@@ -92,3 +92,38 @@ foreach {name through} $groups {
 }
 puts $out [format "%s %s %s worst %.1f" $mode $corner $check $worst]
 close $out
+
+# Every endpoint whose worst path through the groups is under CGP_ECO_PATH_LIMIT ps, for the hold
+# repair: the paths through the cells and nets, then those into the flops' own pins.
+if {[info exists ::env(CGP_ECO_PATHS)]} {
+  set through {}
+  set into {}
+  foreach {name group} $groups {
+    lassign $group option objects
+    if {$option eq "-through"} {
+      lappend through {*}$objects
+    } else {
+      lappend into {*}$objects
+    }
+  }
+  set short [dict create]
+  foreach {option objects} [list -through $through -to $into] {
+    if {![llength $objects]} {
+      continue
+    }
+    foreach path [find_timing_paths -path_delay $check $option $objects -slack_max $::env(CGP_ECO_PATH_LIMIT) \
+        -group_path_count 100000 -endpoint_path_count 1] {
+      set slack [get_property $path slack]
+      set endpoint [get_full_name [get_property $path endpoint]]
+      if {![dict exists $short $endpoint] || $slack < [lindex [dict get $short $endpoint] 0]} {
+        dict set short $endpoint [list $slack [get_full_name [get_property $path startpoint]]]
+      }
+    }
+  }
+  set out [open $::env(CGP_ECO_PATHS) w]
+  dict for {endpoint found} $short {
+    lassign $found slack startpoint
+    puts $out [format "path %.1f %s %s" $slack $startpoint $endpoint]
+  }
+  close $out
+}
