@@ -111,3 +111,71 @@ eco-picture:
 	$(or $(PYTHON_EXE),python3) scripts/eco_picture.py $(CGP_ECO_BUILD)/final.def $(ECO_FLOW_REPORTS)/eco_summary.txt \
 	  doc/cgp_eco_cells.png $(PICTURE_LEFS)
 
+# The hold repair's working case: the edit stage's database with a target of +30 ps, in folders of
+# its own, taken through the report and GDS steps. Every ECO path must then meet the target at FF in
+# the timing report, the sign-off's frozen check and the goal on changed cells must pass, and the
+# mask check must find only V1 to V6 and M2 to M7 changed against the base.
+ECO_HOLD_CASE = build/eco-hold-case
+ECO_HOLD_CASE_WORK = $(ECO_HOLD_CASE)/orfs
+ECO_HOLD_CASE_RESULTS = $(ECO_HOLD_CASE_WORK)/results/asap7/cgp/eco
+ECO_HOLD_CASE_TARGET_PS = 30
+ECO_HOLD_CASE_CONFIG = tests/cases/cgp_eco_hold.toml
+ECO_HOLD_CASE_LAYERS = V1 V2 V3 V4 V5 V6 M2 M3 M4 M5 M6 M7
+
+# the edit stage's database and constraints in a work folder of a case; argument: the work folder
+ECO_HOLD_CASE_START = rm -rf $(1) && mkdir -p $(1)/results/asap7/cgp/eco $(1)/logs/asap7/cgp/eco $(1)/reports/asap7/cgp/eco && \
+	cp $(ECO_FLOW_RESULTS)/5_eco_edit.odb $(ECO_FLOW_RESULTS)/5_eco_start.sdc $(ECO_FLOW_RESULTS)/6_1_fill.sdc \
+	  $(1)/results/asap7/cgp/eco/
+
+.PHONY: eco-hold-repair-case eco-hold-repair-refusal-case
+eco-hold-repair-case: eco-layout eco-synth
+	rm -rf $(ECO_HOLD_CASE)
+	$(call ECO_HOLD_CASE_START,$(ECO_HOLD_CASE_WORK))
+	@start=$$(date +%s); \
+	$(call ECO_HOLD_RUN,$(ECO_HOLD_CASE_WORK),$(ECO_HOLD_CASE_TARGET_PS),$(ECO_HOLD_DISTANCE_UM)) \
+	  > $(ECO_HOLD_CASE)/hold.log 2>&1 && ! grep -q "^Error" $(ECO_HOLD_CASE)/hold.log \
+	  || { tail -20 $(ECO_HOLD_CASE)/hold.log; echo "hold repair case: FAIL, the stage failed"; exit 1; }; \
+	echo "hold repair case: stage $$(( $$(date +%s) - start )) s"
+	cat $(ECO_HOLD_CASE_WORK)/reports/asap7/cgp/eco/eco_hold_summary.txt
+	cp $(ECO_HOLD_CASE_RESULTS)/6_1_fill.sdc $(ECO_HOLD_CASE_RESULTS)/6_final.sdc
+	$(call ECO_FLOW_MAKE_IN,$(ECO_HOLD_CASE_WORK)) do-6_report do-gds > $(ECO_HOLD_CASE)/report.log 2>&1 \
+	  || { tail -20 $(ECO_HOLD_CASE)/report.log; exit 1; }
+	cp $(ECO_HOLD_CASE_RESULTS)/6_final.def $(ECO_HOLD_CASE)/final.def
+	cp $(ECO_HOLD_CASE_RESULTS)/6_final.gds $(ECO_HOLD_CASE)/final.gds
+	$(MAKE) --no-print-directory eco-timing-report CGP_ECO_BUILD=$(ECO_HOLD_CASE) ECO_TIMING_GRADE=1g
+	@awk -v target=$(ECO_HOLD_CASE_TARGET_PS) '$$4 == "worst" { seen++; if ($$5 < target) { print "hold repair case: FAIL, " $$0 " under " target " ps"; bad = 1 } } \
+	  END { if (seen != 2) { print "hold repair case: FAIL, " seen + 0 " FF hold figures found, not 2"; exit 1 } exit bad }' \
+	  $(ECO_HOLD_CASE)/eco_timing_1g_func_FF.txt $(ECO_HOLD_CASE)/eco_timing_1g_shift_FF.txt
+	signoff run $(ECO_HOLD_CASE_CONFIG) --only frozen,goals --out $(ECO_HOLD_CASE)/signoff > $(ECO_HOLD_CASE)/signoff.log 2>&1; \
+	  tail -5 $(ECO_HOLD_CASE)/signoff.log; \
+	  python3 -c 'import json, sys; checks = json.load(open(sys.argv[1]))["checks"]; \
+	    frozen = checks["frozen"]["status"]; goal = [item["status"] for item in checks["goals"]["items"] if item["name"] == "eco_cells_changed"]; \
+	    print("hold repair case: frozen", frozen, "eco_cells_changed", goal); sys.exit(frozen != "pass" or goal != ["pass"])' \
+	    $(ECO_HOLD_CASE)/signoff/report.json \
+	  || { echo "hold repair case: FAIL, the frozen check or the goal eco_cells_changed did not pass"; exit 1; }
+	@status=0; $(MASK_CHECK) $(CGP_BUILD)/final.gds $(ECO_HOLD_CASE)/final.gds --report $(ECO_HOLD_CASE)/mask_check.txt \
+	  > $(ECO_HOLD_CASE)/mask_check.log 2>&1 || status=$$?; \
+	verdict=$$(grep '^MASK CHECK' $(ECO_HOLD_CASE)/mask_check.log | tail -1); echo "$$verdict"; \
+	layers=$$(sed -n 's/^MASK CHECK PASS: metal-only, metal and via layers that differ: //p' <<< "$$verdict" | tr ',' '\n' | awk '{ print $$2 }'); \
+	extra=$$(for layer in $$layers; do echo " $(ECO_HOLD_CASE_LAYERS) " | grep -q " $$layer " || echo $$layer; done); \
+	if [ $$status -ne 0 ] || [ -z "$$layers" ] || [ -n "$$extra" ]; then \
+	  echo "hold repair case: FAIL, the mask check gave exit $$status with layers changed: $${layers:-none}"; exit 1; fi
+	@echo "hold repair case: PASS"
+
+# The repair's refusal: with no free spare within ECO_HOLD_REFUSAL_DISTANCE_UM of an endpoint under
+# the target, the stage must stop with an error that names the path, and fail for no other reason.
+ECO_HOLD_REFUSAL = build/eco-hold-refusal
+ECO_HOLD_REFUSAL_DISTANCE_UM = 0.1
+
+eco-hold-repair-refusal-case: eco-layout
+	rm -rf $(ECO_HOLD_REFUSAL)
+	$(call ECO_HOLD_CASE_START,$(ECO_HOLD_REFUSAL)/orfs)
+	@if $(call ECO_HOLD_RUN,$(ECO_HOLD_REFUSAL)/orfs,$(ECO_HOLD_CASE_TARGET_PS),$(ECO_HOLD_REFUSAL_DISTANCE_UM)) \
+	    > $(ECO_HOLD_REFUSAL)/hold.log 2>&1 && ! grep -q "^Error" $(ECO_HOLD_REFUSAL)/hold.log; then \
+	  echo "hold refusal case: FAIL, the stage passed"; exit 1; fi; \
+	line=$$(grep -m1 "^Error.* hold repair: no free buffer or inverter pair within $(ECO_HOLD_REFUSAL_DISTANCE_UM) um of [^ ]*, for the path from [^ ]* to [^ ]* with -*[0-9.]* ps of hold slack" \
+	  $(ECO_HOLD_REFUSAL)/hold.log); \
+	if [ -z "$$line" ]; then \
+	  grep "^Error" $(ECO_HOLD_REFUSAL)/hold.log | tail -5; echo "hold refusal case: FAIL, the stage failed otherwise"; exit 1; fi; \
+	echo "$$line"; \
+	echo "hold refusal case: PASS, the stage refused the path"
