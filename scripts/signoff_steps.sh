@@ -45,6 +45,12 @@ for check in eco-rtl-equivalence eco-netlist-equivalence eco-netlist-equivalence
     step "$check" make --no-print-directory "$check"
 done
 
+# the hold repair on the ECO's paths: spares wired in for a target of +30 ps, and a path with no
+# spare in reach refused
+for check in eco-hold-repair-case eco-hold-repair-refusal-case; do
+    step "$check" make --no-print-directory "$check"
+done
+
 # the ECO revision changes metal and via masks alone, and release 1.1's pair, which added cells,
 # is refused
 for check in mask-check mask-check-cases mask-check-1.1; do
