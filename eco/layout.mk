@@ -1,5 +1,5 @@
-# The ECO revision's layout: the edit as a stage on the routed base database, then the flow's
-# final report and GDS. Each step runs again only when its inputs' content changed.
+# The ECO revision's layout: the edit and the hold repair as stages on the routed base database,
+# then the flow's final report and GDS. Each step runs again only when its inputs' content changed.
 CGP_ECO_BUILD = build/cgp_eco
 ECO_FLOW_WORK = $(CGP_ECO_BUILD)/orfs
 ECO_FLOW_RESULTS = $(ECO_FLOW_WORK)/results/asap7/cgp/eco
