@@ -401,6 +401,16 @@ layer by layer and fails if a layer below the first metal differs. On release
 and every base layer equal, so the ECO revision needs 12 new masks. The
 integration notes list them.
 
+The stage's summary counts the nets twice. ``nets_pins_changed`` counts the
+nets whose pins changed, whose wires the stage takes out and routes again, and
+``nets_wires_changed`` the signal nets whose wires differ from the base's after
+routing, compared net by net in the stage. The second is the sign-off's
+``nets_rerouted``. On release 3.0's edit they are 211 (138 nets of the base and
+73 new) and 217. The 6 more are nets of the base whose pins stayed but whose
+wires the router moved while it routed the changed ones (``_07333_``,
+``_13539_``, ``_27847_``, ``_28392_``, ``_28431_`` and ``_28433_``), which the
+summary lists as ``wires_moved``.
+
 Timing
 ------
 
@@ -436,9 +446,124 @@ training queue and drop count               ``_19252_`` and the new offer net
 ``ring_out_data[1]`` D pin (clk_ring)       the OR2 of the identification term
 ==========================================  ==============================================
 
-A hold miss at FF on one of these paths is mended with a spare buffer of the
-nearest island or by a longer wire, never by an added cell. Release 1.1's
-routed layout needed no hold fix.
+A hold miss at FF on one of these paths is mended by the hold repair stage
+(next section) with spare buffers or inverter pairs, never by an added cell.
+Release 1.1's routed layout needed no hold fix, and neither does release 3.0's
+edit, whose worst ECO hold path has +13.5 ps at FF.
+
+Hold repair
+-----------
+
+The ECO layout passes a hold repair stage (``eco/hold_repair.tcl``, flow stage
+eco_1_hold) between the edit and the final report. The edit stage saves its
+database as ``5_eco_edit.odb``, and the repair stage writes the
+``6_1_fill.odb`` that the report step reads.
+
+The stage times the ECO's paths as ``make eco-timing-report`` defines them, by
+the report's own script on a DEF of the layout as it stands, with the same
+extraction and derates, one session for each mode and corner. Hold is timed at
+FF in the functional mode and in scan shift. The functional mode is read from
+``constraints/cgp_func_1g.sdc``, whose hold constraints are those of the
+800 MHz mode, so that the setup check after a repair is made at 1.0 ns, the
+faster grade. The router's own extraction and timer give other figures, so the
+sessions run outside the router, as the tools document (Tools) explains.
+
+Every endpoint whose worst ECO path has less hold slack than the target takes a
+spare between its pin and its driver net, the worst path first. The spare is
+the nearest free BUFx2 within the search distance of the endpoint's cell
+(Manhattan, centre to centre), or, where no buffer is within it, the two
+nearest free INVx2 in series, the nearer one driving the endpoint. A spare is
+free when its inputs are on the pool's tie nets, its output is open and the
+edit did not take it. Its input leaves the tie for the driver net, and its
+output drives a new net (``eco_hold_<spare>_net``) to the endpoint. Only the
+nets that the repair touched, the driver net, the new net and the tie net, lose
+their wires, and the router routes them again incrementally. The round's spares
+and nets join the ECO's paths, and the layout is timed again, at FF for hold
+and at SS for setup, until no ECO path is under the target.
+
+=========================  =======  ==============================================
+setting                    default  meaning
+=========================  =======  ==============================================
+``ECO_HOLD_TARGET_PS``     0        least hold slack of every ECO path at FF
+``ECO_HOLD_DISTANCE_UM``   90       search distance for a spare from the endpoint
+``ECO_HOLD_ROUNDS``        6        most rounds of repair and timing
+=========================  =======  ==============================================
+
+The pool holds one BUFx2 in each regular island and four on the hop island, so
+a few short endpoints in one place draw on the islands around them. The
+distance is 2.5 island pitches (35.8 um), which reaches the islands around the
+endpoint's own. A first run of the working case below at 54 um, the 1.5
+pitches within which the pool's plan finds the buffers and inverters of a
+change of release 1.1's size, found no spare left in reach for the hop
+island's scan input ``spare_hop_0/SI``. At 90 um the case took spares up to
+84.8 um away.
+
+The stage stops with an error, and writes no database, when no free buffer or
+inverter pair is within the distance of a short endpoint (the message names the
+path's startpoint, endpoint and hold slack), when a round leaves an ECO path
+with negative setup slack at SS in either mode (the round is taken back and the
+message names the setup path), when a path is still short after the last
+round, when the router leaves a violation, and when a cell was added, moved or
+resized. When no ECO path is under the target, the edit's database is copied
+unchanged, so the release's ECO layout is the one of release 3.0.
+
+The stage writes ``eco_hold_summary.txt``: the target and distance, the paths
+timed, the worst hold before and after in each mode, the setup after, and for
+each repair its path, its spares and their place, and the nets. It adds the
+spares that it took (role ``hold_repair``) and the nets that it touched to the
+edit's summary ``eco_summary.txt``, so that ``make eco-timing-report`` and
+``make eco-picture`` cover them.
+
+On release 3.0's edit, with the default target, ``make eco-gds`` at commit
+f7b2c8f timed 344 paths in each mode, found the worst hold at +13.5 ps in both,
+as the timing report does, and copied the edit's database. The stage took
+241 s, nearly all of it in the two timing sessions, and both final DEFs kept
+their release 3.0 checksums (``c57a11cc5207ff85a0ff334ee82412d6`` for the base
+and ``63660c1bd8ba59ba25ed05e81b6a6502`` for the ECO revision).
+
+``make eco-hold-repair-case`` takes the edit stage's database through the stage
+with a target of +30 ps, in ``build/eco-hold-case``, then through the report
+and GDS steps. It fails unless the timing report
+(``make eco-timing-report``, at 1.0 ns) gives at least +30 ps of hold at FF in
+both modes on the case's DEF, the sign-off's frozen check and the goal
+``eco_cells_changed`` pass (``tests/cases/cgp_eco_hold.toml``, with
+``--only frozen,goals``), and the mask check against the base's GDS finds only
+V1 to V6 and M2 to M7 changed. The sign-off's verdict of that run is FAIL,
+since the limits' other goals need figures that ``--only`` leaves unmeasured,
+so the case reads the two results from its report. At commit ffa873f it gave:
+
+=======================================  ==============================================
+figure                                   ``make eco-hold-repair-case``
+=======================================  ==============================================
+endpoints under +30 ps before            18: 17 scan inputs, 11 of them on the hop
+                                         island, and ``result_index[0]``'s D pin
+worst hold before, functional and shift  +13.5 ps, +13.5 ps
+repairs                                  19 in 2 rounds, ``spare_r1c2_1/SI`` twice
+spares taken                             22: 16 BUFx2 and 3 pairs of INVx2, from
+                                         1.9 to 84.8 um (``spare_r0c6_5``) away
+worst hold after, stage and report       +31.2 ps in both modes
+setup after at SS, 1.0 ns and shift      +15.2 ps, +5,161.0 ps
+frozen check, ``eco_cells_changed``      pass (10 of 10 items), 0
+``nets_rerouted`` of the frozen check    263
+mask check                               PASS, V1 to V6 and M2 to M7 changed
+run time                                 2,051 s, of which the stage 1,248 s
+=======================================  ==============================================
+
+``make eco-hold-repair-refusal-case`` runs the stage on the same database with
+the +30 ps target and a distance of 0.1 um, in ``build/eco-hold-refusal``. It
+passes only when the stage fails with the message that names a path, and fails
+when the stage passes or fails otherwise. At commit f13e261 the stage stopped
+at the worst path:
+
+.. code-block:: text
+
+   hold repair: no free buffer or inverter pair within 0.1 um of spare_r1c2_1/SI,
+   for the path from spare_r1c2_0/QN to spare_r1c2_1/SI with 13.5 ps of hold
+   slack, under the target 30 ps
+
+The case was seen to fail with a target of 0 ps, where the stage passes, and
+with a timing command that exits 1, where the stage fails for another reason.
+Both cases are steps of ``make signoff``.
 
 Cycle bounds
 ------------

@@ -609,7 +609,10 @@ one more change anywhere          20          15         55 of any common functi
 The walker's share is held in one hop island beside the hop registers, where
 the room for ECO cells of release 1.1 now lies. It also holds the ten
 inverters that drive the lookup's index from the intake to the walker, at the
-wire's far end, and four buffers for hold repair. The rest comes from regular
+wire's far end, and four buffers for hold repair. The ECO flow's hold repair
+takes these and the regular islands' buffers, or pairs of their inverters, for
+the ECO's paths that miss its hold target at FF (Matariki-CGP recursion-stop
+ECO, section "Hold repair"). The rest comes from regular
 islands that cover the standard-cell area on a grid of 8 by 4, on a pitch of
 35.8 um in both axes (the core's width over 8 and its height over 4). Each
 regular island is placed on the free box nearest its grid point, moved by at
