@@ -482,6 +482,16 @@ and write enable are kept free of the reset to keep the SRAM pin paths short.
 When the reset is released, the init sweep runs. A ring access to a core register during the core reset is
 answered with an error (see below).
 
+The address registers of the two lanes have no reset. At the first clk_core
+edge at which the synchronized core reset is high they are loaded as at any
+other edge, with the k lines formed in the cycle that the edge ends from the
+output queue, the candidate queue's two oldest entries, the filter and the
+credit count as they were before the reset: lane 0 takes the first line if k
+is 1 or 2, and lane 1 the second if k is 2. ``pf_valid`` is low from that
+edge on, so these lines are not requested. At the later edges of the reset
+the queues are empty and k is 0, so each lane holds its line through the
+reset and the init sweep until the next cycle in which it is loaded.
+
 Ring reset (``rst_ring_n`` low). The ring node's control state clears:
 ``ring_out_valid`` is low, frames on ``ring_in`` are ignored, and any response
 in the node is lost. The core keeps its registers and counters.

@@ -23,7 +23,7 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
      // activity of the last step, for directed checks
      bit [41:0]   last_candidates[$];
      int          last_lines;
-@@ -472,8 +475,16 @@
+@@ -509,8 +512,16 @@
              if (data[31]) candidates.push_back(slot_line(r.line, data, 0));
              if (data[63]) candidates.push_back(slot_line(r.line, data, 1));
              if (data[31] && hops_made[t] < depth()) begin
@@ -42,7 +42,7 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
              end else begin
                walk_active[t] = 0;
              end
-@@ -663,7 +674,7 @@
+@@ -680,7 +691,7 @@
          end
  
          if (count[t] != 0 && top_frame.position < 4 && caller[41:31] == callee[41:31] &&

@@ -56,7 +56,7 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
          return STATUS_OK;
        end
        if (address == 6'h01) begin
-@@ -356,9 +374,18 @@
+@@ -389,6 +407,11 @@
        reset_stage1 = reset_pin;
        last_candidates.delete();
        last_lines = 0;
@@ -66,16 +66,9 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
 +        last_stopped[i] = 0;
 +      end
  
-+      // The lanes have no reset and can be loaded in the cycle in which the reset is asserted,
-+      // which the model does not compute, so neither lane is predicted until it is loaded again.
-       if (reset_edge) begin
-         reset_state();
-+        pf_addr0_known = 0;
-+        pf_addr1_known = 0;
-         return;
-       end
- 
-@@ -366,6 +393,7 @@
+       // The lane registers have no reset. In the reset's first cycle they load as in any other,
+       // from the queues and credits that the reset then clears, and hold from then on.
+@@ -403,6 +426,7 @@
          walk_started[t] = 0;
          hop_granted[t] = 0;
          next_hop[t] = hop_request[t];
@@ -83,7 +76,7 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
        end
  
        // bank arbitration
-@@ -405,6 +433,10 @@
+@@ -442,6 +466,10 @@
            write_granted[b] = 1;
            granted_write[b] = write_buffer[b][0];
          end
@@ -94,7 +87,7 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
          if (new_read[b].valid) begin
            new_read[b].row = row_of(new_read[b].line);
            new_read[b].tag = partial_tag(new_read[b].line);
-@@ -441,12 +473,22 @@
+@@ -478,12 +506,22 @@
            if (data[31]) candidates.push_back(slot_line(r.line, data, 0));
            if (data[63]) candidates.push_back(slot_line(r.line, data, 1));
            if (data[31] && ctrl[4] && depth() >= 1) begin
@@ -120,7 +113,7 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
            end
          end
        end
-@@ -481,6 +523,7 @@
+@@ -518,6 +556,7 @@
                // a stopped hop never asks for a bank, so the model does not load it at all
                if (eco_revision && set_index(next_line) == set_index(r.line)) begin
                  walk_active[t] = 0;

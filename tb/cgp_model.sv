@@ -323,6 +323,39 @@ package cgp_model_pkg;
       return hit;
     endfunction
 
+    // The filter takes the candidate queue's two oldest entries. The lines to send are the output
+    // queue's, then the accepted candidates, and the credits let at most two of them go.
+    function int send_lines(output bit [41:0] lines[$], output int taken, output int filter_drops);
+      int lanes;
+      taken = candidate_queue.size() < 2 ? candidate_queue.size() : 2;
+      filter_drops = 0;
+      lines = output_queue;
+      for (int i = 0; i < taken; i++) begin
+        bit duplicate;
+        duplicate = 0;
+        for (int f = 0; f < FILTER_SLOTS; f++) if (filter_valid[f] && filter[f] == candidate_queue[i]) duplicate = 1;
+        foreach (output_queue[o]) if (output_queue[o] == candidate_queue[i]) duplicate = 1;
+        if (i == 1 && candidate_queue[1] == candidate_queue[0]) duplicate = 1;
+        if (duplicate) filter_drops++;
+        else lines.push_back(candidate_queue[i]);
+      end
+      lanes = lines.size();
+      if (lanes > 2) lanes = 2;
+      if (lanes > credits) lanes = credits;
+      return lanes;
+    endfunction
+
+    function void load_lanes(bit [41:0] lines[$], int lanes);
+      if (lanes >= 1) begin
+        pf_addr0 = {lines[0], 6'b0};
+        pf_addr0_known = 1;
+      end
+      if (lanes >= 2) begin
+        pf_addr1 = {lines[1], 6'b0};
+        pf_addr1_known = 1;
+      end
+    endfunction
+
     // one clk_core cycle; the inputs are those sampled at the edge that ends it
     function void step(bit ev_valid, bit [1:0] ev_type, bit [47:0] ev_target, bit [47:0] ev_return,
                        bit ev_thread, bit [5:0] ev_tag, bit [1:0] cr_return, bit reset_pin);
@@ -339,8 +372,8 @@ package cgp_model_pkg;
       row_write_t new_write;
       bit new_write_valid;
       int new_write_bank;
-      bit [41:0] taken[$];
-      bit [41:0] accepted[$];
+      int taken;
+      int filter_drops;
       bit [41:0] lines[$];
       int lanes;
       int returned;
@@ -354,7 +387,11 @@ package cgp_model_pkg;
       last_candidates.delete();
       last_lines = 0;
 
+      // The lane registers have no reset. In the reset's first cycle they load as in any other,
+      // from the queues and credits that the reset then clears, and hold from then on.
       if (reset_edge) begin
+        lanes = send_lines(lines, taken, filter_drops);
+        load_lanes(lines, lanes);
         reset_state();
         return;
       end
@@ -484,29 +521,9 @@ package cgp_model_pkg;
       end
 
       // filter and request registers
-      for (int i = 0; i < 2 && i < candidate_queue.size(); i++) taken.push_back(candidate_queue[i]);
-      for (int i = 0; i < taken.size(); i++) begin
-        bit duplicate;
-        duplicate = 0;
-        for (int f = 0; f < FILTER_SLOTS; f++) if (filter_valid[f] && filter[f] == taken[i]) duplicate = 1;
-        foreach (output_queue[o]) if (output_queue[o] == taken[i]) duplicate = 1;
-        if (i == 1 && taken[1] == taken[0]) duplicate = 1;
-        if (duplicate) counters[FILTER_DROPS]++;
-        else accepted.push_back(taken[i]);
-      end
-      lines = output_queue;
-      foreach (accepted[i]) lines.push_back(accepted[i]);
-      lanes = lines.size();
-      if (lanes > 2) lanes = 2;
-      if (lanes > credits) lanes = credits;
-      if (lanes >= 1) begin
-        pf_addr0 = {lines[0], 6'b0};
-        pf_addr0_known = 1;
-      end
-      if (lanes >= 2) begin
-        pf_addr1 = {lines[1], 6'b0};
-        pf_addr1_known = 1;
-      end
+      lanes = send_lines(lines, taken, filter_drops);
+      counters[FILTER_DROPS] += filter_drops;
+      load_lanes(lines, lanes);
       pf_valid = lanes == 0 ? 2'b00 : lanes == 1 ? 2'b01 : 2'b11;
       counters[REQUESTS] += lanes;
       last_lines = lanes;
@@ -526,7 +543,7 @@ package cgp_model_pkg;
       end
 
       // candidate queue
-      for (int i = 0; i < taken.size(); i++) void'(candidate_queue.pop_front());
+      for (int i = 0; i < taken; i++) void'(candidate_queue.pop_front());
       foreach (candidates[i]) begin
         if (candidate_queue.size() < CANDIDATE_SLOTS) candidate_queue.push_back(candidates[i]);
         else counters[CANDIDATE_DROPS]++;
