@@ -600,7 +600,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
    task automatic run_redirect();
      bit [47:0] a;
      bit [47:0] b;
-@@ -1943,6 +2475,10 @@
+@@ -1951,6 +2483,10 @@
      trace = $test$plusargs("trace");
      void'($urandom(seed));
      model = new();
@@ -611,7 +611,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      if (test_name == "credits") far_percent = 0;
      if (test_name == "random") far_percent = $urandom_range(0, 30);
      build_graph();
-@@ -1966,6 +2502,7 @@
+@@ -1974,6 +2510,7 @@
        "training": run_training();
        "working_sets": run_working_sets();
        "recursion": run_recursion();

@@ -1500,7 +1500,15 @@ module cgp_tb;
     saved_max = latency_max;
     latency_min = 2;
     latency_max = 6;
-    for (int k = 0; k < 16; k++) f[k] = random_function(REGION);
+    // a set each, so that no function's training lowers another's confidence
+    for (int k = 0; k < 16; k++) begin
+      bit shared;
+      do begin
+        f[k] = random_function(REGION);
+        shared = 0;
+        for (int j = 0; j < k; j++) if (set_index(f[j][47:6]) == set_index(f[k][47:6])) shared = 1;
+      end while (shared);
+    end
     for (int k = 0; k < 32; k++) g[k] = random_function(REGION);
     for (int round = 0; round < 2; round++) begin
       core_reset(3);
