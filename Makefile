@@ -18,6 +18,7 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 include tools/proofs.mk
 -include flow/flow.mk
 -include tests/bench.mk
+-include tests/digest.mk
 -include tests/checks.mk
 -include eco/eco.mk
 -include eco/cases.mk

@@ -54,7 +54,7 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
 diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
 --- a/tb/cgp_tb.sv
 +++ b/tb/cgp_tb.sv
-@@ -70,6 +70,7 @@
+@@ -125,6 +125,7 @@
  
    // run state
    string       test_name;
@@ -62,7 +62,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
    int          seed;
    real         period_ns;
    int          errors = 0;
-@@ -1265,6 +1266,537 @@
+@@ -1360,6 +1361,537 @@
      check_registers();
    endtask
  
@@ -99,7 +99,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
 +  function automatic bit [47:0] same_way(bit [47:0] f);
 +    bit [41:0] pattern;
 +    pattern = 0;
-+    pattern[30:21] = 10'($urandom_range(1, 1023));
++    pattern[30:21] = 10'(pick.range(1, 1023));
 +    pattern[20:9] = {2'b00, pattern[30:21]};
 +    pattern[8:0] = pattern[17:9] ^ pattern[26:18] ^ pattern[35:27];
 +    return {f[47:6] ^ pattern, 6'h0};
@@ -508,7 +508,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
 +      end
 +    end
 +    foreach (callee[set, i]) callee[set][i] = lone_callee(used, i == 2);
-+    other = lone_callee(used, 1'($urandom));
++    other = lone_callee(used, 1'(pick.range(0, 1)));
 +
 +    write_register(6'h02, 32'h37);
 +    for (int set = 0; set < 4; set++) begin
@@ -600,18 +600,18 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
    task automatic run_redirect();
      bit [47:0] a;
      bit [47:0] b;
-@@ -1951,6 +2483,10 @@
-     trace = $test$plusargs("trace");
-     void'($urandom(seed));
+@@ -2051,6 +2583,10 @@
+     idle_random = new(seed, SOURCE_IDLE);
+     ring_random = new(seed, SOURCE_RING);
      model = new();
 +    if ($value$plusargs("revision=%s", revision)) begin
 +      if (revision == "base") model.eco_revision = 0;
 +      else if (revision != "eco") fail($sformatf("unknown revision %s", revision));
 +    end
      if (test_name == "credits") far_percent = 0;
-     if (test_name == "random") far_percent = $urandom_range(0, 30);
+     if (test_name == "random") far_percent = graph_random.range(0, 30);
      build_graph();
-@@ -1974,6 +2510,7 @@
+@@ -2074,6 +2610,7 @@
        "training": run_training();
        "working_sets": run_working_sets();
        "recursion": run_recursion();

@@ -68,6 +68,61 @@ module cgp_tb;
     .scan_out(scan_out)
   );
 
+  // A splitmix64 generator. Each stimulus source draws from one of its own, so that the number of
+  // core cycles a ring access takes moves no other source's draws. Verilator keeps one $urandom
+  // stream per thread, so $urandom is not used.
+  class random_source;
+    bit [63:0] state;
+
+    function new(int seed, int source);
+      state = {32'(seed), 32'(source)};
+      void'(next());
+    endfunction
+
+    function bit [63:0] next();
+      bit [63:0] z;
+      state += 64'h9e37_79b9_7f4a_7c15;
+      z = state;
+      z = (z ^ (z >> 30)) * 64'hbf58_476d_1ce4_e5b9;
+      z = (z ^ (z >> 27)) * 64'h94d0_49bb_1331_11eb;
+      return z ^ (z >> 31);
+    endfunction
+
+    function bit [31:0] word();
+      bit [63:0] value;
+      value = next();
+      return value[63:32];
+    endfunction
+
+    function bit [47:0] address();
+      bit [63:0] value;
+      value = next();
+      return value[63:16];
+    endfunction
+
+    function int unsigned range(int unsigned low, int unsigned high);
+      bit [63:0] value;
+      value = next();
+      return low + value[63:32] % (high - low + 1);
+    endfunction
+  endclass
+
+  localparam int SOURCE_GRAPH = 1;
+  localparam int SOURCE_WORKLOAD = 2;
+  localparam int SOURCE_PICKS = 3;
+  localparam int SOURCE_CREDITS = 4;
+  localparam int SOURCE_IDLE = 5;
+  localparam int SOURCE_RING = 6;
+
+  // the call graph; the workload's events; the run's own choices of functions, rows and settings;
+  // credit latencies; the fields of idle cycles; filler data on the ring
+  random_source graph_random;
+  random_source workload_random;
+  random_source pick;
+  random_source credit_random;
+  random_source idle_random;
+  random_source ring_random;
+
   // run state
   string       test_name;
   int          seed;
@@ -194,14 +249,14 @@ module cgp_tb;
   endfunction
 
   function automatic bit [47:0] random_function(bit [10:0] region);
-    return region_address(region, {$urandom, $urandom} >> 1, 6'($urandom_range(0, 15) * 4));
+    return region_address(region, 31'(pick.word()), 6'(pick.range(0, 15) * 4));
   endfunction
 
   // a function entry whose line falls in the given bank and row
   function automatic bit [47:0] function_in_set(bit bank, bit [7:0] row, bit [10:0] region);
     bit [41:0] line;
     bit [8:0] index;
-    line = {region, 31'($urandom)};
+    line = {region, 31'(pick.word())};
     line[8:0] = 0;
     index = set_index(line);
     line[8:0] = {row, bank} ^ index;
@@ -244,7 +299,11 @@ module cgp_tb;
       seen_cycle[pf_addr1[47:6]] = cycle;
     end
     for (int i = 0; i < lines; i++) begin
-      release_cycle.push_back(cycle + $urandom_range(latency_min, latency_max));
+      int latency;
+      latency = credit_random.range(latency_min, latency_max);
+      credit_digest = digest_step(credit_digest, 64'(latency));
+      credit_lines++;
+      release_cycle.push_back(cycle + latency);
       held_lines++;
     end
   endtask
@@ -265,6 +324,27 @@ module cgp_tb;
       end
     end
     return returns;
+  endfunction
+
+  // digests of the events applied (ev_valid high) and of the credit latencies drawn, which runs
+  // at both periods must share
+  bit [63:0]   event_digest = 0;
+  int unsigned digest_events = 0;
+  bit [63:0]   credit_digest = 0;
+  int unsigned credit_lines = 0;
+
+  function automatic bit [63:0] digest_step(bit [63:0] digest, bit [63:0] value);
+    bit [63:0] z;
+    z = digest ^ value;
+    z = (z ^ (z >> 30)) * 64'hbf58_476d_1ce4_e5b9;
+    z = (z ^ (z >> 27)) * 64'h94d0_49bb_1331_11eb;
+    return z ^ (z >> 31);
+  endfunction
+
+  function automatic void add_event_digest(event_t e);
+    event_digest = digest_step(event_digest, {7'd0, e.kind, e.thread, e.tag, e.target});
+    event_digest = digest_step(event_digest, {16'd0, e.return_address});
+    digest_events++;
   endfunction
 
   task automatic core_cycle();
@@ -296,15 +376,13 @@ module cgp_tb;
         next.target = shadow[next.thread].pop_back();
     end else if (workload_on) next = workload_event();
     if (!next.valid) begin
-      next.kind = 2'($urandom);
-      next.target = {$urandom, $urandom};
-      next.return_address = {$urandom, $urandom};
-      next.thread = 1'($urandom);
-      next.tag = 6'($urandom);
-      if ($urandom_range(0, 99) < ignored_percent) begin
-        next.valid = 1;
-        next.kind = 2'd3;
-      end
+      next.kind = 2'(idle_random.range(0, 3));
+      next.target = idle_random.address();
+      next.return_address = idle_random.address();
+      next.thread = 1'(idle_random.range(0, 1));
+      next.tag = 6'(idle_random.range(0, 63));
+    end else begin
+      add_event_digest(next);
     end
     returns = credit_returns();
     queue_before = model.candidate_queue.size();
@@ -342,19 +420,20 @@ module cgp_tb;
     for (int l = 0; l < 5; l++) level_start[l + 1] = level_start[l] + level_size[l];
     roots.delete();
     for (int f = 0; f < FUNCTIONS; f++) begin
-      entry[f] = random_function($urandom_range(0, 99) < far_percent ? FAR_REGION : REGION);
+      entry[f] = region_address(graph_random.range(0, 99) < far_percent ? FAR_REGION : REGION,
+                                31'(graph_random.word()), 6'(graph_random.range(0, 15) * 4));
       callee_count[f] = 0;
-      self_calls[f] = $urandom_range(0, 99) < 8 ? $urandom_range(1, 3) : 0;
+      self_calls[f] = graph_random.range(0, 99) < 8 ? graph_random.range(1, 3) : 0;
     end
     for (int l = 0; l < 4; l++) begin
       for (int f = level_start[l]; f < level_start[l + 1]; f++) begin
         int calls;
         if (l == 0) roots.push_back(f);
-        calls = $urandom_range(1, MAX_CALLEES);
+        calls = graph_random.range(1, MAX_CALLEES);
         for (int c = 0; c < calls; c++) begin
           int target_level;
-          target_level = (l < 3 && $urandom_range(0, 3) == 0) ? l + 2 : l + 1;
-          callee_list[f][c] = $urandom_range(level_start[target_level], level_start[target_level + 1] - 1);
+          target_level = (l < 3 && graph_random.range(0, 3) == 0) ? l + 2 : l + 1;
+          callee_list[f][c] = graph_random.range(level_start[target_level], level_start[target_level + 1] - 1);
         end
         callee_count[f] = calls;
       end
@@ -384,25 +463,25 @@ module cgp_tb;
       if (wrong_path[t] == 0) begin
         event_t e;
         graph_stack[t] = saved_stack[t];
-        e = make_event(t, EVENT_REDIRECT, {$urandom, $urandom}, 48'h0);
+        e = make_event(t, EVENT_REDIRECT, workload_random.address(), 48'h0);
         e.tag = saved_tag[t];
         next_tag[t] = saved_tag[t];
         return e;
       end
-      return make_event(t, $urandom_range(0, 1), entry[$urandom_range(0, FUNCTIONS - 1)], {REGION, 37'($urandom)});
+      return wrong_path_event(t);
     end
-    if ($urandom_range(0, 999) < redirect_percent * 10) begin
+    if (workload_random.range(0, 999) < redirect_percent * 10) begin
       saved_stack[t] = graph_stack[t];
       saved_tag[t] = next_tag[t];
-      wrong_path[t] = $urandom_range(1, 6);
-      return make_event(t, $urandom_range(0, 1), entry[$urandom_range(0, FUNCTIONS - 1)], {REGION, 37'($urandom)});
+      wrong_path[t] = workload_random.range(1, 6);
+      return wrong_path_event(t);
     end
 
     if (graph_stack[t].size() == 0) begin
-      pushed.function_index = roots[$urandom_range(0, roots.size() - 1)];
+      pushed.function_index = roots[workload_random.range(0, roots.size() - 1)];
       pushed.next = 0;
       pushed.recursion = self_calls[pushed.function_index];
-      pushed.return_address = {REGION, 37'($urandom)};
+      pushed.return_address = {REGION, 37'(workload_random.next())};
       graph_stack[t].push_back(pushed);
       return make_event(t, EVENT_CALL, entry[pushed.function_index], pushed.return_address);
     end
@@ -421,7 +500,7 @@ module cgp_tb;
       callee = callee_list[frame.function_index][frame.next];
       frame.next++;
       graph_stack[t][graph_stack[t].size() - 1].next = frame.next;
-      if ($urandom_range(0, 99) < skip_percent || graph_stack[t].size() >= 14) continue;
+      if (workload_random.range(0, 99) < skip_percent || graph_stack[t].size() >= 14) continue;
       pushed.function_index = callee;
       pushed.next = 0;
       pushed.recursion = self_calls[callee];
@@ -433,8 +512,24 @@ module cgp_tb;
     return make_event(t, EVENT_RETURN, frame.return_address, 48'h0);
   endfunction
 
+  // ignored events (type 3) stand in the traffic, in place of an event of the call graph
   function automatic event_t workload_event();
-    return thread_event(1'($urandom));
+    if (ignored_percent != 0 && workload_random.range(0, 99) < ignored_percent) begin
+      event_t e;
+      e.valid = 1;
+      e.kind = 2'd3;
+      e.target = workload_random.address();
+      e.return_address = workload_random.address();
+      e.thread = 1'(workload_random.range(0, 1));
+      e.tag = 6'(workload_random.range(0, 63));
+      return e;
+    end
+    return thread_event(1'(workload_random.range(0, 1)));
+  endfunction
+
+  function automatic event_t wrong_path_event(bit t);
+    return make_event(t, 1'(workload_random.range(0, 1)), entry[workload_random.range(0, FUNCTIONS - 1)],
+                      {REGION, 37'(workload_random.next())});
   endfunction
 
   // ---------------------------------------------------------------- sequence helpers (driven from posedge clk_core)
@@ -463,7 +558,7 @@ module cgp_tb;
 
   // the undone events' tags are given out again, as a branch unit does
   task automatic push_redirect(bit t, bit [5:0] tag);
-    event_queue.push_back('{1'b1, EVENT_REDIRECT, {$urandom, $urandom}, 48'h0, t, tag});
+    event_queue.push_back('{1'b1, EVENT_REDIRECT, pick.address(), 48'h0, t, tag});
     next_tag[t] = tag;
   endtask
 
@@ -548,7 +643,7 @@ module cgp_tb;
     @(negedge clk_ring);
     #0.01;
     ring_in_valid = 0;
-    ring_in_data = {$urandom, $urandom};
+    ring_in_data = ring_random.address();
   endtask
 
   // the next response frame (hop 0, status not request), or status request on a time-out
@@ -832,7 +927,7 @@ module cgp_tb;
   function automatic bit [7:0] empty_row(bit bank);
     bit [7:0] row;
     do begin
-      row = 8'($urandom);
+      row = 8'(pick.range(0, 255));
     end while (model.tag_ram[bank][row][15] || model.tag_ram[bank][row][31] ||
                model.tag_ram[bank][row][47] || model.tag_ram[bank][row][63]);
     return row;
@@ -952,7 +1047,7 @@ module cgp_tb;
   // write, with the stacks empty
   task automatic single_write(bit bank);
     call(0, function_in_set(bank, empty_row(bank), REGION));
-    call(0, function_in_set(!bank, 8'($urandom), REGION));
+    call(0, function_in_set(!bank, 8'(pick.range(0, 255)), REGION));
     return_from(0);
     return_from(0);
     wait_quiet();
@@ -984,7 +1079,7 @@ module cgp_tb;
           distinct = 1;
           for (int j = 0; j < i; j++) if (partial_tag(a[i][47:6]) == partial_tag(a[j][47:6])) distinct = 0;
         end while (!distinct);
-        x[i] = function_in_set(!bank, 8'($urandom), REGION);
+        x[i] = function_in_set(!bank, 8'(pick.range(0, 255)), REGION);
       end
       empty_stacks();
       for (int i = 0; i < 4; i++) begin
@@ -1046,7 +1141,7 @@ module cgp_tb;
       f = random_function(LOW_REGION);
       g = random_function(LOW_REGION);
       empty_stacks();
-      while (model.training_queued % 4 != entry) single_write(1'($urandom));
+      while (model.training_queued % 4 != entry) single_write(1'(pick.range(0, 1)));
       call(0, f);
       call(0, g);
       return_from(0);
@@ -1080,9 +1175,9 @@ module cgp_tb;
 
     // R1: leaf-call loop at one event a cycle from an empty table, with the callees' lookups on
     // the caller's bank; the root's training operations go to the other bank
-    root = function_in_set(1, 8'($urandom), REGION);
-    caller = function_in_set(0, 8'($urandom), REGION);
-    for (int i = 0; i < 4; i++) leaf[i] = function_in_set(0, 8'($urandom), REGION);
+    root = function_in_set(1, 8'(pick.range(0, 255)), REGION);
+    caller = function_in_set(0, 8'(pick.range(0, 255)), REGION);
+    for (int i = 0; i < 4; i++) leaf[i] = function_in_set(0, 8'(pick.range(0, 255)), REGION);
     leaf_call_loop(root, caller, leaf, "leaf-call loop");
     expect_true(counter(TRAINING_DROPS) == 0, "leaf-call loop dropped training operations");
 
@@ -1091,7 +1186,7 @@ module cgp_tb;
     drops_before = counter(TRAINING_DROPS);
     root = function_in_set(0, empty_row(0), REGION);
     caller = function_in_set(0, empty_row(0), REGION);
-    for (int i = 0; i < 4; i++) leaf[i] = function_in_set(0, 8'($urandom), REGION);
+    for (int i = 0; i < 4; i++) leaf[i] = function_in_set(0, 8'(pick.range(0, 255)), REGION);
     leaf_call_loop(root, caller, leaf, "same-bank loop");
     $display("FIGURE same_bank_training_drops %0d", counter(TRAINING_DROPS) - drops_before);
 
@@ -1120,12 +1215,12 @@ module cgp_tb;
                      "D was not requested right after the call to C");
 
     // pending-write bypass: A slot 0 = X, B slot 0 = Y, A slot 1 = Z
-    row = 8'($urandom);
+    row = 8'(pick.range(0, 255));
     set_a = function_in_set(0, row, REGION);
     set_b = function_in_set(0, row, REGION);
-    x = function_in_set(1, 8'($urandom), REGION);
-    y = function_in_set(1, 8'($urandom), REGION);
-    z = function_in_set(1, 8'($urandom), REGION);
+    x = function_in_set(1, 8'(pick.range(0, 255)), REGION);
+    y = function_in_set(1, 8'(pick.range(0, 255)), REGION);
+    z = function_in_set(1, 8'(pick.range(0, 255)), REGION);
     call(0, set_a);
     call(0, x);
     call(1, set_b);
@@ -1170,7 +1265,7 @@ module cgp_tb;
     bit [1:0] way;
     bit [7:0] row;
     bit [31:0] hits_before;
-    row = 8'($urandom);
+    row = 8'(pick.range(0, 255));
     for (int i = 0; i < 4; i++) begin
       old_set[i] = function_in_set(1, row, REGION);
       old_callee[i] = random_function(REGION);
@@ -1260,7 +1355,7 @@ module cgp_tb;
     // mismatching returns
     for (int i = 0; i < mismatch_calls; i++) begin
       call(0, frames[i]);
-      queue_event(0, EVENT_RETURN, {$urandom, $urandom}, 0);
+      queue_event(0, EVENT_RETURN, pick.address(), 0);
     end
     check_registers();
   endtask
@@ -1362,7 +1457,7 @@ module cgp_tb;
     int placed_before;
     bit bank;
     case_start("full_queue_last_place");
-    bank = 1'($urandom);
+    bank = 1'(pick.range(0, 1));
     // Q, R1, R2 and R3 on one bank and P and P' on the other, each in a set of its own
     for (int i = 0; i < 4; i++) begin
       chain[i] = function_in_set(bank, 8'(8 * i + 1), REGION);
@@ -1800,7 +1895,7 @@ module cgp_tb;
       bit [47:0] f;
       ring_received.delete();
       ring_received_cycle.delete();
-      f = frame(7'(hop * 37), 1'(hop), STATUS_REQUEST, 6'(hop), $urandom);
+      f = frame(7'(hop * 37), 1'(hop), STATUS_REQUEST, 6'(hop), ring_random.word());
       ring_send(f, sent);
       @(negedge clk_ring);
       #0.02;
@@ -1808,7 +1903,7 @@ module cgp_tb;
         fail($sformatf("request with hop %0d not forwarded in the next cycle", f[47:41]));
       ring_received.delete();
       ring_received_cycle.delete();
-      f = frame(7'(hop - 1), 0, 2'(hop), 6'h11, $urandom);
+      f = frame(7'(hop - 1), 0, 2'(hop), 6'h11, ring_random.word());
       ring_send(f, sent);
       @(negedge clk_ring);
       #0.02;
@@ -1880,7 +1975,7 @@ module cgp_tb;
         @(negedge clk_ring);
         #0.01;
         ring_in_valid = 1;
-        ring_in_data = frame(7'd2, 0, STATUS_REQUEST, 6'(i), $urandom);
+        ring_in_data = frame(7'd2, 0, STATUS_REQUEST, 6'(i), ring_random.word());
         last_sent = ring_cycle;
       end
       @(negedge clk_ring);
@@ -1923,21 +2018,21 @@ module cgp_tb;
     for (int phase = 0; phase < random_phases; phase++) begin
       bit [31:0] ctrl;
       bit [31:0] tune;
-      ctrl = 32'h1f & ~(32'h1 << $urandom_range(0, 7));
-      if (phase != 0 && $urandom_range(0, 3) == 0) ctrl = 32'($urandom_range(0, 31));
-      tune = {26'h0, 2'($urandom), 1'b0, 3'($urandom_range(0, 4))};
+      ctrl = 32'h1f & ~(32'h1 << pick.range(0, 7));
+      if (phase != 0 && pick.range(0, 3) == 0) ctrl = 32'(pick.range(0, 31));
+      tune = {26'h0, 2'(pick.range(0, 3)), 1'b0, 3'(pick.range(0, 4))};
       write_register(6'h01, ctrl);
       write_register(6'h02, tune);
-      redirect_percent = $urandom_range(0, 8);
-      ignored_percent = $urandom_range(0, 10);
-      latency_min = $urandom_range(1, 10);
-      latency_max = latency_min + $urandom_range(0, 30);
+      redirect_percent = pick.range(0, 8);
+      ignored_percent = pick.range(0, 10);
+      latency_min = pick.range(1, 10);
+      latency_max = latency_min + pick.range(0, 30);
       workload_on = 1;
       core_wait(1500);
       workload_on = 0;
       check_registers();
       if (phase == 4) begin
-        core_reset($urandom_range(1, 8));
+        core_reset(pick.range(1, 8));
         wait_sweep();
       end
     end
@@ -1949,10 +2044,15 @@ module cgp_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace = $test$plusargs("trace");
-    void'($urandom(seed));
+    graph_random = new(seed, SOURCE_GRAPH);
+    workload_random = new(seed, SOURCE_WORKLOAD);
+    pick = new(seed, SOURCE_PICKS);
+    credit_random = new(seed, SOURCE_CREDITS);
+    idle_random = new(seed, SOURCE_IDLE);
+    ring_random = new(seed, SOURCE_RING);
     model = new();
     if (test_name == "credits") far_percent = 0;
-    if (test_name == "random") far_percent = $urandom_range(0, 30);
+    if (test_name == "random") far_percent = graph_random.range(0, 30);
     build_graph();
     next_tag[0] = 0;
     next_tag[1] = 0;
@@ -1986,6 +2086,8 @@ module cgp_tb;
     $display("%s: %0d core cycles, %0d ring accesses sent again after busy, candidate queue peak %0d",
              test_name, cycle, busy_retries, peak_candidates);
     for (int i = 0; i < COUNTERS; i++) $display("counter %h: %0d", 6'h10 + i, counter(i));
+    $display("event digest 0x%016h over %0d events", event_digest, digest_events);
+    $display("credit digest 0x%016h over %0d lines", credit_digest, credit_lines);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
