@@ -13,7 +13,7 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
 --- a/tb/cgp_model.sv
 +++ b/tb/cgp_model.sv
-@@ -175,6 +175,9 @@
+@@ -178,6 +178,9 @@
      bit          reset_stage2;
      bit          test_mode;
  
@@ -23,7 +23,7 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
      // activity of the last step, for directed checks
      bit [41:0]   last_candidates[$];
      int          last_lines;
-@@ -509,8 +512,16 @@
+@@ -513,8 +516,16 @@
              if (data[31]) candidates.push_back(slot_line(r.line, data, 0));
              if (data[63]) candidates.push_back(slot_line(r.line, data, 1));
              if (data[31] && hops_made[t] < depth()) begin
@@ -42,7 +42,7 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
              end else begin
                walk_active[t] = 0;
              end
-@@ -680,7 +691,7 @@
+@@ -684,7 +695,7 @@
          end
  
          if (count[t] != 0 && top_frame.position < 4 && caller[41:31] == callee[41:31] &&
@@ -62,7 +62,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
    int          seed;
    real         period_ns;
    int          errors = 0;
-@@ -1360,6 +1361,537 @@
+@@ -1439,6 +1440,537 @@
      check_registers();
    endtask
  
@@ -600,7 +600,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
    task automatic run_redirect();
      bit [47:0] a;
      bit [47:0] b;
-@@ -2051,6 +2583,10 @@
+@@ -2165,6 +2697,10 @@
      idle_random = new(seed, SOURCE_IDLE);
      ring_random = new(seed, SOURCE_RING);
      model = new();
@@ -611,7 +611,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      if (test_name == "credits") far_percent = 0;
      if (test_name == "random") far_percent = graph_random.range(0, 30);
      build_graph();
-@@ -2074,6 +2610,7 @@
+@@ -2188,6 +2724,7 @@
        "training": run_training();
        "working_sets": run_working_sets();
        "recursion": run_recursion();

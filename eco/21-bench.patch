@@ -19,7 +19,7 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
    typedef struct packed {
      bit [47:0] entry;
      bit [2:0]  position;
-@@ -175,12 +186,15 @@
+@@ -178,12 +189,15 @@
      bit          reset_stage2;
      bit          test_mode;
  
@@ -36,7 +36,7 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
  
      // data registers of the block start unknown; these flags say which lanes the model can predict
      function new();
-@@ -241,6 +255,10 @@
+@@ -244,6 +258,10 @@
        return ctrl[0] && ctrl[1 + thread];
      endfunction
  
@@ -47,7 +47,7 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
      function bit [31:0] status();
        bit [31:0] value;
        value = 0;
-@@ -257,7 +275,7 @@
+@@ -260,7 +278,7 @@
        value = write ? data : 32'h0;
        if (address == 6'h00) begin
          if (write) return STATUS_ERROR;
@@ -56,7 +56,7 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
          return STATUS_OK;
        end
        if (address == 6'h01) begin
-@@ -389,6 +407,11 @@
+@@ -392,6 +410,11 @@
        reset_stage1 = reset_pin;
        last_candidates.delete();
        last_lines = 0;
@@ -68,7 +68,7 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
  
        // The lane registers have no reset. In the reset's first cycle they load as in any other,
        // from the queues and credits that the reset then clears, and hold from then on.
-@@ -403,6 +426,7 @@
+@@ -407,6 +430,7 @@
          walk_started[t] = 0;
          hop_granted[t] = 0;
          next_hop[t] = hop_request[t];
@@ -76,7 +76,7 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
        end
  
        // bank arbitration
-@@ -442,6 +466,10 @@
+@@ -446,6 +470,10 @@
            write_granted[b] = 1;
            granted_write[b] = write_buffer[b][0];
          end
@@ -87,7 +87,7 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
          if (new_read[b].valid) begin
            new_read[b].row = row_of(new_read[b].line);
            new_read[b].tag = partial_tag(new_read[b].line);
-@@ -478,12 +506,22 @@
+@@ -482,12 +510,22 @@
            if (data[31]) candidates.push_back(slot_line(r.line, data, 0));
            if (data[63]) candidates.push_back(slot_line(r.line, data, 1));
            if (data[31] && ctrl[4] && depth() >= 1) begin
@@ -113,7 +113,7 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
            end
          end
        end
-@@ -518,6 +556,7 @@
+@@ -522,6 +560,7 @@
                // a stopped hop never asks for a bank, so the model does not load it at all
                if (eco_revision && set_index(next_line) == set_index(r.line)) begin
                  walk_active[t] = 0;
@@ -182,7 +182,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      foreach (model.last_candidates[i]) candidate_seen[model.last_candidates[i]] = 1;
      if (model.candidate_queue.size() > peak_candidates) peak_candidates = model.candidate_queue.size();
      if (trace && (model.last_candidates.size() != 0 || next.valid))
-@@ -1863,11 +1900,820 @@
+@@ -1942,11 +1979,820 @@
      write_register(6'h02, 32'h31);
    endtask
  
@@ -1004,7 +1004,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      string selected;
      bit known;
      if (!$value$plusargs("case=%s", selected)) selected = "all";
-@@ -1888,6 +2734,42 @@
+@@ -1967,6 +2813,42 @@
        if (selected == "all" || selected == "way_2") allocate_way_2(t);
      end
      if (selected == "all" || selected == "threads") stop_beside_other_thread();
@@ -1047,7 +1047,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      write_register(6'h02, 32'h32);
      if (selected == "all") run_recursion();
    endtask
-@@ -2296,7 +3178,7 @@
+@@ -2409,7 +3291,7 @@
      expect_true(response[39:38] == STATUS_ERROR || (response[39:38] == STATUS_OK && response[31:0] == 32'h0b),
                  $sformatf("read in a core reset: response %h", response));
      ring_access(0, 6'h00, 0, status, value, latency);
@@ -1056,7 +1056,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      ring_access(0, 6'h10, 0, status, value, latency);
      expect_true(status == STATUS_ERROR, "core register answered in core reset");
      core_wait(20);
-@@ -2341,7 +3223,7 @@
+@@ -2454,7 +3336,7 @@
      ring_reset_pin(1);
      ring_reset_pin(0);
      ring_access(0, 6'h00, 0, status, value, latency);
@@ -1065,7 +1065,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      wait_sweep();
      check_registers();
      @(posedge clk_core);
-@@ -2420,7 +3302,7 @@
+@@ -2534,7 +3416,7 @@
  
      // identification, forwarded requests and responses
      ring_access(0, 6'h00, 0, status, value, latency);
@@ -1074,7 +1074,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      ring_access(1, 6'h00, 32'h1234, status, value, latency);
      expect_true(status == STATUS_ERROR, "write to identification accepted");
      for (int hop = 1; hop < 4; hop++) begin
-@@ -2470,7 +3352,7 @@
+@@ -2584,7 +3466,7 @@
        #0.02;
        if (!take_frame(frame(0, 1, STATUS_BUSY, 6'h02, 32'h22), last_sent + 1))
          fail("second request not returned busy in its own slot");

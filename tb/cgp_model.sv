@@ -165,6 +165,9 @@ package cgp_model_pkg;
     int          writes_granted[2];
     int          training_queued;
 
+    // lanes loaded at the first edge of a core reset, over the whole run
+    int          reset_loads = 0;
+
     // registers
     bit [31:0]   ctrl;
     bit [31:0]   tune;
@@ -392,6 +395,7 @@ package cgp_model_pkg;
       if (reset_edge) begin
         lanes = send_lines(lines, taken, filter_drops);
         load_lanes(lines, lanes);
+        reset_loads += lanes;
         reset_state();
         return;
       end

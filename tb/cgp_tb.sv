@@ -975,6 +975,9 @@ module cgp_tb;
       way_function[i] = function_in_set(bank, row, REGION);
       way_callee[i] = random_function(REGION);
     end
+
+    // Way 3's tag has bit 1 clear, so that the writes of the other ways must carry that bit through.
+    while (partial_tag(way_function[3][47:6]) & 12'h2) way_function[3] = function_in_set(bank, row, REGION);
     for (int i = 0; i < 4; i++) begin
       call(0, way_function[i]);
       call(0, way_callee[i]);
@@ -1131,6 +1134,80 @@ module cgp_tb;
     end
   endtask
 
+  // A training miss in a set whose ways 0 and 1 are valid and way 2 empty takes way 2, here with the
+  // set's newest write in each of the four write buffer entries in turn. A0 fills way 0. With A1 on
+  // thread 0 and A2 on thread 1, their calls of X1 and X2 in neighbouring cycles make two misses
+  // granted one after the other: A1's takes way 1 and waits in the buffer entry, and A2's reads
+  // the set from that entry and takes way 2. At threshold 1 A2 then sends X2, and A0 and A1, aged
+  // to confidence 0, miss.
+  task automatic allocation_from_buffer(bit bank);
+    case_start($sformatf("allocation_from_buffer bank %0d", bank));
+    for (int entry = 0; entry < 4; entry++) begin
+      bit [47:0] a[3];
+      bit [47:0] x[3];
+      bit [7:0] row;
+      bit [63:0] tag_row;
+      bit [127:0] data_row;
+      bit [1:0] way;
+      bit seen;
+      bit reached;
+      bit [31:0] hits_before;
+      row = empty_row(bank);
+      for (int i = 0; i < 3; i++) begin
+        bit distinct;
+        do begin
+          a[i] = function_in_set(bank, row, REGION);
+          distinct = 1;
+          for (int j = 0; j < i; j++) if (partial_tag(a[i][47:6]) == partial_tag(a[j][47:6])) distinct = 0;
+        end while (!distinct);
+        x[i] = function_in_set(!bank, 8'(pick.range(0, 255)), REGION);
+      end
+      empty_stacks();
+      call(0, a[0]);
+      call(0, x[0]);
+      return_from(0);
+      return_from(0);
+      wait_quiet();
+      while (model.writes_granted[bank] % 4 != entry) single_write(bank);
+      call(0, a[1]);
+      call(1, a[2]);
+      wait_quiet();
+
+      call(0, x[1]);
+      call(1, x[2]);
+      seen = 0;
+      reached = 0;
+      for (int c = 0; c < 40 && !seen; c++) begin
+        @(posedge clk_core);
+        if (model.row_register[bank].valid && model.row_register[bank].owner == OWNER_TRAINING &&
+            model.row_register[bank].line == a[2][47:6]) begin
+          seen = 1;
+          reached = model.write_buffer[bank].size() == 1 && model.write_buffer[bank][0].row == row &&
+                    model.write_buffer[bank][0].way == 2'd1 && model.writes_granted[bank] % 4 == entry;
+        end
+      end
+      expect_true(reached, $sformatf("allocation from buffer entry %0d of bank %0d: A2's miss did not meet A1's write there",
+                                     entry, bank));
+      return_from(0);
+      return_from(0);
+      return_from(1);
+      return_from(1);
+      wait_quiet();
+      expect_true(model.table_lookup(a[2][47:6], tag_row, data_row, way) && way == 2 && confidence(tag_row, way) == 1,
+                  $sformatf("allocation from buffer entry %0d of bank %0d: the model did not put A2 in way 2", entry, bank));
+
+      seen_line.delete();
+      hits_before = counter(LOOKUP_HITS);
+      for (int i = 0; i < 3; i++) begin
+        call(1, a[i]);
+        return_from(1);
+      end
+      check_registers();
+      expect_true(seen_line.exists(x[2][47:6]) && counter(LOOKUP_HITS) - hits_before == 1,
+                  $sformatf("allocation from buffer entry %0d of bank %0d: A2 does not send X2, or A0 or A1 hits", entry, bank));
+    end
+  endtask
+
   // The set index of a training operation is taken when it enters the training queue, here in
   // each of the four entries in turn, for a caller F whose line bit 33 is clear. F then sends G.
   task automatic training_entries_low_region();
@@ -1251,6 +1328,8 @@ module cgp_tb;
     // replacement from a pending write, and training through each training queue entry
     replacement_from_buffer(0);
     replacement_from_buffer(1);
+    allocation_from_buffer(0);
+    allocation_from_buffer(1);
     training_entries_low_region();
   endtask
 
@@ -1633,6 +1712,40 @@ module cgp_tb;
     latency_max = saved_max;
   endtask
 
+  // A core reset asserted in a cycle in which two lines are sent, each unlike its lane's last line.
+  // The lane registers have no reset, so they take these lines at the reset's first edge while
+  // pf_valid stays low, and hold them through the reset and the sweep.
+  task automatic reset_while_sending();
+    bit [41:0] lines[$];
+    int taken;
+    int drops;
+    int limit;
+    int loads_before;
+    case_start("reset_while_sending");
+    latency_min = 1;
+    latency_max = 4;
+    workload_on = 1;
+    for (limit = 0; limit < 20000; limit++) begin
+      @(posedge clk_core);
+      if (model.send_lines(lines, taken, drops) == 2 && model.pf_addr0_known && model.pf_addr1_known &&
+          model.pf_addr0[47:6] != lines[0] && model.pf_addr1[47:6] != lines[1])
+        break;
+    end
+    loads_before = model.reset_loads;
+    core_reset_request = 1;
+    workload_on = 0;
+    graph_stack[0].delete();
+    graph_stack[1].delete();
+    wrong_path[0] = 0;
+    wrong_path[1] = 0;
+    core_wait(4);
+    core_reset_request = 0;
+    expect_true(model.reset_loads - loads_before == 2 && model.pf_addr0[47:6] == lines[0] && model.pf_addr1[47:6] == lines[1],
+                "reset while sending: the reset's first edge did not load two new lines");
+    wait_sweep();
+    check_registers();
+  endtask
+
   // The ring node leaves its reset at the second clk_ring edge after rst_ring_n rises, so a request
   // sampled at that edge is ignored; one sampled at the next edge is answered (see run_resets).
   task automatic ring_reset_last_edge();
@@ -1829,6 +1942,7 @@ module cgp_tb;
     ring_reset_last_edge();
     one_cycle_reset();
     filter_after_reset();
+    reset_while_sending();
   endtask
 
   // the core clock changes at a quiet point and on a rising edge, so each half cycle has the old or the new length
