@@ -62,7 +62,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
    int          seed;
    real         period_ns;
    int          errors = 0;
-@@ -1439,6 +1440,537 @@
+@@ -1451,6 +1452,537 @@
      check_registers();
    endtask
  
@@ -600,7 +600,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
    task automatic run_redirect();
      bit [47:0] a;
      bit [47:0] b;
-@@ -2165,6 +2697,10 @@
+@@ -2178,6 +2710,10 @@
      idle_random = new(seed, SOURCE_IDLE);
      ring_random = new(seed, SOURCE_RING);
      model = new();
@@ -611,7 +611,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      if (test_name == "credits") far_percent = 0;
      if (test_name == "random") far_percent = graph_random.range(0, 30);
      build_graph();
-@@ -2188,6 +2724,7 @@
+@@ -2201,6 +2737,7 @@
        "training": run_training();
        "working_sets": run_working_sets();
        "recursion": run_recursion();

@@ -182,6 +182,13 @@ module cgp_tb;
   int          extra_returns = 0;
   int          held_lines = 0;
 
+  // digests of the events applied (ev_valid high) and of the credit latencies drawn, which runs
+  // at both periods must share
+  bit [63:0]   event_digest = 0;
+  int unsigned digest_events = 0;
+  bit [63:0]   credit_digest = 0;
+  int unsigned credit_lines = 0;
+
   // observation
   int          peak_lines = 0;
   int          peak_candidates = 0;
@@ -248,8 +255,14 @@ module cgp_tb;
     return {region, line_low, offset};
   endfunction
 
+  // one draw a statement, since the order in which a call's arguments are evaluated differs
+  // between simulators
   function automatic bit [47:0] random_function(bit [10:0] region);
-    return region_address(region, 31'(pick.word()), 6'(pick.range(0, 15) * 4));
+    bit [30:0] line_low;
+    bit [5:0] offset;
+    line_low = 31'(pick.word());
+    offset = 6'(pick.range(0, 15) * 4);
+    return region_address(region, line_low, offset);
   endfunction
 
   // a function entry whose line falls in the given bank and row
@@ -325,13 +338,6 @@ module cgp_tb;
     end
     return returns;
   endfunction
-
-  // digests of the events applied (ev_valid high) and of the credit latencies drawn, which runs
-  // at both periods must share
-  bit [63:0]   event_digest = 0;
-  int unsigned digest_events = 0;
-  bit [63:0]   credit_digest = 0;
-  int unsigned credit_lines = 0;
 
   function automatic bit [63:0] digest_step(bit [63:0] digest, bit [63:0] value);
     bit [63:0] z;
@@ -420,8 +426,11 @@ module cgp_tb;
     for (int l = 0; l < 5; l++) level_start[l + 1] = level_start[l] + level_size[l];
     roots.delete();
     for (int f = 0; f < FUNCTIONS; f++) begin
-      entry[f] = region_address(graph_random.range(0, 99) < far_percent ? FAR_REGION : REGION,
-                                31'(graph_random.word()), 6'(graph_random.range(0, 15) * 4));
+      bit [10:0] region;
+      bit [30:0] line_low;
+      region = graph_random.range(0, 99) < far_percent ? FAR_REGION : REGION;
+      line_low = 31'(graph_random.word());
+      entry[f] = region_address(region, line_low, 6'(graph_random.range(0, 15) * 4));
       callee_count[f] = 0;
       self_calls[f] = graph_random.range(0, 99) < 8 ? graph_random.range(1, 3) : 0;
     end
@@ -528,8 +537,11 @@ module cgp_tb;
   endfunction
 
   function automatic event_t wrong_path_event(bit t);
-    return make_event(t, 1'(workload_random.range(0, 1)), entry[workload_random.range(0, FUNCTIONS - 1)],
-                      {REGION, 37'(workload_random.next())});
+    bit [1:0] kind;
+    bit [47:0] target;
+    kind = 1'(workload_random.range(0, 1));
+    target = entry[workload_random.range(0, FUNCTIONS - 1)];
+    return make_event(t, kind, target, {REGION, 37'(workload_random.next())});
   endfunction
 
   // ---------------------------------------------------------------- sequence helpers (driven from posedge clk_core)
@@ -2134,7 +2146,8 @@ module cgp_tb;
       bit [31:0] tune;
       ctrl = 32'h1f & ~(32'h1 << pick.range(0, 7));
       if (phase != 0 && pick.range(0, 3) == 0) ctrl = 32'(pick.range(0, 31));
-      tune = {26'h0, 2'(pick.range(0, 3)), 1'b0, 3'(pick.range(0, 4))};
+      tune = {26'h0, 2'(pick.range(0, 3)), 4'h0};
+      tune[2:0] = 3'(pick.range(0, 4));
       write_register(6'h01, ctrl);
       write_register(6'h02, tune);
       redirect_percent = pick.range(0, 8);
