@@ -15,8 +15,11 @@ Checking
 --------
 
 ``pf_valid`` is compared in every cycle, and ``pf_addr0`` and ``pf_addr1`` in
-every cycle after their lane was first loaded, since a lane that is not loaded
-holds its last line. The offset bits of both lanes must be zero, and
+every cycle after their lane was first loaded, since the lane registers start
+unknown and a lane that is not loaded holds its last line. The model loads the
+lanes at the first edge of a core reset as the block does (specification,
+section "Resets"), so both lanes are compared through and after every core
+reset as well. The offset bits of both lanes must be zero, and
 ``scan_out`` must stay low while ``test_mode`` is low. The first difference
 stops the run, since the model and the block no longer share a state. The
 registers are read over the ring at quiet points, when the model
@@ -40,6 +43,78 @@ releases after exactly two edges.
 
 The SRAMs use the behavioural models in ``tb/models`` and the clock gates the
 kit's ICGx1_ASAP7_75t_R model from the asap7 platform.
+
+Stimulus sources
+----------------
+
+Each source of random stimulus has a generator of its own, a splitmix64 state
+seeded from ``+seed`` (1 by default, and read by every run) and the source's
+number. The testbench does not use ``$urandom``, which Verilator keeps as one
+stream per thread.
+
+======  ========  ===================================================================
+number  source    draws
+======  ========  ===================================================================
+1       graph     the call graph of the workload, built at time 0
+2       workload  the workload's events (thread, calls, returns, skipped calls,
+                  wrong paths and redirects) and the ignored events of the random
+                  runs, which stand in the traffic
+3       picks     the functions, rows and settings that a run's own sequence chooses
+4       credits   the time each line sent holds its credit
+5       idle      the event fields of cycles with ``ev_valid`` low
+6       ring      the data of ring frames whose content is not checked
+======  ========  ===================================================================
+
+A ring access takes a fixed time on clk_ring, so it spans more clk_core cycles
+at 1.0 ns than at 1.25 ns. Of the sources, only the idle one draws in every
+cycle without an event, the workload's in every cycle of the workload, and the
+credits' for every line sent. The events, the call graph and the credit
+latencies of a run therefore do not depend on the period, unless the run
+keeps its workload going during ring accesses, and an event that waits for a
+ring access is applied later rather than replaced.
+
+Each run prints two digests before its verdict: ``event digest`` over every
+event applied with ``ev_valid`` high (type, thread, tag, target and return
+address) and ``credit digest`` over the credit latencies drawn, each with its
+count.
+
+``make bench-digest`` runs workload, training and working_sets at 1.25 and
+1.0 ns, and fails when a digest of a run differs between the periods or a run
+does not pass with both digests. At commit d5efafb it printed:
+
+.. code-block:: text
+
+   workload at 1.25 ns: event digest 0xa3236c1243349057 over 24000 events, credit digest 0x57f6ab2a669c07e0 over 3036 lines
+   workload at 1.0 ns: event digest 0xa3236c1243349057 over 24000 events, credit digest 0x57f6ab2a669c07e0 over 3036 lines
+   training at 1.25 ns: event digest 0x68f155ffa0690cd1 over 1952 events, credit digest 0x6fab17b46656274f over 48 lines
+   training at 1.0 ns: event digest 0x68f155ffa0690cd1 over 1952 events, credit digest 0x6fab17b46656274f over 48 lines
+   working_sets at 1.25 ns: event digest 0x6b41413f69e4815b over 292 events, credit digest 0xad8010a3bc65a899 over 6 lines
+   working_sets at 1.0 ns: event digest 0x6b41413f69e4815b over 292 events, credit digest 0xad8010a3bc65a899 over 6 lines
+   bench-digest: 3 runs the same at 1.25 1.0 ns
+
+``make bench-four-state`` printed the training run's digests of the table in
+the four-state simulator too. Each draw is a statement of its own, because
+the two simulators evaluate the arguments of a call in different orders.
+
+At the same commit the other runs of both revisions printed the same digests
+at both periods too, except resets and ring. These two keep the workload
+running while they access the ring (a ring reset in traffic, and register
+reads in traffic), so they apply more events at 1.0 ns, and the check leaves
+them out.
+
+``make bench-digest-case`` runs the check on a copy of the testbench in which
+the workload's source also draws once in every idle cycle, as the single
+stream of release 3.0 did (tests/cases/bench_digest_idle_draw.patch), and
+passes only if the check fails on a difference of digests. At commit d5efafb
+the check failed on the workload run alone:
+
+.. code-block:: text
+
+   workload at 1.25 ns: event digest 0x591be14c15b6db42 over 24000 events, credit digest 0x11d0082a74469e02 over 2746 lines
+   workload at 1.0 ns: event digest 0xde0a7adc87470b27 over 24000 events, credit digest 0x9eb6e34cc546641e over 3095 lines
+   workload: the digests differ between 1.25 and 1.0 ns
+   bench-digest: failed
+   digest case: refused for digests that differ
 
 Runs
 ----
@@ -74,7 +149,8 @@ training        R1: a leaf-call loop at one event a cycle from an empty table, w
                 operations A slot 0 = X, B slot 0 = Y, A slot 1 = Z leave X and Z in A
                 (seen on the prefetch port with the threshold at 0), and not Y.
                 Replacement, on a set of bank 1 and then on a set of bank 0: four
-                functions raised to confidences 3, 4, 1 and 6, then a fifth function
+                functions raised to confidences 3, 4, 1 and 6 (the one in way 3 with
+                bit 1 of its partial tag clear), then a fifth function
                 of the set, which replaces way 2 at confidence 1 and leaves the others
                 at 2, 3 and 5. At threshold 1 the three kept functions and the fifth
                 hit, and only the replaced one misses. At threshold 4 the four
@@ -87,6 +163,12 @@ training        R1: a leaf-call loop at one event a cycle from an empty table, w
                 granted in neighbouring cycles, so that A4's miss meets A3's write
                 still in the buffer and replaces way 0 from that row. A4 then hits
                 at threshold 1 and A0 misses.
+                Allocation from a pending write, on each bank and with the write in
+                each of the four write buffer entries in turn: A0 fills way 0 of an
+                empty set, then A1's and A2's misses are granted in neighbouring
+                cycles, so that A2's miss meets A1's write of way 1 still in the
+                buffer and takes way 2. A2 then hits at threshold 1, and A0 and A1,
+                aged to confidence 0, miss.
                 Training queue entries: a caller F in a region whose line bit 33 is
                 clear (11'h2a1; every other run's lines have it set) is trained
                 through each of the four queue entries in turn, and sends G.
@@ -121,8 +203,11 @@ resets          R7: a core reset in traffic with credits outstanding, events in 
                 clk_ring edge after the ring reset's release, still in the reset, is
                 ignored. In test mode, a core reset of one cycle with four lines in
                 the output queue and no credits: nothing is sent after it. Sixteen
-                functions send the same 32 lines after two core resets, so that each
-                line passes the empty filter although its entry still holds it.
+                functions, each in a set of its own, send the same 32 lines after two
+                core resets, so that each line passes the empty filter although its
+                entry still holds it. A core reset asserted in a cycle that sends two
+                lines, each unlike its lane's last line: both lanes load them at the
+                reset's first edge and hold them through the sweep.
 ring            Identification read (answered in the next cycle) and write, requests
                 and responses for other nodes forwarded in the next cycle, unlisted
                 addresses and writes to read-only registers, CTRL and TUNE writes, a
@@ -143,18 +228,22 @@ ring_slow_core  The ring run with clk_core at 20 ns (``+core_period_ns=20``) fro
                 first reset, so every access of the run is made by a core slower than
                 the ring. Its back-to-back accesses run at 20 and then 10 ns.
 random1         Eight phases of traffic with random CTRL enables, threshold, walk
-random2         depth, redirect and ignored-event rates and credit latencies, and a core
-                reset in the middle (seeds 1 and 2).
+random2         depth, redirect rate, share of ignored events in the traffic and credit
+                latencies, and a core reset in the middle (seeds 1 and 2).
 ==============  ===========================================================================
 
 The last cases of the training, credits and resets runs were added for
-survivors of the mutant check's review draws (see Mutants below). Each prints
-``case NAME from cycle N`` when it starts, so that a failure can be placed,
-and checks from the model that it reached the state it aims at. For them the
-model notes the lanes of each cycle's candidates, the writes granted on each
-bank and the training operations queued since the last core reset, which name
-the write buffer entry and the training queue entry that the next write and
-operation take. These notes change no prediction.
+survivors of the mutant check's review draws (see Mutants below), for the two
+survivors of release 3.0's 1 GHz runs (``allocation_from_buffer``, see 1 GHz
+grade) and for the lane load in a core reset (``reset_while_sending``, see
+Lane addresses in a core reset). Each prints ``case NAME from cycle N`` when it
+starts, so that a failure can be placed, and checks from the model that it
+reached the state it aims at. For them the model notes the lanes of each
+cycle's candidates, the writes granted on each bank and the training
+operations queued since the last core reset, which name the write buffer
+entry and the training queue entry that the next write and operation take,
+and the lanes loaded at the first edge of a core reset. These notes change no
+prediction.
 
 Figures
 -------
@@ -179,10 +268,17 @@ Running
 
 ``make bench`` builds the testbench in Verilator under ``build/bench`` and runs
 every run, with ``+period_ns=1.25`` last, as the function sign-off does.
-``make bench-run-NAME`` repeats one run, and ``make bench-four-state`` runs the
-training run in the team's simulator. All twelve runs take about 7 s of
-simulation together, after a build of about 35 s. ``+trace`` prints each
-event and the candidate lines that the model expects in each cycle.
+``make bench-run-NAME`` repeats one run, ``make bench-digest`` compares the
+digests of three runs at both periods (section "Stimulus sources"), and
+``make bench-four-state`` runs the training run in the team's simulator.
+``+trace`` prints each event and the candidate lines that the model expects in
+each cycle.
+
+In the function sign-offs of commit d5efafb (see 1 GHz grade) the twelve runs
+took, by the walltimes that Verilator printed, 4.3 s together for ``cgp``,
+4.5 s for ``cgp_1g``, 6.2 s for ``cgp_eco`` and 8.6 s for ``cgp_eco_1g``,
+against the sign-off's 40 s. The check's bench item also builds the
+testbench, which took most of its 86 to 926 s.
 
 Mutants
 -------
@@ -250,17 +346,16 @@ list: bit 29 of output queue entry 1 in the duplicate compare (seed 2,
 1 GHz grade
 -----------
 
-The bench is the same for both grades and is locked from release 3.0 on. The
-1 GHz grade's sign-off (``signoff/cgp_1g.toml``) runs it from a design
-description with clk_core at 1.0 ns (``make grade-1g-design``), so every run
-gets ``+period_ns=1.0`` last, and the model and the checks count in clk_core
-cycles as before. Its whole sign-off with ``--record`` on release 3.0's layout
-gave bench 16 of 16 items, coverage 100% of lines and branches, and mutants
-28 of 30 over all modules and 20 of 20 in control logic, with the figures of
-the 800 MHz runs: 1 event a cycle, 2 lines a cycle at peak, the first request
-at 6 cycles and hops 3 cycles apart.
-
-The same draw at 1.25 ns catches all 30. Two mutants survive at 1.0 ns:
+The bench is the same for both grades. The 1 GHz grade's sign-off
+(``signoff/cgp_1g.toml``) runs it from a design description with clk_core at
+1.0 ns (``make grade-1g-design``), so every run gets ``+period_ns=1.0`` last,
+and the model and the checks count in clk_core cycles as before. Release
+3.0's whole sign-off with ``--record`` on its layout gave bench 16 of 16 items,
+coverage 100% of lines and branches, and mutants 28 of 30 over all modules
+and 20 of 20 in control logic, with the figures of the 800 MHz runs: 1 event a
+cycle, 2 lines a cycle at peak, the first request at 6 cycles and hops 3
+cycles apart. The same draw at 1.25 ns caught all 30. Two mutants survived at
+1.0 ns:
 
 ===============================  ===================================================================
 survivor                         change
@@ -269,38 +364,119 @@ cgp_training.sv:128              ``ways[2] & ~(|ways[1:0])`` stuck at 0 in ``sou
 cgp_training.sv:330              bit 52 of the taken source tags stuck at 1 in the row's ``tags``
 ===============================  ===================================================================
 
-The block is the same at both periods, and the runs miss them because their
-stimulus differs. The bench draws every random number from one stream, and
-the ring's start-up reset and register accesses take a fixed time on clk_ring,
-so at 1.0 ns each run spends more idle clk_core cycles there, and each of
-them draws from the stream. From the first ring access on, the 1.0 ns runs
-call other addresses in another order. The call graph, built at time 0, is
-the same. Both mutants were run from the sign-off's own mutant builds with
-``+period_ns`` changed, on copies of the RTL with the same change made by
-hand (which failed at the same cycles), and with a probe that printed every
-training operation of the unmutated RTL at both periods:
+The block is the same at both periods, and release 3.0's runs missed them
+because their stimulus differed. That bench drew every random number from one
+stream, and every idle clk_core cycle of a ring access drew from it, so from
+the first ring access on the 1.0 ns runs called other functions in another
+order. At 1.25 ns ``working_sets`` met the tag mutant's condition in bank 1
+row 0x24 (failure at cycle 354) and ``random`` seed 1 the allocation mutant's
+in bank 0 row 0x89 (failure at 8773); at 1.0 ns no run of the list did.
 
-- ``cgp_training.sv:330`` holds bit 1 of way 3's partial tag at 1, which only
-  matters when a write carries a valid way 3 whose tag bit is 0. At 1.25 ns
-  ``working_sets`` meets this in bank 1 row 0x24 (tag 0x359 carried over at
-  cycle 327, the function's miss at 339, failure at 354), and ``training``
-  in ``replacement_case`` (failure at 6486). At 1.0 ns the working set falls
-  in row 0x61, whose way 3 tag (0xb0b) already has the bit set, and
-  ``training`` meets the condition only in ``replacement_from_buffer``, which
-  does not look that function up again. ``working_sets`` with ``+seed=3``, 7
-  or 8 catches it at both periods (cycle 362 at 1.0 ns).
-- ``cgp_training.sv:128`` stops way 2 being allocated from write buffer entry
-  1, which only matters on a training miss in a set with ways 0 and 1 valid
-  and way 2 empty while the newest write to that set waits in entry 1. At
-  1.25 ns ``random`` seed 1 meets this in bank 0 row 0x89 at cycle 8734
-  (failure at 8773). At 1.0 ns the same function enters that set at cycle
-  8003, long after the last write there (cycle 7871), so the row comes from
-  the SRAM. No run of the locked bench that was tried (random seeds 2 to 20,
-  seeds 1 to 4 of workload, training, redirect, credits, recursion and
-  resets) reaches the condition at 1.0 ns. A directed case would be needed.
+Each source now draws from its own generator (section "Stimulus sources"),
+so the runs at 1.0 ns apply the events of the runs at 1.25 ns. The events of a
+seed are still drawn at random, so each survivor also has a case that meets
+its condition with any seed:
 
-The bench is locked and its run list is full, so no case or seed was changed,
-and they stand as known misses of the 1 GHz grade's runs.
+- cgp_training.sv:330 holds bit 1 of way 3's partial tag at 1 in every row
+  that training writes, which shows only when a write of another way carries
+  a valid way 3 whose tag has the bit clear. ``replacement_case`` (training
+  run) now draws the function of way 3 with that bit clear, so the raises of
+  ways 0 to 2 that follow change way 3's tag, and A3 misses from then on.
+- cgp_training.sv:128 stops way 2 being chosen from the tag row of write
+  buffer entry 1, which shows only on a training miss in a set with ways 0
+  and 1 valid and way 2 empty while the newest write to that set waits in
+  entry 1. ``allocation_from_buffer`` (training run) makes that miss with the
+  write in each of the four entries, on each bank.
+
+Both mutants, run again from the check's mutant build of commit d5efafb
+(``build/signoff-function/mutants/bench0/test=RUN.sh +test=RUN
++period_ns=P +signoff_mutant=N``), failed at these cycles, each with
+``pf_valid`` 00 where the model gives 01:
+
+===================  =======================================================  =======  ======
+mutant               run, case                                                1.25 ns  1.0 ns
+===================  =======================================================  =======  ======
+cgp_training.sv:330  working_sets                                             354      362
+cgp_training.sv:330  training, ``replacement_case`` on bank 1                 6486     7644
+cgp_training.sv:128  training, ``allocation_from_buffer`` bank 0, entry 1     23029    28009
+===================  =======================================================  =======  ======
+
+``allocation_from_buffer`` checks from the model that A2's miss met A1's write
+in the entry it aims at. That check was seen to fail, at commit d5efafb, on a
+copy of the testbench with eight idle cycles between the calls of X1 and X2,
+once for each entry and bank (``allocation from buffer entry 0 of bank 0: A2's
+miss did not meet A1's write there`` at cycle 21811 first).
+
+The function sign-off of each level at commit d5efafb, with the sign-off's
+draw and four threads, passed lock, design, bench (16 of 16 items) and
+mutants, and coverage where it ran:
+
+==========  ==========  ============  ===========================  ===================  ========
+level       all         control       coverage, lines, branches    caught :128, :330    mutants
+==========  ==========  ============  ===========================  ===================  ========
+cgp         30 of 30    20 of 20      725 of 725, 189 of 189       training,            201 s
+                                                                   working_sets
+cgp_1g      30 of 30    20 of 20      725 of 725, 189 of 189       training,            214 s
+                                                                   working_sets
+cgp_eco     30 of 30    20 of 20      not run                      training,            639 s
+                                                                   working_sets
+cgp_eco_1g  30 of 30    20 of 20      731 of 731, 189 of 189       training,            1026 s
+                                                                   working_sets
+==========  ==========  ============  ===========================  ===================  ========
+
+Each draw set one mutant aside by the rule for RAM pins and drew another. The
+fifth column names the run that the check reports as catching each survivor
+of release 3.0. The commands were:
+
+.. code-block:: sh
+
+   make signoff-function THREADS=4
+   make signoff-function-1g THREADS=4
+   make eco-signoff-function THREADS=4
+   make eco-grade-1g-design
+   signoff run signoff/cgp_eco_1g.toml --only lock,design,bench,coverage,mutants -j 4 \
+     --out build/signoff-eco-function-1g
+
+The ECO revision's two levels took longer, because Verilator writes most of
+its testbench into one C++ file of about 9 MB, whose compile took several
+minutes on the shared machine (release 3.0's ECO testbench gave a file of
+about 11 MB).
+
+Lane addresses in a core reset
+------------------------------
+
+The lane address registers have no reset and load whenever the output sends,
+at the first edge of a core reset too (specification, section "Resets"). The
+model computes that load from the queues, filter and credits as they stood
+before the reset, and the testbench compares both lanes in every cycle.
+``reset_while_sending`` (resets run) asserts the core reset in a cycle in
+which two lines are sent, each unlike its lane's last line, and checks from
+the model's ``reset_loads`` note that the reset's first edge loaded both.
+
+The bench was run once on a copy of the RTL in build/lane-mutant whose lanes
+hold at that edge instead of loading: ``&& !reset`` was added to the two
+conditions ``send != 2'd0`` and ``send == 2'd2`` that load ``lane_line`` in
+cgp_output.sv. Its testbench was built from the files of commit d5efafb and
+the copy's RTL, in Verilator as ``make bench-build`` does, and the copy was
+not committed. Of the twelve runs at each period only resets failed, in
+``reset_while_sending``, at 1.25 ns:
+
+.. code-block:: text
+
+   case reset_while_sending from cycle 22456
+   BENCH FAIL cycle 22496 ring cycle 2812: pf_addr0 54a212a393c0, model 54a9eb61a180
+   BENCH FAIL cycle 22496 ring cycle 2812: pf_addr1 54bd0c756b40, model 54b0d14fd840
+   BENCH FAIL the model and the block diverged, run stopped
+
+and at 1.0 ns with the same addresses at cycle 25602. With seeds 1 to 20 at
+each period the resets run failed in all 40 runs, each in
+``reset_while_sending``, the run's last case, so no earlier core reset of
+these runs had loaded a lane with a new line. Release 3.0's bench met such a
+reset by chance in R7 with some seeds (see Known misses).
+
+The case's own check was seen to fail, at the same commit, on a copy of the
+testbench that asserts the reset in a cycle that sends nothing (``reset while
+sending: the reset's first edge did not load two new lines`` at cycle 22460).
 
 Known misses
 ------------
@@ -312,31 +488,33 @@ The resets run is made only with clk_core at 800 MHz and at 1 GHz, so a core
 or ring reset in the middle of an access is not seen with a core clock slower
 than the ring clock.
 
-The resets run passes with the seed that the sign-off gives it (1) at both
-periods, but not with every seed. On the unmutated RTL of release 3.0, seeds
-1 to 20 at each period failed in 13 of 40 runs, for two reasons that lie in
-the bench and not in the block, as a probe of the filter, candidates,
-training and lanes showed in each failing run:
+Release 3.0's resets run failed with 13 of 40 other seeds (1 to 20 at each
+period) on the unmutated RTL, from two limits of its bench.
+``filter_after_reset`` drew its 16 functions at random, and where two of them
+shared a set, training the second aged the first to confidence 0, so the
+first's lines were never sent and the case's own check failed (seeds 4 and 20
+at 1.0 ns, 5, 9, 13, 14, 17, 19 and 20 at 1.25 ns). And where a core reset was
+asserted in a cycle in which the output sends, the block loaded the lane
+registers and the model kept the old lines (seeds 7 and 13 at 1.0 ns, 12 and
+15 at 1.25 ns, near cycle 2310). The case now draws its functions in sixteen
+sets, with its check unchanged, and the model loads the lanes at the reset's
+first edge (section "Lane addresses in a core reset"). At commit d862a45, with
+the single stream still in place, the resets run passed with seeds 1 to 20 at
+both periods (40 of 40).
 
-- ``filter_after_reset`` draws its 16 functions at random without keeping
-  them in different sets, and then sets the threshold to 1. Where two of them
-  share a set, training the second lowers the first's confidence to 0, as
-  section "Training" of the specification requires, so the first's two lines
-  are never sent and the case's own check fails (``filter after core reset
-  1: line 0 not sent`` at cycle 23170 with seed 4 at 1.0 ns). It failed in
-  exactly the runs with such a pair: seeds 4 and 20 at 1.0 ns, and 5, 9, 13,
-  14, 17, 19 and 20 at 1.25 ns.
-- Where the core reset is asserted in a cycle in which the output sends, the
-  block loads the lane address register, which has no reset, and the model
-  keeps the old line. ``pf_valid`` is low, so nothing is requested, but the
-  bench compares the lane's address (seeds 7 and 13 at 1.0 ns, 12 and 15 at
-  1.25 ns, near cycle 2310). This is the model's limit that the ECO
-  revision's bench relaxes (section "Known misses of the ECO revision's
-  bench"), and the base bench does not.
+At commit d5efafb every run of both revisions passed with seeds 1 to 20 at
+both periods, 880 runs in all: for each revision, period and seed, the eleven
+runs of the list with ``+seed=N`` (random with that seed in place of seeds 1
+and 2, and ``recursion_stop`` in place of recursion in the ECO revision), each
+run from the binaries of ``make bench-build`` and ``make eco-bench-build``
+with ``+test=NAME +seed=N +period_ns=P``.
 
-The bench is locked, so neither was changed. The first would need the case to
-draw its functions in distinct sets or to keep the threshold at 0, and the
-second the same relaxation as the ECO revision's bench.
+``make bench-digest`` checks workload, training and working_sets only. The
+resets and ring runs apply more events at 1.0 ns (section "Stimulus
+sources"), and in every run the fields of the idle cycles, with ``ev_valid``
+low, follow the number of idle core cycles, so they differ between the periods
+from the first ring access on. The random runs' ignored events now stand in
+the traffic, so no ignored event comes in an idle cycle.
 
 ECO revision
 ------------
@@ -723,13 +901,14 @@ so ``limit`` differs from the base only at the next recursive call on the new
 frame. The identification value is compared with the interface document by
 ``make eco-register-map``, and with the model's value by the testbench.
 
-The ECO revision's model predicts neither address lane after a core reset
-until that lane is loaded again, while ``pf_valid`` is still compared in every
-cycle. The lane registers have no reset, and a lane can be loaded in the cycle
-in which the core reset is asserted, which the model does not compute. A wrong
-line held on a lane after a core reset is therefore not seen until the lane's
-next load. Of the seven survivors listed under Mutants, six are caught from
-commit e3530be on, and cgp_intake.sv:334 changes no output.
+Up to release 3.0 the ECO revision's model predicted neither address lane
+after a core reset until that lane was loaded again. From commit 747815e its
+model loads the lanes at the reset's first edge as the base's does,
+eco/21-bench.patch no longer carries that relaxation, and both lanes are
+compared in every cycle.
+
+Of the seven survivors listed under Mutants, six are caught from commit
+e3530be on, and cgp_intake.sv:334 changes no output.
 
 ECO revision at 1 GHz
 ~~~~~~~~~~~~~~~~~~~~~
@@ -738,10 +917,11 @@ The ECO revision's 1 GHz sign-off (``signoff/cgp_eco_1g.toml``) runs its
 bench from the ECO's design description with clk_core at 1.0 ns (``make
 eco-grade-1g-design``). Its whole sign-off with ``--record`` at commit 9ba7a90
 gave bench 16 of 16 items, coverage 100% of lines and branches, and mutants 29 of 30 over
-all modules and 20 of 20 in control logic. The survivor is cgp_training.sv:330,
-bit 52 of the taken source tags stuck at 1, which the base's 1 GHz runs miss as
-well (section "1 GHz grade"). It stands as a known miss of the 1 GHz runs of
-both revisions.
+all modules and 20 of 20 in control logic. The survivor was cgp_training.sv:330,
+bit 52 of the taken source tags stuck at 1, which the base's 1 GHz runs missed
+as well. From commit d5efafb the ECO revision's bench catches it at both
+grades, as the base's does (section "1 GHz grade", where the check's figures
+of all four levels are given).
 
 Scan shift check
 ----------------

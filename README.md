@@ -171,16 +171,15 @@ Open and noted:
   run to island r0c1, the only island near its drivers and its load. Putting
   the latest group on the AND4's fastest pin would gain a few picoseconds,
   which the mapping cannot know without timing, and was not tried.
-- Two mutants survive the base's 1 GHz draw (28 of 30 over all modules, 20
-  of 20 in control logic), in training's source allocation and in a taken
-  source tag, and the second of them survives the ECO revision's (29 of 30).
-  The same draws at 1.25 ns catch all 30. The bench draws its random numbers
-  from one stream, and the ring's steps take more core cycles at 1.0 ns, so
-  the 1.0 ns runs call other functions and never reach the states that expose
-  them. `working_sets` with another seed would catch the tag mutant, and no
-  run of the locked bench that was tried reaches the other. The bench is
-  locked, so they stand as known misses (verification document, section
-  "1 GHz grade").
+- In release 3.0 two mutants survived the base's 1 GHz draw (28 of 30 over
+  all modules, 20 of 20 in control logic), in training's source allocation
+  and in a taken source tag, and the second of them the ECO revision's (29 of
+  30), because the bench's one random stream made the 1.0 ns runs call other
+  functions. At commit d5efafb each stimulus source has its own generator,
+  `make bench-digest` shows that the runs apply the same events at both
+  periods, and two directed cases reach the two mutants; the sign-off's draw
+  catches 30 of 30 and 20 of 20 at both grades of both revisions
+  (verification document, section "1 GHz grade").
 - A ring access takes ten clk_core cycles a handshake step at 1 GHz against
   eight at 800 MHz, since clk_ring stays at 10 ns; every other bench figure is
   the same cycle for cycle at both grades.
@@ -207,13 +206,13 @@ Open and noted:
   islands give 14 NAND2 and 14 XOR2 and 7 of each other gate type.
 - `make eco-cases-faults` (five faults planted in release 1.1's logic) takes
   about 20 minutes, so neither `make ci` nor `make signoff` runs it.
-- The resets run passes with the sign-off's seed, but seeds 1 to 20 at both
-  periods failed in 13 of 40 runs on the unmutated RTL, from two limits of
-  the locked bench: `filter_after_reset` may draw two functions into one set,
-  and the model does not load a lane in the cycle a core reset is asserted
-  (verification document, section "Known misses"). The ECO revision's bench
-  relaxes the second: after a core reset its model predicts neither address
-  lane until the lane is loaded again.
+- In release 3.0 the resets run failed with 13 of 40 other seeds, because
+  `filter_after_reset` could draw two functions into one set and the model
+  did not load a lane in the cycle in which a core reset is asserted. Both
+  are mended in the bench, the ECO revision's bench no longer relaxes its
+  lane check after a core reset, and at commit d5efafb every run of both
+  revisions passed with seeds 1 to 20 at both periods (verification
+  document, section "Known misses").
 - Power and drop are estimates, since the SRAMs' power is as stated and their
   timing views are typical only. The DRC deck ran on 90 of the die's 450
   windows, as the sign-off command chooses.
@@ -243,7 +242,7 @@ passed and failed. `make signoff` builds the base revision to GDS, then the
 ECO revision from its routed database, and runs the whole sign-off of `cgp`,
 `cgp_1g` and `cgp_eco` and the project's own checks on each layout, with the
 ECO's equivalence proofs and the mask check. `make handoff` writes the
-hand-off views of both revisions. `make signoff-function-1g` runs the locked
+hand-off views of both revisions. `make signoff-function-1g` runs the
 bench at 1.0 ns alone, `make class-report` gives the worst setup path of each
 class of endpoint, and `make eco-timing-report-1g` times the ECO's paths at
 1.0 ns.
@@ -256,7 +255,7 @@ versions and uses are listed in [tools/README.rst](tools/README.rst).
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog RTL of the base revision, one module per file, top `cgp` |
-| tb/ | self-checking testbench, reference model and SRAM models, locked from release 3.0 |
+| tb/ | self-checking testbench, reference model and SRAM models |
 | eco/ | the ECO revision: patches to the RTL and testbench, the netlist edit and its layout stage |
 | tests/ | unit tests, lint, scan shift, X-propagation and register map checks |
 | constraints/ | constraints of the functional mode at each grade and the scan shift mode, and the flow's |
