@@ -730,7 +730,8 @@ first_reset_stop     passes but for the identification (kept case)              
 The table is from the run at commit 9751493, which took 9 min 17 s with the
 two testbench builds and printed ``14 of 14 cases as required``. At commit
 e3530be, whose bench patches carry the base's new cases, it printed the same
-with the same first failures (15 min 53 s).
+with the same first failures (15 min 53 s), and again at commit d0e8ae9, whose
+bench draws from a generator for each source (5 min 28 s).
 
 Planted faults
 ~~~~~~~~~~~~~~
