@@ -14,7 +14,7 @@ cgp,exceptions,16
 cgp,hold_slack_ns,0.008417
 cgp,max_delays_ns,5.25
 cgp,period_ns,1.25
-cgp,power_mw,52.2467
+cgp,power_mw,51.804
 cgp,setup_slack_ns,0.294839
 cgp,synth_cells,43888
 cgp,timed_endpoints,53384
@@ -34,7 +34,7 @@ cgp_1g,exceptions,16
 cgp_1g,hold_slack_ns,0.008417
 cgp_1g,max_delays_ns,6.25
 cgp_1g,period_ns,1
-cgp_1g,power_mw,64.7872
+cgp_1g,power_mw,64.193
 cgp_1g,setup_slack_ns,0.044839
 cgp_1g,synth_cells,43888
 cgp_1g,timed_endpoints,53384
@@ -55,7 +55,7 @@ cgp_eco,exceptions,16
 cgp_eco,hold_slack_ns,0.008407
 cgp_eco,max_delays_ns,5.25
 cgp_eco,period_ns,1.25
-cgp_eco,power_mw,51.9283
+cgp_eco,power_mw,51.4171
 cgp_eco,setup_slack_ns,0.265081
 cgp_eco,synth_cells,43854
 cgp_eco,timed_endpoints,53424
@@ -76,7 +76,7 @@ cgp_eco_1g,exceptions,16
 cgp_eco_1g,hold_slack_ns,0.008407
 cgp_eco_1g,max_delays_ns,6.25
 cgp_eco_1g,period_ns,1
-cgp_eco_1g,power_mw,64.4129
+cgp_eco_1g,power_mw,63.7078
 cgp_eco_1g,setup_slack_ns,0.015081
 cgp_eco_1g,synth_cells,43854
 cgp_eco_1g,timed_endpoints,53424
