@@ -716,6 +716,8 @@ module cgp_tb;
         fail($sformatf("response %h does not match request %h", response, frame(0, write, 0, address, data)));
       if (write && response[31:0] != data)
         fail($sformatf("write response data %h, request data %h", response[31:0], data));
+      if (!write && response[39:38] != STATUS_OK && response[31:0] != 0)
+        fail($sformatf("read response %h: status %0d with data", response, response[39:38]));
     end
     if (status == STATUS_BUSY) fail($sformatf("register %h busy on 20 attempts", address));
   endtask
@@ -892,7 +894,15 @@ module cgp_tb;
     bit [47:0] other;
     int unsigned call_cycle;
     int unsigned hop_cycles[$];
-    for (int i = 0; i < 5; i++) chain[i] = random_function(REGION);
+    // a set each, so that training one chain function leaves the others at the threshold
+    for (int i = 0; i < 5; i++) begin
+      bit shared;
+      do begin
+        chain[i] = random_function(REGION);
+        shared = 0;
+        for (int j = 0; j < i; j++) if (set_index(chain[j][47:6]) == set_index(chain[i][47:6])) shared = 1;
+      end while (shared);
+    end
     train_chain(chain, 2);
 
     // uncontended call of A: B at n+6, then the walk's lines every 3 cycles
@@ -1303,8 +1313,9 @@ module cgp_tb;
     else expect_true(seen_cycle[leaf[2][47:6]] > call_c && seen_cycle[leaf[2][47:6]] <= call_c + 12,
                      "D was not requested right after the call to C");
 
-    // pending-write bypass: A slot 0 = X, B slot 0 = Y, A slot 1 = Z
-    row = 8'(pick.range(0, 255));
+    // pending-write bypass: A slot 0 = X, B slot 0 = Y, A slot 1 = Z, in a row that the earlier
+    // cases left empty, so that A takes way 0
+    row = empty_row(0);
     set_a = function_in_set(0, row, REGION);
     set_b = function_in_set(0, row, REGION);
     x = function_in_set(1, 8'(pick.range(0, 255)), REGION);
@@ -1356,14 +1367,16 @@ module cgp_tb;
     bit [1:0] way;
     bit [7:0] row;
     bit [31:0] hits_before;
+    // The callees lie on bank 0. Where their lookups took bank 1 in every other cycle, training
+    // operations of the set were dropped and an old function stopped short of confidence 7.
     row = 8'(pick.range(0, 255));
     for (int i = 0; i < 4; i++) begin
       old_set[i] = function_in_set(1, row, REGION);
-      old_callee[i] = random_function(REGION);
+      old_callee[i] = function_in_set(0, 8'(pick.range(0, 255)), REGION);
     end
     for (int i = 0; i < 2; i++) begin
       new_set[i] = function_in_set(1, row, REGION);
-      new_callee[i] = random_function(REGION);
+      new_callee[i] = function_in_set(0, 8'(pick.range(0, 255)), REGION);
     end
     for (int round = 0; round < working_set_rounds; round++) begin
       for (int i = 0; i < 4; i++) begin
@@ -1449,6 +1462,38 @@ module cgp_tb;
       queue_event(0, EVENT_RETURN, pick.address(), 0);
     end
     check_registers();
+
+    full_stacks();
+  endtask
+
+  // Both stacks filled to all 40 frames from empty, each return address with fold bit 12 set, and
+  // every frame returned to: no return mismatch on either thread.
+  task automatic full_stacks();
+    bit [31:0] mismatches_before;
+    case_start("full_stacks");
+    empty_stacks();
+    write_register(6'h01, 32'h19);
+    check_registers();
+    mismatches_before = counter(RETURN_MISMATCHES);
+    for (int t = 0; t < 2; t++) begin
+      repeat (STACK_DEPTH) begin
+        bit [47:0] address;
+        bit [47:0] target;
+        address = {REGION, 37'(pick.next())};
+        address[12] = 1'b1 ^ address[28] ^ address[44];
+        target = random_function(REGION);
+        queue_event(1'(t), EVENT_CALL, target, address);
+      end
+      drain();
+      core_wait(2);
+      expect_true(model.count[t] == STACK_DEPTH, $sformatf("full stacks: thread %0d holds %0d frames", t, model.count[t]));
+      repeat (STACK_DEPTH) return_from(1'(t));
+    end
+    check_registers();
+    expect_true(counter(RETURN_MISMATCHES) == mismatches_before,
+                $sformatf("full stacks with fold bit 12 set: %0d return mismatches", counter(RETURN_MISMATCHES) - mismatches_before));
+    expect_true(model.count[0] == 0 && model.count[1] == 0, "full stacks: a stack not emptied by the returns");
+    write_register(6'h01, 32'h1f);
   endtask
 
   task automatic run_redirect();
@@ -1601,6 +1646,7 @@ module cgp_tb;
 
   task automatic run_credits();
     bit [47:0] tree[511];
+    bit [31:0] drops_before;
     redirect_percent = 0;
     latency_min = 2;
     latency_max = 6;
@@ -1646,17 +1692,21 @@ module cgp_tb;
       return_from(0);
     end
     wait_quiet();
-    for (int round = 0; round < spine_rounds; round++) begin
-      bit [5:0] first_tag[2];
-      first_tag[0] = next_tag[0];
-      first_tag[1] = next_tag[1];
-      for (int level = 0; level < 6; level++) call(0, tree[(1 << level) - 1]);
-      for (int level = 0; level < 6; level++) call(1, tree[(2 << level) - 2]);
-      push_redirect(0, first_tag[0]);
-      push_redirect(1, first_tag[1]);
+    // more rounds where the first did not fill the candidate queue
+    drops_before = counter(CANDIDATE_DROPS);
+    for (int batch = 0; batch == 0 || (batch < 4 && counter(CANDIDATE_DROPS) == drops_before); batch++) begin
+      for (int round = 0; round < spine_rounds; round++) begin
+        bit [5:0] first_tag[2];
+        first_tag[0] = next_tag[0];
+        first_tag[1] = next_tag[1];
+        for (int level = 0; level < 6; level++) call(0, tree[(1 << level) - 1]);
+        for (int level = 0; level < 6; level++) call(1, tree[(2 << level) - 2]);
+        push_redirect(0, first_tag[0]);
+        push_redirect(1, first_tag[1]);
+      end
+      check_registers();
     end
-    check_registers();
-    expect_true(counter(CANDIDATE_DROPS) != 0, "candidate queue never full");
+    expect_true(counter(CANDIDATE_DROPS) != drops_before, "candidate queue never full");
     write_register(6'h02, 32'h31);
 
     // slow queue with some excess
@@ -1670,6 +1720,89 @@ module cgp_tb;
     latency_min = 2;
     latency_max = 6;
     full_queue_last_place();
+    output_queue_lines();
+  endtask
+
+  // Walks off and credits held back: G1 to G4 send eight lines, and G5's L and M wait in output
+  // queue entries 0 and 1 with line bit 29 set. G6 lists M and L with that bit clear, which are no
+  // duplicates, so each entry is compared with the other candidate lane. H1 to H5 then fill the
+  // queue again, and a core reset empties it, so nothing is sent after the reset.
+  task automatic output_queue_lines();
+    bit [47:0] callers[11];
+    bit [47:0] callees[11][2];
+    bit [8:0] used[$];
+    bit [47:0] line_29;
+    case_start("output_queue_lines");
+    empty_stacks();
+    foreach (callers[i]) begin
+      bit taken;
+      bit [8:0] index;
+      do begin
+        callers[i] = random_function(REGION);
+        index = set_index(callers[i][47:6]);
+        taken = model.tag_ram[index[0]][index[8:1]] != 0;
+        foreach (used[j]) if (used[j] == index) taken = 1;
+      end while (taken);
+      used.push_back(index);
+      for (int slot = 0; slot < 2; slot++) callees[i][slot] = random_function(REGION);
+    end
+    for (int slot = 0; slot < 2; slot++) begin
+      line_29 = callees[4][slot] | (48'h1 << 35);
+      callees[4][slot] = line_29;
+      callees[5][1 - slot] = line_29 & ~(48'h1 << 35);
+    end
+
+    // training at threshold 7 sends nothing
+    write_register(6'h01, 32'h0f);
+    write_register(6'h02, 32'h37);
+    for (int pass = 0; pass < passes; pass++) begin
+      foreach (callers[i]) begin
+        call(0, callers[i]);
+        idle_cycles(3);
+        call(0, callees[i][0]);
+        idle_cycles(3);
+        return_from(0);
+        idle_cycles(1);
+        call(0, callees[i][1]);
+        idle_cycles(3);
+        repeat (2) begin
+          return_from(0);
+          idle_cycles(1);
+        end
+      end
+    end
+    write_register(6'h01, 32'h07);
+    write_register(6'h02, 32'h31);
+
+    seen_line.delete();
+    credit_mode = 1;
+    for (int i = 0; i < 6; i++) begin
+      call(1'(i % 2), callers[i]);
+      return_from(1'(i % 2));
+    end
+    drain();
+    core_wait(20);
+    expect_true(model.output_queue.size() == OUTPUT_SLOTS && model.output_queue[0] == callees[4][0][47:6] &&
+                model.output_queue[1] == callees[4][1][47:6], "output queue: L and M not held in entries 0 and 1");
+    credit_mode = 0;
+    wait_quiet();
+    for (int i = 4; i < 6; i++)
+      for (int slot = 0; slot < 2; slot++)
+        expect_true(seen_line.exists(callees[i][slot][47:6]), $sformatf("output queue: line %0d of G%0d not sent", slot, i + 1));
+
+    credit_mode = 1;
+    for (int i = 6; i < 11; i++) begin
+      call(1'(i % 2), callers[i]);
+      return_from(1'(i % 2));
+    end
+    drain();
+    core_wait(20);
+    expect_true(model.output_queue.size() != 0, "output queue: empty at the core reset");
+    core_reset(3);
+    credit_mode = 0;
+    wait_sweep();
+    write_register(6'h01, 32'h1f);
+    check_registers();
   endtask
 
   // A core reset clears the filter's valid bits and leaves its lines. Sixteen functions F0 to F15,
@@ -1873,7 +2006,7 @@ module cgp_tb;
     ring_send(frame(0, 1, STATUS_REQUEST, 6'h02, 32'h25), sent);
     core_reset_request = 1;
     ring_wait_response(200, response, when);
-    expect_true(response != 0 && (response[39:38] == STATUS_OK || response[39:38] == STATUS_ERROR),
+    expect_true(response != 0 && (response[39:38] == STATUS_OK || response[39:38] == STATUS_ERROR) && response[31:0] == 32'h25,
                 $sformatf("write in a core reset: response %h", response));
     core_wait(60);
     core_reset_request = 0;
@@ -1886,7 +2019,7 @@ module cgp_tb;
     ring_send(frame(0, 0, STATUS_REQUEST, 6'h01, 0), sent);
     core_reset_request = 1;
     ring_wait_response(200, response, when);
-    expect_true(response[39:38] == STATUS_ERROR || (response[39:38] == STATUS_OK && response[31:0] == 32'h0b),
+    expect_true(response[39:38] == STATUS_ERROR ? response[31:0] == 0 : response[39:38] == STATUS_OK && response[31:0] == 32'h0b,
                 $sformatf("read in a core reset: response %h", response));
     ring_access(0, 6'h00, 0, status, value, latency);
     expect_true(status == STATUS_OK && value == BLOCK_ID, "identification not answered in core reset");

@@ -74,6 +74,7 @@ bench-seeds: eco-sources
 
 # The target on bad inputs, each of which must fail it with the line given: an unknown test in the
 # base's run list, a listed miss that passes, a listed miss whose failing line differs, and a time-out.
+# The stale and changed entries are added to the list here, so the cases hold with an empty list.
 BENCH_SEEDS_CASES := $(BUILD)/bench-seeds-cases
 
 define BENCH_SEEDS_CASE
@@ -88,10 +89,9 @@ bench-seeds-cases: eco-sources
 	@rm -rf $(BENCH_SEEDS_CASES) && mkdir -p $(BENCH_SEEDS_CASES)
 	@sed 's/"+test=workload"/"+test=no_such_run"/' design.json > $(BENCH_SEEDS_CASES)/design.json
 	@{ cat $(BENCH_SEEDS_MISSES); echo 'base workload 1 1.25 BENCH PASS | a passing run'; } > $(BENCH_SEEDS_CASES)/stale.txt
-	@sed 's/^\(base resets 5 1.25\) [^|]*|/\1 a line the run does not print |/' $(BENCH_SEEDS_MISSES) > $(BENCH_SEEDS_CASES)/changed.txt
-	@! cmp -s $(BENCH_SEEDS_MISSES) $(BENCH_SEEDS_CASES)/changed.txt
+	@{ cat $(BENCH_SEEDS_MISSES); echo 'base no_such_run 1 1.25 a line the run does not print | an unknown test'; } > $(BENCH_SEEDS_CASES)/changed.txt
 	@$(call BENCH_SEEDS_CASE,plusarg,FAIL base no_such_run seed 1 at 1.25 ns: BENCH FAIL,BENCH_SEEDS=1 BENCH_SEEDS_PERIODS=1.25 BENCH_SEEDS_BASE_DESIGN=$(BENCH_SEEDS_CASES)/design.json)
 	@$(call BENCH_SEEDS_CASE,stale,STALE base workload seed 1 at 1.25 ns,BENCH_SEEDS=1 BENCH_SEEDS_PERIODS=1.25 BENCH_SEEDS_MISSES=$(BENCH_SEEDS_CASES)/stale.txt)
-	@$(call BENCH_SEEDS_CASE,changed,CHANGED base resets seed 5 at 1.25 ns,BENCH_SEEDS=5 BENCH_SEEDS_PERIODS=1.25 BENCH_SEEDS_MISSES=$(BENCH_SEEDS_CASES)/changed.txt)
+	@$(call BENCH_SEEDS_CASE,changed,CHANGED base no_such_run seed 1 at 1.25 ns,BENCH_SEEDS=1 BENCH_SEEDS_PERIODS=1.25 BENCH_SEEDS_BASE_DESIGN=$(BENCH_SEEDS_CASES)/design.json BENCH_SEEDS_MISSES=$(BENCH_SEEDS_CASES)/changed.txt)
 	@$(call BENCH_SEEDS_CASE,timeout,FAIL base workload seed 1 at 1.25 ns: no end within 0.05 s,BENCH_SEEDS=1 BENCH_SEEDS_PERIODS=1.25 BENCH_SEEDS_TIMEOUT=0.05)
 	@echo "bench-seeds cases: 4 of 4 failed as expected"
