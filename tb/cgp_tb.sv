@@ -1464,6 +1464,47 @@ module cgp_tb;
     check_registers();
 
     full_stacks();
+    full_stack_rotation();
+  endtask
+
+  // A full stack keeps its oldest frame above the top, so an event that is not a push must leave
+  // that frame as it is, and a call from the top frame must update it in place. For each thread
+  // and each of the 40 frames as top, 41 functions are called, each calling itself once, so the
+  // stack overflows once and every top frame counts a recursion. The first return then comes with
+  // the oldest frame live above the top, and the returns unwind every frame to it.
+  task automatic full_stack_rotation();
+    bit covered[2][STACK_DEPTH];
+    bit [31:0] mismatches_before;
+    case_start("full_stack_rotation");
+    empty_stacks();
+    write_register(6'h01, 32'h19);
+    check_registers();
+    mismatches_before = counter(RETURN_MISMATCHES);
+    for (int t = 0; t < 2; t++) begin
+      for (int turn = 0; turn < STACK_DEPTH; turn++) begin
+        repeat (STACK_DEPTH + 1) begin
+          bit [47:0] target;
+          target = random_function(REGION);
+          call(1'(t), target);
+          call(1'(t), target);
+        end
+        drain();
+        core_wait(2);
+        expect_true(model.count[t] == STACK_DEPTH && model.frames[t][model.top[t]].recursion == 1,
+                    $sformatf("full stack rotation: thread %0d holds %0d frames", t, model.count[t]));
+        covered[t][model.top[t]] = 1;
+        repeat (2 * STACK_DEPTH) return_from(1'(t));
+        drain();
+        core_wait(2);
+        expect_true(model.count[t] == 0, $sformatf("full stack rotation: thread %0d not unwound", t));
+        shadow[t].delete();
+      end
+    end
+    check_registers();
+    foreach (covered[t, i]) expect_true(covered[t][i], $sformatf("full stack rotation: thread %0d frame %0d never the top", t, i));
+    expect_true(counter(RETURN_MISMATCHES) == mismatches_before,
+                $sformatf("full stack rotation: %0d return mismatches", counter(RETURN_MISMATCHES) - mismatches_before));
+    write_register(6'h01, 32'h1f);
   endtask
 
   // Both stacks filled to all 40 frames from empty, each return address with fold bit 12 set, and
