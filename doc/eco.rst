@@ -491,8 +491,8 @@ setting                    default  meaning
 
 The pool holds one BUFx2 in each regular island and four on the hop island, so
 a few short endpoints in one place draw on the islands around them. The
-distance is 2.5 island pitches (35.8 um), which reaches the islands around the
-endpoint's own. A first run of the working case below at 54 um, the 1.5
+distance, 90 um, is 2.5 island pitches of 35.8 um, which reaches the
+islands around the endpoint's own. A first run of the working case below at 54 um, the 1.5
 pitches within which the pool's plan finds the buffers and inverters of a
 change of release 1.1's size, found no spare left in reach for the hop
 island's scan input ``spare_hop_0/SI``. At 90 um the case took spares up to

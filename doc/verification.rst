@@ -80,7 +80,7 @@ count.
 
 ``make bench-digest`` runs workload, training and working_sets at 1.25 and
 1.0 ns, and fails when a digest of a run differs between the periods or a run
-does not pass with both digests. At commit d5efafb it printed:
+does not pass with both digests. At commit 84a85b9 it printed:
 
 .. code-block:: text
 
@@ -88,16 +88,18 @@ does not pass with both digests. At commit d5efafb it printed:
    workload at 1.0 ns: event digest 0xa3236c1243349057 over 24000 events, credit digest 0x57f6ab2a669c07e0 over 3036 lines
    training at 1.25 ns: event digest 0x68f155ffa0690cd1 over 1952 events, credit digest 0x6fab17b46656274f over 48 lines
    training at 1.0 ns: event digest 0x68f155ffa0690cd1 over 1952 events, credit digest 0x6fab17b46656274f over 48 lines
-   working_sets at 1.25 ns: event digest 0x6b41413f69e4815b over 292 events, credit digest 0xad8010a3bc65a899 over 6 lines
-   working_sets at 1.0 ns: event digest 0x6b41413f69e4815b over 292 events, credit digest 0xad8010a3bc65a899 over 6 lines
+   working_sets at 1.25 ns: event digest 0x4d063dd1357580eb over 292 events, credit digest 0xad8010a3bc65a899 over 6 lines
+   working_sets at 1.0 ns: event digest 0x4d063dd1357580eb over 292 events, credit digest 0xad8010a3bc65a899 over 6 lines
    bench-digest: 3 runs the same at 1.25 1.0 ns
 
 ``make bench-four-state`` printed the training run's digests of the table in
 the four-state simulator too. Each draw is a statement of its own, because
 the two simulators evaluate the arguments of a call in different orders.
 
-At the same commit the other runs of both revisions printed the same digests
-at both periods too, except resets and ring. These two keep the workload
+The working_sets digest was 0x6b41413f69e4815b at commit d5efafb, before
+that run's callees were moved to bank 0 (section "Known misses"); the other
+two are unchanged. At commit d5efafb the other runs of both revisions
+printed the same digests at both periods too, except resets and ring. These two keep the workload
 running while they access the ring (a ring reset in traffic, and register
 reads in traffic), so they apply more events at 1.0 ns, and the check leaves
 them out.
@@ -105,8 +107,9 @@ them out.
 ``make bench-digest-case`` runs the check on a copy of the testbench in which
 the workload's source also draws once in every idle cycle, as the single
 stream of release 3.0 did (tests/cases/bench_digest_idle_draw.patch), and
-passes only if the check fails on a difference of digests. At commit d5efafb
-the check failed on the workload run alone:
+passes only if the check fails on a difference of digests. At commits
+d5efafb and 84a85b9 the check failed on the workload run alone, with the same
+lines:
 
 .. code-block:: text
 
@@ -502,12 +505,43 @@ first edge (section "Lane addresses in a core reset"). At commit d862a45, with
 the single stream still in place, the resets run passed with seeds 1 to 20 at
 both periods (40 of 40).
 
-At commit d5efafb every run of both revisions passed with seeds 1 to 20 at
-both periods, 880 runs in all: for each revision, period and seed, the eleven
-runs of the list with ``+seed=N`` (random with that seed in place of seeds 1
-and 2, and ``recursion_stop`` in place of recursion in the ECO revision), each
-run from the binaries of ``make bench-build`` and ``make eco-bench-build``
-with ``+test=NAME +seed=N +period_ns=P``.
+``make bench-seeds`` (outside ``make ci``) runs every run of both revisions
+with seeds 1 to 20 at both periods, 880 runs in all: for each revision, period
+and seed, the eleven runs of the list with ``+seed=N`` (random with that seed
+in place of seeds 1 and 2, and ``recursion_stop`` in place of recursion in the
+ECO revision), each from the binaries of ``make bench-build`` and ``make
+eco-bench-build`` with ``+test=NAME +seed=N +period_ns=P``, eight at a time
+unless ``BENCH_SEEDS_JOBS`` gives another count. It fails on a failing run
+that tests/bench_seed_misses.txt does not list, on a listed run that passes
+and on a listed run that fails with another first line, so a miss stays in
+the list with its cause until it is mended. ``make bench-seeds-cases`` shows
+it failing on each of these and on a time-out.
+
+==============================  ===============  ===================================================
+bench                           passed, failed   failing runs
+==============================  ===============  ===================================================
+release 3.0 (commit 9cdea9c)    850, 30          base: resets 13, credits 2, latency 1, training 1;
+                                                 ECO: resets 8, credits 3, latency 1, training 1
+the fixes above (commit         864, 16          training seeds 16 and 17, working_sets seeds 15
+ed1d705)                                         and 18, in both revisions at both periods
+commit 45b5af6                  880, 0           none; the list is empty
+==============================  ===============  ===================================================
+
+The first two rows are from the list of misses that commit 5f93973 committed
+and from the message of commit 45b5af6. The four runs of the second row
+failed in the base at both periods on the bench of commit d5efafb as well
+(built from that commit and run by hand with these seeds), with ``bypass
+case: the model does not hold X and Z in A`` (training, cycle 5176 at
+1.25 ns) and ``old function 2 not at confidence 7`` (working_sets, cycle
+1632). The bypass case had drawn a row in which an earlier case had left a
+function at confidence 7, so A took way 1; it now takes a row that the earlier
+cases left empty. In working_sets the lookups of callees on bank 1 took that
+bank in every other cycle, so training operations of the set were dropped and
+an old function stopped short of confidence 7; the callees now lie on bank 0.
+The same commit gave the latency chain's five functions a set each and lets
+the credits run repeat its spine rounds, up to four batches, until the
+candidate queue has dropped a candidate, which mends the release 3.0 misses of
+those two runs. XXSEEDS
 
 ``make bench-digest`` checks workload, training and working_sets only. The
 resets and ring runs apply more events at 1.0 ns (section "Stimulus

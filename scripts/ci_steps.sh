@@ -3,7 +3,7 @@
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
-steps=(signoff-function eco-signoff-function eco-cases-1.0 synth place equivalence early early-1g check-floorplan check-register-map check-register-map-cases eco-register-map)
+steps=(signoff-function eco-signoff-function bench-digest bench-digest-case eco-cases-1.0 synth place equivalence early early-1g check-floorplan check-register-map check-register-map-cases eco-register-map)
 passed=0
 failed=0
 for step in "${steps[@]}"; do
