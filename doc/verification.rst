@@ -445,6 +445,31 @@ its testbench into one C++ file of about 9 MB, whose compile took several
 minutes on the shared machine (release 3.0's ECO testbench gave a file of
 about 11 MB).
 
+Draws of release 3.1
+--------------------
+
+The sign-off's draw and the draws of ``--seed 2`` and ``--seed 4`` were run
+at all four levels on release 3.0's testbench (commit 9cdea9c) and on release
+3.1's (commit 84a85b9), with ``signoff run signoff/LEVEL.toml --only mutants
+[--seed N] -j 2``. The run record "Release 3.1" gives the twelve catch counts
+of each bench, and each survivor of release 3.0's bench with the run that
+catches it now. On release 3.1's bench every draw caught 30 of 30 and 20 of
+20 except the seed 4 draws, which leave cgp_intake.sv:334 at every level
+(29 of 30; it changes no output, see the ECO revision's Mutants below), and
+in ``cgp_eco`` also cgp_bank.sv:251 (28 of 30).
+
+cgp_bank.sv:251 holds ``write_head == entry`` at 0 in ``entry_stays`` of one
+write buffer entry of bank 1, so the entry being written still compares its
+old row for the next modify. That row matters only if a push lands in the
+same entry in the same cycle, which would need the buffer full; training
+issues an operation to a bank only while its buffered writes and reads in
+flight are fewer than four (``issue_allowed``), so it never does. The base's
+seed 4 draws report the mutant as equivalent from the check's own proof, and
+release 3.0's ECO draw set it aside by the check's rule; in release 3.1's ECO
+draw the check's proof ran to its 20 s limit with no verdict. No test can
+catch either survivor, and neither is claimed as proven for the ECO
+revision.
+
 Lane addresses in a core reset
 ------------------------------
 
@@ -541,7 +566,8 @@ an old function stopped short of confidence 7; the callees now lie on bank 0.
 The same commit gave the latency chain's five functions a set each and lets
 the credits run repeat its spine rounds, up to four batches, until the
 candidate queue has dropped a candidate, which mends the release 3.0 misses of
-those two runs. XXSEEDS
+those two runs. In the release run of commit 84a85b9 all 880 runs passed
+with the list empty (run record "Release 3.1", section "Seed sweep").
 
 ``make bench-digest`` checks workload, training and working_sets only. The
 resets and ring runs apply more events at 1.0 ns (section "Stimulus
@@ -895,8 +921,10 @@ delays nothing. The row register it loads in L+3 is loaded again by the
 bank's next read before any training operation's modify stage uses it. No
 output differs in any cycle, so the specification's rule that no lookup
 starts in the sweep cannot be seen at the ports for this call. The sign-off's
-proof left it undecided within its minute (it must pass the 256 cycles of the
-sweep from a start of zeros); no proof of the project's own was run. What was run: the
+proof left it undecided: in the seed 4 draws of release 3.1 its proof ended
+at the check's limit of 20 s of CPU time with no verdict (it must pass the
+256 cycles of the sweep from a start of zeros); no proof of the project's own
+was run. What was run: the
 seed 4 draws of both revisions at commits 75b1e04 (ECO) and f6fe0a6 and
 e3530be (both), where every run, ``first_after_sweep``'s calls at the end of
 the sweep among them, passed on it.

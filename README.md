@@ -23,6 +23,29 @@ clock and hold buffers grey. The ten SRAMs (light grey) stand in one band,
 bank 0 west of bank 1, with their pin channels between them (picture made by
 `make unit-picture`; the routed view with its wires is in the specification).
 
+## Release 3.1
+
+Release 3.1 is commit 84a85b9. The RTL, netlist and both layouts are release
+3.0's; both DEFs are byte for byte release 3.0's (md5 c57a11cc and 63660c1b).
+The testbench draws each stimulus source from its own generator, so the 1.0
+and 1.25 ns runs apply the same events (`make bench-digest`, in `make ci`);
+`filter_after_reset` draws its functions in distinct sets; the model loads
+both lanes at a core reset's first edge in both revisions, and the ECO bench
+no longer relaxes its lane check; and new cases catch the survivors of the
+other mutant draws. `make bench-seeds` runs every bench run of both revisions
+with seeds 1 to 20 at both periods. The ECO flow has a hold repair stage that
+wires free spares in on ECO paths short of hold (ECO plan, section "Hold
+repair"); the release edit needs none.
+
+A fresh clone of commit 84a85b9 ran `make signoff SIGNOFF_ARGS=--release
+SIGNOFF_THREADS=8` in 262 minutes, with mutant draws beside it, and passed 31
+of 31 steps: SIGNOFF PASS for `cgp`, `cgp_1g`, `cgp_eco` and `cgp_eco_1g`
+(29, 29, 30 and 30 checks passed; record 22, 22, 23 and 23 items), the own
+checks, both hold repair cases (working at +30 ps: 22 spares, +31.2 ps after;
+refusing at 0.1 um with the path named), and all 880 seeded runs. The run
+record "Release 3.1" gives the catch counts of every draw before and after,
+the seed counts and the hold cases' figures.
+
 ## Release 3.0
 
 Release 3.0 is commit 650a592. It adds a 1 GHz speed grade: the base is laid
@@ -106,7 +129,8 @@ walk's first hop whatever its index.
 
 ## Targets and results
 
-Figures are from the release run of commit 650a592, whose record check held
+Figures are from the release run of commit 84a85b9 (release 3.1, the layouts
+of release 3.0), whose record check held
 each level's main figures to runs/signoff.csv, and from the project's own
 reports on the same layouts (`make layout-report`, `make clock-report`, the ECO
 stage's summary and `make eco-timing-report`), unless the row names another
@@ -133,17 +157,17 @@ The run record "Release 3.0" sets release 2.0's figures beside these.
 | spare pool | spares for a metal-only ECO of release 1.1's size and one more | 33 islands (32 on an 8 x 4 grid, one beside the hop loop); 108 scan flip-flops in the chains | the same | 93 taken: 20 SDFHx1, 36 XOR2, 18 INVx2, 9 AND5, 3 AND2, 3 OR2, 2 AOI22, 1 AND4, 1 NAND2 | the same edit | make check-floorplan, the ECO stage's summary |
 | layers | M1 to M7 signal, M8 and M9 power | no signal above M7 | the same | the same; M8, M9 and their vias unchanged | the same | sign-off, routing and frozen |
 | static drop | 3% per rail, SRAMs at 2.0 and 1.2 mW (2.5 and 1.5 mW at 1 GHz) | 2.18% (13.7 mV) on the worst rail | 2.71% (17.0 mV) | 2.18% (13.7 mV) | 2.70% (17.0 mV) | sign-off, ir |
-| power | (estimate on the workload) | 52.25 mW | 64.79 mW | 51.93 mW | 64.41 mW | sign-off, power |
+| power | (estimate on the workload) | 51.80 mW | 64.19 mW | 51.42 mW | 63.71 mW | sign-off, power |
 | DRC, LVS | clean | 0 router violations, 0 DRC markers beyond a stock block's, LVS clean | the same | the same | the same | sign-off, routing, drc and lvs |
-| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30 and 20 of 20 caught | 100%, 100%; 28 of 30 and 20 of 20 | 100%, 100%; 30 of 30 and 20 of 20 | 100%, 100%; 29 of 30 and 20 of 20 | sign-off, coverage and mutants |
-| ECO size | at most 300 cells added or moved; none added, moved, removed or resized, base layers, macros, pins, grid and clock tree frozen | | | 0 added, moved, removed or resized; 217 nets rerouted; masks changed V1 to V6 and M2 to M7 | the same edit | sign-off, frozen and goals; make mask-check |
+| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30 and 20 of 20 caught | 100%, 100%; 30 of 30 and 20 of 20 | 100%, 100%; 30 of 30 and 20 of 20 | 100%, 100%; 30 of 30 and 20 of 20 | sign-off, coverage and mutants |
+| ECO size | at most 300 cells added or moved; none added, moved, removed or resized, base layers, macros, pins, grid and clock tree frozen | | | 0 added, moved, removed or resized; 217 nets rerouted (wires differ from the base's; 211 of them had pins changed); masks changed V1 to V6 and M2 to M7 | the same edit | sign-off, frozen and goals; make mask-check |
 | ECO timing | through the taken spares and every net whose pins changed, setup at SS and hold at FF in both modes | | | setup +265.1 ps, shift setup +5,161.0 ps, hold +13.5 ps, longest rerouted net 84.4 um | setup +15.1 ps, shift setup +5,161.0 ps, hold +13.5 ps | make eco-timing-report, make eco-timing-report-1g |
 | position-stack depth | 16 to 48, planned 32 | 40 frames | 40 frames | 40 frames | 40 frames | run record "Position-stack depth for 50,000 placed cells" |
 
 ## Status
 
-Both revisions are signed off at both grades at release 3.0 (commit
-650a592), with no item pending. The release run printed these checks as
+Both revisions are signed off at both grades at release 3.1 (commit
+84a85b9), as at release 3.0 (commit 650a592), with no item pending. The release run printed these checks as
 having nothing to judge, with these reasons: antenna, "the kit has no antenna
 rules"; rebuilt, "no [[rebuilt]] view is listed"; levels, "no macro is a
 hardened block with a gds and no netlist"; faults, "no [[fault]] is listed for
@@ -171,15 +195,6 @@ Open and noted:
   run to island r0c1, the only island near its drivers and its load. Putting
   the latest group on the AND4's fastest pin would gain a few picoseconds,
   which the mapping cannot know without timing, and was not tried.
-- In release 3.0 two mutants survived the base's 1 GHz draw (28 of 30 over
-  all modules, 20 of 20 in control logic), in training's source allocation
-  and in a taken source tag, and the second of them the ECO revision's (29 of
-  30), because the bench's one random stream made the 1.0 ns runs call other
-  functions. At commit d5efafb each stimulus source has its own generator,
-  `make bench-digest` shows that the runs apply the same events at both
-  periods, and two directed cases reach the two mutants; the sign-off's draw
-  catches 30 of 30 and 20 of 20 at both grades of both revisions
-  (verification document, section "1 GHz grade").
 - A ring access takes ten clk_core cycles a handshake step at 1 GHz against
   eight at 800 MHz, since clk_ring stays at 10 ns; every other bench figure is
   the same cycle for cycle at both grades.
@@ -194,11 +209,6 @@ Open and noted:
   branch's registers at SS (`make clock-report`), and its enable loses that
   time; the repair sized the enable logic for it, and no gate was moved in
   the tree.
-- The ECO stage's summary lists 211 rerouted nets and the sign-off's frozen
-  check counts 217. The two count differently, and the difference was not
-  traced.
-- A hold miss on an ECO path would be mended by a spare buffer, but that
-  repair is not scripted; release 3.0's edit needed none.
 - The base's clk_core insertion grew to 320.8 ps at SS (release 2.0: 294.7)
   and its spread to 41.0 ps (34.1). The chip's clock must arrive with the
   latency of release 3.0's timing views.
@@ -206,13 +216,15 @@ Open and noted:
   islands give 14 NAND2 and 14 XOR2 and 7 of each other gate type.
 - `make eco-cases-faults` (five faults planted in release 1.1's logic) takes
   about 20 minutes, so neither `make ci` nor `make signoff` runs it.
-- In release 3.0 the resets run failed with 13 of 40 other seeds, because
-  `filter_after_reset` could draw two functions into one set and the model
-  did not load a lane in the cycle in which a core reset is asserted. Both
-  are mended in the bench, the ECO revision's bench no longer relaxes its
-  lane check after a core reset, and at commit d5efafb every run of both
-  revisions passed with seeds 1 to 20 at both periods (verification
-  document, section "Known misses").
+- The seed 4 mutant draws leave cgp_intake.sv:334 at all four levels, and
+  in `cgp_eco` also cgp_bank.sv:251. Both change no output by the argument in
+  the verification document (section "Draws of release 3.1"), which no test
+  can reach; the check's own proof gave no verdict within its limit for
+  either in the ECO revision, and no proof of the project's own was run.
+- The hold repair's working case takes about 35 minutes alone (81 beside the
+  sign-off runs). Its failure paths other than the refusal (a setup miss
+  after a round, a path still short after the last round, a router violation)
+  have no case of their own. Its search distance is counted centre to centre.
 - Power and drop are estimates, since the SRAMs' power is as stated and their
   timing views are typical only. The DRC deck ran on 90 of the die's 450
   windows, as the sign-off command chooses.
@@ -241,7 +253,9 @@ checks of both revisions, and ends with a line giving the number of steps
 passed and failed. `make signoff` builds the base revision to GDS, then the
 ECO revision from its routed database, and runs the whole sign-off of `cgp`,
 `cgp_1g` and `cgp_eco` and the project's own checks on each layout, with the
-ECO's equivalence proofs and the mask check. `make handoff` writes the
+ECO's equivalence proofs and the mask check. `make signoff` also runs the
+hold repair cases, the release 1.1 cases and `make bench-seeds` beside the
+sign-off runs. `make handoff` writes the
 hand-off views of both revisions. `make signoff-function-1g` runs the
 bench at 1.0 ns alone, `make class-report` gives the worst setup path of each
 class of endpoint, and `make eco-timing-report-1g` times the ECO's paths at
