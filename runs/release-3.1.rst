@@ -217,3 +217,6 @@ Power moves because the workload's events are drawn from the new generators;
 the layout, and so the timing and drop, are release 3.0's. The twelve bench
 runs' wall times, as Verilator printed them in the base's sign-off, add to
 7.9 s, against the bench's budget of 40 s.
+
+A CI rehearsal (``.ci/run`` on a clean clone of commit 9d91dcd, which adds
+the digest steps to ``make ci``, with an empty HOME) passed 14 of 14 steps.

@@ -63,3 +63,7 @@ release-3.0/release-run,650a592,sign-off (release),294.8,0.0,8.4,0,0,9342
 release-3.0/release-run-1g,650a592,sign-off (release),44.8,0.0,8.4,0,0,9342
 release-3.0/release-run-eco,650a592,sign-off (release),265.1,0.0,8.4,0,0,9342
 release-3.0/release-run-eco-1g,650a592,sign-off (release),15.1,0.0,8.4,0,0,9342
+release-3.1/release-run,84a85b9,sign-off (release),294.8,0.0,8.4,0,0,9342
+release-3.1/release-run-1g,84a85b9,sign-off (release),44.8,0.0,8.4,0,0,9342
+release-3.1/release-run-eco,84a85b9,sign-off (release),265.1,0.0,8.4,0,0,9342
+release-3.1/release-run-eco-1g,84a85b9,sign-off (release),15.1,0.0,8.4,0,0,9342

@@ -245,6 +245,8 @@ Open and noted:
 
 The test command is `make ci`. It runs the function sign-off of both
 revisions (lock, design, bench and mutants, and coverage for the base),
+the digest check that both periods apply the same events (`make bench-digest`)
+and its refusal case,
 the release 1.1 cases against release 1.0's ECO RTL (`make eco-cases-1.0`),
 synthesis, the flow through global placement, the equivalence check of the
 placed netlist against the RTL, the early sign-off of the placed design at
