@@ -20,6 +20,7 @@ include tools/proofs.mk
 -include tests/bench.mk
 -include tests/digest.mk
 -include tests/checks.mk
+-include tests/power.mk
 -include eco/eco.mk
 -include eco/cases.mk
 -include eco/layout.mk
