@@ -3,6 +3,7 @@
   "files": [
     "rtl/cgp_pkg.sv",
     "rtl/cgp_clock_gate.sv",
+    "rtl/cgp_sram_clock_gate.sv",
     "rtl/cgp_sync.sv",
     "rtl/cgp_reset_sync.sv",
     "rtl/cgp_sram_data.sv",

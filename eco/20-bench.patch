@@ -1,7 +1,7 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -57,7 +57,7 @@
+@@ -58,7 +58,7 @@
        "+test=latency",
        "+test=training",
        "+test=working_sets",

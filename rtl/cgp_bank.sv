@@ -54,6 +54,9 @@ module cgp_bank
   logic                        tag_write;
   logic [TAG_ROW_BITS-1:0]     tag_write_data;
   logic [WAYS-1:0]             data_enable;
+  logic                        read_requested;
+  logic                        tag_clock_enable;
+  logic [WAYS-1:0]             data_clock_enable;
   logic [TAG_ROW_BITS-1:0]     tag_read;
   logic [WAYS-1:0][DATA_BITS-1:0] data_read;
 
@@ -128,49 +131,71 @@ module cgp_bank
     end
   end
 
+  // SRAM clock enables, from the requests ahead of arbitration: the arbiter grants one pending
+  // request in every cycle that has one, and a sweep takes the cycle from every other request, so
+  // each equals its SRAM's ce_in above in every cycle with no grant on its path (specification,
+  // section "SRAM clock gates")
+  always_comb begin
+    read_requested = lookup_request | (|hop_request) | train_request;
+    tag_clock_enable = sweep_request | read_requested | write_request;
+    for (int way = 0; way < WAYS; way++) begin
+      data_clock_enable[way] = ~sweep_request & (read_requested | (write_request & (oldest_way == 2'(way))));
+    end
+  end
+
   cgp_sram_tag u_tag (
-    .clk     (clk),
-    .ce_in   (tag_enable),
-    .we_in   (tag_write),
-    .addr_in (address),
-    .wd_in   (tag_write_data),
-    .rd_out  (tag_read)
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (tag_clock_enable),
+    .ce_in        (tag_enable),
+    .we_in        (tag_write),
+    .addr_in      (address),
+    .wd_in        (tag_write_data),
+    .rd_out       (tag_read)
   );
 
   cgp_sram_data u_data0 (
-    .clk     (clk),
-    .ce_in   (data_enable[0]),
-    .we_in   (write_grant),
-    .addr_in (address),
-    .wd_in   (oldest_data),
-    .rd_out  (data_read[0])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (data_clock_enable[0]),
+    .ce_in        (data_enable[0]),
+    .we_in        (write_grant),
+    .addr_in      (address),
+    .wd_in        (oldest_data),
+    .rd_out       (data_read[0])
   );
 
   cgp_sram_data u_data1 (
-    .clk     (clk),
-    .ce_in   (data_enable[1]),
-    .we_in   (write_grant),
-    .addr_in (address),
-    .wd_in   (oldest_data),
-    .rd_out  (data_read[1])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (data_clock_enable[1]),
+    .ce_in        (data_enable[1]),
+    .we_in        (write_grant),
+    .addr_in      (address),
+    .wd_in        (oldest_data),
+    .rd_out       (data_read[1])
   );
 
   cgp_sram_data u_data2 (
-    .clk     (clk),
-    .ce_in   (data_enable[2]),
-    .we_in   (write_grant),
-    .addr_in (address),
-    .wd_in   (oldest_data),
-    .rd_out  (data_read[2])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (data_clock_enable[2]),
+    .ce_in        (data_enable[2]),
+    .we_in        (write_grant),
+    .addr_in      (address),
+    .wd_in        (oldest_data),
+    .rd_out       (data_read[2])
   );
 
   cgp_sram_data u_data3 (
-    .clk     (clk),
-    .ce_in   (data_enable[3]),
-    .we_in   (write_grant),
-    .addr_in (address),
-    .wd_in   (oldest_data),
-    .rd_out  (data_read[3])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (data_clock_enable[3]),
+    .ce_in        (data_enable[3]),
+    .we_in        (write_grant),
+    .addr_in      (address),
+    .wd_in        (oldest_data),
+    .rd_out       (data_read[3])
   );
 
   // read stage

@@ -2,6 +2,8 @@ module cgp_sram_data
   import cgp_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 scan_en,
+  input  logic                 clock_enable,
   input  logic                 ce_in,
   input  logic                 we_in,
   input  logic [ROW_BITS-1:0]  addr_in,
@@ -9,12 +11,32 @@ module cgp_sram_data
   output logic [DATA_BITS-1:0] rd_out
 );
 
+  logic sram_clk;
+
+  // The SRAM is clocked only in the cycles that enable it. clock_enable is formed from the
+  // bank's requests ahead of arbitration and equals ce_in in every cycle (specification,
+  // section "SRAM clock gates"); the check below stops a simulation in which it does not.
+  cgp_sram_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk)
+  );
+
+  // synthesis translate_off
+  always_ff @(posedge clk) begin
+    if ((clock_enable != ce_in) === 1'b1) begin
+      $error("SRAM clock gate: enable %b differs from ce_in %b", clock_enable, ce_in);
+    end
+  end
+  // synthesis translate_on
+
   fakeram_256x128 u_ram (
     .rd_out  (rd_out),
     .addr_in (addr_in),
     .we_in   (we_in),
     .wd_in   (wd_in),
-    .clk     (clk),
+    .clk     (sram_clk),
     .ce_in   (ce_in)
   );
 

@@ -97,3 +97,8 @@ max = 3
 [[goal]]
 figure = "die_area_um2"
 max = 42900
+
+# power on the workload, with each SRAM clocked only in the cycles that enable it
+[[goal]]
+figure = "power_mw"
+max = 50.5

@@ -85,3 +85,21 @@ check-register-map-cases:
 	  fi; \
 	done
 	@echo "check-register-map-cases: PASS, every wrong copy failed the check"
+
+# The SRAM clock gates' enable check on a copy of the RTL whose data SRAM gates open on every
+# pending write, not only for the write's way. The target passes only if the training run stops
+# on the check.
+SRAM_GATE_CASE := $(BUILD)/sram-gate-case
+
+.PHONY: sram-gate-enable-case
+sram-gate-enable-case:
+	rm -rf $(SRAM_GATE_CASE) && mkdir -p $(SRAM_GATE_CASE)
+	cp -r rtl $(SRAM_GATE_CASE)/
+	patch -p1 --fuzz=0 -d $(SRAM_GATE_CASE) < tests/cases/sram_gate_enable_every_way.patch
+	rtl="$(SRAM_GATE_CASE)/rtl/cgp_pkg.sv $$(ls $(SRAM_GATE_CASE)/rtl/*.sv | grep -v cgp_pkg.sv | sort | tr '\n' ' ')"; \
+	if $(MAKE) --no-print-directory bench-run-training BENCH_DIR=$(SRAM_GATE_CASE)/bench BENCH_RTL="$$rtl" \
+	    > $(SRAM_GATE_CASE)/run.log 2>&1; then \
+	  cat $(SRAM_GATE_CASE)/run.log; echo "SRAM gate case: the run passed"; exit 1; fi
+	grep -v '^make' $(SRAM_GATE_CASE)/run.log
+	grep -q 'SRAM clock gate: enable' $(SRAM_GATE_CASE)/bench/training.log
+	echo "SRAM gate case: the enable check stopped the run"
