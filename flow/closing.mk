@@ -9,6 +9,9 @@ export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -max_skew 40
 # FF. Clocking the SRAMs 45 ps early evens the two setup slacks and clears that hold.
 export CGP_SRAM_CLOCK_OFFSET_PS = 45
 
+# Each SRAM's clock gate is moved beside its clock pin, just outside the macro's halo.
+export CGP_MACRO_HALO_UM = $(MACRO_ROWS_HALO_X)
+
 # Timing repair after the tree runs in the hook, with the constraints read again so that the
 # port budgets follow the tree.
 export SKIP_CTS_REPAIR_TIMING = 1

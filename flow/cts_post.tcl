@@ -11,9 +11,10 @@ proc slow_arrival {pin} {
   expr {($early + $late) / 2}
 }
 
-# SRAM clock group: a driver between each pair of facing clock pins, one for each bank, a root
-# between the banks, and a chain of delay buffers from clk_core ahead of the root that sets how
-# early the SRAMs are clocked
+# SRAM clock group: a driver between each pair of facing SRAM clock gates, one for each bank, a
+# root between the banks, and a chain of delay buffers from clk_core ahead of the root that sets
+# how early the SRAMs are clocked. The group's aim is the arrival at the SRAMs' own clock pins,
+# through the gates.
 set driver_master [$db findMaster BUFx12_ASAP7_75t_L]
 set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
 set clock_net [[$block findBTerm clk_core] getNet]
@@ -21,9 +22,13 @@ set macros {}
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
+    set gate [[[$inst findITerm clk] getNet] getFirstOutput]
+    if {$gate eq "NULL" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} {
+      error "clock tree: [$inst getName]/clk is not driven by a clock gate"
+    }
+    set pin [[$gate getInst] findITerm CLK]
     if {[$pin getNet] ne "NULL"} {
-      error "clock tree: [$inst getName]/clk is already on a net"
+      error "clock tree: [[$gate getInst] getName]/CLK is already on a net"
     }
     regexp {u_bank(\d)} [$inst getName] -> bank
     dict lappend banks $bank $pin
