@@ -88,7 +88,7 @@ ROUTE_WNS_LIMIT_PS = 15
 
 .PHONY: grt
 grt: cts
-	$(call stage,5_1_grt,$(STAGE_KEYS)/4_1_cts flow/route_pre.tcl flow/route_report.tcl,\
+	$(call stage,5_1_grt,$(STAGE_KEYS)/4_1_cts flow/route_pre.tcl flow/recover_power.tcl flow/route_report.tcl,\
 	  rm -f $(FLOW_REPORTS)/congestion*.rpt && $(FLOW_MAKE) do-5_1_grt)
 	@cat $(FLOW_REPORTS)/5_1_grt_timing.txt
 

@@ -1,3 +1,5 @@
+source $::env(CGP_FLOW_DIR)/recover_power.tcl
+
 # timing after global routing, on the router's wires
 set report $::env(REPORTS_DIR)/5_1_grt_timing.rpt
 set summary $::env(REPORTS_DIR)/5_1_grt_timing.txt
