@@ -15,7 +15,11 @@ the requirements, who stopped after five serious faults and listed five low
 ones. J1 to J9 came from a reading of release 3.0's specification section "1
 GHz grade" against the requirements and the locked limits of both grades, by a
 reader who had only those, started from the commonest cases and stopped after
-five serious faults. Each
+five serious faults. P1 to P3 came from a reading of the power recovery plan
+of release 4.0, and K1 to K10 from a reading of the changed specification
+(sections "SRAM clock gates", "Clocks" and "RTL freeze") by a reader who had
+only the requirements and the specification, who stopped after four serious
+faults and listed six low ones. Each
 row below gives the failing case, its severity, the change made, and the bench
 run or flow run that covers it. Bench runs are named as in the verification
 document (Matariki-CGP verification), and bench cases of the ECO revision as in
@@ -330,6 +334,72 @@ revision)").
      - The section states the rule: the first named load found, through unnamed cells, and a group of its own for cells that reach only ports.
      - ``make layout-report``
 
+   * - P1
+     - An ICGx1 at an SRAM's clock pin gives about 184 ps of delay and a 357 ps transition at SS on the 25 fF pin, above the library's 320 ps and outside the SRAM model's tables (227 ps). Enabled by the grant, it would need the grant 255 ps before the SRAM's edge in the hop loop's cycle, where the block had +44.8 ps at 1.0 ns.
+     - high
+     - An ICGx5 for each SRAM, enabled from the bank's requests ahead of arbitration, which equal ce_in in every cycle. The SRAM group of the tree is built through the gates and keeps its arrival at the SRAM pins.
+     - timing sign-off of ``cgp_1g`` on the candidate layout: 63 to 67 ps of transition at the SRAM clock pins and +156.9 ps of setup on the worst gate enable at SS, +29.7 ps of hold on the SRAM inputs at FF; ``make clock-report``
+   * - P2
+     - The saving was overstated: each SRAM's clock pin takes 2.69 mW at 1 GHz, 26.9 mW for ten, not 28.6 mW, which held their leakage and other pins. At 50% duty gating alone gives about 50.7 and 41.0 mW.
+     - medium
+     - Figures restated. The logic's own recovery must add at least 0.6 mW at 1 GHz, and the goals are 50.5 and 40.9 mW.
+     - ``make power-groups`` on the sign-off's power runs before and after each step; goal ``power_mw`` at each level
+   * - P3
+     - A power recovery pass could leave the metal-only ECO no slack: the ECO adds about 30 ps on its worst path in the hop loop, and a metal-only edit cannot resize a base cell.
+     - high
+     - The recovery leaves the fan-in of the walker's, the training unit's and the identification bit's registers and the fan-out of the walker's registers as they are (9,161 cells on the candidate layout). The ECO revision is timed at 1.0 ns on the candidate base.
+     - ``make eco-timing-report-1g`` on the candidate base; setup slack of ``cgp_eco_1g``
+   * - K1
+     - In the ECO revision a stopped hop's request register is still loaded. If the stop flag acted only on the arbiter, the gate enables would open while ce_in stayed low, and the wrapper's check would stop every run that stops a hop.
+     - high
+     - No change to the design: the stop flag masks the request in the walker (``hop_ask``), ahead of the bank's request input, and both the enables and ce_in are formed in the bank from that input. The section now says that the identity holds for every value of the bank's inputs, in the ECO revision too, and no longer says that every request comes straight from a register.
+     - the ECO revision's bench runs at both periods, which execute the check
+   * - K2
+     - The section "RTL freeze" said that the base's RTL stays as it is, while release 4.0 changes it.
+     - medium
+     - The section states the change after the freeze, its reason from the power report, and that synthesis still maps for 1.25 ns. A table of releases with their commits and runs stays in the README.
+     - README, section "Release 4.0"
+   * - K3
+     - The static drop was said to rest on the SRAMs' stated power, while an ungated SRAM's clock pin alone takes 2.69 mW at 1 GHz, above the stated 2.5 and 1.5 mW.
+     - medium
+     - The sign-off's drop uses each instance's power on the workload, the Liberty power and the stated power together, and the section "Power" says so.
+     - sign-off check ``ir`` at each level
+   * - K4
+     - A check that stops a run where the enable and ce_in differ would stop a four-state run on an unknown request before the first reset.
+     - medium
+     - The check fires only where both are known and differ, and the section says so; unknowns after reset are the four-state run's to find.
+     - ``make bench-four-state`` and ``make xprop``
+   * - K5
+     - The gates' behaviour in a core reset, where the sweep writes tag row 0, was not stated.
+     - low
+     - The section states that the sweep request is the init sweep's busy flag, set in every cycle of a reset, so the tag gates are open and the data gates shut.
+     - bench run resets
+   * - K6
+     - The gate's delay and transition were quoted from the library at 23 fF and a 10 ps input transition, not at the routed load.
+     - low
+     - The section gives the transition at the SRAM pins from the sign-off's timing of the routed layout.
+     - timing sign-off of ``cgp_1g``
+   * - K7
+     - A fault that holds a gate's enable low is not seen by scan, and the SRAMs' contents are undefined after a scan test.
+     - low
+     - The section and the integration notes (section Test) say both, and that a core reset must follow a scan test.
+     - integration notes, section Test
+   * - K8
+     - The power figures rest on the kit's models and were not marked as estimates.
+     - low
+     - Marked as estimates in the section.
+     - none needed
+   * - K9
+     - The block's power after gating was not given.
+     - low
+     - The README gives it for each release by group and by unit.
+     - ``make power-groups``
+   * - K10
+     - The subsection "Power" of the new section had the name of a top-level section, and the saving at 1 GHz computes to 13.48 mW, not 13.4 mW.
+     - low
+     - Renamed "Saving", and the figure is 13.5 mW.
+     - none needed
+
 Checked and held in the same round: the first request at n+6 against the
 bound of n+7, the 3-cycle hop loop, back-to-back stack updates, a single-event
 checkpoint undo, the credit excess rule, the field widths, the 256-cycle init
@@ -342,3 +412,11 @@ uncertainty), the count of failing endpoints, the SRAMs' scaled power, the
 drop in mV at 0.63 V, the handshake with a 1.0 ns bound, hold at the clock
 gates' enables, the SLVT total, the cell ceiling, the die area and the cycle
 goals.
+
+Checked and held in the reading of section "SRAM clock gates": the enables
+against ce_in for a sweep, a lookup, hops of both threads, a training read and
+a buffered write to way 2 meeting a hop, the enable's setup budget of about
+790 ps at SS and 1.0 ns, its hold with the gate's clock about 105 ps early,
+the SRAM clock offset, the ICGx5's transition, the clock-pin power and the
+saving at 800 MHz, shift and capture, and a core reset in the middle of a
+write.

@@ -100,6 +100,13 @@ chain of their own, so no lockup latch is needed, and both clocks run at
 and neither grade times a path through them. The chip changes scan_en between
 shift and capture only while both clocks are stopped.
 
+Each SRAM has a clock gate of its own, open whenever scan_en is high, so the
+SRAMs are clocked in every shift cycle with chip enables and write enables
+that follow the shifted state. Their contents are undefined after a scan test,
+and a core reset, whose init sweep clears every tag row, must follow before
+the block is used again. In function each SRAM is clocked only in the cycles
+that read or write it (specification, section "SRAM clock gates").
+
 Revisions
 ---------
 

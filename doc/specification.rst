@@ -702,9 +702,10 @@ Clocks
 
 clk_core has one tree of BUFx12 buffers, from the middle of the north edge,
 for about 12,400 flip-flops and the clock gates, bounded to 40 ps of skew. The
-tree's wires are estimated with M5's resistance. The SRAMs' clock pins are a
+tree's wires are estimated with M5's resistance. The SRAMs' clock gates are a
 group of their own, built after the register tree and balanced among
-themselves, that arrives 45 ps ahead of the registers' mean. At the first tree,
+themselves, whose clock arrives at the SRAMs' clock pins 45 ps ahead of the
+registers' mean (section "SRAM clock gates"). At the first tree,
 with the SRAMs level with the registers, paths out of the SRAMs had 157 ps of
 setup slack at the slow corner and paths into them 246 ps, and hold into the
 tag SRAMs missed by 5 ps at the fast corner, so the offset evens the two setup
@@ -720,6 +721,114 @@ rarely crosses between clock-gate branches. This cut the scan inputs that
 missed hold at the fast corner before repair from 1,121 to 96 (run record
 "Hold repair at its cause: scan chains along the clock tree's leaves").
 
+SRAM clock gates
+----------------
+
+Each SRAM's clock pin is driven by a clock gate of its own, so that the SRAM is
+clocked only in the cycles that read or write it. The gate stands in the SRAM
+wrapper behind the wrapper ``cgp_sram_clock_gate``, and the bank forms its
+enable. The kit's SRAM models charge 1.345 pJ on each edge of the clock pin,
+for both sizes and whatever ``ce_in`` does, so an ungated SRAM draws 2.69 mW
+on its clock pin at 1 GHz.
+
+Gate
+~~~~
+
+The clock pin is a 25 fF load. At SS an ICGx1 drives it with about 184 ps of
+delay and a transition of 357 ps, above the library's limit of 320 ps and
+outside the SRAM model's tables, which end at 227 ps. The gate is an RVT
+ICGx5, which at 23 fF and a 10 ps input transition gives 59 ps of delay and a
+74 ps transition at SS in the library's tables. On the routed layout the
+sign-off's timing at SS gives 63 to 67 ps of rising transition at the ten
+SRAM clock pins, within both limits. The larger DC variants drive the pin
+faster but need about 107 ps of enable setup against 60 to 68 ps, and load the
+tree with 5.6 fF each against 2.1 fF. Each gate is placed beside its SRAM's
+clock pin, just outside the macro's halo, so that the gated net is a few
+micrometres long.
+
+Enable
+~~~~~~
+
+The arbiter in the bank has fixed priority: sweep, lookup, hop of thread 0,
+hop of thread 1, training read, then the oldest buffered write. Each grant is
+its request with every request above it low, so exactly one request is
+granted in every cycle that has one. A sweep writes the tag SRAM alone. The
+gates' enables are therefore formed from the requests, ahead of arbitration:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 42 38
+
+   * - SRAM
+     - gate enable
+     - ``ce_in``
+   * - tag
+     - sweep, lookup, either hop, training read or a buffered write requested
+     - sweep, or any read or write grant
+   * - data way w
+     - no sweep, and a lookup, hop or training read requested or the oldest
+       buffered write is to way w
+     - any read grant, or the write grant with the oldest write to way w
+
+The OR of the grants equals the OR of the requests, and the read grants
+together equal the read requests with no sweep. Both sides are formed in the
+bank from the same request inputs and write buffer state, so each gate enable
+equals its SRAM's ``ce_in`` for every value of those signals, in every cycle,
+in reset and in both scan modes, and in the ECO revision, whose stop flag
+masks a hop request in the walker before it reaches the bank. The sweep
+request is the init sweep's busy flag, which is set in every cycle of a core
+reset, so the tag gates are open through a reset, as the row 0 write in reset
+needs, and the data gates are shut. The requests come from registers through
+at most a few gates (the training read request also depends on the write
+buffer's count), and no grant is on an enable's path.
+
+In simulation each SRAM wrapper compares the two at every clk_core edge and
+stops the run with an error where both are known and differ. An unknown value
+on either side is left to the four-state run, which checks that no control
+output is unknown after reset. Every testbench run and every mutant run of the
+sign-off execute the check, and ``make sram-gate-enable-case`` shows it
+stopping the training run on a copy of the RTL whose data gates open for every
+buffered write.
+
+Timing
+~~~~~~
+
+The SRAM group of the clock tree is built through the gates and keeps its
+arrival at the SRAMs' clock pins 45 ps ahead of the registers' mean (section
+"Clocks"), so the read paths and the hold of the SRAMs' inputs stay as they
+were. The gate's own clock pin arrives earlier by the gate's delay, about
+60 ps at SS. An enable launched by a request register at the registers' mean
+arrival must therefore settle the gate's setup before that earlier edge one
+period later. At SS and 1.0 ns the budget for clock to output, logic and wire
+is 1000 ps less 45 ps of group offset, 60 ps of gate delay, about 65 ps of
+gate setup and 38 ps of setup uncertainty, about 790 ps, against about 100 ps
+of logic. ``ce_in`` stays wired to the SRAM, and its own setup of 50 ps at the
+SRAM's clock pin is timed as before.
+
+Test
+~~~~
+
+The gate's test enable is ``scan_en``, as for every other clock gate. In scan
+shift the gates are open and every SRAM is clocked in every shift cycle, as
+without the gates, so ``ce_in`` and ``we_in`` follow the shifted state and the
+SRAMs' contents are undefined after a scan test, so a core reset and its
+init sweep must follow one (integration notes, section Test). In capture, with
+``scan_en`` low, each gate follows its enable as in function. The gates'
+latches are not on a chain, and the SRAMs are not tested by scan, so a fault
+that holds a gate's enable low is not seen by a scan test.
+
+Saving
+~~~~~~
+
+On the workload the SRAMs are enabled in 43 to 48% of cycles in bank 0 and
+52 to 59% in bank 1, 49.9% on average (``make sram-duty``, the same at both
+periods). Gating saves about half of the clock-pin energy, 10.8 mW at 800 MHz
+and 13.5 mW at 1 GHz. These figures, like every power figure of the block,
+are estimates that rest on the kit model's clock-pin energy. A real SRAM's
+model may charge its clock pin less in cycles where it is not enabled, and
+gating would then save less. The block's power on the workload is given in
+the README for each release, by group and by unit (``make power-groups``).
+
 Power
 -----
 
@@ -730,8 +839,10 @@ at a 2.16 um pitch. The block's supply pins are its M9 straps. For the static
 drop, the supply bumps stand over the M9 straps on a grid of 43.2 by 48 um for
 each rail, with the VSS bumps half a pitch east of the VDD bumps, and each
 16 um bump feeds its strap at three points. The limit is 3% of the supply on
-each rail at the slow corner, with the workload's activity and the data SRAMs
-at 2.0 mW and the tag SRAMs at 1.2 mW (2.5 and 1.5 mW in the 1 GHz grade).
+each rail at the slow corner, with each instance's power on the workload. An
+SRAM's power there is its Liberty power (clock pin, other pins and leakage)
+plus its stated power of 2.0 mW for a data SRAM and 1.2 mW for a tag SRAM (2.5
+and 1.5 mW in the 1 GHz grade).
 
 1 GHz grade
 -----------
@@ -979,3 +1090,16 @@ Release 3.0 lays the base out again from the same RTL and the same
 synthesized netlist, closed at 1 GHz on the same outline, pins and spare pool
 (section "1 GHz grade"). The ECO revision's edit is taken onto that layout's
 spares, as it was onto release 2.0's.
+
+Release 4.0 changes the SRAM wrappers and the bank after the freeze, for a
+reason from the power report. On release 3.1's workload at 1 GHz the SRAMs
+drew 51.6 mW of the block's 64.19 mW, and 26.9 mW of that was their clock
+pins' energy in every cycle, whether the SRAM was enabled or not (section
+"SRAM clock gates"). Function, cycle timing, ports, outline, macro places,
+pins, grid and spare pool stay. The new RTL is synthesized again for 1.25 ns,
+as before. Mapping for 1.0 ns would size cells and swap threshold voltages
+across the block ahead of placement, where the repair after the clock tree
+does so only on the paths that the placed design needs, and this release
+recovers power. The synthesized netlist has 43,617 cells, against 43,898 in
+release 3.1. The ECO revision's edit is taken onto the new layout's spares,
+and it no longer names the synthesized netlist's generated nets.
