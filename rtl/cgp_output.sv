@@ -211,13 +211,28 @@ module cgp_output
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send != 2'd0) begin
-      lane_line[0] <= lane_next[0];
-    end
-    if (send == 2'd2) begin
-      lane_line[1] <= lane_next[1];
-    end
+  logic [1:0] lane_clk;
+
+  cgp_clock_gate u_lane0_gate (
+    .clk(clk),
+    .enable(send != 2'd0),
+    .test_enable(scan_en),
+    .gated_clk(lane_clk[0])
+  );
+
+  cgp_clock_gate u_lane1_gate (
+    .clk(clk),
+    .enable(send == 2'd2),
+    .test_enable(scan_en),
+    .gated_clk(lane_clk[1])
+  );
+
+  always_ff @(posedge lane_clk[0]) begin
+    lane_line[0] <= lane_next[0];
+  end
+
+  always_ff @(posedge lane_clk[1]) begin
+    lane_line[1] <= lane_next[1];
   end
 
   assign pf_valid = lane_valid;
@@ -227,8 +242,16 @@ module cgp_output
 
   // filter entries, written in turn
   logic [FILTER_BITS-1:0]    pointer_after;
+  logic                      valid_clk;
 
   assign pointer_after = filter_pointer + 1'b1;
+
+  cgp_clock_gate u_valid_gate (
+    .clk(clk),
+    .enable(reset || first_kept || second_kept),
+    .test_enable(scan_en),
+    .gated_clk(valid_clk)
+  );
 
   for (genvar i = 0; i < FILTER_ENTRIES; i++) begin : g_filter
     logic                 at_pointer;
@@ -252,7 +275,7 @@ module cgp_output
 
     assign filter_lines[i] = stored;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge valid_clk) begin
       if (reset) begin
         filter_valid[i] <= 1'b0;
       end else if ((first_kept && at_pointer) || (second_kept && after_pointer)) begin

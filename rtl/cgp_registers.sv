@@ -164,14 +164,65 @@ module cgp_registers
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      counters <= '0;
       pending <= '0;
     end else begin
       pending <= increment;
-      for (int i = 0; i < COUNTERS; i++) begin
-        counters[i] <= {high_next[i], low_sum[i][LOW_BITS-1:0]};
+    end
+  end
+
+  // Each counter is clocked only in the cycles that change it. The events, calls, returns and
+  // filter drops (counters 0 to 2 and 13) count in a large share of cycles, so only their upper
+  // bits are gated, on the carry out of the low byte.
+  localparam logic [COUNTERS-1:0] CARRY_GATED = 17'h02007;
+
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic                 gated_clk;
+    logic [LOW_BITS-1:0]  low;
+    logic [HIGH_BITS-1:0] high;
+
+    if (CARRY_GATED[i]) begin : g_carry
+      cgp_clock_gate u_gate (
+        .clk(clk),
+        .enable(reset || low_sum[i][LOW_BITS]),
+        .test_enable(scan_en),
+        .gated_clk(gated_clk)
+      );
+
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          low <= '0;
+        end else begin
+          low <= low_sum[i][LOW_BITS-1:0];
+        end
+      end
+
+      always_ff @(posedge gated_clk) begin
+        if (reset) begin
+          high <= '0;
+        end else begin
+          high <= high_up[i];
+        end
+      end
+    end else begin : g_pending
+      cgp_clock_gate u_gate (
+        .clk(clk),
+        .enable(reset || pending[i] != 3'd0),
+        .test_enable(scan_en),
+        .gated_clk(gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        if (reset) begin
+          low <= '0;
+          high <= '0;
+        end else begin
+          low <= low_sum[i][LOW_BITS-1:0];
+          high <= high_next[i];
+        end
       end
     end
+
+    assign counters[i] = {high, low};
   end
 
   // register read
