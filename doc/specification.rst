@@ -829,6 +829,80 @@ model may charge its clock pin less in cycles where it is not enabled, and
 gating would then save less. The block's power on the workload is given in
 the README for each release, by group and by unit (``make power-groups``).
 
+Power recovery
+--------------
+
+Besides the SRAM clock gates, three steps recover the logic's own power at
+1 GHz. Their figures are in the run record "Power recovery at 1 GHz".
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Registers that hold through a feedback multiplexer take their clock pin's
+energy in every cycle. Where the power report showed a group worth at least
+0.02 mW at 1 GHz, from its flip-flops' power and the duty of its load
+condition on the workload (``scripts/hold_registers.py``), the group is
+clocked through a gate of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - registers
+     - bits
+     - gate enable
+   * - output lane 0 and lane 1 lines
+     - 2 x 42
+     - a line sent on the lane
+   * - output filter valid bits
+     - 32
+     - reset, or a line kept in the filter
+   * - event counters 3 to 12 and 14 to 16
+     - 32 each
+     - reset, or an increment held for the counter
+   * - event counters 0 to 2 and 13, upper 24 bits
+     - 24 each
+     - reset, or a carry out of the low byte
+
+The four busiest counters (events, calls, returns and filter drops) count in
+31 to 100% of cycles, so only their upper bits are gated. The output queue's
+lines are loaded in every cycle past the queue's count and are not gated. The
+lane gates' enable comes from the send decision, late in the cycle, and the
+layout closes it with the rest. Each new gate behaves as the multiplexer did,
+cycle for cycle, so the registers' values are unchanged.
+
+Recovery pass
+~~~~~~~~~~~~~
+
+After timing repair on the router's wires, a recovery pass returns cells to
+smaller sizes and higher threshold voltages where setup slack at SS allows.
+The ECO revision adds about 30 ps on its paths and cannot resize a base cell,
+so the pass leaves alone the fan-in of every register of the walker, of the
+training unit and of the identification value's bit 1, and the fan-out of the
+walker's registers, about 9,000 cells. Those cells keep the sizes that closure
+gave them, and their paths keep their slack.
+
+Clock gate placement
+~~~~~~~~~~~~~~~~~~~~
+
+A clock gate's clock runs 69 to 141 ps ahead of its registers' at SS, and its
+enable loses that time. Moving each gate to the centre of its flip-flops
+before the tree was tried and left that figure as it was (68.8 to 141.7 ps),
+because the time is the insertion of the branch below the gate, which the
+spread of its flip-flops sets: a checkpoint's 92 flip-flops span about 200 um
+and a stack frame's 73 span about 160 um. The move is not kept.
+
+Synthesis
+~~~~~~~~~
+
+Synthesis maps for 1.25 ns, as before. Mapping for 1.0 ns would size cells
+and swap threshold voltages across the block ahead of placement, where the
+repair after the clock tree does so only on the paths that the placed design
+needs. The synthesized netlist has 43,689 cells. The routed layout has 55,851
+placed cells, within the ceiling of 100,000, of which 11.3% are SLVT, within
+32% (``make layout-report``). By unit the training unit comes nearest its
+budget, at 32.0%.
+
 Power
 -----
 
@@ -1091,15 +1165,11 @@ synthesized netlist, closed at 1 GHz on the same outline, pins and spare pool
 (section "1 GHz grade"). The ECO revision's edit is taken onto that layout's
 spares, as it was onto release 2.0's.
 
-Release 4.0 changes the SRAM wrappers and the bank after the freeze, for a
-reason from the power report. On release 3.1's workload at 1 GHz the SRAMs
+Release 4.0 changes the SRAM wrappers, the bank, the output and the
+registers after the freeze, for a reason from the power report. On release 3.1's workload at 1 GHz the SRAMs
 drew 51.6 mW of the block's 64.19 mW, and 26.9 mW of that was their clock
 pins' energy in every cycle, whether the SRAM was enabled or not (section
 "SRAM clock gates"). Function, cycle timing, ports, outline, macro places,
 pins, grid and spare pool stay. The new RTL is synthesized again for 1.25 ns,
-as before. Mapping for 1.0 ns would size cells and swap threshold voltages
-across the block ahead of placement, where the repair after the clock tree
-does so only on the paths that the placed design needs, and this release
-recovers power. The synthesized netlist has 43,617 cells, against 43,898 in
-release 3.1. The ECO revision's edit is taken onto the new layout's spares,
+as before (section "Power recovery"). The ECO revision's edit is taken onto the new layout's spares,
 and it no longer names the synthesized netlist's generated nets.

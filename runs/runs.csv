@@ -67,3 +67,8 @@ release-3.1/release-run,84a85b9,sign-off (release),294.8,0.0,8.4,0,0,9342
 release-3.1/release-run-1g,84a85b9,sign-off (release),44.8,0.0,8.4,0,0,9342
 release-3.1/release-run-eco,84a85b9,sign-off (release),265.1,0.0,8.4,0,0,9342
 release-3.1/release-run-eco-1g,84a85b9,sign-off (release),15.1,0.0,8.4,0,0,9342
+power-recovery-4.0/sram-clock-gates,859a2e5,sign-off (slack only),53.1,0.0,9.1,1,,
+power-recovery-4.0/recovery-pass,e462ec6,sign-off (slack only),26.1,0.0,10.2,1,,
+power-recovery-4.0/gates-moved,e462ec6 (uncommitted),sign-off (slack only),28.5,0.0,9.1,0,,
+power-recovery-4.0/register-gates-gates-moved,c23f2ef (uncommitted),sign-off (slack only),21.6,0.0,9.3,0,,
+power-recovery-4.0/register-gates,c23f2ef,sign-off (slack only),28.2,0.0,9.1,0,,

@@ -23,6 +23,41 @@ clock and hold buffers grey. The ten SRAMs (light grey) stand in one band,
 bank 0 west of bank 1, with their pin channels between them (picture made by
 `make unit-picture`; the routed view with its wires is in the specification).
 
+## Release 4.0, in progress
+
+Main holds a candidate of release 4.0, which recovers power at 1 GHz. It is
+not signed off: the figures below are from sign-off runs of single checks on
+candidate layouts (run record "Power recovery at 1 GHz"), and the release run
+has not been made. Release 3.1 (commit 84a85b9) stays the signed-off release.
+
+- Each SRAM's clock pin is driven by a clock gate of its own, enabled from the
+  bank's requests ahead of arbitration, which equal ce_in in every cycle
+  (specification, section "SRAM clock gates"). The SRAM group of the clock
+  tree drives the gates and keeps its early arrival at the SRAM pins.
+- A power recovery pass after global routing returns sizes and threshold
+  voltages where setup slack allows, and leaves the cells of the ECO's paths
+  as they are (specification, section "Power recovery").
+- Registers that hold through a feedback multiplexer are clocked through
+  gates where the power report shows them worth it: the event counters, the
+  output lanes and the filter valid bits.
+- `make power-groups` splits a sign-off power run by group, unit and SRAM, and
+  `make sram-duty` counts each SRAM's enable duty on the workload.
+
+Power on the workload, base revision (mW):
+
+| layout | 800 MHz | 1 GHz | setup at SS, 1.0 ns |
+|---|---|---|---|
+| release 3.1 (84a85b9) | 51.80 | 64.19 | +44.8 ps |
+| SRAM clock gates (859a2e5) | 40.32 | 49.88 | +53.1 ps |
+| and the recovery pass (e462ec6) | 40.00 | 49.52 | +26.1 ps |
+| and register clock gates (c23f2ef) | 40.00 | 49.48 | +28.2 ps |
+| goal | 40.9 | 50.5 | |
+
+By group at 1 GHz, release 3.1 against the candidate of c23f2ef: SRAMs' stated
+power 23.00 and 23.00, their clock pins 26.90 and 13.42, their other pins and
+leakage 1.73 and 1.44, clock tree and gates 2.12 and 1.89, flip-flops 3.85 and
+3.31, combinational cells 6.59 and 6.41.
+
 ## Release 3.1
 
 Release 3.1 is commit 84a85b9. The RTL, netlist and both layouts are release
@@ -167,7 +202,9 @@ The run record "Release 3.0" sets release 2.0's figures beside these.
 ## Status
 
 Both revisions are signed off at both grades at release 3.1 (commit
-84a85b9), as at release 3.0 (commit 650a592), with no item pending. The release run printed these checks as
+84a85b9), as at release 3.0 (commit 650a592), with no item pending. Main's
+later commits hold the candidate of release 4.0 (section "Release 4.0, in
+progress"), which is not signed off. The release run printed these checks as
 having nothing to judge, with these reasons: antenna, "the kit has no antenna
 rules"; rebuilt, "no [[rebuilt]] view is listed"; levels, "no macro is a
 hardened block with a gds and no netlist"; faults, "no [[fault]] is listed for
