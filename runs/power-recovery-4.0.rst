@@ -114,15 +114,19 @@ Register clock gates
 ~~~~~~~~~~~~~~~~~~~~
 
 The flip-flops fall from 3.86 to 3.31 mW at 1 GHz, as the groups' estimate of
-0.57 mW gave. The combinational cells rise by 0.30 to 0.40 mW, and the
-block saves only 0.04 to 0.18 mW. Synthesis put the worst path at -338 ps at
-1.25 ns against -109 ps before, from the output queue's count through the
-send decision into the queue lines and the lane gates' enables: the lane gates
-move the late send decision onto a clock gate's enable, whose clock is about
-110 ps early, and the layout sizes that logic up to close it. Without the
-output's gates (lanes and filter valid bits), synthesis came back to -109 ps,
-and that layout's global route left 5 gcell edges over the router's adjusted
-capacity, with free tracks, near (74, 123) um, so it was not taken further.
+0.57 mW gave. The combinational cells rise by 0.30 to 0.40 mW and the clock
+tree by 0.06 to 0.08 mW, so the block saves only 0.04 to 0.18 mW. Synthesis
+put the worst path at -338 ps at 1.25 ns against -109 ps before, from the
+output queue's count through the send decision into the queue lines and the
+lane gates' enables, whose clock is about 110 ps early. A layout without the
+output's gates (lanes and filter valid bits) was made to test whether that
+path explains the rise: synthesis came back to -109 ps, but its global route
+left 5 gcell edges over the router's adjusted capacity, with free tracks,
+near (74, 123) um, and routed anyway for the measurement it drew 49.82 mW at
+1 GHz, with 6.55 mW of combinational cells and 1.92 mW of clock tree (1,283
+cells against 1,153). The rise is therefore not the lane gates' path alone,
+and layouts of nearly the same netlist differ by up to 0.35 mW through their
+placement, tree and repair.
 
 Result
 ------
@@ -130,9 +134,10 @@ Result
 The candidate of commit c23f2ef draws 40.00 mW at 800 MHz and 49.48 mW at
 1 GHz, within the goals of 40.9 and 50.5 mW. The logic's own recovery gives
 0.40 mW at 1 GHz on it (49.88 to 49.48 mW) and 0.56 mW on the layout with the
-gates moved, against the 0.6 mW that the plan asks for. Between layouts of
-the same RTL and flow, placement alone moves the block's power by about
-0.15 mW.
+gates moved, against the 0.6 mW that the plan asks for. Layouts of nearly
+the same netlist differ by up to 0.35 mW, more than the gate move's or the
+register gates' net figure, so those two steps are not resolved by one layout
+each.
 
 Not run or open
 ---------------
@@ -140,6 +145,8 @@ Not run or open
 - The ECO revision on these candidates, its timing at 1.0 ns and the whole
   sign-off of any level.
 - Setup slack at 1.25 ns on each candidate.
-- The output's gates without their lane gates, to a routed layout.
+- The layouts' spread in power: several layouts of one netlist, or a flow
+  that repeats its tree and repair more closely, would resolve steps under
+  0.35 mW.
 - Clock gates at the ends of their branches: a gate cloned for each local
   cluster of its flip-flops would make the branch below it short; not tried.
