@@ -179,39 +179,31 @@ The offer is suppressed in the intake when the callee's line equals the
 caller's. The offer already requires bits 47:37 of the two addresses to be
 equal, so the ECO adds the compare of bits 36:6. The intake's compare for
 direct recursion (``event_target == current.entry``) is built from per-bit
-equalities that are AND-ed in groups, and eight of its nets cover bits 36:6
-exactly:
+equalities that are AND-ed in groups, and a few of its nets cover bits 36:6
+exactly. On release 3.0's layout eight nets did, from a group of bits 6, 7,
+15, 16, 24, 25, 34 and 35 down to single bits.
 
-================  ===========================================
-net               equal bits of ``event_target`` and the entry
-================  ===========================================
-``_19935_``       6, 7, 15, 16, 24, 25, 34, 35
-``_20730_``       10, 11, 12, 20, 21, 28, 29, 30
-``_21047_``       8, 9, 17, 18, 19, 26, 27, 36
-``_20252_``       13, 22
-``_20014_``       23, 31
-``_20093_``       14
-``_20053_``       32
-``_19614_``       33
-================  ===========================================
+Synthesis names these nets, and each synthesis of new RTL names them anew and
+may group the bits differently, so the script finds them by function. It walks
+forward up to ten gates from ``u_intake.event_target[36:6]`` and keeps each
+net, not driven by a buffer or inverter, that compares one set of bits of the
+target with the same bits of the frames' entry addresses (bit k of the entry
+is bit k+25 of a stored frame) and otherwise reads only the top pointers and
+``u_intake.event_thread``, so that no recursion count or occupancy is folded
+in. Each candidate is also checked by value with the cells' functions: a
+change of any one of its bits on either side must flip it. The groups are the
+candidates that no larger candidate covers. The script stops if two nets
+compare the same bits, or if the groups do not cover bits 36:6 exactly once,
+and a group that is low on equal bits takes an inverter.
 
-No register name leads to these nets by a short path, so the script takes them
-by their synthesized names and checks each one's fan-in. The base's timing
-repair may rebuild a group's gate under a new name, as it did on a first
-1 GHz layout of release 3.0 (``_19614_`` became ``net15611``). The script then
-takes the one net within eight gates of the group's first target flip-flop,
-not driven by a buffer or inverter, whose fan-in is exactly the group's, and
-stops if it finds none or more than one. On release 3.0's layout every group
-kept its name. It must read exactly
-the listed bits of ``u_intake.event_target`` and the same bits of the frames'
-entry addresses (bit k of the entry is bit k+25 of a stored frame), and
-otherwise only the top pointers and ``u_intake.event_thread``, so that no
-recursion count or occupancy is folded into a group. Together the groups must
-cover bits 36:6. The offer (``train_valid``) is the net ``_19252_`` from
-``_50432_`` (AND3), whose fan-in must read bits 47 and 37 of the target and no
-bit of 36:30. Its new value is
-``AND(_19252_, NAND(AND4(first four groups), AND4(last four)))``, which takes
-every load of ``_19252_`` (``rebuffer6431/A`` in the routed database).
+The offer (``train_valid``) may be folded by synthesis into the training
+queue's load with the queue-full term, so the script masks the offer's own
+term: the one net, found from the target's region bits 47:37, whose fan-in
+reads the event type and no training register and whose every load leads
+into the training queue, and which reads none of bits 36:6. The groups are
+combined by AND gates of up to five inputs, level by level, into one line
+compare, and the term is masked beside its loads, so that the long wire from
+the groups to the loads is driven by an AND2x2.
 
 NAND4 exists only in the sizes that the flow's don't-use list excludes
 (``*xp*``), so the compare takes four cells rather than three. The

@@ -53,6 +53,28 @@ Power on the workload, base revision (mW):
 | and register clock gates (c23f2ef) | 40.00 | 49.48 | +28.2 ps |
 | goal | 40.9 | 50.5 | |
 
+Open for release 4.0:
+
+- The release run (`make signoff SIGNOFF_ARGS=--release` from a fresh clone),
+  the record, the hand-off views, the layout picture and the mutant draws at
+  seeds 2 and 4 on the new RTL have not been made.
+- The ECO edit now finds the recursion compare's groups and the offer's term
+  by function, since each synthesis names them anew. On a base with the SRAM
+  gates alone it passed its proofs, the probe, the mask check and scan shift,
+  with +3.7 ps of setup at SS at 1.0 ns on the training offer's path; on the
+  candidate of c23f2ef it still stops where the offer's term reaches its loads
+  through an OR gate.
+- The logic's own recovery gives 0.40 mW at 1 GHz on the candidate (0.56 mW
+  on a layout with the gates moved), against the 0.6 mW that the plan asks;
+  layouts of nearly one netlist differ by up to 0.35 mW.
+- Clock gates at the ends of their branches: moving each gate to its
+  flip-flops' centre left its early clock as it was; cloning a gate for each
+  cluster of its flip-flops was not tried.
+- The global route of some candidate layouts left one to five gcell edges
+  over the router's adjusted capacity, each with free tracks; the flow starts
+  detailed routing only with none, which the candidate of c23f2ef meets.
+- The training unit's SLVT share is 32.0% on the candidate, at its budget.
+
 By group at 1 GHz, release 3.1 against the candidate of c23f2ef: SRAMs' stated
 power 23.00 and 23.00, their clock pins 26.90 and 13.42, their other pins and
 leakage 1.73 and 1.44, clock tree and gates 2.12 and 1.89, flip-flops 3.85 and
