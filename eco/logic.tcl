@@ -531,80 +531,9 @@ for {set bit 0} {$bit < 9} {incr bit} {
 }
 
 # training offer
-# The groups of the intake's recursion compare that cover bits 36:6 of the two addresses. Their
-# names are those of the frozen synthesized netlist, so their fan-in is checked bit by bit.
-set groups {
-  _19935_ {6 7 15 16 24 25 34 35}
-  _20730_ {10 11 12 20 21 28 29 30}
-  _21047_ {8 9 17 18 19 26 27 36}
-  _20252_ {13 22}
-  _20014_ {23 31}
-  _20093_ {14}
-  _20053_ {32}
-  _19614_ {33}
-}
-
-# A group's net that the base's timing repair rebuilt under another name is found again by its
-# fan-in: the one net, not driven by a buffer or inverter, within a few gates of the group's target
-# flip-flops whose registers are those of the group alone.
-proc group_cone_matches {net bits} {
-  set target_bits {}
-  set entry_bits {}
-  foreach register [cone_registers $net] {
-    if {[regexp {^u_intake\.event_target\[(\d+)\]\$} $register -> bit]} {
-      lappend target_bits $bit
-    } elseif {[regexp {^u_intake\.g_thread\[\d\]\.g_frame\[\d+\]\.stored\[(\d+)\]\$} $register -> bit]
-              && $bit >= 25} {
-      lappend entry_bits [expr {$bit - 25}]
-    } elseif {![regexp {^u_intake\.(top\[\d+\]|event_thread)\$} $register]} {
-      return 0
-    }
-  }
-  set bits [lsort -integer $bits]
-  expr {[lsort -integer -unique $target_bits] eq $bits && [lsort -integer -unique $entry_bits] eq $bits}
-}
-
-proc group_net {name bits} {
-  set net [$::block findNet $name]
-  if {$net ne "NULL"} {
-    return $net
-  }
-  set flop [instance "u_intake.event_target\[[lindex $bits 0]\]\$_DFF_P_"]
-  set level [list [pin_net $flop QN]]
-  set seen [dict create]
-  set found {}
-  for {set depth 0} {$depth < 8 && [llength $level]} {incr depth} {
-    set next {}
-    foreach net $level {
-      foreach iterm [loads $net] {
-        set inst [$iterm getInst]
-        if {[is_sequential $inst]} {
-          continue
-        }
-        set output [pin_net $inst Y]
-        if {[dict exists $seen [$output getId]]} {
-          continue
-        }
-        dict set seen [$output getId] 1
-        lappend next $output
-        if {![is_repeater $inst] && [group_cone_matches $output $bits]} {
-          lappend found $output
-        }
-      }
-    }
-    set level $next
-  }
-  if {[llength $found] != 1} {
-    fail "group $name is gone, and [llength $found] nets ([lmap net $found {$net getName}]) have its fan-in"
-  }
-  puts "eco: group $name found again as [[lindex $found 0] getName]"
-  return [lindex $found 0]
-}
-
-set covered {}
-set group_nets {}
-foreach {name bits} $groups {
-  set net [group_net $name $bits]
+# The bits of event_target and of the top frame's entry that a net compares, or nothing when it
+# reads any other register than the top pointers and event_thread.
+proc compare_bits {net} {
   set target_bits {}
   set entry_bits {}
   foreach register [cone_registers $net] {
@@ -615,50 +544,311 @@ foreach {name bits} $groups {
       # the frame's entry address starts at bit 25 of the stored frame
       lappend entry_bits [expr {$bit - 25}]
     } elseif {![regexp {^u_intake\.(top\[\d+\]|event_thread)\$} $register]} {
-      fail "group $name reads $register"
+      return ""
     }
   }
-  set bits [lsort -integer $bits]
-  if {[lsort -integer -unique $target_bits] ne $bits || [lsort -integer -unique $entry_bits] ne $bits} {
-    fail "group $name compares target bits [lsort -integer -unique $target_bits] and entry bits\
-      [lsort -integer -unique $entry_bits], not $bits"
-  }
-  lappend covered {*}$bits
-  lappend group_nets $net
+  list [lsort -integer -unique $target_bits] [lsort -integer -unique $entry_bits]
 }
+
+# a cell output's function from the library, as a Tcl expression over the array values
+proc cell_function {master pin} {
+  if {![info exists ::cell_functions($master/$pin)]} {
+    set cell [lindex [get_lib_cells */$master] 0]
+    if {$cell eq ""} {
+      fail "no library cell $master"
+    }
+    set port [$cell find_liberty_port $pin]
+    set function [expr {$port eq "NULL" ? "" : [$port function]}]
+    if {$function eq ""} {
+      fail "$master/$pin has no function in the library"
+    }
+    regsub -all {[A-Za-z_][A-Za-z0-9_]*} $function {$values(&)} function
+    set ::cell_functions($master/$pin) [string map {* && + ||} $function]
+  }
+  return $::cell_functions($master/$pin)
+}
+
+# value of a net for the given register values (Q, 0 for a register not given)
+proc net_value {net registers} {
+  if {[dict exists $::net_values [$net getId]]} {
+    return [dict get $::net_values [$net getId]]
+  }
+  set iterm [driver $net]
+  if {$iterm eq ""} {
+    fail "[$net getName] has no driver"
+  }
+  set inst [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  if {[is_sequential $inst]} {
+    set name [string map {\\ {}} [$inst getName]]
+    set value [expr {[dict exists $registers $name] && [dict get $registers $name]}]
+    set value [expr {$pin eq "QN" ? !$value : $value}]
+  } else {
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        set values([[$input getMTerm] getName]) [net_value [$input getNet] $registers]
+      }
+    }
+    set value [expr [cell_function [master_of $inst] $pin]]
+  }
+  dict set ::net_values [$net getId] $value
+  return $value
+}
+
+proc evaluate {net registers} {
+  set ::net_values [dict create]
+  net_value $net $registers
+}
+
+# The sense of a compare of the given bits: 1 if the net is high when the target and every frame's
+# entry agree on them, 0 if low, and nothing if a single bit flipped on either side does not invert
+# it. Every frame is given the same entry bits, so the frame that the top pointers select does
+# not matter.
+proc compare_sense {net bits} {
+  set registers [cone_registers $net]
+  set sense ""
+  foreach pattern {0 1} {
+    set values [dict create]
+    foreach register $registers {
+      if {[regexp {^u_intake\.event_target\[(\d+)\]\$} $register -> bit]} {
+        dict set values $register [expr {($bit + $pattern) % 2}]
+      } elseif {[regexp {\.stored\[(\d+)\]\$} $register -> bit] && $bit >= 25} {
+        dict set values $register [expr {($bit - 25 + $pattern) % 2}]
+      }
+    }
+    set agree [evaluate $net $values]
+    if {$sense ne "" && $agree != $sense} {
+      return ""
+    }
+    set sense $agree
+    foreach bit $bits {
+      foreach side [list "event_target\\\[$bit\\\]" "stored\\\[[expr {$bit + 25}]\\\]"] {
+        set flipped $values
+        dict for {register value} $values {
+          if {[regexp "\\.$side\\\$" $register]} {
+            dict set flipped $register [expr {!$value}]
+          }
+        }
+        if {[evaluate $net $flipped] == $agree} {
+          return ""
+        }
+      }
+    }
+  }
+  return $sense
+}
+
+# The groups of the intake's recursion compare (event_target == current.entry) that together cover
+# bits 36:6. Synthesis groups the bits anew in every run, so they are found from the target
+# flip-flops of those bits: every net within ten gates, not driven by a buffer or inverter, that
+# compares the same bits of both sides, all within 36:6, and inverts for a single bit flipped on
+# either side. The groups are those whose bits no other such net covers.
 set expected {}
+set level {}
 for {set bit 6} {$bit <= 36} {incr bit} {
   lappend expected $bit
+  lappend level [pin_net [instance "u_intake.event_target\[$bit\]\$_DFF_P_"] QN]
+}
+set seen [dict create]
+set compares {}
+for {set depth 0} {$depth < 10 && [llength $level]} {incr depth} {
+  set next {}
+  foreach net $level {
+    foreach iterm [loads $net] {
+      set inst [$iterm getInst]
+      if {[is_sequential $inst]} {
+        continue
+      }
+      set output [pin_net $inst Y]
+      if {[dict exists $seen [$output getId]]} {
+        continue
+      }
+      dict set seen [$output getId] 1
+      set bits [compare_bits $output]
+      if {$bits eq ""} {
+        continue
+      }
+      lassign $bits target_bits entry_bits
+      set outside 0
+      foreach bit [concat $target_bits $entry_bits] {
+        if {$bit < 6 || $bit > 36} {
+          set outside 1
+        }
+      }
+      if {$outside} {
+        continue
+      }
+      lappend next $output
+      if {[is_repeater $inst] || ![llength $target_bits] || $target_bits ne $entry_bits} {
+        continue
+      }
+      set sense [compare_sense $output $target_bits]
+      if {$sense ne ""} {
+        lappend compares [list $target_bits $output $sense]
+      }
+    }
+  }
+  set level $next
+}
+
+set groups [dict create]
+foreach compare $compares {
+  lassign $compare bits net sense
+  set within 0
+  foreach other $compares {
+    set other_bits [lindex $other 0]
+    if {[llength $other_bits] <= [llength $bits]} {
+      continue
+    }
+    set within 1
+    foreach bit $bits {
+      if {$bit ni $other_bits} {
+        set within 0
+      }
+    }
+    if {$within} {
+      break
+    }
+  }
+  if {!$within} {
+    dict lappend groups $bits [list $net $sense]
+  }
+}
+
+set covered {}
+set group_nets {}
+foreach bits [lsort -integer -index 0 [dict keys $groups]] {
+  set nets [dict get $groups $bits]
+  if {[llength $nets] != 1} {
+    fail "bits $bits are compared by [llength $nets] nets ([lmap entry $nets {[lindex $entry 0] getName}])"
+  }
+  lassign [lindex $nets 0] net sense
+  puts "eco: group [$net getName] compares bits $bits[expr {$sense ? "" : ", inverted"}]"
+  lappend covered {*}$bits
+  if {!$sense} {
+    set equal [new_net "eco_training_equal[lindex $bits 0]"]
+    new_cell INVx1_ASAP7_75t_R "eco_training_equal[lindex $bits 0]" [list A $net Y $equal]
+    set net $equal
+  }
+  lappend group_nets $net
 }
 if {[lsort -integer $covered] ne $expected} {
   fail "the groups cover bits [lsort -integer $covered], not 36:6"
 }
 
-set offer [named_net _19252_]
-set offer_registers [cone_registers $offer]
-foreach register {{u_intake.event_target[47]$_DFF_P_} {u_intake.event_target[37]$_DFF_P_}} {
-  if {[lsearch -exact $offer_registers $register] < 0} {
-    fail "the offer [$offer getName] does not read $register"
+# The offer (train_valid) is not one net of its own, since synthesis folds it into the training
+# queue's load terms. Its own term is the one net in the fan-out of the target's region bits,
+# not driven by a buffer or inverter, whose fan-in reads the event type and no training register,
+# and every load of which leads into the training queue.
+proc feeds_training {iterm} {
+  set inst [$iterm getInst]
+  if {[is_sequential $inst]} {
+    return [string match {u_table.u_training.*} [string map {\\ {}} [$inst getName]]]
   }
-}
-if {[lsearch -glob $offer_registers {u_intake.event_target\[3[0-6]\]*}] >= 0} {
-  fail "the offer [$offer getName] already reads bits 36:30 of the target"
-}
-set offer_loads [loads $offer]
-if {[llength $offer_loads] == 0} {
-  fail "the offer [$offer getName] has no load"
+  expr {[lsearch -glob [cone_registers [pin_net $inst Y]] {u_table.u_training.*}] >= 0}
 }
 
-set line_low [new_net eco_training_line_low]
-new_cell AND4x1_ASAP7_75t_R eco_training_line_low \
-  [list A [lindex $group_nets 0] B [lindex $group_nets 1] C [lindex $group_nets 2] D [lindex $group_nets 3] Y $line_low]
-set line_high [new_net eco_training_line_high]
-new_cell AND4x1_ASAP7_75t_R eco_training_line_high \
-  [list A [lindex $group_nets 4] B [lindex $group_nets 5] C [lindex $group_nets 6] D [lindex $group_nets 7] Y $line_high]
-set other_line [new_net eco_training_other_line]
-new_cell NAND2x1_ASAP7_75t_R eco_training_other_line [list A $line_low B $line_high Y $other_line]
+set level {}
+for {set bit 37} {$bit <= 47} {incr bit} {
+  lappend level [pin_net [instance "u_intake.event_target\[$bit\]\$_DFF_P_"] QN]
+}
+set seen [dict create]
+set offers {}
+for {set depth 0} {$depth < 12 && [llength $level]} {incr depth} {
+  set next {}
+  foreach net $level {
+    foreach iterm [loads $net] {
+      set inst [$iterm getInst]
+      if {[is_sequential $inst]} {
+        continue
+      }
+      set output [pin_net $inst Y]
+      if {[dict exists $seen [$output getId]]} {
+        continue
+      }
+      dict set seen [$output getId] 1
+      set registers [cone_registers $output]
+      if {[lsearch -glob $registers {u_table.u_training.*}] >= 0} {
+        continue
+      }
+      lappend next $output
+      if {[is_repeater $inst] || [lsearch -glob $registers {u_intake.event_type*}] < 0} {
+        continue
+      }
+      set sinks [sinks $output]
+      set all [llength $sinks]
+      foreach sink $sinks {
+        if {![feeds_training $sink]} {
+          set all 0
+          break
+        }
+      }
+      if {$all} {
+        lappend offers $output
+      }
+    }
+  }
+  set level $next
+}
+if {[llength $offers] != 1} {
+  fail "[llength $offers] nets ([lmap net $offers {$net getName}]) are the offer's own term"
+}
+set offer [lindex $offers 0]
+puts "eco: offer term [$offer getName]"
+if {[lsearch -regexp [cone_registers $offer] {^u_intake\.event_target\[([6-9]|[12]\d|3[0-6])\]}] >= 0} {
+  fail "the offer [$offer getName] already reads bits 36:6 of the target"
+}
+# a term the new compare can mask only where every load ANDs it in
+foreach sink [sinks $offer] {
+  if {![string match AND* [master_of [$sink getInst]]]} {
+    fail "the offer [$offer getName] drives [pin_name $sink] of a [master_of [$sink getInst]], not an AND gate"
+  }
+}
+set offer_loads [loads $offer]
+
+# AND gates of up to five groups, level by level, into one line compare
+set terms $group_nets
+set stage 0
+while {[llength $terms] > 1} {
+  set count [expr {([llength $terms] + 4) / 5}]
+  set next {}
+  for {set gate 0} {$gate < $count} {incr gate} {
+    set inputs [lrange $terms [expr {$gate * [llength $terms] / $count}] \
+      [expr {($gate + 1) * [llength $terms] / $count - 1}]]
+    if {[llength $inputs] == 1} {
+      lappend next [lindex $inputs 0]
+      continue
+    }
+    set name "eco_training_line${stage}_$gate"
+    set line [new_net $name]
+    switch [llength $inputs] {
+      2 {
+        new_cell AND2x2_ASAP7_75t_R $name [list A [lindex $inputs 0] B [lindex $inputs 1] Y $line]
+      }
+      3 - 4 {
+        new_cell AND4x1_ASAP7_75t_R $name [list A [lindex $inputs 0] B [lindex $inputs 1] \
+          C [lindex $inputs 2] D [lindex $inputs end] Y $line]
+      }
+      5 {
+        new_cell AND5x1_ASAP7_75t_R $name [list A [lindex $inputs 0] B [lindex $inputs 1] \
+          C [lindex $inputs 2] D [lindex $inputs 3] E [lindex $inputs 4] Y $line]
+      }
+    }
+    lappend next $line
+  }
+  set terms $next
+  incr stage
+}
+set line [lindex $terms 0]
+
+# The offer is masked as NOT(line OR NOT offer) in a NOR2 beside its loads, about 40 um from the
+# groups, so the last AND gate (an AND2x2 for six to ten groups) drives that wire. With the x1
+# gates driving it, a NAND2 there and an AND2 beside the loads missed 1 GHz at SS by 32.6 ps,
+# and an AOI22 fed by the AND4 and AND5 by 17.6 ps.
+set offer_n [new_net eco_training_offer_n]
+new_cell INVx1_ASAP7_75t_R eco_training_offer_n [list A $offer Y $offer_n]
 set new_offer [new_net eco_training_offer]
-new_cell AND2x2_ASAP7_75t_R eco_training_offer [list A $offer B $other_line Y $new_offer]
+new_cell NOR2x1_ASAP7_75t_R eco_training_offer [list A $line B $offer_n Y $new_offer]
 foreach iterm $offer_loads {
   reconnect $iterm $new_offer
 }
