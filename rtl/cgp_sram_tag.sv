@@ -15,7 +15,8 @@ module cgp_sram_tag
 
   // The SRAM is clocked only in the cycles that enable it. clock_enable is formed from the
   // bank's requests ahead of arbitration and equals ce_in in every cycle (specification,
-  // section "SRAM clock gates"); the check below stops a simulation in which it does not.
+  // section "SRAM clock gates"). The checks below stop a simulation in which they differ, or in
+  // which the gate passes an edge with ce_in low.
   cgp_sram_clock_gate u_gate (
     .clk         (clk),
     .enable      (clock_enable),
@@ -27,6 +28,12 @@ module cgp_sram_tag
   always_ff @(posedge clk) begin
     if ((clock_enable != ce_in) === 1'b1) begin
       $error("SRAM clock gate: enable %b differs from ce_in %b", clock_enable, ce_in);
+    end
+  end
+
+  always @(posedge sram_clk) begin
+    if (scan_en === 1'b0 && ce_in === 1'b0) begin
+      $error("SRAM clock gate: clock edge with ce_in low");
     end
   end
   // synthesis translate_on

@@ -86,20 +86,22 @@ check-register-map-cases:
 	done
 	@echo "check-register-map-cases: PASS, every wrong copy failed the check"
 
-# The SRAM clock gates' enable check on a copy of the RTL whose data SRAM gates open on every
-# pending write, not only for the write's way. The target passes only if the training run stops
-# on the check.
+# The SRAM clock gates' checks on copies of the RTL: one whose data SRAM gates open on every
+# pending write, not only for the write's way, and one whose gates are always open, as with a
+# test enable stuck high. The target passes only if each copy's training run stops on its check.
 SRAM_GATE_CASE := $(BUILD)/sram-gate-case
+SRAM_GATE_CASES := sram_gate_enable_every_way:'SRAM clock gate: ' sram_gate_always_open:'SRAM clock gate: clock edge with ce_in low'
 
 .PHONY: sram-gate-enable-case
 sram-gate-enable-case:
-	rm -rf $(SRAM_GATE_CASE) && mkdir -p $(SRAM_GATE_CASE)
-	cp -r rtl $(SRAM_GATE_CASE)/
-	patch -p1 --fuzz=0 -d $(SRAM_GATE_CASE) < tests/cases/sram_gate_enable_every_way.patch
-	rtl="$(SRAM_GATE_CASE)/rtl/cgp_pkg.sv $$(ls $(SRAM_GATE_CASE)/rtl/*.sv | grep -v cgp_pkg.sv | sort | tr '\n' ' ')"; \
-	if $(MAKE) --no-print-directory bench-run-training BENCH_DIR=$(SRAM_GATE_CASE)/bench BENCH_RTL="$$rtl" \
-	    > $(SRAM_GATE_CASE)/run.log 2>&1; then \
-	  cat $(SRAM_GATE_CASE)/run.log; echo "SRAM gate case: the run passed"; exit 1; fi
-	grep -v '^make' $(SRAM_GATE_CASE)/run.log
-	grep -q 'SRAM clock gate: enable' $(SRAM_GATE_CASE)/bench/training.log
-	echo "SRAM gate case: the enable check stopped the run"
+	@for item in $(SRAM_GATE_CASES); do \
+	  name=$${item%%:*}; message=$${item#*:}; copy=$(SRAM_GATE_CASE)/$$name; \
+	  rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ && \
+	  patch -p1 --fuzz=0 -d $$copy < tests/cases/$$name.patch > /dev/null || exit 1; \
+	  rtl="$$copy/rtl/cgp_pkg.sv $$(ls $$copy/rtl/*.sv | grep -v cgp_pkg.sv | sort | tr '\n' ' ')"; \
+	  if $(MAKE) --no-print-directory bench-run-training BENCH_DIR=$$copy/bench BENCH_RTL="$$rtl" > $$copy/run.log 2>&1; then \
+	    cat $$copy/run.log; echo "SRAM gate case $$name: the run passed"; exit 1; fi; \
+	  grep -m1 'FAIL training' $$copy/run.log; \
+	  grep -q "$$message" $$copy/bench/training.log || { echo "SRAM gate case $$name: no '$$message'"; exit 1; }; \
+	  echo "SRAM gate case $$name: the check stopped the run"; \
+	done
