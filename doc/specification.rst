@@ -783,12 +783,15 @@ at most a few gates (the training read request also depends on the write
 buffer's count), and no grant is on an enable's path.
 
 In simulation each SRAM wrapper compares the two at every clk_core edge and
-stops the run with an error where both are known and differ. An unknown value
-on either side is left to the four-state run, which checks that no control
-output is unknown after reset. Every testbench run and every mutant run of the
-sign-off execute the check, and ``make sram-gate-enable-case`` shows it
-stopping the training run on a copy of the RTL whose data gates open for every
-buffered write.
+stops the run with an error where both are known and differ, and also where
+the gate passes a clock edge while ``ce_in`` is low in function. An unknown
+value on either side is left to the four-state run, which checks that no
+control output is unknown after reset. Every testbench run on the RTL executes
+both checks, at both periods. The sign-off's mutant runs simulate a netlist
+elaborated from the RTL, which leaves simulation-only code out, so they do not.
+``make sram-gate-enable-case`` shows the checks stopping the training run on a
+copy of the RTL whose data gates open for every buffered write, and on one
+whose gates are always open.
 
 Timing
 ~~~~~~

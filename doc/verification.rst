@@ -1269,3 +1269,45 @@ A whole run on the block took 85 to 120 s, of which the tiled XOR took 63 to
 92 s, so cells that are the same in both files are not compared
 hierarchically. If the flow's GDS writer numbered PLACEMENT_BLK otherwise, the
 check would stop as unable to judge until ``MASK_READER_LAYERS`` is changed.
+
+SRAM clock gates and register clock gates
+-----------------------------------------
+
+The SRAM wrappers check in simulation that each gate's enable equals its
+SRAM's ``ce_in`` and that the gate passes no clock edge while ``ce_in`` is
+low in function (specification, section "SRAM clock gates"). The register
+clock gates of release 4.0 replace feedback multiplexers cycle for cycle, so
+they need no check of their own beyond the bench's outputs.
+
+At commit 46b5086 the locked testbench passed all twelve runs at 1.25 ns and
+at 1.0 ns (``make bench`` and ``make bench BENCH_PERIOD=1.0``), with both
+checks armed, and the four-state training run passed (``make
+bench-four-state``). ``make sram-gate-enable-case`` stopped the training run
+on both copies of the RTL it makes: the one whose data gates open for every
+buffered write stopped at 389 ns in bank 1's data way 1, and the one whose
+gates are always open at the first edge in bank 0's tag SRAM.
+
+The sign-off's own mutant draw on the candidate RTL (``make ci`` at commit
+c1b7adb, and ``make signoff-function`` at commit 46b5086) caught 28 of 30 in
+both revisions and 20 of 20 in control logic. It simulates a netlist
+elaborated from the RTL, without the wrappers' checks, and two mutants
+survive in each revision:
+
+=======================================  ==========================================================
+survivor                                 reason
+=======================================  ==========================================================
+cgp_sram_clock_gate.sv:11, the test      The gate of bank 0's data way 2 is always open, so the
+enable inverted at the gate of bank 0's  SRAM is clocked in every cycle. ``ce_in`` still decides
+data way 2                               every read and write, so no output changes. The wrappers'
+                                         clock edge check stops such a run on the RTL
+                                         (``make sram-gate-enable-case``), but the mutant runs do
+                                         not contain it.
+cgp_sram_tag.sv:41, address bit 0        Every read and write of bank 0's tag SRAM goes to the
+inverted at bank 0's tag SRAM            row with bit 0 flipped, a fixed exchange of row pairs.
+                                         The init sweep clears every row, so the SRAM holds the
+                                         same words under other row numbers, and no output
+                                         changes.
+=======================================  ==========================================================
+
+The draws at seeds 2 and 4, the whole sign-off and the seed sweep have not
+been run on the candidate.
