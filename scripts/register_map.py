@@ -280,9 +280,11 @@ def read_rtl(folder):
 
     # reset values of the configuration registers
     reset_values = {}
+    reset_assignments = []
     for block in re.findall(r"if\s*\(reset\)\s*begin(.*?)end", decode, re.S):
         for name, value in re.findall(r"(\w+)\s*<=\s*([^;]+);", block):
             reset_values[name] = value.strip()
+            reset_assignments.append((name, value.strip()))
 
     # write decode
     write_block = require(r"else\s+if\s*\(access\s*&&\s*request_write\)\s*begin(.*?)\n\s{4}end\s*\n", decode,
@@ -339,8 +341,15 @@ def read_rtl(folder):
                   re.findall(r"assign\s+increment\[(\d+)\]\s*=\s*(?:\d+'\()?(count_\w+)\)?\s*;", decode)}
     if sorted(increments) != list(range(counters)):
         raise ParseError(f"RTL: the increments are not numbered 0 to {counters - 1}")
-    if reset_values.get("counters") != "'0":
-        raise ParseError("RTL: the counters' reset is not '0")
+    # each counter is a register of its own, or its low and high parts under a clock gate of their own
+    if "counters" in reset_values:
+        if reset_values["counters"] != "'0":
+            raise ParseError("RTL: the counters' reset is not '0")
+    else:
+        require(r"assign\s+counters\[i\]\s*=\s*\{high,\s*low\};", decode, "the counters' parts")
+        parts = [value for name, value in reset_assignments if name in ("low", "high")]
+        if not parts or any(value != "'0" for value in parts):
+            raise ParseError("RTL: the counters' reset is not '0")
     for index, name in sorted(increments.items()):
         registers.append({"name": name[len("count_"):].upper(), "address": addresses["COUNTERS"] + index,
                           "access": "RO", "reset": 0, "counter": True,

@@ -84,6 +84,12 @@ check-register-map-cases:
 	    echo "check-register-map-cases: FAIL, $$case passed the check"; exit 1; \
 	  fi; \
 	done
+	@rm -rf $(BUILD)/register-map-case && mkdir -p $(BUILD)/register-map-case && cp -r rtl $(BUILD)/register-map-case/
+	@sed -i '0,/high <= .0;/s//high <= 24'"'"'d1;/' $(BUILD)/register-map-case/rtl/cgp_registers.sv
+	@echo "a copy of the RTL whose gated counters reset their upper bits to 1:"
+	@if python3 scripts/register_map.py check --rtl $(BUILD)/register-map-case/rtl; then \
+	  echo "check-register-map-cases: FAIL, the copy passed the check"; exit 1; \
+	fi
 	@echo "check-register-map-cases: PASS, every wrong copy failed the check"
 
 # The SRAM clock gates' checks on copies of the RTL: one whose data SRAM gates open on every
