@@ -1174,5 +1174,7 @@ drew 51.6 mW of the block's 64.19 mW, and 26.9 mW of that was their clock
 pins' energy in every cycle, whether the SRAM was enabled or not (section
 "SRAM clock gates"). Function, cycle timing, ports, outline, macro places,
 pins, grid and spare pool stay. The new RTL is synthesized again for 1.25 ns,
-as before (section "Power recovery"). The ECO revision's edit is taken onto the new layout's spares,
-and it no longer names the synthesized netlist's generated nets.
+as before (section "Power recovery"). The ECO revision's edit no longer
+names the synthesized netlist's generated nets, so that it can be taken onto
+each new layout's spares; on the candidate layout it does not yet meet 1 GHz
+(README).

@@ -794,16 +794,76 @@ if {[llength $offers] != 1} {
   fail "[llength $offers] nets ([lmap net $offers {$net getName}]) are the offer's own term"
 }
 set offer [lindex $offers 0]
-puts "eco: offer term [$offer getName]"
 if {[lsearch -regexp [cone_registers $offer] {^u_intake\.event_target\[([6-9]|[12]\d|3[0-6])\]}] >= 0} {
   fail "the offer [$offer getName] already reads bits 36:6 of the target"
 }
-# a term the new compare can mask only where every load ANDs it in
-foreach sink [sinks $offer] {
-  if {![string match AND* [master_of [$sink getInst]]]} {
-    fail "the offer [$offer getName] drives [pin_name $sink] of a [master_of [$sink getInst]], not an AND gate"
+
+# input values that fix every output of the gate
+proc holding_values {iterm} {
+  set inst [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  set inputs {}
+  set outputs {}
+  foreach other [$inst getITerms] {
+    set name [[$other getMTerm] getName]
+    if {[$other isOutputSignal]} {
+      lappend outputs $name
+    } elseif {[$other isInputSignal] && $name ne $pin} {
+      lappend inputs $name
+    }
   }
+  set result {}
+  foreach value {0 1} {
+    set values($pin) $value
+    set held 1
+    foreach output $outputs {
+      set function [cell_function [master_of $inst] $output]
+      set results {}
+      for {set code 0} {$code < (1 << [llength $inputs])} {incr code} {
+        for {set index 0} {$index < [llength $inputs]} {incr index} {
+          set values([lindex $inputs $index]) [expr {($code >> $index) & 1}]
+        }
+        lappend results [expr $function]
+      }
+      if {[llength [lsort -unique $results]] != 1} {
+        set held 0
+      }
+    }
+    if {$held} {
+      lappend result $value
+    }
+  }
+  return $result
 }
+
+# The term can be masked only where one value of it, its idle value, holds every gate it enters
+# beyond the repeaters. An idle 0 is the AND-like case, an idle 1 comes with an active-low term.
+set idle {0 1}
+foreach sink [sinks $offer] {
+  set inst [$sink getInst]
+  if {[is_sequential $inst]} {
+    fail "the offer [$offer getName] drives [pin_name $sink] of a register"
+  }
+  lassign [source_of [$sink getNet]] root inversions
+  set holding [lmap value [holding_values $sink] {expr {$value ^ ($inversions % 2)}}]
+  if {![llength $holding]} {
+    fail "the offer [$offer getName] drives [pin_name $sink] of a [master_of $inst], which it never holds"
+  }
+  set common {}
+  foreach value $idle {
+    if {$value in $holding} {
+      lappend common $value
+    }
+  }
+  if {![llength $common]} {
+    fail "the offer [$offer getName] holds [pin_name $sink] of a [master_of $inst] only at a value that frees its other loads"
+  }
+  set idle $common
+}
+if {[llength $idle] != 1} {
+  fail "the offer [$offer getName] holds its loads at either value"
+}
+puts "eco: offer term [$offer getName], idle at $idle"
 set offer_loads [loads $offer]
 
 # AND gates of up to five groups, level by level, into one line compare
@@ -841,14 +901,19 @@ while {[llength $terms] > 1} {
 }
 set line [lindex $terms 0]
 
-# The offer is masked as NOT(line OR NOT offer) in a NOR2 beside its loads, about 40 um from the
-# groups, so the last AND gate (an AND2x2 for six to ten groups) drives that wire. With the x1
-# gates driving it, a NAND2 there and an AND2 beside the loads missed 1 GHz at SS by 32.6 ps,
-# and an AOI22 fed by the AND4 and AND5 by 17.6 ps.
-set offer_n [new_net eco_training_offer_n]
-new_cell INVx1_ASAP7_75t_R eco_training_offer_n [list A $offer Y $offer_n]
+# The term is forced to its idle value on a same line, as NOT(line OR NOT offer) in a NOR2 or as
+# line OR offer for an active-low term, beside its loads about 40 um from the groups, so the last
+# AND gate (an AND2x2 for six to ten groups) drives that wire. With the x1 gates driving it, a
+# NAND2 there and an AND2 beside the loads missed 1 GHz at SS by 32.6 ps, and an AOI22 fed by the
+# AND4 and AND5 by 17.6 ps.
 set new_offer [new_net eco_training_offer]
-new_cell NOR2x1_ASAP7_75t_R eco_training_offer [list A $line B $offer_n Y $new_offer]
+if {$idle} {
+  new_cell OR2x2_ASAP7_75t_R eco_training_offer [list A $line B $offer Y $new_offer]
+} else {
+  set offer_n [new_net eco_training_offer_n]
+  new_cell INVx1_ASAP7_75t_R eco_training_offer_n [list A $offer Y $offer_n]
+  new_cell NOR2x1_ASAP7_75t_R eco_training_offer [list A $line B $offer_n Y $new_offer]
+}
 foreach iterm $offer_loads {
   reconnect $iterm $new_offer
 }

@@ -59,11 +59,15 @@ Open for release 4.0:
   the record, the hand-off views, the layout picture and the mutant draws at
   seeds 2 and 4 on the new RTL have not been made.
 - The ECO edit now finds the recursion compare's groups and the offer's term
-  by function, since each synthesis names them anew. On a base with the SRAM
-  gates alone it passed its proofs, the probe, the mask check and scan shift,
-  with +3.7 ps of setup at SS at 1.0 ns on the training offer's path; on the
-  candidate of c23f2ef it still stops where the offer's term reaches its loads
-  through an OR gate.
+  by function, and masks the term by the value that holds its loads, since
+  each synthesis names and shapes them anew. On a base with the SRAM gates
+  alone it passed its proofs, the probe, the mask check and scan shift, with
+  +3.7 ps of setup at SS at 1.0 ns on the training offer's path. On the
+  candidate of c23f2ef it builds, its netlist proof passes and the probe is
+  refused, but it misses setup at SS at 1.0 ns by 107.6 ps: synthesis now also
+  feeds the offer's term into the training count's next value, where the term
+  alone had +31.1 ps, and the line compare arrives about 210 ps after the
+  term. The walker's stop path misses by 14.8 ps on the same layout.
 - The logic's own recovery gives 0.40 mW at 1 GHz on the candidate (0.56 mW
   on a layout with the gates moved), against the 0.6 mW that the plan asks;
   layouts of nearly one netlist differ by up to 0.35 mW.
