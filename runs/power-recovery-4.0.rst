@@ -142,8 +142,17 @@ each.
 Not run or open
 ---------------
 
-- The ECO revision on these candidates, its timing at 1.0 ns and the whole
-  sign-off of any level.
+- The whole sign-off of any level.
+- The ECO revision at 1.0 ns. ``make eco-gds`` and ``make
+  eco-timing-report-1g`` on the layout of the SRAM clock gates alone (commit
+  859a2e5's sources with the edit found by function) gave +3.7 ps at SS on the
+  training offer's path. On the candidate of commit c23f2ef (edit of commit
+  72fc104) they gave -107.6 ps at SS, into the training count: synthesis now
+  feeds the offer's term into the count's next value, where the term alone had
+  +31.1 ps, and the line compare arrives about 210 ps after the term. The
+  walker's stop path gave -14.8 ps into a spare flip-flop on the same layout.
+  Hold at FF was +13.0 ps, the netlist proof passed, the probe was refused
+  and the mask check passed.
 - Setup slack at 1.25 ns on each candidate.
 - The layouts' spread in power: several layouts of one netlist, or a flow
   that repeats its tree and repair more closely, would resolve steps under
