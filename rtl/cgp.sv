@@ -108,6 +108,8 @@ module cgp
   logic [1:0]               response_status;
   logic [REG_DATA_BITS-1:0] response_data;
   logic                     core_closed;
+  logic                     close_request;
+  logic                     close_acknowledge;
 
   cgp_intake #(
     .STACK_DEPTH(STACK_DEPTH)
@@ -210,6 +212,8 @@ module cgp
     .response_status(response_status),
     .response_data(response_data),
     .closed(core_closed),
+    .close_request(close_request),
+    .close_acknowledge(close_acknowledge),
     .enable(enable),
     .thread_enable(thread_enable),
     .training_enable(training_enable),
@@ -254,7 +258,9 @@ module cgp
     .acknowledge(acknowledge),
     .response_status(response_status),
     .response_data(response_data),
-    .core_closed(core_closed)
+    .core_closed(core_closed),
+    .close_request(close_request),
+    .close_acknowledge(close_acknowledge)
   );
 
   // the scan step of the flow stitches the chains and drives scan_out

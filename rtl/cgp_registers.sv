@@ -14,6 +14,8 @@ module cgp_registers
   output logic [1:0]               response_status,
   output logic [REG_DATA_BITS-1:0] response_data,
   output logic                     closed,
+  input  logic                     close_request,
+  output logic                     close_acknowledge,
 
   // configuration
   output logic                     enable,
@@ -78,10 +80,23 @@ module cgp_registers
     end
   end
 
-  assign access = request_seen && !acknowledge && !closed;
+  // while the ring node closes this side, no access starts and the acknowledge is cleared
+  logic close_seen;
+
+  cgp_sync u_close_sync (
+    .clk(clk),
+    .reset(reset),
+    .d(close_request),
+    .q(close_seen)
+  );
+
+  assign close_acknowledge = close_seen;
+  assign access = request_seen && !acknowledge && !closed && !close_seen;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      acknowledge <= 1'b0;
+    end else if (close_seen) begin
       acknowledge <= 1'b0;
     end else if (access) begin
       acknowledge <= 1'b1;

@@ -18,7 +18,9 @@ module cgp_ring_node
   input  logic                     acknowledge,
   input  logic [1:0]               response_status,
   input  logic [REG_DATA_BITS-1:0] response_data,
-  input  logic                     core_closed
+  input  logic                     core_closed,
+  output logic                     close_request,
+  input  logic                     close_acknowledge
 );
 
   localparam int HOP_BITS = 7;
@@ -38,6 +40,15 @@ module cgp_ring_node
     .reset(reset),
     .d(core_closed),
     .q(core_in_reset)
+  );
+
+  logic close_acknowledge_seen;
+
+  cgp_sync u_close_acknowledge_sync (
+    .clk(clk),
+    .reset(reset),
+    .d(close_acknowledge),
+    .q(close_acknowledge_seen)
   );
 
   // incoming frame
@@ -66,9 +77,11 @@ module cgp_ring_node
 
   // node state
   logic releasing;
+  logic opening;
   logic queued;
   logic pending;
   logic busy;
+  logic ready;
   logic identify;
   logic answer_busy;
   logic answer_error;
@@ -76,16 +89,17 @@ module cgp_ring_node
   logic take;
   logic abort;
 
-  // a request that arrives while the acknowledge of the last access is still seen high is held,
-  // and its request line rises once the acknowledge is seen low, so the node is free as soon as
-  // its response has left
+  // a request that arrives while the acknowledge of the last access is still seen high, or while
+  // the core side is being closed, is held, and its request line rises once the node is ready, so
+  // the node is free as soon as its response has left
   assign busy = request || queued || pending;
+  assign ready = !releasing && !close_request && !opening;
   assign identify = for_node && in_address == '0;
   assign answer_busy = for_node && !identify && busy;
   assign answer_error = for_node && !identify && !busy && core_in_reset;
   assign start = for_node && !identify && !busy && !core_in_reset;
   assign take = request && acknowledge_seen;
-  assign abort = request && !acknowledge_seen && core_in_reset;
+  assign abort = core_in_reset && (request && !acknowledge_seen || queued);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -93,7 +107,8 @@ module cgp_ring_node
       queued <= 1'b0;
     end else if (take || abort) begin
       request <= 1'b0;
-    end else if ((start || queued) && !releasing) begin
+      queued <= 1'b0;
+    end else if ((start || queued) && ready) begin
       request <= 1'b1;
       queued <= 1'b0;
     end else if (start) begin
@@ -104,10 +119,27 @@ module cgp_ring_node
   always_ff @(posedge clk) begin
     if (reset) begin
       releasing <= 1'b0;
-    end else if (take || abort) begin
+    end else if (take) begin
       releasing <= 1'b1;
     end else if (!acknowledge_seen) begin
       releasing <= 1'b0;
+    end
+  end
+
+  // After a ring reset or an abort the core may still answer a request that the node has
+  // dropped. The node therefore closes the core side, which stops accesses and clears the
+  // acknowledge, and starts no access until it has seen the close acknowledged and released.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      close_request <= 1'b1;
+      opening <= 1'b0;
+    end else if (abort) begin
+      close_request <= 1'b1;
+    end else if (close_request && close_acknowledge_seen) begin
+      close_request <= 1'b0;
+      opening <= 1'b1;
+    end else if (!close_acknowledge_seen) begin
+      opening <= 1'b0;
     end
   end
 

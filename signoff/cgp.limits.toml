@@ -85,6 +85,11 @@ min = 2.0
 figure = "bench_first_request_cycles"
 max = 7
 
+# lookahead hops back to back every 3 cycles
+[[goal]]
+figure = "bench_hop_interval_cycles"
+max = 3
+
 # outline at RTL freeze: 50% starting utilization gives a 286.20 x 143.10 um core in a 290.52 x 147.42 um die
 [[goal]]
 figure = "die_area_um2"

@@ -36,11 +36,11 @@ to = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2"]
 modes = ["func"]
 reason = "asynchronous ring reset pin, asserted at once and released after two clk_ring edges"
 
-# ring handshake: request, acknowledge and the core's reset state through two-flop synchronizers
+# ring handshake: request, acknowledge, the core's reset state and the close handshake through two-flop synchronizers
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.request", "u_registers.acknowledge", "u_registers.closed"]
-reason = "four-phase handshake between the ring node and the core registers, and the core's closed state seen by the ring node"
+from = ["u_ring_node.request", "u_registers.acknowledge", "u_registers.closed", "u_ring_node.close_request", "u_registers.u_close_sync.stage2"]
+reason = "four-phase handshake between the ring node and the core registers; the core's closed state seen by the ring node; the node's close request, which stops core accesses after a ring reset or an abort, and the core's acknowledge of it"
 
 # held data of the handshake, stable while the synchronized request or acknowledge is high
 [[crossing]]
@@ -51,7 +51,7 @@ reason = "held request, loaded before the request rises and read by the core onl
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.response_data", "u_registers.response_status"]
-reason = "held response, loaded before the acknowledge rises and taken by the ring node only once the synchronized acknowledge is high"
+reason = "held response, loaded before the acknowledge rises and taken by the ring node only once the synchronized acknowledge is high; after a ring reset or an abort the node starts no access until the core has acknowledged and released its close request, so an acknowledge that it takes is for its own request"
 
 # Static drop at the slow corner with the workload's activity. The supply bumps sit over the
 # block's M9 straps on a 43.2 x 48 um grid for each rail, VSS offset by half a pitch in x; each

@@ -19,6 +19,8 @@ module ring_test;
   logic [1:0]  response_status;
   logic [31:0] response_data;
   logic        closed;
+  logic        close_request;
+  logic        close_acknowledge;
   logic        enable;
   logic [1:0]  thread_enable;
   logic        training_enable;
@@ -60,7 +62,9 @@ module ring_test;
     .acknowledge(acknowledge),
     .response_status(response_status),
     .response_data(response_data),
-    .core_closed(closed)
+    .core_closed(closed),
+    .close_request(close_request),
+    .close_acknowledge(close_acknowledge)
   );
 
   cgp_registers u_registers (
@@ -75,6 +79,8 @@ module ring_test;
     .response_status(response_status),
     .response_data(response_data),
     .closed(closed),
+    .close_request(close_request),
+    .close_acknowledge(close_acknowledge),
     .enable(enable),
     .thread_enable(thread_enable),
     .training_enable(training_enable),
