@@ -74,7 +74,7 @@ proc is_sequential {inst} {
 }
 
 proc is_repeater {inst} {
-  regexp {^(BUF|INV|HB)} [master_of $inst]
+  regexp {^(BUF|INV|CKINV|HB)} [master_of $inst]
 }
 
 proc pin_name {iterm} {
@@ -95,7 +95,7 @@ proc source_of {net} {
     if {![is_repeater $inst]} {
       return [list $net $inversions ""]
     }
-    if {[string match INV* [master_of $inst]]} {
+    if {[regexp {^(CK)?INV} [master_of $inst]]} {
       incr inversions
     }
     set net [pin_net $inst A]
@@ -177,7 +177,7 @@ proc inverted_copy {net} {
         if {"SI" in [lmap sink [sinks $output] {[$sink getMTerm] getName}]} {
           continue
         }
-        set parity [expr {($inversions + [string match INV* [master_of $inst]]) % 2}]
+        set parity [expr {($inversions + [regexp {^(CK)?INV} [master_of $inst]]) % 2}]
         if {$parity} {
           lappend found [list [llength [loads $output]] [$output getName]]
         }

@@ -9,10 +9,10 @@ proc restitch_location {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Repair puts buffers and inverter pairs on long scan nets.
+# Repair puts buffers and inverter pairs on long scan nets, and its rebuffering of a wide fan-out
+# may use the kit's clock inverters.
 proc restitch_is_buffer {inst} {
-  set master [[$inst getMaster] getName]
-  expr {[string match BUF* $master] || [string match INV* $master]}
+  regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]
 }
 
 # the flop whose scan input a net reaches, through buffers and inverter pairs that the flow inserted
