@@ -32,7 +32,8 @@ module cgp_output
   logic [2:0]                queue_count;
   logic [3:0]                credit_count;
   logic [1:0]                lane_valid;
-  logic [LINE_BITS-1:0]      lane_line [2];
+  logic [LINE_BITS-1:0]      lane0_line;
+  logic [LINE_BITS-1:0]      lane1_line;
 
   // duplicate check against the filter and the output queue
   logic [QUEUE_ENTRIES-1:0]  queue_valid;
@@ -228,16 +229,16 @@ module cgp_output
   );
 
   always_ff @(posedge lane_clk[0]) begin
-    lane_line[0] <= lane_next[0];
+    lane0_line <= lane_next[0];
   end
 
   always_ff @(posedge lane_clk[1]) begin
-    lane_line[1] <= lane_next[1];
+    lane1_line <= lane_next[1];
   end
 
   assign pf_valid = lane_valid;
-  assign pf_addr0 = {lane_line[0], 6'b000000};
-  assign pf_addr1 = {lane_line[1], 6'b000000};
+  assign pf_addr0 = {lane0_line, 6'b000000};
+  assign pf_addr1 = {lane1_line, 6'b000000};
   assign count_request = send;
 
   // filter entries, written in turn

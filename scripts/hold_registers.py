@@ -72,8 +72,8 @@ def register_groups():
             f"reset | hop_load[{thread}] | hop_grant[{thread}]",
             ("enable", [f"u_table.u_walker.hop_request[{thread}]"]), exact=False,
             note="hop_count keeps its hop_load hold")
-    add("cgp_output", "lane_line[0]", bits("u_output.lane_line[0]", 0, 41), "send != 0", ("enable",))
-    add("cgp_output", "lane_line[1]", bits("u_output.lane_line[1]", 0, 41), "send == 2", ("enable",))
+    add("cgp_output", "lane0_line", bits("u_output.lane0_line", 0, 41), "send != 0", ("enable",))
+    add("cgp_output", "lane1_line", bits("u_output.lane1_line", 0, 41), "send == 2", ("enable",))
     add("cgp_output", "filter_valid", bits("u_output.filter_valid", 0, 31),
         "reset | first_kept & at_pointer | second_kept & after_pointer", ("enable-sum",), exact=False,
         note="group enable reset | first_kept | second_kept")

@@ -10,8 +10,5 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/cgp.sv" -match "*'scan_in'*"
 // the partial tag uses the line above the set index bits only
 lint_off -rule UNUSEDSIGNAL -file "*rtl/cgp_pkg.sv" -match "*'line'[8:0]*"
 
-// each lane's address register has a clock gate of its own
-lint_off -rule MULTIDRIVEN -file "*rtl/cgp_output.sv" -match "*u_output.lane_line'*"
-
 // only the counters that take the low byte's carry read the upper sum
 lint_off -rule UNUSEDSIGNAL -file "*rtl/cgp_registers.sv" -match "*'high_next'*"
