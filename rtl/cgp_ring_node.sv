@@ -44,7 +44,11 @@ module cgp_ring_node
 
   logic close_acknowledge_seen;
 
-  cgp_sync u_close_acknowledge_sync (
+  // resets high, so that after a ring reset the node first waits for an acknowledge of an earlier
+  // close to fall
+  cgp_sync #(
+    .RESET_VALUE(1'b1)
+  ) u_close_acknowledge_sync (
     .clk(clk),
     .reset(reset),
     .d(close_acknowledge),
@@ -77,6 +81,7 @@ module cgp_ring_node
 
   // node state
   logic releasing;
+  logic close_wait;
   logic opening;
   logic queued;
   logic pending;
@@ -93,7 +98,7 @@ module cgp_ring_node
   // the core side is being closed, is held, and its request line rises once the node is ready, so
   // the node is free as soon as its response has left
   assign busy = request || queued || pending;
-  assign ready = !releasing && !close_request && !opening;
+  assign ready = !releasing && !close_wait && !close_request && !opening;
   assign identify = for_node && in_address == '0;
   assign answer_busy = for_node && !identify && busy;
   assign answer_error = for_node && !identify && !busy && core_in_reset;
@@ -128,12 +133,18 @@ module cgp_ring_node
 
   // After a ring reset or an abort the core may still answer a request that the node has
   // dropped. The node therefore closes the core side, which stops accesses and clears the
-  // acknowledge, and starts no access until it has seen the close acknowledged and released.
+  // acknowledge, and starts no access until it has seen the close acknowledged and released. A
+  // close starts only once the acknowledge of any earlier one is seen low.
   always_ff @(posedge clk) begin
     if (reset) begin
-      close_request <= 1'b1;
+      close_wait <= 1'b1;
+      close_request <= 1'b0;
       opening <= 1'b0;
-    end else if (abort) begin
+    end else if (abort && !close_request) begin
+      close_wait <= 1'b1;
+      opening <= 1'b0;
+    end else if (close_wait && !close_acknowledge_seen) begin
+      close_wait <= 1'b0;
       close_request <= 1'b1;
     end else if (close_request && close_acknowledge_seen) begin
       close_request <= 1'b0;
@@ -143,24 +154,56 @@ module cgp_ring_node
     end
   end
 
+  // queued request
+  // It is kept apart from the held request, which changes only as the request line rises, since
+  // until then the core may still perform a dropped request from the held one.
+  logic                     queue_clk;
+  logic                     queue_write;
+  logic [REG_ADDR_BITS-1:0] queue_address;
+  logic [REG_DATA_BITS-1:0] queue_data;
+
+  cgp_clock_gate u_queue_gate (
+    .clk(clk),
+    .enable(start && !ready && !reset),
+    .test_enable(scan_en),
+    .gated_clk(queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    queue_write <= in_write;
+    queue_address <= in_address;
+    queue_data <= in_data;
+  end
+
   // held request
   logic request_clk;
+  logic raise;
+
+  assign raise = !reset && !take && !abort && (start || queued) && ready;
 
   cgp_clock_gate u_request_gate (
     .clk(clk),
-    .enable(start),
+    .enable(raise),
     .test_enable(scan_en),
     .gated_clk(request_clk)
   );
 
   always_ff @(posedge request_clk) begin
-    request_write <= in_write;
-    request_address <= in_address;
-    request_data <= in_data;
+    if (queued) begin
+      request_write <= queue_write;
+      request_address <= queue_address;
+      request_data <= queue_data;
+    end else begin
+      request_write <= in_write;
+      request_address <= in_address;
+      request_data <= in_data;
+    end
   end
 
-  // held response
+  // held response, with the write bit and address of the request it answers
   logic                     response_clk;
+  logic                     held_write;
+  logic [REG_ADDR_BITS-1:0] held_address;
   logic [1:0]               held_status;
   logic [REG_DATA_BITS-1:0] held_data;
 
@@ -173,9 +216,18 @@ module cgp_ring_node
 
   always_ff @(posedge response_clk) begin
     if (take) begin
+      held_write <= request_write;
+      held_address <= request_address;
       held_status <= response_status;
       held_data <= response_data;
+    end else if (queued) begin
+      held_write <= queue_write;
+      held_address <= queue_address;
+      held_status <= STATUS_ERROR;
+      held_data <= queue_write ? queue_data : '0;
     end else begin
+      held_write <= request_write;
+      held_address <= request_address;
       held_status <= STATUS_ERROR;
       held_data <= request_write ? request_data : '0;
     end
@@ -215,7 +267,7 @@ module cgp_ring_node
     end else if (answer_busy) begin
       ring_out_data <= {7'd0, in_write, STATUS_BUSY, in_address, answer_data};
     end else begin
-      ring_out_data <= {7'd0, request_write, held_status, request_address, held_data};
+      ring_out_data <= {7'd0, held_write, held_status, held_address, held_data};
     end
   end
 

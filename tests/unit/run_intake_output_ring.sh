@@ -56,6 +56,9 @@ run intake_20 intake_test -GSTACK_DEPTH=20 -GSEED=7 $rtl rtl/cgp_intake.sv tests
 run output output_test $rtl rtl/cgp_candidate_queue.sv rtl/cgp_output.sv tests/unit/output_test.sv
 run ring ring_test $rtl rtl/cgp_reset_sync.sv rtl/cgp_ring_node.sv rtl/cgp_registers.sv tests/unit/ring_test.sv
 
+# a longer sweep than the default 40 seeds runs the built test with +seeds=N and +first_seed=N
+run ring_stress ring_stress_test $rtl rtl/cgp_reset_sync.sv rtl/cgp_ring_node.sv rtl/cgp_registers.sv tests/unit/ring_stress_test.sv
+
 # the whole block, for the hookup of the table
 all=$(ls rtl/*.sv | grep -v -e cgp_pkg.sv -e cgp_clock_gate.sv -e cgp_sync.sv)
 run top top_test $rtl $all tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tests/unit/top_test.sv
