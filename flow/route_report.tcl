@@ -14,9 +14,11 @@ report_tns >> $report
 report_wns >> $report
 
 # Overflow: the gcell edges that the last congestion report lists. The router writes a report
-# only where it finds congestion, and the stage removes the old ones first.
+# only where it finds congestion, and the stage removes the old ones first. The reports it writes
+# every few extra iterations (congestion-N.rpt) show the route in progress, not its end, so they
+# are left out.
 set reports [lsort -command {apply {{a b} { expr {[file mtime $a] - [file mtime $b]} }}} \
-  [glob -nocomplain $::env(REPORTS_DIR)/congestion*.rpt]]
+  [lsearch -all -inline -not -regexp [glob -nocomplain $::env(REPORTS_DIR)/congestion*.rpt] {-[0-9]+\.rpt$}]]
 set overflow 0
 if {[llength $reports]} {
   set congestion [open [lindex $reports end]]
