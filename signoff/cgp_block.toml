@@ -46,7 +46,7 @@ reason = "four-phase handshake between the ring node and the core registers; the
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.request_data", "u_ring_node.request_address", "u_ring_node.request_write"]
-reason = "held request, loaded before the request rises and read by the core only once the synchronized request is high"
+reason = "held request, loaded as the request rises and at no other time, and read by the core only once the synchronized request is high"
 
 [[crossing]]
 scheme = "qualified"
