@@ -210,7 +210,9 @@ resets          R7: a core reset in traffic with credits outstanding, events in 
                 core resets, so that each line passes the empty filter although its
                 entry still holds it. A core reset asserted in a cycle that sends two
                 lines, each unlike its lane's last line: both lanes load them at the
-                reset's first edge and hold them through the sweep.
+                reset's first edge and hold them through the sweep. A core reset while
+                the node holds a request, with clk_core at 8, 10 and 12 ns (section
+                "Ring handshake after a reset").
 ring            Identification read (answered in the next cycle) and write, requests
                 and responses for other nodes forwarded in the next cycle, unlisted
                 addresses and writes to read-only registers, CTRL and TUNE writes, a
@@ -226,7 +228,9 @@ ring            Identification read (answered in the next cycle) and write, requ
                 10, 15 and 20 ns, with clk_ring at 10 ns throughout. From 10 ns on,
                 the core still holds the acknowledge of one access when the next
                 request arrives, so the node must hold that request until it sees
-                the acknowledge low.
+                the acknowledge low. A ring reset after a read, with clk_core at 10,
+                20 and 40 ns and with the core clock stopped (section "Ring handshake
+                after a reset").
 ring_slow_core  The ring run with clk_core at 20 ns (``+core_period_ns=20``) from the
                 first reset, so every access of the run is made by a core slower than
                 the ring. Its back-to-back accesses run at 20 and then 10 ns.
@@ -506,15 +510,125 @@ The case's own check was seen to fail, at the same commit, on a copy of the
 testbench that asserts the reset in a cycle that sends nothing (``reset while
 sending: the reset's first edge did not load two new lines`` at cycle 22460).
 
+Ring handshake after a reset
+----------------------------
+
+After a ring reset, or after the ring node gives up a request because it sees
+the core in reset, the core can still acknowledge the request that the node
+dropped. The node closes the core side of the handshake in both events and
+starts no core access until the core has acknowledged and released the close,
+and a request that arrives meanwhile is held (specification, section
+"Configuration ring"). On the RTL of commit a5364e5, which had no close, the
+next access could take the acknowledge and held response of the access before.
+
+Two groups of cases check that the next access carries its own response, each
+once with a read and once with a write of CTRL (0x0e) as that access. Ring
+cycles count from the one in which the case's first response is on
+``ring_out``. Each case first stops the core clock and starts it again at a
+set time after a clk_ring edge (``align_core_clock``), so that it meets the
+same clock edges in every run and at both run periods. A failing case prints
+one line that names it, and the run goes on to the next case.
+
+- ``ring_reset_core_*`` (ring run) write TUNE with 0x21 and read it.
+  ``rst_ring_n`` falls 1 ps after the end of cycle 0 and rises 15 ns later,
+  so the node's reset covers the clk_ring edges that end cycles 1 to 3, and
+  CTRL is accessed in cycle 5. clk_core runs at 10, 20 or 40 ns, or at
+  1.25 ns and stopped from four core cycles after the node took the read of
+  TUNE until it has taken the access of CTRL. The response must have status
+  OK and carry CTRL's value or the write's data, and after the write CTRL must
+  read 0x0e.
+- ``core_reset_held_request_*`` (resets run) read CTRL (A), then TUNE (B) in
+  cycle 1, which the node holds while the core still holds A's acknowledge.
+  ``rst_core_n`` falls 1 ps after the end of cycle 0 for 5 ns, and the access
+  of CTRL (C) is sent in cycle 8. clk_core runs at 8, 10 or 12 ns. B must be
+  answered with status error, or with status OK and TUNE's value from before
+  or after the reset. C may be answered with status error, and otherwise must
+  carry CTRL's value or the write's data. After a write answered OK, CTRL
+  must read 0x0e.
+
+The core reset pulse is not aligned to clk_core, and the model steps at each
+falling edge for the rising edge after it, so the testbench applies a pin edge
+that falls between the two to the model as the block's synchronizer will take
+it (``core_reset_pulse``). Each case then restores CTRL and TUNE, the core
+reset case after the init sweep, and each group restores the run's core
+period.
+
+The cases were run on the RTL of both commits (the newer column at commit
+dd18e71). The older RTL's three changed
+files (cgp.sv, cgp_registers.sv and cgp_ring_node.sv, from ``git show
+a5364e5:rtl/FILE``) were placed in a copy of rtl/ under build/old, and its
+testbench was built with ``BUILD`` and ``BENCH_RTL`` pointing there. The ring,
+ring_slow_core and resets runs gave the same responses in the same cycles at
+1.25 and 1.0 ns:
+
+==================================  ===============================================  =============================
+case                                commit a5364e5                                   commit dd18e71
+==================================  ===============================================  =============================
+ring_reset_core_10ns_read           OK 0x1f in cycle 12                              OK 0x1f in cycle 22
+ring_reset_core_20ns_read           OK 0x1f in cycle 14                              OK 0x1f in cycle 28
+ring_reset_core_40ns_read           OK 0x21 in cycle 8, fails                        OK 0x1f in cycle 36
+ring_reset_core_stopped_read        OK 0x21 in cycle 8, fails                        OK 0x1f in cycle 18
+ring_reset_core_10ns_write          OK 0x0e in cycle 12                              OK 0x0e in cycle 22
+ring_reset_core_20ns_write          OK 0x0e in cycle 14                              OK 0x0e in cycle 28
+ring_reset_core_40ns_write          OK 0x21 in cycle 8, CTRL 0x1f, fails             OK 0x0e in cycle 36
+ring_reset_core_stopped_write       OK 0x21 in cycle 8, CTRL 0x1f, fails             OK 0x0e in cycle 18
+core_reset_held_request_8ns_read    B error in 7, C OK 0x32 in 11, fails             B error in 5, C OK 0x1f in 18
+core_reset_held_request_10ns_read   B error in 7, C OK 0x32 in 11, fails             B error in 5, C OK 0x1f in 20
+core_reset_held_request_12ns_read   B error in 7, C OK 0x32 in 11, fails             B error in 5, C OK 0x1f in 22
+core_reset_held_request_8ns_write   B error in 7, C OK 0x32 in 11, fails             B error in 5, C OK 0x0e in 18
+core_reset_held_request_10ns_write  B error in 7, C OK 0x32 in 11, fails             B error in 5, C OK 0x0e in 20
+core_reset_held_request_12ns_write  B error in 7, C OK 0x32 in 11, CTRL 0x1f, fails  B error in 5, C OK 0x0e in 22
+==================================  ===============================================  =============================
+
+The ring reset cases at 10 and 20 ns pass on the older RTL as well. There the
+core lowers the acknowledge of the read of TUNE within three core edges of the
+node's request falling, which is before the node's synchronizer samples it
+again at the end of cycle 4, so no acknowledge is left to take. At 40 ns and
+with the clock stopped it is still high then. A copy of the testbench that ran
+each case at 40 start offsets from 0.1 to 9.85 ns gave the same verdict at
+every offset in the ring reset cases. In the core reset cases the older RTL
+failed at every offset at 10 ns, but at 8 ns only from 4.1 to 4.85 and from
+6.1 to 7.85 ns, and at 12 ns only from 1.1 to 4.85 ns. The cases use 6.9, 2.9
+and 2.9 ns, which also keep every core edge away from the clk_ring edges. The
+newer RTL passed at every offset. Another copy compared the model's reset
+synchronizer and init sweep with the block's at every core edge of the core
+reset cases, at 21 offsets for each period, and found no difference. It found
+62 with the model's reset at the pin's falling edge left out.
+
+With the close handshake the first access after a ring reset takes 17, 23 and
+31 ring cycles from its request to its response at 10, 20 and 40 ns, and 13
+with the core clock stopped until cycle 6. The older RTL answered it in 7 and
+9 ring cycles at 10 and 20 ns.
+
+The unit test ``ring_stress_test`` (tests/unit, run by
+``tests/unit/run_intake_output_ring.sh``) drives the node and the core
+registers alone with random traffic: clk_core from 1 to 60 ns and stopped at
+random points, clk_ring near 10 ns, ring and core resets alone and together in
+mid-access, and the next access sent in the first ring cycle after each reset.
+It checks every response against a reference of CTRL and TUNE that keeps both
+values of a write whose outcome a reset leaves open, checks that each core
+access carries the fields of the latest request or of one that a reset or an
+abort dropped, and asserts the response times of the specification's section
+"Configuration ring". Its default run is 40 seeds (80,080 requests). At commit
+dd18e71 it passed 40 seeds in that run and 2,000 more (seeds 1000 to 2999, four
+processes of 500), and with the RTL of commit a5364e5 it failed in each of
+1,000 seeds. On the node of commit 0095603 it failed in 9,958 of 10,000 seeds:
+a frame that arrived during a ring reset or a request held during the close
+reloaded the held request while the core could still perform the dropped one,
+and a close could be taken as acknowledged by an earlier close's acknowledge.
+
 Known misses
 ------------
 
 working_sets passes on the RTL of commit 1ca4a39, since a new way starts at
 confidence 1, above the old functions that aging has brought to 0.
 
-The resets run is made only with clk_core at 800 MHz and at 1 GHz, so a core
-or ring reset in the middle of an access is not seen with a core clock slower
-than the ring clock.
+Apart from the cases of section "Ring handshake after a reset", the resets run
+is made only with clk_core at 800 MHz and at 1 GHz, so its other core and ring
+resets in the middle of an access are not seen with a core clock slower than
+the ring clock. The ring reset cases at 10 and 20 ns pass on the RTL of commit
+a5364e5 as well, so at those periods only the unit test ``ring_stress_test``
+reaches the fault that they stand for.
 
 Release 3.0's resets run failed with 13 of 40 other seeds (1 to 20 at each
 period) on the unmutated RTL, from two limits of its bench.

@@ -62,7 +62,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
    int          seed;
    real         period_ns;
    int          errors = 0;
-@@ -1537,6 +1538,537 @@
+@@ -1549,6 +1550,537 @@
      write_register(6'h01, 32'h1f);
    endtask
  
@@ -600,7 +600,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
    task automatic run_redirect();
      bit [47:0] a;
      bit [47:0] b;
-@@ -2352,6 +2884,10 @@
+@@ -2575,6 +3107,10 @@
      idle_random = new(seed, SOURCE_IDLE);
      ring_random = new(seed, SOURCE_RING);
      model = new();
@@ -611,7 +611,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      if (test_name == "credits") far_percent = 0;
      if (test_name == "random") far_percent = graph_random.range(0, 30);
      build_graph();
-@@ -2375,6 +2911,7 @@
+@@ -2598,6 +3134,7 @@
        "training": run_training();
        "working_sets": run_working_sets();
        "recursion": run_recursion();

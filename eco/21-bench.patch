@@ -124,7 +124,7 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
 diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
 --- a/tb/cgp_tb.sv
 +++ b/tb/cgp_tb.sv
-@@ -200,6 +200,21 @@
+@@ -207,6 +207,21 @@
    bit          candidate_seen[bit [41:0]];
    int unsigned seen_cycle[bit [41:0]];
  
@@ -146,7 +146,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
    // call graph
    localparam int FUNCTIONS = 160;
    bit [47:0]   entry[FUNCTIONS];
-@@ -277,6 +292,18 @@
+@@ -284,6 +299,18 @@
      return {line, 6'h0};
    endfunction
  
@@ -165,7 +165,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
    // ---------------------------------------------------------------- core side
  
    task automatic compare_outputs();
-@@ -403,6 +430,16 @@
+@@ -410,6 +437,16 @@
      cr_return = returns;
  
      model.step(next.valid, next.kind, next.target, next.return_address, next.thread, next.tag, returns, rst_core_n);
@@ -182,7 +182,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      foreach (model.last_candidates[i]) candidate_seen[model.last_candidates[i]] = 1;
      if (model.candidate_queue.size() > peak_candidates) peak_candidates = model.candidate_queue.size();
      if (trace && (model.last_candidates.size() != 0 || next.valid))
-@@ -2040,11 +2077,820 @@
+@@ -2052,11 +2089,820 @@
      write_register(6'h02, 32'h31);
    endtask
  
@@ -1004,7 +1004,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      string selected;
      bit known;
      if (!$value$plusargs("case=%s", selected)) selected = "all";
-@@ -2065,6 +2911,42 @@
+@@ -2077,6 +2923,42 @@
        if (selected == "all" || selected == "way_2") allocate_way_2(t);
      end
      if (selected == "all" || selected == "threads") stop_beside_other_thread();
@@ -1047,7 +1047,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      write_register(6'h02, 32'h32);
      if (selected == "all") run_recursion();
    endtask
-@@ -2595,7 +3477,7 @@
+@@ -2711,7 +3593,7 @@
      expect_true(response[39:38] == STATUS_ERROR ? response[31:0] == 0 : response[39:38] == STATUS_OK && response[31:0] == 32'h0b,
                  $sformatf("read in a core reset: response %h", response));
      ring_access(0, 6'h00, 0, status, value, latency);
@@ -1056,7 +1056,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      ring_access(0, 6'h10, 0, status, value, latency);
      expect_true(status == STATUS_ERROR, "core register answered in core reset");
      core_wait(20);
-@@ -2640,7 +3522,7 @@
+@@ -2756,7 +3638,7 @@
      ring_reset_pin(1);
      ring_reset_pin(0);
      ring_access(0, 6'h00, 0, status, value, latency);
@@ -1065,7 +1065,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      wait_sweep();
      check_registers();
      @(posedge clk_core);
-@@ -2720,7 +3602,7 @@
+@@ -2942,7 +3824,7 @@
  
      // identification, forwarded requests and responses
      ring_access(0, 6'h00, 0, status, value, latency);
@@ -1074,7 +1074,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      ring_access(1, 6'h00, 32'h1234, status, value, latency);
      expect_true(status == STATUS_ERROR, "write to identification accepted");
      for (int hop = 1; hop < 4; hop++) begin
-@@ -2770,7 +3652,7 @@
+@@ -2992,7 +3874,7 @@
        #0.02;
        if (!take_frame(frame(0, 1, STATUS_BUSY, 6'h02, 32'h22), last_sent + 1))
          fail("second request not returned busy in its own slot");

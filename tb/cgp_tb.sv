@@ -140,10 +140,17 @@ module cgp_tb;
   // A run may also change period_ns, and the change takes effect at the next edge.
   localparam real RING_PERIOD_NS = 10.0;
 
+  // a stopped core clock stays low, and rises again half a period after it is released
+  bit          core_clock_stopped = 0;
+
   initial begin
     if (!$value$plusargs("core_period_ns=%f", period_ns))
       if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.25;
-    forever #(period_ns / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = ~clk_core;
+      if (!clk_core && core_clock_stopped) wait (!core_clock_stopped);
+    end
   end
 
   initial begin
@@ -837,6 +844,11 @@ module cgp_tb;
   task automatic expect_true(bit condition, string message);
     if (!condition) fail(message);
   endtask
+
+  function automatic string access_name(bit write);
+    if (write) return "write";
+    return "read";
+  endfunction
 
   // the start of a directed case in the log, so that a failure can be placed
   task automatic case_start(string name);
@@ -1982,6 +1994,110 @@ module cgp_tb;
     core_wait(4);
   endtask
 
+  // A core reset pulse that is not aligned to clk_core, given at a quiet point. The model steps at
+  // each falling edge for the rising edge after it, so a pin edge between the two is applied to the
+  // model here as the block will take it at that rising edge. Where the reset begins there, the
+  // model's normal step for that edge has changed nothing, since the block is quiet.
+  task automatic core_reset_pulse(real width_ns);
+    core_reset_request = 1;
+    rst_core_n = 0;
+    model.reset_stage1 = 0;
+    model.reset_stage2 = 0;
+    if (!clk_core) model.reset_state();
+    #(width_ns);
+    core_reset_request = 0;
+    rst_core_n = 1;
+    if (!clk_core) model.reset_stage1 = 1;
+  endtask
+
+  // A read of CTRL (A), then a read of TUNE (B) in the next ring cycle, which the node holds while
+  // the core still holds A's acknowledge, and a core reset from 1 ps after the end of the ring cycle
+  // with A's response for 5 ns. Then a read or write of CTRL (C) in ring cycle 8, counted from A's
+  // response, or in the cycle after B's response if that comes later.
+  task automatic core_reset_held_request(real core_period, real offset_ns, bit write);
+    string name;
+    string problem;
+    bit [31:0] ctrl_before;
+    bit [31:0] tune_before;
+    bit [31:0] data;
+    bit [47:0] response;
+    int unsigned first;
+    int unsigned sent;
+    int unsigned when;
+    bit [1:0] status;
+    bit [31:0] value;
+    int latency;
+
+    name = $sformatf("core_reset_held_request_%0dns_%s", int'(core_period), access_name(write));
+    case_start(name);
+    problem = "";
+    ctrl_before = model.ctrl;
+    tune_before = model.tune;
+    set_core_period(core_period);
+    align_core_clock(offset_ns);
+
+    ring_received.delete();
+    ring_received_cycle.delete();
+    ring_settle();
+    ring_send(frame(0, 0, STATUS_REQUEST, 6'h01, 0), sent);
+    ring_wait_response(200, response, first);
+    if (response != frame(0, 0, STATUS_OK, 6'h01, model.ctrl) || ring_cycle != first)
+      problem = $sformatf("A answered %h in ring cycle %0d; ", response, ring_cycle);
+
+    fork
+      ring_send(frame(0, 0, STATUS_REQUEST, 6'h02, 0), sent);
+      begin
+        @(posedge clk_ring);
+        #0.001;
+        core_reset_pulse(5.0);
+      end
+    join
+    if (sent != first + 1) problem = {problem, $sformatf("B sent in ring cycle %0d; ", sent - first)};
+    ring_wait_response(200, response, when);
+    $display("%s: B answered %h in ring cycle %0d", name, response, when - first);
+    if (response != frame(0, 0, STATUS_ERROR, 6'h02, 0) && response != frame(0, 0, STATUS_OK, 6'h02, tune_before) &&
+        response != frame(0, 0, STATUS_OK, 6'h02, TUNE_RESET))
+      problem = {problem, $sformatf("B answered %h in ring cycle %0d; ", response, when - first)};
+
+    data = write ? 32'h0e : 32'h0;
+    while (ring_cycle < first + 7) @(negedge clk_ring);
+    ring_send(frame(0, write, STATUS_REQUEST, 6'h01, data), sent);
+    ring_wait_response(200, response, when);
+    $display("%s: C sent in ring cycle %0d, answered %h in ring cycle %0d", name, sent - first, response, when - first);
+    if (response != frame(0, write, STATUS_ERROR, 6'h01, data) &&
+        response != frame(0, write, STATUS_OK, 6'h01, write ? data : model.ctrl))
+      problem = {problem, $sformatf("C answered %h in ring cycle %0d; ", response, when - first)};
+
+    // after an error CTRL may hold either value
+    if (write) begin
+      ring_access(0, 6'h01, 0, status, value, latency);
+      if (status != STATUS_OK || !(value == data || (response[39:38] == STATUS_ERROR && value == model.ctrl)))
+        problem = {problem, $sformatf("CTRL then reads %h with status %0d; ", value, status)};
+      else if (value == data)
+        void'(model.register_access(1, 6'h01, data, value));
+    end
+    if (problem != "") fail($sformatf("%s: %s", name, problem.substr(0, problem.len() - 3)));
+
+    wait_sweep();
+    write_register(6'h01, ctrl_before);
+    write_register(6'h02, tune_before);
+  endtask
+
+  // Each offset places the core's edges where a node that took the acknowledge of a request it had
+  // given up would answer C with B's result, well inside the range of offsets that does so, and
+  // away from every edge of clk_ring.
+  task automatic core_reset_held_request_cases();
+    real run_period;
+    real core_periods[3];
+    real offsets[3];
+    run_period = period_ns;
+    core_periods = '{8.0, 10.0, 12.0};
+    offsets = '{6.9, 2.9, 2.9};
+    for (int write = 0; write < 2; write++)
+      foreach (core_periods[i]) core_reset_held_request(core_periods[i], offsets[i], write);
+    set_core_period(run_period);
+  endtask
+
   task automatic run_resets();
     bit [1:0] status;
     bit [31:0] value;
@@ -2129,6 +2245,7 @@ module cgp_tb;
     one_cycle_reset();
     filter_after_reset();
     reset_while_sending();
+    core_reset_held_request_cases();
   endtask
 
   // the core clock changes at a quiet point and on a rising edge, so each half cycle has the old or the new length
@@ -2136,6 +2253,18 @@ module cgp_tb;
     wait_quiet();
     @(posedge clk_core);
     period_ns = period;
+    core_wait(4);
+  endtask
+
+  // The core clock stops after its next falling edge and starts again the given time after a rising
+  // edge of clk_ring. A case that depends on how the edges of the two clocks fall then meets the
+  // same edges in every run.
+  task automatic align_core_clock(real offset_ns);
+    core_clock_stopped = 1;
+    @(negedge clk_core);
+    @(posedge clk_ring);
+    #(offset_ns);
+    core_clock_stopped = 0;
     core_wait(4);
   endtask
 
@@ -2175,6 +2304,99 @@ module cgp_tb;
         fail($sformatf("back-to-back %s %0d of register %h at clk_core %0.2f ns: response %h, expected status %0d data %h",
                        kind, i, address[i], period_ns, response, expected_status, expected));
     end
+  endtask
+
+  // A ring reset in the ring cycle after the response to a read of TUNE, then a read or write of
+  // CTRL in the second ring cycle after the reset, with the core clock slower than the ring's or
+  // stopped. Ring cycles count from the one with TUNE's response on ring_out. At 40 ns, and with the
+  // clock stopped, the core still holds the read's acknowledge when CTRL arrives. A stopped clock
+  // stops four core cycles after the node takes the read of TUNE and starts again once the node has
+  // taken the access of CTRL.
+  task automatic ring_reset_after_read(real core_period, real offset_ns, bit stop_core, bit write);
+    string name;
+    string problem;
+    bit [31:0] ctrl_before;
+    bit [31:0] tune_before;
+    bit [31:0] data;
+    bit [47:0] response;
+    bit [47:0] expected;
+    int unsigned first;
+    int unsigned sent;
+    int unsigned when;
+    bit [1:0] status;
+    bit [31:0] value;
+    int latency;
+
+    if (stop_core) name = {"ring_reset_core_stopped_", access_name(write)};
+    else name = $sformatf("ring_reset_core_%0dns_%s", int'(core_period), access_name(write));
+    case_start(name);
+    problem = "";
+    ctrl_before = model.ctrl;
+    tune_before = model.tune;
+    set_core_period(core_period);
+    align_core_clock(offset_ns);
+    write_register(6'h02, 32'h21);
+
+    ring_received.delete();
+    ring_received_cycle.delete();
+    ring_settle();
+    fork
+      ring_send(frame(0, 0, STATUS_REQUEST, 6'h02, 0), sent);
+      if (stop_core) begin
+        @(negedge clk_ring);
+        @(posedge clk_ring);
+        repeat (4) @(posedge clk_core);
+        core_clock_stopped = 1;
+      end
+    join
+    ring_wait_response(200, response, first);
+    if (response != frame(0, 0, STATUS_OK, 6'h02, 32'h21) || ring_cycle != first)
+      problem = $sformatf("read of TUNE answered %h in ring cycle %0d; ", response, ring_cycle);
+
+    // ring reset from 1 ps after the end of cycle 0 for 15 ns, over the node's edges ending cycles 1 to 3
+    @(posedge clk_ring);
+    #0.001;
+    rst_ring_n = 0;
+    #15;
+    rst_ring_n = 1;
+
+    data = write ? 32'h0e : 32'h0;
+    ring_received.delete();
+    ring_received_cycle.delete();
+    while (ring_cycle < first + 4) @(negedge clk_ring);
+    ring_send(frame(0, write, STATUS_REQUEST, 6'h01, data), sent);
+    core_clock_stopped = 0;
+    if (sent != first + 5) problem = {problem, $sformatf("CTRL sent in ring cycle %0d; ", sent - first)};
+    ring_wait_response(400, response, when);
+    expected = frame(0, write, STATUS_OK, 6'h01, write ? data : model.ctrl);
+    $display("%s: response %h in ring cycle %0d, %0d ring cycles after the request", name, response, when - first,
+             when - sent);
+    if (response != expected)
+      problem = {problem, $sformatf("response %h in ring cycle %0d, expected %h; ", response, when - first, expected)};
+    else if (write)
+      void'(model.register_access(1, 6'h01, data, value));
+
+    if (write) begin
+      ring_access(0, 6'h01, 0, status, value, latency);
+      if (status != STATUS_OK || value != data)
+        problem = {problem, $sformatf("CTRL then reads %h with status %0d; ", value, status)};
+    end
+    if (problem != "") fail($sformatf("%s: %s", name, problem.substr(0, problem.len() - 3)));
+
+    write_register(6'h01, ctrl_before);
+    write_register(6'h02, tune_before);
+  endtask
+
+  task automatic ring_reset_after_read_cases();
+    real run_period;
+    run_period = period_ns;
+    for (int write = 0; write < 2; write++) begin
+      ring_reset_after_read(RING_PERIOD_NS, 2.9, 0, write);
+      ring_reset_after_read(2.0 * RING_PERIOD_NS, 2.9, 0, write);
+      ring_reset_after_read(4.0 * RING_PERIOD_NS, 2.9, 0, write);
+      ring_reset_after_read(1.25, 2.9, 1, write);
+    end
+    set_core_period(run_period);
   endtask
 
   task automatic run_ring();
@@ -2264,6 +2486,7 @@ module cgp_tb;
     write_register(6'h01, 32'h1f);
     write_register(6'h02, 32'h31);
     check_registers();
+    ring_reset_after_read_cases();
 
     // a response waits for forwarded frames
     for (int gap = 0; gap < forward_trials; gap++) begin
