@@ -87,7 +87,10 @@ nodes between the controller and it (the hop field). The controller must keep
 at most one request outstanding on the whole ring and wait for its response
 before the next. A request that reaches a busy node comes back with status
 busy and can be sent again. During a core reset, core registers answer with
-status error, and the identification register still answers.
+status error, and the identification register still answers. The
+specification, section "Configuration ring", bounds the time to a response in
+clk_core and clk_ring cycles, and a controller's time-out must allow for any
+time for which clk_core is stopped.
 
 Test
 ----

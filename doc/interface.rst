@@ -151,6 +151,7 @@ return on an empty stack                          ignored and counted
 second ring request while the node is busy        returned in its own frame slot with status busy
 node response and a forwarded frame               the forwarded frame first, the response in the next free cycle
 ring access to a core register in core reset      status error
+ring request while the node closes the core side  held, and started once the close ends (after a ring reset or an abort)
 ring write in flight when either side resets      takes effect whole or not at all
-ring read in flight when either side resets       the value from before the reset, or status error
+ring read in flight when either side resets       the value from before the reset, or status error; a held read may also return the value after the reset
 ================================================  ===========================================================

@@ -494,7 +494,9 @@ reset and the init sweep until the next cycle in which it is loaded.
 
 Ring reset (``rst_ring_n`` low). The ring node's control state clears:
 ``ring_out_valid`` is low, frames on ``ring_in`` are ignored, and any response
-in the node is lost. The core keeps its registers and counters.
+in the node is lost. The core keeps its registers and counters. The node closes
+the core side of the handshake before its next core access (section
+"Configuration ring").
 
 Configuration ring
 ------------------
@@ -513,8 +515,13 @@ takes it. A response frame is forwarded unchanged.
   progress or a response waiting) is returned in cycle r+1 in its own place
   with status busy. The node's own access is not disturbed.
 - A request for a core register while the core is in reset, as the node sees
-  it through its synchronizer, is answered with status error in cycle r+1. The
-  node sees the core leave its reset up to three clk_ring cycles late, so an
+  it through its synchronizer, is answered with status error in cycle r+1.
+  Every address other than the identification register's, listed or not, is a
+  core register for these rules. The node sees a core reset up to one
+  clk_core cycle plus three clk_ring cycles after ``rst_core_n`` falls. A
+  request that it starts before then is answered with status error once it
+  does. The node sees the core leave its reset up to three clk_core cycles
+  plus three clk_ring cycles after the core's first cycle out of reset, so an
   access in the first cycles after a core reset may be answered with either
   status OK and the register's value or status error.
 - Any other request starts a core access. The node loads the held request
@@ -526,12 +533,41 @@ takes it. A response frame is forwarded unchanged.
   node takes no new core access until it has seen the acknowledge low. A
   request for a core register that arrives after the response has left but
   before the acknowledge is seen low is held and started then, and is not
-  answered busy.
+  answered busy. A response has left once it is on ``ring_out``, so a request
+  that arrives in that cycle is held as well.
 - A prepared response leaves on ``ring_out`` in the first cycle in which no
   frame is being forwarded. A forwarded frame always goes first.
-- If the synchronized core reset is asserted while the node waits for the
-  acknowledge, and the acknowledge is not seen in the same cycle, the node
-  lowers its request and prepares a response with status error.
+- If the node sees the core in reset while it waits for the acknowledge, and
+  the acknowledge is not seen in the same cycle, or while it holds a request,
+  it lowers its request or drops the held one and prepares a response with
+  status error. This is an abort.
+- After a ring reset or an abort the core may still answer a request that the
+  node has dropped, so the node closes the core side before its next core
+  access. Once it sees the acknowledge of any earlier close low, it raises
+  ``close_request``, which the core sees through a two-flop synchronizer.
+  While the core sees it, the core starts no access and holds its acknowledge
+  low, and it returns it as ``close_acknowledge``. The node lowers
+  ``close_request`` once it sees the acknowledge, and the close ends when the
+  node sees the acknowledge low again. A request for a core register that
+  arrives during the close is held and started in the cycle after the close
+  ends, and is not answered busy. An acknowledge that the node takes is
+  therefore always for its own request.
+- The held request changes only as the request line rises, since until then
+  the core may still perform a dropped request from it. A request that waits
+  is kept in a register of its own, and a response keeps the write bit and
+  address of the request that it answers.
+
+The response to an access started at once is on ``ring_out`` at most three
+clk_core cycles plus four clk_ring cycles after the end of the cycle in which
+the request arrived. A held request adds its wait for the acknowledge to be
+seen low, at most three clk_core cycles plus four clk_ring cycles after the
+previous response was taken. A request that arrives in the first cycle after
+a ring reset is started at most four clk_core cycles plus twelve clk_ring
+cycles after ``rst_ring_n`` rises, or six clk_core cycles plus eleven clk_ring
+cycles if that is later. After an abort, a held request is started at most
+six clk_core cycles plus nine clk_ring cycles after the abort, or after the
+core's first cycle out of reset if that is later. Each forwarded frame adds one
+clk_ring cycle, and a stopped core clock adds the time it is stopped.
 
 The ring controller keeps at most one request outstanding on the whole ring,
 and the response ends it. A second request is answered busy, not lost.
@@ -539,8 +575,9 @@ and the response ends it. A second request is answered busy, not lost.
 A write to a core register that is in flight when either reset is asserted
 takes effect whole or not at all, because the held request is not reset and the
 core performs the access in one cycle. A read in flight returns the value from
-before the reset or status error. Only the request and acknowledge registers
-and the synchronizers are reset.
+before the reset or status error, and a held read may also return the value
+after the reset. Only the handshake's control registers and the synchronizers
+are reset.
 
 Registers and counters
 ----------------------
@@ -548,11 +585,10 @@ Registers and counters
 The register map is in the interface document. Registers take effect in the
 cycle after the core performs the write. Each enable and the threshold and
 depth are read in the cycle in which they are used (the threshold in the cycle
-in which a row register is used). Undefined bits of CTRL and TUNE read as 0. An
-error or busy response carries the request's data for a write and 0 for a
-read. Counters are 32 bits wide,
-count up by the number of events in a cycle (a credit excess may count 2) and
-wrap. They are read only.
+in which a row register is used). Undefined bits of CTRL, TUNE and STATUS read
+as 0. An error or busy response carries the request's data for a write and 0
+for a read. Counters are 32 bits wide, count up by the number of events in a
+cycle (a credit excess may count 2) and wrap. They are read only.
 
 Clocks, scan and clock gating
 -----------------------------

@@ -210,20 +210,33 @@ module ring_stress_test;
   longint abort_edge = -1;
   longint closed_fall_time = -1;
   longint core_release_time = -1;
+  longint clock_quiet_from = 0;
+  longint rise_release_time = -1;
+  longint rise_clock_quiet_from = 0;
+  bit     rise_core_running = 1'b0;
+  bit     abort_next = 1'b0;
 
   always @(posedge clk_core) core_edges++;
 
   always @(posedge clk_ring) begin
     ring_edge_time = $time;
     reset_at_edge = reset_ring;
+    // a ring reset asserted after the negedge takes this edge, and the abort does not happen
+    if (abort_next && !reset_ring) abort_edge = $time;
+    abort_next = 1'b0;
   end
 
-  always @(posedge request) request_rise_time = $time;
+  always @(posedge request) begin
+    request_rise_time = $time;
+    rise_release_time = core_release_time;
+    rise_clock_quiet_from = clock_quiet_from;
+    rise_core_running = core_stop == 0;
+  end
 
   // the node's take and abort depend on clk_ring flops only, so they are sampled at the negedge
   always @(negedge clk_ring) begin
     if (u_node.take) take_edge = $time + ring_half;
-    if (u_node.abort) abort_edge = $time + ring_half;
+    abort_next = u_node.abort;
   end
 
   always @(negedge closed) closed_fall_time = $time;
@@ -376,6 +389,12 @@ module ring_stress_test;
     return disturb_active == 0 && quiet_from <= from;
   endfunction
 
+  // the start after an abort is measured across resets, so only clk_core stops and period
+  // changes keep its samples out
+  function automatic void clock_change(int period);
+    clock_quiet_from = maximum(clock_quiet_from, $time + extent(period));
+  endfunction
+
   // core reset in the reference
   function automatic void model_core_reset();
     for (int index = 0; index < 2; index++) settle_register(index, reset_value[index]);
@@ -453,11 +472,13 @@ module ring_stress_test;
         #(delay);
         disturb_active++;
         disturb(core_period());
+        clock_change(core_period());
         stops++;
         core_stop = 1;
         #(length);
         core_stop = 0;
         disturb(core_period());
+        clock_change(core_period());
         disturb_active--;
         stop_pending = 1'b0;
       end
@@ -504,15 +525,17 @@ module ring_stress_test;
   endtask
 
   // latency figures
-  localparam int FIGURES = 6;
+  localparam int FIGURES = 7;
   localparam int BANDS = 3;
 
   string  figure_name [FIGURES] = '{"access started at once", "held request", "start after a ring reset",
-                                    "response after a ring reset", "core reset seen", "core release seen"};
+                                    "response after a ring reset", "core reset seen", "core release seen",
+                                    "start after an abort"};
   string  figure_bound [FIGURES] = '{"3 clk_core + 4 clk_ring", "3 clk_core + 4 clk_ring",
                                      "max(4 clk_core + 12 clk_ring, 6 clk_core + 11 clk_ring)",
                                      "max(7 clk_core + 14 clk_ring, 9 clk_core + 13 clk_ring)",
-                                     "1 clk_core + 3 clk_ring", "3 clk_core + 3 clk_ring"};
+                                     "1 clk_core + 3 clk_ring", "3 clk_core + 3 clk_ring",
+                                     "6 clk_core + 9 clk_ring"};
   string  band_name [BANDS] = '{"under 5 ns", "from 5 to 20 ns", "over 20 ns"};
   int     samples [FIGURES][BANDS];
   longint least_slack [FIGURES][BANDS];
@@ -525,7 +548,8 @@ module ring_stress_test;
       2: return maximum(4 * tc + 12 * tr, 6 * tc + 11 * tr);
       3: return maximum(7 * tc + 14 * tr, 9 * tc + 13 * tr);
       4: return tc + 3 * tr;
-      default: return 3 * tc + 3 * tr;
+      5: return 3 * tc + 3 * tr;
+      default: return 6 * tc + 9 * tr;
     endcase
   endfunction
 
@@ -732,6 +756,11 @@ module ring_stress_test;
       sample(2, request_rise_time - ring_rise_time);
       sample(3, ring_edge_time - sent_edge);
     end
+
+    // from the abort, or from the core's first clk_core cycle out of reset if that comes later
+    if (held && abort_edge > previous_take && abort_edge > ring_fall_time && abort_edge < sent_edge && rise_core_running
+        && rise_clock_quiet_from <= maximum(abort_edge, rise_release_time))
+      sample(6, request_rise_time - maximum(abort_edge, rise_release_time));
   endtask
 
   // one clk_ring cycle of the controller, at the negedge
@@ -757,6 +786,7 @@ module ring_stress_test;
           previous = core_period();
           core_half = draw_core_period() / 2;
           disturb(maximum(previous, core_period()));
+          clock_change(maximum(previous, core_period()));
         end
       end else if (resend) begin
         gap = 1 + draw(3);
@@ -1005,6 +1035,125 @@ module ring_stress_test;
     check(ring_out_valid && ring_out_data == frame(0, 0, STATUS_OK, 6'h01, 32'h1f), $sformatf("first access after a core reset: %h", ring_out_data));
   endtask
 
+  // waits at most RESPONSE_LIMIT clk_ring cycles and leaves at the negedge that shows the frame
+  task automatic await_frame();
+    int limit;
+    limit = 0;
+    while (!ring_out_valid && limit < RESPONSE_LIMIT) begin
+      @(negedge clk_ring);
+      limit++;
+    end
+  endtask
+
+  // from the negedge that shows the error answer of an aborted read, a probe in every clk_ring
+  // cycle until one is held in the close or started
+  task automatic probe_after_abort(string what);
+    logic [47:0] read;
+    longint      probe_edge;
+    int          limit;
+    bit          probe_held;
+    read = frame(0, 0, STATUS_REQUEST, 6'h03, 32'h0);
+    probe_edge = -1;
+    limit = 0;
+    forever begin
+      if (probe_edge >= 0 && !ring_out_valid) break;
+      if (probe_edge >= 0) check(ring_out_data == frame(0, 0, STATUS_ERROR, 6'h03, 32'h0), $sformatf("probe %s: %h", what, ring_out_data));
+      limit++;
+      if (limit > RESPONSE_LIMIT) break;
+      ring_in_valid = 1'b1;
+      ring_in_data = read;
+      probe_edge = $time + ring_half;
+      @(negedge clk_ring);
+    end
+    ring_in_valid = 1'b0;
+    check(limit <= RESPONSE_LIMIT, {"no probe taken ", what});
+    probe_held = u_node.queued;
+    await_frame();
+    check(ring_out_valid && ring_out_data == frame(0, 0, STATUS_OK, 6'h03, STATUS_VALUE), $sformatf("first access %s: %h", what, ring_out_data));
+    if (probe_held) begin
+      longint reference;
+      reference = maximum(abort_edge, core_release_time);
+      check(abort_edge < probe_edge && request_rise_time > probe_edge, {"held probe out of order ", what});
+      sample(6, request_rise_time - reference);
+    end
+  endtask
+
+  // A STATUS read is aborted by a core reset, either with its request line up or while it is
+  // held behind the acknowledge of the read before. The reset lasts at least until the request
+  // line rises, so the core stays closed until the abort, and for a held read at least two
+  // clk_ring cycles, so the node sees it.
+  task automatic abort_trial();
+    int          period;
+    bit          behind;
+    longint      delay;
+    longint      length;
+    logic [47:0] read;
+    period = draw_core_period();
+    core_half = period / 2;
+    behind = draw(2);
+    delay = behind ? draw(2 * period) : draw(ring_half + 2 * period);
+    length = (behind ? 2 * ring_period() : ring_half) + draw_length();
+    read = frame(0, 0, STATUS_REQUEST, 6'h03, 32'h0);
+    wait_cycles(settle_cycles(), "before an abort trial");
+    if (behind) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = read;
+      @(negedge clk_ring);
+      ring_in_valid = 1'b0;
+      await_frame();
+      check(ring_out_valid && ring_out_data == frame(0, 0, STATUS_OK, 6'h03, STATUS_VALUE), $sformatf("read before an abort: %h", ring_out_data));
+    end
+
+    ring_in_valid = 1'b1;
+    ring_in_data = read;
+    fork
+      begin
+        #(delay);
+        rst_core_n = 1'b0;
+        #(length);
+        rst_core_n = 1'b1;
+      end
+    join_none
+    @(negedge clk_ring);
+    ring_in_valid = 1'b0;
+    await_frame();
+    check(ring_out_valid && ring_out_data == frame(0, 0, STATUS_ERROR, 6'h03, 32'h0), $sformatf("aborted read: %h", ring_out_data));
+    probe_after_abort(behind ? "after an abort behind a read" : "after an abort");
+  endtask
+
+  // A read held in the close after a ring reset meets a core reset of a few clk_core cycles,
+  // asserted as the node first samples the close acknowledge high. Out of reset, the core
+  // acknowledges the close again, so an abort finds that acknowledge still high. A reset that the
+  // node does not see leaves the read to be performed, with no sample.
+  task automatic stale_acknowledge_trial();
+    int          period;
+    logic [47:0] read;
+    // the core must leave its reset and acknowledge again within two clk_ring cycles
+    period = 1000 + 2 * draw(ring_period() / 3 - 500);
+    core_half = period / 2;
+    read = frame(0, 0, STATUS_REQUEST, 6'h03, 32'h0);
+    wait_cycles(settle_cycles(), "before a stale acknowledge trial");
+    #(draw(ring_period()));
+    rst_ring_n = 1'b0;
+    #(100 + draw(ring_period()));
+    rst_ring_n = 1'b1;
+    do @(negedge clk_ring); while (reset_ring);
+    ring_in_valid = 1'b1;
+    ring_in_data = read;
+    @(negedge clk_ring);
+    ring_in_valid = 1'b0;
+    wait (close_request);
+    @(posedge u_node.u_close_acknowledge_sync.stage1);
+    #(draw(ring_period()));
+    rst_core_n = 1'b0;
+    #(100 + draw(period));
+    rst_core_n = 1'b1;
+    @(negedge clk_ring);
+    await_frame();
+    if (ring_out_valid && ring_out_data == frame(0, 0, STATUS_ERROR, 6'h03, 32'h0)) probe_after_abort("after a stale acknowledge");
+    else check(ring_out_valid && ring_out_data == frame(0, 0, STATUS_OK, 6'h03, STATUS_VALUE), $sformatf("read across a short core reset: %h", ring_out_data));
+  endtask
+
   initial begin
     int seeds;
     int first_seed;
@@ -1028,6 +1177,10 @@ module ring_stress_test;
         ring_reset_trial();
         core_reset_trial();
         core_release_trial();
+      end
+      for (int trial = 0; trial < trials; trial++) begin
+        abort_trial();
+        stale_acknowledge_trial();
       end
     end
 
