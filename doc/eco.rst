@@ -100,11 +100,16 @@ The script finds these nets as follows:
 - ``hop_load`` as the clock gate's enable.
 - ``walk_start`` as the one input of the enable's driver whose fan-in reaches
   ``u_table.result_thread$_DFF_P_`` and no walker register, traced back through
-  buffers and inverters with even parity to an AND gate. The first-hop term
-  takes the AND gate's own output.
-- ``~walk_start`` as a net of odd parity in the buffer tree of ``walk_start``,
-  the nearest to its root and then the one of fewest loads. A repeater that
-  leads to a scan input is passed over.
+  buffers and inverters with even parity to an AND gate.
+- The copies that the edit reads: in the buffer tree of ``walk_start``, the net
+  of even parity (the AND gate's own output included) and the net of odd
+  parity that arrive latest at SS in the base's timing (section "Choices by
+  timing"). A repeater that leads to a scan input is passed over. The first
+  stages of the tree select the next line of every index bit, so a load there
+  delays all nine index D nets. On the candidate of the ring node repair the
+  AND gate's own output and the inverted copy nearest the root cost those nets
+  some 60 ps at SS, and the stop flags missed 1 GHz by 18.0 ps. Read at the
+  last stage, the stop flags have +36.7 and +25.8 ps at 1 GHz.
 - The request flop's clock and scan enable, which must come from ``clk_core``
   and ``scan_en`` through buffers alone.
 - The scan path as the loads of the request QN that are SI pins, or buffers and
@@ -192,9 +197,18 @@ is bit k+25 of a stored frame) and otherwise reads only the top pointers and
 ``u_intake.event_thread``, so that no recursion count or occupancy is folded
 in. Each candidate is also checked by value with the cells' functions: a
 change of any one of its bits on either side must flip it. The groups are the
-candidates that no larger candidate covers. The script stops if two nets
-compare the same bits, or if the groups do not cover bits 36:6 exactly once,
-and a group that is low on equal bits takes an inverter.
+candidates that no larger candidate covers. The repair and rebuffering of the
+base may copy a group's gate, so that two nets compare the same bits. Such
+nets are one group when they are one function: buffers and inverters lead them
+back to one net of the same parity, or to gates of one function whose inputs
+are, pin by pin, one function in turn. The group is then read on the copy that
+arrives first at SS. The script stops if nets of other functions compare the
+same bits, or if the groups do not cover bits 36:6 exactly once, and a group
+that is low on equal bits takes an inverter. On the candidate of the ring node
+repair, bits 8 to 12, 17 to 21, 26 to 30 and 36 have two copies of one AND2,
+``_025802_`` at 880.4 ps and ``net16329`` at 881.1 ps, and the edit reads the
+first. A copy that also reads a top pointer, added to that base for the check,
+stopped the edit with the three nets named.
 
 The offer (``train_valid``) may be folded by synthesis into the training
 queue's load with the queue-full term, so the script masks the offer's own
@@ -203,7 +217,10 @@ reads the event type and no training register and whose every load leads
 into the training queue, and which reads none of bits 36:6. The groups are
 combined by AND gates of up to five inputs, level by level, into one line
 compare, and the term is masked beside its loads, so that the long wire from
-the groups to the loads is driven by an AND2x2.
+the groups to the loads is driven by an AND2x2. The groups are taken latest
+first at SS, so that the latest share the first gate of a level, which has the
+fewest inputs, and each gate takes its latest input on pin A, which the
+library gives the least delay.
 
 NAND4 exists only in the sizes that the flow's don't-use list excludes
 (``*xp*``), so the compare takes four cells rather than three. The
@@ -213,6 +230,20 @@ another address in the caller's line. An index compare would take twelve gates
 and also drop callees of the caller's set. The compare cannot be made at the
 training write, whose stages keep the caller's index, tag and region but not
 its line.
+
+Choices by timing
+-----------------
+
+The edit chooses among nets of one function by their latest arrival at SS on
+the routed base, before the edit. ``eco/arrivals.tcl`` times the base's final
+DEF with the extraction and derates of the ECO timing report and the 1 GHz
+functional constraints, and writes the arrival of every driven net. ``make``
+times it again whenever the base's database changes, and the edit for the
+layout, the edit for the netlist proof and the probe all read the same file,
+so that the three make the same choices. A net that the file does not time
+stops the edit. The choices are the copies of ``walk_start`` (section
+"Walker"), the copy of a group and the order of the groups in the line compare
+(section "Training").
 
 Identification
 --------------
@@ -232,11 +263,14 @@ pin                             base                    ECO
 ==============================  ======================  ==============================
 
 The script finds the two gates from the flops' D pins through buffers, tells
-the data pins by their path to the ``ring_in_data`` port, the held pin by its
+the data pins by their path to the ``ring_in_data`` port, the held net by its
 fan-in of exactly ``u_ring_node.held_data[k]``, and requires that every other
 input is shared between the gates but for one pin of bit 0's gate. That pin
 must be a term of its own (a pin name of one letter) of an AND-OR gate, so that
 OR-ing its net into bit 1 adds the identification read and nothing else.
+Synthesis may tie two inputs of one term to the held net, as bit 1's AO32 does
+on the candidate of the ring node repair, so the held net counts and not its
+pins.
 
 Cells
 -----
@@ -423,8 +457,8 @@ hop index D pins, both threads              index D nets, now also at two XOR in
 hop clock gates' enable pins                ``_18301_``, ``_18306_``, now also at the
                                             AND2 inputs (enable checks usually have
                                             less slack than flop D pins)
-both banks' ``read_hop`` and ``row_hop``    ``net2969``, ``net2970`` and the rest of
-logic and the next-line multiplexers        each ``walk_start`` tree, whose loads grew
+both banks' ``read_hop`` and ``row_hop``    the last stage of each ``walk_start`` tree,
+logic and the next-line multiplexers        whose loads grew
 stop flops' D pins                          the walker's two compares
 ``read_index`` D pins                       the lookup registers' QN nets or their
                                             inverted copies, from the same leaf

@@ -65,10 +65,21 @@ $(ECO_BASE_KEY): $(ECO_BASE_DB) FORCE
 	@key=$$(sha256sum < $(ECO_BASE_DB) | cut -c1-64); \
 	if [ "$$(cat $@ 2>/dev/null)" != "$$key" ]; then echo "eco base: $(ECO_BASE_DB), new key"; echo $$key > $@; fi
 
-$(ECO_EDIT)/edited.v: $(ECO_BASE_KEY) eco/logic.tcl eco/spare_map.tcl eco/edit_netlist.tcl
+# The base's latest arrival at SS on every net, which the edit's choices by timing read, timed on the
+# base's routed DEF with the ECO timing report's extraction. It is timed again for every new base.
+ECO_BASE_DEF ?= $(patsubst %.odb,%.def,$(ECO_BASE_DB))
+ECO_ARRIVALS = $(ECO_SYNTH_BUILD)/base_arrivals.txt
+
+$(ECO_ARRIVALS): $(ECO_BASE_KEY) eco/arrivals.tcl constraints/cgp_func_1g.sdc constraints/cgp_func.sdc
+	CGP_BASE_DEF=$(ECO_BASE_DEF) CGP_BASE_SPEF=$(ECO_SYNTH_BUILD)/base_arrivals.spef CGP_SDC=constraints/cgp_func_1g.sdc \
+	  CGP_ECO_ARRIVALS=$@ openroad -no_splash -threads 4 -exit eco/arrivals.tcl > $(ECO_SYNTH_BUILD)/base_arrivals.log 2>&1 \
+	  || { tail -20 $(ECO_SYNTH_BUILD)/base_arrivals.log; exit 1; }
+	tail -1 $(ECO_SYNTH_BUILD)/base_arrivals.log
+
+$(ECO_EDIT)/edited.v: $(ECO_BASE_KEY) $(ECO_ARRIVALS) eco/logic.tcl eco/spare_map.tcl eco/edit_netlist.tcl
 	mkdir -p $(ECO_EDIT)
 	CGP_ECO_BASE_DB=$(ECO_BASE_DB) CGP_ECO_INSTANCES=$(ECO_EDIT)/instances.txt CGP_ECO_NETLIST=$@.tmp \
-	  CGP_ECO_LIBS="$(ECO_EDIT_LIBS)" $(OPENROAD_EXE) -no_splash -exit eco/edit_netlist.tcl > $(ECO_EDIT)/edit.log 2>&1 \
+	  CGP_ECO_ARRIVALS=$(ECO_ARRIVALS) CGP_ECO_LIBS="$(ECO_EDIT_LIBS)" $(OPENROAD_EXE) -no_splash -exit eco/edit_netlist.tcl > $(ECO_EDIT)/edit.log 2>&1 \
 	  || { tail -20 $(ECO_EDIT)/edit.log; exit 1; }
 	grep '^eco:' $(ECO_EDIT)/edit.log
 	mv $@.tmp $@
@@ -86,14 +97,14 @@ ECO_PROBE_CHANGES ?= yes
 ECO_PROBE ?= $(ECO_SYNTH_BUILD)/probe
 ECO_PROBE_CHECK_DIR ?= $(ECO_CHECK_DIR)/probe_equivalence
 
-$(ECO_PROBE)/edited.v: $(ECO_BASE_KEY) eco/logic.tcl eco/spare_map.tcl eco/edit_netlist.tcl
+$(ECO_PROBE)/edited.v: $(ECO_BASE_KEY) $(ECO_ARRIVALS) eco/logic.tcl eco/spare_map.tcl eco/edit_netlist.tcl
 	rm -rf $(ECO_PROBE) && mkdir -p $(ECO_PROBE)
 	cp eco/edit_netlist.tcl eco/spare_map.tcl $(ECO_PROBE)/
 	sed '$(ECO_PROBE_SED)' eco/logic.tcl > $(ECO_PROBE)/logic.tcl
 	if [ "$(ECO_PROBE_CHANGES)" = yes ]; then ! cmp -s eco/logic.tcl $(ECO_PROBE)/logic.tcl; \
 	else cmp eco/logic.tcl $(ECO_PROBE)/logic.tcl; fi
 	CGP_ECO_BASE_DB=$(ECO_BASE_DB) CGP_ECO_INSTANCES=$(ECO_PROBE)/instances.txt CGP_ECO_NETLIST=$@.tmp \
-	  CGP_ECO_LIBS="$(ECO_EDIT_LIBS)" $(OPENROAD_EXE) -no_splash -exit $(ECO_PROBE)/edit_netlist.tcl > $(ECO_PROBE)/edit.log 2>&1 \
+	  CGP_ECO_ARRIVALS=$(ECO_ARRIVALS) CGP_ECO_LIBS="$(ECO_EDIT_LIBS)" $(OPENROAD_EXE) -no_splash -exit $(ECO_PROBE)/edit_netlist.tcl > $(ECO_PROBE)/edit.log 2>&1 \
 	  || { tail -20 $(ECO_PROBE)/edit.log; exit 1; }
 	mv $@.tmp $@
 

@@ -32,13 +32,15 @@ ECO_HOLD_INPUTS = eco/hold_repair.tcl eco/timing_report.tcl $(ECO_HOLD_FUNC_SDC)
 
 .PHONY: eco-layout eco-gds
 eco-layout: gds
-	$(call stage,eco_1_edit,$(STAGE_KEYS)/6_report eco/stage.tcl eco/logic.tcl eco/spare_map.tcl,\
+	@$(MAKE) --no-print-directory $(ECO_ARRIVALS)
+	$(call stage,eco_1_edit,$(STAGE_KEYS)/6_report $(ECO_ARRIVALS) eco/stage.tcl eco/logic.tcl eco/spare_map.tcl,\
 	  mkdir -p $(CGP_ECO_BUILD) $(ECO_FLOW_RESULTS) $(ECO_FLOW_LOGS) $(ECO_FLOW_REPORTS) && \
 	  rm -f $(ECO_FLOW_RESULTS)/5_eco_edit.odb && \
 	  cp $(FLOW_RESULTS)/6_final.odb $(ECO_FLOW_RESULTS)/5_eco_start.odb && \
 	  cp $(FLOW_RESULTS)/6_final.sdc $(ECO_FLOW_RESULTS)/5_eco_start.sdc && \
 	  cp $(FLOW_RESULTS)/6_final.sdc $(ECO_FLOW_RESULTS)/6_1_fill.sdc && \
 	  CGP_ECO_LOGIC=$(CURDIR)/eco/logic.tcl CGP_ECO_CHANGED=$(CURDIR)/$(ECO_FLOW_REPORTS)/eco_changed.txt \
+	  CGP_ECO_ARRIVALS=$(CURDIR)/$(ECO_ARRIVALS) \
 	  $(ECO_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/eco/stage.tcl RUN_LOG_NAME_STEM=5_eco && \
 	  test -s $(ECO_FLOW_RESULTS)/5_eco_edit.odb && ! grep -q "^Error" $(ECO_FLOW_LOGS)/5_eco.log && \
 	  cp $(ECO_FLOW_REPORTS)/eco_summary.txt $(ECO_FLOW_REPORTS)/eco_edit_summary.txt,\

@@ -81,6 +81,33 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# The latest arrival at SS of a net of the routed base, in ps, from the base's own timing
+proc arrival {net} {
+  if {![info exists ::eco_arrivals]} {
+    if {![info exists ::env(CGP_ECO_ARRIVALS)]} {
+      fail "set CGP_ECO_ARRIVALS to the file of the base's arrivals"
+    }
+    set ::eco_arrivals [dict create]
+    set file [open $::env(CGP_ECO_ARRIVALS)]
+    while {[gets $file line] >= 0} {
+      lassign $line name rise fall
+      dict set ::eco_arrivals $name [list $rise $fall]
+    }
+    close $file
+  }
+  set name [$net getName]
+  if {![dict exists $::eco_arrivals $name]} {
+    fail "the base's timing gives no arrival for $name"
+  }
+  lassign [dict get $::eco_arrivals $name] rise fall
+  foreach value [list $rise $fall] {
+    if {![regexp {^-?[0-9]+(\.[0-9]+)?$} $value]} {
+      fail "the base's timing gives $name no arrival but $rise and $fall"
+    }
+  }
+  expr {max($rise, $fall)}
+}
+
 # Back through buffers and inverters to the first other driver: the net there, the number of
 # inversions on the way and the port if a port drives it.
 proc source_of {net} {
@@ -190,6 +217,36 @@ proc inverted_copy {net} {
     set level $next
   }
   return ""
+}
+
+# The copy of a net of the given parity in its buffer tree, the net itself counting as even, that
+# arrives latest at SS, or none. Repeaters that lead to a scan input are passed over.
+proc latest_copy {net parity} {
+  set best [expr {$parity ? "" : $net}]
+  set level [list [list $net 0]]
+  while {[llength $level]} {
+    set next {}
+    foreach entry $level {
+      lassign $entry net inversions
+      foreach iterm [loads $net] {
+        set inst [$iterm getInst]
+        if {![is_repeater $inst]} {
+          continue
+        }
+        set output [pin_net $inst Y]
+        if {"SI" in [lmap sink [sinks $output] {[$sink getMTerm] getName}]} {
+          continue
+        }
+        set odd [expr {($inversions + [regexp {^(CK)?INV} [master_of $inst]]) % 2}]
+        if {$odd == $parity && ($best eq "" || [arrival $output] > [arrival $best])} {
+          set best $output
+        }
+        lappend next [list $output $odd]
+      }
+    }
+    set level $next
+  }
+  return $best
 }
 
 proc distance {inst x y} {
@@ -365,10 +422,15 @@ foreach thread {0 1} {
   if {![string match AND* [master_of [[driver $walk_start] getInst]]]} {
     fail "thread $thread: walk start [$walk_start getName] is not driven by an AND gate"
   }
-  set walk_start_n [inverted_copy $walk_start]
+  # Both polarities are read where the walk-start tree arrives last at SS. Its first stages select
+  # the next line of every index bit, and the compares' loads there cost the index D nets some
+  # 60 ps at SS, which the stop flags could not afford at 1 GHz.
+  set walk_start_n [latest_copy $walk_start 1]
   if {$walk_start_n eq ""} {
     fail "thread $thread: no inverted copy of walk start [$walk_start getName]"
   }
+  set walk_start [latest_copy $walk_start 0]
+  puts "eco: thread $thread walk start read on [$walk_start getName], inverted on [$walk_start_n getName]"
 
   # the hop index register, on the gated clock
   set same_nets {}
@@ -638,6 +700,42 @@ proc compare_sense {net bits} {
   return $sense
 }
 
+# Two nets are one function when buffers and inverters lead them back to one net with the same
+# parity, or to two gates of one function whose inputs are, pin by pin, one function in turn.
+proc same_function {first second} {
+  lassign [source_of $first] first_root first_inversions
+  lassign [source_of $second] second_root second_inversions
+  if {$first_inversions % 2 != $second_inversions % 2} {
+    return 0
+  }
+  if {$first_root eq $second_root} {
+    return 1
+  }
+  set first_driver [driver $first_root]
+  set second_driver [driver $second_root]
+  if {$first_driver eq "" || $second_driver eq ""} {
+    return 0
+  }
+  set first_gate [$first_driver getInst]
+  set second_gate [$second_driver getInst]
+  if {[is_sequential $first_gate] || [is_sequential $second_gate]
+      || [cell_function [master_of $first_gate] [[$first_driver getMTerm] getName]]
+         ne [cell_function [master_of $second_gate] [[$second_driver getMTerm] getName]]} {
+    return 0
+  }
+  foreach iterm [$first_gate getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set other [$second_gate findITerm [[$iterm getMTerm] getName]]
+    if {$other eq "NULL" || [$iterm getNet] eq "NULL" || [$other getNet] eq "NULL"
+        || ![same_function [$iterm getNet] [$other getNet]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # The groups of the intake's recursion compare (event_target == current.entry) that together cover
 # bits 36:6. Synthesis groups the bits anew in every run, so they are found from the target
 # flip-flops of those bits: every net within ten gates, not driven by a buffer or inverter, that
@@ -715,22 +813,34 @@ foreach compare $compares {
   }
 }
 
+# Repair and rebuffering may copy a group's gate. Copies of one function are one group, which is
+# read on the copy that arrives first at SS. Nets of other functions over the same bits stop the edit.
 set covered {}
-set group_nets {}
+set group_terms {}
 foreach bits [lsort -integer -index 0 [dict keys $groups]] {
   set nets [dict get $groups $bits]
-  if {[llength $nets] != 1} {
-    fail "bits $bits are compared by [llength $nets] nets ([lmap entry $nets {[lindex $entry 0] getName}])"
+  lassign [lindex $nets 0] first first_sense
+  foreach entry [lrange $nets 1 end] {
+    lassign $entry other other_sense
+    if {$other_sense != $first_sense || ![same_function $first $other]} {
+      fail "bits $bits are compared by [llength $nets] nets of more than one function\
+        ([lmap entry $nets {[lindex $entry 0] getName}])"
+    }
   }
-  lassign [lindex $nets 0] net sense
-  puts "eco: group [$net getName] compares bits $bits[expr {$sense ? "" : ", inverted"}]"
+  set nets [lsort -real -index 2 [lmap entry $nets {list {*}$entry [arrival [lindex $entry 0]]}]]
+  lassign [lindex $nets 0] net sense group_arrival
+  set note [format "at %.1f ps" $group_arrival]
+  if {[llength $nets] > 1} {
+    append note ", first of [llength $nets] copies ([lmap entry $nets {[lindex $entry 0] getName}])"
+  }
+  puts "eco: group [$net getName] compares bits $bits[expr {$sense ? "" : ", inverted"}], $note"
   lappend covered {*}$bits
   if {!$sense} {
     set equal [new_net "eco_training_equal[lindex $bits 0]"]
     new_cell INVx1_ASAP7_75t_R "eco_training_equal[lindex $bits 0]" [list A $net Y $equal]
     set net $equal
   }
-  lappend group_nets $net
+  lappend group_terms [list $net $group_arrival]
 }
 if {[lsort -integer $covered] ne $expected} {
   fail "the groups cover bits [lsort -integer $covered], not 36:6"
@@ -866,8 +976,13 @@ if {[llength $idle] != 1} {
 puts "eco: offer term [$offer getName], idle at $idle"
 set offer_loads [loads $offer]
 
-# AND gates of up to five groups, level by level, into one line compare
-set terms $group_nets
+# AND gates of up to five groups, level by level, into one line compare. The groups are taken
+# latest first at SS, so that the latest share the first gate of a level, which has the fewest
+# inputs, and each gate takes its latest input on pin A, which the library gives the least delay.
+# A tree that took the latest group into the last gate alone, with the others a level ahead, lost
+# 13 to 44 ps against this one at 1 GHz, since its gates came from the islands on both sides of the
+# groups.
+set terms [lmap term [lsort -real -decreasing -index 1 $group_terms] {lindex $term 0}]
 set stage 0
 while {[llength $terms] > 1} {
   set count [expr {([llength $terms] + 4) / 5}]
@@ -902,10 +1017,10 @@ while {[llength $terms] > 1} {
 set line [lindex $terms 0]
 
 # The term is forced to its idle value on a same line, as NOT(line OR NOT offer) in a NOR2 or as
-# line OR offer for an active-low term, beside its loads about 40 um from the groups, so the last
-# AND gate (an AND2x2 for six to ten groups) drives that wire. With the x1 gates driving it, a
-# NAND2 there and an AND2 beside the loads missed 1 GHz at SS by 32.6 ps, and an AOI22 fed by the
-# AND4 and AND5 by 17.6 ps.
+# line OR offer for an active-low term, beside its loads, so the last AND gate (an AND2x2 for six to
+# ten groups) drives the wire from the groups. With the x1 gates driving it, a NAND2 there and an
+# AND2 beside the loads missed 1 GHz at SS by 32.6 ps, and an AOI22 fed by the AND4 and AND5 by
+# 17.6 ps.
 set new_offer [new_net eco_training_offer]
 if {$idle} {
   new_cell OR2x2_ASAP7_75t_R eco_training_offer [list A $line B $offer Y $new_offer]
@@ -949,8 +1064,10 @@ proc id_pins {gate bit} {
       lappend rest $iterm
     }
   }
-  if {![llength $data] || [llength $held] != 1} {
-    fail "[$gate getName] has [llength $data] pins of ring_in_data\[$bit\] and [llength $held] of held_data\[$bit\]"
+  # synthesis may tie two inputs of one term to the held bit, so the held net counts, not its pins
+  set held_nets [lsort -unique [lmap iterm $held {[$iterm getNet] getName}]]
+  if {![llength $data] || [llength $held_nets] != 1} {
+    fail "[$gate getName] has [llength $data] pins of ring_in_data\[$bit\] and [llength $held_nets] nets of held_data\[$bit\]"
   }
   return [list $data $held $rest]
 }

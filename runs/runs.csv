@@ -72,3 +72,6 @@ power-recovery-4.0/recovery-pass,e462ec6,sign-off (slack only),26.1,0.0,10.2,1,,
 power-recovery-4.0/gates-moved,e462ec6 (uncommitted),sign-off (slack only),28.5,0.0,9.1,0,,
 power-recovery-4.0/register-gates-gates-moved,c23f2ef (uncommitted),sign-off (slack only),21.6,0.0,9.3,0,,
 power-recovery-4.0/register-gates,c23f2ef,sign-off (slack only),28.2,0.0,9.1,0,,
+eco-ring-repair-base/before-1g,ff4da00 (uncommitted),sign-off (slack only),-163.0,-1024.0,9.0,,,
+eco-ring-repair-base/after-1g,ff4da00 (uncommitted),sign-off (slack only),-158.7,-961.6,9.0,,,
+eco-ring-repair-base/after-1.25ns,ff4da00 (uncommitted),sign-off (slack only),91.3,0.0,9.0,,,
