@@ -1,4 +1,3 @@
-diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
 @@ -58,7 +58,7 @@
@@ -10,7 +9,6 @@ diff -ruN a/design.json b/design.json
        "+test=redirect",
        "+test=credits",
        "+test=resets",
-diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
 --- a/tb/cgp_model.sv
 +++ b/tb/cgp_model.sv
 @@ -178,6 +178,9 @@
@@ -51,7 +49,6 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
            training_op_t op;
            op.thread = t;
            op.caller = caller;
-diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
 --- a/tb/cgp_tb.sv
 +++ b/tb/cgp_tb.sv
 @@ -125,6 +125,7 @@
@@ -600,7 +597,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
    task automatic run_redirect();
      bit [47:0] a;
      bit [47:0] b;
-@@ -2575,6 +3107,10 @@
+@@ -2581,6 +3113,10 @@
      idle_random = new(seed, SOURCE_IDLE);
      ring_random = new(seed, SOURCE_RING);
      model = new();
@@ -611,7 +608,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      if (test_name == "credits") far_percent = 0;
      if (test_name == "random") far_percent = graph_random.range(0, 30);
      build_graph();
-@@ -2598,6 +3134,7 @@
+@@ -2604,6 +3140,7 @@
        "training": run_training();
        "working_sets": run_working_sets();
        "recursion": run_recursion();

@@ -1,4 +1,3 @@
-diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
 --- a/tb/cgp_model.sv
 +++ b/tb/cgp_model.sv
 @@ -40,6 +40,17 @@
@@ -121,7 +120,6 @@ diff -ruN a/tb/cgp_model.sv b/tb/cgp_model.sv
                end else begin
                  next_hop[t].valid = 1;
                  next_hop[t].line = next_line;
-diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
 --- a/tb/cgp_tb.sv
 +++ b/tb/cgp_tb.sv
 @@ -207,6 +207,21 @@
@@ -1047,7 +1045,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      write_register(6'h02, 32'h32);
      if (selected == "all") run_recursion();
    endtask
-@@ -2711,7 +3593,7 @@
+@@ -2717,7 +3599,7 @@
      expect_true(response[39:38] == STATUS_ERROR ? response[31:0] == 0 : response[39:38] == STATUS_OK && response[31:0] == 32'h0b,
                  $sformatf("read in a core reset: response %h", response));
      ring_access(0, 6'h00, 0, status, value, latency);
@@ -1056,7 +1054,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      ring_access(0, 6'h10, 0, status, value, latency);
      expect_true(status == STATUS_ERROR, "core register answered in core reset");
      core_wait(20);
-@@ -2756,7 +3638,7 @@
+@@ -2762,7 +3644,7 @@
      ring_reset_pin(1);
      ring_reset_pin(0);
      ring_access(0, 6'h00, 0, status, value, latency);
@@ -1065,7 +1063,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      wait_sweep();
      check_registers();
      @(posedge clk_core);
-@@ -2942,7 +3824,7 @@
+@@ -2948,7 +3830,7 @@
  
      // identification, forwarded requests and responses
      ring_access(0, 6'h00, 0, status, value, latency);
@@ -1074,7 +1072,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      ring_access(1, 6'h00, 32'h1234, status, value, latency);
      expect_true(status == STATUS_ERROR, "write to identification accepted");
      for (int hop = 1; hop < 4; hop++) begin
-@@ -2992,7 +3874,7 @@
+@@ -2998,7 +3880,7 @@
        #0.02;
        if (!take_frame(frame(0, 1, STATUS_BUSY, 6'h02, 32'h22), last_sent + 1))
          fail("second request not returned busy in its own slot");

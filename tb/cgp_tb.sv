@@ -2014,8 +2014,9 @@ module cgp_tb;
   // the core still holds A's acknowledge, and a core reset from 1 ps after the end of the ring cycle
   // with A's response for 5 ns. Then a read or write of CTRL (C) in ring cycle 8, counted from A's
   // response, or in the cycle after B's response if that comes later.
-  task automatic core_reset_held_request(real core_period, real offset_ns, bit write);
+  task automatic core_reset_held_request(real core_period, real offset_ns, bit write, bit held_write = 0);
     string name;
+    string held_kind;
     string problem;
     bit [31:0] ctrl_before;
     bit [31:0] tune_before;
@@ -2028,7 +2029,9 @@ module cgp_tb;
     bit [31:0] value;
     int latency;
 
-    name = $sformatf("core_reset_held_request_%0dns_%s", int'(core_period), access_name(write));
+    if (held_write) held_kind = "write";
+    else held_kind = "request";
+    name = $sformatf("core_reset_held_%s_%0dns_%s", held_kind, int'(core_period), access_name(write));
     case_start(name);
     problem = "";
     ctrl_before = model.ctrl;
@@ -2044,8 +2047,9 @@ module cgp_tb;
     if (response != frame(0, 0, STATUS_OK, 6'h01, model.ctrl) || ring_cycle != first)
       problem = $sformatf("A answered %h in ring cycle %0d; ", response, ring_cycle);
 
+    // a held write of TUNE carries its reset value, so TUNE ends the same whether or not it is performed
     fork
-      ring_send(frame(0, 0, STATUS_REQUEST, 6'h02, 0), sent);
+      ring_send(frame(0, held_write, STATUS_REQUEST, 6'h02, held_write ? TUNE_RESET : 0), sent);
       begin
         @(posedge clk_ring);
         #0.001;
@@ -2055,8 +2059,9 @@ module cgp_tb;
     if (sent != first + 1) problem = {problem, $sformatf("B sent in ring cycle %0d; ", sent - first)};
     ring_wait_response(200, response, when);
     $display("%s: B answered %h in ring cycle %0d", name, response, when - first);
-    if (response != frame(0, 0, STATUS_ERROR, 6'h02, 0) && response != frame(0, 0, STATUS_OK, 6'h02, tune_before) &&
-        response != frame(0, 0, STATUS_OK, 6'h02, TUNE_RESET))
+    if (held_write ? response != frame(0, 1, STATUS_ERROR, 6'h02, TUNE_RESET) && response != frame(0, 1, STATUS_OK, 6'h02, TUNE_RESET)
+                   : response != frame(0, 0, STATUS_ERROR, 6'h02, 0) && response != frame(0, 0, STATUS_OK, 6'h02, tune_before) &&
+                     response != frame(0, 0, STATUS_OK, 6'h02, TUNE_RESET))
       problem = {problem, $sformatf("B answered %h in ring cycle %0d; ", response, when - first)};
 
     data = write ? 32'h0e : 32'h0;
@@ -2095,6 +2100,7 @@ module cgp_tb;
     offsets = '{6.9, 2.9, 2.9};
     for (int write = 0; write < 2; write++)
       foreach (core_periods[i]) core_reset_held_request(core_periods[i], offsets[i], write);
+    core_reset_held_request(10.0, 2.9, 0, 1);
     set_core_period(run_period);
   endtask
 
