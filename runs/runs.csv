@@ -75,3 +75,7 @@ power-recovery-4.0/register-gates,c23f2ef,sign-off (slack only),28.2,0.0,9.1,0,,
 eco-ring-repair-base/before-1g,ff4da00 (uncommitted),sign-off (slack only),-163.0,-1024.0,9.0,,,
 eco-ring-repair-base/after-1g,ff4da00 (uncommitted),sign-off (slack only),-158.7,-961.6,9.0,,,
 eco-ring-repair-base/after-1.25ns,ff4da00 (uncommitted),sign-off (slack only),91.3,0.0,9.0,,,
+ring-node-repair/base,b13f9bb,sign-off,284.9,0.0,8.8,0,0,9430
+ring-node-repair/base-1g,b13f9bb,sign-off,34.9,0.0,8.8,0,0,9430
+ring-node-repair/eco,8e7d9fe,sign-off,170.1,0.0,8.8,0,0,9430
+ring-node-repair/eco-1g,8e7d9fe,sign-off,-79.9,-210.3,8.8,0,0,9430

@@ -25,10 +25,9 @@ bank 0 west of bank 1, with their pin channels between them (picture made by
 
 ## Release 4.0, in progress
 
-Main holds a candidate of release 4.0, which recovers power at 1 GHz. It is
-not signed off: the figures below are from sign-off runs of single checks on
-candidate layouts (run record "Power recovery at 1 GHz"), and the release run
-has not been made. Release 3.1 (commit 84a85b9) stays the signed-off release.
+Main holds a candidate of release 4.0, which recovers power at 1 GHz and
+repairs the ring node's handshake. Release 3.1 (commit 84a85b9) stays the
+signed-off release; the release run of 4.0 has not been made.
 
 - Each SRAM's clock pin is driven by a clock gate of its own, enabled from the
   bank's requests ahead of arbitration, which equal ce_in in every cycle
@@ -40,10 +39,35 @@ has not been made. Release 3.1 (commit 84a85b9) stays the signed-off release.
 - Registers that hold through a feedback multiplexer are clocked through
   gates where the power report shows them worth it: the event counters, the
   output lanes and the filter valid bits.
+- After a ring reset or an abort the ring node closes the core side of the
+  handshake before its next core access, and loads the held request only as
+  the request line rises, so that it never takes the acknowledge of a request
+  it dropped (specification, section "Configuration ring"; run record "Ring
+  node repair"). Every earlier release has the fault: after a ring reset, or
+  after a core reset while a request was held, the next access could be
+  answered with the previous access's data.
 - `make power-groups` splits a sign-off power run by group, unit and SRAM, and
   `make sram-duty` counts each SRAM's enable duty on the workload.
 
-Power on the workload, base revision (mW):
+Whole sign-off runs with `--record` (runs/signoff.csv), on one layout per
+revision built by `make gds` and `make eco-gds eco-synth`: the base at commit
+b13f9bb, the ECO revision with the edit of commit 8e7d9fe. Later commits
+change the documents and add one testbench case (a33b308):
+
+| level | verdict | setup at SS | hold at FF | power on the workload |
+|---|---|---|---|---|
+| `cgp` (800 MHz) | SIGNOFF PASS | +284.9 ps | +8.8 ps | 40.29 mW (goal 40.9) |
+| `cgp_1g` (1 GHz) | SIGNOFF PASS | +34.9 ps | +8.8 ps | 49.79 mW (goal 50.5) |
+| `cgp_eco` (800 MHz) | SIGNOFF PASS | +170.1 ps | +8.8 ps | 38.88 mW |
+| `cgp_eco_1g` (1 GHz) | SIGNOFF FAIL, slack only | -79.9 ps (5 endpoints, training offer) | +8.8 ps | 48.03 mW |
+
+Each run's mutant draw caught 29 of 30 (control 20 of 20); the survivor, a
+stuck bit in the error response of an aborted held write, is caught by the
+case added in a33b308, and the function sign-off (`make signoff-function`) of
+a33b308 catches 30 of 30 with 100% of lines and branches covered.
+
+Power on the workload, base revision (mW), from single-check runs of the
+run record "Power recovery at 1 GHz" and the sign-off above:
 
 | layout | 800 MHz | 1 GHz | setup at SS, 1.0 ns |
 |---|---|---|---|
@@ -51,33 +75,41 @@ Power on the workload, base revision (mW):
 | SRAM clock gates (859a2e5) | 40.32 | 49.88 | +53.1 ps |
 | and the recovery pass (e462ec6) | 40.00 | 49.52 | +26.1 ps |
 | and register clock gates (c23f2ef) | 40.00 | 49.48 | +28.2 ps |
+| and the ring node repair (b13f9bb) | 40.29 | 49.79 | +34.9 ps |
 | goal | 40.9 | 50.5 | |
 
 Open for release 4.0:
 
+- **The ECO revision misses 1 GHz.** On the repaired base it misses setup at
+  SS at 1.0 ns by 79.9 ps into the training count (run record "ECO revision on
+  the ring node repair's base", measured there at -158.7 ps on the first
+  repaired base). The edit cannot close it: the line compare's latest group
+  arrives about 20 ps before the offer's term, and every mask point has too
+  little time left. A trial base that keeps `train_valid` and `enqueue` as
+  nets and writes the training queue's next values as selects on `enqueue`
+  gave -10.2 ps in the ECO at 1.0 ns with +24.8 ps in the base; it is not
+  committed. Until 1 GHz closes, the hold repair's working case fails, since
+  its stage takes back every round while the ECO's paths miss setup.
 - The release run (`make signoff SIGNOFF_ARGS=--release` from a fresh clone),
-  the record, the hand-off views, the layout picture and the mutant draws at
-  seeds 2 and 4 on the new RTL have not been made.
-- The ECO edit now finds the recursion compare's groups and the offer's term
-  by function, and masks the term by the value that holds its loads, since
-  each synthesis names and shapes them anew. On a base with the SRAM gates
-  alone it passed its proofs, the probe, the mask check and scan shift, with
-  +3.7 ps of setup at SS at 1.0 ns on the training offer's path. On the
-  candidate of c23f2ef it builds, its netlist proof passes and the probe is
-  refused, but it misses setup at SS at 1.0 ns by 107.6 ps: synthesis now also
-  feeds the offer's term into the training count's next value, where the term
-  alone had +31.1 ps, and the line compare arrives about 210 ps after the
-  term. The walker's stop path misses by 14.8 ps on the same layout.
-- The logic's own recovery gives 0.40 mW at 1 GHz on the candidate (0.56 mW
-  on a layout with the gates moved), against the 0.6 mW that the plan asks;
-  layouts of nearly one netlist differ by up to 0.35 mW.
+  the hand-off views, the layout picture, the seed sweep and the mutant draws
+  at seeds 2 and 4 have not been made on the candidate.
+- The logic's own recovery gives 0.40 mW at 1 GHz on the candidate of c23f2ef
+  (0.56 mW on a layout with the gates moved), against the 0.6 mW that the plan
+  asks; layouts of nearly one netlist differ by up to 0.35 mW.
 - Clock gates at the ends of their branches: moving each gate to its
   flip-flops' centre left its early clock as it was; cloning a gate for each
   cluster of its flip-flops was not tried.
-- The global route of some candidate layouts left one to five gcell edges
-  over the router's adjusted capacity, each with free tracks; the flow starts
-  detailed routing only with none, which the candidate of c23f2ef meets.
-- The training unit's SLVT share is 32.0% on the candidate, at its budget.
+- The route gate read the router's report of an extra iteration of global
+  route as its end until commit f14d259, so the one to five gcell edges over
+  capacity that the run record "Power recovery at 1 GHz" gives for some
+  candidate layouts may not have been left at the end; those layouts were not
+  routed again.
+- The ring reset cases of the testbench at 10 and 20 ns pass on the RTL
+  before the repair as well; at those periods only the unit test
+  `ring_stress_test` reaches the fault (verification document, section
+  "Known misses").
+- The training unit's SLVT share was 32.0% on the candidate of c23f2ef, at its
+  budget; it was not measured again.
 
 By group at 1 GHz, release 3.1 against the candidate of c23f2ef: SRAMs' stated
 power 23.00 and 23.00, their clock pins 26.90 and 13.42, their other pins and
@@ -230,7 +262,9 @@ The run record "Release 3.0" sets release 2.0's figures beside these.
 Both revisions are signed off at both grades at release 3.1 (commit
 84a85b9), as at release 3.0 (commit 650a592), with no item pending. Main's
 later commits hold the candidate of release 4.0 (section "Release 4.0, in
-progress"), which is not signed off. The release run printed these checks as
+progress"): its base passes whole sign-off runs at both grades and its ECO
+revision at 800 MHz, and its ECO revision fails at 1 GHz on setup alone. The
+paragraphs below are of release 3.1. The release run printed these checks as
 having nothing to judge, with these reasons: antenna, "the kit has no antenna
 rules"; rebuilt, "no [[rebuilt]] view is listed"; levels, "no macro is a
 hardened block with a gds and no netlist"; faults, "no [[fault]] is listed for
