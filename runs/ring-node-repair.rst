@@ -111,7 +111,7 @@ setup at SS (ps)             +284.9      +34.9       +170.1      -79.9
 hold at FF (ps)              +8.8        +8.8        +8.8        +8.8
 power on the workload (mW)   40.29       49.79       38.88       48.03
 synthesized cells            43,855      43,855      43,983      43,983
-run time (s)                 1,017       1,073       1,390       about 1,500
+run time (s)                 1,017       1,073       1,390       1,468
 ===========================  ==========  ==========  ==========  ==========
 
 Release 3.1's figures for the same levels were +294.8, +44.8, +265.1 and
