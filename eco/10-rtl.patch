@@ -1,13 +1,12 @@
 --- a/rtl/cgp_intake.sv
 +++ b/rtl/cgp_intake.sv
-@@ -350,11 +350,14 @@
+@@ -369,10 +369,13 @@
+   end
  
    // training offer
-   logic same_region;
 +  logic same_line;
    logic training_on;
  
-   assign same_region = event_target[ADDR_BITS-1:ADDR_BITS-REGION_BITS] == current.entry[ADDR_BITS-1:ADDR_BITS-REGION_BITS];
 +  assign same_line = event_target[ADDR_BITS-1:6] == current.entry[ADDR_BITS-1:6];
    assign training_on = enable && thread_enable[event_thread] && training_enable && !sweep_busy;
 -  assign train_valid = is_call && has_top && !current.position[2] && same_region && training_on;

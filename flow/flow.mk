@@ -54,7 +54,7 @@ place: $(CGP_BUILD)/synth.v
 	  mkdir -p $(FLOW_RESULTS) && cp $(CGP_BUILD)/synth.v $(FLOW_RESULTS)/1_2_yosys.v && \
 	  cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc && $(FLOW_MAKE) do-1_synth && \
 	  cp $(FLOW_SDC) $(FLOW_RESULTS)/1_synth.sdc && ! grep -E "STA-[0-9]+\] .* not found" $(FLOW_LOGS)/1_synth.log)
-	$(call stage,2_1_floorplan,$(STAGE_KEYS)/1_synth flow/scan_swap.tcl flow/pins.tcl,\
+	$(call stage,2_1_floorplan,$(STAGE_KEYS)/1_synth flow/post_floorplan.tcl flow/scan_swap.tcl flow/eco_nets.tcl flow/pins.tcl,\
 	  $(FLOW_MAKE) do-2_1_floorplan && cp $(FLOW_SDC) $(FLOW_RESULTS)/2_1_floorplan.sdc)
 	$(call stage,2_2_floorplan_macro,$(STAGE_KEYS)/2_1_floorplan flow/macros.tcl,\
 	  $(FLOW_MAKE) do-2_2_floorplan_macro)

@@ -115,6 +115,13 @@ set corner [odb::dbBlockage_create $block [expr {round(($band_left - 10.8) * $db
   [expr {round(($band_left - 2.16) * $dbu)}] [expr {round(($band_bottom + 25.92) * $dbu)}]]
 $corner setMaxDensity 50
 
+# The intake's stack frames fill the strip between bank 0's data SRAMs and the north edge, and
+# the strip carries their east-west wires over the SRAMs' tops. Filled to 70-90%, it overflowed
+# in global routing by one track on some twenty gcell edges above data SRAMs 1 to 3.
+set strip [odb::dbBlockage_create $block [expr {round($band_left * $dbu)}] [expr {round($band_top * $dbu)}] \
+  [expr {round(($band_left + 4 * $macro_width + 2 * $data_channel) * $dbu)}] [expr {round($core_top * $dbu)}]]
+$strip setMaxDensity 60
+
 # every macro inside the core, on the manufacturing grid, and clear of the others
 set grid [[[ord::get_db] getTech] getManufacturingGrid]
 set placed {}

@@ -1,7 +1,8 @@
-# The SRAM channels' density limit is for global placement alone. Legalization counts the fixed
-# end caps under a blockage as faults, so the limit goes once the cells are placed.
+# The density limits of the SRAM channels (45%) and of the strip north of bank 0 (60%) are for
+# global placement alone. Legalization counts the fixed end caps and spares under a blockage as
+# faults, so the limits go once the cells are placed.
 foreach blockage [[ord::get_db_block] getBlockages] {
-  if {![$blockage isSoft] && [$blockage getMaxDensity] == 45} {
+  if {![$blockage isSoft] && ([$blockage getMaxDensity] == 45 || [$blockage getMaxDensity] == 60)} {
     odb::dbBlockage_destroy $blockage
   }
 }

@@ -25,7 +25,7 @@ module cgp_intake
   output logic [INDEX_BITS-1:0] lookup_index,
   output logic [TAG_BITS-1:0]   lookup_tag,
 
-  output logic                  train_valid,
+  (* keep *) output logic       train_valid,
   output logic [LINE_BITS-1:0]  train_caller_line,
   output logic [1:0]            train_position,
   output logic [SLOT_BITS-1:0]  train_callee_line,
@@ -107,16 +107,19 @@ module cgp_intake
   logic [1:0][TOP_BITS-1:0]      top;
   logic [1:0][COUNT_BITS-1:0]    count;
   frame_t                        frames [2][STACK_DEPTH];
+  // top_select holds each thread's top pointer again, one-hot, so that the top frame is read
+  // without a decoder. It is loaded with top, from the rotated selects or the restored pointer.
   logic [1:0][STACK_DEPTH-1:0]   top_select;
   logic [1:0][STACK_DEPTH-1:0]   next_select;
+  logic [1:0][STACK_DEPTH-1:0]   before_select;
   frame_t                        top_frame [2];
 
   always_comb begin
     for (int t = 0; t < 2; t++) begin
+      next_select[t] = {top_select[t][STACK_DEPTH-2:0], top_select[t][STACK_DEPTH-1]};
+      before_select[t] = {top_select[t][0], top_select[t][STACK_DEPTH-1:1]};
       top_frame[t] = '0;
       for (int i = 0; i < STACK_DEPTH; i++) begin
-        top_select[t][i] = top[t] == TOP_BITS'(i);
-        next_select[t][i] = index_after(top[t]) == TOP_BITS'(i);
         top_frame[t] = top_frame[t] | (frames[t][i] & {$bits(frame_t){top_select[t][i]}});
       end
     end
@@ -142,7 +145,20 @@ module cgp_intake
   logic       pop;
   logic [2:0] advanced_position;
 
-  assign recursive_call = is_call && has_top && event_target == current.entry && current.recursion != RECURSION_LIMIT;
+  // The entry compare is made in three parts: the region (bits 47:37), which the training offer
+  // reads as well, the line within the region (bits 36:6) and the offset (bits 5:0). The line part
+  // is kept as one net, high when the lines differ, so that a later change to the offer can read
+  // it in one place and mask the offer with one AND gate.
+  logic       same_region;
+  (* keep *)
+  logic       line_differs;
+  logic       same_offset;
+
+  assign same_region = event_target[ADDR_BITS-1:ADDR_BITS-REGION_BITS] == current.entry[ADDR_BITS-1:ADDR_BITS-REGION_BITS];
+  assign line_differs = event_target[ADDR_BITS-REGION_BITS-1:6] != current.entry[ADDR_BITS-REGION_BITS-1:6];
+  assign same_offset = event_target[5:0] == current.entry[5:0];
+  assign recursive_call = is_call && has_top && same_region && !line_differs && same_offset
+                          && current.recursion != RECURSION_LIMIT;
   assign push = is_call && !recursive_call;
   assign unwind = is_return && has_top && current.recursion != '0;
   assign pop = is_return && has_top && current.recursion == '0;
@@ -249,17 +265,21 @@ module cgp_intake
   always_ff @(posedge clk) begin
     if (reset) begin
       top <= '0;
+      top_select <= {2{STACK_DEPTH'(1)}};
       count <= '0;
     end else if (push) begin
       top[event_thread] <= index_after(current_top);
+      top_select[event_thread] <= next_select[event_thread];
       if (!stack_full) begin
         count[event_thread] <= current_count + 1'b1;
       end
     end else if (pop) begin
       top[event_thread] <= index_before(current_top);
+      top_select[event_thread] <= before_select[event_thread];
       count[event_thread] <= current_count - 1'b1;
     end else if (restore) begin
       top[event_thread] <= restored_top;
+      top_select[event_thread] <= restored_select;
       count[event_thread] <= restored_count;
     end
   end
@@ -349,10 +369,8 @@ module cgp_intake
   end
 
   // training offer
-  logic same_region;
   logic training_on;
 
-  assign same_region = event_target[ADDR_BITS-1:ADDR_BITS-REGION_BITS] == current.entry[ADDR_BITS-1:ADDR_BITS-REGION_BITS];
   assign training_on = enable && thread_enable[event_thread] && training_enable && !sweep_busy;
   assign train_valid = is_call && has_top && !current.position[2] && same_region && training_on;
   assign train_caller_line = current.entry[ADDR_BITS-1:6];

@@ -58,7 +58,11 @@ module cgp_training
   logic [2:0]                  count;
   logic                        issue;
   logic                        full;
+  (* keep *)
   logic                        enqueue;
+  logic [2:0]                  count_same;
+  logic [2:0]                  count_plus;
+  logic [3:0]                  load_ready;
   logic [INDEX_BITS-1:0]       head_index;
   logic [1:0][1:0]             bank_reads;
   logic [1:0]                  issue_allowed;
@@ -148,13 +152,20 @@ module cgp_training
   endfunction
 
   // queue
+  // The offer comes late in its cycle, so it enters each next value at its last gate: an entry
+  // loads on the offer and a term of registers and the grant, and count and tail select on
+  // enqueue, which is kept as one net so that synthesis does not fold the offer into the adders.
+  assign enqueue = train_valid & ~full;
+
   always_comb begin
     issue = |train_grant;
     full = (count == 3'd4) & ~issue;
-    enqueue = train_valid & ~full;
+    count_same = count - 3'(issue);
+    count_plus = count + 3'd1 - 3'(issue);
     count_training_drop = train_valid & full;
     for (int entry = 0; entry < 4; entry++) begin
-      queue_load[entry] = enqueue & (tail == 2'(entry));
+      load_ready[entry] = ~full & (tail == 2'(entry));
+      queue_load[entry] = train_valid & load_ready[entry];
     end
   end
 
@@ -165,8 +176,8 @@ module cgp_training
       count <= 3'd0;
     end else begin
       head <= head + 2'(issue);
-      tail <= tail + 2'(enqueue);
-      count <= count + 3'(enqueue) - 3'(issue);
+      tail <= enqueue ? tail + 2'd1 : tail;
+      count <= enqueue ? count_plus : count_same;
     end
   end
 
