@@ -182,54 +182,60 @@ Training
 
 The offer is suppressed in the intake when the callee's line equals the
 caller's. The offer already requires bits 47:37 of the two addresses to be
-equal, so the ECO adds the compare of bits 36:6. The intake's compare for
-direct recursion (``event_target == current.entry``) is built from per-bit
-equalities that are AND-ed in groups, and a few of its nets cover bits 36:6
-exactly. On release 3.0's layout eight nets did, from a group of bits 6, 7,
-15, 16, 24, 25, 34 and 35 down to single bits.
+equal, so the ECO adds the compare of bits 36:6. The base makes the intake's
+compare for direct recursion (``event_target == current.entry``) in three
+parts, the region (bits 47:37), the line within the region (bits 36:6) and the
+offset (bits 5:0), and keeps the line part as one net,
+``u_intake.line_differs``, high when the lines differ. Synthesis keeps the net
+by its attribute, and the flow keeps it from the layout's repair
+(``flow/eco_nets.tcl``), which could otherwise fold its gate into a larger one
+and leave only the compare's halves. The edit clears that mark on the net as it
+joins it. The base also keeps the offer, ``u_intake.train_valid``, as a net,
+and the training queue takes it at the last gate of each next value: each
+entry loads on the offer and a term of registers and the grant, and count and
+tail select on ``enqueue``, itself a kept net.
 
-Synthesis names these nets, and each synthesis of new RTL names them anew and
-may group the bits differently, so the script finds them by function. It walks
-forward up to ten gates from ``u_intake.event_target[36:6]`` and keeps each
-net, not driven by a buffer or inverter, that compares one set of bits of the
-target with the same bits of the frames' entry addresses (bit k of the entry
-is bit k+25 of a stored frame) and otherwise reads only the top pointers and
+The script does not rely on these names. It walks forward up to ten gates from
+``u_intake.event_target[36:6]`` and keeps each net, not driven by a buffer or
+inverter, that compares one set of bits of the target with the same bits of
+the frames' entry addresses (bit k of the entry is bit k+25 of a stored frame)
+and otherwise reads only the top pointers (binary and one-hot) and
 ``u_intake.event_thread``, so that no recursion count or occupancy is folded
-in. Each candidate is also checked by value with the cells' functions: a
-change of any one of its bits on either side must flip it. The groups are the
-candidates that no larger candidate covers. The repair and rebuffering of the
-base may copy a group's gate, so that two nets compare the same bits. Such
-nets are one group when they are one function: buffers and inverters lead them
-back to one net of the same parity, or to gates of one function whose inputs
-are, pin by pin, one function in turn. The group is then read on the copy that
-arrives first at SS. The script stops if nets of other functions compare the
-same bits, or if the groups do not cover bits 36:6 exactly once, and a group
-that is low on equal bits takes an inverter. On the candidate of the ring node
-repair, bits 8 to 12, 17 to 21, 26 to 30 and 36 have two copies of one AND2,
-``_025802_`` at 880.4 ps and ``net16329`` at 881.1 ps, and the edit reads the
-first. A copy that also reads a top pointer, added to that base for the check,
-stopped the edit with the three nets named.
+in. Each candidate is also checked by value with the cells' functions, with
+each thread's one-hot pointer on its first frame and every frame given the
+same entry bits: a change of any one of its bits on either side must flip it.
+The groups are the candidates that no larger candidate covers. The repair and
+rebuffering of the base may copy a group's gate, so that two nets compare the
+same bits. Such nets are one group when they are one function: buffers and
+inverters lead them back to one net of the same parity, or to gates of one
+function whose inputs are, pin by pin, one function in turn. The group is then
+read on the copy that arrives first at SS. The script stops if nets of other
+functions compare the same bits, or if the groups do not cover bits 36:6
+exactly once. On the base of this release there is one group,
+``u_intake.line_differs``, low on equal bits, at 810.7 ps at SS. A netlist
+that splits the line compare into several groups is served as well: each group
+is taken high on equal bits (through an inverter where it is low), and the
+groups are combined by AND gates of up to five inputs, level by level, latest
+first at SS, each gate taking its latest input on pin A, which the library
+gives the least delay.
 
-The offer (``train_valid``) may be folded by synthesis into the training
-queue's load with the queue-full term, so the script masks the offer's own
-term: the one net, found from the target's region bits 47:37, whose fan-in
-reads the event type and no training register and whose every load leads
-into the training queue, and which reads none of bits 36:6. The groups are
-combined by AND gates of up to five inputs, level by level, into one line
-compare, and the term is masked beside its loads, so that the long wire from
-the groups to the loads is driven by an AND2x2. The groups are taken latest
-first at SS, so that the latest share the first gate of a level, which has the
-fewest inputs, and each gate takes its latest input on pin A, which the
-library gives the least delay.
+The script masks the offer's own term: the one net, found from the target's
+region bits 47:37, whose fan-in reads the event type and no training register
+and whose every load leads into the training queue, and which reads none of
+bits 36:6. Where the term's one load is a buffer or an inverter (synthesis may
+drive ``train_valid`` through one), the script follows it to the repeater's
+output. The term's idle value is the one that holds every gate it enters. The
+term is forced to that value on a same line by one gate that drives the term's
+loads: an AND2x2 of the offer and the line for an offer idle at 0 and a line
+high on different bits, which is this base's case, or an OR2x2 for an
+active-low offer and a line high on equal bits. The two other cases take an
+inverter on the offer and a NOR2 or NAND2. On this base the term is
+``u_intake.train_valid``, idle at 0, and the edit makes one AND2x2.
 
-NAND4 exists only in the sizes that the flow's don't-use list excludes
-(``*xp*``), so the compare takes four cells rather than three. The
-entry-address compare would take as many cells (with ``_20173_`` and
-``_20394_`` for bits 5:0 in place of bits 14 and 32) but misses a call to
-another address in the caller's line. An index compare would take twelve gates
-and also drop callees of the caller's set. The compare cannot be made at the
-training write, whose stages keep the caller's index, tag and region but not
-its line.
+The entry-address compare (bits 47:0) would miss a call to another address in
+the caller's line. An index compare would also drop callees of the caller's
+set. The compare cannot be made at the training write, whose stages keep the
+caller's index, tag and region but not its line.
 
 Choices by timing
 -----------------
@@ -294,28 +300,26 @@ cell                               type                    count  connection
 ``eco_table_read_index{i}``        INVx2_ASAP7_75t_R       9      read_index QN
 ``u_table.result_index[i]``        SDFHx1_ASAP7_75t_L      9      D read_index[i], QN to both threads' first
 ``$_DFF_P_``                                                      compares
-``eco_training_line_low``          AND4x1_ASAP7_75t_R      1      ``_19935_ _20730_ _21047_ _20252_``
-``eco_training_line_high``         AND4x1_ASAP7_75t_R      1      ``_20014_ _20093_ _20053_ _19614_``
-``eco_training_other_line``        NAND2x1_ASAP7_75t_R     1      line_low, line_high
-``eco_training_offer``             AND2x2_ASAP7_75t_R      1      ``_19252_``, other_line
+``eco_training_offer``             AND2x2_ASAP7_75t_R      1      ``u_intake.train_valid``,
+                                                                  ``u_intake.line_differs``
 ``eco_ring_identification1``       OR2x2_ASAP7_75t_R       1      ``_39133_``, ``_39130_``
 =================================  ======================  =====  ============================================
 
-The edit makes 73 gates and 20 flip-flops (93 cells) on release 3.0's base:
-52 in the walker, 36 for the lookup index, 4 in training and 1 for the
+The edit makes 66 gates and 20 flip-flops (86 cells) on this release's base:
+52 in the walker, 32 for the lookup index, 1 in training and 1 for the
 identification value. Where a lookup register has no inverted copy, the edit
-makes one INVx1, so the count of those follows the base's routing (6 in
-release 1.1's base, 8 in release 2.0's and 9 in release 3.0's).
-Each flip-flop keeps the clock leaf and scan enable of its spare. It
-reconnects pins of 8 existing cells: the six request loads, the offer's load
-and the flop of identification bit 1. Every one of these cells is then taken
-onto a spare (section "Spares").
+makes one INVx1, so the count of those follows the base's routing (5 on this
+base). Each flip-flop keeps the clock leaf and scan enable of its spare. It
+reconnects pins of 8 existing cells: the request flops' loads, the offer's two
+loads and the flop of identification bit 1 (``eco_changed.txt`` of the ECO
+stage lists them). Every new cell is then taken onto a spare (section
+"Spares").
 
 Proof
 -----
 
 Two equivalence proofs settle that the edit does what the RTL patches say,
-including that the eight groups are pure address equalities, that
+including that the line compare is a pure address equality, that
 ``hop_load & ~walk_start`` is "the walk continues", the identification term,
 and the polarity of the request, stop and index QN pins:
 
@@ -378,20 +382,11 @@ inverters towards the walker, and the islands nearest the training compare and
 the ring node give the training offer and the identification OR2. Where the hop
 island has run out of a type, the next nearest island gives it.
 
-In the first layout the training offer took the AND4 of the next island north,
-27 um from the compare, and its path into the training count had +21.2 ps of
-setup slack at SS. With the AND5 standing in, the four offer gates come from
-the island beside the compare, and the path has +57.5 ps.
-
-Taken by distance to the spare alone, two cells on release 3.0's base went
-where the 1 GHz grade could not afford them. Thread 1's first-hop AND5 was
-placed from its XORs' centres before they were mapped, found the hop island's
-AND5s near that point taken, and went to island r0c4, 0.2 um nearer than the
-hop island's free one and 17 um from the hop island. The training
-offer's low line, whose groups arrive last, took the AND5 stand-in (69 ps)
-and left the island's one AND4 to the high line, which has some 57 ps to
-spare. Choosing the island first and the own type before the stand-in keeps
-the walker's cells on the hop island and gives the low line the AND4 (54 ps).
+Choosing the island first and the own type before the stand-in keeps the
+walker's cells on the hop island: taken by distance to the spare alone, a
+first-hop AND5 placed from its XORs' centres before they were mapped can find
+the hop island's AND5s near that point taken and go to another island that is
+nearer by a fraction of a micron.
 
 Clock tree and scan
 -------------------
@@ -466,9 +461,9 @@ stop flops' D pins                          the walker's two compares
                                             48 to 98 um away and on other leaves
 bank requests, arbiter, grants, SRAM        ``request_n`` nets from the OR2 gates, paths
 address and enable pins, hop_request D      from both the request and the stop flops
-stack update (frames' recursion counts,     the eight group nets, now also at the AND4
-positions, top and count)                   inputs
-training queue and drop count               ``_19252_`` and the new offer net
+stack update (frames' recursion counts,     ``u_intake.line_differs``, now also at the
+positions, top and count)                   AND2's input
+training queue and drop count               ``u_intake.train_valid`` and the new offer net
 ``ring_out_data[1]`` D pin (clk_ring)       the OR2 of the identification term
 ==========================================  ==============================================
 

@@ -605,7 +605,7 @@ proc compare_bits {net} {
               && $bit >= 25} {
       # the frame's entry address starts at bit 25 of the stored frame
       lappend entry_bits [expr {$bit - 25}]
-    } elseif {![regexp {^u_intake\.(top\[\d+\]|event_thread)\$} $register]} {
+    } elseif {![regexp {^u_intake\.(top\[\d+\]|top_select\[\d+\]|event_thread)\$} $register]} {
       return ""
     }
   }
@@ -668,11 +668,18 @@ proc evaluate {net registers} {
 # not matter.
 proc compare_sense {net bits} {
   set registers [cone_registers $net]
+  # the one-hot top pointers of both threads select their first frame
+  set selects [lmap register $registers {
+    expr {[regexp {^u_intake\.top_select\[(\d+)\]\$} $register -> index] ? $index : [continue]}
+  }]
+  set depth [expr {[llength $selects] ? ([tcl::mathfunc::max {*}$selects] + 1) / 2 : 0}]
   set sense ""
   foreach pattern {0 1} {
     set values [dict create]
     foreach register $registers {
-      if {[regexp {^u_intake\.event_target\[(\d+)\]\$} $register -> bit]} {
+      if {[regexp {^u_intake\.top_select\[(\d+)\]\$} $register -> index]} {
+        dict set values $register [expr {$index % $depth == 0}]
+      } elseif {[regexp {^u_intake\.event_target\[(\d+)\]\$} $register -> bit]} {
         dict set values $register [expr {($bit + $pattern) % 2}]
       } elseif {[regexp {\.stored\[(\d+)\]\$} $register -> bit] && $bit >= 25} {
         dict set values $register [expr {($bit - 25 + $pattern) % 2}]
@@ -835,21 +842,32 @@ foreach bits [lsort -integer -index 0 [dict keys $groups]] {
   }
   puts "eco: group [$net getName] compares bits $bits[expr {$sense ? "" : ", inverted"}], $note"
   lappend covered {*}$bits
-  if {!$sense} {
-    set equal [new_net "eco_training_equal[lindex $bits 0]"]
-    new_cell INVx1_ASAP7_75t_R "eco_training_equal[lindex $bits 0]" [list A $net Y $equal]
-    set net $equal
-  }
-  lappend group_terms [list $net $group_arrival]
+  # the base keeps its line compare from repair (flow/eco_nets.tcl), and the edit joins it
+  $net setDoNotTouch 0
+  lappend group_terms [list $net $group_arrival $sense]
 }
 if {[lsort -integer $covered] ne $expected} {
   fail "the groups cover bits [lsort -integer $covered], not 36:6"
 }
+# A single group is read in its own sense by the mask below. Several are combined in AND gates,
+# and a group that is low on equal bits takes an inverter ahead of them.
+if {[llength $group_terms] > 1} {
+  set group_terms [lmap term $group_terms {
+    lassign $term net group_arrival sense
+    if {!$sense} {
+      set name "eco_training_equal[lindex [compare_bits $net] 0 0]"
+      set equal [new_net $name]
+      new_cell INVx1_ASAP7_75t_R $name [list A $net Y $equal]
+      set net $equal
+    }
+    list $net $group_arrival 1
+  }]
+}
 
-# The offer (train_valid) is not one net of its own, since synthesis folds it into the training
-# queue's load terms. Its own term is the one net in the fan-out of the target's region bits,
-# not driven by a buffer or inverter, whose fan-in reads the event type and no training register,
-# and every load of which leads into the training queue.
+# The offer's own term: the one net in the fan-out of the target's region bits, not driven by a
+# buffer or inverter, whose fan-in reads the event type and no training register, and every load
+# of which leads into the training queue. The base keeps train_valid as a net, but synthesis may
+# drive it through an inverter, so the term is found by its function and not by its name.
 proc feeds_training {iterm} {
   set inst [$iterm getInst]
   if {[is_sequential $inst]} {
@@ -904,6 +922,15 @@ if {[llength $offers] != 1} {
   fail "[llength $offers] nets ([lmap net $offers {$net getName}]) are the offer's own term"
 }
 set offer [lindex $offers 0]
+# A term whose one load is a buffer or inverter is followed through it, so that the mask below
+# goes after the repeater, beside the loads, and needs no inverter of its own.
+while {[llength [loads $offer]] == 1} {
+  set inst [[lindex [loads $offer] 0] getInst]
+  if {[is_sequential $inst] || ![is_repeater $inst]} {
+    break
+  }
+  set offer [pin_net $inst Y]
+}
 if {[lsearch -regexp [cone_registers $offer] {^u_intake\.event_target\[([6-9]|[12]\d|3[0-6])\]}] >= 0} {
   fail "the offer [$offer getName] already reads bits 36:6 of the target"
 }
@@ -1015,19 +1042,26 @@ while {[llength $terms] > 1} {
   incr stage
 }
 set line [lindex $terms 0]
+set line_sense [expr {[llength $group_terms] == 1 ? [lindex $group_terms 0 2] : 1}]
 
-# The term is forced to its idle value on a same line, as NOT(line OR NOT offer) in a NOR2 or as
-# line OR offer for an active-low term, beside its loads, so the last AND gate (an AND2x2 for six to
-# ten groups) drives the wire from the groups. With the x1 gates driving it, a NAND2 there and an
-# AND2 beside the loads missed 1 GHz at SS by 32.6 ps, and an AOI22 fed by the AND4 and AND5 by
-# 17.6 ps.
+# The term is forced to its idle value on a same line by one gate where the line's sense allows:
+# offer AND line for a line that is high on different bits, offer OR line for an active-low term
+# and a line high on equal bits. The other two cases take an inverter on the offer. The gate
+# drives the term's loads, so that the last gate of the line and the term's own driver drive the
+# wires to it.
 set new_offer [new_net eco_training_offer]
-if {$idle} {
+if {!$idle && !$line_sense} {
+  new_cell AND2x2_ASAP7_75t_R eco_training_offer [list A $offer B $line Y $new_offer]
+} elseif {$idle && $line_sense} {
   new_cell OR2x2_ASAP7_75t_R eco_training_offer [list A $line B $offer Y $new_offer]
 } else {
   set offer_n [new_net eco_training_offer_n]
   new_cell INVx1_ASAP7_75t_R eco_training_offer_n [list A $offer Y $offer_n]
-  new_cell NOR2x1_ASAP7_75t_R eco_training_offer [list A $line B $offer_n Y $new_offer]
+  if {$idle} {
+    new_cell NAND2x1_ASAP7_75t_R eco_training_offer [list A $line B $offer_n Y $new_offer]
+  } else {
+    new_cell NOR2x1_ASAP7_75t_R eco_training_offer [list A $line B $offer_n Y $new_offer]
+  }
 }
 foreach iterm $offer_loads {
   reconnect $iterm $new_offer

@@ -137,7 +137,23 @@ for {set chain 0} {$chain < 16} {incr chain} {
     lappend members $inst
     set net [[$inst findITerm QN] getNet]
   }
-  set gate [$block findInst "scan_out_gate_$chain"]
+  # The scan output gate is found from its port through the output buffers, since the base's
+  # timing repair may rebuild the gate under a new name.
+  set gate "NULL"
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  while {$port_net ne "NULL"} {
+    set driver "NULL"
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      set gate $driver
+      break
+    }
+    set port_net [[$driver findITerm A] getNet]
+  }
   if {![llength $members] || $gate eq "NULL"} {
     eco_fail "chain $chain not found"
   }
