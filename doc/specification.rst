@@ -77,7 +77,10 @@ return fold       16     ``a[15:0] ^ a[31:16] ^ a[47:32]`` of the call's return 
 
 The stack is a circular buffer with a top index ``top`` and an occupancy
 ``count`` (0 to ``STACK_DEPTH``). Both reset to 0. The top frame is
-``frame[top]`` and exists only while ``count`` is nonzero.
+``frame[top]`` and exists only while ``count`` is nonzero. The intake holds
+each thread's ``top`` a second time in one-hot form (``top_select``), loaded
+in the same cycles from the same events, so that the top frame is read
+without a decoder.
 
 Call. If ``count`` is nonzero and ``ev_target`` equals the top frame's
 function and its recursion count is below 63, the call is a direct recursion:

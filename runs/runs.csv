@@ -79,3 +79,10 @@ ring-node-repair/base,b13f9bb,sign-off,284.9,0.0,8.8,0,0,9430
 ring-node-repair/base-1g,b13f9bb,sign-off,34.9,0.0,8.8,0,0,9430
 ring-node-repair/eco,8e7d9fe,sign-off,170.1,0.0,8.8,0,0,9430
 ring-node-repair/eco-1g,8e7d9fe,sign-off,-79.9,-210.3,8.8,0,0,9430
+eco-1g-one-hot-base/trial-a-eco-1g,35eadd4 (trial A before commit),sign-off (slack only),-53.1,,,0,,
+eco-1g-one-hot-base/trial-b-eco-1g,35eadd4 (trial B before commit),sign-off (slack only),3.3,0.0,3.4,2,,
+eco-1g-one-hot-base/global-route,35eadd4,global route,13.8,0.0,10.0,0,,
+eco-1g-one-hot-base/base,35eadd4,sign-off,272.2,0.0,7.7,0,0,9400.5
+eco-1g-one-hot-base/base-1g,35eadd4,sign-off,22.2,0.0,7.7,0,0,9400.5
+eco-1g-one-hot-base/eco,fd6d7e2,sign-off,273.4,0.0,7.0,0,0,9400.5
+eco-1g-one-hot-base/eco-1g,fd6d7e2,sign-off,23.4,0.0,7.0,0,0,9400.5

@@ -49,25 +49,35 @@ signed-off release; the release run of 4.0 has not been made.
 - `make power-groups` splits a sign-off power run by group, unit and SRAM, and
   `make sram-duty` counts each SRAM's enable duty on the workload.
 
+- The intake holds each thread's top pointer one-hot beside the binary one,
+  so the top frame is read without a decoder, and makes its entry compare in
+  three parts whose line part is one kept net; the training queue takes the
+  offer at its last gates. With these the ECO revision's edit masks the
+  training offer in one gate and meets 1 GHz (run record "ECO revision at
+  1 GHz: a base that reads its top frame one-hot").
+
 Whole sign-off runs with `--record` (runs/signoff.csv), on one layout per
-revision built by `make gds` and `make eco-gds eco-synth`: the base at commit
-b13f9bb, the ECO revision with the edit of commit 8e7d9fe. Later commits
-change the documents and add one testbench case (a33b308):
+revision built by `make gds` and `make eco-gds eco-synth` at commit fd6d7e2
+(base sources of 35eadd4, ECO edit of fd6d7e2); later commits change
+documents and records alone:
 
 | level | verdict | setup at SS | hold at FF | power on the workload |
 |---|---|---|---|---|
-| `cgp` (800 MHz) | SIGNOFF PASS | +284.9 ps | +8.8 ps | 40.29 mW (goal 40.9) |
-| `cgp_1g` (1 GHz) | SIGNOFF PASS | +34.9 ps | +8.8 ps | 49.79 mW (goal 50.5) |
-| `cgp_eco` (800 MHz) | SIGNOFF PASS | +170.1 ps | +8.8 ps | 38.88 mW |
-| `cgp_eco_1g` (1 GHz) | SIGNOFF FAIL, slack only | -79.9 ps (5 endpoints, training offer) | +8.8 ps | 48.03 mW |
+| `cgp` (800 MHz) | SIGNOFF PASS | +272.2 ps | +7.7 ps | 40.15 mW (goal 40.9) |
+| `cgp_1g` (1 GHz) | SIGNOFF PASS | +22.2 ps | +7.7 ps | 49.69 mW (goal 50.5) |
+| `cgp_eco` (800 MHz) | SIGNOFF PASS | +273.4 ps | +7.0 ps | 38.72 mW |
+| `cgp_eco_1g` (1 GHz) | SIGNOFF PASS | +23.4 ps | +7.0 ps | 47.91 mW |
 
-Each run's mutant draw caught 29 of 30 (control 20 of 20); the survivor, a
-stuck bit in the error response of an aborted held write, is caught by the
-case added in a33b308, and the function sign-off (`make signoff-function`) of
-a33b308 catches 30 of 30 with 100% of lines and branches covered.
+Each run's mutant draw caught 30 of 30 (control 20 of 20), with 100% of
+lines and branches covered. The ECO's own checks on the same layouts pass:
+both equivalence proofs and the probe's refusal, the mask check (V1 to V6 and
+M2 to M7 changed), scan shift, the four-state run, eco-cases-1.0 (14 of 14),
+and both hold repair cases (working at +30 ps: 20 endpoints short at
++13.4 ps, 22 spares in 2 rounds, +31.3 ps after with +28.6 ps of setup at
+1.0 ns; refusing at 0.1 um).
 
 Power on the workload, base revision (mW), from single-check runs of the
-run record "Power recovery at 1 GHz" and the sign-off above:
+run record "Power recovery at 1 GHz" and the sign-offs named:
 
 | layout | 800 MHz | 1 GHz | setup at SS, 1.0 ns |
 |---|---|---|---|
@@ -76,20 +86,11 @@ run record "Power recovery at 1 GHz" and the sign-off above:
 | and the recovery pass (e462ec6) | 40.00 | 49.52 | +26.1 ps |
 | and register clock gates (c23f2ef) | 40.00 | 49.48 | +28.2 ps |
 | and the ring node repair (b13f9bb) | 40.29 | 49.79 | +34.9 ps |
+| and the one-hot top pointers (35eadd4) | 40.15 | 49.69 | +22.2 ps |
 | goal | 40.9 | 50.5 | |
 
 Open for release 4.0:
 
-- **The ECO revision misses 1 GHz.** On the repaired base it misses setup at
-  SS at 1.0 ns by 79.9 ps into the training count (run record "ECO revision on
-  the ring node repair's base", measured there at -158.7 ps on the first
-  repaired base). The edit cannot close it: the line compare's latest group
-  arrives about 20 ps before the offer's term, and every mask point has too
-  little time left. A trial base that keeps `train_valid` and `enqueue` as
-  nets and writes the training queue's next values as selects on `enqueue`
-  gave -10.2 ps in the ECO at 1.0 ns with +24.8 ps in the base; it is not
-  committed. Until 1 GHz closes, the hold repair's working case fails, since
-  its stage takes back every round while the ECO's paths miss setup.
 - The release run (`make signoff SIGNOFF_ARGS=--release` from a fresh clone),
   the hand-off views, the layout picture, the seed sweep and the mutant draws
   at seeds 2 and 4 have not been made on the candidate.
@@ -110,6 +111,15 @@ Open for release 4.0:
   "Known misses").
 - The training unit's SLVT share was 32.0% on the candidate of c23f2ef, at its
   budget; it was not measured again.
+- The ECO's scan unchaining script (`eco/unchain_spare_flops.py`, used by the
+  netlist proof) still knows a chain's end by the name `scan_out_gate_`; the
+  layout's repair rebuilt chain 4's gate under another name, and a spare
+  flip-flop at the end of such a chain would be refused. No spare ends a chain
+  on this layout.
+- The edit's lookup-index step has no fallback when the lookup register's
+  clock leaf has no scan link with room, which stopped it on one trial layout
+  (run record "ECO revision at 1 GHz: a base that reads its top frame
+  one-hot").
 
 By group at 1 GHz, release 3.1 against the candidate of c23f2ef: SRAMs' stated
 power 23.00 and 23.00, their clock pins 26.90 and 13.42, their other pins and
@@ -262,8 +272,7 @@ The run record "Release 3.0" sets release 2.0's figures beside these.
 Both revisions are signed off at both grades at release 3.1 (commit
 84a85b9), as at release 3.0 (commit 650a592), with no item pending. Main's
 later commits hold the candidate of release 4.0 (section "Release 4.0, in
-progress"): its base passes whole sign-off runs at both grades and its ECO
-revision at 800 MHz, and its ECO revision fails at 1 GHz on setup alone. The
+progress"), whose whole sign-off runs are given there. The
 paragraphs below are of release 3.1. The release run printed these checks as
 having nothing to judge, with these reasons: antenna, "the kit has no antenna
 rules"; rebuilt, "no [[rebuilt]] view is listed"; levels, "no macro is a
