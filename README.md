@@ -16,7 +16,7 @@ and adds no cell, so it changes the metal and via masks alone. From release
 
 ![cells by unit](doc/cgp_units.png)
 
-Release 3.0's routed base revision, cells by unit: intake red, walker yellow,
+The routed base revision of the release 4.0 candidate (layout of commit 35eadd4), cells by unit: intake red, walker yellow,
 training green, the banks' logic blue, the rest of the table purple, candidate
 queue orange, output cyan, registers magenta, ring node lime, and repair,
 clock and hold buffers grey. The ten SRAMs (light grey) stand in one band,
@@ -92,7 +92,7 @@ run record "Power recovery at 1 GHz" and the sign-offs named:
 Open for release 4.0:
 
 - The release run (`make signoff SIGNOFF_ARGS=--release` from a fresh clone),
-  the hand-off views, the layout picture, the seed sweep and the mutant draws
+  the hand-off views, the routed picture with wires, the seed sweep and the mutant draws
   at seeds 2 and 4 have not been made on the candidate.
 - The logic's own recovery gives 0.40 mW at 1 GHz on the candidate of c23f2ef
   (0.56 mW on a layout with the gates moved), against the 0.6 mW that the plan
