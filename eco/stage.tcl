@@ -120,7 +120,7 @@ proc eco_scan_load {net} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
       set found [eco_scan_load [[$inst findITerm Y] getNet]]
       if {$found ne ""} {
         return $found

@@ -293,7 +293,8 @@ foreach inst [$block getInsts] {
 }
 
 # The chain report, each chain walked from its scan_in port. Global placement has put buffers and
-# inverter pairs on some scan links, so the walk passes repeaters that lead to a scan input.
+# inverter pairs (clock inverters among them) on some scan links, so the walk passes repeaters
+# that lead to a scan input.
 proc spare_scan_load {net} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SI"} {
@@ -302,7 +303,7 @@ proc spare_scan_load {net} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
       set found [spare_scan_load [[$inst findITerm Y] getNet]]
       if {$found ne ""} {
         return $found
