@@ -58,8 +58,9 @@ signed-off release; the release run of 4.0 has not been made.
 
 Whole sign-off runs with `--record` (runs/signoff.csv), on one layout per
 revision built by `make gds` and `make eco-gds eco-synth` at commit fd6d7e2
-(base sources of 35eadd4, ECO edit of fd6d7e2); later commits change
-documents and records alone:
+(base sources of 35eadd4, ECO edit of fd6d7e2). Later commits change
+documents and records, and the chain reports' walk (ab972e7), after which
+the placement stage gave a byte-equal placed DEF:
 
 | level | verdict | setup at SS | hold at FF | power on the workload |
 |---|---|---|---|---|
